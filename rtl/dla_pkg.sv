@@ -1,0 +1,28 @@
+// Shared sizes of the sample aligner.
+package dla_pkg;
+
+  // FILTER
+  localparam int TAPS = 6;               // taps in use, 4 to 8
+  localparam int BANK_TAPS = 8;          // taps stored per phase in the coefficient bank
+  localparam int LINE_LENGTH = TAPS + 7; // delay line: window of TAPS at offsets 0 to 7
+  localparam int SAMPLE_BITS = 12;
+  localparam int COEF_BITS = 12;
+  localparam int COEF_FRACTION = 10;     // coefficients are Q2.10
+  localparam int OFFSET_BITS = 3;
+  localparam int PHASE_BITS = 8;
+
+  // CHANNELS
+  localparam int CHANNELS = 8;
+  localparam int PAIRS = 4;
+
+  // LANE BUFFER
+  localparam int LANE_DEPTH = 256;
+  localparam int IDLE_TIMEOUT = 256 + TAPS + 7; // cycles without a valid sample before re-arming
+
+  // CONFIGURATION WIDTHS
+  localparam int FRAME_BITS = 12;
+  localparam int WINDOW_START_BITS = 12;
+  localparam int WINDOW_LENGTH_BITS = 8;
+  localparam int RELEASE_BITS = 12;
+
+endpackage

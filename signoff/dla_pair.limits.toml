@@ -1,0 +1,58 @@
+# Kerguelen-DLA channel-pair partition (dla_pair), placed four times in dla_top.
+# Limits from the specification: 133.33 MHz core clock, 25 MHz asynchronous
+# scan and TAP clock, 3% setup and 50 ps hold uncertainty, 5% OCV, IHP SG13G2.
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# The partition is estimated at about 17,000 cells. The value is set at twice
+# that estimate; the size check allows 1.5 times the value.
+cells = 34000
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[limits]
+# 2% per rail at 1.25 times peak power is 1.6% at peak power, shared
+# between the levels: 0.4% inside the partition, 1.2% at the top.
+ir_drop_pct = 0.4
+derate_percent = 5
+
+# Functional and at-speed BIST modes run on the 133.33 MHz core clock.
+[[timing.clock]]
+name = "clk"
+modes = ["func", "bist"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
+# In scan shift the partition's clock pin carries the 25 MHz scan clock.
+[[timing.clock]]
+name = "tck"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.225]
+
+# Signals on Metal1 to Metal5; the grid on Metal5 and TopMetal1.
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Power and IR are measured at peak: every channel streaming during
+# capture, correlation and a coefficient update.
+[power]
+workload = "test=sustained"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
