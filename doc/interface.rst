@@ -112,41 +112,41 @@ is registered inside the partition before use, and every output leaves from a
 register. Channel 0 of a partition is bits 11:0 of its sample buses, channel 1
 bits 23:12.
 
-========================== ===== ========================================================
-Port                       Dir   Function
-========================== ===== ========================================================
-``clk``, ``rst_n``         in    core clock after the root gate, core reset
-``test_mode``, ``scan_en`` in    test controls
-``scan_in[3:0]``           in    scan chains
-``scan_out[3:0]``          out
-``link_sample[23:0]``,     in    the two links (north edge)
+============================ ===== ========================================================
+Port                         Dir   Function
+============================ ===== ========================================================
+``clk``, ``rst_n``           in    core clock after the root gate, core reset
+``test_mode``, ``scan_en``   in    test controls
+``scan_in[3:0]``             in    scan chains
+``scan_out[3:0]``            out
+``link_sample[23:0]``,       in    the two links (north edge)
 ``link_valid[1:0]``,
 ``link_frame[1:0]``
-``ref_pulse``              in    reference pulse after the top's input register
-``cfg_channel_enable[1:0]`` in   channel enable (CTRL block and channel enables)
-``cfg_frame_length[11:0]`` in    valid samples per frame
-``cfg_window_start[11:0]`` in    marker window start, cycles after the pulse
-``cfg_window_length[7:0]`` in    marker window length in cycles
-``cfg_release_delay[11:0]`` in   release delay, cycles after the arming pulse
-``coef_valid``             in    one-cycle load of a shadow set
-``coef_select``            in    channel of the pair that ``coef_valid`` loads
-``coef_offset[2:0]``       in    integer offset D
-``coef_phase[7:0]``        in    phase p
-``coef_taps[95:0]``        in    tap k at bits 12k+11:12k, Q2.10
-``coef_commit``            in    one-cycle switch of both channels to their shadow sets
-``out_sample[23:0]``       out   partition output register
-``out_valid[1:0]``         out
-``sts_streaming[1:0]``     out   level: channel released and reading
-``sts_shadow_full[1:0]``   out   level: shadow set loaded since the last commit
-``sts_underflow[1:0]``     out   one-cycle event: residency below 1 at release
-``sts_overflow[1:0]``      out   one-cycle event: residency above 255
-``sts_marker_error[1:0]``  out   one-cycle event: a marker off its expected place
-``sts_window_error[1:0]``  out   one-cycle event: no marker in the window
-``sts_drained``            out   level: no valid sample anywhere in the partition
-``bist_run``               in    level: memory BIST of both lane buffers
-``bist_done``              out   level: run finished, ``bist_fail`` settled
-``bist_fail``              out   level: a compare failed in this run
-========================== ===== ========================================================
+``ref_pulse``                in    reference pulse after the top's input register
+``cfg_channel_enable[1:0]``  in    channel enable (CTRL block and channel enables)
+``cfg_frame_length[11:0]``   in    valid samples per frame
+``cfg_window_start[11:0]``   in    marker window start, cycles after the pulse
+``cfg_window_length[7:0]``   in    marker window length in cycles
+``cfg_release_delay[11:0]``  in    release delay, cycles after the arming pulse
+``coef_valid``               in    one-cycle load of a shadow set
+``coef_select``              in    channel of the pair that ``coef_valid`` loads
+``coef_offset[2:0]``         in    integer offset D
+``coef_phase[7:0]``          in    phase p
+``coef_taps[95:0]``          in    tap k at bits 12k+11:12k, Q2.10
+``coef_commit``              in    one-cycle switch of both channels to their shadow sets
+``out_sample[23:0]``         out   partition output register
+``out_valid[1:0]``           out
+``sts_streaming[1:0]``       out   level: channel released and reading
+``sts_shadow_full[1:0]``     out   level: shadow set loaded since the last commit
+``sts_underflow[1:0]``       out   one-cycle event: residency below 1 at release
+``sts_overflow[1:0]``        out   one-cycle event: residency above 255
+``sts_marker_error[1:0]``    out   one-cycle event: a marker off its expected place
+``sts_window_error[1:0]``    out   one-cycle event: no marker in the window
+``sts_drained``              out   level: no valid sample anywhere in the partition
+``bist_run``                 in    level: memory BIST of both lane buffers
+``bist_done``                out   level: run finished, ``bist_fail`` settled
+``bist_fail``                out   level: a compare failed in this run
+============================ ===== ========================================================
 
 Channel operation
 -----------------
@@ -271,7 +271,7 @@ on a write with ``WSTRB[0]`` set.
 ========= ================ ====== ======= ===============================================
 Address   Name             Access Reset   Fields
 ========= ================ ====== ======= ===============================================
-0x000     ID               RO     0x444C4101 block identifier and version
+0x000     ID               RO     ..      block identifier and version, 0x444C4101
 0x004     CTRL             RW     0       [0] block enable, [15:8] channel enable
 0x008     STATUS           RO     ..      [0] core in reset, [1] apply busy, [2] capture
                                           busy, [3] correlate busy, [4] BIST running,
@@ -287,7 +287,7 @@ Address   Name             Access Reset   Fields
 0x024     WINDOW_START     RW     0       [11:0]
 0x028     WINDOW_LENGTH    RW     32      [7:0]
 0x02C     RELEASE_DELAY    RW     64      [11:0]
-0x030     COMMIT_DELAY     RW     8       [7:0]
+0x030     COMMIT_DELAY     RW     8       [7:0], 0 acts as 1
 0x040+4c  DELAY[c]         RW     0x400   [10:8] offset D, [7:0] phase p
 0x060+4c  CORRECTION[c]    RO     0       [15:0] signed, 1/256 sample, [31] valid
 0x080     COMMAND          WO     ..      [0] apply, [1] capture, [2] correlate,
@@ -302,7 +302,7 @@ Address   Name             Access Reset   Fields
                                           staging, [2] mark bank valid
 0x0B0     CAPTURE_ADDRESS  RW     0       [7:0]
 0x0B4     CAPTURE_COMMAND  WO     ..      [0] read both capture macros at the address
-0x0C0+4k  CAPTURE_DATA[k]  RO     0       k = 0..5: [11:0] channel 2k, [27:16] channel 2k+1
+0x0C0+4k  CAPTURE_DATA[k]  RO     0       k = 0..3: [11:0] channel 2k, [27:16] channel 2k+1
 ========= ================ ====== ======= ===============================================
 
 ``irq`` is high while any enabled EVENTS bit is set, or bit 6 of IRQ_ENABLE
@@ -322,8 +322,10 @@ apply or bank access during memory BIST       SLVERR
 capture while a capture, correlation or       SLVERR
 apply is pending
 correlate while a capture or correlation is   SLVERR
-running, or after a failed capture
+running, after a failed capture, or with no
+capture since reset or since memory BIST
 add_corrections without valid corrections     SLVERR
+COMMAND write with more than one bit of 3:0   SLVERR, no effect
 BANK_COMMAND write while an apply is pending  SLVERR; reads are served
 CAPTURE_COMMAND while capture or correlation  SLVERR
 runs
@@ -378,5 +380,6 @@ Output bus
 
 ``out_sample`` and ``out_valid`` come straight from top registers behind the
 root clock gate. When the root gate closes (block disabled, no BIST, no core
-access, everything drained), ``out_valid`` is already low. The root gate opens
-for each AXI access to a core resource until its response is returned.
+access, no apply, capture or correlation pending, everything drained),
+``out_valid`` is already low. The root gate opens for each AXI access to a
+core resource until its response is returned.

@@ -25,4 +25,14 @@ package dla_pkg;
   localparam int WINDOW_LENGTH_BITS = 8;
   localparam int RELEASE_BITS = 12;
 
+  // PARTITION
+  localparam int POINTER_BITS = 8;
+  localparam int LANE_WORD_BITS = 16;                // {3'b000, valid, sample}
+  localparam int IDLE_BITS = 9;                      // counts to IDLE_TIMEOUT - 1
+  localparam int ARMING_BITS = 13;                   // window end reaches 4095 + 255
+  localparam int TAP_BUS_BITS = BANK_TAPS * COEF_BITS;
+  localparam int SET_BITS = TAPS * COEF_BITS;
+  localparam int PRODUCT_BITS = SAMPLE_BITS + COEF_BITS;
+  localparam int SUM_BITS = PRODUCT_BITS + ((TAPS > 4) ? 3 : 2); // TAPS full-scale products
+
 endpackage
