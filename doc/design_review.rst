@@ -1,0 +1,227 @@
+Design review
+=============
+
+The plan was reviewed before any design work by engineers who had no part in
+it and worked from the specification and the plan alone. They worked concrete
+cases through it, recomputed its budgets and reported only faults they could
+show. Each row gives the failing case, its severity, the fix now in
+``doc/plan.rst`` and ``doc/interface.rst`` (or the reason for none) and the run
+that covers it. Bench runs are named by their ``+test`` argument, and sign-off
+checks by check, mode and corner.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 14 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - With ``axi_clk`` divided inside the block, a master dividing the same
+       clock can run on the other ``clk`` edge. Its inputs then arrive 13.5 ns
+       after the block's edge and leave 1.5 ns where the SDC allows 9 ns. The
+       divider also had no usable reset.
+     - serious
+     - ``axi_clk`` is a port fed by the chip's divider and a generated clock
+       of ``clk`` in the SDC. The allowed pin skew is stated in
+       ``doc/integration.rst``.
+     - setup/func/slow (AXI ports), ``+test=registers``
+     - sign-off and bench run pending
+   * - DR-2
+     - Marker search started at channel enable. Link latencies of 20 and 60
+       cycles with an enable 40 cycles into a frame lock the two channels one
+       frame apart, without a flag.
+     - serious
+     - A reference pulse arms every channel on the same edge, and each locks
+       to a marker after it (now inside a window, R2-1).
+     - ``+test=latency``
+     - bench run pending
+   * - DR-3
+     - Holes were written and read every cycle, so without traffic every lane
+       buffer enable stayed high and the channel gates open (about 30% idle
+       and 50% partial against 15% and 40%).
+     - serious
+     - After 256 + TAPS + 7 cycles without a valid sample a channel returns to
+       armed with its enables low and its gate closed.
+     - power ratios, ``+test=idle`` (SRAM enable monitor), ``+test=partial``
+     - bench run pending
+   * - DR-4
+     - A one-sided delay gives a poor interpolator, and centring it adds
+       TAPS/2 - 1 cycles, which made 13 to 14 cycles against 12.
+     - serious
+     - Centred filter on a 9-register path, 8 to 10 cycles beyond the
+       programmed delay for TAPS 4 to 8.
+     - ``+test=latency``, model latency and interpolation tests
+     - bench run pending
+   * - DR-5
+     - Disabling a streaming channel closed its gate with the output register
+       holding valid, and the top flop recaptured that sample every cycle.
+     - serious
+     - A gate closes only after its pipeline has drained with valid low.
+     - ``+test=registers`` (disable and re-enable mid-stream)
+     - bench run pending
+   * - DR-6
+     - A BIST start during streaming fed March words to the FIR as valid
+       samples, ``*_BIST_EN`` changed next to accesses, a TAP reset cut a run
+       short, and the bank held zeros afterwards.
+     - serious
+     - A start is accepted only with everything stopped and drained.
+       ``*_BIST_EN`` is held for the run with idle cycles around its edges, a
+       TAP reset ends the run through them, and the bank stays invalid until
+       reloaded.
+     - ``+test=bist``
+     - bench run pending
+   * - DR-7
+     - A release delay that puts the first read on the marker's write edge
+       makes every read collide with the write of the same address, and the
+       macro model silently returns the old word.
+     - serious
+     - Residency from 1 to 255, with underflow and overflow flagged.
+     - ``+test=latency`` (R = 0, 1, 255, 256), model residency test
+     - bench run pending
+   * - DR-8
+     - Partitions could refuse a commit on their own. A second apply during a
+       pending commit left them on three delay generations within one output
+       sample.
+     - serious
+     - The commit leaves the top only with all eight shadow sets full, and a
+       second apply is refused with SLVERR and sets a busy flag.
+     - ``+test=delay_update``
+     - bench run pending
+   * - DR-9
+     - With the compare in the east logic, a coefficient macro read (about
+       5.6 ns with derate) and 2.4 mm of wire missed 7.5 ns by about 0.46 ns
+       in ``bist`` mode.
+     - serious
+     - Read data are registered and compared beside each macro, and only fail
+       flags travel.
+     - setup/bist/slow
+     - sign-off run pending
+   * - DR-10
+     - Separate synchronizers could show done with fail low when the last read
+       fails.
+     - minor
+     - Fail settles before done, and done alone is synchronized to ``tck``.
+     - ``+test=bist`` (fault in the last March element)
+     - bench run pending
+   * - DR-11
+     - A capture spanning a delay change records a blend of two phases.
+     - minor
+     - A commit waits for a running capture to end.
+     - ``+test=calibration``
+     - bench run pending
+   * - DR-12
+     - An apply between the writes to the two bank macros reads mixed taps.
+     - minor
+     - A 96-bit staging register writes both macros in one cycle, and bank
+       writes are refused while an apply is pending.
+     - ``+test=delay_update``
+     - bench run pending
+   * - DR-13
+     - A correction past 7 + 255/256 wrapped to 0.
+     - minor
+     - The sum saturates and sets ``correction_saturated``.
+     - ``+test=calibration``, model test
+     - bench run pending
+   * - DR-14
+     - The plan gave 2.6 ns for the output path, which is 2.375 ns after the
+       3% setup uncertainty.
+     - minor
+     - Restated in the plan's timing budgets.
+     - setup/func/slow (``out_*`` budget)
+     - sign-off run pending
+   * - DR-15
+     - The limits' cell count is twice the estimate, and the size check allows
+       1.5 times that value.
+     - minor
+     - No change. Synthesis settings alone move the count by half, so the
+       limit keeps that margin, and the planned size is tracked in the run
+       table and met through TAPS.
+     - run table
+     - open until RTL freeze
+   * - DR-16
+     - Ungated, once-gated and twice-gated port registers can spread beyond
+       the sign-off window around the mean.
+     - minor
+     - Clock arrivals are measured after the tree at slow and fast, and the
+       early ones are padded.
+     - sign-off clocks check
+     - sign-off run pending
+
+Second review
+-------------
+
+The plan with the fixes above was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 14 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R2-1
+     - With a marker period of 64 and a reference period of 128, markers at
+       cycles 98 and 102 and a pulse at 100 lock one channel to the marker at
+       102 and the other to the one at 162. The outputs are 64 samples apart
+       and nothing is flagged.
+     - serious
+     - Markers are accepted only inside a common window after the arming pulse
+       (``WINDOW_START``, ``WINDOW_LENGTH``). A window without a marker flags
+       ``window_error`` and the channel re-arms.
+     - ``+test=latency``, ``+test=link_errors``, model window test
+     - bench run pending
+   * - R2-2
+     - Asserting ``axi_aresetn`` alone changed core controls asynchronously and
+       could glitch the root clock gate.
+     - serious
+     - AXI flops that feed core logic are reset synchronously from the
+       synchronized ``axi_aresetn``, and core flops read by AXI likewise from
+       the synchronized ``rst_n``. An AXI reset stops streaming as a software
+       disable does.
+     - ``+test=resets``
+     - bench run pending
+   * - R2-3
+     - Release waited for the next reference pulse, so a reference period of
+       1000 cycles always overflowed the lane buffer.
+     - serious
+     - Release is counted from the arming pulse with a 12-bit
+       ``RELEASE_DELAY``, and further pulses are ignored until release.
+     - ``+test=latency``, model residency test
+     - bench run pending
+   * - R2-4
+     - Clearing block enable closed the root gate at once, which froze
+       ``out_valid`` high, and an AXI access to a core resource then had no
+       clock.
+     - serious
+     - The root gate stays open until every partition has drained and
+       ``out_valid`` is low, and opens for each AXI access to a core resource.
+     - ``+test=registers``
+     - bench run pending
+   * - R2-5
+     - A one-cycle link gap corrupted several outputs and could give a wrong
+       calibration without a flag.
+     - serious
+     - ``out_valid`` is the AND of the valid bits in the window. A capture in
+       which an enabled channel has an invalid sample fails, and correlation
+       refuses it.
+     - ``+test=link_errors``, ``+test=calibration``, model hole and capture
+       tests
+     - bench run pending
+   * - R2-6
+     - A ``DELAY`` write just after an apply could join the update in
+       progress.
+     - minor
+     - Apply copies all eight ``DELAY`` registers in one cycle into a snapshot
+       that the sequencer reads.
+     - ``+test=delay_update``, model snapshot test
+     - bench run pending
