@@ -207,12 +207,18 @@ TAPS/2 - 1 + p/256 samples. The project's coefficient set is the Lagrange
 interpolator of order TAPS - 1 at that delay, rounded to Q2.10; taps TAPS to 7
 of each phase are zero.
 
-Latency. A sample taken from the link pins at a ``clk`` edge t leaves on
-``out_sample`` after edge t + R + 7 + D + TAPS/2 - 1 as the centre of the
-interpolation (p = 0). That is 9 cycles beyond R and D for TAPS = 6, at most 10
-for TAPS up to 8, and the same on every channel. A reference pulse sampled at
-edge t reaches every channel at edge t + 2; release (the first read) is at edge
-t + 2 + ``RELEASE_DELAY``.
+Latency. A sample taken from the link pins at a ``clk`` edge t is the centre
+of the interpolation in the output that leaves on ``out_sample`` after edge
+t + R + 7 + D + TAPS/2 - 1 + p/256, where TAPS/2 is exact (3.5 for TAPS = 7).
+With TAPS = 7 that is 9.5 cycles beyond R and D + p/256, at most 10 for every
+TAPS from 4 to 8, and the same on every channel. The first output whose whole
+window holds the marker's sample and later ones leaves after edge
+t + R + 7 + D + TAPS - 1. A reference pulse sampled at edge t reaches every
+channel at edge t + 2; release (the first read) is at edge
+t + 2 + ``RELEASE_DELAY``. The marker window is counted the same way: a
+marker sampled at edge m is in the window when m - (t + 2) lies from
+``WINDOW_START`` to ``WINDOW_START + WINDOW_LENGTH - 1``. A pulse that arrives
+from arming until release, or while locked or streaming, is ignored.
 
 Delay updates
 -------------
