@@ -1,0 +1,267 @@
+Floorplan and power grid
+========================
+
+Kerguelen-DLA is laid out in two levels. The channel-pair partition
+``dla_pair`` is hardened once and placed four times (``u_pair0`` to
+``u_pair3``, west to east) along the north edge of ``dla_top``, whose own logic
+and four memories fill a strip along the south edge. Every size below is
+computed by the flow from the netlist that enters placement, so the numbers
+move with each synthesis. The figures quoted are from the first full netlists
+(14,320 partition cells and 14,680 top cells).
+
+Partition outline
+-----------------
+
+The partition core is sized for 53% utilization, counted as standard-cell and
+macro area over core area after the scan flops have replaced the plain flops
+and the buffers of synthesis have been removed. Its width to height is 1:1.4.
+
+================================== ========================
+Quantity                           Value
+================================== ========================
+Standard cells (scan flops)        239,194 um2
+Lane buffers (2 x 419.95 x 136.97) 115,041 um2
+Core at 53%                        668,368 um2
+Core width, rounded up to sites    691.20 um (1,440 sites)
+Core height, 1.4 x width, in rows  967.68 um (256 rows)
+Margin to the die edge             7.68 um (x), 7.56 um (y)
+Die                                706.56 x 982.80 um
+Utilization entering placement     53.0%
+================================== ========================
+
+The margin keeps pins clear of the first row of cells. The width is rounded to
+whole sites and the height to whole rows, so that every track of Metal1 to
+Metal5 (0.48 um across, 0.42 um along the rows) falls on the cells' grid at
+both levels.
+
+Lane buffers
+------------
+
+The two ``RM_IHPSG13_2P_256x16_c2_bm_bist`` macros are stacked in the
+north-west corner, flush with the west and north edges of the core. All their
+signal pins are on one long edge, so the upper macro stands in R0 and the
+lower in MX, and both pin edges face a channel of 100 um between them.
+
+- The channel is meant for the logic that talks to the macro pins. With a
+  10 um keep-out on every side of each macro, 80 um of rows remain over the
+  macros' 420 um length, or about 33,600 um2. The placer fills it with the two
+  BIST engines (124 of their 160 flops) and a fifth of the lane control, while
+  the rest of the lane control leans toward the configuration pins on the
+  south edge.
+- Keep-outs are cut out of the rows (10 um around each macro), so no cell can
+  be placed against a macro pin.
+- The FIR (delay lines, six tap multipliers and the adder per channel) fills
+  the east side and the south, between the lane buffers and the output pins.
+
+Partition pins
+--------------
+
+No pin sits on the east or west edge, so the partitions can stand 20 um apart.
+
+========================================= ====== =========================================
+Pins                                      Edge   Placement
+========================================= ====== =========================================
+``link_sample``, ``link_valid``,          north  one ordered group east of the lane
+``link_frame`` (28)                              buffers, channel 0 first
+every other port (213)                    south  spread by the pin placer along the edge
+========================================= ====== =========================================
+
+Pins are on Metal4, which runs north to south, so the top reaches them from
+the margin above and from the south strip without crossing the partition.
+
+Partition power grid
+--------------------
+
+The partition routes signals on Metal2 to Metal5 and uses TopMetal1 for its
+supply pins only.
+
+============= ============ ========= ==========================================
+Layer         Width        Pitch     Use
+============= ============ ========= ==========================================
+Metal1        0.44 um      rows      rails along every cell row
+Metal5        1.6 um       37.8 um   horizontal straps over the core
+Metal5        2.0 um       20.0 um   straps over each lane buffer, crossing its
+                                     Metal4 pins ``VDD!``, ``VDDARRAY!`` and
+                                     ``VSS!``
+TopMetal1     6.0 um       75.6 um   vertical straps over the full height,
+                                     which are the partition's supply pins
+============= ============ ========= ==========================================
+
+Each pitch holds one VDD and one VSS strap. The rails reach TopMetal1 through
+via stacks at every crossing, and the Metal5 straps join TopMetal1 where they
+cross. ``VDDARRAY!`` is tied to VDD. The partition's share of the IR budget is
+0.4% (4.8 mV), measured from its TopMetal1 pins.
+
+Block outline
+-------------
+
+The four partitions and three channels of 20.16 um (42 sites) set the core
+width. The ring and its clearances set the margin: 5 um from the core, two
+rings of 10 um with 5 um between them, and 5 um to the die edge, which is 35 um
+and rounds to 35.04 um in x and 37.80 um in y. The die is 2.2:1.
+
+================================== =========================================
+Quantity                           Value
+================================== =========================================
+Core width                         4 x 706.56 + 3 x 20.16 = 2,886.72 um
+Die width                          2,956.80 um
+Die height at 2.2:1, in rows       1,345.68 um (2.197:1)
+Core height                        1,270.08 um
+Partitions                         y = 325.08 um, x = 35.04 + k x 726.72 um
+South strip                        287.28 um high
+Top cells (scan flops)             268,978 um2
+Top memories (4 x 596.48 x 118.78) 283,400 um2
+Utilization outside partitions     62.2% (channels and margins included)
+================================== =========================================
+
+South strip
+-----------
+
+The four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros stand on the south edge of
+the core in MX, so that their pins face north to the logic. From the west:
+
+================================ ================ ===========================
+Region                           x (um)           Contents
+================================ ================ ===========================
+west logic                       35.04-225.12     AXI slave, register file,
+                                                  reference input, clocks
+coefficient macro 0 and 1        225.12-1438.24   20.16 um apart
+capture macro A                  1458.40-2054.88  channels 0 to 3
+output gap                       2054.88-2205.12  output flops, ``out_*``,
+                                                  ``clk``
+capture macro B                  2205.12-2801.60  channels 4 to 7
+east logic                       2801.60-2921.76  TAP, BIST, scan pins
+================================ ================ ===========================
+
+The capture macros are found by their connections: their data pins share nets
+with ``out_sample``, and macro A carries the lower bits. The 104 flops that
+drive ``out_*`` are held in a placement region over the output gap, since
+they have 2.6 ns after the output delay. The correlator settles above the
+capture macros and the update sequencer above the coefficient macros without
+a region. The output gap (150 um) holds 104 pins at two tracks each with room
+for the output buffers, and the east logic (120 um) takes the 47 TAP and scan
+pins on the east edge.
+
+Top pins
+--------
+
+========================================== ====== ===================================
+Pins                                       Edge   Placement
+========================================== ====== ===================================
+``link_*``                                 north  straight above the partition pin
+                                                  that each one feeds
+``s_axi_*``, ``axi_clk``, ``axi_aresetn``, west   within the south strip
+``irq``, ``rst_n``, ``ref_pulse``
+``out_sample``, ``out_valid``, ``clk``     south  within the output gap
+``tck``, ``tms``, ``tdi``, ``tdo``,        east   within the south strip
+``trst_n``, ``test_mode``, ``scan_en``,
+``scan_in``, ``scan_out``
+========================================== ====== ===================================
+
+The link nets get no buffer at the top: the margin above the partitions has no
+rows, and the partitions buffer their own inputs.
+
+Top power grid
+--------------
+
+The top routes signals on Metal2 to TopMetal1 and keeps TopMetal2 for power.
+
+============= ========= ========== ===============================================
+Layer         Width     Pitch      Use
+============= ========= ========== ===============================================
+TopMetal1/2   10 um     ring       one VDD and one VSS ring, 5 um apart and
+                                   5 um from the core, with TopMetal2 on the
+                                   north and south sides
+TopMetal2     10 um     100 um     horizontal straps across the die, dropping
+                                   onto the partitions' TopMetal1 pins and the
+                                   top's own TopMetal1 straps
+TopMetal1     6 um      75.6 um    vertical straps in the south strip
+TopMetal1     5 um      726.72 um  a VDD and a VSS strap in each channel, 4.08 um
+                                   from either partition
+Metal5        2 um      60 um      straps over each top memory, crossing its
+                                   Metal4 pins
+Metal1        0.44 um   rows       rails of the top's rows
+============= ========= ========== ===============================================
+
+The Metal5 straps over the top memories are kept sparse, because over the
+macros Metal5 is the only layer left for signals running east to west.
+
+Every TopMetal2 line is wider than 5 um, so each keeps 5 um from a parallel
+neighbour that runs beside it for over 50 um (TM2.bR). The two ring lines are
+exactly 5 um apart, the straps 40 um, and the outermost straps stay at least
+30 um from the ring. The floorplan check measures this on the placed layout.
+
+Each rail is fed at five TopMetal2 taps on its ring, which are the sources of
+the top's IR analysis (1.2% of the budget):
+
+====== ====== ======================== ========
+Rail   Side   x (um)                   y (um)
+====== ====== ======================== ========
+VDD    north  492.80, 1478.40, 2464.00 1332.88
+VDD    south  739.20, 2217.60          12.80
+VSS    north  492.80, 1478.40, 2464.00 1317.88
+VSS    south  739.20, 2217.60          27.80
+====== ====== ======================== ========
+
+The flow writes them to ``build/pnr/dla_top/reports/feed_points.rpt`` in the
+form that the IR analysis takes.
+
+Scan chains
+-----------
+
+Plain flops are replaced by their scan twins right after the floorplan, before
+the power grid is built. After a first global placement the scan flops are cut
+into balanced chains by location: sorted west to east into one slice a chain,
+each chain runs up the west half of its slice and back down the east half, so
+that both ends are near the scan pins. Falling-edge flops come first in a
+chain, then each clock branch in turn. A lock-up latch (``sg13g2_dllrq_1``,
+reset tied high) is inserted where a chain passes from the ``axi_clk`` branch
+to the core branch. TAP registers stay off the chains and keep their plain
+flops, and no chain ends on the first stage of a synchronizer. The chains are
+listed in ``build/pnr/<level>/scan_chains.txt``.
+
+======= ========= ============================= ================
+Level   Chains    Scan flops per chain          Lock-up latches
+======= ========= ============================= ================
+pair    0 to 3    500, 500, 500, 501            0
+top     16 to 19  653, 653, 653, 653            2
+======= ========= ============================= ================
+
+Placement
+---------
+
+Both levels are placed twice, once to place the chains and once timing
+driven, then ports are buffered, the design rules repaired (the scan enable
+gets its buffer tree within the fanout of 8) and the cells legalized. The top
+places the partition from its abstract and its slow timing model, both
+written from the placed partition. Timing is read at the slow corner
+(1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, on ideal clocks and
+estimated wires.
+
+======= ================ ============ ============ ================================
+Level   Utilization      Worst setup  Worst hold   Worst path
+======= ================ ============ ============ ================================
+pair    55.0%            +0.744 ns    -0.338 ns    lane buffer read to the window
+                                                   register
+top     66.5% outside    -0.008 ns    -0.610 ns    ``test_mode`` from the east edge
+        the partitions                             to ``u_pair0``
+======= ================ ============ ============ ================================
+
+Hold is repaired behind the clock tree. The top's worst path crosses the die
+from the east pins to the westmost partition and is left to timing repair.
+A first trial of the clock tree and routing scripts routed both levels without
+violations (setup +0.095 ns and hold +0.060 ns at the top, on estimates from
+extraction), which is not yet a sign-off figure.
+
+Open points
+-----------
+
+- The south strip is crowded. Its rows are 66.5% full, and at placement the
+  busiest 5% of the strip is estimated at 1.35 times the horizontal routing
+  target, above the coefficient macros. The strip height follows from the
+  2.2:1 outline, so more room needs less top logic or a change of that
+  target.
+- The partition's IR drop and the top's drop from the feed points have not
+  been analysed yet.
+- The partition views are written from its placed database, so the top's
+  timing there is an estimate.

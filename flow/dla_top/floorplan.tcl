@@ -1,0 +1,168 @@
+source flow/lib/flow.tcl
+source flow/scan/scan.tcl
+source flow/dla_top/setup.tcl
+
+flow_read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+flow_read_constraints
+remove_buffers
+
+set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
+set site_width [flow_microns [$site getWidth]]
+set row_height [flow_microns [$site getHeight]]
+
+# OUTLINE
+# Four partitions and three channels of 20 um span the core, and the ring
+# with its clearances takes the margin. The die is 2.2:1.
+set partitions [flow_instances_of dla_pair]
+set partition_width [flow_microns [[[lindex $partitions 0] getMaster] getWidth]]
+set partition_height [flow_microns [[[lindex $partitions 0] getMaster] getHeight]]
+set channel [expr {ceil(20.0 / $site_width) * $site_width}]
+set margin [expr {2 * $ring_offset + 2 * $ring_width + $ring_spacing}]
+set margin_x [expr {ceil($margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($margin / $row_height) * $row_height}]
+
+set count [llength $partitions]
+set core_width [expr {$count * $partition_width + ($count - 1) * $channel}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set core_height [expr {round(($die_width / 2.2 - 2 * $margin_y) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_llx $margin_x
+set core_lly $margin_y
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+flow_make_tracks
+
+# PARTITIONS
+# West to east along the north edge of the core, all in R0.
+set partition_y [expr {$core_ury - $partition_height}]
+set x $core_llx
+foreach partition $partitions {
+  place_macro -macro_name [$partition getName] -location [list $x $partition_y] -orientation R0 -exact
+  set x [expr {$x + $partition_width + $channel}]
+}
+
+# SOUTH STRIP MACROS
+# Along the south edge in MX, so that their pins face north to the logic.
+# From the west: west logic, the two coefficient macros, capture macro A,
+# the output gap, capture macro B and the east logic. The capture macros
+# are the ones that the output flops write, so their data pins share nets
+# with out_sample. Macro A holds the lower channels.
+set block [flow_block]
+set output_nets {}
+foreach port [get_ports out_sample*] {
+  dict set output_nets [[$block findBTerm [get_name $port]] getNet] [get_name $port]
+}
+set coefficient_macros {}
+set capture_macros {}
+foreach macro [flow_instances_of RM_IHPSG13_1P_256x48_c2_bm_bist] {
+  set lowest ""
+  foreach pin [$macro getITerms] {
+    if {[dict exists $output_nets [$pin getNet]]} {
+      regexp {\[(\d+)\]} [dict get $output_nets [$pin getNet]] -> bit
+      if {$lowest eq "" || $bit < $lowest} {
+        set lowest $bit
+      }
+    }
+  }
+  if {$lowest eq ""} {
+    lappend coefficient_macros $macro
+  } else {
+    lappend capture_macros [list $lowest $macro]
+  }
+}
+set capture_macros [lmap entry [lsort -integer -index 0 $capture_macros] {lindex $entry 1}]
+set memories [concat $coefficient_macros $capture_macros]
+
+set macro_gap [expr {ceil(20.0 / $site_width) * $site_width}]
+set output_gap [expr {ceil(150.0 / $site_width) * $site_width}]
+set east_logic [expr {ceil(120.0 / $site_width) * $site_width}]
+set macro_width [flow_microns [[[lindex $memories 0] getMaster] getWidth]]
+set west_logic [expr {$core_width - 4 * $macro_width - 2 * $macro_gap - $output_gap - $east_logic}]
+if {[llength $coefficient_macros] != 2 || [llength $capture_macros] != 2 || $west_logic < 100.0} {
+  error "the south strip does not hold two coefficient and two capture macros"
+}
+set x [expr {$core_llx + floor($west_logic / $site_width) * $site_width}]
+foreach macro $memories gap [list $macro_gap $macro_gap $output_gap 0] {
+  place_macro -macro_name [$macro getName] -location [list $x $core_lly] -orientation MX -exact
+  set x [expr {$x + $macro_width + $gap}]
+}
+set output_gap_start [expr {$x - $macro_width - $output_gap}]
+set output_gap_end [expr {$x - $macro_width}]
+set east_start $x
+
+# KEEP-OUTS
+set macro_halo 10.0
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+flow_check_macros
+
+# OUTPUT FLOPS
+# The flops that drive out_* stay in the output gap beside the pins, since
+# they have only 2.6 ns after the output delay.
+set strip_top [expr {$partition_y - $macro_halo}]
+set output_region [odb::dbRegion_create $block output_gap]
+odb::dbBox_create $output_region [flow_dbu $output_gap_start] [flow_dbu $core_lly] \
+  [flow_dbu $output_gap_end] [flow_dbu $strip_top]
+set output_flops 0
+foreach port [get_ports out_*] {
+  foreach pin [[[$block findBTerm [get_name $port]] getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      $output_region addInst [$pin getInst]
+      incr output_flops
+    }
+  }
+}
+
+# PINS
+# Links enter the north edge straight above the partition pins that they
+# feed. The AXI side, the reference and the core reset come in on the west
+# edge, the aligned output and the clock leave the output gap on the south
+# edge, and the TAP and scan pins use the east edge.
+foreach port [get_ports link_*] {
+  set net [[$block findBTerm [get_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "dla_pair"} {
+      set box [$iterm getBBox]
+      set x [flow_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      place_pin -pin_name [get_name $port] -layer Metal4 -location [list $x $die_height] -force_to_die_boundary
+    }
+  }
+}
+
+proc port_names {patterns} {
+  return [lmap port [get_ports $patterns] {get_name $port}]
+}
+set_io_pin_constraint -pin_names [port_names {s_axi_* axi_clk axi_aresetn irq rst_n ref_pulse}] \
+  -region left:$core_lly-$strip_top
+set_io_pin_constraint -pin_names [port_names {out_* clk}] -region bottom:$output_gap_start-$output_gap_end
+set_io_pin_constraint -pin_names [port_names {tck tms tdi tdo trst_n test_mode scan_en scan_in* scan_out*}] \
+  -region right:$core_lly-$strip_top
+place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 40
+
+# SCAN FLOPS
+source flow/scan/swap.tcl
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set cell_area [expr {$cell_area + [flow_area_of [$inst getMaster]]}]
+  }
+}
+set macro_area [expr {[llength $memories] * [flow_area_of [[lindex $memories 0] getMaster]]}]
+set strip_area [expr {$core_width * $core_height - $count * $partition_width * $partition_height}]
+set file [open $::env(REPORTS_DIR)/1_floorplan.rpt w]
+puts $file [format "die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um" $die_width $die_height \
+  [expr {$die_width / $die_height}] $core_width $core_height]
+puts $file [format "partitions %d of %.2f x %.2f um, channels %.2f um, south strip %.2f um high" $count \
+  $partition_width $partition_height $channel [expr {$partition_y - $core_lly}]]
+puts $file [format "west logic %.2f um, output gap %.2f-%.2f um with %d output flops, east logic from %.2f um" \
+  $west_logic $output_gap_start $output_gap_end $output_flops $east_start]
+puts $file [format "top cell area %.1f um2, top macro area %.1f um2, utilization outside the partitions %.1f%%" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $strip_area}]]
+close $file
+
+flow_save 1_floorplan

@@ -1,0 +1,40 @@
+source flow/lib/flow.tcl
+source flow/scan/scan.tcl
+source flow/dla_top/setup.tcl
+flow_open 2_power
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set place_density 0.60
+
+# FIRST PLACEMENT AND SCAN CHAINS
+flow_hook pre_place
+global_placement -density $place_density -skip_io
+source flow/scan/stitch.tcl
+
+# PLACEMENT
+global_placement -density $place_density -timing_driven -routability_driven -incremental
+estimate_parasitics -placement
+
+# The links run straight from the north pins into the partitions, whose own
+# input buffers serve them. The north margin has no rows for a buffer.
+set link_nets [get_nets -of_objects [get_ports link_*]]
+set_dont_touch $link_nets
+buffer_ports -inputs -outputs
+
+# The scan enable needs a buffer tree within the fanout of 8, which repair
+# skips on a net held by case analysis, so the case is lifted for the
+# repair and read back after.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+unset_dont_touch $link_nets
+flow_read_constraints
+detailed_placement
+check_placement -verbose
+
+flow_check_supplies
+flow_check_constraints 3_place
+
+estimate_parasitics -placement
+flow_report 3_place
+flow_save 3_place
+write_verilog $::env(RESULTS_DIR)/3_place.v

@@ -1,0 +1,92 @@
+source flow/lib/flow.tcl
+source flow/dla_top/setup.tcl
+flow_open 1_floorplan
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# TopMetal2 carries power only: the ring's north and south sides and the
+# straps across the die, which land on the partitions' TopMetal1 pins and
+# on the top's own TopMetal1 straps.
+define_pdn_grid -name core -pins $supply_pin_layer
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+  -core_offsets $ring_offset
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 18.0 -extend_to_core_ring
+
+# A VDD and VSS pair also runs down the middle of each channel between the
+# partitions, which the regular TopMetal1 pitch misses.
+set partitions [flow_instances_of dla_pair]
+set partition_width [flow_microns [[[lindex $partitions 0] getMaster] getWidth]]
+set partition_pitch [flow_microns [expr {[lindex [[lindex $partitions 1] getLocation] 0] \
+  - [lindex [[lindex $partitions 0] getLocation] 0]}]]
+set channel [expr {$partition_pitch - $partition_width}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 2.0 -pitch $partition_pitch \
+  -offset [expr {$partition_width + $channel / 2 - 3.5}] -extend_to_core_ring
+
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 30.0 -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM GRID
+# The straps are kept sparse: over the macros Metal5 is the only layer left
+# for signals running east to west.
+define_pdn_grid -name memories -macro -cells RM_IHPSG13_1P_256x48_c2_bm_bist -grid_over_boundary
+add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -pitch 60.0 -offset 10.0
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+
+# PARTITIONS
+# Their supply pins are TopMetal1 straps, and the top only adds the vias
+# from its TopMetal2 straps.
+define_pdn_grid -name partitions -macro -cells dla_pair -grid_over_boundary
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+flow_check_supplies
+
+# FEED POINTS
+# Each rail is fed at five TopMetal2 taps on its ring: at 1/6, 1/2 and 5/6
+# of the width on the north side and at 1/4 and 3/4 on the south side. The
+# list is written in the form that the IR analysis takes as its sources.
+set die [[flow_block] getDieArea]
+set width [flow_microns [$die dx]]
+set file [open $::env(REPORTS_DIR)/feed_points.rpt w]
+foreach net_name {VDD VSS} {
+  set north ""
+  set south ""
+  foreach swire [[[flow_block] findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getWireShapeType] ne "RING" || [[$shape getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      set y [flow_microns [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+      if {$north eq "" || $y > $north} {
+        set north $y
+      }
+      if {$south eq "" || $y < $south} {
+        set south $y
+      }
+    }
+  }
+  set points {}
+  foreach share {0.1666667 0.5 0.8333333} {
+    lappend points [format {["TopMetal2", %.2f, %.2f]} [expr {$share * $width}] $north]
+  }
+  foreach share {0.25 0.75} {
+    lappend points [format {["TopMetal2", %.2f, %.2f]} [expr {$share * $width}] $south]
+  }
+  puts $file "sources.$net_name = \[[join $points {, }]\]"
+}
+close $file
+
+flow_save 2_power

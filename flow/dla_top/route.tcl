@@ -1,0 +1,76 @@
+source flow/lib/flow.tcl
+source flow/dla_top/setup.tcl
+set corners {slow fast}
+flow_open 4_clock
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# PARTITION ANTENNAS
+# The partition abstracts carry no antenna figures, so a wire of the top
+# that ends on a partition pin is unprotected. A diode goes beside every
+# partition input and beside every gate that a partition output drives.
+set block [flow_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach partition [flow_instances_of dla_pair] {
+  foreach pin [$partition getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$pin isInputSignal]} {
+      set targets [list $pin]
+    } else {
+      set targets {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend targets $load
+        }
+      }
+    }
+    foreach target $targets {
+      set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
+      [$diode findITerm A] connect $net
+      set box [$target getBBox]
+      $diode setLocation [$box xMin] [$box yMin]
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+}
+puts "antenna diodes at partition pins: $diodes"
+global_connect
+detailed_placement
+
+# GLOBAL ROUTE
+# The south strip is crowded east to west, and over the macros only Metal5
+# runs that way, so Metal3 keeps more of its capacity than in a partition.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
+flow_hook pre_route
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_route.congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 30
+
+# FILL AND DETAILED ROUTE
+# Filler only: the kit's decap cells break Metal1 spacing (M1.b).
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route.drc.rpt \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+check_antennas -report_file $::env(REPORTS_DIR)/5_route.antenna.rpt
+
+# The router's patches are lost in extraction, so the database is written
+# first.
+flow_save 5_route
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_route.spef
+flow_report 5_route

@@ -1,0 +1,107 @@
+# PHYSICAL FLOW
+# Each stage reads the database of the one before and saves its own, so make
+# restarts at the first stage whose script or input changed.
+
+# The tool itself comes from tools/tools.mk, which is read first.
+PNR ?= $(error PNR is not set: read tools/tools.mk before flow/flow.mk)
+PNR_ROOT ?= build/pnr
+PNR_THREADS ?= $(or $(TOOL_THREADS),4)
+PNR_CPUS ?= 0-3
+SYNTH_ROOT ?= build/synth
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+NETLIST_dla_pair ?= $(SYNTH_ROOT)/dla_pair/dla_pair.v
+NETLIST_dla_top ?= $(SYNTH_ROOT)/dla_top/dla_top.v
+SDC_dla_pair ?= constraints/dla_pair.flow.sdc
+SDC_dla_top ?= constraints/dla_top.flow.sdc
+
+# The flow's constraints source the level's other files.
+PNR_CONSTRAINTS_dla_pair := $(SDC_dla_pair) $(wildcard constraints/dla_pair.*.sdc) constraints/electrical.sdc
+PNR_CONSTRAINTS_dla_top := $(SDC_dla_top) $(wildcard constraints/dla_top.*.sdc) constraints/electrical.sdc
+
+PNR_LIBRARY := flow/lib/flow.tcl
+PNR_SCAN := flow/scan/scan.tcl flow/scan/swap.tcl flow/scan/stitch.tcl
+
+# $(call pnr_run,DESIGN,SCRIPT,LOG[,MORE_VARIABLES])
+define pnr_run
+	@mkdir -p $(PNR_ROOT)/$(1)/logs $(PNR_ROOT)/$(1)/reports
+	$(4) DESIGN_NAME=$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PNR_ROOT=$(PNR_ROOT) \
+	RESULTS_DIR=$(PNR_ROOT)/$(1) REPORTS_DIR=$(PNR_ROOT)/$(1)/reports \
+	taskset -c $(PNR_CPUS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) \
+	  -log $(PNR_ROOT)/$(1)/logs/$(3).log $(2)
+endef
+
+# STAGES OF ONE LEVEL
+# $(call pnr_level,DESIGN,VIEWS_FOR_ONE_CORNER,VIEWS_FOR_TWO_CORNERS)
+define pnr_level
+# A constraint that names an object missing from the netlist fails the run.
+$(PNR_ROOT)/$(1)/1_floorplan.odb: flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(PNR_LIBRARY) $(PNR_SCAN) $(NETLIST_$(1)) $(PNR_CONSTRAINTS_$(1)) $(2)
+	$$(call pnr_run,$(1),flow/$(1)/floorplan.tcl,1_floorplan)
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(PNR_ROOT)/$(1)/logs/1_floorplan.log; then \
+	  rm -f $$@; echo "$(1): a constraint matches nothing"; exit 1; fi
+
+$(PNR_ROOT)/$(1)/2_power.odb: $(PNR_ROOT)/$(1)/1_floorplan.odb flow/$(1)/power.tcl
+	$$(call pnr_run,$(1),flow/$(1)/power.tcl,2_power)
+
+$(PNR_ROOT)/$(1)/3_place.odb: $(PNR_ROOT)/$(1)/2_power.odb flow/$(1)/place.tcl
+	$$(call pnr_run,$(1),flow/$(1)/place.tcl,3_place)
+
+$(PNR_ROOT)/$(1)/4_clock.odb: $(PNR_ROOT)/$(1)/3_place.odb flow/$(1)/clock.tcl $(3)
+	$$(call pnr_run,$(1),flow/$(1)/clock.tcl,4_clock)
+
+$(PNR_ROOT)/$(1)/5_route.odb: $(PNR_ROOT)/$(1)/4_clock.odb flow/$(1)/route.tcl
+	$$(call pnr_run,$(1),flow/$(1)/route.tcl,5_route)
+
+$(PNR_ROOT)/$(1)/6_eco.odb: $(PNR_ROOT)/$(1)/5_route.odb flow/$(1)/eco.tcl
+	$$(call pnr_run,$(1),flow/$(1)/eco.tcl,6_eco)
+
+.PHONY: $(1)-floorplan $(1)-power $(1)-place $(1)-clock $(1)-route $(1)-eco
+$(1)-floorplan: $(PNR_ROOT)/$(1)/1_floorplan.odb
+$(1)-power: $(PNR_ROOT)/$(1)/2_power.odb
+$(1)-place: $(PNR_ROOT)/$(1)/3_place.odb
+$(1)-clock: $(PNR_ROOT)/$(1)/4_clock.odb
+$(1)-route: $(PNR_ROOT)/$(1)/5_route.odb
+$(1)-eco: $(PNR_ROOT)/$(1)/6_eco.odb
+endef
+
+# PARTITION VIEWS FOR THE TOP
+# The top places the partition from its abstract and timing model. Until the
+# partition is routed they come from its placed database.
+ABSTRACT_STAGE ?= 3_place
+PAIR_VIEWS := $(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_slow.lib
+
+$(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_slow.lib &: $(PNR_ROOT)/dla_pair/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
+	$(call pnr_run,dla_pair,flow/lib/abstract.tcl,abstract_slow,ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=slow)
+
+$(PNR_ROOT)/dla_pair/dla_pair_%.lib: $(PNR_ROOT)/dla_pair/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
+	$(call pnr_run,dla_pair,flow/lib/abstract.tcl,abstract_$*,ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=$*)
+
+$(eval $(call pnr_level,dla_pair,))
+$(eval $(call pnr_level,dla_top,$(PAIR_VIEWS),$(PNR_ROOT)/dla_pair/dla_pair_fast.lib))
+
+.PHONY: pnr-place pnr-check pnr-picture dla_pair-abstract
+dla_pair-abstract: $(PAIR_VIEWS) $(PNR_ROOT)/dla_pair/dla_pair_typ.lib $(PNR_ROOT)/dla_pair/dla_pair_fast.lib
+pnr-place: dla_pair-place dla_top-place
+
+# CHECKS AND PICTURES
+# The floorplan check must also turn down the bad floorplan kept as a case.
+PNR_VIEW_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+PNR_CHECK := PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) python3 scripts/check_floorplan.py
+OPENROAD ?= openroad
+
+pnr-check: $(PNR_ROOT)/dla_pair/3_place.odb $(PNR_ROOT)/dla_top/3_place.odb
+	$(PNR_CHECK) dla_pair $(PNR_ROOT)/dla_pair
+	$(PNR_CHECK) dla_top $(PNR_ROOT)/dla_top --lef $(PNR_ROOT)/dla_pair/dla_pair.lef
+	@if $(PNR_CHECK) dla_pair tests/cases/floorplan_bad > /dev/null; then \
+	  echo "the floorplan check passed tests/cases/floorplan_bad"; exit 1; fi
+	@echo "tests/cases/floorplan_bad fails the floorplan check, as it must"
+
+$(PNR_ROOT)/dla_top/layout.png: PNR_PICTURE_LEFS = $(PNR_ROOT)/dla_pair/dla_pair.lef
+$(PNR_ROOT)/%/layout.png: $(PNR_ROOT)/%/3_place.odb scripts/render_layout.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR_ROOT)/$*/3_place.def LAYOUT_IMAGE=$@ LAYOUT_WIDTH=1600 \
+	LAYOUT_LEFS="$(PNR_VIEW_LEFS) $(PNR_PICTURE_LEFS)" $(OPENROAD) -exit -no_splash scripts/render_layout.tcl
+
+pnr-picture: $(PNR_ROOT)/dla_pair/layout.png $(PNR_ROOT)/dla_top/layout.png

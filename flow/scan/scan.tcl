@@ -1,0 +1,105 @@
+# SCAN TWINS
+# Plain flops and the scan flops that replace them. The pins they share keep
+# their names, so that a swap only adds SCD and SCE.
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+proc scan_is_scan_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
+}
+
+# CLOCK TRACE
+# Follows a clock pin back through buffers, inverters, clock gates and the
+# functional leg (A0) of clock muxes to the port it comes from. Returns the
+# port, whether the edge is inverted, and whether a mux was passed.
+proc scan_clock_root {iterm} {
+  set inverted 0
+  set muxed 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inverted $muxed]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_inv_* {
+        set inverted [expr {!$inverted}]
+        set input A
+      }
+      sg13g2_buf_* - sg13g2_dlygate* {
+        set input A
+      }
+      sg13g2_slgcp_* - sg13g2_lgcp_* {
+        set input CLK
+      }
+      sg13g2_mux2_* {
+        set muxed 1
+        set input A0
+      }
+      default {
+        break
+      }
+    }
+    set net [[$inst findITerm $input] getNet]
+  }
+  return [list "" $inverted $muxed]
+}
+
+# Flops that stay off the chains: those clocked straight from an excluded
+# port such as the TAP clock, with no test mux on the way.
+proc scan_is_excluded {inst} {
+  lassign [scan_clock_root [$inst findITerm CLK]] root inverted muxed
+  return [expr {!$muxed && $root in $::scan_excluded_clocks}]
+}
+
+# PLAN
+# Pairs of instance and scan master for every flop that the swap replaces.
+proc scan_plan {} {
+  set plan {}
+  foreach inst [[flow_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::scan_twins $master] || [scan_is_excluded $inst]} {
+      continue
+    }
+    lappend plan $inst [dict get $::scan_twins $master]
+  }
+  return $plan
+}
+
+# Cell area of the design as it will stand after the swap.
+proc scan_planned_cell_area {} {
+  set db [ord::get_db]
+  set area 0.0
+  set swapped [dict create]
+  foreach {inst twin} [scan_plan] {
+    dict set swapped [$inst getName] $twin
+  }
+  foreach inst [[flow_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[dict exists $swapped [$inst getName]]} {
+      set master [$db findMaster [dict get $swapped [$inst getName]]]
+    }
+    set area [expr {$area + [flow_area_of $master]}]
+  }
+  return $area
+}
