@@ -23,7 +23,11 @@ Port            Period    Use
 =============== ========= ======================================================
 
 Each reset is asserted asynchronously and released through a synchronizer in
-its own clock domain. The minimum assertion lengths are:
+its own clock domain. In scan shift (``test_mode`` = 1) the synchronizers are
+clocked by ``tck`` and stay off the scan chains, so ``rst_n`` and
+``axi_aresetn`` must be held high there; the synchronizers then keep every
+register out of reset from the second ``tck`` edge on. The minimum assertion
+lengths are:
 
 =============== ================ ==================================================
 Reset           Minimum length   Reason
@@ -107,7 +111,7 @@ Port                             Dir   Edge    Function
 Partition ports (``dla_pair``)
 ------------------------------
 
-Every input but ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and ``scan_in``
+Every input but ``clk``, ``rst_n``, ``scan_en`` and ``scan_in``
 is registered inside the partition before use, and every output leaves from a
 register. Channel 0 of a partition is bits 11:0 of its sample buses, channel 1
 bits 23:12.
@@ -116,7 +120,7 @@ bits 23:12.
 Port                         Dir   Function
 ============================ ===== ========================================================
 ``clk``, ``rst_n``           in    core clock after the root gate, core reset
-``test_mode``, ``scan_en``   in    test controls
+``scan_en``                  in    scan shift enable
 ``scan_in[3:0]``             in    scan chains
 ``scan_out[3:0]``            out
 ``link_sample[23:0]``,       in    the two links (north edge)
@@ -131,8 +135,7 @@ Port                         Dir   Function
 ``coef_valid``               in    one-cycle load of a shadow set
 ``coef_select``              in    channel of the pair that ``coef_valid`` loads
 ``coef_offset[2:0]``         in    integer offset D
-``coef_phase[7:0]``          in    phase p
-``coef_taps[95:0]``          in    tap k at bits 12k+11:12k, Q2.10
+``coef_taps[95:0]``          in    tap k at bits 12k+11:12k, Q2.10, for the phase in use
 ``coef_commit``              in    one-cycle switch of both channels to their shadow sets
 ``out_sample[23:0]``         out   partition output register
 ``out_valid[1:0]``           out
@@ -210,7 +213,7 @@ of each phase are zero.
 Latency. A sample taken from the link pins at a ``clk`` edge t is the centre
 of the interpolation in the output that leaves on ``out_sample`` after edge
 t + R + 7 + D + TAPS/2 - 1 + p/256, where TAPS/2 is exact (3.5 for TAPS = 7).
-With TAPS = 7 that is 9.5 cycles beyond R and D + p/256, at most 10 for every
+With TAPS = 8 that is 10 cycles beyond R and D + p/256, at most 10 for every
 TAPS from 4 to 8, and the same on every channel. The first output whose whole
 window holds the marker's sample and later ones leaves after edge
 t + R + 7 + D + TAPS - 1. A reference pulse sampled at edge t reaches every

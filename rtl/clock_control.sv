@@ -40,14 +40,12 @@ module clock_control (
   reset_sync u_core_reset (
     .clk       (core_root_clk),
     .rst_in_n  (rst_n),
-    .test_mode (test_mode),
     .rst_out_n (core_rst_n)
   );
 
   reset_sync u_axi_reset (
     .clk       (axi_root_clk),
     .rst_in_n  (axi_aresetn),
-    .test_mode (test_mode),
     .rst_out_n (axi_rst_n)
   );
 

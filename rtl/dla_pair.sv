@@ -4,7 +4,6 @@ module dla_pair
 (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          test_mode,
   input  logic                          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]                    scan_in,          // chains are stitched after placement
@@ -23,7 +22,6 @@ module dla_pair
   input  logic                          coef_select,
   input  logic [OFFSET_BITS-1:0]        coef_offset,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [PHASE_BITS-1:0]         coef_phase,       // carried by the taps themselves
   input  logic [TAP_BUS_BITS-1:0]       coef_taps,        // taps TAPS and up are not used
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                          coef_commit,
@@ -49,7 +47,6 @@ module dla_pair
   reset_sync u_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
-    .test_mode (test_mode),
     .rst_out_n (reset_n)
   );
 

@@ -2,7 +2,7 @@
 package dla_pkg;
 
   // FILTER
-  localparam int TAPS = 7;               // taps in use, 4 to 8
+  localparam int TAPS = 8;               // taps in use, 4 to 8
   localparam int BANK_TAPS = 8;          // taps stored per phase in the coefficient bank
   localparam int LINE_LENGTH = TAPS + 7; // delay line: window of TAPS at offsets 0 to 7
   localparam int SAMPLE_BITS = 12;

@@ -344,7 +344,6 @@ module dla_top (
   logic [3:0]  coef_valid;
   logic        coef_select;
   logic [2:0]  coef_offset;
-  logic [7:0]  coef_phase;
   logic [95:0] coef_taps;
   logic [3:0]  coef_commit;
 
@@ -367,7 +366,6 @@ module dla_top (
     .coef_valid      (coef_valid),
     .coef_select     (coef_select),
     .coef_offset     (coef_offset),
-    .coef_phase      (coef_phase),
     .coef_taps       (coef_taps),
     .coef_commit     (coef_commit)
   );
@@ -387,7 +385,6 @@ module dla_top (
   dla_pair u_pair0 (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[3:0]),
     .scan_out           (scan_out[3:0]),
@@ -403,7 +400,6 @@ module dla_top (
     .coef_valid         (coef_valid[0]),
     .coef_select        (coef_select),
     .coef_offset        (coef_offset),
-    .coef_phase         (coef_phase),
     .coef_taps          (coef_taps),
     .coef_commit        (coef_commit[0]),
     .out_sample         (pair_sample[23:0]),
@@ -423,7 +419,6 @@ module dla_top (
   dla_pair u_pair1 (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[7:4]),
     .scan_out           (scan_out[7:4]),
@@ -439,7 +434,6 @@ module dla_top (
     .coef_valid         (coef_valid[1]),
     .coef_select        (coef_select),
     .coef_offset        (coef_offset),
-    .coef_phase         (coef_phase),
     .coef_taps          (coef_taps),
     .coef_commit        (coef_commit[1]),
     .out_sample         (pair_sample[47:24]),
@@ -459,7 +453,6 @@ module dla_top (
   dla_pair u_pair2 (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[11:8]),
     .scan_out           (scan_out[11:8]),
@@ -475,7 +468,6 @@ module dla_top (
     .coef_valid         (coef_valid[2]),
     .coef_select        (coef_select),
     .coef_offset        (coef_offset),
-    .coef_phase         (coef_phase),
     .coef_taps          (coef_taps),
     .coef_commit        (coef_commit[2]),
     .out_sample         (pair_sample[71:48]),
@@ -495,7 +487,6 @@ module dla_top (
   dla_pair u_pair3 (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
-    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[15:12]),
     .scan_out           (scan_out[15:12]),
@@ -511,7 +502,6 @@ module dla_top (
     .coef_valid         (coef_valid[3]),
     .coef_select        (coef_select),
     .coef_offset        (coef_offset),
-    .coef_phase         (coef_phase),
     .coef_taps          (coef_taps),
     .coef_commit        (coef_commit[3]),
     .out_sample         (pair_sample[95:72]),

@@ -1,24 +1,20 @@
-// Reset synchronizer: asserts at once, releases two clock edges later, held inactive in test mode.
+// Reset synchronizer: asserts at once and releases two clock edges later.
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic test_mode,
   output logic rst_out_n
 );
 
   logic stage_1;
-  logic stage_2;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage_1 <= 1'b0;
-      stage_2 <= 1'b0;
+      rst_out_n <= 1'b0;
     end else begin
       stage_1 <= 1'b1;
-      stage_2 <= stage_1;
+      rst_out_n <= stage_1;
     end
   end
-
-  assign rst_out_n = stage_2 | test_mode;
 
 endmodule

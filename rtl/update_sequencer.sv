@@ -24,7 +24,6 @@ module update_sequencer (
   output logic [3:0]  coef_valid,
   output logic        coef_select,
   output logic [2:0]  coef_offset,
-  output logic [7:0]  coef_phase,
   output logic [95:0] coef_taps,
   output logic [3:0]  coef_commit          // one register per partition, all set on one edge
 );
@@ -138,7 +137,6 @@ module update_sequencer (
       coef_valid <= 4'd0;
       coef_select <= 1'b0;
       coef_offset <= 3'd0;
-      coef_phase <= 8'd0;
       coef_taps <= 96'd0;
     end else begin
       coef_valid <= 4'd0;
@@ -149,7 +147,6 @@ module update_sequencer (
         coef_valid[load_channel[2:1]] <= 1'b1;
         coef_select <= load_channel[0];
         coef_offset <= snapshot[load_channel][10:8];
-        coef_phase <= snapshot[load_channel][7:0];
         coef_taps <= bank_rdata;
       end
     end
