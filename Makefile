@@ -1,0 +1,121 @@
+include tools/tools.mk
+
+SYNTH_ROOT := build/synth
+SIGNOFF_ROOT := build/signoff
+SDC_dla_pair := constraints/dla_pair.flow.sdc
+SDC_dla_top := constraints/dla_top.flow.sdc
+include flow/flow.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# SOURCES
+# The design files give the RTL of each level, in reading order.
+design_files = $(shell python3 -c 'import functools, json, sys; print(" ".join(functools.reduce(dict.get, sys.argv[2].split("."), json.load(open(sys.argv[1])))))' $(1) $(2))
+PAIR_RTL := $(call design_files,designs/dla_pair.json,files)
+TOP_RTL := $(call design_files,design.json,files)
+PAIR_SDC := $(wildcard constraints/dla_pair.*.sdc) constraints/electrical.sdc
+TOP_SDC := $(wildcard constraints/dla_top.*.sdc) constraints/electrical.sdc
+
+.PHONY: all synth synth-pair synth-top bench check check-pair check-top eqcheck-pair early early-pair early-top ci
+
+all: synth
+
+# SYNTHESIS
+# The partition is built on its own; the top keeps dla_pair as a black box
+# with the ports of its RTL. A constraint that the synthesis can't apply
+# fails the run.
+synth: synth-pair synth-top
+synth-pair: $(SYNTH_ROOT)/dla_pair/dla_pair.v
+synth-top: $(SYNTH_ROOT)/dla_top/dla_top.v
+
+$(SYNTH_ROOT)/dla_pair/dla_pair.v: $(PAIR_RTL) $(PAIR_SDC) $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	$(call synth_run,dla_pair,$(@D),constraints/dla_pair.func.sdc,,$(PAIR_RTL),$(@D)/synth.log)
+	cat $(@D)/counts.rpt
+
+$(SYNTH_ROOT)/dla_top/dla_top.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	$(call synth_run,dla_top,$(@D),constraints/dla_top.func.sdc,dla_pair,$(TOP_RTL),$(@D)/synth.log)
+	cat $(@D)/counts.rpt
+
+# TESTBENCH
+# Every run that design.json lists, on the RTL, in the simulator. The kit's
+# SRAM models and the bench's own models of the two hand-placed cells stand
+# in for the kit cells.
+BENCH_FILES := $(TOP_RTL) $(call design_files,design.json,bench.files)
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.lstrip("+").replace(" +", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_MODELS := $(wildcard tb/models/*.v) \
+	$(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+BENCH_ROOT := build/sim
+
+bench:
+	@rm -rf $(BENCH_ROOT)
+	@mkdir -p $(BENCH_ROOT)
+	for run in $(BENCH_RUNS); do \
+	  $(call sim_run,dla_tb,1,$(BENCH_MODELS) $(BENCH_FILES) +$${run//,/ +}) > $(BENCH_ROOT)/$$run.log 2>&1 || true; \
+	  echo "$$run: $$(tail -1 $(BENCH_ROOT)/$$run.log)"; \
+	done
+	! grep -L 'BENCH PASS' $(BENCH_ROOT)/*.log | grep .
+
+# SIGN-OFF OF THE SOURCES
+check: check-pair check-top
+check-pair:
+	signoff run signoff/dla_pair.toml --only lock,design,bench -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_pair.check
+check-top:
+	signoff run signoff/dla_top.toml --only lock,design,bench -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_top.check
+
+# EQUIVALENCE
+# Proves a netlist of the partition equal to its RTL: by default the
+# synthesized one, in CI the placed one with its scan chains. The chains
+# drive scan_out, which the RTL ties low, so the reference leaves scan_out
+# out and the netlist's copy keeps it as an inner wire.
+EQUIV_NETLIST ?= $(SYNTH_ROOT)/dla_pair/dla_pair.v
+EQUIV_DIR := $(SYNTH_ROOT)/dla_pair/eqcheck
+PAIR_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+
+eqcheck-pair: $(SYNTH_ROOT)/dla_pair/dla_pair.v $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call equiv_unscan,$(EQUIV_NETLIST),$(EQUIV_DIR)/in/netlist.v)
+	cp -r $(SYNTH_ROOT)/dla_pair/hints $(EQUIV_DIR)/in/hints
+	$(call equiv_reference,dla_pair,$(PAIR_LIBERTY),scan_out,$(PAIR_RTL),$(EQUIV_DIR)/in/reference.v)
+	$(call equiv_run,$(EQUIV_DIR),$(EQUIV_JOB_dla_pair),$(KIT))
+
+# EARLY SIGN-OFF
+# Constraints and taps of each level before routing. The top is judged with
+# the partition's timing views where all three corners exist, else without
+# the partition's arcs.
+EARLY_dla_pair ?= $(SYNTH_ROOT)/dla_pair/dla_pair.v
+EARLY_dla_top ?= $(SYNTH_ROOT)/dla_top/dla_top.v
+PAIR_VIEWS_DIR := $(PNR_ROOT)/dla_pair
+PAIR_VIEWS_BUILT := $(and $(wildcard $(PAIR_VIEWS_DIR)/dla_pair_slow.lib),$(wildcard $(PAIR_VIEWS_DIR)/dla_pair_typ.lib),$(wildcard $(PAIR_VIEWS_DIR)/dla_pair_fast.lib))
+EARLY_PAIR_VIEWS := $(if $(PAIR_VIEWS_BUILT),$(PAIR_VIEWS_DIR),$(SYNTH_ROOT)/dla_top)
+
+early: early-pair early-top
+early-pair: $(EARLY_dla_pair)
+	signoff run signoff/dla_pair.toml --early $(EARLY_dla_pair) -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_pair.early
+early-top: $(EARLY_dla_top)
+	signoff run signoff/dla_top.toml -D pair_views=$(EARLY_PAIR_VIEWS) --early $(EARLY_dla_top) -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_top.early
+
+# CONTINUOUS INTEGRATION
+# Sign-off checks of the sources in CI, one list per level. Mutants run on
+# the partition, whose bench passes. The top adds them once the mutant
+# reader takes rtl/update_sequencer.sv (its snapshot resets inside a loop).
+CI_CHECKS_dla_pair ?= lock,design,bench,mutants
+CI_CHECKS_dla_top ?= lock,design,bench
+
+ci:
+	signoff run signoff/dla_top.toml --only $(CI_CHECKS_dla_top) -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_top.check
+	signoff run signoff/dla_pair.toml --only $(CI_CHECKS_dla_pair) -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_pair.check
+	$(MAKE) synth
+	$(MAKE) pnr-check
+	$(MAKE) eqcheck-pair EQUIV_NETLIST=$(PNR_ROOT)/dla_pair/3_place.v
+	$(MAKE) dla_pair-abstract
+	$(MAKE) early-pair EARLY_dla_pair=$(PNR_ROOT)/dla_pair/3_place.def
+	$(MAKE) early-top EARLY_dla_top=$(PNR_ROOT)/dla_top/3_place.def

@@ -1,0 +1,18 @@
+set constraints [file dirname [info script]]
+
+# CLOCKS
+create_clock -name clk -period 7.5 [get_ports clk]
+set_clock_uncertainty -setup 0.225 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+source $constraints/electrical.sdc
+source $constraints/dla_pair.core.sdc
+source $constraints/dla_pair.reset.sdc
+
+# TEST CONTROLS
+# Layout times scan_en as data, so that the scan paths get setup and hold
+# repair at the core clock. It comes from a top port on the east edge, like
+# the scan inputs.
+set test_controls [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 4.3 $test_controls
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 $test_controls

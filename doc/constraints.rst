@@ -1,0 +1,208 @@
+Constraints
+===========
+
+Kerguelen-DLA is timed in three modes at both levels, ``dla_top`` and the
+partition ``dla_pair``. Each mode has its own SDC, which sets the mode's
+clocks and test controls and then reads the parts that are shared, one per
+clock and interface. The same files serve synthesis, the layout flow and
+sign-off, so that every tool sees one set of budgets.
+
+Clocks and modes
+----------------
+
+=========== ================ ======== ================= ==================================
+Clock       Source           Period   Setup / hold      Modes
+=========== ================ ======== ================= ==================================
+``clk``     port ``clk``     7.5 ns   0.225 / 0.05 ns   func, bist
+``axi_clk`` port ``axi_clk`` 15 ns    0.45 / 0.05 ns    func, bist, generated from ``clk``
+``tck``     port ``tck``     40 ns    1.2 / 0.05 ns     every mode at the top; shift in
+                                                        the partition, on its ``clk`` port
+=========== ================ ======== ================= ==================================
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. ``axi_clk``
+is a generated clock of ``clk`` (divide by 2) defined on its own port,
+because the chip's divider drives the block and the AXI master with the same
+clock and phase. The divider lies outside the block, so the timer warns that
+no path leads from ``clk`` to that port and counts the AXI clock's latency
+from its own pin, which is what the boundary needs. Cells and nets are
+derated by 5% early and late.
+
+======= ============= =========== ==================================================
+Mode    ``test_mode`` ``scan_en`` Clocks
+======= ============= =========== ==================================================
+func    0             0           ``clk``, ``axi_clk``, ``tck``
+bist    0             0           as func; the March engines run at speed
+shift   1             1           ``tck`` only; the test clock muxes select it
+======= ============= =========== ==================================================
+
+The bist SDC reads the func SDC. Memory BIST runs on the functional clocks
+with both test controls low, and the macros' Liberty has no arcs that depend
+on ``*_BIST_EN``, so there is nothing to set apart.
+
+============================= =====================================================
+File                          Contents
+============================= =====================================================
+``dla_top.clocks.sdc``        ``clk``, ``axi_clk`` and ``tck``
+``dla_top.func.sdc``          clocks and test controls of func, then the parts
+``dla_top.bist.sdc``          func
+``dla_top.shift.sdc``         ``tck``, test controls of shift, shift port budgets
+``dla_top.core.sdc``          links, reference, AXI4-Lite, aligned output, scan
+                              ports outside shift, memory BIST crossings
+``dla_top.tap.sdc``           TAP ports
+``dla_top.resets.sdc``        the three asynchronous resets
+``dla_top.flow.sdc``          layout: func clocks with the test controls free
+``dla_pair.func.sdc``         clock and test controls of func, then the parts
+``dla_pair.bist.sdc``         func
+``dla_pair.shift.sdc``        ``tck`` on ``clk``, shift port budgets
+``dla_pair.core.sdc``         port budgets against ``clk``
+``dla_pair.reset.sdc``        the partition's reset input
+``dla_pair.flow.sdc``         layout: func clock with the test controls free
+``electrical.sdc``            drivers, loads and derates of both levels
+============================= =====================================================
+
+Drivers and loads
+-----------------
+
+The limits give no driver or load for any port, so we chose one pair for
+both levels. Every input, clock ports included, is driven by
+``sg13g2_buf_4``. At the top it stands for the last repeater of the chip's
+wiring, and in the partition for the last repeater that the top puts on a
+long net. Every output drives 20 fF: about 100 um of wire to the next
+repeater at the flow's 0.173 fF/um (17 fF) plus that repeater's input
+(``sg13g2_buf_4``, 3.5 fF). The flow writes the partition's timing views
+with the drivers left out, because a timing model counts the driving cell
+into every arc.
+
+Port budgets of the top
+-----------------------
+
+All budgets count from the mean clock arrival at the registers
+(``at_mean_arrival``), and every minimum is 0.
+
+================================ ========= ======= ======= ==============================
+Ports                            Clock     Input   Output  Source
+================================ ========= ======= ======= ==============================
+``link_*``                       clk       3.4 ns          specification
+``ref_pulse``                    clk       3.75 ns         specification
+``s_axi_*``                      axi_clk   6 ns    6 ns    specification
+``irq``                          axi_clk           6 ns    chosen, as the AXI outputs
+``out_*``                        clk               4.9 ns  specification
+``scan_in*``, ``scan_out*``      clk       2 ns    2 ns    chosen, func and bist
+``tms``, ``tdi``                 tck fall  5 ns            chosen
+``tdo``                          tck               5 ns    chosen
+every port but the TAP's, shift  tck       10 ns   10 ns   chosen
+================================ ========= ======= ======= ==============================
+
+We chose the remaining budgets as follows.
+
+* ``irq`` is a level on ``axi_clk`` that goes to the same interrupt
+  controller as the AXI responses, so it takes their 6 ns.
+* The tester changes ``tms`` and ``tdi`` on the falling edge of ``tck`` and
+  reads ``tdo`` on the rising edge, as IEEE 1149.1 intends. 5 ns on each side
+  covers the board and the tester, and leaves the TAP at least 13 ns.
+* In shift the tester drives every input up to 10 ns after the rising edge of
+  ``tck`` and samples every output 10 ns before the next one. That is a
+  quarter of the period each way, which any production tester meets.
+* Outside shift the scan chains carry functional data and end on the scan
+  ports, which nothing reads then. We time them against ``clk`` with a quarter
+  of the period rather than cut them, so that no endpoint is left untimed and
+  no exception is needed.
+
+Port budgets of the partition
+-----------------------------
+
+The partition's budgets follow from the top's and from the floorplan. We
+measured the slow-corner delay of a repeated wire with ``sg13g2_buf_4``
+every 500 um: 0.30 ns a stage for the load and about 0.05 ns for the wire's
+resistance (2.07 ohm/um, 0.173 fF/um), so 0.70 ns/mm, or 0.74 ns/mm with the
+5% late derate. The other figures are:
+
+* clock to output of a top flop, 0.55 ns at slow, 0.58 ns derated;
+* setup of ``sg13g2_dfrbpq_1`` at the slow corner, about 0.25 ns;
+* 0.3 ns for the spread of port registers around the mean arrival, which the
+  clock check allows and the top's tree must hold;
+* the top's port buffer and the 50 um from the top's north pins to the
+  partition's, 0.2 ns.
+
+========================================= ====================================== =========
+Ports                                     Derivation                             Budget
+========================================= ====================================== =========
+``link_*``, func and bist                 3.4 + 0.2                              3.6 ns
+``link_*``, shift                         10 + 0.2                               10.2 ns
+``ref_pulse``, ``cfg_*``, ``coef_*``,     0.58 + 3 mm x 0.74 + 0.3 = 3.09        3.1 ns
+``bist_run``
+``out_*``                                 2.2 mm x 0.74 + 0.25 + 0.3 = 2.18      2.2 ns
+``sts_*``, ``bist_done``, ``bist_fail``   3 mm x 0.74 + 0.25 + 0.3 = 2.77        2.8 ns
+``scan_in*``, ``scan_out*``, func, bist   2 + 3 mm x 0.74 = 4.22                 4.3 ns
+``scan_in*``, ``scan_out*``, shift        10 + 3 mm x 0.74 = 12.22               12.3 ns
+``test_mode``, ``scan_en``, layout only   2 + 3 mm x 0.74 = 4.22                 4.3 ns
+========================================= ====================================== =========
+
+Inputs from top registers leave the partition 4.2 ns for its input buffer
+and the register at the pin, and ``out_*`` leave it 5.1 ns for clock to
+output and the output buffer. In shift the top's own flops shift on ``tck``,
+so the register-to-register budgets stay as in func; only the links and the
+scan ports come straight from top ports that the tester drives. The farthest
+source of the scan ports is the east edge of the top, about 3 mm from the
+south edge of ``u_pair0``.
+
+Exceptions
+----------
+
+Every exception has its reason beside it in the SDC. They are:
+
+========================================= ===================================================
+Exception                                 Reason
+========================================= ===================================================
+case analysis on ``test_mode`` and        sets the mode; each value is taken in some mode
+``scan_en`` (every mode SDC)
+``set_max_delay -ignore_clock_latency``   asynchronous inputs: one period of their domain
+and ``set_false_path -hold`` from         (7.5 ns and 15 ns), half a ``tck`` period for
+``rst_n``, ``axi_aresetn``, ``trst_n``    ``trst_n`` because part of the TAP takes the
+                                          falling edge, and 4.0 ns for the partition's
+                                          ``rst_n`` (the cycle less the top's 3.1 ns)
+the same pair from ``tck`` to             BIST run request into the core synchronizer
+``u_mbist_controller.u_request_sync``
+the same pair from ``clk`` to             BIST done and refused into the TAP synchronizers
+``u_tap.u_done_sync``,
+``u_tap.u_refused_sync``
+the same pair from ``clk`` to             fail flags, held while done is high and read
+``u_tap.dr_shift``                        only behind the synchronized done
+``set_disable_timing`` of the ``tck``     the timer keeps a mux leg open whatever its
+legs (A1 to X) of the two test clock      select holds, so ``tck`` would reach every core
+muxes (func, bist, layout)                and AXI flop beside the functional clocks
+case analysis on the test clock mux       layout only: the trees are built and repaired
+selects (``dla_top.flow.sdc``)            from ``clk`` and ``axi_clk`` while ``test_mode``
+                                          stays free
+========================================= ===================================================
+
+``tck`` is asynchronous to ``clk`` and ``axi_clk``, and the memory BIST bits
+above are its only crossings. Each is bounded to one core cycle, so a new
+crossing shows as an unbounded path rather than passing silently. There is no
+clock group, no multicycle path and no false path inside one clock.
+
+Layout
+------
+
+The flow reads ``dla_pair.flow.sdc`` and ``dla_top.flow.sdc``. They hold the
+functional constraints but leave ``test_mode`` and ``scan_en`` free, timed as
+inputs against ``clk``, so that the scan paths and the reset bypass get setup
+and hold repair. At the top the two test clock muxes are held on their
+functional inputs by case analysis on their select pins, because with both
+clocks passing the muxes every flop behind them would take paths between
+``clk`` and ``tck``. In shift ``tck`` takes the same branches, so the hold
+repaired on them holds in shift too.
+
+Port budgets count from the mean clock arrival, which exists only once the
+tree is built. The flow therefore sets ``::clock_tree_built`` and reads the
+SDC again between clock tree synthesis and timing repair. Before that,
+``at_mean_arrival`` gives the plain ``-clock`` form.
+
+Checks
+------
+
+``make early`` runs sign-off's early checks (SDC limits, constrained paths,
+exceptions) on the synthesized netlists of both levels, and CI runs them on
+the placed partition. The top is judged with the partition's timing views
+when all three corners of them exist; before that the partition's arcs are
+left out, and the run says so in a note.

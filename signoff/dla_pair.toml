@@ -1,0 +1,98 @@
+include = "signoff/dla_pair.limits.toml"
+design = "designs/dla_pair.json"
+
+[files]
+synth = "build/synth/dla_pair/dla_pair.v"
+def = "build/pnr/dla_pair/6_eco.def"
+gds = "build/pnr/dla_pair/dla_pair.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# The top's macro, for the bench that tests the partition in place.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dla_pair.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dla_pair.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dla_pair.bist.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's budgets and the floorplan in doc/constraints.rst.
+[[timing.port]]
+name = ["link_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.2]
+
+[[timing.port]]
+name = ["ref_pulse", "cfg_*", "coef_*", "bist_run"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["out_*"]
+output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = ["sts_*", "bist_done", "bist_fail"]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 12.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 12.3]
+
+# A kit buffer drives every input and 20 fF loads every output.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement, and scan_en is low outside shift"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the top's core reset is taken again by the partition's own reset synchronizer, since the partition clock runs behind the root gate"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizer is bypassed in scan shift and the tester holds the reset inactive"

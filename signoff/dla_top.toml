@@ -1,0 +1,122 @@
+include = "signoff/dla_top.limits.toml"
+design = "design.json"
+
+# The partition's views; an early run before they exist points this at an
+# empty folder and judges the top without the partition's arcs.
+[vars]
+pair_views = "build/pnr/dla_pair"
+
+[files]
+synth = "build/synth/dla_top/dla_top.v"
+def = "build/pnr/dla_top/6_eco.def"
+gds = "build/pnr/dla_top/dla_top.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "dla_pair"
+lef = "$pair_views/dla_pair.lef"
+gds = "$pair_views/dla_pair.gds"
+lib = { slow = "$pair_views/dla_pair_slow.lib", typical = "$pair_views/dla_pair_typ.lib", fast = "$pair_views/dla_pair_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dla_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dla_top.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dla_top.bist.sdc"]
+
+# PORT BUDGETS
+# The budgets that doc/constraints.rst chooses for the ports that the
+# specification leaves open.
+[[timing.port]]
+name = ["tms", "tdi"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["tdo"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["irq"]
+modes = ["func", "bist"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# A kit buffer drives every input and 20 fF loads every output.
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes between the axi_clk and core branches"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement, and scan_en is low outside shift"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func", "bist"]
+reason = "outside resets, each released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "the reset synchronizers are bypassed in scan shift and the tester holds both resets inactive"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 resets the TAP asynchronously; trst_n is released with tms high, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.run_request"]
+reason = "MBIST_CTRL run request, taken into the core by u_mbist_controller.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist_controller.done", "u_mbist_controller.refused"]
+reason = "BIST done and refused levels, taken into the TAP by u_tap.u_done_sync and u_tap.u_refused_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_controller.fail_flags"]
+reason = "the fail flags settle before done rises and hold while it is high; the TAP selects them only with its synchronized done"
