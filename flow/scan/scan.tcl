@@ -62,9 +62,68 @@ proc scan_clock_root {iterm} {
   return [list "" $inverted $muxed]
 }
 
+# RESET SYNCHRONIZERS
+# True when the flop's output reaches an asynchronous reset pin through
+# buffers alone, which marks the last stage of a reset synchronizer.
+proc scan_drives_reset {inst} {
+  set output [$inst findITerm Q]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set nets [list [$output getNet]]
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+          return 1
+        }
+        set sink [$iterm getInst]
+        set buffer_output [$sink findITerm X]
+        if {[string match sg13g2_buf_* [[$sink getMaster] getName]] && $buffer_output ne "NULL"} {
+          lappend next [$buffer_output getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# True for a stage of a reset synchronizer: the last stage itself, or a flop
+# whose output feeds only the D pin of a last stage.
+proc scan_is_reset_stage {inst} {
+  if {[scan_drives_reset $inst]} {
+    return 1
+  }
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$output getNet]
+  set sinks [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+    expr {[$iterm isOutputSignal] ? "" : $iterm}
+  }] ""]
+  if {[llength $sinks] != 1} {
+    return 0
+  }
+  set sink [lindex $sinks 0]
+  return [expr {[[$sink getMTerm] getName] eq "D" && [scan_drives_reset [$sink getInst]]}]
+}
+
 # Flops that stay off the chains: those clocked straight from an excluded
-# port such as the TAP clock, with no test mux on the way.
+# port such as the TAP clock, with no test mux on the way, and the reset
+# synchronizers, which must hold the resets inactive while the chains shift.
 proc scan_is_excluded {inst} {
+  if {[scan_is_reset_stage $inst]} {
+    return 1
+  }
   lassign [scan_clock_root [$inst findITerm CLK]] root inverted muxed
   return [expr {!$muxed && $root in $::scan_excluded_clocks}]
 }
