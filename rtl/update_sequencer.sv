@@ -43,7 +43,7 @@ module update_sequencer (
   } state_t;
 
   state_t      state;
-  logic [10:0] snapshot [8];
+  logic [87:0] snapshot;                // channel c at bits 11c+10:11c
   logic [2:0]  read_channel;
   logic [2:0]  load_channel;
   logic [2:0]  settle;
@@ -51,17 +51,15 @@ module update_sequencer (
   logic        all_full;
 
   assign bank_read = state == READ;
-  assign bank_address = snapshot[read_channel][7:0];
+  assign bank_address = snapshot[11 * read_channel +: 8];
   assign apply_pending = state != IDLE;
 
   // SNAPSHOT
   always_ff @(posedge clk or negedge rst_n) begin
-    for (int c = 0; c < 8; c++) begin
-      if (!rst_n) begin
-        snapshot[c] <= 11'h400;
-      end else if (state == IDLE && apply_start) begin
-        snapshot[c] <= delay[11 * c +: 11];
-      end
+    if (!rst_n) begin
+      snapshot <= {8{11'h400}};
+    end else if (state == IDLE && apply_start) begin
+      snapshot <= delay;
     end
   end
 
@@ -146,7 +144,7 @@ module update_sequencer (
         load_channel <= load_channel + 3'd1;
         coef_valid[load_channel[2:1]] <= 1'b1;
         coef_select <= load_channel[0];
-        coef_offset <= snapshot[load_channel][10:8];
+        coef_offset <= snapshot[11 * load_channel + 8 +: 3];
         coef_taps <= bank_rdata;
       end
     end
