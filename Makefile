@@ -20,7 +20,7 @@ TOP_RTL := $(call design_files,design.json,files)
 PAIR_SDC := $(wildcard constraints/dla_pair.*.sdc) constraints/electrical.sdc
 TOP_SDC := $(wildcard constraints/dla_top.*.sdc) constraints/electrical.sdc
 
-.PHONY: all synth synth-pair synth-top bench check check-pair check-top eqcheck-pair early early-pair early-top ci
+.PHONY: all model synth synth-pair synth-top bench check check-pair check-top eqcheck-pair early early-pair early-top ci
 
 all: synth
 
@@ -104,13 +104,15 @@ early-top: $(EARLY_dla_top)
 	signoff run signoff/dla_top.toml -D pair_views=$(EARLY_PAIR_VIEWS) --early $(EARLY_dla_top) -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_top.early
 
 # CONTINUOUS INTEGRATION
-# Sign-off checks of the sources in CI, one list per level. Mutants run on
-# the partition, whose bench passes. The top adds them once the mutant
-# reader takes rtl/update_sequencer.sv (its snapshot resets inside a loop).
+# Sign-off checks of the sources in CI, one list per level.
 CI_CHECKS_dla_pair ?= lock,design,bench,mutants
-CI_CHECKS_dla_top ?= lock,design,bench
+CI_CHECKS_dla_top ?= lock,design,bench,mutants
+
+model:
+	python3 -m pytest -q model
 
 ci:
+	$(MAKE) model
 	signoff run signoff/dla_top.toml --only $(CI_CHECKS_dla_top) -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_top.check
 	signoff run signoff/dla_pair.toml --only $(CI_CHECKS_dla_pair) -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_pair.check
 	$(MAKE) synth
