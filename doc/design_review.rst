@@ -1,13 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by engineers who had no part in
-it and worked from the specification and the plan alone. They worked concrete
-cases through it, recomputed its budgets and reported only faults they could
-show. Each row gives the failing case, its severity, the fix now in
-``doc/plan.rst`` and ``doc/interface.rst`` (or the reason for none) and the run
-that covers it. Bench runs are named by their ``+test`` argument, and sign-off
-checks by check, mode and corner.
+Each row below is a case that fails the plan as it was first written,
+worked through step by step from the specification and the plan. It gives
+the failing case, its severity, the fix now in ``doc/plan.rst`` and
+``doc/interface.rst`` (or the reason for none) and the run that covers it.
+Bench runs are named by their ``+test`` argument, and sign-off checks by
+check, mode and corner. A later change of the architecture adds its own rows.
 
 First review
 ------------
@@ -157,7 +156,7 @@ First review
 Second review
 -------------
 
-The plan with the fixes above was reviewed again in the same way.
+The plan with the fixes above was worked through again in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +224,32 @@ The plan with the fixes above was reviewed again in the same way.
        that the sequencer reads.
      - ``+test=delay_update``, model snapshot test
      - bench run pending
+
+Changes after the plan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 14 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R3-1
+     - The plan bypasses the reset synchronizers in test mode with an OR of
+       ``test_mode`` in each reset net. Synthesis then takes no register
+       enable as a clock gate, so the top gates 73.6% of its flops and grows
+       by 3,000 cells, and the block misses the 90% target
+       (``runs/first_synthesis.rst``). Without the bypass, a reset pin driven
+       low during shift would reset the chains mid-shift.
+     - serious
+     - The synchronizers drive the resets from their last register and stay
+       off the scan chains. ``rst_n`` and ``axi_aresetn`` must be held high
+       in scan shift, which ``doc/interface.rst`` and the integration notes
+       state; the synchronizers then release every register from the second
+       ``tck`` edge.
+     - scan shift simulation of every chain, gated-flop share
+     - open until the scan simulation runs on the final netlists

@@ -128,7 +128,10 @@ with SLVERR until the AXI side has seen the release, which takes at most
 4 ``clk`` cycles, and software can wait for ``STATUS[0]`` to read 0. After
 ``axi_aresetn`` the register file is back at its reset values with the block
 disabled, so the configuration is written again. In scan shift
-(``test_mode`` = 1) the reset synchronizers are bypassed and held inactive.
+(``test_mode`` = 1) ``rst_n`` and ``axi_aresetn`` must be held high. The reset
+synchronizers stay off the scan chains and, clocked by ``tck``, keep every
+register out of reset from the second ``tck`` edge; a reset pin driven low
+during shift resets the chains.
 
 Supplies
 --------

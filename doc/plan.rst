@@ -83,7 +83,8 @@ Mode        ``test_mode`` ``scan_en`` Clocks
 ``func``    0             0           all three run
 ``shift``   1             1           test clock muxes at the core and AXI roots select
                                       ``tck``, every scan flop shifts at 25 MHz, reset
-                                      synchronizers bypassed and held inactive
+                                      pins held high and the synchronizers, off
+                                      the chains, hold every reset inactive
 ``bist``    0             0           March C- engines drive every macro through its BIST
                                       port at 133.33 MHz, the TAP runs on ``tck``
 =========== ============= =========== ===================================================
@@ -129,6 +130,10 @@ TAPS = 8, and the result is rounded and saturated to 12 bits as
 ``doc/interface.rst`` gives it. ``out_valid`` is the AND of the valid bits in
 the window, so a one-cycle hole makes exactly TAPS outputs invalid and leaves
 the others exact.
+
+TAPS is 8. It was set from the first synthesis of the partition, which gave
+13,185 cells at TAPS = 6, 15,111 at 7 and 16,980 at 8, against the planned
+17,000 (``runs/first_synthesis.rst``).
 
 The coefficient set for phase p is the Lagrange interpolator of order TAPS - 1
 at a delay of TAPS/2 - 1 + p/256 samples, rounded to the nearest Q2.10 value
