@@ -1,0 +1,207 @@
+Verification
+============
+
+The top-level testbench ``dla_tb`` (``tb/dla_tb.sv``) places ``dla_top`` once as
+``dut`` and checks it through its ports alone, against a reference model that is
+written from ``doc/interface.rst``. Every run compares every output sample of
+every channel with the model in every cycle, and ends with ``BENCH PASS`` only
+when nothing failed. Otherwise it prints ``BENCH FAIL`` with the first reason.
+
+``scripts/run_bench.sh`` builds the bench in ``build/bench/`` with the kit's
+SRAM models and our behavioural models of the two kit cells in ``tb/models/``,
+then runs all ten runs, or the ones named on its command line. It fails when a
+run's last line is not ``BENCH PASS``. All ten take about one second of
+simulation together, and the build about 20 seconds.
+
+Bench structure
+---------------
+
+- Clocks. ``clk`` has the period given by ``+period_ns``, ``axi_clk`` toggles
+  on every rising edge of ``clk`` so that it rises with every other one (in
+  phase, as DR-1 requires), and ``tck`` runs at 40 ns with its own phase.
+- Links and reference. Each link delivers the samples of a common source time
+  after its own latency, with a marker every ``FRAME_LENGTH`` valid samples.
+  Gaps, extra or missing markers and link stops are programmed per channel.
+  When ``valid`` is low the sample and marker pins carry noise, except in the
+  idle and partial runs, which hold them at zero. Sample values are a
+  full-scale hash of channel and source time, or a cosine with a per-channel
+  lead for calibration.
+- AXI4-Lite master and TAP driver (``tb/axi_lite_master.sv``,
+  ``tb/tap_driver.sv``). Inputs change half a cycle away from every sampling
+  edge, and outputs are read on the falling edge of ``clk``.
+- Reference model. The bank is filled with the Lagrange interpolator of order
+  TAPS - 1 at TAPS/2 - 1 + p/256, rounded half away from zero to Q2.10, with
+  ``TAPS`` read from ``dla_pkg``. The model runs the channel states, the marker
+  window, residency, marker count and idle timeout, a delay line of TAPS + 7
+  entries with the window at D, and the FIR with the contract's rounding and
+  saturation. An output leaves 6 cycles after the read of its newest sample.
+  This is the contract's t + R + 7 + D + TAPS/2 - 1 once R is counted from the
+  write, one cycle after the pins.
+- Register image. Every accepted AXI write updates the model's copy of the
+  registers, staging register and bank. An accepted apply snapshots all eight
+  ``DELAY`` registers at once.
+- Commit detection. While an apply is pending, the model forms each output on
+  both the old and the new sets. The first launch edge at which every channel
+  matches the new set is the commit. Any cycle that mixes the sets, or matches
+  neither, fails. The commit must fall between the first pulse after the apply
+  plus ``COMMIT_DELAY`` and the first pulse after both the shadow load and any
+  running capture, plus ``COMMIT_DELAY`` and 24 cycles.
+- Correlation model. From the 256 captured words the model forms I and Q with
+  exact sine and cosine at the top 8 bits of the phase, takes atan2, and scales
+  the difference to the reference channel by ``CAL_SCALE``. Every
+  ``CORRECTION`` must lie within 2/256 sample of it.
+- A watchdog ends a run after 60,000 cycles, and every AXI transfer fails after
+  400 ``axi_clk`` cycles without a response.
+
+The contract leaves some timing free, and the bench allows for it with these
+bounds:
+
+======================================= ================================================
+Case                                    Bound used by the bench
+======================================= ================================================
+register write to channel enable,       32 ``clk`` cycles after the write response; a
+window or release settings              reference pulse never falls inside that span
+apply to all eight shadow sets full     100 cycles
+disable of a streaming channel          outputs may end at any cycle from the write on,
+                                        but a valid output after an invalid one fails
+flags reaching ``CHANNEL_FLAGS``        read 300 cycles after the model's last flag
+======================================= ================================================
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``. The review findings (DR-n from the
+first review, R2-n from the second) are those of ``doc/design_review.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``sustained``
+     - All eight channels stream a full-scale tone. A capture, an apply
+       accepted during the capture (its commit held until the capture has
+       ended), a correlation and a second update during the correlation.
+       Corrections against the model. Prints ``samples_per_cycle`` (must be
+       8.0), and ``peak_start_ns`` and ``peak_end_ns`` around the capture and
+       correlation.
+     - throughput, power, DR-11
+   * - ``idle``
+     - Channels stream, then every link stops. After the idle timeout no
+       output is valid, every channel reports a window error on each pulse,
+       and ``STATUS`` shows nothing streaming and drained. Prints
+       ``window_start_ns`` and ``window_end_ns`` for the idle power.
+     - DR-3
+   * - ``partial``
+     - Only channels 0 and 1 (``u_pair0``) stream, with different delays.
+       Prints the same window figures for the partial power.
+     - DR-3
+   * - ``delay_update``
+     - Two updates with phase wraps from 3.255 to 4.000 and from 4.000 to
+       3.255 in every pair, and full-range steps, each landing on one sample
+       in every channel. A second apply while pending gets SLVERR and sets
+       apply refused. A ``DELAY`` write just after an apply joins only the
+       next update. While the apply is pending, a bank write of a phase in use
+       is refused, and bank reads, one issued right behind the apply, are
+       served. A third
+       update at ``COMMIT_DELAY`` 1 checks that 0, 1 and 8 give the same
+       latency after pulse plus ``COMMIT_DELAY`` (0 counting as 1).
+     - DR-8, DR-12
+   * - ``latency``
+     - Link latencies of 20 to 60 cycles with the enable 40 cycles into a
+       frame: every channel locks the same frame and the outputs are equal.
+       Latency measured as R + D + 7 + TAPS/2 - 1 on every channel (at most
+       12), with the first output 2 + ``RELEASE_DELAY`` cycles after the pulse
+       plus the pipeline. Markers spread from 11 cycles before to 9 after the pulse,
+       caught by a shifted window. Markers one cycle before, at the first,
+       at the last and one cycle after a two-cycle window. A reference
+       period of 1000 cycles with link latencies of 2 to 5 keeps streaming
+       through the next pulse.
+     - DR-2, DR-4, R2-1, R2-3
+   * - ``link_errors``
+     - One- and two-cycle gaps (exactly TAPS and TAPS + 1 invalid outputs),
+       an extra and a missing marker, gaps of exactly the idle timeout
+       (re-lock) and one cycle less (lock kept), a link stopped and
+       restarted, a channel disabled and re-enabled mid-stream, an empty
+       marker window, residency R = 0 and 256 (flagged) beside R = 1 and 255
+       (streaming), and ``RELEASE_DELAY`` 0.
+     - DR-5, DR-7, R2-1
+   * - ``resets``
+     - ``trst_n``, ``axi_aresetn`` (with an apply pending, which must never
+       commit) and ``rst_n`` alone in mid-traffic, an access in the first
+       cycle after each, each reset at its minimum length alone and all three
+       together, and ``rst_n`` or ``axi_aresetn`` in every cycle of a core
+       read and a core write.
+     - R2-2
+   * - ``registers``
+     - Reset values, read-write fields, read-only, unmapped and unaligned
+       addresses, ``WSTRB``, W1C, ``irq``, every SLVERR case that needs no
+       traffic, a
+       read and a write in the same cycle, a bank read during an apply,
+       capture-buffer reads during a capture, the capture and commit
+       interlock, block enable cleared mid-stream with core accesses still
+       answered, and an apply and a correlation started with the block
+       disabled that still complete.
+     - DR-5, DR-11
+   * - ``calibration``
+     - A tone with a known lead per channel at ``TONE_STEP`` 0x1100 (17
+       periods in 256 samples, reaching every sine table entry), capture,
+       correlation,
+       corrections within 2/256 sample of the model, ``add_corrections``
+       saturating at both ends, the corrections landed and the remaining skew
+       measured (under 3/256), and a capture over a link gap that fails and
+       is refused by correlate.
+     - DR-13
+   * - ``bist``
+     - IDCODE after reset and by instruction, BYPASS and an unused code,
+       scans through Pause-IR and Pause-DR, a
+       BIST start while streaming refused, a full March C- run that passes
+       with its fail bits settled and stable, AXI refusals during the run,
+       apply and correlate refused after it, a run ended by ``trst_n``, and
+       streaming again after the bank is reloaded and marked valid.
+     - DR-6, DR-10
+
+Every run also checks that ``tdo`` changes only on a falling edge of ``tck``,
+and prints ``FIGURE cycles``.
+
+Contract readings
+-----------------
+
+Where ``doc/interface.rst`` leaves a choice open, the bench takes the reading
+below.
+
+- A marker taken from the pins at edge m is m - (t + 2) cycles after the
+  pulse reaches the channel, with t the edge at which the pulse is taken from
+  its pin. The window therefore accepts it when m - t - 2 lies from
+  ``WINDOW_START`` to ``WINDOW_START + WINDOW_LENGTH - 1``. The latency run
+  places markers one cycle before, at the first, at the last and one cycle
+  after the window.
+- "No valid sample for 256 + TAPS + 7 cycles" counts cycles at the link pins,
+  so a gap of exactly that length re-arms the channel and a gap one cycle
+  shorter keeps its lock.
+- A disabled channel may end its valid outputs at any point between the
+  pipeline drain and the delay line drain, but never repeats an output.
+- ``BANK_COMMAND[2]`` (mark valid) during a pending apply may be accepted or
+  refused. Only the bank write is required to be refused.
+- A core reset clears bank valid, so software marks the bank valid again after
+  ``rst_n``. The bench does this when ``STATUS[5]`` reads 0.
+- An apply accepted during a capture commits at the first pulse after the
+  capture's end, or at the end itself. Both pass, as long as no captured word
+  uses the new set.
+
+Gaps
+----
+
+- Every SRAM enable being low when idle (DR-3) is not checked by the bench,
+  which sees only the ports. The idle and partial power runs measure its
+  effect.
+- A planted fault in the last March element (DR-10) is checked on the
+  netlists. The bench only checks that a clean run settles with no fail bit.
+- Scan, timing budgets and clock arrivals (DR-1, DR-9, DR-14, DR-16) belong to
+  sign-off.
+- The contract does not say when a ``CORRECTION`` loses its valid bit other
+  than at reset, so the bench does not check it.
+- All partitions leaving core reset on the same cycle is not checked, since
+  the bench keeps reference pulses away from the release of ``rst_n``.
