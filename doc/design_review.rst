@@ -31,7 +31,7 @@ First review
        of ``clk`` in the SDC. The allowed pin skew is stated in
        ``doc/integration.rst``.
      - setup/func/slow (AXI ports), ``+test=registers``
-     - sign-off and bench run pending
+     - bench run passes (commit 6828ba6), sign-off pending
    * - DR-2
      - Marker search started at channel enable. Link latencies of 20 and 60
        cycles with an enable 40 cycles into a frame lock the two channels one
@@ -40,7 +40,7 @@ First review
      - A reference pulse arms every channel on the same edge, and each locks
        to a marker after it (now inside a window, R2-1).
      - ``+test=latency``
-     - bench run pending
+     - bench run passes (commit 6828ba6)
    * - DR-3
      - Holes were written and read every cycle, so without traffic every lane
        buffer enable stayed high and the channel gates open (about 30% idle
@@ -48,8 +48,9 @@ First review
      - serious
      - After 256 + TAPS + 7 cycles without a valid sample a channel returns to
        armed with its enables low and its gate closed.
-     - power ratios, ``+test=idle`` (SRAM enable monitor), ``+test=partial``
-     - bench run pending
+     - power ratios from ``+test=idle`` and ``+test=partial``; the bench has no
+       SRAM enable monitor, since it sees only the ports
+     - open: power ratios not yet measured
    * - DR-4
      - A one-sided delay gives a poor interpolator, and centring it adds
        TAPS/2 - 1 cycles, which made 13 to 14 cycles against 12.
@@ -57,14 +58,14 @@ First review
      - Centred filter on a 9-register path, 8 to 10 cycles beyond the
        programmed delay for TAPS 4 to 8.
      - ``+test=latency``, model latency and interpolation tests
-     - bench run pending
+     - bench run passes (commit 6828ba6)
    * - DR-5
      - Disabling a streaming channel closed its gate with the output register
        holding valid, and the top flop recaptured that sample every cycle.
      - serious
      - A gate closes only after its pipeline has drained with valid low.
-     - ``+test=registers`` (disable and re-enable mid-stream)
-     - bench run pending
+     - ``+test=link_errors`` (disable and re-enable mid-stream), ``+test=registers``
+     - bench run passes (commit 6828ba6)
    * - DR-6
      - A BIST start during streaming fed March words to the FIR as valid
        samples, ``*_BIST_EN`` changed next to accesses, a TAP reset cut a run
@@ -75,15 +76,15 @@ First review
        TAP reset ends the run through them, and the bank stays invalid until
        reloaded.
      - ``+test=bist``
-     - bench run pending
+     - bench run passes (commit 6828ba6)
    * - DR-7
      - A release delay that puts the first read on the marker's write edge
        makes every read collide with the write of the same address, and the
        macro model silently returns the old word.
      - serious
      - Residency from 1 to 255, with underflow and overflow flagged.
-     - ``+test=latency`` (R = 0, 1, 255, 256), model residency test
-     - bench run pending
+     - ``+test=link_errors`` (R = 0, 1, 255, 256), model residency test
+     - bench run passes (commit 6828ba6)
    * - DR-8
      - Partitions could refuse a commit on their own. A second apply during a
        pending commit left them on three delay generations within one output
@@ -92,7 +93,7 @@ First review
      - The commit leaves the top only with all eight shadow sets full, and a
        second apply is refused with SLVERR and sets a busy flag.
      - ``+test=delay_update``
-     - bench run pending
+     - bench run passes (commit 6828ba6)
    * - DR-9
      - With the compare in the east logic, a coefficient macro read (about
        5.6 ns with derate) and 2.4 mm of wire missed 7.5 ns by about 0.46 ns
@@ -107,27 +108,28 @@ First review
        fails.
      - minor
      - Fail settles before done, and done alone is synchronized to ``tck``.
-     - ``+test=bist`` (fault in the last March element)
-     - bench run pending
+     - ``+test=bist`` (done and fail through the TAP); the planted fault in the
+       last March element needs the final-netlist BIST simulation
+     - bench run passes (commit 6828ba6); planted fault open
    * - DR-11
      - A capture spanning a delay change records a blend of two phases.
      - minor
      - A commit waits for a running capture to end.
-     - ``+test=calibration``
-     - bench run pending
+     - ``+test=sustained``, ``+test=registers``
+     - bench run passes (commit 6828ba6)
    * - DR-12
      - An apply between the writes to the two bank macros reads mixed taps.
      - minor
      - A 96-bit staging register writes both macros in one cycle, and bank
        writes are refused while an apply is pending.
      - ``+test=delay_update``
-     - bench run pending
+     - bench run passes (commit 6828ba6)
    * - DR-13
      - A correction past 7 + 255/256 wrapped to 0.
      - minor
      - The sum saturates and sets ``correction_saturated``.
      - ``+test=calibration``, model test
-     - bench run pending
+     - bench run passes (commit 6828ba6)
    * - DR-14
      - The plan gave 2.6 ns for the output path, which is 2.375 ns after the
        3% setup uncertainty.
@@ -178,7 +180,7 @@ The plan with the fixes above was worked through again in the same way.
        (``WINDOW_START``, ``WINDOW_LENGTH``). A window without a marker flags
        ``window_error`` and the channel re-arms.
      - ``+test=latency``, ``+test=link_errors``, model window test
-     - bench run pending
+     - bench run passes (commit 6828ba6)
    * - R2-2
      - Asserting ``axi_aresetn`` alone changed core controls asynchronously and
        could glitch the root clock gate.
@@ -188,7 +190,7 @@ The plan with the fixes above was worked through again in the same way.
        the synchronized ``rst_n``. An AXI reset stops streaming as a software
        disable does.
      - ``+test=resets``
-     - bench run pending
+     - bench run passes (commit 6828ba6)
    * - R2-3
      - Release waited for the next reference pulse, so a reference period of
        1000 cycles always overflowed the lane buffer.
@@ -196,7 +198,7 @@ The plan with the fixes above was worked through again in the same way.
      - Release is counted from the arming pulse with a 12-bit
        ``RELEASE_DELAY``, and further pulses are ignored until release.
      - ``+test=latency``, model residency test
-     - bench run pending
+     - bench run passes (commit 6828ba6)
    * - R2-4
      - Clearing block enable closed the root gate at once, which froze
        ``out_valid`` high, and an AXI access to a core resource then had no
@@ -205,7 +207,7 @@ The plan with the fixes above was worked through again in the same way.
      - The root gate stays open until every partition has drained and
        ``out_valid`` is low, and opens for each AXI access to a core resource.
      - ``+test=registers``
-     - bench run pending
+     - bench run passes (commit 6828ba6)
    * - R2-5
      - A one-cycle link gap corrupted several outputs and could give a wrong
        calibration without a flag.
@@ -215,7 +217,7 @@ The plan with the fixes above was worked through again in the same way.
        refuses it.
      - ``+test=link_errors``, ``+test=calibration``, model hole and capture
        tests
-     - bench run pending
+     - bench run passes (commit 6828ba6)
    * - R2-6
      - A ``DELAY`` write just after an apply could join the update in
        progress.
@@ -223,7 +225,7 @@ The plan with the fixes above was worked through again in the same way.
      - Apply copies all eight ``DELAY`` registers in one cycle into a snapshot
        that the sequencer reads.
      - ``+test=delay_update``, model snapshot test
-     - bench run pending
+     - bench run passes (commit 6828ba6)
 
 Changes after the plan
 ----------------------
