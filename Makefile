@@ -5,6 +5,7 @@ SIGNOFF_ROOT := build/signoff
 SDC_dla_pair := constraints/dla_pair.flow.sdc
 SDC_dla_top := constraints/dla_top.flow.sdc
 include flow/flow.mk
+include scripts/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -20,7 +21,7 @@ TOP_RTL := $(call design_files,design.json,files)
 PAIR_SDC := $(wildcard constraints/dla_pair.*.sdc) constraints/electrical.sdc
 TOP_SDC := $(wildcard constraints/dla_top.*.sdc) constraints/electrical.sdc
 
-.PHONY: all model synth synth-pair synth-top bench check check-pair check-top eqcheck-pair early early-pair early-top ci
+.PHONY: all model synth synth-pair synth-top bench check check-pair check-top equiv-pair early early-pair early-top ci
 
 all: synth
 
@@ -75,11 +76,11 @@ check-top:
 # drive scan_out, which the RTL ties low, so the reference leaves scan_out
 # out and the netlist's copy keeps it as an inner wire.
 EQUIV_NETLIST ?= $(SYNTH_ROOT)/dla_pair/dla_pair.v
-EQUIV_DIR := $(SYNTH_ROOT)/dla_pair/eqcheck
+EQUIV_DIR := $(SYNTH_ROOT)/dla_pair/equiv
 PAIR_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
 
-eqcheck-pair: $(SYNTH_ROOT)/dla_pair/dla_pair.v $(EQUIV_NETLIST)
+equiv-pair: $(SYNTH_ROOT)/dla_pair/dla_pair.v $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_unscan,$(EQUIV_NETLIST),$(EQUIV_DIR)/in/netlist.v)
@@ -105,8 +106,8 @@ early-top: $(EARLY_dla_top)
 
 # CONTINUOUS INTEGRATION
 # Sign-off checks of the sources in CI, one list per level.
-CI_CHECKS_dla_pair ?= lock,design,bench,mutants
-CI_CHECKS_dla_top ?= lock,design,bench,mutants
+CI_CHECKS_dla_pair ?= lock,design,bench,coverage,mutants
+CI_CHECKS_dla_top ?= lock,design,bench,coverage,mutants
 
 model:
 	python3 -m pytest -q model
@@ -117,7 +118,54 @@ ci:
 	signoff run signoff/dla_pair.toml --only $(CI_CHECKS_dla_pair) -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_pair.check
 	$(MAKE) synth
 	$(MAKE) pnr-check
-	$(MAKE) eqcheck-pair EQUIV_NETLIST=$(PNR_ROOT)/dla_pair/3_place.v
+	$(MAKE) equiv-pair EQUIV_NETLIST=$(PNR_ROOT)/dla_pair/3_place.v
 	$(MAKE) dla_pair-abstract
 	$(MAKE) early-pair EARLY_dla_pair=$(PNR_ROOT)/dla_pair/3_place.def
 	$(MAKE) early-top EARLY_dla_top=$(PNR_ROOT)/dla_top/3_place.def
+
+# SIGN-OFF AND HAND-OFF
+# Kept by physical design. signoff rebuilds both levels from an empty layout
+# folder through synthesis, layout and GDS, then runs the partition's
+# sign-off and the top's, whose levels check reads the partition's run.
+SIGNOFF_OUT_dla_pair := $(SIGNOFF_ROOT)/dla_pair
+SIGNOFF_OUT_dla_top := $(SIGNOFF_ROOT)/dla_top
+HANDOFF_ROOT := build/handoff
+
+.PHONY: signoff signoff-pair signoff-top handoff handoff-pair handoff-top layout-picture
+
+signoff:
+	rm -rf $(PNR_ROOT) $(SYNTH_ROOT)/dla_pair $(SYNTH_ROOT)/dla_top
+	$(MAKE) synth
+	$(MAKE) pnr-gds dla_pair-abstract
+	$(MAKE) signoff-pair
+	$(MAKE) signoff-top
+
+signoff-pair: $(PNR_ROOT)/dla_pair/dla_pair.gds
+	signoff run signoff/dla_pair.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_pair)
+
+signoff-top: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract
+	signoff run signoff/dla_top.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_top)
+
+# Views for chip integration, one folder a level: GDS, LEF, Liberty at the
+# three corners, netlist, SPEF and the SDC of each mode.
+define handoff_level
+handoff-$(2): $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib \
+    6_eco.v 6_eco.spef $(1).func.sdc $(1).shift.sdc $(1).bist.sdc)
+	rm -rf $(HANDOFF_ROOT)/$(1)
+	mkdir -p $(HANDOFF_ROOT)/$(1)
+	cp $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib \
+	  $(1).func.sdc $(1).shift.sdc $(1).bist.sdc) $(HANDOFF_ROOT)/$(1)/
+	cp $(PNR_ROOT)/$(1)/6_eco.v $(HANDOFF_ROOT)/$(1)/$(1).v
+	cp $(PNR_ROOT)/$(1)/6_eco.spef $(HANDOFF_ROOT)/$(1)/$(1).spef
+endef
+$(eval $(call handoff_level,dla_pair,pair))
+$(eval $(call handoff_level,dla_top,top))
+
+handoff: handoff-pair handoff-top
+
+# The routed top without its supply straps, for the documents.
+doc/images/dla_top.png: $(PNR_ROOT)/dla_top/6_eco.odb scripts/render_layout.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PNR_ROOT)/dla_top/6_eco.def LAYOUT_IMAGE=$@ LAYOUT_WIDTH=800 \
+	LAYOUT_LEFS="$(PNR_VIEW_LEFS) $(PNR_ROOT)/dla_pair/dla_pair.lef" $(OPENROAD) -exit -no_splash scripts/render_layout.tcl
+
+layout-picture: doc/images/dla_top.png

@@ -1,0 +1,239 @@
+Own checks
+==========
+
+Kerguelen-DLA is signed off level by level by the sign-off command, which
+times each level on its own, runs the testbench on the netlists and checks
+the layout. A few targets of the specification lie outside what it measures:
+the share of gated flops, the power of the idle and partial workloads against
+full load, the scan chains, the outputs after reset in four-state simulation,
+memory BIST with a planted fault, timing across the hierarchy, TopMetal2
+spacing (TM2.bR) and, where the constraints ask for it, clock-path slew. We
+check these ourselves on the final layout of both levels.
+
+``scripts/checks.mk`` has one target for each check and one for its bad
+input. ``make own-checks`` runs all of them, and ``make -k own-checks`` goes on
+past a failing check so that every figure is printed.
+
+Inputs
+------
+
+Every check reads the final views that the layout flow leaves for each level.
+Their names are set once per level in ``scripts/checks.mk``.
+
+============================ ======================================= ==============================
+Variable                     Default                                 Content
+============================ ======================================= ==============================
+``FINAL_dla_pair``           ``build/pnr/dla_pair/6_eco``            netlist (``.v``) and
+                                                                     parasitics (``.spef``)
+``FINAL_dla_top``            ``build/pnr/dla_top/6_eco``             the same for the top
+``FINAL_CHAINS_<level>``     ``build/pnr/<level>/scan_chains.txt``   chains as stitched
+``FINAL_GDS_dla_top``        ``build/pnr/dla_top/dla_top.gds``       merged GDS of the top
+============================ ======================================= ==============================
+
+The flow writes one extraction per level, and it stands for every corner.
+Once a whole sign-off run has extracted each corner, ``CHECK_VIEWS=signoff``
+reads the netlist and the per-corner parasitics from its out folders instead.
+
+The checks never name a layout file as a make prerequisite, because make
+would then rebuild the layout from a check. Each check runs afresh, and
+``check-final-views`` stops it first when a file is missing. Simulations and
+router sessions are pinned to ``CHECK_CPUS`` (8 to 11 by default), with four
+threads each.
+
+A check that cannot run fails: a missing file, an unread report line, a
+simulation that ends without its pass line, a session without its result
+line, or parasitics missing on any driver.
+
+Gated flops
+-----------
+
+``make check-gated-flops`` holds the whole block to the specification's 90%.
+``scripts/checks/gated_flops.py`` reads both final netlists and the kit's
+Liberty. A flop is a cell with an ``ff`` group. It counts as gated when its
+clock pin is reached from the output of a clock-gating cell through buffers
+and inverters alone, which are the cells whose Liberty function passes or
+inverts their one input. A trace that ends on a partition's ``clk`` pin goes
+on in the top from the net on that instance's pin, so the root gate counts
+for the partitions' flops that sit ahead of the partition gate.
+
+- Scan lock-up latches are latches and count neither way.
+- TAP flops run on ``tck`` with no gate and count as ungated.
+- The AXI domain, the reset synchronizers and the reference input run ahead
+  of the root gate and count as ungated.
+
+The check also prints each level counted alone, with the partition's ``clk``
+pin as an ungated root, which is how synthesis counts it. That figure leaves
+the root gate out and is given for comparison only.
+
+The check does not show whether the gates close in operation. The idle
+power ratio measures that.
+
+Power ratios
+------------
+
+``make check-power`` runs the testbench's ``test=idle``, ``test=partial`` and
+``test=sustained`` on the final netlists of both levels, in the simulator
+with the kit's cell and SRAM models and a full value dump. Each run prints
+its window, ``window_start_ns`` to ``window_end_ns`` for idle and partial and
+``peak_start_ns`` to ``peak_end_ns`` for the sustained run, whose window is
+full load. ``scripts/checks/activity.py`` turns the dump inside that window
+into SAIF under ``dla_tb/dut``.
+
+``scripts/checks/power.tcl`` then reads the typical corner's Liberty, links
+the top with each partition's netlist below its instance, reads the func
+SDC for drivers and loads, the top's SPEF and the partition's SPEF under each
+``u_pairK``, and the SAIF, and reports power. Standard-cell power is the
+total less the macro and pad groups. The limits are the specification's:
+
+============== ====================== =======
+Ratio          Workload               Limit
+============== ====================== =======
+idle / full    ``test=idle``          15%
+partial / full ``test=partial``       40%
+============== ====================== =======
+
+The check fails when a run does not end in ``BENCH PASS``, when any driver
+lacks parasitics, or when fewer than 95% of the pins get their activity from
+the dump. It still prints the figures in those cases.
+
+The check leaves out macro power, glitches (the simulation has no delays),
+and the slow and fast corners. The activity comes from one run of each workload from
+an unknown start. Pins that stay unknown through the window count as quiet.
+These are about 3% of the pins, mostly flops that no reset clears and that
+the run never loads.
+
+Scan shift
+----------
+
+``make check-scan`` flushes all twenty chains at once through the top on the
+final netlists (``scripts/checks/scan_flush_tb.sv``). ``test_mode`` and
+``scan_en`` are 1, ``clk`` and ``axi_clk`` stand still, ``rst_n`` and
+``axi_aresetn`` are held high and the TAP is held in reset. ``tck`` runs at
+40 ns, ``scan_in`` changes 10 ns after its rising edge and ``scan_out`` is
+sampled 10 ns before the next one.
+
+Each chain gets its own pseudo-random bit stream. Chain lengths come from
+each level's ``scan_chains.txt``, with partition chain j standing for chain
+4k + j of ``u_pairk``, and each length must equal the number of flops listed
+under it. A chain passes when every bit that leaves ``scan_out``
+is the one that entered ``scan_in`` exactly its length of shifts earlier,
+and neither one shift less nor one more gives the same stream. The first 16
+shifts are not compared, because the partitions' reset synchronizers release
+in that time and the bits shifted in meanwhile can be lost.
+
+Capture is not checked, nor any chain that the chain files leave out. A
+lock-up latch adds no shift, so it does not count in a chain's length.
+
+Four-state simulation after reset
+---------------------------------
+
+``make check-xprop`` runs the final netlists in the four-state simulator from
+an unknown start (``scripts/checks/xprop_tb.sv``). All three resets are held
+for 32 ``clk`` cycles, longer than every minimum in ``doc/interface.rst``,
+with every clock running and every other input low. From the last cycle of
+reset on, these outputs are sampled on each falling edge of ``clk`` for 520
+cycles and must be neither X nor Z:
+
+- ``out_valid``
+- ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``,
+  ``s_axi_rvalid``, ``s_axi_bresp`` and ``s_axi_rresp``
+- ``irq`` and ``tdo``
+
+Halfway through, one AXI read of ``ID`` must return 0x444C4101 with OKAY.
+
+``out_sample`` and ``s_axi_rdata`` are not checked outside that read, since
+they may be unknown while their valids are low.
+
+Memory BIST
+-----------
+
+``make check-bist`` starts memory BIST through the TAP on the final netlists
+(``scripts/checks/bist_tb.sv``, with the testbench's TAP driver). After reset
+it writes 1 to ``MBIST_CTRL`` and polls ``MBIST_STAT`` until ``done``. The run
+passes when done rises within 60,000 ``clk`` cycles, the request is not
+refused, every fail bit is 0 and the status reads the same twice.
+
+``make check-bist-case`` copies the kit's behavioural SRAM cores under
+``build/checks/bist/planted`` with one cell stuck at 1
+(``tests/cases/checks/plant_sram_fault.py``). The fault is cell 17 bit 5 in
+the lane buffer of channel 1 of ``u_pair2``, and cell 200 bit 40 in capture
+macro B.
+The same run must then fail and name exactly those two macros. The copies
+are made at run time and are never committed.
+
+Faults that March C- does not detect are out of reach, and so is the
+macros' real timing, since the kit's models run without delays.
+
+Flat timing
+-----------
+
+``make check-flat-timing`` times the whole block in one router session for
+each of func, shift and bist at slow and fast
+(``scripts/checks/flat_timing.tcl``). The top's final netlist is linked with the partition's
+netlist below each instance, the top's SPEF is read, and the partition's SPEF
+is read under each of ``u_pair0`` to ``u_pair3``. The mode's own SDC is read
+with the tree marked as built, so that port budgets count from the mean
+arrival, and every clock is propagated. The check prints the worst setup and
+hold slack of each session and fails on any negative slack, or on any driver
+without parasitics.
+
+The typical corner is not timed. While the flow's single SPEF stands in for
+both corners, the corners differ only in their Liberty.
+
+TopMetal2 spacing
+-----------------
+
+``make check-tm2`` reads the top's GDS with KLayout
+(``scripts/checks/tm2_spacing.py``). It takes TopMetal2 (134/0), merged, and
+finds the parts wider than 5 um by an opening of half that width, so a line
+of exactly 5 um does not count as wide. Any two facing edges closer than
+5 um that overlap for more than 50 um, one of them on a wide part, are a
+fault of rule TM2.bR. Straps and rings are both drawn on 134/0 and are both
+checked.
+
+The partition's GDS has no TopMetal2 and is not read. Metal fill is not
+checked, since the flow adds none.
+
+Clock-path slew
+---------------
+
+The specification asks us to measure clock-path slew only where our SDC
+limits it with ``set_max_transition -clock_path``. ``make check-clock-slew``
+searches ``constraints/`` for such a line. There is none, so the target
+prints that the check is not required and why.
+
+Should a limit be added, the same target reads every flat timing session.
+Each session notes the smallest clock-path limit as the SDC sets it and reads
+the slew at every pin of the clock network (buffers, gates, muxes and
+register clock pins) in its mode and corner, and the check fails on any pin
+over the limit.
+
+Bad inputs
+----------
+
+Each check has a ``-case`` target that runs it on a bad input and passes
+only when the check fails with the expected line.
+
+=========================== =============================================== ===========================================
+Target                      Bad input                                       Expected failure
+=========================== =============================================== ===========================================
+``check-gated-flops-case``  ``gated_flops_low/``: a top and partition of    ``FAIL: 6 of 11 flops``
+                            eleven flops, five of them ungated
+``check-power-case``        the sustained run's activity offered as idle,   ``FAIL: idle power is``
+                            against the idle run as full load
+``check-scan-case``         ``scan_short_chain/``: twenty three-flop        ``chain 7`` out after 2 shifts
+                            chains, of which chain 7 skips a flop
+``check-xprop-case``        ``xprop_unreset_irq/``: a top whose ``irq``     ``unknown after reset: irq``
+                            comes from a flop that no reset reaches
+``check-bist-case``         two stuck cells planted in copies of the kit's  ``compare failed in u_pair2 lane buffers,
+                            SRAM models                                     capture macro B``
+``check-flat-timing-case``  ``flat_timing_hold.sdc``: func with 5 ns of     ``FAIL: negative hold slack in func at
+                            hold uncertainty on ``clk``                     slow``
+``check-tm2-case``          ``tm2_close_lines.py``: three pairs of lines,   ``4.00 um apart over 60.0 um``
+                            of which only the wide pair 4 um apart over
+                            60 um breaks the rule
+``check-clock-slew-case``   ``clock_slew_limit.sdc``: func with a 20 ps     ``clock pins over 0.020 ns``
+                            clock-path limit
+=========================== =============================================== ===========================================
+
+All bad inputs live in ``tests/cases/checks/``.

@@ -1,0 +1,286 @@
+# SETTINGS
+CHECK_ROOT ?= build/checks
+CHECK_CASES := tests/cases/checks
+CHECK_CPUS ?= 8-11
+CHECK_THREADS ?= 4
+CHECK_PYTHON ?= python3
+CHECK_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECK_PNR_ROOT ?= $(or $(PNR_ROOT),build/pnr)
+
+# FINAL VIEWS
+# Each level's last layout stage. Once a whole sign-off run of a level has
+# extracted every corner, CHECK_VIEWS_<level>=signoff (or CHECK_VIEWS=signoff
+# for both) reads its netlist and parasitics instead. A % in a SPEF name
+# stands for the corner.
+FINAL_dla_pair ?= $(CHECK_PNR_ROOT)/dla_pair/6_eco
+FINAL_dla_top ?= $(CHECK_PNR_ROOT)/dla_top/6_eco
+CHECK_VIEWS ?= flow
+define check_views
+CHECK_VIEWS_$(1) ?= $$(CHECK_VIEWS)
+ifeq ($$(CHECK_VIEWS_$(1)),signoff)
+FINAL_NETLIST_$(1) ?= build/signoff/$(1)/layout/final.v
+FINAL_SPEF_$(1) ?= build/signoff/$(1)/parasitics/%.spef
+endif
+FINAL_NETLIST_$(1) ?= $$(FINAL_$(1)).v
+FINAL_SPEF_$(1) ?= $$(FINAL_$(1)).spef
+endef
+$(eval $(call check_views,dla_pair))
+$(eval $(call check_views,dla_top))
+FINAL_CHAINS_dla_pair ?= $(CHECK_PNR_ROOT)/dla_pair/scan_chains.txt
+FINAL_CHAINS_dla_top ?= $(CHECK_PNR_ROOT)/dla_top/scan_chains.txt
+FINAL_GDS_dla_top ?= $(CHECK_PNR_ROOT)/dla_top/dla_top.gds
+FINAL_NETLISTS = $(FINAL_NETLIST_dla_pair) $(FINAL_NETLIST_dla_top)
+PARTITIONS := u_pair0 u_pair1 u_pair2 u_pair3
+
+# The checks read the layout's files but never name them as prerequisites,
+# since a prerequisite would let make rebuild the layout from here. Each check
+# runs afresh, after this target has found every file it reads.
+CHECK_FINAL_FILES = $(FINAL_NETLISTS) $(call check_spef,dla_pair,slow) $(call check_spef,dla_pair,fast) \
+  $(call check_spef,dla_pair,typ) $(call check_spef,dla_top,slow) $(call check_spef,dla_top,fast) \
+  $(call check_spef,dla_top,typ) $(FINAL_CHAINS_dla_pair) $(FINAL_CHAINS_dla_top)
+
+.PHONY: check-final-views
+check-final-views:
+	@for file in $(sort $(CHECK_FINAL_FILES)); do \
+	  test -s $$file || { echo "FAIL: $$file is missing; the layout must be built first"; exit 1; }; done
+	@echo "final views: $(FINAL_NETLISTS)"
+
+# LIBRARIES
+# The kit's corners by the names that sign-off gives them.
+CHECK_CORNER_slow := slow_1p08V_125C
+CHECK_CORNER_typ := typ_1p20V_25C
+CHECK_CORNER_fast := fast_1p32V_m40C
+CHECK_SRAM_CORNER_slow := slow_1p08V_125C
+CHECK_SRAM_CORNER_typ := typ_1p20V_25C
+CHECK_SRAM_CORNER_fast := fast_1p32V_m55C
+check_liberty = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CHECK_CORNER_$(1)).lib \
+  $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_$(CHECK_SRAM_CORNER_$(1)).lib \
+  $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$(CHECK_SRAM_CORNER_$(1)).lib
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+  $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
+# NETLIST SIMULATION
+# The kit's cell models and SRAM models. The behavioural SRAM cores are kept
+# apart so that a copy with a planted fault can stand in for one of them.
+CHECK_SRAM_MODELS := $(CHECK_KIT)/sg13g2_sram/verilog
+CHECK_CORE_2P := $(CHECK_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CHECK_CORE_1P := $(CHECK_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(CHECK_SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(CHECK_SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
+CHECK_MODELS = $(CHECK_CELL_MODELS) $(CHECK_CORE_2P) $(CHECK_CORE_1P)
+CHECK_BENCH := rtl/dla_pkg.sv $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECK_PERIOD_NS := 7.5
+
+# $(call check_case,NAME,COMMAND,EXPECTED LINE)
+# Passes only when COMMAND fails with the expected line in its output. A
+# comma in the line is written $(check_comma).
+check_comma := ,
+define check_case
+	@mkdir -p $(CHECK_ROOT)/cases
+	@if $(2) > $(CHECK_ROOT)/cases/$(1).log 2>&1; then \
+	  tail -n 20 $(CHECK_ROOT)/cases/$(1).log; echo "$(1): the check passed its bad input"; exit 1; fi
+	@grep -F -e '$(3)' $(CHECK_ROOT)/cases/$(1).log || { \
+	  tail -n 20 $(CHECK_ROOT)/cases/$(1).log; echo "$(1): the check failed for another reason"; exit 1; }
+	@echo "$(1): the check turns its bad input down, as it must"
+endef
+
+# TARGETS
+# Every check has a case target that runs it on its bad input in
+# tests/cases/checks. Simulation and layout runs keep to the checks' own CPUs.
+CHECK_TARGETS := check-gated-flops check-power check-scan check-xprop check-bist check-flat-timing \
+  check-tm2 check-clock-slew
+CHECK_CASE_TARGETS := $(addsuffix -case,$(CHECK_TARGETS))
+$(CHECK_TARGETS) $(CHECK_CASE_TARGETS): TOOL_CPUS = $(CHECK_CPUS)
+
+.PHONY: own-checks own-check-cases $(CHECK_TARGETS) $(CHECK_CASE_TARGETS)
+own-checks: $(CHECK_TARGETS) own-check-cases
+own-check-cases: $(CHECK_CASE_TARGETS)
+
+# GATED FLOPS
+# Traced across the hierarchy, from each partition's clock pin into the top.
+GATED_FLOPS := $(CHECK_PYTHON) scripts/checks/gated_flops.py --top dla_top --limit 90 \
+  $(addprefix --liberty ,$(call check_liberty,typ))
+
+check-gated-flops: check-final-views
+	$(GATED_FLOPS) $(FINAL_NETLISTS)
+
+check-gated-flops-case:
+	$(call check_case,gated_flops_low,$(GATED_FLOPS) $(wildcard $(CHECK_CASES)/gated_flops_low/*.v),FAIL: 6 of 11 flops)
+
+# POWER
+# Each workload runs on the final netlists with a full dump. Its activity
+# inside the window that the run prints is then read with the extracted
+# parasitics at the typical corner. A failed run still gives its figures,
+# but fails the check.
+CHECK_POWER := $(CHECK_ROOT)/power
+CHECK_WINDOW_idle := window_start_ns window_end_ns
+CHECK_WINDOW_partial := window_start_ns window_end_ns
+CHECK_WINDOW_sustained := peak_start_ns peak_end_ns
+check_spef = $(subst %,$(CHECK_CORNER_$(2)),$(FINAL_SPEF_$(1)))
+
+# $(call check_layout_env,CORNER,SDC,REPORT)
+check_layout_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBERTY="$(call check_liberty,$(1))" \
+  CHECK_NETLISTS="$(FINAL_NETLISTS)" CHECK_TOP=dla_top CHECK_SDC=$(2) CHECK_PARTITIONS="$(PARTITIONS)" \
+  CHECK_SPEF_TOP=$(call check_spef,dla_top,$(1)) CHECK_SPEF_PARTITION=$(call check_spef,dla_pair,$(1)) \
+  CHECK_REPORT=$(3)
+check_layout_run = taskset -c $(CHECK_CPUS) $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
+
+$(CHECK_POWER)/%.log: check-final-views $(CHECK_BENCH)
+	@mkdir -p $(@D)
+	$(call sim_run,dla_tb,1,-vcd $(CHECK_POWER)/$*.vcd $(CHECK_MODELS) $(FINAL_NETLISTS) $(CHECK_BENCH) \
+	  +test=$* +period_ns=$(CHECK_PERIOD_NS)) > $@.run 2>&1 || true
+	mv $@.run $@
+	@grep -E 'FIGURE|BENCH' $@
+
+$(CHECK_POWER)/%.saif: $(CHECK_POWER)/%.log scripts/checks/activity.py
+	$(CHECK_PYTHON) scripts/checks/activity.py $(CHECK_POWER)/$*.vcd $@ --scope dla_tb.dut --log $< \
+	  --begin $(word 1,$(CHECK_WINDOW_$*)) --end $(word 2,$(CHECK_WINDOW_$*))
+
+$(CHECK_POWER)/%.rpt: $(CHECK_POWER)/%.saif scripts/checks/power.tcl
+	$(call check_layout_env,typ,constraints/dla_top.func.sdc,$@) CHECK_SAIF=$< CHECK_SCOPE=dla_tb/dut \
+	  $(check_layout_run) scripts/checks/power.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	mv $@.log $@
+
+# The dumps and activity stay for a look once the check has run.
+.SECONDARY: $(foreach run,idle partial sustained,$(CHECK_POWER)/$(run).log $(CHECK_POWER)/$(run).saif)
+
+POWER_RATIOS = $(CHECK_PYTHON) scripts/checks/power_ratios.py --idle-limit 15 --partial-limit 40
+
+check-power: $(addprefix $(CHECK_POWER)/,idle.rpt partial.rpt sustained.rpt)
+	$(POWER_RATIOS) --full $(CHECK_POWER)/sustained.log $(CHECK_POWER)/sustained.rpt \
+	  --idle $(CHECK_POWER)/idle.log $(CHECK_POWER)/idle.rpt --partial $(CHECK_POWER)/partial.log $(CHECK_POWER)/partial.rpt
+
+# The sustained run's activity offered as idle, against the idle run as full
+# load, so that the idle share is far over its limit.
+check-power-case: $(addprefix $(CHECK_POWER)/,idle.rpt partial.rpt sustained.rpt)
+	$(call check_case,power_swapped,$(POWER_RATIOS) --full $(CHECK_POWER)/idle.log $(CHECK_POWER)/idle.rpt \
+	  --idle $(CHECK_POWER)/sustained.log $(CHECK_POWER)/sustained.rpt \
+	  --partial $(CHECK_POWER)/partial.log $(CHECK_POWER)/partial.rpt,FAIL: idle power is)
+
+# SCAN SHIFT
+CHECK_SCAN = $(call sim_run,scan_flush_tb,1,-I scripts/checks $(CHECK_MODELS) $(FINAL_NETLISTS) scripts/checks/scan_flush_tb.sv \
+  +pair_chains=$(FINAL_CHAINS_dla_pair) +top_chains=$(FINAL_CHAINS_dla_top))
+
+check-scan: check-final-views
+	@mkdir -p $(CHECK_ROOT)/scan
+	$(CHECK_SCAN) > $(CHECK_ROOT)/scan/flush.log 2>&1 || { tail -n 30 $(CHECK_ROOT)/scan/flush.log; exit 1; }
+	@grep -E '^chain|FIGURE|SCAN' $(CHECK_ROOT)/scan/flush.log
+	@grep -q '^SCAN PASS' $(CHECK_ROOT)/scan/flush.log
+
+check-scan-case:
+	$(call check_case,scan_short_chain,$(call sim_run,scan_flush_tb,1,-I scripts/checks \
+	  $(CHECK_CASES)/scan_short_chain/dla_top.v scripts/checks/scan_flush_tb.sv \
+	  +pair_chains=$(CHECK_CASES)/scan_short_chain/pair_chains.txt \
+	  +top_chains=$(CHECK_CASES)/scan_short_chain/top_chains.txt),chain  7:    3 flops$(check_comma) pattern out after    2 shifts)
+
+# FOUR-STATE SIMULATION AFTER RESET
+check-xprop: check-final-views
+	@mkdir -p $(CHECK_ROOT)/xprop
+	$(call sim_run,xprop_tb,1,-I scripts/checks $(CHECK_MODELS) $(FINAL_NETLISTS) scripts/checks/xprop_tb.sv) \
+	  > $(CHECK_ROOT)/xprop/xprop.log 2>&1 || { tail -n 30 $(CHECK_ROOT)/xprop/xprop.log; exit 1; }
+	@grep -E 'FIGURE|XPROP' $(CHECK_ROOT)/xprop/xprop.log
+	@grep -q '^XPROP PASS' $(CHECK_ROOT)/xprop/xprop.log
+
+check-xprop-case:
+	$(call check_case,xprop_unreset_irq,$(call sim_run,xprop_tb,1,-I scripts/checks \
+	  $(CHECK_CASES)/xprop_unreset_irq/dla_top.v scripts/checks/xprop_tb.sv),unknown after reset: irq)
+
+# MEMORY BIST
+# The clean run must pass. The case plants one stuck cell in a lane buffer
+# of u_pair2 and in capture macro B, in copies of the kit's models made
+# under the build folder, and the run must name exactly those two.
+CHECK_BIST := $(CHECK_ROOT)/bist
+check_bist = $(call sim_run,bist_tb,1,-I scripts/checks $(CHECK_CELL_MODELS) $(1) $(FINAL_NETLISTS) \
+  tb/tap_driver.sv scripts/checks/bist_tb.sv)
+
+check-bist: check-final-views
+	@mkdir -p $(CHECK_BIST)
+	$(call check_bist,$(CHECK_CORE_2P) $(CHECK_CORE_1P)) > $(CHECK_BIST)/clean.log 2>&1 \
+	  || { tail -n 30 $(CHECK_BIST)/clean.log; exit 1; }
+	@grep -E 'MBIST_STAT|FIGURE|BIST' $(CHECK_BIST)/clean.log
+	@grep -q '^BIST PASS' $(CHECK_BIST)/clean.log
+
+$(CHECK_BIST)/planted/%: $(CHECK_SRAM_MODELS)/% $(CHECK_CASES)/plant_sram_fault.py
+	$(CHECK_PYTHON) $(CHECK_CASES)/plant_sram_fault.py $< $@ $(CHECK_PLANT_$*)
+
+CHECK_PLANT_$(notdir $(CHECK_CORE_2P)) := --instance u_pair2 --instance 'g_channel[1]' --address 17 --bit 5
+CHECK_PLANT_$(notdir $(CHECK_CORE_1P)) := --instance u_buffer --instance 'g_macro[1]' --address 200 --bit 40
+CHECK_PLANTED := $(CHECK_BIST)/planted/$(notdir $(CHECK_CORE_2P)) $(CHECK_BIST)/planted/$(notdir $(CHECK_CORE_1P))
+
+check-bist-case: check-final-views $(CHECK_PLANTED)
+	$(call check_case,bist_planted,$(call check_bist,$(CHECK_PLANTED)),compare failed in u_pair2 lane buffers$(check_comma) capture macro B)
+	@test "$$(grep -c '^planted fault' $(CHECK_ROOT)/cases/bist_planted.log)" = 2 || \
+	  { echo "bist_planted: the faults were not planted in exactly two macros"; exit 1; }
+
+# FLAT TIMING
+# One session a mode and corner, on the top's netlist with the partitions'
+# linked in and each level's parasitics.
+CHECK_MODES := func shift bist
+CHECK_TIMING_CORNERS := slow fast
+CHECK_TIMING := $(CHECK_ROOT)/timing
+CHECK_TIMING_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_TIMING_CORNERS),$(mode).$(corner)))
+CHECK_TIMING_LOGS = $(addprefix $(CHECK_TIMING)/,$(addsuffix .log,$(CHECK_TIMING_RUNS)))
+CHECK_SDC_func := constraints/dla_top.func.sdc
+CHECK_SDC_shift := constraints/dla_top.shift.sdc
+CHECK_SDC_bist := constraints/dla_top.bist.sdc
+
+$(CHECK_TIMING)/%.log: check-final-views scripts/checks/flat_timing.tcl
+	@mkdir -p $(@D)
+	$(call check_layout_env,$(lastword $(subst ., ,$*)),$(CHECK_SDC_$(firstword $(subst ., ,$*))),$(@:.log=.rpt)) \
+	  CHECK_MODE=$(firstword $(subst ., ,$*)) CHECK_CORNER=$(lastword $(subst ., ,$*)) \
+	  $(check_layout_run) scripts/checks/flat_timing.tcl > $@.run 2>&1 || { tail -n 20 $@.run; exit 1; }
+	mv $@.run $@
+
+TIMING_SUMMARY := $(CHECK_PYTHON) scripts/checks/timing_summary.py
+
+check-flat-timing: $(CHECK_TIMING_LOGS)
+	$(TIMING_SUMMARY) $(CHECK_TIMING_LOGS)
+
+# The functional constraints with 5 ns of hold uncertainty on the core
+# clock, which no path of this design meets.
+check-flat-timing-case: check-final-views
+	@mkdir -p $(CHECK_ROOT)/cases
+	$(call check_layout_env,slow,$(CHECK_CASES)/flat_timing_hold.sdc,$(CHECK_ROOT)/cases/flat_timing_hold.rpt) \
+	  CHECK_MODE=func CHECK_CORNER=slow $(check_layout_run) scripts/checks/flat_timing.tcl \
+	  > $(CHECK_ROOT)/cases/flat_timing_hold.run.log 2>&1
+	$(call check_case,flat_timing_hold,$(TIMING_SUMMARY) $(CHECK_ROOT)/cases/flat_timing_hold.run.log,FAIL: negative hold slack in func at slow)
+
+# TOPMETAL2 SPACING
+TM2_SPACING := $(CHECK_KLAYOUT_PYTHON) scripts/checks/tm2_spacing.py
+
+check-tm2:
+	@mkdir -p $(CHECK_ROOT)/tm2
+	$(TM2_SPACING) $(FINAL_GDS_dla_top) --report $(CHECK_ROOT)/tm2/faults.txt
+
+check-tm2-case:
+	@mkdir -p $(CHECK_ROOT)/cases
+	$(CHECK_KLAYOUT_PYTHON) $(CHECK_CASES)/tm2_close_lines.py $(CHECK_ROOT)/cases/tm2_close_lines.gds
+	$(call check_case,tm2_close_lines,$(TM2_SPACING) $(CHECK_ROOT)/cases/tm2_close_lines.gds,4.00 um apart over    60.0 um)
+
+# CLOCK-PATH SLEW
+# Measured only where an SDC limits it, in the same sessions as flat timing.
+CHECK_SLEW_SDCS ?= $(wildcard constraints/*.sdc)
+check_slew_limited = grep -l -E '^[[:space:]]*set_max_transition([[:space:]].*)?[[:space:]]-clock_path' $(1)
+
+CHECK_SLEW_LIMITED := $(shell $(call check_slew_limited,$(CHECK_SLEW_SDCS)) 2> /dev/null)
+
+ifneq ($(CHECK_SLEW_LIMITED),)
+check-clock-slew: $(CHECK_TIMING_LOGS)
+	$(TIMING_SUMMARY) --clock-slew $(CHECK_TIMING_LOGS)
+else
+check-clock-slew:
+	@echo "clock-path slew: not required, because no SDC in constraints/ sets set_max_transition -clock_path."
+	@echo "The specification asks for this measurement only where the constraints limit the slew on clock paths."
+endif
+
+# The functional constraints with a 20 ps limit on every clock path.
+check-clock-slew-case: check-final-views
+	@mkdir -p $(CHECK_ROOT)/cases
+	$(call check_slew_limited,$(CHECK_CASES)/clock_slew_limit.sdc)
+	$(call check_layout_env,slow,$(CHECK_CASES)/clock_slew_limit.sdc,$(CHECK_ROOT)/cases/clock_slew_limit.rpt) \
+	  CHECK_MODE=func CHECK_CORNER=slow $(check_layout_run) scripts/checks/flat_timing.tcl \
+	  > $(CHECK_ROOT)/cases/clock_slew_limit.run.log 2>&1
+	$(call check_case,clock_slew_limit,$(TIMING_SUMMARY) --clock-slew $(CHECK_ROOT)/cases/clock_slew_limit.run.log,clock pins over 0.020 ns)

@@ -1,0 +1,98 @@
+# DESIGN
+# The top's netlist with each partition's netlist linked in below its
+# instance, so that paths through partition ports are timed whole.
+foreach file $::env(CHECK_LEFS) {
+  read_lef $file
+}
+foreach file $::env(CHECK_LIBERTY) {
+  read_liberty $file
+}
+foreach file $::env(CHECK_NETLISTS) {
+  read_verilog $file
+}
+link_design -hier $::env(CHECK_TOP)
+
+# CONSTRAINTS
+# The mode's own SDC, with port budgets counted from the mean arrival of
+# the built tree. A clock-path slew limit is noted as the SDC sets it.
+set clock_slew_limit ""
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  if {"-clock_path" in $args} {
+    set value [lindex [lsearch -all -inline -regexp $args {^[0-9.]+$}] 0]
+    if {$::clock_slew_limit eq "" || $value < $::clock_slew_limit} {
+      set ::clock_slew_limit $value
+    }
+  }
+  uplevel 1 [list sdc_set_max_transition {*}$args]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+read_spef $::env(CHECK_SPEF_TOP)
+foreach instance $::env(CHECK_PARTITIONS) {
+  read_spef -path $instance $::env(CHECK_SPEF_PARTITION)
+}
+set report $::env(CHECK_REPORT)
+report_parasitic_annotation > $report.annotation
+set stream [open $report.annotation]
+set annotation [read $stream]
+close $stream
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "TIMING ERROR: no parasitic annotation report"
+  exit 1
+}
+
+# SLACK
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance} -digits 3 > $report
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+report_tns -max -digits 3 >> $report
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set mode_corner "$::env(CHECK_MODE) $::env(CHECK_CORNER)"
+puts [format "TIMING %s setup %.3f hold %.3f unannotated %d" $mode_corner $setup $hold $unannotated]
+
+# CLOCK-PATH SLEW
+# Where the SDC limits it, the slew at every pin of the clock network
+# (buffers, gates, muxes and register clock pins) is read against the limit.
+if {$clock_slew_limit eq ""} {
+  puts "CLOCK SLEW $mode_corner not limited"
+  exit 0
+}
+set worst 0.0
+set worst_pin ""
+set pins 0
+set over 0
+set stream [open $report.clock_slew w]
+set boundary 0
+foreach pin [get_pins -hierarchical *] {
+  # A partition's own port is no node of the timing graph: its net is
+  # measured at the leaf pins on either side.
+  if {[catch {sta::is_clock $pin} clock]} {
+    if {![regexp {^[^/]+/[^/]+$} [get_full_name $pin]]} {
+      puts "TIMING ERROR: no clock state for [get_full_name $pin]"
+      exit 1
+    }
+    incr boundary
+    continue
+  }
+  if {!$clock} {
+    continue
+  }
+  incr pins
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew > $clock_slew_limit} {
+    incr over
+    puts $stream [format "%.3f %s" $slew [get_full_name $pin]]
+  }
+}
+close $stream
+puts [format "CLOCK SLEW %s pins %d worst %.3f at %s over %d limit %.3f (%d partition ports passed by)" \
+  $mode_corner $pins $worst $worst_pin $over $clock_slew_limit $boundary]
