@@ -115,6 +115,25 @@ module core_access (
     end
   end
 
+  // The sums are registered before they reach the response, and an add is
+  // answered one cycle after its request starts, so that the DELAY registers
+  // on axi_clk reach only this register within the core period.
+  logic [87:0] sum_register;
+  logic        saturated_register;
+  logic        add_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_register <= 88'd0;
+      saturated_register <= 1'b0;
+      add_ready <= 1'b0;
+    end else begin
+      sum_register <= sum;
+      saturated_register <= saturated;
+      add_ready <= core_request && request_add && !acknowledge;
+    end
+  end
+
   // REGISTER READS
   // The capture buffer holds the word of its last host read, so
   // CAPTURE_DATA is read from there.
@@ -137,7 +156,7 @@ module core_access (
   always_comb begin
     finish = 1'b0;
     case (state)
-      IDLE:         finish = start && (refuse || !(request_bank_write || request_bank_read || request_capture_read));
+      IDLE:         finish = start && (refuse || !(request_bank_write || request_bank_read || request_capture_read || (request_add && !add_ready)));
       BANK_WRITE:   finish = core_request && bank_taken && !request_bank_read;
       BANK_READ:    finish = core_request && bank_done;
       CAPTURE_READ: finish = core_request && read_done;
@@ -255,7 +274,7 @@ module core_access (
       if (state == BANK_READ) begin
         response <= bank_rdata;
       end else if (request_add) begin
-        response <= {7'd0, saturated, sum};
+        response <= {7'd0, saturated_register, sum_register};
       end else begin
         response <= {64'd0, read_word};
       end
