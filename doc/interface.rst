@@ -26,7 +26,11 @@ Each reset is asserted asynchronously and released through a synchronizer in
 its own clock domain. In scan shift (``test_mode`` = 1) the synchronizers are
 clocked by ``tck`` and stay off the scan chains, so ``rst_n`` and
 ``axi_aresetn`` must be held high there; the synchronizers then keep every
-register out of reset from the second ``tck`` edge on. The minimum assertion
+register out of reset from the second ``tck`` edge on. With ``test_mode`` = 1
+every core and AXI register is clocked by ``tck``. With ``scan_en`` low they
+keep their function at that rate (scan capture), so the TAP and the memory
+BIST controller answer as in ``func``. For example, a BIST start is still
+refused while a channel is enabled. The minimum assertion
 lengths are:
 
 =============== ================ ==================================================
@@ -61,7 +65,9 @@ Effect of each reset alone:
   from the synchronized ``axi_aresetn``), so block enable clears and streaming
   channels stop and drain as after a software disable. The reset never reaches
   a core register asynchronously. A pending apply is abandoned: no commit is
-  issued for it.
+  issued for it. A core access cut off by the reset is abandoned too. It may
+  still have taken effect, but the next core access is served normally and
+  answered with its own data.
 - ``trst_n`` low: the TAP returns to Test-Logic-Reset with IDCODE selected. A
   running memory BIST ends through its idle cycles, as when the request is
   cleared.
@@ -253,10 +259,13 @@ If an enabled channel's ``out_valid`` is low during any of the 256 cycles,
 
 A ``correlate`` command processes each channel in turn: for n = 0..255 the
 phase accumulator is ``n * TONE_STEP`` (16 bits), the quarter-wave table gives
-cos and sin at the top 8 bits of the phase (12-bit amplitude), and
+cos and sin at the top 8 bits of the phase, and
 I = sum x[n] cos, Q = -sum x[n] sin accumulate in 32 bits. An iterative CORDIC
-in vectoring mode gives the phase of (I, Q) in units of 2^-16 turn. For each
-channel the correction is
+in vectoring mode gives the phase of (I, Q) in units of 2^-16 turn. The table
+entry for phase k/256 turn is round(2047 sin(2 pi k / 256)). The sums are
+normalized before the CORDIC, so the phase lies within 2/65536 turn of the
+exact phase of (I, Q) for any sums other than zero, however weak or far from
+``TONE_STEP`` the tone is. For each channel the correction is
 
     CORRECTION[c] = sat16( ((phase[c] - phase[ref]) mod 2^16, signed) * CAL_SCALE >>> 16 )
 
@@ -264,7 +273,12 @@ in units of 1/256 sample, where ``ref`` is the reference channel of
 ``CAL_SCALE``. With a tone of ``TONE_STEP``/2^16 cycles per sample,
 ``CAL_SCALE`` = 2^24 / ``TONE_STEP`` makes the correction equal to the
 channel's lead in 1/256 sample. Corrections are accurate to 2/256 sample for a
-full-scale tone; this figure is checked against the reference model.
+full-scale tone; this figure is checked against the reference model. From the
+phase accuracy above, a correction lies within 1 + 4 ``CAL_SCALE`` / 65536 of
+the value given by exact phases.
+
+An accepted ``capture`` command clears the valid bit of every ``CORRECTION``,
+so ``add_corrections`` is refused until the next correlation has finished.
 
 An ``add_corrections`` command adds each ``CORRECTION[c]`` to ``DELAY[c]``
 (offset and phase read as one 11-bit number in 1/256 sample). A result below

@@ -1165,21 +1165,19 @@ module dla_tb;
 
   // CORRELATION MODEL
   function automatic real model_phase(int c, int first, int step);
-    real in_phase;
-    real quadrature;
-    in_phase = 0.0;
-    quadrature = 0.0;
+    longint in_phase;
+    longint quadrature;
+    in_phase = 0;
+    quadrature = 0;
     for (int n = 0; n < 256; n++) begin
-      int x;
-      int accumulator;
-      real angle;
+      longint x;
+      int index;
       x = signed12(out_log[(first + n) & LOG_MASK][12 * c +: 12]);
-      accumulator = (n * step) & 16'hFFFF;
-      angle = 2.0 * 3.14159265358979 * real'(accumulator >> 8) / 256.0;
-      in_phase += real'(x) * $cos(angle);
-      quadrature -= real'(x) * $sin(angle);
+      index = ((n * step) & 16'hFFFF) >> 8;
+      in_phase += x * sine_entry(index + 64);
+      quadrature -= x * sine_entry(index);
     end
-    return $atan2(quadrature, in_phase) / (2.0 * 3.14159265358979) * 65536.0;
+    return $atan2(real'(quadrature), real'(in_phase)) / (2.0 * 3.14159265358979) * 65536.0;
   endfunction
 
   function automatic real magnitude(real value);
@@ -1201,7 +1199,11 @@ module dla_tb;
   task automatic do_check_corrections(input int first, input string where);
     logic [31:0] data;
     int reference;
+    real tolerance;
     reference = int'(cal_scale_image[18:16]);
+    tolerance = 1.0 + 4.0 * real'(cal_scale_image[15:0]) / 65536.0;
+    if (tolerance < 2.0)
+      tolerance = 2.0;
     for (int c = 0; c < CHANNELS; c++) begin
       real expected;
       axi_read(CORRECTION_ADDRESS + 12'(4 * c), data);
@@ -1209,7 +1211,7 @@ module dla_tb;
       expected = model_correction(c, reference, first, int'(tone_step_image[15:0]), int'(cal_scale_image[15:0]));
       if (!data[31])
         fail($sformatf("%s: CORRECTION[%0d] not marked valid", where, c));
-      if (magnitude(real'(rtl_correction[c]) - expected) > 2.0)
+      if (magnitude(real'(rtl_correction[c]) - expected) > tolerance)
         fail($sformatf("%s: CORRECTION[%0d] = %0d, model %0.2f", where, c, rtl_correction[c], expected));
       note($sformatf("%s: CORRECTION[%0d] = %0d, model %0.2f, lead %0.2f", where, c, rtl_correction[c], expected,
                      256.0 * (lead[c] - lead[reference])));
@@ -1475,6 +1477,13 @@ module dla_tb;
   task automatic run_partial();
     int delays [CHANNELS] = '{32'h3A0, 32'h460, 32'h400, 32'h400, 32'h400, 32'h400, 32'h400, 32'h400};
     real steady_start;
+
+    // The streaming channels carry the sustained run's tone, so that the
+    // ratio of the two runs' power compares like data.
+    tone_mode = 1'b1;
+    tone_amplitude = 2000.0;
+    tone_step = 32'h1000;
+    lead = '{0.0, 0.37, -0.81, 1.25, -1.60, 0.05, 2.40, -0.22};
     quiet_when_invalid = 1'b1;
     configure(64, 0, 32, 64, 8);
     bring_up(8'h03, delays);
@@ -1875,6 +1884,44 @@ module dla_tb;
     axi_expect(ID_ADDRESS, ID_VALUE);
   endtask
 
+  // A bank read cut by axi_aresetn. Once the block is disabled the root gate may close, and the
+  // next core accesses must still be served with their own data.
+  task automatic bank_read_with_axi_reset(input int offset, output string ended);
+    logic [95:0] word;
+    fork
+      axi_write(BANK_COMMAND_ADDRESS, BANK_READ, -1);
+      begin
+        repeat (offset) @(posedge clk);
+        #(period_ns * 0.3);
+        axi_aresetn = 1'b0;
+        #(8.0 * period_ns);
+        axi_aresetn = 1'b1;
+      end
+    join
+    if (write_status == 1)
+      fail($sformatf("resets: bank read with axi_aresetn at +%0d hung", offset));
+    ended = (write_status == 2) ? "A" : (write_response == OKAY) ? "O" : "S";
+    wait_cycles(12);
+    axi_expect(CORRECTION_ADDRESS, 32'h0);
+    word = bank_word(8'h78);
+    axi_write(BANK_ADDRESS_ADDRESS, 32'h78);
+    axi_write(BANK_COMMAND_ADDRESS, BANK_READ);
+    axi_expect(BANK_DATA_ADDRESS, word[31:0]);
+    axi_expect(BANK_DATA_ADDRESS + 8, word[95:64]);
+  endtask
+
+  // A bank write issued while rst_n is low must leave the bank as it was.
+  task automatic bank_write_in_reset(input int offset);
+    to_mid_cycle();
+    rst_n = 1'b0;
+    wait_cycles(offset);
+    axi_write(BANK_COMMAND_ADDRESS, BANK_WRITE, 2);
+    wait_cycles(12);
+    to_mid_cycle();
+    rst_n = 1'b1;
+    wait_cycles(12);
+  endtask
+
   // Checks every ready, valid and irq at each axi_clk edge while axi_aresetn is low.
   task automatic hold_axi_reset(input real length);
     bit done;
@@ -2049,6 +2096,35 @@ module dla_tb;
       end
       note($sformatf("resets: core read of %0d cycles, axi_aresetn from +0 to +%0d ended %s (A aborted by the reset)",
                      length, length + 1, seen));
+
+      // The same for a bank read with the block disabled, so that only the access holds the root gate open
+      axi_write(CTRL_ADDRESS, 32'h0);
+      wait_cycles(SETTLE);
+      axi_write(BANK_ADDRESS_ADDRESS, 32'h78);
+      axi_write(BANK_COMMAND_ADDRESS, BANK_READ);
+      length = write_done - write_issued;
+      seen = "";
+      for (int offset = 0; offset <= length + 1; offset++) begin
+        string ended;
+        axi_write(BANK_ADDRESS_ADDRESS, 32'h78);
+        bank_read_with_axi_reset(offset, ended);
+        seen = {seen, ended};
+      end
+      note($sformatf("resets: bank read of %0d cycles, axi_aresetn from +0 to +%0d ended %s", length, length + 1, seen));
+
+      // Bank writes of garbage to phase 0x79 issued in the first cycles of a core reset
+      load_phase(8'h79);
+      axi_write(BANK_DATA_ADDRESS, 32'hDEAD_BEEF);
+      axi_write(BANK_DATA_ADDRESS + 8, 32'h0F0F_0F0F);
+      for (int offset = 0; offset < 4; offset++)
+        bank_write_in_reset(offset);
+      axi_write(BANK_COMMAND_ADDRESS, BANK_READ);
+      begin
+        logic [95:0] word;
+        word = bank_word(8'h79);
+        axi_expect(BANK_DATA_ADDRESS, word[31:0]);
+        axi_expect(BANK_DATA_ADDRESS + 8, word[95:64]);
+      end
     end
 
     // A single pulse at each cycle just after the release of rst_n arms every channel or none.
@@ -2429,6 +2505,35 @@ module dla_tb;
       fail("calibration: STATUS last capture failed low");
     axi_write(COMMAND_ADDRESS, COMMAND_CORRELATE, 2);
     axi_write(EVENTS_ADDRESS, 32'h3F);
+
+    // The accepted capture has cleared the corrections' valid bits.
+    for (int c = 0; c < CHANNELS; c++)
+      axi_expect(CORRECTION_ADDRESS + 12'(4 * c), 32'h0, 32'h8000_0000);
+    axi_write(COMMAND_ADDRESS, COMMAND_ADD_CORRECTIONS, 2);
+
+    // Weak tone of one period in 255 samples, with leads an eighth of a period apart. The sums
+    // stay far below full scale, and samples 252 to 255 sit just below a table step.
+    tone_amplitude = 10.0;
+    tone_step = 32'h0101;
+    lead = '{0.0, 32.3, 64.6, 96.9, 129.2, 161.5, 193.8, 226.1};
+    axi_write(TONE_STEP_ADDRESS, tone_step);
+    axi_write(CAL_SCALE_ADDRESS, (1 << 24) / tone_step);
+    wait_cycles(300);
+    issued = cycle;
+    axi_write(COMMAND_ADDRESS, COMMAND_CAPTURE);
+    expect_event(EVENT_CAPTURE_DONE, 600);
+    axi_write(COMMAND_ADDRESS, COMMAND_CORRELATE);
+    expect_event(EVENT_CORRELATE_DONE, 4000);
+    locate_capture(issued, first);
+    if (first >= 0)
+      check_corrections(first, "weak tone");
+
+    // The same capture correlated eight table steps off the tone, where the sums nearly cancel
+    axi_write(TONE_STEP_ADDRESS, 32'h0901);
+    axi_write(COMMAND_ADDRESS, COMMAND_CORRELATE);
+    expect_event(EVENT_CORRELATE_DONE, 4000);
+    if (first >= 0)
+      check_corrections(first, "off the tone");
     check_flags("calibration");
 
     // A core reset with the block disabled and drained clears the corrections and the capture
@@ -2465,6 +2570,14 @@ module dla_tb;
       fail("bist: done not set in time");
   endtask
 
+  // Switches test_mode while clk and tck are both low, so the clock muxes make no short pulse.
+  task automatic select_test_clock(input logic value);
+    @(negedge tck);
+    @(negedge clk);
+    #(period_ns * 0.1);
+    test_mode = value;
+  endtask
+
   task automatic run_bist();
     int delays [CHANNELS] = '{32'h400, 32'h3C0, 32'h440, 32'h400, 32'h400, 32'h400, 32'h400, 32'h400};
     logic [63:0] value;
@@ -2494,6 +2607,23 @@ module dla_tb;
     u_tap.shift_dr_paused(9, 64'h0B5, value);
     if (value[8:0] != 9'h16A)
       fail($sformatf("bist: BYPASS through Pause-DR shifted out 0x%03h", value[8:0]));
+
+    // With test_mode high the core runs from tck, and a start with channels enabled is refused there too.
+    axi_write(CTRL_ADDRESS, 32'hFF01);
+    wait_cycles(SETTLE + 8);
+    select_test_clock(1'b1);
+    tap_write(IR_MBIST_CTRL, 1, 64'h1);
+    repeat (6)
+      @(posedge tck);
+    bist_status(status_bits);
+    if (!status_bits[1] || status_bits[0])
+      fail($sformatf("bist: status 0x%03h after a start in test mode with channels enabled", status_bits));
+    tap_write(IR_MBIST_CTRL, 1, 64'h0);
+    repeat (6)
+      @(posedge tck);
+    select_test_clock(1'b0);
+    axi_write(CTRL_ADDRESS, 32'h1);
+    wait_cycles(SETTLE + 8);
 
     // A start while streaming is refused and traffic goes on
     configure(64, 0, 32, 64, 8);

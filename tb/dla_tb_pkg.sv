@@ -139,6 +139,11 @@ package dla_tb_pkg;
     return signed12(hash[11:0]);
   endfunction
 
+  // Quarter-wave table of the correlator, 2047 full scale, phase in 1/256 turn
+  function automatic int sine_entry(int index);
+    return round_real(2047.0 * $sin(2.0 * 3.14159265358979 * real'(index & 255) / 256.0));
+  endfunction
+
   function automatic int tone_sample(real amplitude, int step, real lead, int source_time);
     real turns;
     turns = real'(step) / 65536.0 * (real'(source_time) + lead);
