@@ -54,11 +54,13 @@ BENCH_MODELS := $(wildcard tb/models/*.v) \
 	  RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 BENCH_ROOT := build/sim
 
+comma := ,
+
 bench:
 	@rm -rf $(BENCH_ROOT)
 	@mkdir -p $(BENCH_ROOT)
 	for run in $(BENCH_RUNS); do \
-	  $(call sim_run,dla_tb,1,$(BENCH_MODELS) $(BENCH_FILES) +$${run//,/ +}) > $(BENCH_ROOT)/$$run.log 2>&1 || true; \
+	  $(call sim_run,dla_tb,1,$(BENCH_MODELS) $(BENCH_FILES) +$${run//$(comma)/ +}) > $(BENCH_ROOT)/$$run.log 2>&1 || true; \
 	  echo "$$run: $$(tail -1 $(BENCH_ROOT)/$$run.log)"; \
 	done
 	! grep -L 'BENCH PASS' $(BENCH_ROOT)/*.log | grep .
@@ -126,7 +128,8 @@ ci:
 # SIGN-OFF AND HAND-OFF
 # Kept by physical design. signoff rebuilds both levels from an empty layout
 # folder through synthesis, layout and GDS, then runs the partition's
-# sign-off and the top's, whose levels check reads the partition's run.
+# sign-off and the top's, whose levels check reads the partition's run, and
+# last the project's own checks on the views that sign-off extracted.
 SIGNOFF_OUT_dla_pair := $(SIGNOFF_ROOT)/dla_pair
 SIGNOFF_OUT_dla_top := $(SIGNOFF_ROOT)/dla_top
 HANDOFF_ROOT := build/handoff
@@ -139,6 +142,7 @@ signoff:
 	$(MAKE) pnr-gds dla_pair-abstract
 	$(MAKE) signoff-pair
 	$(MAKE) signoff-top
+	$(MAKE) own-checks CHECK_VIEWS=signoff
 
 signoff-pair: $(PNR_ROOT)/dla_pair/dla_pair.gds
 	signoff run signoff/dla_pair.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_pair)

@@ -1394,7 +1394,9 @@ module dla_tb;
     load_delays(second_update);
     bring_up(8'hFF, delays);
 
-    count_from = cycle;
+    // Counting starts at the next edge, whose output is seen after this point
+    // in every simulator; the current edge may already have been observed.
+    count_from = cycle + 1;
     count_to = NEVER;
     counting = 1'b1;
 
