@@ -216,6 +216,11 @@ Gaps
   netlists. The bench only checks that a clean run settles with no fail bit.
 - Scan, timing budgets and clock arrivals (DR-1, DR-9, DR-14, DR-16) belong to
   sign-off.
+- An AXI reset alone never reaching a core register asynchronously (R2-2) is
+  a property of the netlist's structure. The bench shows its effect at the
+  ports, and the RTL resets those registers synchronously, but no script
+  yet checks that no register on ``axi_clk`` with an asynchronous reset
+  feeds core logic.
 - The cycle at which the partitions leave core reset is not fixed by the
   contract, so the bench only checks that they agree. A single reference
   pulse at each of the eight cycles after the release of ``rst_n`` must arm
