@@ -1375,9 +1375,11 @@ module dla_tb;
 
   // RUN: SUSTAINED
   task automatic run_sustained();
-    int delays [CHANNELS] = '{default: 32'h400};
-    int first_update [CHANNELS] = '{32'h3FF, 32'h401, 32'h380, 32'h480, 32'h3C0, 32'h440, 32'h300, 32'h500};
-    int second_update [CHANNELS] = '{32'h400, 32'h3FF, 32'h401, 32'h400, 32'h380, 32'h400, 32'h480, 32'h400};
+    // Every set has a fractional phase, as after calibration, so that all
+    // taps of every filter carry data through the peak window.
+    int delays [CHANNELS] = '{32'h3C0, 32'h440, 32'h3A0, 32'h460, 32'h3E0, 32'h420, 32'h390, 32'h470};
+    int first_update [CHANNELS] = '{32'h3FF, 32'h401, 32'h380, 32'h480, 32'h3C0, 32'h440, 32'h300, 32'h501};
+    int second_update [CHANNELS] = '{32'h401, 32'h3FF, 32'h3A1, 32'h45F, 32'h381, 32'h47F, 32'h481, 32'h37F};
     int issued;
     int first;
     int apply_id;
