@@ -6,6 +6,10 @@ EQUIV := eqcheck
 TOOL_THREADS := 4
 TOOL_CPUS ?= 4-7
 
+# LAYOUT HOOKS
+# Settings of the router that the flow takes at its named hook points.
+export PNR_HOOKS := $(CURDIR)/tools/hooks
+
 # SYNTHESIS
 # $(call synth_run,TOP,FOLDER,SDC,BLACKBOXES,SOURCES,LOG)
 # The run fails on an error, and on any message about the constraints, so
