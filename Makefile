@@ -130,6 +130,7 @@ ci:
 # folder through synthesis, layout and GDS, then runs the partition's
 # sign-off and the top's, whose levels check reads the partition's run, and
 # last the project's own checks on the views that sign-off extracted.
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT_dla_pair := $(SIGNOFF_ROOT)/dla_pair
 SIGNOFF_OUT_dla_top := $(SIGNOFF_ROOT)/dla_top
 HANDOFF_ROOT := build/handoff
@@ -142,13 +143,13 @@ signoff:
 	$(MAKE) pnr-gds dla_pair-abstract
 	$(MAKE) signoff-pair
 	$(MAKE) signoff-top
-	$(MAKE) own-checks CHECK_VIEWS=signoff
+	$(MAKE) -k own-checks CHECK_VIEWS=signoff
 
 signoff-pair: $(PNR_ROOT)/dla_pair/dla_pair.gds
-	signoff run signoff/dla_pair.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_pair)
+	signoff run signoff/dla_pair.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_pair)
 
 signoff-top: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract
-	signoff run signoff/dla_top.toml -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_top)
+	signoff run signoff/dla_top.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_top)
 
 # Views for chip integration, one folder a level: GDS, LEF, Liberty at the
 # three corners, netlist, SPEF and the SDC of each mode.

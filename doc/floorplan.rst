@@ -234,7 +234,7 @@ Both levels are placed twice, once to place the chains and once timing
 driven, then ports are buffered, the design rules repaired (the scan enable
 gets its buffer tree within the fanout of 8) and the cells legalized. The top
 places the partition from its abstract and its slow timing model, both
-written from the placed partition. Timing is read at the slow corner
+written from the partition's final database. Timing is read at the slow corner
 (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, on ideal clocks and
 estimated wires.
 
@@ -249,19 +249,101 @@ top     66.5% outside    -0.008 ns    -0.610 ns    ``test_mode`` from the east e
 
 Hold is repaired behind the clock tree. The top's worst path crosses the die
 from the east pins to the westmost partition and is left to timing repair.
-A first trial of the clock tree and routing scripts routed both levels without
-violations (setup +0.095 ns and hold +0.060 ns at the top, on estimates from
-extraction), which is not yet a sign-off figure.
+
+Clock trees
+-----------
+
+Both trees are built from the placed database with the slow and fast corners
+loaded. Leaf clusters take at most eight sinks, which is the kit's fanout
+limit, within 50 um. The root gate, the partition gate, the channel gates and
+the gates that synthesis added on register enables stay in the tree, and
+their branches are balanced against the free ones. The tree builder's skew
+bound is a tool setting and is kept with the other tool settings.
+
+The tree changes the mean clock arrival that every port budget counts from,
+so the constraints are read again behind it. The port registers are then
+measured at slow and fast against the mean of their clock's flops, and every
+one that is more than 0.25 ns early (half of the sign-off window of 0.5 ns)
+gets a clock buffer ahead of it. The report
+``build/pnr/<level>/reports/4_clock.port_registers.rpt`` lists each round.
+
+======= ========= ============== ================= ========================
+Level   Clock     Mean (slow)    Port registers    Spread about the mean
+======= ========= ============== ================= ========================
+pair    clk       1.615 ns       225               -0.062 to +0.046 ns
+top     clk       3.129 ns       112               -0.034 to +0.064 ns
+top     axi_clk   3.106 ns       109               -0.015 to +0.001 ns
+top     tck       3.307 ns       12                -0.012 to +0.021 ns
+======= ========= ============== ================= ========================
+
+No port register was early enough to need a buffer. Setup and hold are then
+repaired at both corners with a hold margin of 50 ps.
+
+The partition's timing model carries its own insertion delay (1.51 ns on
+average from its ``clk`` pin at slow). The tree builder balances the
+partitions' pins against the top's flops only roughly, so the flow then puts
+clock buffers ahead of each partition's ``clk`` pin until its flops, by the
+mean of that insertion delay, come within 50 ps of the mean of the top's
+flops. One buffer each was needed (pins from about 1.50 to 1.62 ns, against
+3.13 ns at the top's flops).
+
+``axi_clk`` has a tree of its own from its port, which came out about
+1.4 ns shorter than the core clock's behind the root gate and the enable
+gates. Every path between the two clocks then paid that skew in hold
+buffers, up to two delay cells of 1.2 and 1.8 ns on register file paths
+into the core, which made those paths miss setup at sign-off. Clock buffers
+now go ahead of the functional leg of the AXI test clock mux until the
+mean of its flops comes within 50 ps of the core clock's (11 buffers, from
+1.76 to 3.11 ns). The ``tck`` leg is left alone, because the tree already
+balances the two domains there for scan shift. Both steps are listed in
+``build/pnr/dla_top/reports/4_clock.partitions.rpt``.
+
+Routing and fill
+----------------
+
+The partition routes signals on Metal2 to Metal5 and the top on Metal2 to
+TopMetal1. Global routing holds back 65% of Metal2 and 50% of Metal3 in the
+partition (50% and 30% at the top, whose strip is crowded east to west) and
+15% of the layers above. Design rules, setup and hold are repaired on the
+global routes, antennas are repaired with ``sg13g2_antennanp`` at a ratio
+margin of 30%, and the rows are filled with plain fill cells only, since the
+kit's decap cells break Metal1 spacing (M1.b). At the top an antenna diode
+also stands beside every partition input and every gate that a partition
+output drives, because the partition's abstract carries no antenna figures.
+
+The ECO stage starts from the routed database on extracted parasitics, takes
+the fillers out, repairs the last hold and setup misses, routes the changed
+nets again and fills again. Extraction takes the technology LEF's cut
+resistance of 20 ohms for Via1 to Via4 (the platform's wire settings give
+2 ohms for estimates), and the slow and fast corners are timed on 12% more
+and 12% less capacitance than the kit's nominal rules, as sign-off times
+them. Before that, the flow read the top's worst path 0.47 ns better than
+sign-off did. Now the two agree to about 10 ps, and the top's ECO repairs
+setup to a margin of 0.15 ns. Every stage saves its database as .odb and DEF.
+
+GDS and views
+-------------
+
+KLayout merges the routed DEF with the kit's cell and SRAM layouts, through
+the platform's layer map, and at the top with the partition's own GDS. The
+partition's views for the top are written from its final database, each
+corner in a session of its own and with the ports' driving cells left out,
+so that no corner takes another's clock-to-output and no arc carries a
+driver. ``make handoff`` collects the GDS, LEF, Liberty at three corners,
+netlist, SPEF and the SDC of each mode, as the final layout resolves them,
+under ``build/handoff/<level>/``.
 
 Open points
 -----------
 
 - The south strip is crowded. Its rows are 66.5% full, and at placement the
   busiest 5% of the strip is estimated at 1.35 times the horizontal routing
-  target, above the coefficient macros. The strip height follows from the
-  2.2:1 outline, so more room needs less top logic or a change of that
-  target.
-- The partition's IR drop and the top's drop from the feed points have not
-  been analysed yet.
-- The partition views are written from its placed database, so the top's
-  timing there is an estimate.
+  target, above the coefficient macros.
+- The link ports meet the partitions' pins with no buffer at the top. The
+  partitions stand on the north edge of the core, so the top has no row
+  within 1 mm of the link pins, and hold repair places its buffers on these
+  nets in the south strip. A row band or channel rows near the north pins
+  would need a change of the floorplan.
+- Flat timing over both levels misses hold in scan shift by up to 41 ps on
+  the AXI outputs, because the top's hold repair is run in the functional
+  mode only.

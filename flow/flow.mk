@@ -67,9 +67,10 @@ $(1)-eco: $(PNR_ROOT)/$(1)/6_eco.odb
 endef
 
 # PARTITION VIEWS FOR THE TOP
-# The top places the partition from its abstract and timing model. Until the
-# partition is routed they come from its placed database.
-ABSTRACT_STAGE ?= 3_place
+# The top places the partition from its abstract and timing model, written
+# from the partition's final database, so that the top's tree is balanced
+# against the partition's own insertion delay.
+ABSTRACT_STAGE ?= 6_eco
 PAIR_VIEWS := $(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_slow.lib
 
 $(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_slow.lib &: $(PNR_ROOT)/dla_pair/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
@@ -80,6 +81,47 @@ $(PNR_ROOT)/dla_pair/dla_pair_%.lib: $(PNR_ROOT)/dla_pair/$(ABSTRACT_STAGE).odb 
 
 $(eval $(call pnr_level,dla_pair,))
 $(eval $(call pnr_level,dla_top,$(PAIR_VIEWS),$(PNR_ROOT)/dla_pair/dla_pair_fast.lib))
+
+# GDS
+# The routed DEF with the kit's cell and SRAM layouts, and at the top the
+# partition's own GDS, merged by KLayout.
+KLAYOUT ?= klayout
+KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+PNR_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+GDS_LEFS_dla_pair := $(PNR_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+GDS_LEFS_dla_top := $(PNR_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(PNR_ROOT)/dla_pair/dla_pair.lef
+GDS_CELLS_dla_pair := $(KIT_CELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
+GDS_CELLS_dla_top := $(KIT_CELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(PNR_ROOT)/dla_pair/dla_pair.gds
+
+$(PNR_ROOT)/dla_pair/dla_pair.gds: $(PNR_ROOT)/dla_pair/6_eco.odb flow/lib/stream.py
+$(PNR_ROOT)/dla_top/dla_top.gds: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/stream.py $(PNR_ROOT)/dla_pair/dla_pair.gds
+$(PNR_ROOT)/dla_pair/dla_pair.gds $(PNR_ROOT)/dla_top/dla_top.gds:
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/lib/stream.py \
+	  -rd def_file=$(@D)/6_eco.def -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lef_files="$(GDS_LEFS_$(basename $(@F)))" -rd gds_files="$(GDS_CELLS_$(basename $(@F)))" \
+	  -rd out_file=$@ > $(@D)/logs/7_gds.log 2>&1 || { tail $(@D)/logs/7_gds.log; rm -f $@; exit 1; }
+	tail -1 $(@D)/logs/7_gds.log
+
+# TOP VIEWS
+# The top's own abstract and timing models, for chip integration.
+$(PNR_ROOT)/dla_top/dla_top.lef $(PNR_ROOT)/dla_top/dla_top_slow.lib &: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/abstract.tcl
+	$(call pnr_run,dla_top,flow/lib/abstract.tcl,abstract_slow,ABSTRACT_STAGE=6_eco ABSTRACT_CORNER=slow)
+
+$(PNR_ROOT)/dla_top/dla_top_%.lib: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/abstract.tcl
+	$(call pnr_run,dla_top,flow/lib/abstract.tcl,abstract_$*,ABSTRACT_STAGE=6_eco ABSTRACT_CORNER=$*)
+
+# MODE CONSTRAINTS
+# Each mode's SDC as the final layout resolves it, one session a mode.
+$(PNR_ROOT)/dla_pair/dla_pair.%.sdc: $(PNR_ROOT)/dla_pair/6_eco.odb flow/lib/modes.tcl $(PNR_CONSTRAINTS_dla_pair)
+	$(call pnr_run,dla_pair,flow/lib/modes.tcl,sdc_$*,HANDOFF_MODE=$*)
+
+$(PNR_ROOT)/dla_top/dla_top.%.sdc: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/modes.tcl $(PNR_CONSTRAINTS_dla_top)
+	$(call pnr_run,dla_top,flow/lib/modes.tcl,sdc_$*,HANDOFF_MODE=$*)
+
+.PHONY: dla_pair-gds dla_top-gds pnr-gds
+dla_pair-gds: $(PNR_ROOT)/dla_pair/dla_pair.gds
+dla_top-gds: $(PNR_ROOT)/dla_top/dla_top.gds
+pnr-gds: dla_pair-gds dla_top-gds
 
 .PHONY: pnr-place pnr-check pnr-picture dla_pair-abstract
 dla_pair-abstract: $(PAIR_VIEWS) $(PNR_ROOT)/dla_pair/dla_pair_typ.lib $(PNR_ROOT)/dla_pair/dla_pair_fast.lib

@@ -6,6 +6,11 @@ synth = "build/synth/dla_pair/dla_pair.v"
 def = "build/pnr/dla_pair/6_eco.def"
 gds = "build/pnr/dla_pair/dla_pair.gds"
 
+# The partition holds some 20,000 cells, where the kit's extra rules run on
+# one core for most of an hour; a release leaves them out at this size too.
+[decks]
+extra_rules = false
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

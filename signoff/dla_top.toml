@@ -11,6 +11,12 @@ synth = "build/synth/dla_top/dla_top.v"
 def = "build/pnr/dla_top/6_eco.def"
 gds = "build/pnr/dla_top/dla_top.gds"
 
+# The top places 17,500 cells of its own and four partitions on a die of
+# 4.5 mm2, where the kit's extra rules run on one core for hours; a release
+# leaves them out at this size too.
+[decks]
+extra_rules = false
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"

@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+flow_extract $::env(RESULTS_DIR)/5_route.spef
 flow_report 6_eco_before
 
 # REPAIR ROUND
@@ -27,6 +27,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco.antenna.rpt
 
 flow_save 6_eco
 write_verilog $::env(RESULTS_DIR)/6_eco.v
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/6_eco.spef
+flow_extract $::env(RESULTS_DIR)/6_eco.spef
 flow_report 6_eco

@@ -34,6 +34,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_route.antenna.rpt
 # The router's patches are lost in extraction, so the database is written
 # first.
 flow_save 5_route
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/5_route.spef
+flow_extract $::env(RESULTS_DIR)/5_route.spef
 flow_report 5_route

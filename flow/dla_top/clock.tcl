@@ -7,23 +7,86 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # CLOCK TREE
 # The partitions' clock pins are sinks whose own insertion delay comes from
 # their timing models, so the top's branch to them is built shorter than
-# the one to the output flops. Leaf clusters keep the fanout of 8.
+# the one to the output flops. Leaf clusters keep the fanout of 8. A skew
+# bound, which belongs to the tree builder, comes from the hook.
+set clock_tree_options {}
 flow_hook pre_clock
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50
+clock_tree_synthesis {*}$clock_tree_options -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 50
 
-# TIMING REPAIR
 # Port delays count from the mean clock arrival, which exists only now, so
 # the constraints are read again behind the tree.
 set ::clock_tree_built 1
 flow_read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+# The tree builder balances the partitions' pins against the top's flops
+# only roughly. Clock buffers go ahead of each partition's clk pin until its
+# flops, by the insertion delay of its slow model, come within 50 ps of the
+# mean of the top's flops.
+set insertion [flow_block_insertion $::env(PNR_ROOT)/dla_pair/dla_pair_slow.lib]
+set target [expr {[flow_mean_arrival clk slow] - $insertion}]
+set report [open $::env(REPORTS_DIR)/4_clock.partitions.rpt w]
+foreach partition [flow_instances_of dla_pair] {
+  set pin [get_pins [$partition getName]/clk]
+  set before [flow_clock_arrival $pin slow]
+  set added 0
+  while {$added < 12 && [flow_clock_arrival $pin slow] < $target - 0.05} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name partition_clock_delay \
+      -net_name partition_clock_delay
+    estimate_parasitics -placement
+    incr added
+  }
+  puts $report [format "%s: clk pin from %.3f to %.3f ns with %d buffers, aim %.3f ns (insertion %.3f ns)" \
+    [$partition getName] $before [flow_clock_arrival $pin slow] $added $target $insertion]
+}
+close $report
+
+# AXI CLOCK
+# axi_clk gets a tree of its own, about 1.4 ns shorter at slow than the core
+# clock's behind its gates, and every path between the two would pay that
+# skew in hold buffers. Clock buffers go ahead of the functional leg of the
+# AXI test clock mux until the mean of its flops comes within 50 ps of the
+# core clock's. The tck leg is left alone, since the tree already balances
+# the two domains for scan shift there.
+set axi_leg [get_pins u_clock_control.u_axi_mux.u_cell/A0]
+set core_mean [flow_mean_arrival clk slow]
+set before [flow_mean_arrival axi_clk slow]
+set added 0
+while {$added < 24 && [flow_mean_arrival axi_clk slow] < $core_mean - 0.05} {
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $axi_leg -buffer_name axi_clock_delay -net_name axi_clock_delay
+  estimate_parasitics -placement
+  incr added
+}
+set report [open $::env(REPORTS_DIR)/4_clock.partitions.rpt a]
+puts $report [format "axi_clk: mean from %.3f to %.3f ns with %d buffers, core clock mean %.3f ns" \
+  $before [flow_mean_arrival axi_clk slow] $added $core_mean]
+close $report
+
+# PORT REGISTERS
+# The output flops sit behind the root gate, the link and reference
+# registers inside the partitions, the AXI and TAP registers on their own
+# trees. Early port registers are padded to within 0.25 ns of their clock's
+# mean, half the sign-off window, at slow and fast.
+set report [open $::env(REPORTS_DIR)/4_clock.port_registers.rpt w]
+foreach clock {clk axi_clk tck} {
+  flow_pad_port_registers $clock {test_mode scan_en} 0.25 sg13g2_buf_2 $report
+}
+close $report
+flow_read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
 repair_timing -setup -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew > $::env(REPORTS_DIR)/4_clock.skew.rpt
+report_clock_latency >> $::env(REPORTS_DIR)/4_clock.skew.rpt
 flow_report 4_clock
 flow_save 4_clock

@@ -6,17 +6,18 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+flow_extract $::env(RESULTS_DIR)/5_route.spef
 flow_report 6_eco_before
 
 # REPAIR ROUND
 # Fillers make way for the new cells. Only nets whose pins moved are
-# routed again.
+# routed again. Setup keeps 0.15 ns in hand for the long nets across the
+# south strip, where a small change of load moves the slack most.
 remove_fillers
 flow_hook pre_eco
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.03
-repair_timing -setup
+repair_timing -setup -setup_margin 0.15
 detailed_placement
 global_route -end_incremental
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
@@ -27,6 +28,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco.antenna.rpt
 
 flow_save 6_eco
 write_verilog $::env(RESULTS_DIR)/6_eco.v
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/6_eco.spef
+flow_extract $::env(RESULTS_DIR)/6_eco.spef
 flow_report 6_eco

@@ -6,6 +6,9 @@ source flow/$::env(DESIGN_NAME)/setup.tcl
 set corners [list $::env(ABSTRACT_CORNER)]
 flow_read_libraries
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
+if {$::env(ABSTRACT_STAGE) ni {1_floorplan 2_power 3_place}} {
+  set ::clock_tree_built 1
+}
 
 # The ports' driving cell would be counted into every arc of the model, so
 # set_driving_cell is passed over while the constraints are read.
@@ -23,7 +26,11 @@ switch -glob $::env(ABSTRACT_STAGE) {
   }
   default {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [flow_corner_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef $::env(ABSTRACT_CORNER)]
+    if {![file exists $spef]} {
+      set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
+    }
+    read_spef $spef
   }
 }
 set_clock_latency -source 0 [all_clocks]

@@ -14,6 +14,12 @@ proc flow_liberty_files {corner} {
 
 proc flow_read_libraries {} {
   read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+  set ::cut_resistance {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      dict set ::cut_resistance [$layer getName] [$layer getResistance]
+    }
+  }
   read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
   foreach master $::macro_masters {
     read_lef $::env(SRAM_DIR)/lef/$master.lef
@@ -45,6 +51,64 @@ proc flow_read_constraints {} {
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
   set_dont_use $::dont_use_cells
+}
+
+# EXTRACTION
+# The platform's wire settings give each via 2 ohms for estimates, which
+# extraction would take as well, so extraction takes the technology LEF's
+# cut resistances (20 ohms for Via1 to Via4). The kit's extraction rules are
+# nominal: the slow corner is timed on 12% more capacitance and the fast one
+# on 12% less, as sign-off times them, and the timer reads each corner's
+# SPEF back, since it keeps its estimates otherwise.
+set rc_corner_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc flow_extract {spef} {
+  set tech [ord::get_db_tech]
+  dict for {name ohms} $::cut_resistance {
+    [$tech findLayer $name] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach corner $::corners {
+    set file [flow_corner_spef $spef $corner]
+    flow_scale_spef $spef $file [dict get $::rc_corner_scale $corner]
+    if {[llength $::corners] > 1} {
+      read_spef -corner $corner $file
+    } else {
+      read_spef $file
+    }
+  }
+}
+
+proc flow_corner_spef {spef corner} {
+  return "[file rootname $spef]_$corner.spef"
+}
+
+# Scales every capacitance of a SPEF file: net totals and the entries of
+# its CAP sections, grounded and coupling alike.
+proc flow_scale_spef {source target factor} {
+  set in [open $source]
+  set out [open $target w]
+  set in_caps 0
+  while {[gets $in line] >= 0} {
+    if {[string range $line 0 6] eq "*D_NET "} {
+      set fields [split $line]
+      lset fields end [format %.6g [expr {[lindex $fields end] * $factor}]]
+      set line [join $fields]
+    } elseif {$line eq "*CAP"} {
+      set in_caps 1
+    } elseif {[string index $line 0] eq "*"} {
+      set in_caps 0
+    } elseif {$in_caps && $line ne ""} {
+      set fields [split $line]
+      lset fields end [format %.6g [expr {[lindex $fields end] * $factor}]]
+      set line [join $fields]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
 }
 
 # CHECKS
@@ -132,6 +196,141 @@ proc flow_report {stage} {
   report_design_area >> $file
   puts "$stage: worst setup slack [format %.3f [sta::worst_slack -max]] ns,\
     worst hold slack [format %.3f [sta::worst_slack -min]] ns"
+}
+
+# CLOCK ARRIVALS
+# The mid arrival (early and late averaged) of the rising clock edge at a
+# register clock pin, as the timer reports it for one corner.
+proc flow_clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_full_name $pin]]
+  if {[regexp {\([^ ]+ \^\) r ([0-9.eE+-]+):([0-9.eE+-]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Clock pins of the flops that one clock's tree feeds: macros and clock
+# gates aside.
+proc flow_tree_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [string match sg13g2_*lgcp* [get_property $cell ref_name]]} {
+      continue
+    }
+    dict set sinks [get_full_name $pin] $pin
+  }
+  return $sinks
+}
+
+# Mean mid arrival over one clock's flops at one corner.
+proc flow_mean_arrival {clock corner} {
+  set total 0.0
+  set count 0
+  foreach pin [dict values [flow_tree_sinks $clock]] {
+    set arrival [flow_clock_arrival $pin $corner]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / max(1, $count)}]
+}
+
+# The clock tree delay inside a hardened block, from the first entries of
+# its model's min and max clock tree paths, averaged.
+proc flow_block_insertion {liberty_file} {
+  set file [open $liberty_file]
+  set text [read $file]
+  close $file
+  set delays {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;[^"]*values\("([0-9.]+)}]
+    if {[regexp $pattern $text -> delay]} {
+      lappend delays $delay
+    }
+  }
+  if {[llength $delays] != 2} {
+    error "$liberty_file gives no clock tree delay"
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+# Instances that capture from an input port or launch to an output port.
+# The test controls reach every scan flop and are left out.
+proc flow_port_instances {excluded_ports} {
+  set found {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] in $excluded_ports} {
+      continue
+    }
+    foreach inst [get_fanout -from $port -endpoints_only -only_cells] {
+      dict set found [get_full_name $inst] 1
+    }
+  }
+  foreach port [all_outputs] {
+    foreach inst [get_fanin -to $port -startpoints_only -only_cells] {
+      dict set found [get_full_name $inst] 1
+    }
+  }
+  return $found
+}
+
+# PORT REGISTER PADDING
+# Port registers sit at different gate depths, so after the tree some reach
+# their clock well before the mean of all flops. Each round puts one clock
+# buffer ahead of the early ones on each leaf net, and the arrivals are read
+# again, until every port register of the clock lies within the window at
+# every corner.
+proc flow_pad_port_registers {clock excluded_ports window buffer_cell report} {
+  set ports [flow_port_instances $excluded_ports]
+  for {set round 0} {$round < 6} {incr round} {
+    set sinks [flow_tree_sinks $clock]
+    if {![dict size $sinks]} {
+      return
+    }
+    set early {}
+    foreach corner $::corners {
+      set total 0.0
+      set arrivals {}
+      dict for {name pin} $sinks {
+        set arrival [flow_clock_arrival $pin $corner]
+        if {$arrival ne ""} {
+          dict set arrivals $name $arrival
+          set total [expr {$total + $arrival}]
+        }
+      }
+      set mean [expr {$total / max(1, [dict size $arrivals])}]
+      set count 0
+      set lowest 0.0
+      set highest 0.0
+      dict for {name arrival} $arrivals {
+        if {![dict exists $ports [string range $name 0 [string last / $name]-1]]} {
+          continue
+        }
+        incr count
+        set offset [expr {$arrival - $mean}]
+        set lowest [expr {min($lowest, $offset)}]
+        set highest [expr {max($highest, $offset)}]
+        if {$offset < -$window} {
+          dict set early $name [dict get $sinks $name]
+        }
+      }
+      puts $report [format "%s round %d %s: mean %.3f ns, %d port registers from %+.3f to %+.3f ns, %d early" \
+        $clock $round $corner $mean $count $lowest $highest [dict size $early]]
+    }
+    if {![dict size $early]} {
+      return
+    }
+    set by_net {}
+    foreach pin [dict values $early] {
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net pins} $by_net {
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name port_clock_pad -net_name port_clock_pad
+    }
+    estimate_parasitics -placement
+  }
 }
 
 # HOOKS
