@@ -95,9 +95,15 @@ sign-off extracted and stopped at the second one::
     PASS: 11961 of 12507 flops behind clock gates (95.6%, least 90%)
     FAIL: partial power is 40.1% of full load, over 40%
 
+The two power readings differ because the bench changed between them
+(commit f6853ed): the sustained run had started from whole-sample delays,
+whose filters have a single non-zero tap, so most of its peak window
+multiplied by zero. With fractional phases on every channel, full load rose
+from 86.6 to 99.8 mW of standard-cell power.
+
 The target now runs the own checks with ``-k``, so that every one of them
 reports. Run so on the same views, the power check read 34.8% for partial
-load and passed (the first reading of 40.1% was not explained), as did the scan flush (20 chains), the four-state reset
+load and passed, as did the scan flush (20 chains), the four-state reset
 check, memory BIST and the TopMetal2 spacing. Flat timing across both
 levels failed hold in scan shift::
 

@@ -15,7 +15,17 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
 4   94a5ce2    dla_pair placement +0.540   0.000    -0.426   n/a      n/a   425,338 (incl.  placement.rst
                                                                             115,041 macros)
 5   94a5ce2    dla_top  placement +0.444   0.000    -0.624   n/a      n/a   see record      placement.rst
+6   162d264    dla_pair sign-off  +0.803   0.000    +0.054   0        0     325,968         dla_pair_signoff.rst
+7   162d264    dla_top  sign-off  -0.159   -0.833   -0.005   0        0     322,910         dla_top_signoff.rst
+8   162d264    dla_top  timing    +0.328   0.000    +0.053   0        n/a   n/a             dla_top_signoff.rst
+9   9c9dbc0    dla_pair sign-off  +0.803   0.000    +0.057   0        0     326,289         dla_top_signoff.rst
+                        (clean)
+10  9c9dbc0    dla_top  sign-off  +0.328   0.000    +0.053   0        0     314,388         dla_top_signoff.rst
+                        (clean)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
-Hold at placement is read with ideal clocks before any hold repair, so
+Rows 6 to 10 are whole sign-off runs (or ``--only timing``) on the layout
+flow's working tree on top of the named commit; sign-off reads the DRC count
+from the kit's deck and the overflow from the router. Hold at placement is
+read with ideal clocks before any hold repair, so
 negative values there are expected; hold is repaired after the clock tree.

@@ -126,3 +126,11 @@ reason = "BIST done and refused levels, taken into the TAP by u_tap.u_done_sync 
 scheme = "qualified"
 from = ["u_mbist_controller.fail_flags"]
 reason = "the fail flags settle before done rises and hold while it is high; the TAP selects them only with its synchronized done"
+
+# SUPPLY FEED POINTS
+# The five TopMetal2 taps of each rail, three on the north edge at 1/6, 1/2
+# and 5/6 of the width and two on the south edge at 1/4 and 3/4, as the flow
+# reports them in build/pnr/dla_top/reports/feed_points.rpt.
+[power]
+sources.VDD = [["TopMetal2", 527.36, 1423.60], ["TopMetal2", 1582.08, 1423.60], ["TopMetal2", 2636.80, 1423.60], ["TopMetal2", 791.04, 12.80], ["TopMetal2", 2373.12, 12.80]]
+sources.VSS = [["TopMetal2", 527.36, 1408.60], ["TopMetal2", 1582.08, 1408.60], ["TopMetal2", 2636.80, 1408.60], ["TopMetal2", 791.04, 27.80], ["TopMetal2", 2373.12, 27.80]]
