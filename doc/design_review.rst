@@ -255,3 +255,15 @@ Changes after the plan
        ``tck`` edge.
      - scan shift simulation of every chain, gated-flop share
      - open until the scan simulation runs on the final netlists
+   * - R3-2
+     - With the partitions on the north edge of the core, the top has no row
+       near the 112 link pins, so the link ports run straight into the
+       partitions' pins. Sign-off finds up to 67 ports with no buffer at the
+       top, and the buffers that hold repair adds on other link nets land in
+       the south strip, about 2 mm away.
+     - minor
+     - A band of rows along the north edge, above the partitions, holds one
+       input buffer per link port right above its partition pin. The
+       partitions move south by the band and the outline grows by it.
+     - sign-off ``electrical``, floorplan check
+     - open until the whole top run passes the check
