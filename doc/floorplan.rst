@@ -98,7 +98,8 @@ Block outline
 The four partitions and three channels of 20.16 um (42 sites) set the core
 width. The ring and its clearances set the margin: 5 um from the core, two
 rings of 10 um with 5 um between them, and 5 um to the die edge, which is 35 um
-and rounds to 35.04 um in x and 37.80 um in y. The die is 2.2:1.
+and rounds to 35.04 um in x and 37.80 um in y. The height is first taken at
+2.2:1 in whole rows, and the link buffer band below then adds three rows.
 
 ================================== =========================================
 Quantity                           Value
@@ -106,13 +107,45 @@ Quantity                           Value
 Core width                         4 x 706.56 + 3 x 20.16 = 2,886.72 um
 Die width                          2,956.80 um
 Die height at 2.2:1, in rows       1,345.68 um (2.197:1)
-Core height                        1,270.08 um
-Partitions                         y = 325.08 um, x = 35.04 + k x 726.72 um
-South strip                        287.28 um high
+Link band and clearance            11.76 um, rounded to 3 rows (11.34 um)
+Die height                         1,357.02 um (2.179:1)
+Core height                        1,281.42 um
+Partitions                         y = 324.66 um, x = 35.04 + k x 726.72 um
+South strip                        286.86 um high
 Top cells (scan flops)             268,978 um2
 Top memories (4 x 596.48 x 118.78) 283,400 um2
 Utilization outside partitions     62.2% (channels and margins included)
 ================================== =========================================
+
+Link buffer band
+----------------
+
+Every link port drives one ``sg13g2_buf_1`` in a band of rows between the
+partitions and the north edge of the core, and that buffer drives the
+partition pin straight below it. The wire from the buffer to the pin is a few
+microns of Metal4, and the hold buffers that repair adds on the link nets
+stay in the band instead of landing in the south strip.
+
+- The link pins of a partition stand 0.96 um apart and the buffer is
+  1.92 um wide. Each buffer is centred on its pin, so neighbours take turns
+  between two rows, and the band is 2 x 3.78 = 7.56 um high.
+- The band's rows span the whole core. The partitions' keep-out would cut
+  them, so the floorplan lays them again after the cut, and the partitions
+  keep no keep-out on their north edge.
+- The band's lowest rail gets its vias from the TopMetal1 straps, which must
+  reach 0.63 um past it. The grid stops those straps 3.57 um short of a
+  partition, so the partitions stand 4.2 um (ten track pitches) below the
+  band. The 4.2 um hold no row.
+- Band and clearance (11.76 um) round to three rows, by which the core
+  grows. The south strip gives up the remaining 0.42 um.
+- The 112 buffers are fixed and kept from repair, so that they stay over
+  their pins. Filler takes the rest of the band, since the kit needs no tap
+  cells.
+
+The floorplan check holds each partition's north edge under the band and
+within 15 um of the core's north edge, each band row to the full core width,
+and each link port to one buffer in the band within 1 um of its partition
+pin.
 
 South strip
 -----------
@@ -158,8 +191,8 @@ Pins                                       Edge   Placement
 ``scan_in``, ``scan_out``
 ========================================== ====== ===================================
 
-The link nets get no buffer at the top: the margin above the partitions has no
-rows, and the partitions buffer their own inputs.
+Each ``link_*`` pin stands on the same Metal4 track as its buffer and the
+partition pin below.
 
 Top power grid
 --------------
@@ -175,7 +208,8 @@ TopMetal1/2   10 um     ring       one VDD and one VSS ring, 5 um apart and
 TopMetal2     10 um     100 um     horizontal straps across the die, dropping
                                    onto the partitions' TopMetal1 pins and the
                                    top's own TopMetal1 straps
-TopMetal1     6 um      75.6 um    vertical straps in the south strip
+TopMetal1     6 um      75.6 um    vertical straps in the south strip, and
+                                   short ones from the band to the north ring
 TopMetal1     5 um      726.72 um  a VDD and a VSS strap in each channel, 4.08 um
                                    from either partition
 Metal5        2 um      60 um      straps over each top memory, crossing its
@@ -184,7 +218,10 @@ Metal1        0.44 um   rows       rails of the top's rows
 ============= ========= ========== ===============================================
 
 The Metal5 straps over the top memories are kept sparse, because over the
-macros Metal5 is the only layer left for signals running east to west.
+macros Metal5 is the only layer left for signals running east to west. Every
+rail of the link band has a via stack at each of the short TopMetal1 straps
+(42 or 43 a rail), which join the north side of the ring next to the three
+north taps.
 
 Every TopMetal2 line is wider than 5 um, so each keeps 5 um from a parallel
 neighbour that runs beside it for over 50 um (TM2.bR). The two ring lines are
@@ -197,9 +234,9 @@ the top's IR analysis (1.2% of the budget):
 ====== ====== ======================== ========
 Rail   Side   x (um)                   y (um)
 ====== ====== ======================== ========
-VDD    north  492.80, 1478.40, 2464.00 1332.88
+VDD    north  492.80, 1478.40, 2464.00 1344.22
 VDD    south  739.20, 2217.60          12.80
-VSS    north  492.80, 1478.40, 2464.00 1317.88
+VSS    north  492.80, 1478.40, 2464.00 1329.22
 VSS    south  739.20, 2217.60          27.80
 ====== ====== ======================== ========
 
@@ -231,7 +268,8 @@ Placement
 ---------
 
 Both levels are placed twice, once to place the chains and once timing
-driven, then ports are buffered, the design rules repaired (the scan enable
+driven, then ports are buffered (the top's link ports already have theirs in
+the band), the design rules repaired (the scan enable
 gets its buffer tree within the fanout of 8) and the cells legalized. The top
 places the partition from its abstract and its slow timing model, both
 written from the partition's final database. Timing is read at the slow corner
@@ -277,7 +315,10 @@ top     tck       3.307 ns       12                -0.012 to +0.021 ns
 ======= ========= ============== ================= ========================
 
 No port register was early enough to need a buffer. Setup and hold are then
-repaired at both corners with a hold margin of 50 ps.
+repaired at both corners with a hold margin of 50 ps. From here on the
+buffers next to the ports are kept from repair, because setup repair once
+took the one off ``rst_n`` to gain on the reset path, and sign-off wants a
+buffer at every port that switches.
 
 The partition's timing model carries its own insertion delay (1.51 ns on
 average from its ``clk`` pin at slow). The tree builder balances the
@@ -294,8 +335,9 @@ buffers, up to two delay cells of 1.2 and 1.8 ns on register file paths
 into the core, which made those paths miss setup at sign-off. Clock buffers
 now go ahead of the functional leg of the AXI test clock mux until the
 mean of its flops comes within 50 ps of the core clock's (11 buffers, from
-1.76 to 3.11 ns). The ``tck`` leg is left alone, because the tree already
-balances the two domains there for scan shift. Both steps are listed in
+1.76 to 3.11 ns). The ``tck`` leg is left alone. In scan shift the AXI
+flops then come about 0.2 ns early, which the ECO's hold repair in that mode
+covers (see below). Both steps are listed in
 ``build/pnr/dla_top/reports/4_clock.partitions.rpt``.
 
 Routing and fill
@@ -318,8 +360,26 @@ resistance of 20 ohms for Via1 to Via4 (the platform's wire settings give
 2 ohms for estimates), and the slow and fast corners are timed on 12% more
 and 12% less capacitance than the kit's nominal rules, as sign-off times
 them. Before that, the flow read the top's worst path 0.47 ns better than
-sign-off did. Now the two agree to about 10 ps, and the top's ECO repairs
-setup to a margin of 0.15 ns. Every stage saves its database as .odb and DEF.
+sign-off did. Now the two agree to about 10 ps. The top's ECO repairs setup
+to a margin of 0.35 ns, because flat timing reads the longest paths of the
+phase extractor about 0.27 ns worse than sign-off does. Every stage saves its
+database as .odb and DEF.
+
+The earlier stages of the top time the functional mode alone, where the test
+clock muxes pass ``clk`` and ``axi_clk``. In scan shift ``tck`` reaches the
+AXI flops through the other leg of their mux, about 0.24 ns before the mean
+of all flops at fast, and the outputs that those flops launch missed hold
+against that mean in flat timing. The top's ECO therefore first repairs hold
+in the shift mode, with the shift constraints and a margin of 50 ps, and then
+runs its functional round. Both modes are timed in turn in one session, on
+the same extracted parasitics.
+
+Flat timing also reads the link inputs' hold worse than the top does. The
+partition's model puts the hold at its link pins about 60 ps better than the
+flat netlist, and at fast the mean of all flops, from which the link budget
+counts, comes about 80 ps before the mean of the top's own flops. The
+functional round therefore repairs the link paths to 0.2 ns of hold, by
+lowering their minimum input delay for that repair alone.
 
 GDS and views
 -------------
@@ -339,11 +399,6 @@ Open points
 - The south strip is crowded. Its rows are 66.5% full, and at placement the
   busiest 5% of the strip is estimated at 1.35 times the horizontal routing
   target, above the coefficient macros.
-- The link ports meet the partitions' pins with no buffer at the top. The
-  partitions stand on the north edge of the core, so the top has no row
-  within 1 mm of the link pins, and hold repair places its buffers on these
-  nets in the south strip. A row band or channel rows near the north pins
-  would need a change of the floorplan.
-- Flat timing over both levels misses hold in scan shift by up to 41 ps on
-  the AXI outputs, because the top's hold repair is run in the functional
-  mode only.
+- The clearance of 4.2 um between the partitions and the band follows from
+  where the power grid stops its TopMetal1 straps, which was measured on the
+  grid rather than derived from a rule.

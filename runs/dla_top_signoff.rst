@@ -135,3 +135,96 @@ Power at peak                                        145.8 mW
 Not run: the kit's extra DRC rules (``[decks] extra_rules = false``) and the
 density rules, since no metal fill is laid. The top is timed with the
 partition's Liberty views, not flat.
+
+Link buffer band and scan shift hold
+------------------------------------
+
+Two misses of the clean rebuild were taken up on the same layout: the link
+ports without a buffer at the top, and hold in scan shift over both levels.
+
+Port buffers. The partitions stood on the north edge of the core, so the top
+had no row near the link pins and the 112 link ports ran straight into the
+partitions' pins. The floorplan now has a band of two rows between the
+partitions and the north edge of the core, and every link port drives one
+``sg13g2_buf_1`` there, fixed and centred over the partition pin that it
+feeds (``doc/floorplan.rst``, Link buffer band). The partitions stand 4.2 um
+below the band, so that the band's lowest rail gets its vias from the
+TopMetal1 straps, and the die grows by three rows to 3,164.16 x 1,447.74 um
+(2.186:1). The first sign-off run on the band still failed the check on one
+port::
+
+    FAIL  electrical   27 of 28 items passed, 251 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+Setup repair at the clock stage had taken the buffer off ``rst_n`` to gain
+on the reset path. The buffers next to the ports are now kept from repair
+from the clock tree on. The same run read the IR sources at the old die
+height (``power.sources ... lies on no wire of VDD``), and the
+configuration's sources have since moved with the flow's feed points.
+
+Scan shift hold. The top's ECO now repairs hold in the shift mode first, on
+the extracted parasitics and with a margin of 50 ps, and then runs its
+functional round. The short link nets of the band lost the delay that the
+far hold buffers had given them, and flat timing then missed hold on the
+link inputs at fast by 19 ps. The partition's model reads the hold at its
+link pins about 60 ps better than the flat netlist, and the flat mean of all
+flops at fast comes about 80 ps before the top's own, so the functional round
+repairs the link paths to 0.2 ns. Flat setup then missed at slow::
+
+    setup_slack_func_slow_ns -0.044
+    FAIL: negative setup slack in func at slow
+
+on ``u_calibration.u_extractor.step[3]`` to ``vector_x[19]``, which the
+top's sign-off read at +0.228 ns. Flat timing runs in the router's timer
+and gives each cell of that path 2 to 5% more delay than sign-off does. The
+ECO's setup margin went from 0.15 to 0.35 ns, after which the flat check
+passed on sign-off's parasitics (+0.161 ns setup, +0.049 ns hold).
+
+The top was then run whole on the final layout (``make signoff-top
+SIGNOFF_FLAGS=--record``), and flat timing on its views::
+
+    PASS  electrical   28 of 28 items passed, 400 s
+    PASS  slack        72 of 72 items passed, 401 s
+    FAIL  ir           1 of 2 items passed, 567 s
+            fail drop/VDD: 1.3312 % (at most 1.2), 16 mV at u_pair0 (438.72, 868.98)
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL dla_top (not signed off): 28 passed; failed: ir; open: levels
+
+    PASS: setup and hold met across the hierarchy in 6 mode and corner sessions
+
+The IR check now feeds each rail at the five TopMetal2 taps, where the
+clean rebuild fed it over all the rail's pin shapes, so its figures are not
+comparable. The worst drop lies inside ``u_pair0`` (VSS reads 1.17%), away
+from the band, and it is not yet diagnosed.
+
+=============================== ============ ============ ============ ============
+Figure                          Clean        Band, first  Band,        Band, setup
+                                rebuild      run          port buffers margin 0.35
+=============================== ============ ============ ============ ============
+Link ports without a buffer     67           0            0            0
+Other ports without a buffer    0            1 (rst_n)    0            0
+Sign-off setup, slow            +0.328 ns    +0.224 ns    +0.228 ns    +0.400 ns
+Sign-off hold                   +0.053 ns    +0.075 ns    +0.075 ns    +0.075 ns
+Flat setup, slow                +0.265 ns    n/a          -0.044 ns    +0.161 ns
+Flat hold, shift, fast          -0.041 ns    n/a          +0.051 ns    +0.051 ns
+Flat hold, shift, slow          -0.014 ns    n/a          +0.048 ns    +0.049 ns
+Flat hold, func, fast           +0.024 ns    n/a          +0.051 ns    +0.051 ns
+IR drop (VDD)                   0.046%       not read     1.33%        1.33%
+                                (all pins)                (five taps)  (five taps)
+Router violations, DRC, LVS     0, 0, 0      0, 0, 0      0, 0, 0      0, 0, 0
+Die                             3,164.16 x   3,164.16 x   same         same
+                                1,436.40 um  1,447.74 um
+Top cells placed                17,507       18,561       18,777       18,777
+Top cell area                   314,388 um2  322,377 um2  324,246 um2  324,290 um2
+Wire length                     2,353,747 um 2,206,982 um 2,210,760 um 2,210,777 um
+Power at peak                   145.8 mW     154.5 mW     154.5 mW     154.5 mW
+=============================== ============ ============ ============ ============
+
+The power figures differ mostly because the bench's peak window moved
+(6,338 to 26,753 ns before, 8,888 to 29,303 ns now). The project's own
+checks ran on the views of the third column (margin 0.15 ns) and passed
+except flat timing: gated flops 95.6%, idle 12.3% and partial 34.7% of full
+load, 20 scan chains flushed, no unknown control output after reset, March
+C- clean on all twelve macros, TopMetal2 spacing clean. On the final layout
+only flat timing was run again. The partition was run again with the same
+layout (``SIGNOFF OPEN dla_pair``, open on its mutants only).

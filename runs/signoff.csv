@@ -1,7 +1,7 @@
 name,figure,value
-dla_pair,bench_cycles,4095
-dla_pair,bench_peak_end_ns,26753
-dla_pair,bench_peak_start_ns,6338
+dla_pair,bench_cycles,4435
+dla_pair,bench_peak_end_ns,29303
+dla_pair,bench_peak_start_ns,8888
 dla_pair,bench_samples_per_cycle,8
 dla_pair,bench_window_end_ns,16995
 dla_pair,bench_window_start_ns,8745
@@ -13,27 +13,27 @@ dla_pair,exceptions,4
 dla_pair,hold_slack_ns,0.057338
 dla_pair,max_delays_ns,4
 dla_pair,period_ns,7.5
-dla_pair,power_mw,31.4312
+dla_pair,power_mw,33.6255
 dla_pair,setup_slack_ns,0.803264
 dla_pair,synth_cells,16997
 dla_pair,timed_endpoints,22929
 dla_pair,wire_length_um,790641
-dla_top,bench_cycles,4095
-dla_top,bench_peak_end_ns,26753
-dla_top,bench_peak_start_ns,6338
+dla_top,bench_cycles,4435
+dla_top,bench_peak_end_ns,29303
+dla_top,bench_peak_start_ns,8888
 dla_top,bench_samples_per_cycle,8
 dla_top,bench_window_end_ns,16995
 dla_top,bench_window_start_ns,8745
-dla_top,cell_area_um2,314388
-dla_top,core_area_um2,900563
-dla_top,die_area_um2,4.545e+06
+dla_top,cell_area_um2,324290
+dla_top,core_area_um2,4.24551e+06
+dla_top,die_area_um2,4.58088e+06
 dla_top,excepted_endpoints,152
 dla_top,exceptions,17
-dla_top,hold_slack_ns,0.052882
+dla_top,hold_slack_ns,0.074876
 dla_top,max_delays_ns,42.5
 dla_top,period_ns,7.5
-dla_top,power_mw,145.803
-dla_top,setup_slack_ns,0.327832
+dla_top,power_mw,154.55
+dla_top,setup_slack_ns,0.400164
 dla_top,synth_cells,11001
 dla_top,timed_endpoints,26220
-dla_top,wire_length_um,2.35375e+06
+dla_top,wire_length_um,2.21078e+06

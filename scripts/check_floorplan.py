@@ -13,6 +13,8 @@ ASPECT_TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.70
 LANE_CHANNEL = (80.0, 120.0)
 PARTITION_CHANNEL_MAX = 25.0
+LINK_BAND_MAX = 15.0
+LINK_BUFFER_OFFSET = 1.0
 MIN_HALO = 5.0
 TM2_WIDE = 5.0
 TM2_RUN = 50.0
@@ -131,6 +133,20 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_link_pins(paths):
+    """Centre of each link pin of a block, from its first shape."""
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for macro, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.M | re.S):
+            for name, pin in re.findall(r"^  PIN (link_\S+)\n(.*?)^  END \1", body, re.M | re.S):
+                rect = re.search(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin)
+                if rect:
+                    x1, y1, x2, y2 = (float(value) for value in rect.groups())
+                    pins.setdefault(macro, {})[name] = ((x1 + x2) / 2, (y1 + y2) / 2)
+    return pins
+
+
 def read_settings(flow_dir, design):
     settings = {}
     for path in sorted((Path(flow_dir) / design).glob("*.tcl")):
@@ -244,12 +260,58 @@ def check_macros(check, design, layout, sizes, settings):
                             key=lambda name: layout.components[name][1])
         check.expect(len(partitions) == 4, f"{len(partitions)} partitions, not 4")
         boxes = [box_of(layout, sizes, name) for name in partitions]
+        band = band_rows(layout, boxes)
+        check.expect(bool(band), "no row band between the partitions and the north edge of the core")
+        band_bottom = min((row[1] for row in band), default=core[3])
+        for row in band:
+            check.expect(row[0] - core[0] < 1 and core[2] - row[2] < 1,
+                         f"band row at y = {row[1]:.2f} um does not span the core")
         for name, box in zip(partitions, boxes):
             check.expect(layout.components[name][3] == "N", f"{name} is {layout.components[name][3]}, not R0")
-            check.expect(abs(box[3] - core[3]) < 1, f"{name} is not on the north edge of the core")
+            check.expect(box[3] <= band_bottom + 0.001 and 0 < core[3] - box[3] <= LINK_BAND_MAX,
+                         f"{name} is not within {LINK_BAND_MAX} um of the north edge of the core, under the band")
         for left, right in zip(boxes, boxes[1:]):
             check.expect(0 < right[0] - left[2] < PARTITION_CHANNEL_MAX,
                          f"channel of {right[0] - left[2]:.2f} um between partitions")
+
+
+def band_rows(layout, partition_boxes):
+    """Rows above the partitions' north edge."""
+    top = max((box[3] for box in partition_boxes), default=None)
+    if top is None:
+        return []
+    return [row for row in layout.row_boxes if row[1] >= top - 0.001]
+
+
+def check_link_buffers(check, layout, sizes, link_pins):
+    """Every link port drives one buffer in the band, centred over the partition pin that it feeds."""
+    partitions = [box_of(layout, sizes, name) for name, c in layout.components.items() if c[0] == "dla_pair"]
+    band = band_rows(layout, partitions)
+    band_bottom = min((row[1] for row in band), default=layout.die[3])
+    pin_net = {}
+    for net, connections in layout.nets.items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+    off = []
+    for port in (name for name in layout.pins if name.startswith("link_")):
+        loads = [(instance, pin) for instance, pin in layout.nets.get(pin_net.get(("PIN", port)), [])
+                 if instance != "PIN"]
+        buffer = loads[0][0] if len(loads) == 1 else None
+        master = layout.components.get(buffer, ("",))[0]
+        if not BUFFERS.match(master) or layout.components[buffer][2] < band_bottom - 0.001:
+            off.append(port)
+            continue
+        targets = [(instance, pin) for instance, pin in layout.nets.get(pin_net.get((buffer, "X")), [])
+                   if layout.components.get(instance, ("",))[0] == "dla_pair"]
+        if len(targets) != 1 or targets[0][1] not in link_pins.get("dla_pair", {}):
+            off.append(port)
+            continue
+        partition, pin = targets[0]
+        pin_x = layout.components[partition][1] + link_pins["dla_pair"][pin][0]
+        centre = layout.components[buffer][1] + sizes[master][0] / 2
+        if abs(centre - pin_x) > LINK_BUFFER_OFFSET:
+            off.append(port)
+    check.expect(not off, f"{len(off)} link ports without a buffer in the band over their partition pin, such as {off[:3]}")
 
 
 DRIVER_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO"}
@@ -282,15 +344,17 @@ def output_drivers(layout):
 
 def check_keepouts(check, layout, sizes, settings):
     halo = float(settings.get("macro_halo", "0")) - 0.01
-    blocks = [box_of(layout, sizes, name) for name, c in layout.components.items()
+    # A partition keeps no keep-out on its north edge, where the link band lies.
+    blocks = [(box_of(layout, sizes, name), 0.0 if c[0] == "dla_pair" else halo)
+              for name, c in layout.components.items()
               if c[0] in sizes and (c[0].startswith("RM_") or c[0] == "dla_pair")]
     intruders = 0
     for name, (master, x, y, orient) in layout.components.items():
         if master.startswith("RM_") or master == "dla_pair" or master not in sizes:
             continue
         cell = box_of(layout, sizes, name)
-        for box in blocks:
-            if cell[0] < box[2] + halo and cell[2] > box[0] - halo and cell[1] < box[3] + halo and cell[3] > box[1] - halo:
+        for box, north in blocks:
+            if cell[0] < box[2] + halo and cell[2] > box[0] - halo and cell[1] < box[3] + north and cell[3] > box[1] - halo:
                 intruders += 1
                 break
     check.expect(intruders == 0, f"{intruders} cells inside a macro keep-out")
@@ -430,6 +494,7 @@ def main():
     check_routing(check, placed, settings)
     if args.design == "dla_top":
         check_tm2_spacing(check, placed)
+        check_link_buffers(check, placed, sizes, read_lef_link_pins(args.lef))
     check_chains(check, args.design, placed, chains, settings)
 
     print(f"{check.passes} passed, {len(check.failures)} failed")

@@ -132,5 +132,5 @@ reason = "the fail flags settle before done rises and hold while it is high; the
 # and 5/6 of the width and two on the south edge at 1/4 and 3/4, as the flow
 # reports them in build/pnr/dla_top/reports/feed_points.rpt.
 [power]
-sources.VDD = [["TopMetal2", 527.36, 1423.60], ["TopMetal2", 1582.08, 1423.60], ["TopMetal2", 2636.80, 1423.60], ["TopMetal2", 791.04, 12.80], ["TopMetal2", 2373.12, 12.80]]
-sources.VSS = [["TopMetal2", 527.36, 1408.60], ["TopMetal2", 1582.08, 1408.60], ["TopMetal2", 2636.80, 1408.60], ["TopMetal2", 791.04, 27.80], ["TopMetal2", 2373.12, 27.80]]
+sources.VDD = [["TopMetal2", 527.36, 1434.94], ["TopMetal2", 1582.08, 1434.94], ["TopMetal2", 2636.80, 1434.94], ["TopMetal2", 791.04, 12.80], ["TopMetal2", 2373.12, 12.80]]
+sources.VSS = [["TopMetal2", 527.36, 1419.94], ["TopMetal2", 1582.08, 1419.94], ["TopMetal2", 2636.80, 1419.94], ["TopMetal2", 791.04, 27.80], ["TopMetal2", 2373.12, 27.80]]

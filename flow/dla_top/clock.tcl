@@ -80,6 +80,25 @@ flow_read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Setup repair would take the buffer off rst_n to gain on the reset path,
+# and sign-off wants a buffer at every port that switches. The buffers that
+# stand next to the ports are therefore kept from repair from here on.
+set block [flow_block]
+set port_buffers 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set iterms [[[$block findBTerm [get_name $port]] getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr port_buffers
+  }
+}
+puts "port buffers kept: $port_buffers"
+
 # TIMING REPAIR
 repair_timing -setup -hold -hold_margin 0.05
 detailed_placement

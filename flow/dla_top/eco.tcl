@@ -1,23 +1,46 @@
 source flow/lib/flow.tcl
 source flow/dla_top/setup.tcl
 set corners {slow fast}
-flow_open 5_route
+
+# SCAN SHIFT HOLD
+# The earlier stages time the functional mode alone, where the test clock
+# muxes pass clk and axi_clk. In shift, tck reaches the AXI flops through
+# the other leg of their mux about 0.2 ns before the mean of all flops, and
+# the outputs that they launch miss hold against that mean. Hold is
+# therefore repaired in the shift mode first, before the functional round.
+flow_open 5_route constraints/dla_top.shift.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-
-# TIMING ON EXTRACTED WIRES
 flow_extract $::env(RESULTS_DIR)/5_route.spef
-flow_report 6_eco_before
+flow_report 6_eco_shift_before
 
-# REPAIR ROUND
-# Fillers make way for the new cells. Only nets whose pins moved are
-# routed again. Setup keeps 0.15 ns in hand for the long nets across the
-# south strip, where a small change of load moves the slack most.
+# Fillers make way for the new cells, and only nets whose pins moved are
+# routed again.
 remove_fillers
 flow_hook pre_eco
 global_route -start_incremental
+repair_timing -hold -hold_margin 0.05
+flow_report 6_eco_shift
+
+# FUNCTIONAL ROUND
+flow_read_constraints $::env(SDC_FILE) func
+set_propagated_clock [all_clocks]
+flow_report 6_eco_before
+
+# The partition's model reads hold at its link pins about 60 ps better than
+# flat timing does, and at fast the mean of all flops, which the flat check
+# counts the link budget from, comes about 80 ps before the top's own. The
+# link paths are therefore repaired to 0.2 ns, with their minimum input
+# delay lowered for the repair alone and set back to the budget after it.
+set links [get_ports {link_sample* link_valid* link_frame*}]
+set_input_delay {*}[at_mean_arrival clk] -min -0.17 $links
 repair_timing -hold -hold_margin 0.03
-repair_timing -setup -setup_margin 0.15
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 $links
+
+# Setup keeps 0.35 ns in hand. Flat timing reads the phase extractor's
+# paths about 0.27 ns worse than sign-off does, and a small change of load
+# on the long nets across the south strip moves the slack most.
+repair_timing -setup -setup_margin 0.35
 detailed_placement
 global_route -end_incremental
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

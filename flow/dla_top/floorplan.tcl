@@ -23,10 +23,44 @@ set margin [expr {2 * $ring_offset + 2 * $ring_width + $ring_spacing}]
 set margin_x [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($margin / $row_height) * $row_height}]
 
+# LINK BUFFER BAND
+# Every link port gets a buffer in a band of rows between the partitions and
+# the north edge of the core, centred over the partition pin that it drives.
+# The pins stand closer than a buffer is wide, so neighbours take turns
+# between the band's rows, and the band is as many rows as a buffer spans
+# pin pitches.
+set link_buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set link_buffer_width [flow_microns [$link_buffer_master getWidth]]
+set link_pin_x {}
+foreach mterm [[[lindex $partitions 0] getMaster] getMTerms] {
+  if {[string match link_* [$mterm getName]]} {
+    set box [$mterm getBBox]
+    lappend link_pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+set link_pin_x [lsort -integer $link_pin_x]
+set link_pitch ""
+foreach left [lrange $link_pin_x 0 end-1] right [lrange $link_pin_x 1 end] {
+  set gap [flow_microns [expr {$right - $left}]]
+  if {$link_pitch eq "" || $gap < $link_pitch} {
+    set link_pitch $gap
+  }
+}
+set band_rows [expr {int(ceil($link_buffer_width / $link_pitch - 1e-6))}]
+set band [expr {$band_rows * $row_height}]
+
+# The band's lowest rail takes its vias from the TopMetal1 straps, which
+# must reach 0.63 um past it, and the grid stops those straps 3.57 um short
+# of a partition. The partitions therefore stand 4.2 um (ten track pitches
+# along the rows) below the band. The core grows by the nearest whole
+# number of rows, and the south strip gives up the rest.
+set band_clearance 4.2
+set band_growth [expr {round(($band + $band_clearance) / $row_height) * $row_height}]
+
 set count [llength $partitions]
 set core_width [expr {$count * $partition_width + ($count - 1) * $channel}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set core_height [expr {round(($die_width / 2.2 - 2 * $margin_y) / $row_height) * $row_height}]
+set core_height [expr {round(($die_width / 2.2 - 2 * $margin_y) / $row_height) * $row_height + $band_growth}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_llx $margin_x
 set core_lly $margin_y
@@ -38,8 +72,8 @@ initialize_floorplan -site CoreSite \
 flow_make_tracks
 
 # PARTITIONS
-# West to east along the north edge of the core, all in R0.
-set partition_y [expr {$core_ury - $partition_height}]
+# West to east under the band, all in R0.
+set partition_y [expr {$core_ury - $band - $band_clearance - $partition_height}]
 set x $core_llx
 foreach partition $partitions {
   place_macro -macro_name [$partition getName] -location [list $x $partition_y] -orientation R0 -exact
@@ -96,8 +130,30 @@ set output_gap_end [expr {$x - $macro_width}]
 set east_start $x
 
 # KEEP-OUTS
+# The partitions' keep-out would also take the band. Its rows are noted as
+# the floorplan laid them and put back whole after the cut, so that the
+# buffers stand right against the partitions' north edge.
+set band_bottom [flow_dbu [expr {$core_ury - $band}]]
+set band_rows_laid {}
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] >= $band_bottom} {
+    lappend band_rows_laid [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+      [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+  }
+}
 set macro_halo 10.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] >= $band_bottom} {
+    odb::dbRow_destroy $row
+  }
+}
+foreach row $band_rows_laid {
+  odb::dbRow_create $block {*}$row
+}
+if {[llength $band_rows_laid] != $band_rows} {
+  error "the band holds [llength $band_rows_laid] rows, not $band_rows"
+}
 flow_check_macros
 
 # OUTPUT FLOPS
@@ -143,6 +199,36 @@ set_io_pin_constraint -pin_names [port_names {tck tms tdi tdo trst_n test_mode s
   -region right:$core_lly-$strip_top
 place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 40
 
+# LINK BUFFERS
+# Each partition's link pins are taken west to east and their buffers go to
+# the band's rows in turn. The buffers are fixed and kept from repair, so
+# that they stay over their pins.
+set band_rows_by_height [lsort -integer -index 3 $band_rows_laid]
+set link_buffers 0
+foreach partition $partitions {
+  set pins {}
+  foreach iterm [$partition getITerms] {
+    if {[string match link_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set box [$iterm getBBox]
+      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+    }
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $pins] {
+    lassign $entry center iterm
+    lassign [lindex $band_rows_by_height [expr {$index % $band_rows}]] name site row_x row_y orient
+    set x [expr {$core_llx + round(([flow_microns $center] - $link_buffer_width / 2 - $core_llx) / $site_width) * $site_width}]
+    set pin_name "[$partition getName]/[[$iterm getMTerm] getName]"
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pin_name] \
+      -buffer_name link_buffer -net_name link_buffered]
+    place_inst -name [get_full_name $buffer] -location [list $x [flow_microns $row_y]] \
+      -orientation $orient -status FIRM
+    set_dont_touch $buffer
+    incr index
+    incr link_buffers
+  }
+}
+
 # SCAN FLOPS
 source flow/scan/swap.tcl
 
@@ -159,6 +245,8 @@ puts $file [format "die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um" $die_width
   [expr {$die_width / $die_height}] $core_width $core_height]
 puts $file [format "partitions %d of %.2f x %.2f um, channels %.2f um, south strip %.2f um high" $count \
   $partition_width $partition_height $channel [expr {$partition_y - $core_lly}]]
+puts $file [format "link band %d rows, %.2f um high, for a pin pitch of %.2f um, with %d buffers" $band_rows \
+  $band $link_pitch $link_buffers]
 puts $file [format "west logic %.2f um, output gap %.2f-%.2f um with %d output flops, east logic from %.2f um" \
   $west_logic $output_gap_start $output_gap_end $output_flops $east_start]
 puts $file [format "top cell area %.1f um2, top macro area %.1f um2, utilization outside the partitions %.1f%%" \

@@ -15,8 +15,8 @@ source flow/scan/stitch.tcl
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
 
-# The links run straight from the north pins into the partitions, whose own
-# input buffers serve them. The north margin has no rows for a buffer.
+# The link ports already drive their buffers in the band, so port buffering
+# leaves them alone.
 set link_nets [get_nets -of_objects [get_ports link_*]]
 set_dont_touch $link_nets
 buffer_ports -inputs -outputs

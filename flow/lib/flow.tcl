@@ -45,8 +45,17 @@ proc flow_read_libraries {} {
 }
 
 # TIMING SET-UP
-proc flow_read_constraints {} {
-  read_sdc $::env(SDC_FILE)
+# A named mode replaces the one before it, and the session's corners and
+# parasitics carry over to it.
+proc flow_read_constraints {{sdc ""} {mode ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FILE)
+  }
+  if {$mode eq ""} {
+    read_sdc $sdc
+  } else {
+    read_sdc -mode $mode $sdc
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
@@ -171,13 +180,13 @@ proc flow_check_constraints {stage} {
 # STAGES
 # Behind the clock tree, port delays count from the mean clock arrival at
 # the registers, which the constraints give only once the tree is flagged.
-proc flow_open {stage} {
+proc flow_open {stage {sdc ""}} {
   flow_read_libraries
   read_db $::env(RESULTS_DIR)/$stage.odb
   if {$stage in {4_clock 5_route 6_eco}} {
     set ::clock_tree_built 1
   }
-  flow_read_constraints
+  flow_read_constraints $sdc
 }
 
 proc flow_save {stage} {
