@@ -205,7 +205,7 @@ Layer         Width     Pitch      Use
 TopMetal1/2   10 um     ring       one VDD and one VSS ring, 5 um apart and
                                    5 um from the core, with TopMetal2 on the
                                    north and south sides
-TopMetal2     10 um     100 um     horizontal straps across the die, dropping
+TopMetal2     10 um     50 um      horizontal straps across the die, dropping
                                    onto the partitions' TopMetal1 pins and the
                                    top's own TopMetal1 straps
 TopMetal1     6 um      75.6 um    vertical straps in the south strip, and
@@ -216,6 +216,13 @@ Metal5        2 um      60 um      straps over each top memory, crossing its
                                    Metal4 pins
 Metal1        0.44 um   rows       rails of the top's rows
 ============= ========= ========== ===============================================
+
+The TopMetal2 straps stood at a 100 um pitch until the IR analysis was fed
+at the five taps of each rail alone: VDD then dropped 1.33% at the centre of
+``u_pair0``, where the partition's current meets the top grid, against the
+top's 1.2%. At a 50 um pitch twice as many straps cross each partition's
+TopMetal1 pins, and the drop fell to 1.16% (``runs/dla_top_signoff.rst``). The
+straps still keep 15 um between VDD and VSS, so TM2.bR holds.
 
 The Metal5 straps over the top memories are kept sparse, because over the
 macros Metal5 is the only layer left for signals running east to west. Every

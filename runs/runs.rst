@@ -22,6 +22,10 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
                         (clean)
 10  9c9dbc0    dla_top  sign-off  +0.328   0.000    +0.053   0        0     314,388         dla_top_signoff.rst
                         (clean)
+11  b12e5d9    dla_top  sign-off  +0.224   0.000    +0.075   0        0     322,377         dla_top_signoff.rst
+                        (band)
+12  b12e5d9    dla_top  sign-off  +0.400   0.000    +0.075   0        0     324,290         dla_top_signoff.rst
+                        (final)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 10 are whole sign-off runs (or ``--only timing``) on the layout

@@ -31,7 +31,7 @@ set channel [expr {$partition_pitch - $partition_width}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 2.0 -pitch $partition_pitch \
   -offset [expr {$partition_width + $channel / 2 - 3.5}] -extend_to_core_ring
 
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 30.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 30.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
