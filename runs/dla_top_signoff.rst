@@ -228,3 +228,41 @@ load, 20 scan chains flushed, no unknown control output after reset, March
 C- clean on all twelve macros, TopMetal2 spacing clean. On the final layout
 only flat timing was run again. The partition was run again with the same
 layout (``SIGNOFF OPEN dla_pair``, open on its mutants only).
+
+TopMetal2 pitch
+---------------
+
+Fed at the five TopMetal2 taps of each rail alone, the top's VDD dropped
+1.33% against its 1.2% share, at the centre of ``u_pair0`` where the
+partition's current enters the top grid. Every other check of that run
+passed. The TopMetal2 straps were halved in pitch, from 100 um to 50 um, so
+that twice as many straps cross each partition's TopMetal1 pins; they keep
+15 um between VDD and VSS, and the TopMetal2 spacing check stays clean. The
+top was rebuilt from its power stage and run whole again with
+``make signoff-top SIGNOFF_FLAGS=--record``::
+
+    PASS  slack        72 of 72 items passed, 190 s
+    PASS  electrical   28 of 28 items passed, 189 s
+    PASS  ir           2 of 2 items passed, 365 s
+    PASS  drc          3 of 3 items passed, 406 s
+    PASS  lvs          11 of 11 items passed, 300 s
+    PASS  mutants      2 of 2 items passed, 756 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN dla_top (not signed off): 29 passed; open: levels
+
+=============================== ================ ================
+Figure                          Straps at 100 um Straps at 50 um
+=============================== ================ ================
+IR drop, VDD                    1.33%            1.16% (13.9 mV)
+Sign-off setup, slow            +0.400 ns        +0.427 ns
+Sign-off hold                   +0.075 ns        +0.072 ns
+Top cell area                   324,290 um2      326,026 um2
+Wire length                     2,210,777 um     2,195,586 um
+Power at peak                   154.5 mW         154.4 mW
+=============================== ================ ================
+
+The only item left open is ``levels``, which follows the partition's open
+mutant score. The margin on VDD's drop is small (0.04 points); the
+partition's own drop (0.048% of its 0.4%) leaves room in the sum of the
+two levels. The project's own checks were not run again on this layout
+before the records above were written.

@@ -25,6 +25,8 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
 11  b12e5d9    dla_top  sign-off  +0.224   0.000    +0.075   0        0     322,377         dla_top_signoff.rst
                         (band)
 12  b12e5d9    dla_top  sign-off  +0.400   0.000    +0.075   0        0     324,290         dla_top_signoff.rst
+                        (band)
+13  4ed050b    dla_top  sign-off  +0.427   0.000    +0.072   0        0     326,026         dla_top_signoff.rst
                         (final)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
