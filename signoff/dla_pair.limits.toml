@@ -56,3 +56,9 @@ top_supply_layer = "TopMetal1"
 workload = "test=sustained"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# Outline at RTL freeze: 53% start utilization at 1:1.4 gives a core of
+# 743.04 x 1,043.28 um and a die of 758.40 x 1,058.40 um (802,691 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 803000

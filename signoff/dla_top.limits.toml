@@ -95,3 +95,10 @@ to_ns = "peak_end_ns"
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
+
+# Outline at RTL freeze: four partitions of 758.40 um with three 20.16 um
+# channels and the ring margins give a die width of 3,164.16 um, and 2.2:1
+# gives a height of 1,436.40 um in whole rows (4,544,999 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 4545100
