@@ -17,7 +17,7 @@ source $constraints/dla_top.resets.sdc
 
 # TEST CONTROLS
 # test_mode and scan_en are timed as data from the east edge, so that the
-# scan paths and the reset bypass get setup and hold repair.
+# scan paths get setup and hold repair.
 set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}[at_mean_arrival clk] -max 2.0 $test_controls
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 $test_controls

@@ -8,7 +8,9 @@ set_clock_uncertainty -setup 1.2 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks tck]
 
 # TEST CONTROLS
-# Scan shift: muxes on tck, every flop shifting, reset synchronizers bypassed.
+# Scan shift: muxes on tck, every chained flop shifting. The reset pins are
+# held inactive, so the synchronizers, which are off the chains, keep the core
+# and the AXI side out of reset.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

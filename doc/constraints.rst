@@ -186,8 +186,8 @@ Layout
 
 The flow reads ``dla_pair.flow.sdc`` and ``dla_top.flow.sdc``. They hold the
 functional constraints but leave ``test_mode`` and ``scan_en`` free, timed as
-inputs against ``clk``, so that the scan paths and the reset bypass get setup
-and hold repair. At the top the two test clock muxes are held on their
+inputs against ``clk``, so that the scan paths get setup and hold repair. At
+the top the two test clock muxes are held on their
 functional inputs by case analysis on their select pins, because with both
 clocks passing the muxes every flop behind them would take paths between
 ``clk`` and ``tck``. In shift ``tck`` takes the same branches, so the hold

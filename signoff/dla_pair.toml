@@ -100,4 +100,4 @@ reason = "the top's core reset is taken again by the partition's own reset synch
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "the reset synchronizer is bypassed in scan shift and the tester holds the reset inactive"
+reason = "in scan shift the tester holds rst_n inactive; the partition reset synchronizer is left off the chains and keeps its released state while it is clocked by tck"

@@ -105,7 +105,7 @@ reason = "outside resets, each released through reset_sync in its own domain"
 scheme = "other"
 from = ["rst_n", "axi_aresetn"]
 modes = ["shift"]
-reason = "the reset synchronizers are bypassed in scan shift and the tester holds both resets inactive"
+reason = "in scan shift the tester holds rst_n and axi_aresetn inactive; the reset synchronizers are left off the chains and keep their released state while they are clocked by tck"
 
 [[crossing]]
 scheme = "other"
