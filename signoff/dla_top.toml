@@ -5,11 +5,12 @@ design = "design.json"
 # empty folder and judges the top without the partition's arcs.
 [vars]
 pair_views = "build/pnr/dla_pair"
+layout = "build/pnr/dla_top"
 
 [files]
 synth = "build/synth/dla_top/dla_top.v"
-def = "build/pnr/dla_top/6_eco.def"
-gds = "build/pnr/dla_top/dla_top.gds"
+def = "$layout/6_eco.def"
+gds = "$layout/dla_top.gds"
 
 # The top places 17,500 cells of its own and four partitions on a die of
 # 4.5 mm2, where the kit's extra rules run on one core for hours; a release
@@ -132,5 +133,5 @@ reason = "the fail flags settle before done rises and hold while it is high; the
 # and 5/6 of the width and two on the south edge at 1/4 and 3/4, as the flow
 # reports them in build/pnr/dla_top/reports/feed_points.rpt.
 [power]
-sources.VDD = [["TopMetal2", 527.36, 1434.94], ["TopMetal2", 1582.08, 1434.94], ["TopMetal2", 2636.80, 1434.94], ["TopMetal2", 791.04, 12.80], ["TopMetal2", 2373.12, 12.80]]
-sources.VSS = [["TopMetal2", 527.36, 1419.94], ["TopMetal2", 1582.08, 1419.94], ["TopMetal2", 2636.80, 1419.94], ["TopMetal2", 791.04, 27.80], ["TopMetal2", 2373.12, 27.80]]
+sources.VDD = [["TopMetal2", 527.36, 1423.60], ["TopMetal2", 1582.08, 1423.60], ["TopMetal2", 2636.80, 1423.60], ["TopMetal2", 791.04, 12.80], ["TopMetal2", 2373.12, 12.80]]
+sources.VSS = [["TopMetal2", 527.36, 1408.60], ["TopMetal2", 1582.08, 1408.60], ["TopMetal2", 2636.80, 1408.60], ["TopMetal2", 791.04, 27.80], ["TopMetal2", 2373.12, 27.80]]

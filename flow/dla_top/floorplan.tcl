@@ -52,15 +52,14 @@ set band [expr {$band_rows * $row_height}]
 # The band's lowest rail takes its vias from the TopMetal1 straps, which
 # must reach 0.63 um past it, and the grid stops those straps 3.57 um short
 # of a partition. The partitions therefore stand 4.2 um (ten track pitches
-# along the rows) below the band. The core grows by the nearest whole
-# number of rows, and the south strip gives up the rest.
+# along the rows) below the band. The chip floorplan fixes the outline, so
+# band and clearance come out of the south strip.
 set band_clearance 4.2
-set band_growth [expr {round(($band + $band_clearance) / $row_height) * $row_height}]
 
 set count [llength $partitions]
 set core_width [expr {$count * $partition_width + ($count - 1) * $channel}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set core_height [expr {round(($die_width / 2.2 - 2 * $margin_y) / $row_height) * $row_height + $band_growth}]
+set core_height [expr {round(($die_width / 2.2 - 2 * $margin_y) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_llx $margin_x
 set core_lly $margin_y
@@ -228,6 +227,14 @@ foreach partition $partitions {
     incr link_buffers
   }
 }
+
+# The south strip is full enough that global placement would spill logic
+# into the band, over a millimetre from its neighbours. A soft blockage keeps
+# the placer out, while repair can still legalize hold buffers of the link
+# nets there.
+set band_blockage [odb::dbBlockage_create $block [flow_dbu $core_llx] $band_bottom \
+  [flow_dbu $core_urx] [flow_dbu $core_ury]]
+$band_blockage setSoft
 
 # SCAN FLOPS
 source flow/scan/swap.tcl
