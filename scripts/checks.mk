@@ -91,7 +91,7 @@ endef
 # Every check has a case target that runs it on its bad input in
 # tests/cases/checks. Simulation and layout runs keep to the checks' own CPUs.
 CHECK_TARGETS := check-gated-flops check-power check-scan check-xprop check-bist check-flat-timing \
-  check-tm2 check-clock-slew
+  check-tm2 check-clock-slew check-sram-idle check-axi-reset
 CHECK_CASE_TARGETS := $(addsuffix -case,$(CHECK_TARGETS))
 $(CHECK_TARGETS) $(CHECK_CASE_TARGETS): TOOL_CPUS = $(CHECK_CPUS)
 
@@ -159,6 +159,28 @@ check-power-case: $(addprefix $(CHECK_POWER)/,idle.rpt partial.rpt sustained.rpt
 	$(call check_case,power_swapped,$(POWER_RATIOS) --full $(CHECK_POWER)/idle.log $(CHECK_POWER)/idle.rpt \
 	  --idle $(CHECK_POWER)/sustained.log $(CHECK_POWER)/sustained.rpt \
 	  --partial $(CHECK_POWER)/partial.log $(CHECK_POWER)/partial.rpt,FAIL: idle power is)
+
+# SRAM ENABLES WHEN IDLE
+# Read from the idle run's activity, over the window of the idle power.
+SRAM_IDLE := $(CHECK_PYTHON) scripts/checks/sram_idle.py --top dla_top --scope dla_tb/dut --macros 12 \
+  --begin $(word 1,$(CHECK_WINDOW_idle)) --end $(word 2,$(CHECK_WINDOW_idle))
+
+check-sram-idle: $(CHECK_POWER)/idle.saif
+	$(SRAM_IDLE) --log $(CHECK_POWER)/idle.log $< $(FINAL_NETLISTS)
+
+# One enable of a lane buffer in u_pair2 toggles inside the window.
+check-sram-idle-case:
+	$(call check_case,sram_idle_toggle,$(SRAM_IDLE) --log $(CHECK_CASES)/sram_idle_toggle/idle.log \
+	  $(CHECK_CASES)/sram_idle_toggle/idle.saif $(wildcard $(CHECK_CASES)/sram_idle_toggle/*.v),u_pair2/g_channel[1].u_channel.u_lane_buffer.u_macro B_MEN: high)
+
+# AXI RESET STRUCTURE
+AXI_RESET := $(CHECK_PYTHON) scripts/checks/axi_reset.py --top dla_top $(addprefix --liberty ,$(call check_liberty,typ))
+
+check-axi-reset: check-final-views
+	$(AXI_RESET) $(FINAL_NETLISTS)
+
+check-axi-reset-case:
+	$(call check_case,axi_reset_async_core,$(AXI_RESET) $(wildcard $(CHECK_CASES)/axi_reset_async_core/*.v),FAIL: clk-domain pin u_core_config.block_enable_core)
 
 # SCAN SHIFT
 CHECK_SCAN = $(call sim_run,scan_flush_tb,1,-I scripts/checks $(CHECK_MODELS) $(FINAL_NETLISTS) scripts/checks/scan_flush_tb.sv \
