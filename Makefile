@@ -151,22 +151,39 @@ signoff-pair: $(PNR_ROOT)/dla_pair/dla_pair.gds
 signoff-top: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract
 	signoff run signoff/dla_top.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_top)
 
-# Views for chip integration, one folder a level: GDS, LEF, Liberty at the
-# three corners, netlist, SPEF and the SDC of each mode.
+# Views for chip integration, one folder a level: GDS, LEF and netlist,
+# Liberty and SPEF at each corner, and each mode's SDC as write_sdc gives it
+# from the final layout, with nothing sourced. The views are then timed as a
+# macro in a session of their own for each corner, and the check must turn
+# down its bad case. The ports named here must carry arcs in the models.
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift bist
+HANDOFF_TIMED_dla_pair := link_* ref_pulse cfg_* coef_* bist_* out_* sts_*
+HANDOFF_TIMED_dla_top := link_* ref_pulse s_axi_* out_* irq tms tdi tdo
+HANDOFF_CHECK_FILES := scripts/handoff/check_views.py scripts/handoff/check_views.tcl
+
 define handoff_level
-handoff-$(2): $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib \
-    6_eco.v 6_eco.spef $(1).func.sdc $(1).shift.sdc $(1).bist.sdc)
-	rm -rf $(HANDOFF_ROOT)/$(1)
+# The netlist and the slow and fast parasitics come with the database.
+$(addprefix $(PNR_ROOT)/$(1)/,6_eco.v 6_eco_slow.spef 6_eco_fast.spef): $(PNR_ROOT)/$(1)/6_eco.odb
+	@test -s $$@ || { echo "$$@ is missing: the layout's last stage writes it with its database"; exit 1; }
+
+handoff-$(2): $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef 6_eco.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib 6_eco_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)) $(HANDOFF_CHECK_FILES)
+	rm -rf $(HANDOFF_ROOT)/$(1) $(HANDOFF_ROOT)/check/$(1)
 	mkdir -p $(HANDOFF_ROOT)/$(1)
-	cp $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib \
-	  $(1).func.sdc $(1).shift.sdc $(1).bist.sdc) $(HANDOFF_ROOT)/$(1)/
+	cp $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+	  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)) $(HANDOFF_ROOT)/$(1)/
 	cp $(PNR_ROOT)/$(1)/6_eco.v $(HANDOFF_ROOT)/$(1)/$(1).v
-	cp $(PNR_ROOT)/$(1)/6_eco.spef $(HANDOFF_ROOT)/$(1)/$(1).spef
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(PNR_ROOT)/$(1)/6_eco_$$$$corner.spef $(HANDOFF_ROOT)/$(1)/$(1)_$$$$corner.spef; done
+	$(call check_handoff,$(1),$(HANDOFF_ROOT)/$(1),$(HANDOFF_ROOT)/check/$(1),$(HANDOFF_TIMED_$(1)))
 endef
 $(eval $(call handoff_level,dla_pair,pair))
 $(eval $(call handoff_level,dla_top,top))
 
 handoff: handoff-pair handoff-top
+	$(MAKE) check-handoff-case
 
 # The routed top without its supply straps, for the documents.
 doc/images/dla_top.png: $(PNR_ROOT)/dla_top/6_eco.odb scripts/render_layout.tcl

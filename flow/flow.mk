@@ -103,12 +103,24 @@ $(PNR_ROOT)/dla_pair/dla_pair.gds $(PNR_ROOT)/dla_top/dla_top.gds:
 	tail -1 $(@D)/logs/7_gds.log
 
 # TOP VIEWS
-# The top's own abstract and timing models, for chip integration.
-$(PNR_ROOT)/dla_top/dla_top.lef $(PNR_ROOT)/dla_top/dla_top_slow.lib &: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/abstract.tcl
+# The top's own abstract and timing models, for chip integration. Each
+# corner's model is timed through the partitions' model of the same corner,
+# so that their port arcs carry on to the top's ports.
+$(PNR_ROOT)/dla_top/dla_top.lef $(PNR_ROOT)/dla_top/dla_top_slow.lib &: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/abstract.tcl \
+    $(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_slow.lib
 	$(call pnr_run,dla_top,flow/lib/abstract.tcl,abstract_slow,ABSTRACT_STAGE=6_eco ABSTRACT_CORNER=slow)
 
-$(PNR_ROOT)/dla_top/dla_top_%.lib: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/abstract.tcl
+$(PNR_ROOT)/dla_top/dla_top_%.lib: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/abstract.tcl \
+    $(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_%.lib
 	$(call pnr_run,dla_top,flow/lib/abstract.tcl,abstract_$*,ABSTRACT_STAGE=6_eco ABSTRACT_CORNER=$*)
+
+# TYPICAL PARASITICS
+# The last stage writes its nominal extraction and the slow and fast
+# corners' files. The typical corner's file is scaled from the nominal one
+# by the flow's own factor, as the stage would write it.
+$(PNR_ROOT)/%/6_eco_typ.spef: $(PNR_ROOT)/%/6_eco.odb flow/lib/flow.tcl
+	echo 'source flow/lib/flow.tcl; flow_scale_spef $(@D)/6_eco.spef $@.part [dict get $$rc_corner_scale typ]' | tclsh
+	mv $@.part $@
 
 # MODE CONSTRAINTS
 # Each mode's SDC as the final layout resolves it, one session a mode.

@@ -306,3 +306,26 @@ check-clock-slew-case: check-final-views
 	  CHECK_MODE=func CHECK_CORNER=slow $(check_layout_run) scripts/checks/flat_timing.tcl \
 	  > $(CHECK_ROOT)/cases/clock_slew_limit.run.log 2>&1
 	$(call check_case,clock_slew_limit,$(TIMING_SUMMARY) --clock-slew $(CHECK_ROOT)/cases/clock_slew_limit.run.log,clock pins over 0.020 ns)
+
+# HAND-OFF VIEWS
+# Each level's hand-off views, timed as a macro in a wrapper netlist in one
+# session a corner. make handoff runs the check and its case. The case is a
+# copy of the partition's hand-off with one pin of its LEF renamed.
+CHECK_HANDOFF_ROOT ?= $(or $(HANDOFF_ROOT),build/handoff)
+CHECK_HANDOFF_CASE := $(CHECK_ROOT)/cases/handoff_pin_renamed
+
+# $(call check_handoff,LEVEL,VIEWS,OUTPUT,TIMED PORTS)
+check_handoff = $(CHECK_PYTHON) scripts/handoff/check_views.py --level $(1) --views $(2) --out $(3) \
+  --tool "taskset -c $(CHECK_CPUS) $(PNR) -exit -no_splash -threads $(CHECK_THREADS)" \
+  --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef --cell-lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach corner,slow typ fast,--cell-liberty $(corner)=$(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CORNER_$(corner)).lib) \
+  --timed "$(4)"
+
+.PHONY: check-handoff-case
+check-handoff-case:
+	rm -rf $(CHECK_HANDOFF_CASE)
+	mkdir -p $(CHECK_HANDOFF_CASE)
+	ln -s $(abspath $(CHECK_HANDOFF_ROOT)/dla_pair)/* $(CHECK_HANDOFF_CASE)/
+	rm $(CHECK_HANDOFF_CASE)/dla_pair.lef
+	sed -f tests/cases/handoff/pin_renamed.sed $(CHECK_HANDOFF_ROOT)/dla_pair/dla_pair.lef > $(CHECK_HANDOFF_CASE)/dla_pair.lef
+	$(call check_case,handoff_pin_renamed,$(call check_handoff,dla_pair,$(CHECK_HANDOFF_CASE),$(CHECK_HANDOFF_CASE)/check,link_*),FAIL: dla_pair slow: link_valid[1] is in the Liberty but not in the LEF)

@@ -25,10 +25,16 @@ switch -glob $::env(ABSTRACT_STAGE) {
     estimate_parasitics -placement
   }
   default {
+    # A corner whose scale is 1 may read the nominal extraction. The slow
+    # and fast models must read their own corner's file, or fail.
     set_propagated_clock [all_clocks]
-    set spef [flow_corner_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef $::env(ABSTRACT_CORNER)]
+    set nominal $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
+    set spef [flow_corner_spef $nominal $::env(ABSTRACT_CORNER)]
+    if {![file exists $spef] && [dict get $::rc_corner_scale $::env(ABSTRACT_CORNER)] == 1.0} {
+      set spef $nominal
+    }
     if {![file exists $spef]} {
-      set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
+      error "no parasitics for the $::env(ABSTRACT_CORNER) corner: $spef"
     }
     read_spef $spef
   }
