@@ -6,6 +6,7 @@ SDC_dla_pair := constraints/dla_pair.flow.sdc
 SDC_dla_top := constraints/dla_top.flow.sdc
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/reports.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec

@@ -1,0 +1,1 @@
+bind scan_flush_tb tck_count u_tck_count (.tck(tck));
