@@ -45,14 +45,12 @@ $(SYNTH_ROOT)/dla_top/dla_top.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
 	cat $(@D)/counts.rpt
 
 # TESTBENCH
-# Every run that design.json lists, on the RTL, in the simulator. The kit's
-# SRAM models and the bench's own models of the two hand-placed cells stand
-# in for the kit cells.
+# Every run that design.json lists, on the RTL, in the simulator. The bench's
+# own models stand in for the kit cells: the two SRAM macros, which plant the
+# faults of +sram_fault in BIST runs, and the two hand-placed cells.
 BENCH_FILES := $(TOP_RTL) $(call design_files,design.json,bench.files)
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.lstrip("+").replace(" +", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_MODELS := $(wildcard tb/models/*.v) \
-	$(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x16_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	  RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+BENCH_MODELS := $(wildcard tb/models/*.v tb/models/*.sv)
 BENCH_ROOT := build/sim
 
 comma := ,

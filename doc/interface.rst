@@ -197,6 +197,25 @@ Disabling a channel stops writes and reads at once. Samples already past the
 read stage drain, and ``out_valid`` falls after the last of them; the channel's
 gate then closes. A valid output is never repeated.
 
+STATUS[6] (drained) is set once no partition holds a valid sample and
+``out_valid`` is low. When a disabled channel is the last to drain, drained
+rises at the latest of these ``clk`` edges, counted from the edge L that
+launched the channel's last valid output, with D its offset:
+
+- L + TAPS + 3 - D, when the newest sample of that output has left the delay
+  line of TAPS + 7 entries,
+- L + TAPS - 3, when it has left the window register,
+- L + 2, when the stages behind the window are empty.
+
+Each includes the two edges through the partition's status register and
+STATUS. With TAPS = 8 drained rises at L + 11 - D, and at L + 5 for D = 6 and
+7. Valid samples that a channel read after the newest sample of its last valid
+output, too few after a hole to fill a window, hold drained low in the same
+way until they have left. STATUS reaches the AXI side without a synchronizer,
+because ``axi_clk`` rises with every other ``clk`` edge. A read returns it as
+it stood after the ``clk`` edge before the ``axi_clk`` edge at which
+``s_axi_rvalid`` rises.
+
 FIR
 ---
 

@@ -7,11 +7,16 @@ written from ``doc/interface.rst``. Every run compares every output sample of
 every channel with the model in every cycle, and ends with ``BENCH PASS`` only
 when nothing failed. Otherwise it prints ``BENCH FAIL`` with the first reason.
 
-``scripts/run_bench.sh`` builds the bench in ``build/bench/`` with the kit's
-SRAM models and our behavioural models of the two kit cells in ``tb/models/``,
-then runs all ten runs, or the ones named on its command line. It fails when a
-run's last line is not ``BENCH PASS``. All ten take about two seconds of
-simulation together, and the build about 20 seconds.
+``make bench`` runs every run that ``design.json`` lists in the simulator and
+fails when a run's last line is not ``BENCH PASS``. Our behavioural models in
+``tb/models/`` stand in for the two SRAM macros and the two hand-placed kit
+cells. Sign-off builds the same bench in Verilator and takes the SRAM models
+from the ``[[macro]]`` entries of ``signoff/dla_top.toml`` and
+``signoff/dla_pair.toml``, so the RTL runs, the netlist runs and the mutants
+all use them. The twelve runs took 2.4 s of wall time together in the
+partition's bench check (``signoff run signoff/dla_pair.toml --only
+design,bench,coverage,mutants``, logs in ``build/hA/pair/bench``), 1.1 s of it
+in ``bist_faults``.
 
 Bench structure
 ---------------
@@ -28,7 +33,22 @@ Bench structure
   lead for calibration and for the sustained and partial power runs.
 - AXI4-Lite master and TAP driver (``tb/axi_lite_master.sv``,
   ``tb/tap_driver.sv``). Inputs change half a cycle away from every sampling
-  edge, and outputs are read on the falling edge of ``clk``.
+  edge, and outputs are read on the falling edge of ``clk``. A read whose
+  ``s_axi_rvalid`` rises at edge X returns ``STATUS`` as it stood after edge
+  X - 1, and the bench takes X from the cycle at which it saw the response.
+- SRAM models (``tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv``,
+  ``tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv``). They have the kit's module
+  names and ports and behave as the kit's models: ``*_BIST_EN`` hands a port,
+  its clock included, to the BIST inputs, and a write with ``REN`` returns the
+  written word. Without ``+sram_fault`` nothing else differs.
+  ``tb/models/sram_fault.sv`` counts the rises of ``*_BIST_EN`` at the macro's
+  clock and plants the n-th fault of ``+sram_fault=F1-F2-...`` in the n-th
+  BIST run only. A fault reads ``PLACE.KIND.BIT``, or ``PLACE.KIND.BIT.ADDRESS``
+  for a cell. The words of PLACE must appear in that order in the macro's
+  instance path read without brackets, backslashes and spaces, so that
+  ``pair0.channel1`` names the same macro in the RTL and in both netlists
+  (``u_pair0.g_channel[1]...``, ``u_pair0.\u_g_channel[1]...`` and
+  ``\u_u_pair0.g_channel[1]...``). The kinds are in the table below.
 - Reference model. The bank is filled with the Lagrange interpolator of order
   TAPS - 1 at TAPS/2 - 1 + p/256, rounded half away from zero to Q2.10, with
   ``TAPS`` read from ``dla_pkg``. The model runs the channel states, the marker
@@ -52,8 +72,19 @@ Bench structure
   ``CAL_SCALE``. Every ``CORRECTION`` must lie within 2 of it, or within
   1 + 4 ``CAL_SCALE`` / 65536 where that is larger (about 5 at a scale of
   0xFF01).
-- A watchdog ends a run after 60,000 cycles, and every AXI transfer fails after
-  400 ``axi_clk`` cycles without a response.
+- A watchdog ends a run after 60,000 cycles (80,000 in ``bist_faults``, whose
+  nine BIST runs take about 53,000), and every AXI transfer fails after 400
+  ``axi_clk`` cycles without a response.
+
+=========================== =====================================================
+Fault kind                  Effect during its BIST run
+=========================== =====================================================
+``cell0``, ``cell1``        bit BIT of the word at ADDRESS reads 0 (1) on both
+                            ports
+``reada0``, ``reada1``      bit BIT of ``A_DOUT`` reads 0 (1) on every port A read
+``readb0``, ``readb1``      bit BIT of ``B_DOUT`` reads 0 (1) on every port B read
+                            (two-port macro only)
+=========================== =====================================================
 
 The contract leaves some timing free, and the bench allows for it with these
 bounds:
@@ -177,6 +208,28 @@ first review, R2-n from the second) are those of ``doc/design_review.rst``.
        apply and correlate refused after it, a run ended by ``trst_n``, and
        streaming again after the bank is reloaded and marked valid.
      - DR-6, DR-10
+   * - ``bist_faults``
+     - Eight BIST runs through the TAP right after reset, each with one fault
+       planted by ``+sram_fault``: stuck cells in the lane buffers of
+       ``u_pair0`` channel 1 (bit 11) and ``u_pair2`` channel 0 (bit 0 of the
+       last word) and in coefficient macro 1 (bit 40), port A read faults in
+       both lane buffers of ``u_pair0`` (bits 3 and 13) and in capture macro A
+       (bit 23), and port B read faults in ``u_pair3`` channel 0 (bit 4) and
+       ``u_pair1`` channel 1 (bit 9). Every run must end with ``done`` and the
+       fail bit of that macro alone, read twice the same, and ``done`` must
+       clear after the request. All eight channels then stream for 300 cycles
+       after the bank is reloaded, so that every lane buffer and its read port
+       hold traffic, and a last run with no fault must pass.
+     - memory BIST faults
+   * - ``drain``
+     - Each channel streams alone and is disabled, twice with different
+       offsets. The first time the link runs until the disable. The second
+       time it ends two or three reads before the disable lands, at a cycle
+       worked out from the first time's disable latency. ``STATUS`` is read so
+       that its data are taken either at the edge before drained must rise, as
+       ``doc/interface.rst`` gives it from the last valid output, or at that
+       edge, and each channel gets both cases. A second read follows at once.
+     - DR-5
 
 Every run also checks that ``tdo`` changes only on a falling edge of ``tck``,
 and prints ``FIGURE cycles``.
@@ -212,8 +265,8 @@ Gaps
 - Every SRAM enable being low when idle (DR-3) is not checked by the bench,
   which sees only the ports. The idle and partial power runs measure its
   effect.
-- A planted fault in the last March element (DR-10) is checked on the
-  netlists. The bench only checks that a clean run settles with no fail bit.
+- No planted fault shows only in the last March element (DR-10). Every fault
+  that ``bist_faults`` plants is found earlier in the march.
 - Scan, timing budgets and clock arrivals (DR-1, DR-9, DR-14, DR-16) belong to
   sign-off.
 - An AXI reset alone never reaching a core register asynchronously (R2-2) is
@@ -230,42 +283,59 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
-each level. The partition's draw is run on this bench with ``u_pair0``
+each level. The partition's draw is run on this bench with ``dla_pair``
 mutated.
 
 ========== ================= ===================
 Level      All modules       Control logic
 ========== ================= ===================
-dla_top    26 of 30 (26)     18 of 20 (14)
-dla_pair   25 of 30 (26)     16 of 20 (14)
+dla_top    28 of 30 (26)     20 of 20 (14)
+dla_pair   26 of 30 (26)     19 of 20 (14)
 ========== ================= ===================
 
-The figure in brackets is the number needed. The survivors below change no
-port with clean macros and resets of at least their stated length, so no
-test of the contract can catch them:
+The figure in brackets is the number needed. The figures come from
+``signoff run signoff/dla_top.toml --only design,bench,coverage,mutants -j 4
+--out build/hA/top`` and the same for ``dla_pair`` (``build/hA/pair``), on
+the RTL of commit eb2cdf1 with the twelve runs above.
 
-- A register whose asynchronous reset is lost but which loads its reset value
-  at the first clock edge of a core reset (``sum_valid`` in ``fir_sum``,
-  ``sts_underflow``, ``read_valid`` and the BIST port B read enable in a
-  partition, and the partition reset synchronizer's output). The root gate is
-  open during ``rst_n``, and the top's output, status and event registers are
-  still in reset at that edge.
-- The idle counter with bit 4 inverted in its increment. It reaches the
-  timeout count after exactly the same number of cycles, so the mutant is
-  equivalent, but the proof does not finish in time.
-- The done flag of one lane buffer's BIST engine, issue outside SETTLE and
-  MARCH, the port A read enable, port B selected for the whole run, port B
-  reads dropped, and one bit of the compare. The two engines of a partition
-  run in step and their done flags are ANDed, so neither the run length nor a
-  fail bit changes. A planted macro fault would show the compare mutants, and
-  that is checked on the netlists only.
-- The FIR window's busy term for the delay line behind the window. Without
-  it a channel's gate can close with valid samples left behind the window,
-  but these can never fill a window again. Only ``STATUS`` drained rises a
-  few cycles early, and the bench does not time it. Without the whole busy
-  flag, a disabled channel's drain can also stop at a hole in its window.
-  The bench accepts a drain that ends at any cycle, because it knows the
-  arrival of the disable only to within 32 cycles.
-- The root gate held open in every state. Power aside, only the partitions'
-  release from reset after ``rst_n`` with the block disabled moves by one
-  cycle, which the contract leaves open.
+``bist_faults`` catches the BIST engine mutants that survived the draw before
+it: one bit of the compare, the port A read enable, port B selected for the
+whole run, port B reads dropped, issue outside SETTLE and MARCH, and the port
+B read enable without its reset. Issue outside SETTLE and MARCH lets the
+sequencer run on after the march, so that the next run starts with a read
+that compares whatever the last run and the traffic after it left in the
+lane buffer and on its read port. A port B read enable without its reset
+keeps a power-up 1 until the first BIST run, since nothing opens the channel
+gate before it, and that run then compares a word that was never written.
+``drain`` catches the FIR window's busy flag stuck at 0 and its delay line
+term stuck at 0, which raise drained 9 - D and 6 - D cycles early for
+offsets D up to 6.
+
+The survivors below change no port with clean macros and resets of at least
+their stated length, so no test at the ports can catch them:
+
+- A register whose asynchronous reset is lost but which loads its reset
+  value at the first clock edge of a core reset. The partition reset
+  synchronizer's output and ``sts_underflow`` (both in the partition's draw)
+  run on the partition clock, which the root gate keeps running while core
+  reset is asserted. ``read_valid`` (partition) and ``sum_valid`` in
+  ``fir_sum`` (top) sit behind the channel gate but open it themselves,
+  because a 1 in either makes the channel's pipeline busy. Their inputs are
+  in reset at that edge, and the top's output, status and event registers
+  are still in reset, so nothing reaches a port. A lane buffer word written
+  in that edge is written again before it is read.
+- The idle counter with bit 4 inverted in its increment (partition). From
+  zero, the count after k increments is k with bit 4 inverted when k is odd.
+  The timeout compares with 270, which is even, and the only k that gives 270
+  with bit 4 inverted is 286, which is even too. The timeout therefore comes
+  after exactly the same number of cycles, and the counter restarts from zero
+  at every valid sample. The mutant is equivalent, but the proof does not
+  finish in time.
+- The done flag of channel 1's BIST engine stuck at 1 (partition). The
+  partition's ``bist_done`` is the AND of both engines' done flags. Both
+  engines leave reset together, take the same run level from the partition's
+  input register and step through the same states whatever their macros
+  return, so channel 0's done flag equals channel 1's at every edge.
+- The root gate held open in every state (top). Power aside, only the
+  partitions' release from reset after ``rst_n`` with the block disabled
+  moves by one cycle, which the contract leaves open.

@@ -23,6 +23,8 @@ REF_TO_CHANNEL = 2    # top input register to the channel's arming logic
 WINDOW_TO_OUTPUT = 5  # window register to top output register
 PIPELINE_EDGES = 7    # link input register to top output register, beyond R
 
+DRAINED_TO_STATUS = 2  # partition drained register, then STATUS
+
 # The interface fixes neither of these two, so tests compare the channels with
 # each other rather than with an absolute edge.
 COMMIT_TO_WINDOW = 2  # commit leaving the top to the window registers
@@ -48,6 +50,18 @@ def round_half_away(value):
 
 def idle_timeout(taps):
     return LANE_DEPTH + taps + 7
+
+
+def status_drained_edge(last_output_edge, taps, offset):
+    """Edge at which STATUS drained rises after a disabled channel's last valid output, no other channel holding one.
+
+    The newest sample of that output sat at tap `offset` of the delay line WINDOW_TO_OUTPUT + 1 edges earlier.
+    """
+    at_offset = last_output_edge - WINDOW_TO_OUTPUT - 1
+    line_clear = at_offset + (taps + OFFSET_MAX - 1 - offset) + 1
+    window_clear = at_offset + (taps - 1) + 2
+    stages_clear = last_output_edge
+    return max(line_clear, window_clear, stages_clear) + DRAINED_TO_STATUS
 
 
 def centre(taps):
@@ -165,6 +179,7 @@ class Channel:
         self.read_pointer = 0
         self.link_register = Entry()
         self.line = [Entry() for _ in range(taps + OFFSET_MAX)]
+        self.window_holds_valid = False
         self.output_pipe = [None] * WINDOW_TO_OUTPUT
         self.arm_edge = None
         self.marker_edge = None
@@ -180,9 +195,10 @@ class Channel:
         self.pending_set = None
 
     def drained(self):
+        """No valid sample in the delay line, in any tap of the window register or in the stages behind it."""
         line_valid = any(entry.valid for entry in self.line)
         pipe_valid = any(item is not None and item[0] for item in self.output_pipe)
-        return not line_valid and not pipe_valid
+        return not line_valid and not self.window_holds_valid and not pipe_valid
 
     def _return_to_armed(self, edge, event=None, ready=None):
         if event:
@@ -242,6 +258,7 @@ class Channel:
             self.pending_set = None
         window = self.line[self.offset:self.offset + self.taps]
         window_valid = all(entry.valid for entry in window)
+        self.window_holds_valid = any(entry.valid for entry in window)
         window_value = fir_sample([entry.sample for entry in window], self.coefficients)
 
         # delay line, tap 0 is the macro output

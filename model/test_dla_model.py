@@ -245,6 +245,33 @@ def test_idle_timeout_delivers_every_sample_then_closes():
     assert aligner.channels[0].drained()
 
 
+@pytest.mark.parametrize("taps", m.TAPS_RANGE)
+@pytest.mark.parametrize("offset", range(m.OFFSET_MAX + 1))
+def test_drained_after_a_disable(taps, offset):
+    settings = m.Settings(frame_length=64, window_start=0, window_length=64, release_delay=80)
+    aligner = m.Aligner(taps, settings)
+    aligner.set_delay(0, offset << 8)
+    aligner.enable(0x01)
+    traffic = [link_traffic(400, 4, [100 + i for i in range(300)])] + [idle_traffic(400)] * 7
+    disable_at = 250
+    valid = []
+    drained = []
+    for edge in range(400):
+        if edge == disable_at:
+            aligner.enable(0x00)
+        samples = [traffic[c][edge][2] for c in range(m.CHANNELS)]
+        valids = [traffic[c][edge][0] for c in range(m.CHANNELS)]
+        frames = [traffic[c][edge][1] for c in range(m.CHANNELS)]
+        word, _ = aligner.step(samples, valids, frames, edge == 0)
+        valid.append(bool(word[0] and word[0][0]))
+        drained.append(aligner.channels[0].drained())
+    last_output = max(edge for edge in range(400) if valid[edge])
+    assert disable_at < last_output < disable_at + m.WINDOW_TO_OUTPUT + m.OFFSET_MAX + 2
+    first_drained = min(edge for edge in range(disable_at, 400) if drained[edge])
+    assert all(drained[first_drained:])
+    assert first_drained + m.DRAINED_TO_STATUS == m.status_drained_edge(last_output, taps, offset)
+
+
 def test_idle_channels_never_enable_a_macro():
     aligner = m.Aligner(6, m.Settings(window_start=0, window_length=32, release_delay=64))
     aligner.enable(0xFF)

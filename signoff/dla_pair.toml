@@ -14,10 +14,12 @@ extra_rules = false
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/models/sram_fault.sv", "tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
 
 # The top's macro, for the bench that tests the partition in place.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/sram_fault.sv", "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 # MODES
 [[mode]]

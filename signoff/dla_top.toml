@@ -21,9 +21,11 @@ extra_rules = false
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/models/sram_fault.sv", "tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/sram_fault.sv", "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[macro]]
 name = "dla_pair"

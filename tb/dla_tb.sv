@@ -14,10 +14,12 @@ module dla_tb;
   localparam int APPLY_SETTLE = 100;   // bound on the sequencer filling all shadow sets
   localparam int COMMIT_SLACK = 24;    // bound on commit pipeline plus FIR stages
   localparam int MAX_CYCLES = 60000;
+  localparam int MAX_FAULT_CYCLES = 80000; // bist_faults: nine BIST runs of about 5,800 cycles
   localparam int NEVER = 32'h3FFF_FFFF;
   localparam int MAX_PRINTED = 30;
 
   // CLOCKS AND RESETS
+  int cycle_limit = MAX_CYCLES;        // watchdog, raised for bist_faults
   real period_ns;
   int cycle;
   logic clk;
@@ -840,7 +842,7 @@ module dla_tb;
         channel_step(c, e);
     end
     drive_inputs(e + 1);
-    if (e > MAX_CYCLES) begin
+    if (e > cycle_limit) begin
       fail("watchdog: run did not finish");
       finish_run();
     end
@@ -2721,6 +2723,236 @@ module dla_tb;
     check_flags("bist");
   endtask
 
+  // RUN: BIST FAULTS
+  // The SRAM models plant the n-th fault of +sram_fault in the n-th BIST run
+  // (see tb/models/sram_fault.sv). Each run must fail on that macro's bit of
+  // MBIST_STAT alone.
+  function automatic void split_text(string text, byte separator, ref string parts [$]);
+    int start;
+    parts.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text.getc(i) == separator) begin
+        parts.push_back(i > start ? text.substr(start, i - 1) : "");
+        start = i + 1;
+      end
+  endfunction
+
+  // MBIST_STAT bit of the macro that a fault names, -1 for none
+  function automatic int fault_flag(string fault);
+    string words [$];
+    string place;
+    split_text(fault, ".", words);
+    place = "";
+    foreach (words[i]) begin
+      if (words[i].len() >= 4 && (words[i].substr(0, 3) == "cell" || words[i].substr(0, 3) == "read"))
+        break;
+      place = (i == 0) ? words[i] : {place, ".", words[i]};
+    end
+    for (int pair = 0; pair < PAIRS; pair++)
+      for (int c = 0; c < 2; c++)
+        if (place == $sformatf("pair%0d.channel%0d", pair, c))
+          return 2 + pair;
+    for (int m = 0; m < 2; m++) begin
+      if (place == $sformatf("coefficient_bank.macro%0d", m))
+        return 6 + m;
+      if (place == $sformatf("buffer.macro%0d", m))
+        return 8 + m;
+    end
+    return -1;
+  endfunction
+
+  task automatic bist_checked_run(input logic [9:0] expected, input string where);
+    logic [9:0] status_bits;
+    logic [9:0] again;
+    tap_write(IR_MBIST_CTRL, 1, 64'h1);
+    bist_wait_done(12000, status_bits);
+    bist_status(again);
+    if (status_bits != expected || again != status_bits)
+      fail($sformatf("bist_faults: %s: status 0x%03h then 0x%03h, expected 0x%03h", where, status_bits, again,
+                     expected));
+    else
+      note($sformatf("bist_faults: %s: status 0x%03h", where, status_bits));
+    tap_write(IR_MBIST_CTRL, 1, 64'h0);
+    wait_cycles(20);
+    bist_status(status_bits);
+    if (status_bits[0])
+      fail($sformatf("bist_faults: %s: done still set after the request was cleared", where));
+  endtask
+
+  task automatic run_bist_faults();
+    int delays [CHANNELS] = '{default: 32'h400};
+    string list;
+    string faults [$];
+
+    if (!$value$plusargs("sram_fault=%s", list)) begin
+      fail("bist_faults: no +sram_fault list");
+      return;
+    end
+    split_text(list, "-", faults);
+    u_tap.move(1'b0);
+    axi_write(CTRL_ADDRESS, 32'h1);
+    wait_cycles(SETTLE + 8);
+
+    foreach (faults[n]) begin
+      int flag;
+      flag = fault_flag(faults[n]);
+      if (flag < 0)
+        fail($sformatf("bist_faults: fault '%s' names no macro", faults[n]));
+      else
+        bist_checked_run(10'h001 | (10'h001 << flag), faults[n]);
+    end
+
+    // Streaming between two runs leaves traffic data in every lane buffer and
+    // on its read port, which a BIST access outside the march would compare.
+    for (int p = 0; p < 256; p++)
+      bank_known[p] = 1'b0;
+    configure(64, 0, 32, 64, 8);
+    bring_up(8'hFF, delays);
+    wait_cycles(300);
+    axi_write(CTRL_ADDRESS, 32'h1);
+    for (int c = 0; c < CHANNELS; c++)
+      stop_link(c, cycle + 2);
+    wait_cycles(SETTLE + LINE_LENGTH + 40);
+    bist_checked_run(10'h001, "clean run after traffic");
+  endtask
+
+  // RUN: DRAIN
+  // Each channel streams alone and is disabled. STATUS drained must rise
+  // max(TAPS + 3 - D, TAPS - 3, 2) edges after the launch edge of the
+  // channel's last valid output, and a STATUS read whose data is taken at
+  // edge X shows the value after edge X - 1. The AXI clock takes every other
+  // edge, so a read can land either on the edge before the first that shows
+  // drained or on that edge itself, and each channel is drained once for each
+  // case.
+  int disable_latency [CHANNELS];   // disable write issued to the last read, from the first pass
+
+  function automatic int drained_after(int offset);
+    int edges;
+    edges = TAPS + 3 - offset;
+    if (edges < TAPS - 3)
+      edges = TAPS - 3;
+    if (edges < 2)
+      edges = 2;
+    return edges;
+  endfunction
+
+  // Waits for a falling edge of clk that follows a rising edge of axi_clk.
+  task automatic to_axi_edge();
+    @(negedge clk);
+    while (!axi_clk)
+      @(negedge clk);
+  endtask
+
+  // Disables channel c at a falling edge after an AXI edge, so that the write
+  // always meets the same AXI phase, then checks STATUS drained against the
+  // channel's last valid output. With stop_read >= 0 the link ends so that
+  // the read at that edge is the channel's last valid one.
+  task automatic drain_checked(input int c, input int offset, input int issue_at, input int stop_read,
+                               output bit below);
+    int issued;
+    int last_output;
+    int bound;
+    int target;
+    int axi_edge;
+    int sampled;
+    logic [31:0] data;
+
+    below = 1'b0;
+    if (stop_read >= 0)
+      stop_link(c, lock_edge[c] + stop_read + 1 - release_at[c]);
+    wait_until(issue_at);
+    if (!axi_clk)
+      fail("drain: disable planned away from an AXI edge");
+    issued = cycle;
+    axi_write(CTRL_ADDRESS, 32'h1);
+    while (out_valid[c] && cycle < issued + 200)
+      @(negedge clk);
+    last_output = -1;
+    for (int e = cycle - 1; e > issued && last_output < 0; e--)
+      if (out_valid_log[e & LOG_MASK][c])
+        last_output = e;
+    if (last_output < 0 || out_valid[c]) begin
+      fail($sformatf("drain: channel %0d output did not end after the disable", c));
+      return;
+    end
+    if (stop_read < 0)
+      disable_latency[c] = last_output - OUTPUT_LATENCY - offset - issued;
+    else if (last_output != stop_read + offset + OUTPUT_LATENCY)
+      fail($sformatf("drain: channel %0d last valid output at edge %0d, planned %0d", c, last_output,
+                     stop_read + offset + OUTPUT_LATENCY));
+
+    bound = last_output + drained_after(offset) + 1;
+    axi_edge = axi_clk ? cycle : cycle + 1;
+    target = ((bound - 1 - axi_edge) % 2 == 0) ? bound - 1 : bound;
+    below = target == bound - 1;
+    if (cycle > target - 3) begin
+      fail($sformatf("drain: channel %0d output ended at edge %0d, too late to read STATUS at edge %0d", c,
+                     last_output, target));
+      return;
+    end
+    wait_until(target - 3);
+
+    // A read whose RVALID rises at edge X returns STATUS as it stood after edge X - 1.
+    for (int k = 0; k < 2; k++) begin
+      axi_read(STATUS_ADDRESS, data);
+      sampled = read_done - 2;
+      if (k == 0 && sampled != target)
+        fail($sformatf("drain: STATUS read taken at edge %0d, planned %0d", sampled, target));
+      if (data[STATUS_DRAINED] != (sampled >= bound))
+        fail($sformatf("drain: channel %0d, offset %0d, last valid output at edge %0d: STATUS drained %0b at edge %0d, rises at %0d",
+                       c, offset, last_output, data[STATUS_DRAINED], sampled, bound));
+    end
+    note($sformatf("drain: channel %0d, offset %0d: last valid output at edge %0d, STATUS read at edge %0d, drained from %0d",
+                   c, offset, last_output, target, bound));
+  endtask
+
+  task automatic run_drain();
+    int offsets [2][CHANNELS] = '{'{0, 1, 2, 3, 4, 5, 6, 7}, '{3, 4, 5, 0, 1, 2, 3, 4}};
+    int delays [CHANNELS];
+    bit below_first [CHANNELS];
+    bit below;
+
+    configure(64, 0, 32, 64, 8);
+    for (int pass = 0; pass < 2; pass++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        int offset;
+        int issue_at;
+        int stop_read;
+        offset = offsets[pass][c];
+        for (int k = 0; k < CHANNELS; k++)
+          delays[k] = 32'h400;
+        delays[c] = (offset << 8) | 32'h40;
+        bring_up(8'(1 << c), delays);
+        wait_cycles(40);
+        to_axi_edge();
+
+        // The first pass ends the link at the disable. The second ends it two
+        // or three reads before the disable lands, whichever puts the STATUS
+        // read in the other case.
+        if (pass == 0) begin
+          issue_at = cycle;
+          stop_read = -1;
+        end else begin
+          int bound;
+          issue_at = cycle + 120;
+          stop_read = issue_at + disable_latency[c] - 3;
+          bound = stop_read + offset + OUTPUT_LATENCY + drained_after(offset) + 1;
+          if (((bound - 1 - issue_at) % 2 == 0) == below_first[c])
+            stop_read++;
+        end
+        drain_checked(c, offset, issue_at, stop_read, below);
+        if (pass == 0)
+          below_first[c] = below;
+        else if (below == below_first[c])
+          fail($sformatf("drain: channel %0d read %s the drained edge in both passes", c,
+                         below ? "before" : "at"));
+        stop_link(c, cycle + 2);
+        wait_cycles(20);
+      end
+    check_flags("drain");
+  endtask
+
   // MAIN
   string test_name;
   bit started = 1'b0;
@@ -2794,6 +3026,8 @@ module dla_tb;
     reset_register_image();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "sustained";
+    if (test_name == "bist_faults")
+      cycle_limit = MAX_FAULT_CYCLES;
 
     #1.0;
     monitor_on = 1'b1;
@@ -2802,7 +3036,7 @@ module dla_tb;
 
     case (test_name)
       "sustained", "idle", "partial", "delay_update", "latency", "link_errors", "resets", "registers",
-      "calibration", "bist": started = 1'b1;
+      "calibration", "bist", "bist_faults", "drain": started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2892,6 +3126,22 @@ module dla_tb;
     wait (started);
     if (test_name == "bist") begin
       run_bist();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist_faults") begin
+      run_bist_faults();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "drain") begin
+      run_drain();
       end_run();
     end
   end
