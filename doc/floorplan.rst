@@ -4,70 +4,100 @@ Floorplan and power grid
 Kerguelen-DLA is laid out in two levels. The channel-pair partition
 ``dla_pair`` is hardened once and placed four times (``u_pair0`` to
 ``u_pair3``, west to east) along the north edge of ``dla_top``, whose own logic
-and four memories fill a strip along the south edge. Every size below is
-computed by the flow from the netlist that enters placement, so the numbers
-move with each synthesis. The figures quoted are from the first full netlists
-(14,320 partition cells and 14,680 top cells).
+and four memories fill a strip along the south edge. The flow computes every
+size below from the netlist that enters placement, so the numbers move with
+each synthesis.
+
+The figures are those of the layout of commit 3994dd5, built from netlists of
+16,999 partition cells and 11,009 top cells (macros and partition instances
+included, ``counts.rpt`` of synthesis). Each table names the flow report or
+log of that layout that holds its figures. Sign-off figures come from the
+sign-off run of commit 3994dd5.
+
+.. image:: images/dla_top.png
+   :width: 100%
+   :alt: dla_top placed, partitions along the north edge, memories and output gap in the south strip
+
+``dla_top`` as routed, with the supply straps, signal wires and fill cells
+left out (``make layout-picture``). The four partitions stand along the north
+edge. The south strip holds, from the west, the west logic, coefficient macros
+0 and 1, capture macro A, the output gap (the grey placement region) and
+capture macro B, with the east logic beyond it. The link band is the thin
+line of rows above the partitions, shown closer in `Link buffer band`_.
 
 Partition outline
 -----------------
 
 The partition core is sized for 53% utilization, counted as standard-cell and
 macro area over core area after the scan flops have replaced the plain flops
-and the buffers of synthesis have been removed. Its width to height is 1:1.4.
+and the 556 buffers of synthesis have been removed. Its width to height is
+1:1.4. The width is rounded up to whole sites and the height to whole rows.
 
-================================== ========================
-Quantity                           Value
-================================== ========================
-Standard cells (scan flops)        239,194 um2
-Lane buffers (2 x 419.95 x 136.97) 115,041 um2
-Core at 53%                        668,368 um2
-Core width, rounded up to sites    691.20 um (1,440 sites)
-Core height, 1.4 x width, in rows  967.68 um (256 rows)
-Margin to the die edge             7.68 um (x), 7.56 um (y)
-Die                                706.56 x 982.80 um
-Utilization entering placement     53.0%
-================================== ========================
+================================== ===========================================
+Quantity (``1_floorplan.rpt``)     Value
+================================== ===========================================
+Standard cells (scan flops)        294,290 um2
+Lane buffers                       2 x 419.95 x 136.97 = 115,041 um2
+Core at 53%                        (294,290 + 115,041) / 0.53 = 772,323 um2
+Core width                         sqrt(772,323 / 1.4) = 742.74 um, rounded up
+                                   to 1,548 sites of 0.48 um = 743.04 um
+Core height                        1.4 x 743.04 = 1,040.26 um, rounded up to
+                                   276 rows of 3.78 um = 1,043.28 um
+Margin to the die edge             16 sites = 7.68 um (x), 2 rows = 7.56 um (y)
+Die                                758.40 x 1,058.40 um
+Utilization entering placement     409,331 / 775,199 um2 = 52.8%
+================================== ===========================================
 
-The margin keeps pins clear of the first row of cells. The width is rounded to
-whole sites and the height to whole rows, so that every track of Metal1 to
-Metal5 (0.48 um across, 0.42 um along the rows) falls on the cells' grid at
-both levels.
+The margin keeps pins clear of the first row of cells. Rounding to whole sites
+and rows keeps every track of Metal1 to Metal5 (0.48 um across, 0.42 um along
+the rows) on the cells' grid at both levels.
+
+.. image:: images/dla_pair.png
+   :width: 50%
+   :alt: dla_pair placed, lane buffers in the north-west corner
+
+``dla_pair`` as routed, drawn the same way. The lane buffers stand in the
+north-west corner with the channel between them, the link pins enter the north
+edge east of them and the other pins leave the south edge.
 
 Lane buffers
 ------------
 
 The two ``RM_IHPSG13_2P_256x16_c2_bm_bist`` macros are stacked in the
-north-west corner, flush with the west and north edges of the core. All their
+north-west corner, flush with the west and north edges of the core (x = 7.68
+um, the upper at y = 913.87 um and the lower at y = 676.90 um). All their
 signal pins are on one long edge, so the upper macro stands in R0 and the
 lower in MX, and both pin edges face a channel of 100 um between them.
 
 - The channel is meant for the logic that talks to the macro pins. With a
   10 um keep-out on every side of each macro, 80 um of rows remain over the
-  macros' 420 um length, or about 33,600 um2. The placer fills it with the two
-  BIST engines (124 of their 160 flops) and a fifth of the lane control, while
-  the rest of the lane control leans toward the configuration pins on the
-  south edge.
+  macros' 420 um length, or about 33,600 um2. On the final layout the placer
+  put 124 of the 160 flops of the two BIST engines there and 35 of the 152
+  lane control flops. The rest of the lane control leans toward the
+  configuration pins on the south edge.
 - Keep-outs are cut out of the rows (10 um around each macro), so no cell can
   be placed against a macro pin.
-- The FIR (delay lines, six tap multipliers and the adder per channel) fills
+- The FIR (delay lines, tap multipliers and the adder of each channel) fills
   the east side and the south, between the lane buffers and the output pins.
 
 Partition pins
 --------------
 
-No pin sits on the east or west edge, so the partitions can stand 20 um apart.
+No pin sits on the east or west edge, so the partitions can stand 20.16 um
+apart.
 
-========================================= ====== =========================================
+========================================= ====== ==================================================
 Pins                                      Edge   Placement
-========================================= ====== =========================================
-``link_sample``, ``link_valid``,          north  one ordered group east of the lane
-``link_frame`` (28)                              buffers, channel 0 first
-every other port (213)                    south  spread by the pin placer along the edge
-========================================= ====== =========================================
+========================================= ====== ==================================================
+``link_sample``, ``link_valid``,          north  one ordered group from 10 um east of the lane
+``link_frame`` (28)                              buffers, channel 0 first (x = 438.24-464.16 um,
+                                                 0.96 um apart)
+every other port (202)                    south  spread by the pin placer along the edge
+                                                 (x = 20.64-737.76 um)
+========================================= ====== ==================================================
 
 Pins are on Metal4, which runs north to south, so the top reaches them from
-the margin above and from the south strip without crossing the partition.
+the band above and from the south strip without crossing the partition.
 
 Partition power grid
 --------------------
@@ -90,32 +120,41 @@ TopMetal1     6.0 um       75.6 um   vertical straps over the full height,
 Each pitch holds one VDD and one VSS strap. The rails reach TopMetal1 through
 via stacks at every crossing, and the Metal5 straps join TopMetal1 where they
 cross. ``VDDARRAY!`` is tied to VDD. The partition's share of the IR budget is
-0.4% (4.8 mV), measured from its TopMetal1 pins.
+0.4% (4.8 mV), measured from its TopMetal1 pins. The partition's sign-off run
+on the layout of commit 3994dd5 reads 0.049%.
 
 Block outline
 -------------
 
-The four partitions and three channels of 20.16 um (42 sites) set the core
-width. The ring and its clearances set the margin: 5 um from the core, two
-rings of 10 um with 5 um between them, and 5 um to the die edge, which is 35 um
-and rounds to 35.04 um in x and 37.80 um in y. The height is first taken at
-2.2:1 in whole rows, and the link buffer band below then adds three rows.
+The four partitions and three channels of 20.16 um (42 sites, the first site
+count above 20 um) set the core width. The ring and its clearances set the
+margin: 5 um from the core, two rings of 10 um with 5 um between them, and
+5 um to the die edge, which is 35 um and rounds up to 73 sites (35.04 um) in x
+and 10 rows (37.80 um) in y. The die height is taken at 2.2:1 in whole rows.
+The link band and its clearance come out of the south strip, so the outline
+stays at 2.2:1.
 
-================================== =========================================
-Quantity                           Value
-================================== =========================================
-Core width                         4 x 706.56 + 3 x 20.16 = 2,886.72 um
-Die width                          2,956.80 um
-Die height at 2.2:1, in rows       1,345.68 um (2.197:1)
-Link band and clearance            11.76 um, rounded to 3 rows (11.34 um)
-Die height                         1,357.02 um (2.179:1)
-Core height                        1,281.42 um
-Partitions                         y = 324.66 um, x = 35.04 + k x 726.72 um
-South strip                        286.86 um high
-Top cells (scan flops)             268,978 um2
-Top memories (4 x 596.48 x 118.78) 283,400 um2
-Utilization outside partitions     62.2% (channels and margins included)
-================================== =========================================
+============================== ==========================================================
+Quantity (``1_floorplan.rpt``) Value
+============================== ==========================================================
+Core width                     4 x 758.40 + 3 x 20.16 = 3,094.08 um
+Die width                      3,094.08 + 2 x 35.04 = 3,164.16 um
+Core height                    3,164.16 / 2.2 - 2 x 37.80 = 1,362.65 um, rounded to
+                               360 rows = 1,360.80 um
+Die height                     1,360.80 + 2 x 37.80 = 1,436.40 um (2.203:1)
+Link band and clearance        2 rows (7.56 um) and 4.20 um below them, 11.76 um
+Partitions                     y = 1,398.60 - 11.76 - 1,058.40 = 328.44 um,
+                               x = 35.04 + k x 778.56 um
+South strip                    328.44 - 37.80 = 290.64 um high
+Top cells (scan flops)         247,954 um2
+Top memories                   4 x 596.48 x 118.78 = 283,400 um2
+Utilization outside the        531,354 / 999,700 um2 = 53.2% (core less the partitions,
+partitions                     channels, band and clearance included)
+============================== ==========================================================
+
+Both outlines are locked as sign-off goals on ``die_area_um2``: the
+partition's die of 802,691 um2 against at most 803,000 um2, and the top's of
+4,544,999 um2 against at most 4,545,100 um2.
 
 Link buffer band
 ----------------
@@ -128,7 +167,8 @@ stay in the band instead of landing in the south strip.
 
 - The link pins of a partition stand 0.96 um apart and the buffer is
   1.92 um wide. Each buffer is centred on its pin, so neighbours take turns
-  between two rows, and the band is 2 x 3.78 = 7.56 um high.
+  between two rows, and the band is 2 x 3.78 = 7.56 um high
+  (y = 1,391.04-1,398.60 um).
 - The band's rows span the whole core. The partitions' keep-out would cut
   them, so the floorplan lays them again after the cut, and the partitions
   keep no keep-out on their north edge.
@@ -136,11 +176,28 @@ stay in the band instead of landing in the south strip.
   reach 0.63 um past it. The grid stops those straps 3.57 um short of a
   partition, so the partitions stand 4.2 um (ten track pitches) below the
   band. The 4.2 um hold no row.
-- Band and clearance (11.76 um) round to three rows, by which the core
-  grows. The south strip gives up the remaining 0.42 um.
-- The 112 buffers are fixed and kept from repair, so that they stay over
-  their pins. Filler takes the rest of the band, since the kit needs no tap
-  cells.
+- Band and clearance (11.76 um) come out of the south strip. A soft placement
+  blockage over the band keeps global placement out, since the strip is full
+  enough that it would spill logic into the band, over a millimetre from its
+  neighbours. Repair can still legalize cells there.
+- The 112 link buffers are fixed and kept from repair, so that they stay over
+  their pins.
+
+On the final layout the band holds the 112 link buffers, 305 hold cells of
+the link nets (291 ``sg13g2_buf_1``, one ``sg13g2_buf_2`` and 13 delay cells)
+and the 112 antenna diodes beside the partitions' link pins. Filler takes the
+rest, since the kit needs no tap cells.
+
+.. image:: images/dla_top_band.png
+   :width: 100%
+   :alt: crop of the link band over u_pair0
+
+The band over the link pins of ``u_pair0`` (x = 440-560 um, y = 1,366.4 um to
+the north edge, ``make layout-picture``). The link ports are the ticks on the
+north edge. Below the empty ring margin lie the two band rows, with the link
+buffers of ``u_pair0`` under their ports and the hold cells and antenna diodes
+of its link nets around them, then the 4.2 um clearance and the top of the
+partition with its TopMetal1 straps.
 
 The floorplan check holds each partition's north edge under the band and
 within 15 um of the core's north edge, each band row to the full core width,
@@ -151,48 +208,65 @@ South strip
 -----------
 
 The four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros stand on the south edge of
-the core in MX, so that their pins face north to the logic. From the west:
+the core in MX, so that their pins face north to the logic. The gap between
+the coefficient macros and between them and capture macro A is 20.16 um
+(42 sites), the output gap 150.24 um (313 sites) and the east logic 120 um
+(250 sites). The west logic takes what remains of the core width,
+3,094.08 - 4 x 596.48 - 2 x 20.16 - 150.24 - 120.00 = 397.60 um, and the
+first macro stands at the last whole site before that (x = 432.48 um). From
+the west:
 
 ================================ ================ ===========================
-Region                           x (um)           Contents
+Region (``1_floorplan.rpt``)     x (um)           Contents
 ================================ ================ ===========================
-west logic                       35.04-225.12     AXI slave, register file,
+west logic                       35.04-432.48     AXI slave, register file,
                                                   reference input, clocks
-coefficient macro 0 and 1        225.12-1438.24   20.16 um apart
-capture macro A                  1458.40-2054.88  channels 0 to 3
-output gap                       2054.88-2205.12  output flops, ``out_*``,
+coefficient macro 0              432.48-1028.96
+coefficient macro 1              1049.12-1645.60
+capture macro A                  1665.76-2262.24  channels 0 to 3
+output gap                       2262.24-2412.48  output flops, ``out_*``,
                                                   ``clk``
-capture macro B                  2205.12-2801.60  channels 4 to 7
-east logic                       2801.60-2921.76  TAP, BIST, scan pins
+capture macro B                  2412.48-3008.96  channels 4 to 7
+east logic                       3008.96-3129.12  TAP, BIST, scan pins
 ================================ ================ ===========================
 
 The capture macros are found by their connections: their data pins share nets
 with ``out_sample``, and macro A carries the lower bits. The 104 flops that
-drive ``out_*`` are held in a placement region over the output gap, since
-they have 2.6 ns after the output delay. The correlator settles above the
-capture macros and the update sequencer above the coefficient macros without
-a region. The output gap (150 um) holds 104 pins at two tracks each with room
-for the output buffers, and the east logic (120 um) takes the 47 TAP and scan
-pins on the east edge.
+drive ``out_*`` are held in a placement region over the output gap, up to
+10 um below the partitions (y = 318.44 um), since they have 2.6 ns after the
+output delay. The correlator settles above the capture macros and the update
+sequencer above the coefficient macros without a region. The output gap holds
+105 pins at two tracks each with room for the output buffers, and the east
+logic takes the 47 TAP and scan pins on the east edge.
+
+.. image:: images/dla_top_output_gap.png
+   :width: 60%
+   :alt: crop of the output gap between capture macros A and B
+
+The output gap (x = 2,160-2,520 um, y = 0-360 um, ``make layout-picture``).
+The grey region holds the output flops between capture macro A (west) and
+capture macro B (east). The partitions ``u_pair2`` and ``u_pair3`` and the
+channel between them close the picture at the top.
 
 Top pins
 --------
 
-========================================== ====== ===================================
-Pins                                       Edge   Placement
-========================================== ====== ===================================
-``link_*``                                 north  straight above the partition pin
-                                                  that each one feeds
-``s_axi_*``, ``axi_clk``, ``axi_aresetn``, west   within the south strip
+========================================== ====== ===================================================
+Pins (``6_eco.def``)                       Edge   Placement
+========================================== ====== ===================================================
+``link_*``                                 north  straight above the partition pin that each one
+                                                  feeds, x = 473.28-499.20 um + k x 778.56 um
+``s_axi_*``, ``axi_clk``, ``axi_aresetn``, west   within the south strip, y = 165.90-301.98 um
 ``irq``, ``rst_n``, ``ref_pulse``
-``out_sample``, ``out_valid``, ``clk``     south  within the output gap
-``tck``, ``tms``, ``tdi``, ``tdo``,        east   within the south strip
+``out_sample``, ``out_valid``, ``clk``     south  within the output gap, x = 2,262.24-2,412.00 um
+``tck``, ``tms``, ``tdi``, ``tdo``,        east   within the south strip, y = 40.74-317.94 um
 ``trst_n``, ``test_mode``, ``scan_en``,
 ``scan_in``, ``scan_out``
-========================================== ====== ===================================
+========================================== ====== ===================================================
 
-Each ``link_*`` pin stands on the same Metal4 track as its buffer and the
-partition pin below.
+Pins on the north and south edges are on Metal4, those on the east and west
+edges on Metal3. Each ``link_*`` pin stands on the same Metal4 track as its
+buffer and the partition pin below.
 
 Top power grid
 --------------
@@ -210,8 +284,9 @@ TopMetal2     10 um     50 um      horizontal straps across the die, dropping
                                    top's own TopMetal1 straps
 TopMetal1     6 um      75.6 um    vertical straps in the south strip, and
                                    short ones from the band to the north ring
-TopMetal1     5 um      726.72 um  a VDD and a VSS strap in each channel, 4.08 um
-                                   from either partition
+TopMetal1     5 um      778.56 um  a VDD and a VSS strap 2 um apart in each
+                                   channel, (20.16 - 12) / 2 = 4.08 um from
+                                   either partition
 Metal5        2 um      60 um      straps over each top memory, crossing its
                                    Metal4 pins
 Metal1        0.44 um   rows       rails of the top's rows
@@ -221,8 +296,9 @@ The TopMetal2 straps stood at a 100 um pitch until the IR analysis was fed
 at the five taps of each rail alone: VDD then dropped 1.33% at the centre of
 ``u_pair0``, where the partition's current meets the top grid, against the
 top's 1.2%. At a 50 um pitch twice as many straps cross each partition's
-TopMetal1 pins, and the drop fell to 1.16% (``runs/dla_top_signoff.rst``). The
-straps still keep 15 um between VDD and VSS, so TM2.bR holds.
+TopMetal1 pins, and the drop fell to 1.16% on the layout of commit 4ed050b
+(``runs/dla_top_signoff.rst``). The sign-off run of commit 3994dd5 reads
+0.91% on VDD (in ``u_pair1``) and 1.13% on VSS (in ``u_pair2``).
 
 The Metal5 straps over the top memories are kept sparse, because over the
 macros Metal5 is the only layer left for signals running east to west. Every
@@ -231,24 +307,32 @@ rail of the link band has a via stack at each of the short TopMetal1 straps
 north taps.
 
 Every TopMetal2 line is wider than 5 um, so each keeps 5 um from a parallel
-neighbour that runs beside it for over 50 um (TM2.bR). The two ring lines are
-exactly 5 um apart, the straps 40 um, and the outermost straps stay at least
-30 um from the ring. The floorplan check measures this on the placed layout.
+neighbour that runs beside it for over 50 um (TM2.bR). The strap offset of
+30 um from the south edge of the core and the 50 um pitch place 27 straps of
+each rail, alternating VDD and VSS 25 um apart (15 um between them). The two
+ring lines are exactly 5 um apart. The southmost strap (VSS, y = 67.80 um)
+stands 30 um from the ring, and the northmost (VDD, y = 1,392.80 um) 5.8 um,
+because its edge ends 0.8 um below the top of the core. The floorplan check
+measures this on the placed layout.
 
-Each rail is fed at five TopMetal2 taps on its ring, which are the sources of
-the top's IR analysis (1.2% of the budget):
+Each rail is fed at five TopMetal2 taps on its ring, at 1/6, 1/2 and 5/6 of
+the die width on the north side and at 1/4 and 3/4 on the south side. They
+are the sources of the top's IR analysis (1.2% of the budget). The y values
+are the centres of the ring lines: the VSS ring lies 5 um outside the core
+and the VDD ring 5 um beyond it.
 
-====== ====== ======================== ========
-Rail   Side   x (um)                   y (um)
-====== ====== ======================== ========
-VDD    north  492.80, 1478.40, 2464.00 1344.22
-VDD    south  739.20, 2217.60          12.80
-VSS    north  492.80, 1478.40, 2464.00 1329.22
-VSS    south  739.20, 2217.60          27.80
-====== ====== ======================== ========
+====== ====== ========================================== ========
+Rail   Side   x (um)                                     y (um)
+====== ====== ========================================== ========
+VDD    north  527.36, 1,582.08, 2,636.80                 1,423.60
+VDD    south  791.04, 2,373.12                           12.80
+VSS    north  527.36, 1,582.08, 2,636.80                 1,408.60
+VSS    south  791.04, 2,373.12                           27.80
+====== ====== ========================================== ========
 
 The flow writes them to ``build/pnr/dla_top/reports/feed_points.rpt`` in the
-form that the IR analysis takes.
+form that the IR analysis takes, and ``signoff/dla_top.toml`` lists the same
+points.
 
 Scan chains
 -----------
@@ -260,40 +344,50 @@ each chain runs up the west half of its slice and back down the east half, so
 that both ends are near the scan pins. Falling-edge flops come first in a
 chain, then each clock branch in turn. A lock-up latch (``sg13g2_dllrq_1``,
 reset tied high) is inserted where a chain passes from the ``axi_clk`` branch
-to the core branch. TAP registers stay off the chains and keep their plain
-flops, and no chain ends on the first stage of a synchronizer. The chains are
-listed in ``build/pnr/<level>/scan_chains.txt``.
+to the core branch. TAP registers and the reset synchronizers stay off the
+chains and keep their plain flops, and no chain ends on the first stage of a
+synchronizer. The chains are listed in ``build/pnr/<level>/scan_chains.txt``.
 
-======= ========= ============================= ================
-Level   Chains    Scan flops per chain          Lock-up latches
-======= ========= ============================= ================
-pair    0 to 3    500, 500, 500, 501            0
-top     16 to 19  653, 653, 653, 653            2
-======= ========= ============================= ================
+======= ========= ============================= ================ =====================
+Level   Chains    Scan flops per chain          Lock-up latches  Flops off the chains
+======= ========= ============================= ================ =====================
+pair    0 to 3    615, 616, 616, 616            0                2 (reset synchronizer)
+top     16 to 19  648, 648, 648, 649            2 (chains 16,    54 (50 in the TAP, 4
+                                                17)              in reset
+                                                                 synchronizers)
+======= ========= ============================= ================ =====================
 
 Placement
 ---------
 
 Both levels are placed twice, once to place the chains and once timing
 driven, then ports are buffered (the top's link ports already have theirs in
-the band), the design rules repaired (the scan enable
-gets its buffer tree within the fanout of 8) and the cells legalized. The top
-places the partition from its abstract and its slow timing model, both
-written from the partition's final database. Timing is read at the slow corner
-(1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, on ideal clocks and
-estimated wires.
+the band), the design rules repaired (the scan enable gets its buffer tree
+within the fanout of 8) and the cells legalized. The top places the partition
+from its abstract and its slow timing model, both written from the
+partition's final database. Timing is read at the slow corner (1.08 V, 125 C)
+with 5% OCV and 3% setup uncertainty, on ideal clocks and estimated wires.
 
-======= ================ ============ ============ ================================
-Level   Utilization      Worst setup  Worst hold   Worst path
-======= ================ ============ ============ ================================
-pair    55.0%            +0.744 ns    -0.338 ns    lane buffer read to the window
-                                                   register
-top     66.5% outside    -0.008 ns    -0.610 ns    ``test_mode`` from the east edge
-        the partitions                             to ``u_pair0``
-======= ================ ============ ============ ================================
+======= ================ ============ ============
+Level   Utilization      Worst setup  Worst hold
+======= ================ ============ ============
+pair    55.2%            +0.540 ns    -0.426 ns
+top     64.3% outside    -0.578 ns    -0.657 ns
+        the partitions
+======= ================ ============ ============
 
-Hold is repaired behind the clock tree. The top's worst path crosses the die
-from the east pins to the westmost partition and is left to timing repair.
+Utilization is the legalizer's figure (``3_place.log``), with the macros
+counted and the partitions and their keep-outs left out. The worst paths
+(``3_place.timing.rpt``) are these:
+
+- Partition setup: from a lane buffer read to the window register.
+- Partition hold: from a lane control pointer to the lane buffer address.
+- Top setup: from the correlator's tone phase to its cosine register.
+- Top hold: from an output flop to a capture macro's data pin.
+
+Hold on ideal clocks is repaired behind the clock tree, and so are the top's
+setup misses. The top's clock stage ends at +0.351 ns setup and +0.050 ns
+hold (``4_clock.log``).
 
 Clock trees
 -----------
@@ -309,43 +403,42 @@ The tree changes the mean clock arrival that every port budget counts from,
 so the constraints are read again behind it. The port registers are then
 measured at slow and fast against the mean of their clock's flops, and every
 one that is more than 0.25 ns early (half of the sign-off window of 0.5 ns)
-gets a clock buffer ahead of it. The report
-``build/pnr/<level>/reports/4_clock.port_registers.rpt`` lists each round.
+gets a clock buffer ahead of it.
 
 ======= ========= ============== ================= ========================
 Level   Clock     Mean (slow)    Port registers    Spread about the mean
 ======= ========= ============== ================= ========================
 pair    clk       1.615 ns       225               -0.062 to +0.046 ns
-top     clk       3.129 ns       112               -0.034 to +0.064 ns
-top     axi_clk   3.106 ns       109               -0.015 to +0.001 ns
-top     tck       3.307 ns       12                -0.012 to +0.021 ns
+top     clk       3.209 ns       112               -0.041 to +0.058 ns
+top     axi_clk   3.178 ns       109               -0.020 to +0.008 ns
+top     tck       3.575 ns       12                -0.103 to +0.015 ns
 ======= ========= ============== ================= ========================
 
-No port register was early enough to need a buffer. Setup and hold are then
-repaired at both corners with a hold margin of 50 ps. From here on the
-buffers next to the ports are kept from repair, because setup repair once
-took the one off ``rst_n`` to gain on the reset path, and sign-off wants a
-buffer at every port that switches.
+The figures are those of ``4_clock.port_registers.rpt``. No port register was
+early enough to need a buffer. Setup and hold are then repaired at both
+corners with a hold margin of 50 ps. From here on the buffers next to the
+ports are kept from repair (372 at the top), because setup repair once took
+the one off ``rst_n`` to gain on the reset path, and sign-off wants a buffer
+at every port that switches.
 
-The partition's timing model carries its own insertion delay (1.51 ns on
+The partition's timing model carries its own insertion delay (1.506 ns on
 average from its ``clk`` pin at slow). The tree builder balances the
 partitions' pins against the top's flops only roughly, so the flow then puts
 clock buffers ahead of each partition's ``clk`` pin until its flops, by the
 mean of that insertion delay, come within 50 ps of the mean of the top's
-flops. One buffer each was needed (pins from about 1.50 to 1.62 ns, against
-3.13 ns at the top's flops).
+flops. The aim is 3.209 - 1.506 = 1.703 ns at the pin, and one buffer each
+was needed (pins from 1.57-1.61 ns to 1.67-1.74 ns).
 
-``axi_clk`` has a tree of its own from its port, which came out about
-1.4 ns shorter than the core clock's behind the root gate and the enable
-gates. Every path between the two clocks then paid that skew in hold
-buffers, up to two delay cells of 1.2 and 1.8 ns on register file paths
-into the core, which made those paths miss setup at sign-off. Clock buffers
-now go ahead of the functional leg of the AXI test clock mux until the
-mean of its flops comes within 50 ps of the core clock's (11 buffers, from
-1.76 to 3.11 ns). The ``tck`` leg is left alone. In scan shift the AXI
-flops then come about 0.2 ns early, which the ECO's hold repair in that mode
-covers (see below). Both steps are listed in
-``build/pnr/dla_top/reports/4_clock.partitions.rpt``.
+The flops behind the AXI test clock mux came out about 2.0 ns earlier at slow
+than the core clock's flops behind the root gate and the enable gates (mean
+1.228 ns against 3.209 ns). Every path between the two clocks would pay that
+skew in hold buffers, which on an earlier layout reached two delay cells of
+1.2 and 1.8 ns on register file paths into the core and made those paths miss
+setup at sign-off. Clock buffers now go ahead of the functional leg of the
+AXI test clock mux until the mean of its flops comes within 50 ps of the core
+clock's (16 buffers, from 1.228 to 3.178 ns). The ``tck`` leg is left alone,
+and the shift-mode hold that this leaves is repaired in the ECO (see below).
+Both steps are listed in ``4_clock.partitions.rpt``.
 
 Routing and fill
 ----------------
@@ -358,7 +451,8 @@ global routes, antennas are repaired with ``sg13g2_antennanp`` at a ratio
 margin of 30%, and the rows are filled with plain fill cells only, since the
 kit's decap cells break Metal1 spacing (M1.b). At the top an antenna diode
 also stands beside every partition input and every gate that a partition
-output drives, because the partition's abstract carries no antenna figures.
+output drives (928 diodes), because the partition's abstract carries no
+antenna figures.
 
 The ECO stage starts from the routed database on extracted parasitics, takes
 the fillers out, repairs the last hold and setup misses, routes the changed
@@ -366,20 +460,22 @@ nets again and fills again. Extraction takes the technology LEF's cut
 resistance of 20 ohms for Via1 to Via4 (the platform's wire settings give
 2 ohms for estimates), and the slow and fast corners are timed on 12% more
 and 12% less capacitance than the kit's nominal rules, as sign-off times
-them. Before that, the flow read the top's worst path 0.47 ns better than
-sign-off did. Now the two agree to about 10 ps. The top's ECO repairs setup
-to a margin of 0.35 ns, because flat timing reads the longest paths of the
-phase extractor about 0.27 ns worse than sign-off does. Every stage saves its
-database as .odb and DEF.
+them. Before that change the flow read the top's worst path 0.47 ns better
+than sign-off did. On the layout of commit 3994dd5 the flow and the sign-off
+run find the same worst path (``u_register_file.delay_register[3][0]`` to
+``u_core_access.sum_register[43]``), at +0.158 ns and +0.223 ns. The top's
+ECO asks setup repair for a margin of 0.35 ns, because flat timing reads the
+longest paths of the phase extractor about 0.27 ns worse than sign-off does.
+Every stage saves its database as .odb and DEF.
 
 The earlier stages of the top time the functional mode alone, where the test
 clock muxes pass ``clk`` and ``axi_clk``. In scan shift ``tck`` reaches the
-AXI flops through the other leg of their mux, about 0.24 ns before the mean
-of all flops at fast, and the outputs that those flops launch missed hold
-against that mean in flat timing. The top's ECO therefore first repairs hold
-in the shift mode, with the shift constraints and a margin of 50 ps, and then
-runs its functional round. Both modes are timed in turn in one session, on
-the same extracted parasitics.
+AXI flops through the other leg of their mux, ahead of the mean of all flops
+at fast, and the outputs that those flops launch can miss hold against that
+mean. The top's ECO therefore first repairs hold in the shift mode, with the
+shift constraints and a margin of 50 ps, and then runs its functional round.
+Both modes are timed in turn in one session, on the same extracted
+parasitics.
 
 Flat timing also reads the link inputs' hold worse than the top does. The
 partition's model puts the hold at its link pins about 60 ps better than the
@@ -387,6 +483,17 @@ flat netlist, and at fast the mean of all flops, from which the link budget
 counts, comes about 80 ps before the mean of the top's own flops. The
 functional round therefore repairs the link paths to 0.2 ns of hold, by
 lowering their minimum input delay for that repair alone.
+
+========================= ============= ============= ===================================
+Top ECO (``6_eco.log``)   Setup before  Hold before   Repair
+========================= ============= ============= ===================================
+shift round               +6.342 ns     -0.014 ns     404 hold buffers, hold to +0.079 ns
+                                        (63 ends)
+functional round, links   -0.342 ns     +0.079 ns     166 hold buffers on the link paths
+functional round, setup   -0.342 ns                   setup to +0.158 ns
+========================= ============= ============= ===================================
+
+The partition's ECO ends at +0.796 ns setup and +0.060 ns hold.
 
 GDS and views
 -------------
@@ -398,14 +505,19 @@ corner in a session of its own and with the ports' driving cells left out,
 so that no corner takes another's clock-to-output and no arc carries a
 driver. ``make handoff`` collects the GDS, LEF, Liberty at three corners,
 netlist, SPEF and the SDC of each mode, as the final layout resolves them,
-under ``build/handoff/<level>/``.
+under ``build/handoff/<level>/``. ``doc/integration.rst`` describes them.
 
 Open points
 -----------
 
-- The south strip is crowded. Its rows are 66.5% full, and at placement the
-  busiest 5% of the strip is estimated at 1.35 times the horizontal routing
-  target, above the coefficient macros.
+- The south strip is crowded. Its rows are 64.3% full after placement and
+  66.2% after the clock tree, and at placement the busiest 5% of the strip is
+  estimated at 1.20 times the horizontal routing target (``3_place.log``).
+  Global routing reports most of its crowded cells above the coefficient
+  macros and beside the output gap (``5_route.congestion.rpt``).
+- The northmost TopMetal2 strap keeps 5.8 um from the VSS ring, close to the
+  5 um of TM2.bR. The floorplan check guards it, but a change of core height
+  or strap offset can bring the two closer.
 - The clearance of 4.2 um between the partitions and the band follows from
   where the power grid stops its TopMetal1 straps, which was measured on the
   grid rather than derived from a rule.

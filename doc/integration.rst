@@ -4,76 +4,138 @@ Integration notes
 Kerguelen-DLA is a hard block that aligns the eight converter links of the
 digitizer chip and drives eight aligned 12-bit samples every cycle of the
 133.33 MHz sample clock. It is delivered as two hardened levels: the channel
-pair ``dla_pair``, placed four times, and the top ``dla_top``, which holds the
-four partitions, twelve SRAM macros and the AXI4-Lite registers. The block
-has no pads. Its ports and registers are specified in ``doc/interface.rst``,
-and its structure, port budgets and floorplan in ``doc/plan.rst``.
+pair ``dla_pair``, placed four times inside, and the top ``dla_top``, which
+holds the four partitions, four of the twelve SRAM macros and the AXI4-Lite
+registers. The chip places ``dla_top`` alone. The block has no pads. Its ports
+and registers are specified in ``doc/interface.rst``, its budgets in
+``doc/constraints.rst`` and its layout in ``doc/floorplan.rst``.
 
-Hand-off views
---------------
+Sizes and pin positions are those of the layout of commit 3994dd5. Model
+figures come from the hand-off check on the views written from that layout.
 
-=============================== ============================== ============================
-View                            ``dla_pair``                   ``dla_top``
-=============================== ============================== ============================
-GDS                             merged layout                  merged layout, partitions
-                                                               included
-LEF                             abstract with TopMetal1        abstract with TopMetal2
-                                supply pins                    supply taps
-Liberty                         slow (1.08 V, 125 C), typical  same three corners
-                                (1.20 V, 25 C), fast
-                                (1.32 V, -40 C)
-gate netlist                    final, with scan               final, with scan,
-                                                               partitions as instances
-SPEF                            per corner                     per corner
-SDC                             ``func``, ``shift``, ``bist``  ``func``, ``shift``, ``bist``
-=============================== ============================== ============================
+Outline and pins
+----------------
 
-With them come the simulations and reports of the final netlists:
+============================ ==============================================
+Quantity                     Value
+============================ ==============================================
+Die (``dla_top``)            3,164.16 x 1,436.40 um (4,544,999 um2), origin
+                             at the lower left corner
+Core                         3,094.08 x 1,360.80 um, 35.04 um in from the
+                             east and west edges and 37.80 um from the north
+                             and south edges
+Supply ring                  two 10 um rings 5 um apart, the VSS ring 5 um
+                             outside the core
+Partition (``dla_pair``)     758.40 x 1,058.40 um, four in a row at
+                             y = 328.44 um, x = 35.04 + k x 778.56 um
+============================ ==============================================
 
-- the scan shift simulation through all 20 chains;
-- the memory BIST simulation, passing on all twelve macros and failing on a
-  planted macro fault;
-- power reports for the three bench workloads, ``+test=idle``,
-  ``+test=partial`` and ``+test=sustained``;
-- the static IR drop report at the peak workload (every channel streaming
-  during a capture, a correlation and a coefficient update).
+.. image:: images/dla_top.png
+   :width: 100%
+   :alt: dla_top placed, partitions along the north edge
 
-Clock pins
-----------
+The pins follow the data flow. The 375 signal pins are 0.20 um wide and
+reach 0.72 um in from the die edge, on Metal4 on the north and south edges
+and on Metal3 on the east and west edges.
 
-=========== ===== ====================================================
-Pin         Edge  Clock
-=========== ===== ====================================================
-``clk``     south 133.33 MHz sample clock, in the output gap
-``axi_clk`` west  66.67 MHz, the chip's divide-by-two of ``clk``
-``tck``     east  25 MHz TAP and scan clock, asynchronous
-=========== ===== ====================================================
+====== ====================================================== ==========================================
+Edge   Pins                                                   Position (um)
+====== ====================================================== ==========================================
+north  ``link_sample``, ``link_valid``, ``link_frame``, in    x = 473.28-499.20 + k x 778.56 for
+       four groups of 28 above the partition that owns each   ``u_pairk``, 0.96 apart
+       channel
+west   ``axi_clk``, ``axi_aresetn``, ``s_axi_*``, ``irq``,    y = 165.90-301.98
+       ``rst_n``, ``ref_pulse``
+south  ``out_sample``, ``out_valid``, ``clk``                 x = 2,262.24-2,412.00
+east   ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``,        y = 40.74-317.94
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+====== ====================================================== ==========================================
 
-The block is timed with ``axi_clk`` rising together with a rising edge of
-``clk`` at the pins. Either phase of the chip's divider is acceptable, because
-nothing inside the block refers to one of the two ``clk`` edges. ``tdo``
-changes on the falling edge of ``tck``.
+Ports and budgets
+-----------------
 
-We allow ``axi_clk`` to reach its pin up to 0.5 ns before or after the
-matching ``clk`` edge reaches its own. The skew shows in two places.
+Every budget counts from the mean clock arrival at the block's own registers
+of that clock, not from the clock pin, and every minimum is 0. An input
+budget is the latest arrival after the clock edge that the chip may use, and
+an output budget the time the chip takes after the block's output. In
+``shift`` only ``tck`` runs. The budgets are set in ``constraints/*.sdc`` and
+chosen in ``doc/constraints.rst``, and ``signoff/dla_top.toml`` lists those
+that the specification leaves open.
 
-- AXI ports. The 6 ns input and output budgets are referenced to ``axi_clk``
-  at our pin. Where the chip times its AXI master against ``clk``, or against
-  a copy of the divided clock other than the one at our pin, the skew comes
-  out of the chip's 6 ns share in each direction. The master's paths must
-  then fit in 6 - 0.5 = 5.5 ns. We set the allowance at 0.5 ns so that the
-  chip keeps more than nine tenths of its share.
-- Register file and core. Inside the block, paths between ``axi_clk`` and
-  ``clk`` flops are single-cycle paths of 7.5 ns, launched on one clock and
-  captured on the other, and checked for hold at their common edge. Carried as
-  0.5 ns of extra setup and hold uncertainty between the two clocks, the
-  allowance leaves 7.5 - 0.225 - 0.5 = 6.775 ns for setup and asks for
-  0.55 ns of minimum delay on each crossing.
+=========================== ===== ============ ================================ ===============================
+Port                        Dir   Clock        ``func`` and ``bist``            ``shift``
+=========================== ===== ============ ================================ ===============================
+``clk``                     in    7.5 ns       clock                            stopped
+``axi_clk``                 in    ``clk`` / 2  clock                            stopped
+``tck``                     in    40 ns        clock                            clock
+``rst_n``                   in    async        7.5 ns to its synchronizer       held high
+``axi_aresetn``             in    async        15 ns to its synchronizer        held high
+``trst_n``                  in    async        20 ns to the TAP                 20 ns to the TAP
+``link_sample[95:0]``,      in    ``clk``      input 3.4 ns                     input 10 ns on ``tck``
+``link_valid[7:0]``,
+``link_frame[7:0]``
+``ref_pulse``               in    ``clk``      input 3.75 ns                    input 10 ns on ``tck``
+``s_axi_*`` inputs          in    ``axi_clk``  input 6 ns                       input 10 ns on ``tck``
+``s_axi_*`` outputs         out   ``axi_clk``  output 6 ns                      output 10 ns on ``tck``
+``irq``                     out   ``axi_clk``  output 6 ns                      output 10 ns on ``tck``
+``out_sample[95:0]``,       out   ``clk``      output 4.9 ns                    output 10 ns on ``tck``
+``out_valid[7:0]``
+``tms``, ``tdi``            in    ``tck``      input 5 ns after the falling     the same
+                                               edge
+``tdo``                     out   ``tck``      output 5 ns, changes on the      the same
+                                               falling edge
+``test_mode``               in    static       0                                1
+``scan_en``                 in    static       0                                1
+``scan_in[19:0]``           in    ``clk``      input 2 ns                       input 10 ns on ``tck``
+``scan_out[19:0]``          out   ``clk``      output 2 ns                      output 10 ns on ``tck``
+=========================== ===== ============ ================================ ===============================
 
-Where the AXI master's clock and our ``axi_clk`` pin are a whole ``clk``
-period apart, the AXI inputs arrive 13.5 ns after our edge and leave 1.5 ns
-instead of 9 ns inside the block. The master must therefore run on the same
-divider output as our pin, balanced against the ``clk`` tree.
+The reset figures are the bounds inside the block from the pin, without clock
+latency and without a hold check (``constraints/dla_top.resets.sdc``). The
+block is timed with ``sg13g2_buf_4`` driving every input, clock pins included,
+and 20 fF on every output. The chip's drivers must be at least as strong and
+its loads no heavier, or the chip times the ports with its own drivers and
+loads on the netlist and SPEF.
+
+Clocks
+------
+
+=========== ======== ============================== ======================
+Clock       Period   Source                         Uncertainty (setup /
+                                                    hold)
+=========== ======== ============================== ======================
+``clk``     7.5 ns   port ``clk``                   0.225 / 0.05 ns
+``axi_clk`` 15 ns    port ``axi_clk``, the chip's   0.45 / 0.05 ns
+                     divide-by-two of ``clk``
+``tck``     40 ns    port ``tck``, asynchronous     1.2 / 0.05 ns
+=========== ======== ============================== ======================
+
+``constraints/dla_top.clocks.sdc`` declares ``axi_clk`` as a generated clock
+of the ``clk`` port, divided by 2, on the ``axi_clk`` port. Both clocks
+therefore start at zero at their own pins, and each register is reached
+through its own propagated tree. Either phase of the chip's divider is
+acceptable, because nothing inside the block refers to one of the two ``clk``
+edges.
+
+The SDC carries no skew allowance between ``clk`` and ``axi_clk``. A path
+between the two clocks is a single-cycle path of 7.5 ns that takes only the
+uncertainty of its capturing clock (0.225 ns into ``clk`` flops, 0.45 ns into
+``axi_clk`` flops, and 0.05 ns of hold either way). The 0.5 ns of skew that
+this document once allowed between the two pins is not in the SDC and has not
+been timed. The chip must therefore bring each ``axi_clk`` edge to its pin
+together with the matching ``clk`` edge, and any skew that it leaves between
+the two pins falls on these paths. The crossing paths lie inside the block,
+where the timing models do not reach, so the chip can time that skew only on
+the netlist and SPEF.
+
+The AXI master must run on the same divider output as our pin, balanced
+against the ``clk`` tree. Where the master's clock and our ``axi_clk`` pin
+are a whole ``clk`` period apart, the AXI inputs arrive 13.5 ns after our
+edge and leave 1.5 ns instead of 9 ns inside the block.
+
+``tck`` is asynchronous to both. The only crossings between ``tck`` and
+``clk`` are the BIST request and status bits, each through a two-flop
+synchronizer and bounded inside the block.
 
 Link and reference conditions
 -----------------------------
@@ -116,66 +178,254 @@ Resets
 ------
 
 The three resets are active low and asserted asynchronously, and each is
-released through a synchronizer in its own domain. Each can be asserted alone,
-in any order, while the others run. Its clock must run for the whole minimum
-length, which ``doc/interface.rst`` gives with its reason: 8 ``clk`` cycles
-for ``rst_n``, 4 ``axi_clk`` cycles for ``axi_aresetn`` and 2 ``tck`` cycles
-for ``trst_n``.
+released through a synchronizer in its own domain (``trst_n`` resets the TAP
+directly). Each can be asserted alone, in any order, while the others run.
+Its clock must run for the whole minimum length.
+
+=============== ================ ==================================================
+Reset           Minimum length   Reason
+=============== ================ ==================================================
+``rst_n``       8 ``clk`` cycles the AXI side sees a core reset through a two-flop
+                                 synchronizer on ``axi_clk`` (four ``clk`` cycles)
+                                 and must see it before the core leaves reset
+``axi_aresetn`` 4 ``axi_clk``    two cycles for its synchronizer, two more for the
+                cycles           core to see the cleared block enable
+``trst_n``      2 ``tck`` cycles the BIST request that it clears reaches the core
+                                 through a synchronizer
+=============== ================ ==================================================
 
 At power-up we expect all three asserted with the clocks running and released
 in any order. After ``rst_n`` is released, an access to a core resource ends
 with SLVERR until the AXI side has seen the release, which takes at most
 4 ``clk`` cycles, and software can wait for ``STATUS[0]`` to read 0. After
 ``axi_aresetn`` the register file is back at its reset values with the block
-disabled, so the configuration is written again. In scan shift
+disabled, so the configuration is written again. ``trst_n`` is released with
+``tms`` high, so that the TAP stays in Test-Logic-Reset. In scan shift
 (``test_mode`` = 1) ``rst_n`` and ``axi_aresetn`` must be held high. The reset
 synchronizers stay off the scan chains and, clocked by ``tck``, keep every
-register out of reset from the second ``tck`` edge; a reset pin driven low
+register out of reset from the second ``tck`` edge. A reset pin driven low
 during shift resets the chains.
 
 Supplies
 --------
 
 The block has two rails, VDD and VSS, and the macros' ``VDDARRAY!`` is joined
-to VDD inside. Each rail enters at five TopMetal2 taps, three on the north
-edge and two on the south. TopMetal2 carries supply only.
+to VDD inside. The supply pins in the LEF are the TopMetal2 lines of each
+rail across the die: 27 horizontal straps at a 50 um pitch and the north and
+south sides of its ring. The block is fed at five TopMetal2 taps of each
+rail on its ring, three on the north side at 1/6, 1/2 and 5/6 of the width
+and two on the south side at 1/4 and 3/4. They are the sources of the block's
+IR analysis (``signoff/dla_top.toml``, ``[power]``), so the chip grid must
+feed every one of them.
 
-===== ============== ========================================
-Edge  Position       At the planned width of 3,240 um
-===== ============== ========================================
-north 1/6, 1/2, 5/6  540, 1,620 and 2,700 um from the west edge
-south 1/4, 3/4       810 and 2,430 um from the west edge
-===== ============== ========================================
+====== ====== ========================================== ========
+Rail   Side   x (um)                                     y (um)
+====== ====== ========================================== ========
+VDD    north  527.36, 1,582.08, 2,636.80                 1,423.60
+VDD    south  791.04, 2,373.12                           12.80
+VSS    north  527.36, 1,582.08, 2,636.80                 1,408.60
+VSS    south  791.04, 2,373.12                           27.80
+====== ====== ========================================== ========
 
-The positions follow the final width, which is fixed at RTL freeze. The taps
-are the sources of the block's IR analysis, so the chip grid must feed every
-one of them. The block keeps its own static drop within 2% per rail at 1.25
-times peak power, measured from the taps. The chip's drop up to the taps is
-not included.
+The y values are the centres of the 10 um ring lines. The block's own static
+drop is limited to 2% per rail at 1.25 times peak power, which is 1.6% at
+peak (1.2% in the top and 0.4% inside each partition), measured from the
+taps. The chip's drop up to the taps is not included. The peak workload is
+``+test=sustained`` (every channel streaming during a capture, a correlation
+and a coefficient update), and its power is measured by the sign-off power
+check on the final netlist with routed parasitics.
 
-Power
------
+Layers and keep-outs
+--------------------
 
-============================= ========================= ===================
-Workload                      Standard-cell power       Share of full load
-============================= ========================= ===================
-``+test=sustained`` (peak)    pending                   100%
-``+test=partial``             pending                   pending (limit 40%)
-``+test=idle``                pending                   pending (limit 15%)
-peak static IR drop           pending                   limit 2% at 1.25
-                                                        times peak
-============================= ========================= ===================
+============= ============================================ ==========================================
+Layer         ``dla_top``                                  ``dla_pair``
+============= ============================================ ==========================================
+Metal1        cell pins and row rails                      cell pins and row rails
+Metal2-Metal5 signals, Metal5 straps over the top          signals, Metal5 supply straps
+              memories
+TopMetal1     signals, vertical supply straps, east and    vertical supply straps, which are its
+              west sides of the ring                       supply pins
+TopMetal2     power only: straps, north and south sides    not used
+              of the ring, supply pins
+============= ============================================ ==========================================
 
-Figures will come from the final netlists with routed parasitics. Any that
-rest on an abstract or typical-only SRAM model will be marked as estimates.
+The top routes signals on Metal2 to TopMetal1 and keeps TopMetal2 for power
+(``flow/dla_top/setup.tcl``). The partition routes on Metal2 to Metal5 and
+brings its supply out on TopMetal1, where the top's TopMetal2 straps land on
+it (``flow/dla_pair/setup.tcl``, ``power.tcl``).
 
-Not yet available
------------------
+The block's LEF obstructs every layer from Metal1 to TopMetal2 over the whole
+outline, so no layer is free for chip wiring across the block. The chip
+reaches the signal pins at the die edge and the supply at the taps.
 
-- Every view, simulation and report listed above. None has been built from a
-  signed-off layout yet.
-- The power and IR figures.
-- The final outline and tap positions, which follow the measured area at RTL
-  freeze.
-- The 0.5 ns skew allowance between ``clk`` and ``axi_clk`` in the SDC. Until
-  it is added, sign-off assumes no skew between the two pins.
+- Every TopMetal2 line of the block is 10 um wide. A chip TopMetal2 line
+  wider than 5 um that runs for over 50 um beside one of them must keep 5 um
+  from it (TM2.bR). The outer ring lines stand 7.8 um inside the north and
+  south edges.
+- The block's GDS holds no metal fill, and its density has not been checked.
+  Fill is left to the chip.
+- The LEF gives antenna figures on every signal pin. The chip must respect
+  them on its wires to the pins.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` select the mode. Scan shifts at 25 MHz on
+``tck``, and memory BIST runs at speed on the functional clocks under control
+of the TAP.
+
+=========== ============= =========== ===================================================
+Mode        ``test_mode`` ``scan_en`` Clocks
+=========== ============= =========== ===================================================
+``func``    0             0           ``clk``, ``axi_clk`` and ``tck`` run
+``shift``   1             1           the test clock muxes put ``tck`` on the core and
+                                      AXI roots, every scan flop shifts at 25 MHz,
+                                      ``rst_n`` and ``axi_aresetn`` held high
+``bist``    0             0           March C- on all twelve macros at 133.33 MHz, the
+                                      TAP on ``tck``
+=========== ============= =========== ===================================================
+
+With ``test_mode`` = 1 and ``scan_en`` = 0 every core and AXI register runs on
+``tck`` with its function (scan capture), so the TAP and the BIST controller
+answer as in ``func``.
+
+There are 20 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``: chains
+4k to 4k + 3 run in ``u_pairk`` and chains 16 to 19 in the top. The TAP
+registers and the reset synchronizers stay off the chains. The lengths are
+those of ``scan_chains.txt`` of the layout of commit 3994dd5.
+
+===================== ===================== =================================
+Chains                Scan flops per chain  Lock-up latches
+===================== ===================== =================================
+4k in ``u_pairk``     615                   none
+4k + 1 to 4k + 3      616                   none
+16, 17                648                   one each, where the chain passes
+                                            from ``axi_clk`` to the core
+                                            branch
+18                    648                   none
+19                    649                   none
+===================== ===================== =================================
+
+The TAP has a 4-bit instruction register and no boundary-scan register.
+
+=========== ====== ====================================================
+Instruction Code   Data register
+=========== ====== ====================================================
+IDCODE      0001   32 bits, 0x1DA10001; selected after reset
+MBIST_CTRL  1000   1 bit: run request, applied at Update-DR
+MBIST_STAT  1001   10 bits: [0] done, [1] refused, [5:2] partition
+                   fail, [9:6] fail of coefficient macro 0 and 1 and
+                   capture macro A and B
+BYPASS      1111   1 bit; also every other code
+=========== ====== ====================================================
+
+A run request of 1 starts March C- on all twelve macros. It is accepted only
+with every channel disabled, no apply, capture or correlation pending and
+every partition drained, and is otherwise refused. ``done`` rises once every
+fail bit has settled, and only ``done`` is synchronized to ``tck``, so the
+fail bits are read when done is 1. A request of 0 ends the run and clears
+done.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level from its final layout into
+``build/handoff/<level>/`` and then times them as a macro in a session of its
+own for each corner. The check fails on a missing view, a mode's SDC that
+sources another file or defines no clock, SPEF corners out of order, a pin on
+which the LEF and the Liberty disagree, a listed port without arcs, or a
+clock-to-output that does not fall from slow to fast. It must also turn down
+its bad case, a partition LEF with a renamed pin.
+
+=============== ===================================== =====================================================
+View            File                                  Contents and how it is made
+=============== ===================================== =====================================================
+GDS             ``<level>.gds``                       The routed DEF merged by KLayout with the kit's cell
+                                                      and SRAM layouts through the platform's layer map.
+                                                      The top also takes in the partition's own GDS.
+LEF             ``<level>.lef``                       Abstract of the final database with the outline,
+                                                      the signal pins and their antenna figures, the
+                                                      supply pins (TopMetal2 at the top, TopMetal1 in the
+                                                      partition) and every routing layer obstructed over
+                                                      the outline.
+Liberty         ``<level>_slow.lib``,                 Timing model of the final layout, one session a
+                ``<level>_typ.lib``,                  corner, with propagated clocks and the corner's own
+                ``<level>_fast.lib``                  SPEF, and with the ports' driving cells left out.
+                                                      The corners are 1.08 V and 125 C, 1.20 V and 25 C,
+                                                      and 1.32 V and -40 C, where the SRAM macros take the
+                                                      kit's -55 C Liberty. The top's models are timed
+                                                      through the partition's model of the same corner.
+netlist         ``<level>.v``                         Final gate netlist with scan, written by the last
+                                                      layout stage. The top holds the partitions as
+                                                      instances of ``dla_pair``.
+SPEF            ``<level>_slow.spef``,                One extraction of the final layout with the kit's
+                ``<level>_typ.spef``,                 nominal rules and the technology LEF's cut
+                ``<level>_fast.spef``                 resistance (20 ohms for Via1 to Via4). The slow file
+                                                      scales every capacitance by 1.12, the typical by
+                                                      1.0 and the fast by 0.88, with nominal resistance.
+SDC             ``<level>.func.sdc``,                 Each mode's constraints as the final layout resolves
+                ``<level>.shift.sdc``,                them, written by ``write_sdc`` in a session of the
+                ``<level>.bist.sdc``                  slow corner. Nothing is sourced.
+=============== ===================================== =====================================================
+
+What the timing models leave out
+--------------------------------
+
+The Liberty models are meant for the chip's timing at the block's boundary,
+and they leave out the following. The figures are from the hand-off check on
+the views of the layout of commit 3994dd5.
+
+- Internal paths. No register-to-register path inside a level is in the
+  models, neither setup nor hold. Those paths are signed off at block level
+  only.
+- Clock latency. Every arc counts from the block's clock pin and includes the
+  block's own clock tree. The insertion delay is in the models' minimum and
+  maximum clock-tree-path values (table below). With ideal clocks a timer
+  subtracts it, so the chip must be timed with propagated clocks. The input
+  hold of up to 3.65 ns at slow (``tms``) is this latency.
+- On-chip variation. The flow's 5% early and late derates are inside the
+  arcs and must not be applied again. Clock pessimism is not removed across
+  the boundary.
+- RC corners. The slow and fast SPEF scale capacitance by +12% and -12% with
+  nominal resistance. There is no crosstalk delay or noise data.
+- Modes. The models are written from the flow constraints, with the
+  functional clocks and ``scan_en`` and ``test_mode`` timed as data.
+  ``test_mode`` reaches only the selects of the test clock muxes, which those
+  constraints hold, so it has no arc. Shift-mode timing (``tck`` through the
+  test clock muxes) is not in the models. For it the chip uses the netlist,
+  SPEF and ``<level>.shift.sdc``.
+- Exceptions. Paths bounded with ``-through`` or ``-to`` are left out, which
+  are the bounds on the ``tck`` and ``clk`` synchronizers.
+- Clock relation. ``axi_clk`` is a separate clock pin with no relation to
+  ``clk`` in the model, so the chip SDC must declare it as ``clk`` divided by
+  2. ``tck`` is asynchronous.
+- Power. The models carry no power data. The early clock-to-output values
+  stand in timing groups with ``sdf_cond : "1'b1"``.
+- SDC budgets. The written SDC counts each port budget from one register
+  clock pin (``-reference_pin``), chosen at the slow corner. ``write_sdc``
+  drops the comments and reasons, which stand in ``constraints/*.sdc``.
+- Parasitics. One tie net of the top is named ``scan_out[16]_tied`` in the
+  SPEF and ``\scan_out[16]_tied`` in the netlist, and a timer that matches
+  the two names literally skips its parasitics. The net is tied low, so no
+  timed path depends on it.
+
+================ =========== ================== ==================
+Model            Clock pin   Slow, min-max      Fast, min-max
+================ =========== ================== ==================
+``dla_pair``     ``clk``     1.39-1.62 ns       0.59-0.68 ns
+``dla_top``      ``clk``     3.21-3.84 ns       1.36-1.64 ns
+``dla_top``      ``axi_clk`` 3.31-3.38 ns       1.41-1.44 ns
+``dla_top``      ``tck``     3.71-3.87 ns       1.52-1.55 ns
+================ =========== ================== ==================
+
+The values are the first entries of the clock-tree-path tables, at the
+smallest input slew. In the top's models 201 of the 205 inputs other than
+the clock pins carry setup and hold arcs. The three resets carry setup
+(recovery) arcs alone, and ``test_mode`` carries none.
+
+Not signed off
+--------------
+
+Kerguelen-DLA is not signed off. The block's sign-off state, and every item
+that keeps it open, is given in ``README.rst`` and ``signoff/pending``.

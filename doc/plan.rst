@@ -11,25 +11,30 @@ Arrays synchronize many of these chips to one reference, so the latency from
 the reference pulse to the aligned output is fixed by configuration and does
 not depend on the links.
 
-The block is built in IHP SG13G2 at 133.33 MHz, with about 80,000 cells and
-twelve SRAM macros as placed. What is seen at the ports and registers, with the
-exact rules for arming, release, errors, delay updates and calibration, is
-specified in ``doc/interface.rst``. This document gives the structure, the
+The block is built in IHP SG13G2 at 133.33 MHz, with about 79,000 standard
+cells after synthesis and twelve SRAM macros. What is seen at the ports and
+registers, with the exact rules for arming, release, errors, delay updates and
+calibration, is specified in ``doc/interface.rst``. This document gives the structure, the
 sizes and the budgets behind it.
 
 Hierarchy
 ---------
 
-========= ============ ===================== ============ ==================================================
-Level     Module       Instances             Estimate     Contents
-========= ============ ===================== ============ ==================================================
-partition ``dla_pair`` ``u_pair0`` to        17,000 cells two channels, two lane buffers, BIST engines
+========= ============ ===================== ============ ============ ==================================================
+Level     Module       Instances             Estimate     Synthesized  Contents
+========= ============ ===================== ============ ============ ==================================================
+partition ``dla_pair`` ``u_pair0`` to        17,000 cells 16,997 cells two channels, two lane buffers, BIST engines
                        ``u_pair3``, west to
                        east
-top       ``dla_top``  one                   12,000 cells output stage, capture buffer, correlator, phase
-                                                          extractor, coefficient bank, update sequencer,
-                                                          registers, BIST controller, TAP, clocks
-========= ============ ===================== ============ ==================================================
+top       ``dla_top``  one                   12,000 cells 11,001 cells output stage, capture buffer, correlator, phase
+                                                                       extractor, coefficient bank, update sequencer,
+                                                                       registers, BIST controller, TAP, clocks
+========= ============ ===================== ============ ============ ==================================================
+
+The synthesized counts are standard cells, from the synthesis of commit
+3994dd5 (``counts.rpt``, which also counts the two lane buffers of the
+partition and the four memories and four partitions of the top: 16,999 and
+11,009 cells).
 
 The partition is hardened once and placed four times. Its sign-off runs on the
 top's testbench with the partition instance ``dut.u_pair0``.
@@ -49,9 +54,10 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The AXI
 clock is received rather than divided inside, so that the AXI master and the
 block see the same clock and phase at the boundary. The SDC defines it as a
 generated clock of ``clk`` at its own port, rising with every other rising
-edge of ``clk``. The skew allowed between the two pins is derived in
-``doc/integration.rst``. The only crossings to ``tck`` are the BIST request and
-status bits, each through a two-flop synchronizer.
+edge of ``clk``. It allows no skew between the two pins beyond the clocks'
+uncertainties, so the chip must balance them (``doc/integration.rst``). The
+only crossings to ``tck`` are the BIST request and status bits, each through a
+two-flop synchronizer.
 
 Every reset is active low, asserted asynchronously and released through a
 synchronizer in its own domain. Each can be asserted alone, and no port
@@ -328,35 +334,47 @@ Floorplan
 ---------
 
 The block is a 2.2:1 rectangle. The four partitions stand in a row along the
-north edge, 20 um apart (the specification allows 25 um), and the top's logic
-and macros fill a strip along the south edge. The physical design and its
-scripts are described in ``doc/floorplan.rst``. The main sizes follow.
+north edge, 20.16 um apart (the specification allows 25 um), and the top's
+logic and macros fill a strip along the south edge. The physical design and
+its scripts are described in ``doc/floorplan.rst``. The main sizes follow,
+from the layout of commit 3994dd5.
 
-- Partition core: about 330,000 um2 of cells (after scan replacement) and
-  2 x 419.95 x 136.97 = 115,000 um2 of lane buffers, at 53% utilization, give
-  839,700 um2. At 1:1.4 (width to height) that is about 775 x 1,085 um.
-- Block width: four partitions, three 20 um channels and a ring margin of
-  about 40 um on each side give 4 x 775 + 60 + 80 = 3,240 um.
-- Block height: 3,240 / 2.2 = 1,473 um, taken as 1,470 um. Below the
-  partitions and the ring margins this leaves a strip of about 300 um.
+- Partition core: 294,290 um2 of cells (after scan replacement) and
+  2 x 419.95 x 136.97 = 115,041 um2 of lane buffers, at 53% utilization,
+  give 772,323 um2. At 1:1.4 (width to height) that is 742.74 um wide, taken
+  up to whole sites and rows as 743.04 x 1,043.28 um.
+- Partition die: a margin of 16 sites (7.68 um) and 2 rows (7.56 um) for the
+  pins gives 758.40 x 1,058.40 um.
+- Block width: four partitions, three channels of 42 sites (20.16 um) and a
+  ring margin of 35 um, taken up to 73 sites (35.04 um), on each side give
+  4 x 758.40 + 3 x 20.16 + 2 x 35.04 = 3,164.16 um.
+- Block height: 3,164.16 / 2.2 = 1,438.25 um. Less the ring margins of
+  10 rows (37.80 um) each, the core is 1,362.65 um, rounded to 360 whole rows
+  (1,360.80 um), so the die is 1,436.40 um high (2.203:1).
+- Link band: the partitions stand under two rows of link port buffers
+  (7.56 um) and a clearance of 4.20 um at the north edge of the core. The
+  band comes out of the south strip, which is
+  1,360.80 - 7.56 - 4.20 - 1,058.40 = 290.64 um high.
 - South strip: the four 256x48 macros (118.78 um high) stand along the south
-  edge in MX with their pins facing north, and take 4 x 596.48 = 2,386 um of
-  the 3,160 um core width, which leaves 774 um for logic between them. From
-  the west the row holds the west logic (AXI, registers, reference input,
-  clocks), the two coefficient macros, capture macro A, the output gap with
-  the output flops, ``out_*`` and ``clk``, capture macro B and the east logic
-  (TAP, BIST, scan pins). The correlator sits above the capture macros and the
-  sequencer above the coefficient macros.
+  edge in MX with their pins facing north, and take 4 x 596.48 = 2,385.92 um
+  of the 3,094.08 um core width, which leaves 708.16 um for logic. From the
+  west the row holds the west logic (AXI, registers, reference input, clocks,
+  397.44 um), the two coefficient macros 20.16 um apart, capture macro A, the
+  output gap of 150.24 um with the output flops, ``out_*`` and ``clk``,
+  capture macro B and the east logic (TAP, BIST, scan pins, 120.16 um). The
+  correlator sits above the capture macros and the sequencer above the
+  coefficient macros.
 
 In each partition the two lane buffers are stacked in the north-west corner,
 the upper in R0 and the lower in MX, so that their pin edges face a common
-channel of about 100 um for the lane control. The links enter the north edge
+channel of 100 um for the lane control. The links enter the north edge
 east of the macros, the FIR fills the east side and the south, and outputs and
 controls leave the south edge.
 
-These sizes rest on estimates. At RTL freeze the outline is recomputed from
-the measured area at 53% and added to the limits as a goal on
-``die_area_um2``, with the supply taps below.
+The outline was recomputed at RTL freeze from the measured area at 53%, and
+each level's die area (802,691 um2 for the partition, 4,544,999 um2 for the
+top) is a goal on ``die_area_um2`` in its limits, with the supply taps below
+in the top's sign-off configuration.
 
 Power grid and IR drop
 ----------------------
@@ -369,10 +387,12 @@ Power grid and IR drop
   the top's own TopMetal1 straps, and a Metal5 grid over the top SRAMs.
   TopMetal1 also carries the top's signals between its straps.
 - Each of the two rails (VDD, with the macros' ``VDDARRAY!`` joined to it, and
-  VSS) is fed at five TopMetal2 taps: on the north edge at 1/6, 1/2 and 5/6 of
-  the width (540, 1,620 and 2,700 um for a 3,240 um die) and on the south edge
-  at 1/4 and 3/4 (810 and 2,430 um). These are the sources of the top's IR
-  analysis.
+  VSS) is fed at five TopMetal2 taps on its ring: on the north side at 1/6,
+  1/2 and 5/6 of the width (527.36, 1,582.08 and 2,636.80 um of the
+  3,164.16 um die) and on the south side at 1/4 and 3/4 (791.04 and
+  2,373.12 um). The taps lie on the centre lines of the ring sides, at
+  y = 1,423.60 and 12.80 um for VDD and 1,408.60 and 27.80 um for VSS. These
+  are the sources of the top's IR analysis.
 - TopMetal2 lines wider than 5 um keep 5 um from a parallel neighbour that runs
   beside them for over 50 um (rule TM2.bR), rings and straps included. A
   project script measures this on the GDS.
@@ -389,10 +409,12 @@ Test
 
 Scan is full, with four balanced chains per partition and four at the top
 (``scan_in[19:0]``, chains 4k to 4k + 3 in ``u_pairk``, 16 to 19 in the top).
-Flops are swapped for scan flops after the floorplan and stitched by location
-after global placement. TAP registers stay off the chains, no chain ends on
-the first stage of a synchronizer, and a lock-up latch sits wherever a chain
-passes between the ``axi_clk`` and core branches. A scan shift simulation
+On the layout of commit 3994dd5 a partition chain holds 615 or 616 flops and
+a top chain 648 or 649. Flops are swapped for scan flops after the floorplan
+and stitched by location after global placement. TAP registers and the reset
+synchronizers stay off the chains, no chain ends on the first stage of a
+synchronizer, and a lock-up latch sits wherever a chain passes between the
+``axi_clk`` and core branches. A scan shift simulation
 flushes every chain on the final netlists.
 
 Memory BIST runs March C- {any(w0); up(r0,w1); up(r1,w0); down(r0,w1);
@@ -420,7 +442,7 @@ All figures are at the slow corner with 3% setup uncertainty (0.225 ns on
 Path                                Budget
 =================================== ====================================================================
 links, block pin to partition       7.5 - 3.4 - 0.225 = 3.875 ns from the north pin to the partition's
-input register                      link input register, a short wire through the ring margin
+input register                      link input register, through the port's buffer in the link band
 reference, block pin to top input   7.5 - 3.75 - 0.225 = 3.525 ns into the top's input register at the
 register                            west edge
 reference, top to partitions        one full cycle (7.275 ns) across at most 3 mm to every partition's
@@ -439,17 +461,18 @@ BIST reads                          macro clock-to-output about 5.3 ns, so read 
 
 The partition is closed against pin budgets that give the top its share of
 each cycle between the levels. Delays are counted from the mean clock arrival
-at the partition's port registers.
+at the partition's port registers, and ``doc/constraints.rst`` derives each
+one from the wire delay of the top.
 
 ======================================== ====== ============================================
 Partition pins                           Delay  Outside share
 ======================================== ====== ============================================
-``link_*`` (input)                       3.6 ns the block's 3.4 ns, its port buffer and the
-                                                short wire to the north pins
+``link_*`` (input)                       3.6 ns the block's 3.4 ns, its buffer in the link
+                                                band and the short wire to the partition pin
 ``ref_pulse``, ``cfg_*``, ``coef_*``,    3.1 ns top clock-to-output and up to 3 mm with
 ``bist_run`` (input)                            repeaters
-``out_*`` (output)                       2.1 ns up to 2.2 mm to the output flops
-``sts_*``, ``bist_done``, ``bist_fail``  2.7 ns up to 3 mm to the top's registers
+``out_*`` (output)                       2.2 ns up to 2.2 mm to the output flops
+``sts_*``, ``bist_done``, ``bist_fail``  2.8 ns up to 3 mm to the top's registers
 (output)
 ======================================== ====== ============================================
 
@@ -544,7 +567,7 @@ SRAM enables when idle             every one low                                
 static IR drop                     2% per rail at 1.25 times peak (0.4% partition,  sign-off IR analysis
                                    1.2% top, at peak)
 partition start utilization        53%                                              floorplan check in CI
-channels between partitions        under 25 um (20 um planned)                      floorplan check in CI
+channels between partitions        under 25 um (20.16 um on the layout)             floorplan check in CI
 scan                               four balanced chains per partition, four at the  scan shift simulation
                                    top
 memory BIST                        March C- passes on the final netlist, a planted  ``+test=bist``
