@@ -46,7 +46,7 @@ foreach partition [flow_instances_of dla_pair] {
 close $report
 
 # AXI CLOCK
-# axi_clk gets a tree of its own, about 1.4 ns shorter at slow than the core
+# axi_clk gets a tree of its own, 1.4 to 2.0 ns shorter at slow than the core
 # clock's behind its gates, and every path between the two would pay that
 # skew in hold buffers. Clock buffers go ahead of the functional leg of the
 # AXI test clock mux until the mean of its flops comes within 50 ps of the
