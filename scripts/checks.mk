@@ -48,14 +48,17 @@ check-final-views:
 	@echo "final views: $(FINAL_NETLISTS)"
 
 # LIBRARIES
-# The kit's corners by the names that sign-off gives them.
+# The corners by the names that sign-off gives them. The cells' Liberty is
+# the flow platform's, which the layout was built and signed off with. The
+# kit's own copy is a later revision, with which flat timing reads the top's
+# worst setup path about 0.2 ns longer.
 CHECK_CORNER_slow := slow_1p08V_125C
 CHECK_CORNER_typ := typ_1p20V_25C
 CHECK_CORNER_fast := fast_1p32V_m40C
 CHECK_SRAM_CORNER_slow := slow_1p08V_125C
 CHECK_SRAM_CORNER_typ := typ_1p20V_25C
 CHECK_SRAM_CORNER_fast := fast_1p32V_m55C
-check_liberty = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CHECK_CORNER_$(1)).lib \
+check_liberty = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CORNER_$(1)).lib \
   $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_$(CHECK_SRAM_CORNER_$(1)).lib \
   $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$(CHECK_SRAM_CORNER_$(1)).lib
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
