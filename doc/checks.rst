@@ -7,8 +7,9 @@ the layout. A few targets of the specification lie outside what it measures:
 the share of gated flops, the power of the idle and partial workloads against
 full load, the scan chains, the outputs after reset in four-state simulation,
 memory BIST with a planted fault, timing across the hierarchy, TopMetal2
-spacing (TM2.bR) and, where the constraints ask for it, clock-path slew. We
-check these ourselves on the final layout of both levels.
+spacing (TM2.bR), the SRAM enables in the idle workload, the AXI reset
+structure and, where the constraints ask for it, clock-path slew. We check
+these ourselves on the final layout of both levels.
 
 ``scripts/checks.mk`` has one target for each check and one for its bad
 input. ``make own-checks`` runs all of them, and ``make -k own-checks`` goes on
@@ -40,6 +41,12 @@ would then rebuild the layout from a check. Each check runs afresh, and
 router sessions are pinned to ``CHECK_CPUS`` (8 to 11 by default), with four
 threads each.
 
+Every check that reads Liberty takes the standard cells from the flow
+platform's copy, which the flow and sign-off read, and the SRAMs from the
+kit. The kit's own copy of the standard cells is a later revision (0.1.4
+against 0.1.3). With it, flat timing read the top's worst setup path 0.2 ns
+longer than sign-off did, at -0.009 ns (``runs/clean_signoff.rst``).
+
 A check that cannot run fails: a missing file, an unread report line, a
 simulation that ends without its pass line, a session without its result
 line, or parasitics missing on any driver.
@@ -48,8 +55,8 @@ Gated flops
 -----------
 
 ``make check-gated-flops`` holds the whole block to the specification's 90%.
-``scripts/checks/gated_flops.py`` reads both final netlists and the kit's
-Liberty. A flop is a cell with an ``ff`` group. It counts as gated when its
+``scripts/checks/gated_flops.py`` reads both final netlists and the
+typical Liberty. A flop is a cell with an ``ff`` group. It counts as gated when its
 clock pin is reached from the output of a clock-gating cell through buffers
 and inverters alone, which are the cells whose Liberty function passes or
 inverts their one input. A trace that ends on a partition's ``clk`` pin goes
@@ -177,8 +184,9 @@ arrival, and every clock is propagated. The check prints the worst setup and
 hold slack of each session and fails on any negative slack, or on any driver
 without parasitics.
 
-The typical corner is not timed. While the flow's single SPEF stands in for
-both corners, the corners differ only in their Liberty.
+The typical corner is not timed. With ``CHECK_VIEWS=signoff`` each corner
+reads sign-off's extraction of that corner. While the flow's single SPEF
+stands in for both corners, the corners differ only in their Liberty.
 
 TopMetal2 spacing
 -----------------
@@ -193,6 +201,45 @@ checked.
 
 The partition's GDS has no TopMetal2 and is not read. Metal fill is not
 checked, since the flow adds none.
+
+SRAM enables when idle
+----------------------
+
+``make check-sram-idle`` reads the activity that ``make check-power`` makes
+from the idle run on the final netlists, over the same window as the idle
+power ratio (``scripts/checks/sram_idle.py``). It finds the macros by walking
+the netlists from ``dla_top`` through the four partitions, and needs exactly
+twelve. MEN, BIST_EN and BIST_MEN of every port (60 pins) must stay low for
+the whole window, with no time high or unknown and no toggle. The check fails
+when a macro or pin is missing from the activity, when the window is not
+printed exactly once or does not match the activity's duration, when the run
+does not end in ``BENCH PASS``, or on a line of the activity it cannot read.
+
+Write and read enables are left out, since they act only with MEN high. The
+check reads one run without delays, inside the idle window only.
+
+AXI reset structure
+-------------------
+
+``make check-axi-reset`` reads the final top netlist, the partition's netlist
+for its port directions, and the typical Liberty
+(``scripts/checks/axi_reset.py``). It traces the clock of every flop, latch,
+clock gate and macro back to a port, through buffers, inverters, clock gates
+and the test clock muxes with ``test_mode`` at 0, and each asynchronous reset
+back through logic and through the reset synchronizers. From every flop on
+``axi_clk`` whose reset comes from ``axi_aresetn`` it follows the
+combinational fan-out, and fails, printing the path, when that reaches any
+pin of a flop, latch, macro or clock gate on ``clk``, or a partition input.
+Only the synchronizers listed in the script, each with its reason, may end
+such a path. It also fails when it finds no flop on ``axi_clk``, none on
+``clk`` or none reset from ``axi_aresetn``, or a clock pin that it cannot
+trace to a port.
+
+Scan data pins, and lock-up latches that feed only them, are skipped, since
+they are inert with ``scan_en`` at 0. Clock gates on ``axi_clk`` count as
+AXI-side endpoints, because their latch holds the enable while the clock is
+high. The check does not look inside the partitions, does not analyse
+``test_mode`` at 1, and does not show that the synchronous resets are there.
 
 Clock-path slew
 ---------------
@@ -234,6 +281,12 @@ Target                      Bad input                                       Expe
                             60 um breaks the rule
 ``check-clock-slew-case``   ``clock_slew_limit.sdc``: func with a 20 ps     ``clock pins over 0.020 ns``
                             clock-path limit
+``check-sram-idle-case``    ``sram_idle_toggle/``: netlists and activity    ``B_MEN: high``
+                            in which one lane buffer enable of ``u_pair2``
+                            toggles four times
+``check-axi-reset-case``    ``axi_reset_async_core/``: a top whose AXI      ``FAIL: clk-domain pin
+                            write request flop drives the core's block      u_core_config.block_enable_core``
+                            enable flop through a NAND gate
 =========================== =============================================== ===========================================
 
 All bad inputs live in ``tests/cases/checks/``.

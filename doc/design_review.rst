@@ -31,7 +31,9 @@ First review
        of ``clk`` in the SDC. The allowed pin skew is stated in
        ``doc/integration.rst``.
      - setup/func/slow (AXI ports), ``+test=registers``
-     - bench run passes (commit 6828ba6), sign-off pending
+     - closed: bench run passes; top setup/func/slow +0.223 ns with the AXI
+       port budgets (clean ``make signoff`` of commit 29d9b37, ``runs/clean_signoff.rst``); the 0.5 ns pin skew is stated in
+       ``doc/integration.rst`` but not carried in the SDC
    * - DR-2
      - Marker search started at channel enable. Link latencies of 20 and 60
        cycles with an enable 40 cycles into a frame lock the two channels one
@@ -48,9 +50,10 @@ First review
      - serious
      - After 256 + TAPS + 7 cycles without a valid sample a channel returns to
        armed with its enables low and its gate closed.
-     - power ratios from ``+test=idle`` and ``+test=partial``; the bench has no
-       SRAM enable monitor, since it sees only the ports
-     - open: power ratios not yet measured
+     - power ratios from ``+test=idle`` and ``+test=partial``, and
+       ``make check-sram-idle`` on the idle run of the final netlists
+     - closed: idle 12.2% and partial 34.6% of full load, and all 60 enable
+       pins of the twelve macros low over the idle window (clean ``make signoff`` of commit 29d9b37, ``runs/clean_signoff.rst``)
    * - DR-4
      - A one-sided delay gives a poor interpolator, and centring it adds
        TAPS/2 - 1 cycles, which made 13 to 14 cycles against 12.
@@ -102,15 +105,20 @@ First review
      - Read data are registered and compared beside each macro, and only fail
        flags travel.
      - setup/bist/slow
-     - sign-off run pending
+     - closed: setup/bist/slow +0.223 ns at the top and +0.803 ns in the
+       partition (clean ``make signoff`` of commit 29d9b37, ``runs/clean_signoff.rst``)
    * - DR-10
      - Separate synchronizers could show done with fail low when the last read
        fails.
      - minor
      - Fail settles before done, and done alone is synchronized to ``tck``.
-     - ``+test=bist`` (done and fail through the TAP); the planted fault in the
-       last March element needs the final-netlist BIST simulation
-     - bench run passes (commit 6828ba6); planted fault open
+     - ``+test=bist`` and ``+test=bist_faults`` (done and fail through the
+       TAP, each fault reported by its own macro alone), ``make check-bist``
+       on the final netlists with a planted fault
+     - partly closed: all three pass (clean ``make signoff`` of commit 29d9b37, ``runs/clean_signoff.rst``). No planted fault shows only
+       in the last March element. For that read the order rests on the RTL:
+       the engine leaves DRAIN five cycles after the last read is issued, one
+       cycle after that read's compare can set fail
    * - DR-11
      - A capture spanning a delay change records a blend of two phases.
      - minor
@@ -136,7 +144,7 @@ First review
      - minor
      - Restated in the plan's timing budgets.
      - setup/func/slow (``out_*`` budget)
-     - sign-off run pending
+     - closed: output setup/func/slow +0.566 ns at the top (clean ``make signoff`` of commit 29d9b37, ``runs/clean_signoff.rst``)
    * - DR-15
      - The limits' cell count is twice the estimate, and the size check allows
        1.5 times that value.
@@ -144,8 +152,9 @@ First review
      - No change. Synthesis settings alone move the count by half, so the
        limit keeps that margin, and the planned size is tracked in the run
        table and met through TAPS.
-     - run table
-     - open until RTL freeze
+     - run table, sign-off ``size``
+     - closed at RTL freeze (9c9dbc0): 16,997 partition and 11,001 top cells
+       after synthesis, within the size check (clean ``make signoff`` of commit 29d9b37, ``runs/clean_signoff.rst``)
    * - DR-16
      - Ungated, once-gated and twice-gated port registers can spread beyond
        the sign-off window around the mean.
@@ -153,7 +162,8 @@ First review
      - Clock arrivals are measured after the tree at slow and fast, and the
        early ones are padded.
      - sign-off clocks check
-     - sign-off run pending
+     - closed: port skew at most 0.162 ns at the top and 0.064 ns in the
+       partition against 0.5 ns, every item passes (clean ``make signoff`` of commit 29d9b37, ``runs/clean_signoff.rst``)
 
 Second review
 -------------
@@ -189,8 +199,11 @@ The plan with the fixes above was worked through again in the same way.
        synchronized ``axi_aresetn``, and core flops read by AXI likewise from
        the synchronized ``rst_n``. An AXI reset stops streaming as a software
        disable does.
-     - ``+test=resets``
-     - bench run passes (commit 6828ba6)
+     - ``+test=resets``, ``make check-axi-reset`` on the final top netlist
+     - closed: bench run passes, and none of the 154 flops on ``axi_clk``
+       reset by ``axi_aresetn`` reaches a core flop, a partition input or a
+       core clock gate (clean ``make signoff`` of commit 29d9b37,
+       ``runs/clean_signoff.rst``)
    * - R2-3
      - Release waited for the next reference pulse, so a reference period of
        1000 cycles always overflowed the lane buffer.
@@ -254,7 +267,8 @@ Changes after the plan
        state; the synchronizers then release every register from the second
        ``tck`` edge.
      - scan shift simulation of every chain, gated-flop share
-     - open until the scan simulation runs on the final netlists
+     - closed: ``make check-scan`` flushes all 20 chains on the final
+       netlists and ``make check-gated-flops`` gives 95.6% (clean ``make signoff`` of commit 29d9b37, ``runs/clean_signoff.rst``)
    * - R3-2
      - With the partitions on the north edge of the core, the top has no row
        near the 112 link pins, so the link ports run straight into the
@@ -264,6 +278,9 @@ Changes after the plan
      - minor
      - A band of rows along the north edge, above the partitions, holds one
        input buffer per link port right above its partition pin. The
-       partitions move south by the band and the outline grows by it.
+       partitions move south by the band, which the south strip gives up,
+       so the outline stays 2.2:1. A soft blockage keeps other cells out of
+       the band.
      - sign-off ``electrical``, floorplan check
-     - open until the whole top run passes the check
+     - closed: ``electrical`` 28 of 28 with no port missing a buffer, and the
+       floorplan check passes at the 2.2:1 outline (clean ``make signoff`` of commit 29d9b37, ``runs/clean_signoff.rst``)

@@ -263,17 +263,26 @@ Gaps
 ----
 
 - Every SRAM enable being low when idle (DR-3) is not checked by the bench,
-  which sees only the ports. The idle and partial power runs measure its
-  effect.
+  which sees only the ports. ``make check-sram-idle`` reads the idle run's
+  activity on the final netlists instead. It needs MEN, BIST_EN and BIST_MEN
+  of every port of all twelve macros (60 pins) low for the whole window of
+  the idle power figure, and fails on a missing macro, pin or window. It
+  reads one zero-delay run, and leaves out WEN and REN, which act only with
+  MEN high.
 - No planted fault shows only in the last March element (DR-10). Every fault
   that ``bist_faults`` plants is found earlier in the march.
 - Scan, timing budgets and clock arrivals (DR-1, DR-9, DR-14, DR-16) belong to
   sign-off.
 - An AXI reset alone never reaching a core register asynchronously (R2-2) is
-  a property of the netlist's structure. The bench shows its effect at the
-  ports, and the RTL resets those registers synchronously, but no script
-  yet checks that no register on ``axi_clk`` with an asynchronous reset
-  feeds core logic.
+  a property of the netlist's structure, which the bench sees only at the
+  ports. ``make check-axi-reset`` traces the final top netlist from every
+  flop on ``axi_clk`` whose asynchronous reset comes from ``axi_aresetn``
+  through combinational logic, and fails if it reaches a flop, latch, macro
+  or clock gate on ``clk`` or a partition input other than through a listed
+  synchronizer. Clock gates on ``axi_clk`` count as AXI-side endpoints,
+  because their latch holds the enable while the clock is high. The check
+  does not look inside the partitions, does not analyse ``test_mode`` at 1,
+  and does not show that the synchronous resets themselves are in place.
 - The cycle at which the partitions leave core reset is not fixed by the
   contract, so the bench only checks that they agree. A single reference
   pulse at each of the eight cycles after the release of ``rst_n`` must arm
@@ -293,10 +302,9 @@ dla_top    28 of 30 (26)     20 of 20 (14)
 dla_pair   26 of 30 (26)     19 of 20 (14)
 ========== ================= ===================
 
-The figure in brackets is the number needed. The figures come from
-``signoff run signoff/dla_top.toml --only design,bench,coverage,mutants -j 4
---out build/hA/top`` and the same for ``dla_pair`` (``build/hA/pair``), on
-the RTL of commit eb2cdf1 with the twelve runs above.
+The figure in brackets is the number needed. The figures come from the
+whole sign-off runs of the clean ``make signoff`` of commit 29d9b37
+(``runs/clean_signoff.rst``), with the twelve runs above.
 
 ``bist_faults`` catches the BIST engine mutants that survived the draw before
 it: one bit of the compare, the port A read enable, port B selected for the
