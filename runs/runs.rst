@@ -19,19 +19,29 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
 7   162d264    dla_top  sign-off  -0.159   -0.833   -0.005   0        0     322,910         dla_top_signoff.rst
 8   162d264    dla_top  timing    +0.328   0.000    +0.053   0        n/a   n/a             dla_top_signoff.rst
 9   9c9dbc0    dla_pair sign-off  +0.803   0.000    +0.057   0        0     326,289         dla_top_signoff.rst
-                        (clean)
+                        (rebuilt)
 10  9c9dbc0    dla_top  sign-off  +0.328   0.000    +0.053   0        0     314,388         dla_top_signoff.rst
-                        (clean)
+                        (rebuilt)
 11  b12e5d9    dla_top  sign-off  +0.224   0.000    +0.075   0        0     322,377         dla_top_signoff.rst
                         (band)
 12  b12e5d9    dla_top  sign-off  +0.400   0.000    +0.075   0        0     324,290         dla_top_signoff.rst
                         (band)
 13  4ed050b    dla_top  sign-off  +0.427   0.000    +0.072   0        0     326,026         dla_top_signoff.rst
-                        (final)
+                        (50 um
+                        straps)
+14  3994dd5    dla_top  sign-off  +0.223   0.000    +0.079   0        0     320,603         clean_signoff.rst
+                        (2.2:1)
+15  29d9b37    dla_pair sign-off  +0.803   0.000    +0.057   0        0     326,289         clean_signoff.rst
+                        (clean)
+16  29d9b37    dla_top  sign-off  +0.223   0.000    +0.079   0        0     320,603         clean_signoff.rst
+                        (clean)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
-Rows 6 to 10 are whole sign-off runs (or ``--only timing``) on the layout
-flow's working tree on top of the named commit; sign-off reads the DRC count
-from the kit's deck and the overflow from the router. Hold at placement is
+Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
+working tree with uncommitted changes on top of the named commit, so they
+cannot be repeated from that commit alone. Rows 15 and 16 come from one
+``make signoff`` in a fresh checkout of commit 29d9b37 with an empty
+``build/``. Sign-off reads the DRC count from the kit's deck and the
+overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
 negative values there are expected; hold is repaired after the clock tree.
