@@ -8,11 +8,11 @@ and four memories fill a strip along the south edge. The flow computes every
 size below from the netlist that enters placement, so the numbers move with
 each synthesis.
 
-The figures are those of the layout of commit 3994dd5, built from netlists of
+The figures are those of the signed-off layout of commit 29d9b37, built from netlists of
 16,999 partition cells and 11,009 top cells (macros and partition instances
 included, ``counts.rpt`` of synthesis). Each table names the flow report or
 log of that layout that holds its figures. Sign-off figures come from the
-sign-off run of commit 3994dd5.
+clean sign-off run of commit 29d9b37.
 
 .. image:: images/dla_top.png
    :width: 100%
@@ -121,7 +121,7 @@ Each pitch holds one VDD and one VSS strap. The rails reach TopMetal1 through
 via stacks at every crossing, and the Metal5 straps join TopMetal1 where they
 cross. ``VDDARRAY!`` is tied to VDD. The partition's share of the IR budget is
 0.4% (4.8 mV), measured from its TopMetal1 pins. The partition's sign-off run
-on the layout of commit 3994dd5 reads 0.049%.
+on the signed-off layout of commit 29d9b37 reads 0.049%.
 
 Block outline
 -------------
@@ -297,7 +297,7 @@ at the five taps of each rail alone: VDD then dropped 1.33% at the centre of
 ``u_pair0``, where the partition's current meets the top grid, against the
 top's 1.2%. At a 50 um pitch twice as many straps cross each partition's
 TopMetal1 pins, and the drop fell to 1.16% on the layout of commit 4ed050b
-(``runs/dla_top_signoff.rst``). The sign-off run of commit 3994dd5 reads
+(``runs/dla_top_signoff.rst``). The clean sign-off run of commit 29d9b37 reads
 0.91% on VDD (in ``u_pair1``) and 1.13% on VSS (in ``u_pair2``).
 
 The Metal5 straps over the top memories are kept sparse, because over the
@@ -461,7 +461,7 @@ resistance of 20 ohms for Via1 to Via4 (the platform's wire settings give
 2 ohms for estimates), and the slow and fast corners are timed on 12% more
 and 12% less capacitance than the kit's nominal rules, as sign-off times
 them. Before that change the flow read the top's worst path 0.47 ns better
-than sign-off did. On the layout of commit 3994dd5 the flow and the sign-off
+than sign-off did. On the signed-off layout of commit 29d9b37 the flow and the sign-off
 run find the same worst path (``u_register_file.delay_register[3][0]`` to
 ``u_core_access.sum_register[43]``), at +0.158 ns and +0.223 ns. The top's
 ECO asks setup repair for a margin of 0.35 ns, because flat timing reads the

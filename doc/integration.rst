@@ -10,7 +10,7 @@ registers. The chip places ``dla_top`` alone. The block has no pads. Its ports
 and registers are specified in ``doc/interface.rst``, its budgets in
 ``doc/constraints.rst`` and its layout in ``doc/floorplan.rst``.
 
-Sizes and pin positions are those of the layout of commit 3994dd5. Model
+Sizes and pin positions are those of the signed-off layout of commit 29d9b37. Model
 figures come from the hand-off check on the views written from that layout.
 
 Outline and pins
@@ -293,7 +293,8 @@ answer as in ``func``.
 There are 20 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``: chains
 4k to 4k + 3 run in ``u_pairk`` and chains 16 to 19 in the top. The TAP
 registers and the reset synchronizers stay off the chains. The lengths are
-those of ``scan_chains.txt`` of the layout of commit 3994dd5.
+those of ``scan_chains.txt`` of the signed-off layout (``make signoff`` of
+commit 29d9b37).
 
 ===================== ===================== =================================
 Chains                Scan flops per chain  Lock-up latches
@@ -326,6 +327,36 @@ every partition drained, and is otherwise refused. ``done`` rises once every
 fail bit has settled, and only ``done`` is synchronized to ``tck``, so the
 fail bits are read when done is 1. A request of 0 ends the run and clears
 done.
+
+Both procedures below were simulated on the final netlists of both levels,
+without delays, by ``make test-reports``. Their log lines and cycle counts
+are in ``runs/test.rst``.
+
+Scan shift on the tester:
+
+- ``test_mode`` and ``scan_en`` at 1, ``clk`` and ``axi_clk`` stopped low,
+  ``rst_n`` and ``axi_aresetn`` held high, ``trst_n`` held low.
+- ``tck`` at 40 ns. ``scan_in`` changes 10 ns after the rising edge, and
+  ``scan_out`` is strobed 10 ns before the next rising edge.
+- Each ``scan_out`` returns the stream that entered its ``scan_in`` exactly
+  the chain's length of shifts earlier. The first 16 shifts after entering
+  shift are not compared, since the partitions' reset synchronizers release
+  in that time. A flush of 793 shifts covers every chain (31.7 us).
+
+Memory BIST on the tester:
+
+- ``test_mode`` and ``scan_en`` at 0, ``clk`` at 7.5 ns and ``axi_clk`` at
+  15 ns, ``tck`` at 40 ns. The three resets are held low for 32 ``clk``
+  cycles and released, and the TAP starts 64 ``clk`` cycles later.
+- ``tms`` and ``tdi`` change on the falling edge of ``tck``, ``tdo`` is
+  strobed on the rising edge, every scan starts and ends in Run-Test/Idle,
+  and data shift least significant bit first.
+- Five cycles of ``tms`` at 1, then MBIST_CTRL with 1, then MBIST_STAT read
+  until done is 1 and once more.
+- The expected result is MBIST_STAT = 0x001 on both reads: done, not
+  refused, every fail bit 0. Done must come within 60,000 ``clk`` cycles. In
+  simulation it came after 5,677 ``clk`` cycles, and the whole procedure took
+  1,064 ``tck`` cycles (42.6 us) from the start of reset.
 
 Hand-off views
 --------------
@@ -374,7 +405,7 @@ What the timing models leave out
 
 The Liberty models are meant for the chip's timing at the block's boundary,
 and they leave out the following. The figures are from the hand-off check on
-the views of the layout of commit 3994dd5.
+the views of the signed-off layout of commit 29d9b37.
 
 - Internal paths. No register-to-register path inside a level is in the
   models, neither setup nor hold. Those paths are signed off at block level

@@ -32,7 +32,7 @@ top       ``dla_top``  one                   12,000 cells 11,001 cells output st
 ========= ============ ===================== ============ ============ ==================================================
 
 The synthesized counts are standard cells, from the synthesis of commit
-3994dd5 (``counts.rpt``, which also counts the two lane buffers of the
+29d9b37 (``counts.rpt``, which also counts the two lane buffers of the
 partition and the four memories and four partitions of the top: 16,999 and
 11,009 cells).
 
@@ -337,7 +337,7 @@ The block is a 2.2:1 rectangle. The four partitions stand in a row along the
 north edge, 20.16 um apart (the specification allows 25 um), and the top's
 logic and macros fill a strip along the south edge. The physical design and
 its scripts are described in ``doc/floorplan.rst``. The main sizes follow,
-from the layout of commit 3994dd5.
+from the signed-off layout of commit 29d9b37.
 
 - Partition core: 294,290 um2 of cells (after scan replacement) and
   2 x 419.95 x 136.97 = 115,041 um2 of lane buffers, at 53% utilization,
@@ -409,7 +409,7 @@ Test
 
 Scan is full, with four balanced chains per partition and four at the top
 (``scan_in[19:0]``, chains 4k to 4k + 3 in ``u_pairk``, 16 to 19 in the top).
-On the layout of commit 3994dd5 a partition chain holds 615 or 616 flops and
+On the signed-off layout of commit 29d9b37 a partition chain holds 615 or 616 flops and
 a top chain 648 or 649. Flops are swapped for scan flops after the floorplan
 and stitched by location after global placement. TAP registers and the reset
 synchronizers stay off the chains, no chain ends on the first stage of a
