@@ -455,8 +455,15 @@ smallest input slew. In the top's models 201 of the 205 inputs other than
 the clock pins carry setup and hold arcs. The three resets carry setup
 (recovery) arcs alone, and ``test_mode`` carries none.
 
-Not signed off
+Sign-off state
 --------------
 
-Kerguelen-DLA is not signed off. The block's sign-off state, and every item
-that keeps it open, is given in ``README.rst`` and ``signoff/pending``.
+Both levels are signed off: a clean ``make signoff`` of commit 29d9b37 gave
+SIGNOFF PASS for ``dla_pair`` and ``dla_top``, with nothing pending
+(``runs/clean_signoff.rst``). Not run are the PDK's extra DRC rules and its
+density rules, metal fill and the stricter antenna deck, so the chip's own
+fill and density checks must cover the block. The layout was built and
+signed off with the flow platform's cell Liberty (revision 0.1.3). Timed
+with the PDK's later revision (0.1.4), the top's worst setup path, from
+``u_register_file`` into ``u_core_access``, misses by 9 ps. The top's VSS
+drop uses 1.13% of its 1.2% share.
