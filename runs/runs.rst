@@ -35,13 +35,18 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
                         (clean)
 16  29d9b37    dla_top  sign-off  +0.223   0.000    +0.079   0        0     320,603         clean_signoff.rst
                         (clean)
+17  cea938c    dla_pair sign-off  +0.803   0.000    +0.057   0        0     326,290         release_1.0.rst
+                        (release)
+18  cea938c    dla_top  sign-off  +0.223   0.000    +0.079   0        0     320,600         release_1.0.rst
+                        (release)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
 working tree with uncommitted changes on top of the named commit, so they
 cannot be repeated from that commit alone. Rows 15 and 16 come from one
 ``make signoff`` in a fresh checkout of commit 29d9b37 with an empty
-``build/``. Sign-off reads the DRC count from the kit's deck and the
+``build/``, and rows 17 and 18 from ``make signoff SIGNOFF_FLAGS=--release``
+in a fresh checkout of release 1.0. Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
 negative values there are expected; hold is repaired after the clock tree.
