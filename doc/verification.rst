@@ -13,10 +13,9 @@ fails when a run's last line is not ``BENCH PASS``. Our behavioural models in
 cells. Sign-off builds the same bench in Verilator and takes the SRAM models
 from the ``[[macro]]`` entries of ``signoff/dla_top.toml`` and
 ``signoff/dla_pair.toml``, so the RTL runs, the netlist runs and the mutants
-all use them. The twelve runs took 2.4 s of wall time together in the
-partition's bench check (``signoff run signoff/dla_pair.toml --only
-design,bench,coverage,mutants``, logs in ``build/hA/pair/bench``), 1.1 s of it
-in ``bist_faults``.
+all use them. The twelve runs took 2.0 s of simulation together in the
+partition's bench check of the clean sign-off run (``rtl_simulation_s`` in
+its report), about half of it in ``bist_faults``.
 
 Bench structure
 ---------------
