@@ -15,7 +15,7 @@ module core_access (
   input  logic         request_capture_read,
   input  logic         request_capture_data,
   input  logic [2:0]   request_index,
-  input  logic [87:0]  delay,
+  input  logic [87:0]  delay,             // core copy of the DELAY registers
 
   // ANSWER TO THE AXI SIDE
   output logic         acknowledge,
@@ -116,8 +116,8 @@ module core_access (
   end
 
   // The sums are registered before they reach the response, and an add is
-  // answered one cycle after its request starts, so that the DELAY registers
-  // on axi_clk reach only this register within the core period.
+  // answered one cycle after its request starts. The DELAY values come from
+  // their core copy, so no path from the AXI clock reaches the adders.
   logic [87:0] sum_register;
   logic        saturated_register;
   logic        add_ready;

@@ -10,6 +10,7 @@ module core_config (
   input  logic [11:0] window_start,
   input  logic [7:0]  window_length,
   input  logic [11:0] release_delay,
+  input  logic [87:0] delay,               // channel c at 11c+10:11c
   input  logic        bist_active,
 
   // REFERENCE
@@ -23,6 +24,9 @@ module core_config (
   output logic [7:0]  cfg_window_length,
   output logic [11:0] cfg_release_delay,
 
+  // TO THE CORE ACCESS
+  output logic [87:0] cfg_delay,
+
   // ROOT GATE
   output logic        block_active
 );
@@ -35,6 +39,14 @@ module core_config (
 
   assign channel_enable_next = block_enable && !bist_active ? channel_enable : 8'd0;
 
+  // Every value from the AXI clock is taken into a register of this clock
+  // before any logic reads it, so the paths between the two clocks run from
+  // register to register. The DELAY copy feeds the sums of ADD_CORRECTIONS:
+  // DELAY changes only by a plain write or by the write-back of an add, and
+  // neither can happen in the AXI clock period in which an access to the core
+  // starts, so the copy already holds the value when the core sees the
+  // request.
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reference_pulse <= 1'b0;
@@ -44,6 +56,7 @@ module core_config (
       cfg_window_start <= 12'd0;
       cfg_window_length <= 8'd32;
       cfg_release_delay <= 12'd64;
+      cfg_delay <= {8{11'h400}};
     end else begin
       reference_pulse <= reference_in;
       block_enable_core <= block_enable;
@@ -52,6 +65,7 @@ module core_config (
       cfg_window_start <= window_start;
       cfg_window_length <= window_length;
       cfg_release_delay <= release_delay;
+      cfg_delay <= delay;
     end
   end
 

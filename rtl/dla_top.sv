@@ -223,6 +223,7 @@ module dla_top (
   logic [11:0] cfg_window_start;
   logic [7:0]  cfg_window_length;
   logic [11:0] cfg_release_delay;
+  logic [87:0] cfg_delay;
 
   core_config u_core_config (
     .clk                (core_root_clk),
@@ -233,6 +234,7 @@ module dla_top (
     .window_start       (window_start),
     .window_length      (window_length),
     .release_delay      (release_delay),
+    .delay              (delay),
     .bist_active        (bist_active),
     .reference_in       (ref_pulse),
     .reference_pulse    (reference_pulse),
@@ -241,6 +243,7 @@ module dla_top (
     .cfg_window_start   (cfg_window_start),
     .cfg_window_length  (cfg_window_length),
     .cfg_release_delay  (cfg_release_delay),
+    .cfg_delay          (cfg_delay),
     .block_active       (block_active)
   );
 
@@ -283,7 +286,7 @@ module dla_top (
     .request_capture_read    (request_capture_read),
     .request_capture_data    (request_capture_data),
     .request_index           (request_index),
-    .delay                   (delay),
+    .delay                   (cfg_delay),
     .acknowledge             (core_acknowledge),
     .error                   (core_error),
     .apply_refused           (core_apply_refused),
