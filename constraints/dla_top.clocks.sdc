@@ -10,6 +10,19 @@ create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_p
 set_clock_uncertainty -setup 0.45 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
 
+# PIN SKEW BETWEEN clk AND axi_clk
+# axi_clk comes from the chip's divider and clk from its own tree, so the two
+# pins see matching edges up to 0.5 ns apart, either way, by corner. The
+# paths between the two clocks carry that skew on top of the capturing
+# clock's own uncertainty, for setup and hold, in both directions; paths
+# inside each clock keep the uncertainty above. An inter-clock uncertainty
+# replaces the per-clock one on the paths that it names, so each value below
+# is the capturing clock's own plus 0.5 ns.
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -setup 0.725
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold 0.55
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -setup 0.95
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -hold 0.55
+
 # TAP CLOCK
 create_clock -name tck -period 40 [get_ports tck]
 set_clock_uncertainty -setup 1.2 [get_clocks tck]

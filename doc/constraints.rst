@@ -27,6 +27,32 @@ no path leads from ``clk`` to that port and counts the AXI clock's latency
 from its own pin, which is what the boundary needs. Cells and nets are
 derated by 5% early and late.
 
+The two pins are fed by different chip nets, the divider's output and the
+``clk`` tree, so a matching pair of edges can reach them up to 0.5 ns apart,
+either way and differently at each corner. The paths between ``clk`` and
+``axi_clk`` therefore carry 0.5 ns on top of the capturing clock's own
+uncertainty, for setup and for hold, in both directions. We set it as an
+inter-clock uncertainty, which replaces the per-clock value on those paths
+alone:
+
+=========== =========== ======== ========
+From        To          Setup    Hold
+=========== =========== ======== ========
+``axi_clk`` ``clk``     0.725 ns 0.55 ns
+``clk``     ``axi_clk`` 0.95 ns  0.55 ns
+=========== =========== ======== ========
+
+Paths inside each clock keep the uncertainty of the first table. The value is
+in ``dla_top.clocks.sdc``, so every mode that defines both clocks (func and
+bist), the layout flow, sign-off, the flat timing check and the hand-off SDC
+carry it. The sums of ADD_CORRECTIONS, the one deep path between the clocks
+in release 1.0, now start from a ``clk`` copy of the ``DELAY`` registers in
+``u_core_config``, as the other configuration values already did. The
+remaining crossings pass a few gates of request, answer and write-back
+logic. Their hold delay goes on each failing endpoint's own pin (see
+``doc/floorplan.rst``), so that no longer branch from the same register pays
+for it.
+
 ======= ============= =========== ==================================================
 Mode    ``test_mode`` ``scan_en`` Clocks
 ======= ============= =========== ==================================================
