@@ -50,20 +50,11 @@ close $report
 # clock's behind its gates, and every path between the two would pay that
 # skew in hold buffers. Clock buffers go ahead of the functional leg of the
 # AXI test clock mux until the mean of its flops comes within 50 ps of the
-# core clock's. The tck leg is left alone, since the tree already balances
-# the two domains for scan shift there.
-set axi_leg [get_pins u_clock_control.u_axi_mux.u_cell/A0]
-set core_mean [flow_mean_arrival clk slow]
-set before [flow_mean_arrival axi_clk slow]
-set added 0
-while {$added < 24 && [flow_mean_arrival axi_clk slow] < $core_mean - 0.05} {
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $axi_leg -buffer_name axi_clock_delay -net_name axi_clock_delay
-  estimate_parasitics -placement
-  incr added
-}
+# core clock's at slow and fast, and the routing and ECO stages balance the
+# two again on their own parasitics. The tck leg is left alone, since the
+# tree already balances the two domains for scan shift there.
 set report [open $::env(REPORTS_DIR)/4_clock.partitions.rpt a]
-puts $report [format "axi_clk: mean from %.3f to %.3f ns with %d buffers, core clock mean %.3f ns" \
-  $before [flow_mean_arrival axi_clk slow] $added $core_mean]
+balance_axi_clock placement $report
 close $report
 
 # PORT REGISTERS
@@ -100,6 +91,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 puts "port buffers kept: $port_buffers"
 
 # TIMING REPAIR
+flow_repair_crossing_hold 0.05 1.0 placement
 repair_timing -setup -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
@@ -107,5 +99,10 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew > $::env(REPORTS_DIR)/4_clock.skew.rpt
 report_clock_latency >> $::env(REPORTS_DIR)/4_clock.skew.rpt
+set report [open $::env(REPORTS_DIR)/4_clock.resets.rpt w]
+foreach flop $reset_synchronizers {
+  flow_report_reset_tree $flop $report
+}
+close $report
 flow_report 4_clock
 flow_save 4_clock

@@ -27,6 +27,12 @@ flow_read_constraints $::env(SDC_FILE) func
 set_propagated_clock [all_clocks]
 flow_report 6_eco_before
 
+# The extracted core clock tree comes out later at slow than its global
+# routes gave, so the AXI clock is balanced against it once more.
+set report [open $::env(REPORTS_DIR)/6_eco.clocks.rpt w]
+balance_axi_clock "" $report
+close $report
+
 # The partition's model reads hold at its link pins about 60 ps better than
 # flat timing does, and at fast the mean of all flops, which the flat check
 # counts the link budget from, comes about 80 ps before the top's own. The
@@ -34,6 +40,7 @@ flow_report 6_eco_before
 # delay lowered for the repair alone and set back to the budget after it.
 set links [get_ports {link_sample* link_valid* link_frame*}]
 set_input_delay {*}[at_mean_arrival clk] -min -0.17 $links
+flow_repair_crossing_hold 0.03 1.0 ""
 repair_timing -hold -hold_margin 0.03
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 $links
 
@@ -53,3 +60,19 @@ flow_save 6_eco
 write_verilog $::env(RESULTS_DIR)/6_eco.v
 flow_extract $::env(RESULTS_DIR)/6_eco.spef
 flow_report 6_eco
+
+# RESET TREES AND CLOCK MEANS
+set report [open $::env(REPORTS_DIR)/6_eco.resets.rpt w]
+foreach flop $reset_synchronizers {
+  flow_report_reset_tree $flop $report
+}
+close $report
+
+set report [open $::env(REPORTS_DIR)/6_eco.clocks.rpt a]
+foreach corner $corners {
+  set core_mean [flow_mean_arrival clk $corner]
+  set axi_mean [flow_mean_arrival axi_clk $corner]
+  puts $report [format "%s: clk mean %.3f ns, axi_clk mean %.3f ns, difference %+.3f ns" \
+    $corner $core_mean $axi_mean [expr {$axi_mean - $core_mean}]]
+}
+close $report

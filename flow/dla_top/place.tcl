@@ -11,6 +11,15 @@ flow_hook pre_place
 global_placement -density $place_density -skip_io
 source flow/scan/stitch.tcl
 
+# RESET TREES
+# Built and kept from repair before timing-driven placement, whose repair
+# would otherwise string buffers along each synchronized reset. Placement
+# still moves the tree's buffers with their sinks.
+foreach flop $reset_synchronizers prefix {core_reset_tree axi_reset_tree} {
+  flow_reset_tree $flop $prefix
+  flow_keep_reset_tree $flop
+}
+
 # PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement

@@ -28,6 +28,10 @@ foreach partition [flow_instances_of dla_pair] {
         }
       }
     }
+    # A reset tree's net is kept from repair, which would also refuse the
+    # diode, so the mark is lifted for the connection alone.
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach target $targets {
       set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
       [$diode findITerm A] connect $net
@@ -36,6 +40,7 @@ foreach partition [flow_instances_of dla_pair] {
       $diode setPlacementStatus PLACED
       incr diodes
     }
+    $net setDoNotTouch $kept
   }
 }
 puts "antenna diodes at partition pins: $diodes"
@@ -52,9 +57,15 @@ flow_hook pre_route
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_route.congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# The core clock's long branches gain more on global routes than the AXI
+# clock's short tree, so the two are balanced again before any repair.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set report [open $::env(REPORTS_DIR)/5_route.clocks.rpt w]
+balance_axi_clock global_routing $report
+close $report
 repair_design
+flow_repair_crossing_hold 0.05 1.0 global_routing
 repair_timing -setup -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental

@@ -24,3 +24,54 @@ set scan_sync_first_stage {*stage_1*}
 set ring_width 10.0
 set ring_spacing 5.0
 set ring_offset 5.0
+
+# RESETS
+# Each synchronizer's output gets a buffer tree built from its sinks.
+set reset_synchronizers {u_clock_control.u_core_reset.rst_out_n* u_clock_control.u_axi_reset.rst_out_n*}
+
+# AXI CLOCK BALANCE
+# Clock buffers go ahead of the functional leg of the AXI test clock mux
+# while the mean arrival at the axi_clk flops is more than 50 ps before the
+# core clock's at a corner of the session. The core clock's tree is mostly
+# wire, whose delay grows more at slow than a buffer's, so one count of
+# buffers can't balance both corners exactly: a buffer is taken back where
+# it leaves the worse corner further out than before.
+proc balance_axi_clock {parasitics report} {
+  set axi_leg [get_pins u_clock_control.u_axi_mux.u_cell/A0]
+  set before [axi_clock_offsets]
+  set offsets $before
+  set added 0
+  while {$added < 24 && [tcl::mathfunc::min {*}$offsets] < -0.05} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $axi_leg -buffer_name axi_clock_delay \
+      -net_name axi_clock_delay]
+    if {$parasitics ne ""} {
+      estimate_parasitics -$parasitics
+    }
+    set trial [axi_clock_offsets]
+    if {[axi_clock_worst $trial] >= [axi_clock_worst $offsets]} {
+      if {[catch {get_full_name $buffer} name]} {
+        set name [$buffer getName]
+      }
+      set cells [get_cells $name]
+      if {[llength $cells] != 1} {
+        error "AXI clock balance: no single cell named $name"
+      }
+      remove_buffers $cells
+      break
+    }
+    set offsets $trial
+    incr added
+  }
+  foreach corner $::corners offset_before $before offset_after $offsets {
+    puts $report [format "axi_clk at %s: mean minus core clock mean from %+.3f to %+.3f ns with %d buffers" \
+      $corner $offset_before $offset_after $added]
+  }
+}
+
+proc axi_clock_offsets {} {
+  lmap corner $::corners {expr {[flow_mean_arrival axi_clk $corner] - [flow_mean_arrival clk $corner]}}
+}
+
+proc axi_clock_worst {offsets} {
+  tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
+}

@@ -388,3 +388,235 @@ proc flow_make_tracks {} {
   make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 }
+
+# RESET TREES
+# A synchronized reset reaches over a thousand flops. Left to repair, it
+# becomes a serial string of buffers, so the tree is built from the placed
+# sinks up: the sinks are cut in halves across the longer side of their box
+# until each group holds at most eight, a buffer stands at the member
+# nearest the centre of each group, and the buffers are grouped the same way
+# until one is left beside the synchronizer.
+proc flow_split_groups {points size} {
+  set count [llength $points]
+  set groups [expr {($count + $size - 1) / $size}]
+  if {$groups <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set cut [expr {($groups / 2) * $size}]
+  return [concat [flow_split_groups [lrange $sorted 0 $cut-1] $size] \
+    [flow_split_groups [lrange $sorted $cut end] $size]]
+}
+
+proc flow_reset_tree {flop_pattern prefix} {
+  set block [flow_block]
+  set flops [flow_instances_of_name $flop_pattern]
+  if {[llength $flops] != 1} {
+    error "reset tree $prefix: [llength $flops] instances match $flop_pattern"
+  }
+  set root_net [[[lindex $flops 0] findITerm Q] getNet]
+  set sinks {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set sink_count [llength $sinks]
+  set cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set level 0
+  while {[llength $sinks] > 1} {
+    incr level
+    set master [[ord::get_db] findMaster [lindex $cells [expr {min($level, 3) - 1}]]]
+    set points {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "reset tree $prefix: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin shape"
+      }
+      lappend points [list $iterm $x $y]
+    }
+    set next {}
+    set index 0
+    foreach group [flow_split_groups $points 8] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+      }
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      set best ""
+      foreach point $group {
+        set distance [expr {abs([lindex $point 1] - $centre_x) + abs([lindex $point 2] - $centre_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $point
+          set best_distance $distance
+        }
+      }
+      set buffer [odb::dbInst_create $block $master ${prefix}_${level}_$index]
+      set net [odb::dbNet_create $block ${prefix}_net_${level}_$index]
+      foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm X] connect $net
+      [$buffer findITerm A] connect $root_net
+      $buffer setLocation [lindex $best 1] [lindex $best 2]
+      $buffer setPlacementStatus PLACED
+      lappend next [$buffer findITerm A]
+      incr index
+    }
+    puts "reset tree $prefix: level $level, [llength $next] buffers of [$master getName]"
+    set sinks $next
+  }
+  puts "reset tree $prefix: $sink_count sinks, $level levels"
+}
+
+proc flow_instances_of_name {pattern} {
+  set found {}
+  foreach inst [[flow_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Every buffer below a reset synchronizer's output, and every net that
+# reaches only buffers and reset pins. A net that also feeds logic or a data
+# pin stays open to repair, which may need to delay that load for hold.
+proc flow_keep_reset_tree {flop_pattern} {
+  set nets 0
+  set open_nets 0
+  set buffers 0
+  set flops [flow_instances_of_name $flop_pattern]
+  set queue [list [[[lindex $flops 0] findITerm Q] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set reset_only 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr buffers
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif {$pin ni {RESET_B rst_n}} {
+        set reset_only 0
+      }
+    }
+    if {$reset_only} {
+      $net setDoNotTouch 1
+      incr nets
+    } else {
+      incr open_nets
+    }
+  }
+  puts "reset tree below $flop_pattern kept: $nets nets, $buffers buffers; $open_nets nets with other loads left to repair"
+}
+
+# Stages, the spread of arrivals at the flops' reset pins behind the
+# synchronizer's output, and the worst recovery and removal slack, at each
+# corner of the session.
+proc flow_report_reset_tree {flop_pattern stream} {
+  set flop [lindex [flow_instances_of_name $flop_pattern] 0]
+  set depth 0
+  set level [list [[$flop findITerm Q] getNet]]
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    if {[llength $next]} {
+      incr depth
+    }
+    set level $next
+  }
+  set name [$flop getName]
+  foreach corner $::corners {
+    set launch [flow_data_arrival [get_pins "$name/Q"] $corner]
+    set arrivals {}
+    foreach {delay kind} {max recovery min removal} {
+      with_output_to_variable text [list report_checks -from [get_cells $name] -path_delay $delay \
+        -corner $corner -group_path_count 100000 -endpoint_path_count 1 -format end -digits 4]
+      set worst ""
+      foreach line [split $text "\n"] {
+        if {[regexp {^(\S+/(RESET_B|rst_n))\s+\(\S+\)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> pin - required arrival slack]} {
+          lappend arrivals [expr {$arrival - $launch}]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+      }
+      if {$worst eq ""} {
+        error "no $kind check below $name at $corner"
+      }
+      dict set slacks $kind $worst
+    }
+    puts $stream [format "%s %s: %d buffer stages, reset pins %.3f to %.3f ns after the output, recovery %+.3f ns, removal %+.3f ns" \
+      $name $corner $depth [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [dict get $slacks recovery] [dict get $slacks removal]]
+  }
+}
+
+proc flow_data_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_full_name $pin]]
+  if {[regexp {\) r ([0-9.eE+-]+):([0-9.eE+-]+)} $text -> early late]} {
+    return $late
+  }
+  error "no arrival at [get_full_name $pin] at $corner"
+}
+
+# CROSSING HOLD
+# Paths between clk and axi_clk carry the pin skew allowance in their hold
+# uncertainty. Repair would put the delay on the launching register's net,
+# which the long branches of the same register share, so each failing
+# endpoint of a crossing first gets delay cells on its own pin. An endpoint
+# without the setup room for a cell is left to the general repair.
+proc flow_repair_crossing_hold {margin setup_room parasitics} {
+  for {set round 0} {$round < 6} {incr round} {
+    set endpoints {}
+    foreach {from to} {axi_clk clk clk axi_clk} {
+      set paths [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
+        -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+      foreach path $paths {
+        set pin [get_property $path endpoint]
+        dict set endpoints [get_full_name $pin] $pin
+      }
+    }
+    set inserted 0
+    set skipped 0
+    dict for {name pin} $endpoints {
+      if {[get_property $pin slack_max] < $setup_room} {
+        incr skipped
+        continue
+      }
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name crossing_hold \
+        -net_name crossing_hold
+      incr inserted
+    }
+    puts "crossing hold round $round: [dict size $endpoints] endpoints under $margin ns,\
+      $inserted delay cells, $skipped without setup room"
+    if {!$inserted} {
+      return
+    }
+    if {$parasitics ne ""} {
+      estimate_parasitics -$parasitics
+    }
+  }
+}
