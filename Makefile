@@ -150,39 +150,52 @@ signoff-pair: $(PNR_ROOT)/dla_pair/dla_pair.gds
 signoff-top: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract
 	signoff run signoff/dla_top.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_top)
 
-# Views for chip integration, one folder a level: GDS, LEF and netlist,
-# Liberty and SPEF at each corner, and each mode's SDC as write_sdc gives it
-# from the final layout, with nothing sourced. The views are then timed as a
-# macro in a session of their own for each corner, and the check must turn
-# down its bad case. The ports named here must carry arcs in the models.
+# Views for chip integration, one folder a level: GDS, LEF and Liberty at
+# each corner from the final layout, each mode's SDC as write_sdc gives it
+# from the final layout, with nothing sourced, and the netlist and each
+# corner's SPEF from the level's sign-off run. The views are then timed as a
+# macro in a session of their own for each corner, the netlist is read with
+# each SPEF, and the check must turn down its bad cases. The ports named here
+# must carry arcs in the models.
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift bist
 HANDOFF_TIMED_dla_pair := link_* ref_pulse cfg_* coef_* bist_* out_* sts_*
 HANDOFF_TIMED_dla_top := link_* ref_pulse s_axi_* out_* irq tms tdi tdo
-HANDOFF_CHECK_FILES := scripts/handoff/check_views.py scripts/handoff/check_views.tcl
+HANDOFF_CHECK_FILES := scripts/handoff/check_views.py scripts/handoff/check_views.tcl scripts/handoff/annotation.tcl
 
 define handoff_level
-# The netlist and the slow and fast parasitics come with the database.
-$(addprefix $(PNR_ROOT)/$(1)/,6_eco.v 6_eco_slow.spef 6_eco_fast.spef): $(PNR_ROOT)/$(1)/6_eco.odb
-	@test -s $$@ || { echo "$$@ is missing: the layout's last stage writes it with its database"; exit 1; }
+# Sign-off extracts each corner from the routed DEF and writes the netlist
+# that its parasitics annotate. It leaves its own copy of that DEF, which
+# must still be the layout's.
+HANDOFF_SIGNOFF_$(1) := $(SIGNOFF_OUT_$(1))/layout/final.v $(SIGNOFF_OUT_$(1))/layout/final.def \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT_$(1))/parasitics/$(CHECK_CORNER_$(corner)).spef)
+$$(HANDOFF_SIGNOFF_$(1)):
+	@echo "FAIL: $$@ is missing: the hand-off takes the netlist and parasitics of the sign-off run (make signoff)"
+	@exit 1
 
-handoff-$(2): $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef 6_eco.v \
-    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib 6_eco_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)) $(HANDOFF_CHECK_FILES)
+handoff-$(2): $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)) $$(HANDOFF_SIGNOFF_$(1)) $(HANDOFF_CHECK_FILES)
+	@for file in $$(HANDOFF_SIGNOFF_$(1)); do \
+	  test -s $$$$file || { echo "FAIL: $$$$file is empty: run the sign-off of $(1) again"; exit 1; }; done
+	@grep -v '^#' $(PNR_ROOT)/$(1)/6_eco.def | cmp -s - $(SIGNOFF_OUT_$(1))/layout/final.def || { \
+	  echo "FAIL: $(PNR_ROOT)/$(1)/6_eco.def is not the layout that $(SIGNOFF_OUT_$(1)) signed off: run the sign-off again"; exit 1; }
 	rm -rf $(HANDOFF_ROOT)/$(1) $(HANDOFF_ROOT)/check/$(1)
 	mkdir -p $(HANDOFF_ROOT)/$(1)
 	cp $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
 	  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)) $(HANDOFF_ROOT)/$(1)/
-	cp $(PNR_ROOT)/$(1)/6_eco.v $(HANDOFF_ROOT)/$(1)/$(1).v
-	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(PNR_ROOT)/$(1)/6_eco_$$$$corner.spef $(HANDOFF_ROOT)/$(1)/$(1)_$$$$corner.spef; done
+	cp $(SIGNOFF_OUT_$(1))/layout/final.v $(HANDOFF_ROOT)/$(1)/$(1).v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT_$(1))/parasitics/$(CHECK_CORNER_$(corner)).spef $(HANDOFF_ROOT)/$(1)/$(1)_$(corner).spef;)
 	$(call check_handoff,$(1),$(HANDOFF_ROOT)/$(1),$(HANDOFF_ROOT)/check/$(1),$(HANDOFF_TIMED_$(1)))
 endef
 $(eval $(call handoff_level,dla_pair,pair))
 $(eval $(call handoff_level,dla_top,top))
 
+# The top's netlist is read with the partition's hand-off views.
+handoff-top: handoff-pair
+
 handoff: handoff-pair handoff-top
-	$(MAKE) check-handoff-case
+	$(MAKE) check-handoff-case check-handoff-spef-case
 
 # The routed levels without their supply straps, for the documents: each
 # level whole and two crops of the top, at the link band over u_pair0 and at

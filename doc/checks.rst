@@ -175,18 +175,47 @@ Flat timing
 -----------
 
 ``make check-flat-timing`` times the whole block in one router session for
-each of func, shift and bist at slow and fast
-(``scripts/checks/flat_timing.tcl``). The top's final netlist is linked with the partition's
-netlist below each instance, the top's SPEF is read, and the partition's SPEF
-is read under each of ``u_pair0`` to ``u_pair3``. The mode's own SDC is read
-with the tree marked as built, so that port budgets count from the mean
-arrival, and every clock is propagated. The check prints the worst setup and
-hold slack of each session and fails on any negative slack, or on any driver
-without parasitics.
+each of func, shift and bist at slow, typical and fast
+(``scripts/checks/flat_timing.tcl``), once with each revision of the
+standard-cell Liberty:
 
-The typical corner is not timed. With ``CHECK_VIEWS=signoff`` each corner
-reads sign-off's extraction of that corner. While the flow's single SPEF
-stands in for both corners, the corners differ only in their Liberty.
+========= ======================================================== ========
+Cells     Liberty files                                            Revision
+========= ======================================================== ========
+platform  ``$FLOW_HOME/platforms/ihp-sg13g2/lib/``                 0.1.3
+kit       ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/``    0.1.4
+========= ======================================================== ========
+
+The layout and sign-off read the platform's revision. The kit's later
+revision is timed beside it, so that a change of library shows before the
+layout moves to it. Both take the kit's SRAM Liberty. The cell files of both
+carry the same corner names, with the fast corner at -40 C, while the SRAMs'
+fast corner is at -55 C. A session stops when a file it reads is missing.
+
+The top's final netlist is linked with the partition's netlist below each
+instance, the top's SPEF is read, and the partition's SPEF is read under
+each of ``u_pair0`` to ``u_pair3``. The mode's own SDC is read with the tree
+marked as built, so that port budgets count from the mean arrival, and every
+clock is propagated. Each session writes its own log,
+``<mode>.<corner>.<cells>.log``, with one ``TIMING`` line that gives the
+worst setup and hold slack, the drivers without parasitics and the revision
+that the Liberty header names. ``scripts/checks/timing_summary.py`` prints
+them as a table and as figures, ``setup_slack_<mode>_<corner>_ns`` and
+``hold_slack_<mode>_<corner>_ns`` with the platform's cells and the same
+names ending in ``_kit_ns`` with the kit's.
+
+The check fails on negative setup or hold slack at either revision, on any
+driver without parasitics, and when a session of the eighteen is missing,
+has no ``TIMING`` line or one that cannot be read, or times no path. The
+sessions run one after another on ``CHECK_CPUS``, in about a minute in all.
+``make check-flat-timing-revision-case`` gives the summary one func session
+at slow with the platform's cells (``flat_timing_no_kit/``), where both
+revisions are expected, and must see it fail with ``FAIL: func at slow has
+no session with the kit cells``.
+
+With ``CHECK_VIEWS=signoff`` each corner reads sign-off's extraction of that
+corner. While the flow's single SPEF stands in for every corner, the corners
+differ only in their Liberty.
 
 TopMetal2 spacing
 -----------------

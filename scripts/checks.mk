@@ -12,19 +12,20 @@ CHECK_PNR_ROOT ?= $(or $(PNR_ROOT),build/pnr)
 # FINAL VIEWS
 # Each level's last layout stage. Once a whole sign-off run of a level has
 # extracted every corner, CHECK_VIEWS_<level>=signoff (or CHECK_VIEWS=signoff
-# for both) reads its netlist and parasitics instead. A % in a SPEF name
-# stands for the corner.
+# for both) reads its netlist and parasitics from SIGNOFF_OUT_<level> instead.
+# A % in a SPEF name stands for the corner: sign-off's name of it for
+# sign-off's files, and slow, typ or fast for the layout's.
 FINAL_dla_pair ?= $(CHECK_PNR_ROOT)/dla_pair/6_eco
 FINAL_dla_top ?= $(CHECK_PNR_ROOT)/dla_top/6_eco
 CHECK_VIEWS ?= flow
 define check_views
 CHECK_VIEWS_$(1) ?= $$(CHECK_VIEWS)
 ifeq ($$(CHECK_VIEWS_$(1)),signoff)
-FINAL_NETLIST_$(1) ?= build/signoff/$(1)/layout/final.v
-FINAL_SPEF_$(1) ?= build/signoff/$(1)/parasitics/%.spef
+FINAL_NETLIST_$(1) ?= $$(or $$(SIGNOFF_OUT_$(1)),build/signoff/$(1))/layout/final.v
+FINAL_SPEF_$(1) ?= $$(or $$(SIGNOFF_OUT_$(1)),build/signoff/$(1))/parasitics/%.spef
 endif
 FINAL_NETLIST_$(1) ?= $$(FINAL_$(1)).v
-FINAL_SPEF_$(1) ?= $$(FINAL_$(1)).spef
+FINAL_SPEF_$(1) ?= $$(FINAL_$(1))_%.spef
 endef
 $(eval $(call check_views,dla_pair))
 $(eval $(call check_views,dla_top))
@@ -49,21 +50,28 @@ check-final-views:
 
 # LIBRARIES
 # The corners by the names that sign-off gives them. The cells' Liberty is
-# the flow platform's, which the layout was built and signed off with. The
-# kit's own copy is a later revision, with which flat timing reads the top's
-# worst setup path about 0.2 ns longer.
+# the flow platform's (revision 0.1.3), which the layout was built and signed
+# off with. Flat timing also reads the kit's own copy, a later revision
+# (0.1.4), whose files carry the same corner names. The SRAMs' Liberty is
+# always the kit's, whose fast corner is at -55 C.
 CHECK_CORNER_slow := slow_1p08V_125C
 CHECK_CORNER_typ := typ_1p20V_25C
 CHECK_CORNER_fast := fast_1p32V_m40C
 CHECK_SRAM_CORNER_slow := slow_1p08V_125C
 CHECK_SRAM_CORNER_typ := typ_1p20V_25C
 CHECK_SRAM_CORNER_fast := fast_1p32V_m55C
-check_liberty = $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CORNER_$(1)).lib \
-  $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_$(CHECK_SRAM_CORNER_$(1)).lib \
+CHECK_REVISIONS := platform kit
+CHECK_CELLS_platform = $(CHECK_PLATFORM)/lib
+CHECK_CELLS_kit = $(CHECK_KIT)/sg13g2_stdcell/lib
+
+# $(call check_liberty,CORNER[,REVISION]), the platform's revision by default
+check_liberty = $(CHECK_CELLS_$(or $(2),platform))/sg13g2_stdcell_$(CHECK_CORNER_$(1)).lib \
+  $(call check_sram_liberty,$(1))
+check_sram_liberty = $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_$(CHECK_SRAM_CORNER_$(1)).lib \
   $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$(CHECK_SRAM_CORNER_$(1)).lib
-CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
+CHECK_SRAM_LEFS = $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef \
   $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/sg13g2_tech.lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef $(CHECK_SRAM_LEFS)
 
 # NETLIST SIMULATION
 # The kit's cell models and SRAM models. The behavioural SRAM cores are kept
@@ -95,7 +103,7 @@ endef
 # tests/cases/checks. Simulation and layout runs keep to the checks' own CPUs.
 CHECK_TARGETS := check-gated-flops check-power check-scan check-xprop check-bist check-flat-timing \
   check-tm2 check-clock-slew check-sram-idle check-axi-reset
-CHECK_CASE_TARGETS := $(addsuffix -case,$(CHECK_TARGETS))
+CHECK_CASE_TARGETS := $(addsuffix -case,$(CHECK_TARGETS)) check-flat-timing-revision-case
 $(CHECK_TARGETS) $(CHECK_CASE_TARGETS): TOOL_CPUS = $(CHECK_CPUS)
 
 .PHONY: own-checks own-check-cases $(CHECK_TARGETS) $(CHECK_CASE_TARGETS)
@@ -122,13 +130,13 @@ CHECK_POWER := $(CHECK_ROOT)/power
 CHECK_WINDOW_idle := window_start_ns window_end_ns
 CHECK_WINDOW_partial := window_start_ns window_end_ns
 CHECK_WINDOW_sustained := peak_start_ns peak_end_ns
-check_spef = $(subst %,$(CHECK_CORNER_$(2)),$(FINAL_SPEF_$(1)))
+check_spef = $(subst %,$(if $(filter signoff,$(CHECK_VIEWS_$(1))),$(CHECK_CORNER_$(2)),$(2)),$(FINAL_SPEF_$(1)))
 
-# $(call check_layout_env,CORNER,SDC,REPORT)
-check_layout_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBERTY="$(call check_liberty,$(1))" \
-  CHECK_NETLISTS="$(FINAL_NETLISTS)" CHECK_TOP=dla_top CHECK_SDC=$(2) CHECK_PARTITIONS="$(PARTITIONS)" \
-  CHECK_SPEF_TOP=$(call check_spef,dla_top,$(1)) CHECK_SPEF_PARTITION=$(call check_spef,dla_pair,$(1)) \
-  CHECK_REPORT=$(3)
+# $(call check_layout_env,CORNER,SDC,REPORT[,REVISION])
+check_layout_env = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBERTY="$(call check_liberty,$(1),$(4))" \
+  CHECK_REVISION=$(or $(4),platform) CHECK_NETLISTS="$(FINAL_NETLISTS)" CHECK_TOP=dla_top CHECK_SDC=$(2) \
+  CHECK_PARTITIONS="$(PARTITIONS)" CHECK_SPEF_TOP=$(call check_spef,dla_top,$(1)) \
+  CHECK_SPEF_PARTITION=$(call check_spef,dla_pair,$(1)) CHECK_REPORT=$(3)
 check_layout_run = taskset -c $(CHECK_CPUS) $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
 
 $(CHECK_POWER)/%.log: check-final-views $(CHECK_BENCH)
@@ -241,28 +249,31 @@ check-bist-case: check-final-views $(CHECK_PLANTED)
 	  { echo "bist_planted: the faults were not planted in exactly two macros"; exit 1; }
 
 # FLAT TIMING
-# One session a mode and corner, on the top's netlist with the partitions'
-# linked in and each level's parasitics.
+# One session a cell library revision, mode and corner, on the top's netlist
+# with the partitions' linked in and each level's parasitics. A log is named
+# MODE.CORNER.REVISION.log.
 CHECK_MODES := func shift bist
-CHECK_TIMING_CORNERS := slow fast
+CHECK_TIMING_CORNERS := slow typ fast
 CHECK_TIMING := $(CHECK_ROOT)/timing
-CHECK_TIMING_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_TIMING_CORNERS),$(mode).$(corner)))
-CHECK_TIMING_LOGS = $(addprefix $(CHECK_TIMING)/,$(addsuffix .log,$(CHECK_TIMING_RUNS)))
+check_timing_logs = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_TIMING_CORNERS),$(CHECK_TIMING)/$(mode).$(corner).$(1).log))
+CHECK_TIMING_LOGS = $(foreach revision,$(CHECK_REVISIONS),$(call check_timing_logs,$(revision)))
 CHECK_SDC_func := constraints/dla_top.func.sdc
 CHECK_SDC_shift := constraints/dla_top.shift.sdc
 CHECK_SDC_bist := constraints/dla_top.bist.sdc
+timing_session = $(word $(1),$(subst ., ,$*))
 
 $(CHECK_TIMING)/%.log: check-final-views scripts/checks/flat_timing.tcl
 	@mkdir -p $(@D)
-	$(call check_layout_env,$(lastword $(subst ., ,$*)),$(CHECK_SDC_$(firstword $(subst ., ,$*))),$(@:.log=.rpt)) \
-	  CHECK_MODE=$(firstword $(subst ., ,$*)) CHECK_CORNER=$(lastword $(subst ., ,$*)) \
+	$(call check_layout_env,$(call timing_session,2),$(CHECK_SDC_$(call timing_session,1)),$(@:.log=.rpt),$(call timing_session,3)) \
+	  CHECK_MODE=$(call timing_session,1) CHECK_CORNER=$(call timing_session,2) \
 	  $(check_layout_run) scripts/checks/flat_timing.tcl > $@.run 2>&1 || { tail -n 20 $@.run; exit 1; }
 	mv $@.run $@
 
 TIMING_SUMMARY := $(CHECK_PYTHON) scripts/checks/timing_summary.py
 
 check-flat-timing: $(CHECK_TIMING_LOGS)
-	$(TIMING_SUMMARY) $(CHECK_TIMING_LOGS)
+	$(TIMING_SUMMARY) --revisions $(CHECK_REVISIONS) --modes $(CHECK_MODES) --corners $(CHECK_TIMING_CORNERS) \
+	  -- $(CHECK_TIMING_LOGS)
 
 # The functional constraints with 5 ns of hold uncertainty on the core
 # clock, which no path of this design meets.
@@ -272,6 +283,12 @@ check-flat-timing-case: check-final-views
 	  CHECK_MODE=func CHECK_CORNER=slow $(check_layout_run) scripts/checks/flat_timing.tcl \
 	  > $(CHECK_ROOT)/cases/flat_timing_hold.run.log 2>&1
 	$(call check_case,flat_timing_hold,$(TIMING_SUMMARY) $(CHECK_ROOT)/cases/flat_timing_hold.run.log,FAIL: negative hold slack in func at slow)
+
+# A func session at slow with the platform's cells alone, where the kit's
+# are expected as well.
+check-flat-timing-revision-case:
+	$(call check_case,flat_timing_no_kit,$(TIMING_SUMMARY) --revisions platform kit --modes func --corners slow \
+	  -- $(CHECK_CASES)/flat_timing_no_kit/func.slow.platform.log,FAIL: func at slow has no session with the kit cells)
 
 # TOPMETAL2 SPACING
 TM2_SPACING := $(CHECK_KLAYOUT_PYTHON) scripts/checks/tm2_spacing.py
@@ -293,8 +310,8 @@ check_slew_limited = grep -l -E '^[[:space:]]*set_max_transition([[:space:]].*)?
 CHECK_SLEW_LIMITED := $(shell $(call check_slew_limited,$(CHECK_SLEW_SDCS)) 2> /dev/null)
 
 ifneq ($(CHECK_SLEW_LIMITED),)
-check-clock-slew: $(CHECK_TIMING_LOGS)
-	$(TIMING_SUMMARY) --clock-slew $(CHECK_TIMING_LOGS)
+check-clock-slew: $(call check_timing_logs,platform)
+	$(TIMING_SUMMARY) --clock-slew $(call check_timing_logs,platform)
 else
 check-clock-slew:
 	@echo "clock-path slew: not required, because no SDC in constraints/ sets set_max_transition -clock_path."
@@ -312,19 +329,28 @@ check-clock-slew-case: check-final-views
 
 # HAND-OFF VIEWS
 # Each level's hand-off views, timed as a macro in a wrapper netlist in one
-# session a corner. make handoff runs the check and its case. The case is a
-# copy of the partition's hand-off with one pin of its LEF renamed.
+# session a corner, and its netlist read with each corner's SPEF in another.
+# make handoff runs the check and its two cases, which are copies of the
+# partition's hand-off with one pin of its LEF renamed or with one net left
+# out of its slow SPEF.
 CHECK_HANDOFF_ROOT ?= $(or $(HANDOFF_ROOT),build/handoff)
 CHECK_HANDOFF_CASE := $(CHECK_ROOT)/cases/handoff_pin_renamed
+
+# The macros in a level's netlist: the kit's SRAMs, and in the top the
+# partition as its own hand-off gives it.
+check_handoff_macros = $(addprefix --macro-lef ,$(CHECK_SRAM_LEFS)) \
+  $(foreach corner,slow typ fast,$(addprefix --macro-liberty $(corner)=,$(call check_sram_liberty,$(corner)))) \
+  $(if $(filter dla_top,$(1)),--macro-lef $(CHECK_HANDOFF_ROOT)/dla_pair/dla_pair.lef \
+    $(foreach corner,slow typ fast,--macro-liberty $(corner)=$(CHECK_HANDOFF_ROOT)/dla_pair/dla_pair_$(corner).lib))
 
 # $(call check_handoff,LEVEL,VIEWS,OUTPUT,TIMED PORTS)
 check_handoff = $(CHECK_PYTHON) scripts/handoff/check_views.py --level $(1) --views $(2) --out $(3) \
   --tool "taskset -c $(CHECK_CPUS) $(PNR) -exit -no_splash -threads $(CHECK_THREADS)" \
   --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef --cell-lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach corner,slow typ fast,--cell-liberty $(corner)=$(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CORNER_$(corner)).lib) \
-  --timed "$(4)"
+  $(call check_handoff_macros,$(1)) --timed "$(4)"
 
-.PHONY: check-handoff-case
+.PHONY: check-handoff-case check-handoff-spef-case
 check-handoff-case:
 	rm -rf $(CHECK_HANDOFF_CASE)
 	mkdir -p $(CHECK_HANDOFF_CASE)
@@ -332,3 +358,14 @@ check-handoff-case:
 	rm $(CHECK_HANDOFF_CASE)/dla_pair.lef
 	sed -f tests/cases/handoff/pin_renamed.sed $(CHECK_HANDOFF_ROOT)/dla_pair/dla_pair.lef > $(CHECK_HANDOFF_CASE)/dla_pair.lef
 	$(call check_case,handoff_pin_renamed,$(call check_handoff,dla_pair,$(CHECK_HANDOFF_CASE),$(CHECK_HANDOFF_CASE)/check,link_*),FAIL: dla_pair slow: link_valid[1] is in the Liberty but not in the LEF)
+
+CHECK_HANDOFF_SPEF_CASE := $(CHECK_ROOT)/cases/handoff_net_dropped
+
+check-handoff-spef-case:
+	rm -rf $(CHECK_HANDOFF_SPEF_CASE)
+	mkdir -p $(CHECK_HANDOFF_SPEF_CASE)
+	ln -s $(abspath $(CHECK_HANDOFF_ROOT)/dla_pair)/* $(CHECK_HANDOFF_SPEF_CASE)/
+	rm $(CHECK_HANDOFF_SPEF_CASE)/dla_pair_slow.spef
+	awk -f tests/cases/handoff/net_dropped.awk $(CHECK_HANDOFF_ROOT)/dla_pair/dla_pair_slow.spef \
+	  > $(CHECK_HANDOFF_SPEF_CASE)/dla_pair_slow.spef
+	$(call check_case,handoff_net_dropped,$(call check_handoff,dla_pair,$(CHECK_HANDOFF_SPEF_CASE),$(CHECK_HANDOFF_SPEF_CASE)/check,link_*),FAIL: dla_pair slow: dla_pair_slow.spef leaves 1 unannotated and 0 partially annotated drivers)

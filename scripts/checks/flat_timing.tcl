@@ -1,3 +1,24 @@
+# INPUTS
+set inputs [concat $::env(CHECK_LEFS) $::env(CHECK_LIBERTY) $::env(CHECK_NETLISTS) \
+  [list $::env(CHECK_SDC) $::env(CHECK_SPEF_TOP) $::env(CHECK_SPEF_PARTITION)]]
+foreach file $inputs {
+  if {![file isfile $file] || [file size $file] == 0} {
+    puts "TIMING ERROR: $file is missing"
+    exit 1
+  }
+}
+
+# The cell library's revision as its header gives it.
+set revision unknown
+set stream [open [lindex $::env(CHECK_LIBERTY) 0]]
+while {[gets $stream line] >= 0 && ![regexp {^\s*cell\s*\(} $line]} {
+  if {[regexp {^\s*revision\s*:\s*"([^"]*)"} $line -> text]} {
+    set revision [string trim [string map {$Revision: "" $ ""} $text]]
+    break
+  }
+}
+close $stream
+
 # DESIGN
 # The top's netlist with each partition's netlist linked in below its
 # instance, so that paths through partition ports are timed whole.
@@ -53,7 +74,8 @@ report_tns -max -digits 3 >> $report
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set mode_corner "$::env(CHECK_MODE) $::env(CHECK_CORNER)"
-puts [format "TIMING %s setup %.3f hold %.3f unannotated %d" $mode_corner $setup $hold $unannotated]
+puts [format "TIMING %s %s setup %.3f hold %.3f unannotated %d revision %s" $mode_corner $::env(CHECK_REVISION) \
+  $setup $hold $unannotated $revision]
 
 # CLOCK-PATH SLEW
 # Where the SDC limits it, the slew at every pin of the clock network

@@ -1,39 +1,73 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
+import math
+import re
 import sys
 from pathlib import Path
 
 
-def slack(logs):
+TIMING = re.compile(r"^TIMING (\S+) (\S+) (\S+) setup (\S+) hold (\S+) unannotated (\d+) revision (\S+)$")
+
+# A session with no timed path reports an infinite slack.
+NO_PATH = 1e6
+
+
+# The platform's cells keep the figure names that the sign-off records use.
+def figure_suffix(cells):
+    return "" if cells == "platform" else f"_{cells}"
+
+
+def slack(logs, expected):
     rows = []
     failures = []
     for log in logs:
         lines = Path(log).read_text().splitlines()
-        results = [line.split() for line in lines if line.startswith("TIMING ")]
+        results = [line for line in lines if line.startswith("TIMING ") and not line.startswith("TIMING ERROR")]
         errors = [line for line in lines if line.startswith("TIMING ERROR") or line.startswith("Error")]
         if errors or len(results) != 1:
-            failures.append(f"{log}: {errors[0] if errors else 'no TIMING line'}")
+            failures.append(f"{log}: " + (errors[0] if errors else f"{len(results) or 'no'} TIMING lines"))
             continue
-        _, mode, corner, _, setup, _, hold, _, unannotated = results[0]
-        rows.append((mode, corner, float(setup), float(hold)))
-        if int(unannotated):
-            failures.append(f"{mode} {corner}: {unannotated} drivers without parasitics")
+        found = TIMING.match(results[0])
+        try:
+            mode, corner, cells, setup, hold, unannotated, revision = found.groups()
+            setup, hold, unannotated = float(setup), float(hold), int(unannotated)
+            if math.isnan(setup) or math.isnan(hold):
+                raise ValueError
+        except (AttributeError, ValueError):
+            failures.append(f"{log}: unparsed line: {results[0]}")
+            continue
+        rows.append(((cells, mode, corner), revision, setup, hold))
+        if unannotated:
+            failures.append(f"{mode} {corner} with the {cells} cells: {unannotated} drivers without parasitics")
 
-    print(f"{'mode':<6} {'corner':<6} {'setup ns':>9} {'hold ns':>9}")
-    for mode, corner, setup, hold in rows:
-        print(f"{mode:<6} {corner:<6} {setup:>9.3f} {hold:>9.3f}")
-    for mode, corner, setup, hold in rows:
-        print(f"FIGURE setup_slack_{mode}_{corner}_ns {setup:.3f}")
-        print(f"FIGURE hold_slack_{mode}_{corner}_ns {hold:.3f}")
-        if setup < 0:
-            failures.append(f"negative setup slack in {mode} at {corner}")
-        if hold < 0:
-            failures.append(f"negative hold slack in {mode} at {corner}")
+    if expected:
+        sessions = [row[0] for row in rows]
+        for cells, mode, corner in expected:
+            count = sessions.count((cells, mode, corner))
+            if count != 1:
+                failures.append(f"{mode} at {corner} has {count or 'no'} session{'s' * (count > 1)} with the {cells} cells")
+        for cells, mode, corner in sorted(set(sessions) - set(expected)):
+            failures.append(f"{mode} at {corner} with the {cells} cells is not an expected session")
+        rows.sort(key=lambda row: expected.index(row[0]) if row[0] in expected else len(expected))
+
+    print(f"{'cells':<9} {'revision':<9} {'mode':<6} {'corner':<6} {'setup ns':>9} {'hold ns':>9}")
+    for (cells, mode, corner), revision, setup, hold in rows:
+        print(f"{cells:<9} {revision:<9} {mode:<6} {corner:<6} {setup:>9.3f} {hold:>9.3f}")
+    for (cells, mode, corner), revision, setup, hold in rows:
+        suffix = figure_suffix(cells)
+        print(f"FIGURE setup_slack_{mode}_{corner}{suffix}_ns {setup:.3f}")
+        print(f"FIGURE hold_slack_{mode}_{corner}{suffix}_ns {hold:.3f}")
+        for check, value in (("setup", setup), ("hold", hold)):
+            if abs(value) >= NO_PATH:
+                failures.append(f"no {check} path timed in {mode} at {corner} with the {cells} cells")
+            elif value < 0:
+                failures.append(f"negative {check} slack in {mode} at {corner} with the {cells} cells ({revision})")
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
         return 1
-    print(f"PASS: setup and hold met across the hierarchy in {len(rows)} mode and corner sessions")
+    print(f"PASS: setup and hold met across the hierarchy in {len(rows)} sessions")
     return 0
 
 
@@ -70,13 +104,21 @@ def clock_slew(logs):
 def main():
     parser = argparse.ArgumentParser(description="Sums up the flat timing sessions.")
     parser.add_argument("--clock-slew", action="store_true", help="the clock-path slew instead of slack")
+    parser.add_argument("--revisions", nargs="+", default=[], metavar="CELLS", help="cell libraries expected")
+    parser.add_argument("--modes", nargs="+", default=[], help="modes expected")
+    parser.add_argument("--corners", nargs="+", default=[], help="corners expected")
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
+    grid = (args.revisions, args.modes, args.corners)
+    if any(grid) and not all(grid):
+        parser.error("--revisions, --modes and --corners go together")
     for log in args.logs:
         if not Path(log).is_file():
             print(f"FAIL: {log} is missing")
             return 1
-    return clock_slew(args.logs) if args.clock_slew else slack(args.logs)
+    if args.clock_slew:
+        return clock_slew(args.logs)
+    return slack(args.logs, list(itertools.product(*grid)) if all(grid) else [])
 
 
 if __name__ == "__main__":

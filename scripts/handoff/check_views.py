@@ -9,6 +9,7 @@ from pathlib import Path
 
 CORNERS = ("slow", "typ", "fast")
 SESSION = Path(__file__).with_name("check_views.tcl")
+ANNOTATION = Path(__file__).with_name("annotation.tcl")
 
 
 def arguments():
@@ -20,6 +21,9 @@ def arguments():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--cell-liberty", required=True, action="append", metavar="CORNER=FILE")
+    parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a macro in the level's netlist")
+    parser.add_argument("--macro-liberty", action="append", default=[], metavar="CORNER=FILE",
+                        help="Liberty of a macro in the level's netlist")
     parser.add_argument("--timed", default="", help="port patterns that must carry arcs")
     parser.add_argument("--modes", default="func shift bist")
     return parser.parse_args()
@@ -35,6 +39,10 @@ def check_files(args, failures):
         path = args.views / name
         if not path.is_file() or path.stat().st_size == 0:
             failures.append(f"{level}: missing view {path}")
+    for name in args.macro_lef + [entry.split("=", 1)[1] for entry in args.macro_liberty]:
+        path = Path(name)
+        if not path.is_file() or path.stat().st_size == 0:
+            failures.append(f"{level}: missing macro view {path}")
 
 
 # Each mode's SDC must stand alone: no sourced file and no helper.
@@ -50,8 +58,9 @@ def check_constraints(args, failures):
             failures.append(f"{args.level}: {path.name} defines no clock")
 
 
-# The SPEF files are scaled copies of one extraction, so the first net's
-# total capacitance must fall from slow to typ to fast.
+# The SPEF files are one extraction scaled for each corner, in the values or
+# in the capacitance unit, so the first net's total capacitance must fall
+# from slow to typ to fast.
 def check_parasitics(args, failures):
     totals = {}
     for corner in CORNERS:
@@ -59,12 +68,24 @@ def check_parasitics(args, failures):
         if not path.is_file():
             continue
         design = None
+        unit = None
         with path.open() as spef:
             for line in spef:
                 if line.startswith("*DESIGN "):
                     design = line.split(None, 1)[1].strip().strip('"')
+                elif line.startswith("*C_UNIT "):
+                    words = line.split()
+                    scale = {"PF": 1.0, "FF": 1e-3}.get(words[2].upper()) if len(words) == 3 else None
+                    try:
+                        unit = float(words[1]) * scale
+                    except (TypeError, ValueError):
+                        failures.append(f"{args.level}: {path.name} has an unreadable line: {line.strip()}")
+                        break
                 elif line.startswith("*D_NET "):
-                    totals[corner] = float(line.split()[-1])
+                    if unit is None:
+                        failures.append(f"{args.level}: {path.name} gives no capacitance unit before its nets")
+                        break
+                    totals[corner] = float(line.split()[-1]) * unit
                     break
         if design != args.level:
             failures.append(f"{args.level}: {path.name} is the SPEF of design {design}")
@@ -73,6 +94,29 @@ def check_parasitics(args, failures):
     if len(totals) == len(CORNERS) and not totals["slow"] > totals["typ"] > totals["fast"]:
         values = ", ".join(f"{corner} {totals[corner]:g}" for corner in CORNERS)
         failures.append(f"{args.level}: the SPEF corners are not ordered by capacitance ({values})")
+
+
+def run_annotation(args, corner, liberty, failures):
+    report = args.out / f"{corner}.annotation"
+    log = args.out / f"{corner}.annotation.log"
+    lefs = [args.tech_lef, args.cell_lef] + args.macro_lef
+    libraries = [liberty] + [entry.split("=", 1)[1] for entry in args.macro_liberty if entry.startswith(f"{corner}=")]
+    environment = dict(os.environ, HANDOFF_LEVEL=args.level, HANDOFF_CORNER=corner, HANDOFF_VIEWS=str(args.views),
+                       HANDOFF_REPORT=str(report), HANDOFF_LEFS=" ".join(lefs), HANDOFF_LIBERTY=" ".join(libraries))
+    command = shlex.split(args.tool) + [str(ANNOTATION)]
+    with log.open("w") as output:
+        result = subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT)
+    text = log.read_text()
+    found = re.search(rf"^HANDOFF PARASITICS {re.escape(args.level)} {corner} PASS (.*)$", text, re.M)
+    if result.returncode == 0 and found:
+        return dict(field.split("=", 1) for field in found.group(1).split())
+    messages = re.findall(r"^FAIL: (.*)$", text, re.M)
+    if not messages:
+        tail = " | ".join(text.strip().splitlines()[-3:])
+        messages = [f"{args.level} {corner}: the parasitics session ended with exit code {result.returncode}"
+                    f" and no result: {tail}"]
+    failures.extend(messages)
+    return None
 
 
 def run_session(args, corner, liberty, failures):
@@ -108,6 +152,7 @@ def main():
     check_parasitics(args, failures)
 
     results = {}
+    annotations = {}
     for corner in CORNERS:
         if corner not in libraries:
             failures.append(f"{args.level}: no kit Liberty given for the {corner} corner")
@@ -115,6 +160,9 @@ def main():
         result = run_session(args, corner, libraries[corner], failures)
         if result:
             results[corner] = result
+        annotation = run_annotation(args, corner, libraries[corner], failures)
+        if annotation:
+            annotations[corner] = annotation
 
     # A view written with another corner loaded keeps that corner's
     # clock-to-output, so the latest clock-to-output must fall from slow to
@@ -125,11 +173,15 @@ def main():
             values = ", ".join(f"{corner} {value:.3f}" for corner, value in zip(CORNERS, latest))
             failures.append(f"{args.level}: the latest clock-to-output does not fall from slow to fast ({values} ns)")
 
-    header = ("corner", "library", "inputs", "outputs", "setup", "hold", "clk-to-out", "setup only", "untimed")
+    header = ("corner", "library", "inputs", "outputs", "setup", "hold", "clk-to-out", "setup only", "untimed",
+              "unannotated")
     rows = [header]
     for corner, result in results.items():
+        annotation = annotations.get(corner)
+        unannotated = f"{annotation['unannotated']} of {annotation['drivers']}" if annotation else "-"
         rows.append((corner, result["library"], result["inputs"], result["outputs"], result["setup"], result["hold"],
-                     result["clock_to_output"].replace(":", " to "), result["setup_only"], result["untimed"]))
+                     result["clock_to_output"].replace(":", " to "), result["setup_only"], result["untimed"],
+                     unannotated))
     widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
     lines = [f"{args.level}: views in {args.views}, sessions in {args.out}"]
     lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
@@ -137,7 +189,7 @@ def main():
     if failures:
         lines.append(f"HANDOFF CHECK FAIL: {args.level}, {len(failures)} faults")
     else:
-        lines.append(f"HANDOFF CHECK PASS: {args.level}, {len(results)} corners")
+        lines.append(f"HANDOFF CHECK PASS: {args.level}, {len(results)} corners, every driver annotated")
     summary = "\n".join(lines) + "\n"
     (args.out / "summary.txt").write_text(summary)
     sys.stdout.write(summary)

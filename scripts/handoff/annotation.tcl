@@ -1,0 +1,47 @@
+set level $::env(HANDOFF_LEVEL)
+set corner $::env(HANDOFF_CORNER)
+set netlist $::env(HANDOFF_VIEWS)/$level.v
+set spef $::env(HANDOFF_VIEWS)/${level}_$corner.spef
+set report $::env(HANDOFF_REPORT)
+
+foreach file [concat $::env(HANDOFF_LEFS) $::env(HANDOFF_LIBERTY) [list $netlist $spef]] {
+  if {![file isfile $file] || [file size $file] == 0} {
+    puts "FAIL: $level $corner: missing view $file"
+    exit 1
+  }
+}
+
+# NETLIST
+foreach file $::env(HANDOFF_LEFS) {
+  read_lef $file
+}
+foreach file $::env(HANDOFF_LIBERTY) {
+  read_liberty $file
+}
+read_verilog $netlist
+link_design $level
+
+# PARASITICS
+# Every driver of the level must take its net from the corner's SPEF.
+read_spef $spef
+report_parasitic_annotation -report_unannotated > $report
+set stream [open $report]
+set text [read $stream]
+close $stream
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  puts "FAIL: $level $corner: no parasitic annotation report"
+  exit 1
+}
+set drivers [llength [get_pins -quiet -hierarchical -filter "direction == output"]]
+incr drivers [llength [get_ports -quiet -filter "direction == input"]]
+if {!$drivers} {
+  puts "FAIL: $level $corner: no driver found in [file tail $netlist]"
+  exit 1
+}
+if {$unannotated || $partial} {
+  puts "FAIL: $level $corner: [file tail $spef] leaves $unannotated unannotated and $partial partially\
+    annotated drivers of $drivers (listed in $report)"
+  exit 1
+}
+puts "HANDOFF PARASITICS $level $corner PASS drivers=$drivers unannotated=$unannotated partial=$partial"
