@@ -91,7 +91,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 puts "port buffers kept: $port_buffers"
 
 # TIMING REPAIR
-flow_repair_crossing_hold 0.05 1.0 placement
+flow_repair_crossing_hold 0.05 $crossing_hold_cells placement
 repair_timing -setup -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -40,7 +40,7 @@ close $report
 # delay lowered for the repair alone and set back to the budget after it.
 set links [get_ports {link_sample* link_valid* link_frame*}]
 set_input_delay {*}[at_mean_arrival clk] -min -0.17 $links
-flow_repair_crossing_hold 0.03 1.0 ""
+flow_repair_crossing_hold 0.03 $crossing_hold_cells ""
 repair_timing -hold -hold_margin 0.03
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 $links
 

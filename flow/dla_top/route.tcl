@@ -65,7 +65,7 @@ set report [open $::env(REPORTS_DIR)/5_route.clocks.rpt w]
 balance_axi_clock global_routing $report
 close $report
 repair_design
-flow_repair_crossing_hold 0.05 1.0 global_routing
+flow_repair_crossing_hold 0.05 $crossing_hold_cells global_routing
 repair_timing -setup -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental

@@ -29,6 +29,12 @@ set ring_offset 5.0
 # Each synchronizer's output gets a buffer tree built from its sinks.
 set reset_synchronizers {u_clock_control.u_core_reset.rst_out_n* u_clock_control.u_axi_reset.rst_out_n*}
 
+# CROSSING HOLD
+# Delay cells for the endpoints of paths between clk and axi_clk, each with
+# the setup slack that an endpoint needs to take it: about 0.6 and 0.25 ns
+# of delay at slow, with at least 0.35 ns left.
+set crossing_hold_cells {sg13g2_dlygate4sd3_1 1.0 sg13g2_dlygate4sd1_1 0.6}
+
 # AXI CLOCK BALANCE
 # Clock buffers go ahead of the functional leg of the AXI test clock mux
 # while the mean arrival at the axi_clk flops is more than 50 ps before the

@@ -586,9 +586,11 @@ proc flow_data_arrival {pin corner} {
 # Paths between clk and axi_clk carry the pin skew allowance in their hold
 # uncertainty. Repair would put the delay on the launching register's net,
 # which the long branches of the same register share, so each failing
-# endpoint of a crossing first gets delay cells on its own pin. An endpoint
-# without the setup room for a cell is left to the general repair.
-proc flow_repair_crossing_hold {margin setup_room parasitics} {
+# endpoint of a crossing first gets delay cells on its own pin. The cells
+# are given as pairs of a cell and the setup slack that an endpoint needs to
+# take it; an endpoint with too little for the last is left to the general
+# repair, and listed.
+proc flow_repair_crossing_hold {margin cells parasitics} {
   for {set round 0} {$round < 6} {incr round} {
     set endpoints {}
     foreach {from to} {axi_clk clk clk axi_clk} {
@@ -600,18 +602,28 @@ proc flow_repair_crossing_hold {margin setup_room parasitics} {
       }
     }
     set inserted 0
-    set skipped 0
+    set skipped {}
     dict for {name pin} $endpoints {
-      if {[get_property $pin slack_max] < $setup_room} {
-        incr skipped
+      set setup [get_property $pin slack_max]
+      set chosen ""
+      foreach {cell room} $cells {
+        if {$setup >= $room} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        lappend skipped $name
         continue
       }
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name crossing_hold \
-        -net_name crossing_hold
+      insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name crossing_hold -net_name crossing_hold
       incr inserted
     }
     puts "crossing hold round $round: [dict size $endpoints] endpoints under $margin ns,\
-      $inserted delay cells, $skipped without setup room"
+      $inserted delay cells, [llength $skipped] without setup room"
+    foreach name $skipped {
+      puts "  left to the general repair: $name"
+    }
     if {!$inserted} {
       return
     }
