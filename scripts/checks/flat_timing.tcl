@@ -77,6 +77,38 @@ set mode_corner "$::env(CHECK_MODE) $::env(CHECK_CORNER)"
 puts [format "TIMING %s %s setup %.3f hold %.3f unannotated %d revision %s" $mode_corner $::env(CHECK_REVISION) \
   $setup $hold $unannotated $revision]
 
+# CLOCK MEANS
+# The mean arrival of each clock of the mode at the top's own flops, macros
+# and clock gates aside, as the layout flow counts it, for the records. Paths
+# between clk and axi_clk are also reported alone.
+foreach clock [get_clocks *] {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [$pin instance]
+    if {[string first / [string range $name 0 [string last / $name]-1]] >= 0
+        || [get_property $cell is_macro] || [string match sg13g2_*lgcp* [get_property $cell ref_name]]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 4 $name]
+    if {[regexp {\([^ ]+ \^\) r ([0-9.eE+-]+):([0-9.eE+-]+)} $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {$count} {
+    puts [format "CLOCK MEAN %s %s %.3f ns over %d flops" $mode_corner [get_name $clock] [expr {$total / $count}] $count]
+  }
+}
+if {[llength [get_clocks -quiet {clk axi_clk}]] == 2} {
+  foreach {from to} {axi_clk clk clk axi_clk} {
+    report_checks -path_delay max -from [get_clocks $from] -to [get_clocks $to] -fields {slew capacitance} \
+      -digits 3 >> $report.crossings
+    report_checks -path_delay min -from [get_clocks $from] -to [get_clocks $to] -digits 3 >> $report.crossings
+  }
+}
+
 # CLOCK-PATH SLEW
 # Where the SDC limits it, the slew at every pin of the clock network
 # (buffers, gates, muxes and register clock pins) is read against the limit.
