@@ -44,8 +44,9 @@ threads each.
 Every check that reads Liberty takes the standard cells from the flow
 platform's copy, which the flow and sign-off read, and the SRAMs from the
 kit. The kit's own copy of the standard cells is a later revision (0.1.4
-against 0.1.3). With it, flat timing read the top's worst setup path 0.2 ns
-longer than sign-off did, at -0.009 ns (``runs/clean_signoff.rst``).
+against 0.1.3), which flat timing reads as well. On release 1.1 the worst
+setup slack is 0.08 ns lower with it, at +0.405 ns
+(``runs/release_1.1.rst``).
 
 A check that cannot run fails: a missing file, an unread report line, a
 simulation that ends without its pass line, a session without its result
@@ -214,8 +215,13 @@ revisions are expected, and must see it fail with ``FAIL: func at slow has
 no session with the kit cells``.
 
 With ``CHECK_VIEWS=signoff`` each corner reads sign-off's extraction of that
-corner. While the flow's single SPEF stands in for every corner, the corners
-differ only in their Liberty.
+corner, and with the layout's own views the flow's extraction of that corner
+(``6_eco_<corner>.spef``).
+
+Each session also prints the mean clock arrival of every clock over the
+top's own flops, macros and clock gates aside (``CLOCK MEAN`` lines), and
+writes the worst paths between ``clk`` and ``axi_clk`` beside its report
+(``<mode>.<corner>.<cells>.rpt.crossings``). The verdict does not read them.
 
 TopMetal2 spacing
 -----------------

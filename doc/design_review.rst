@@ -28,12 +28,15 @@ First review
        divider also had no usable reset.
      - serious
      - ``axi_clk`` is a port fed by the chip's divider and a generated clock
-       of ``clk`` in the SDC. The allowed pin skew is stated in
-       ``doc/integration.rst``.
-     - setup/func/slow (AXI ports), ``+test=registers``
-     - closed: bench run passes; top setup/func/slow +0.223 ns with the AXI
-       port budgets (clean ``make signoff`` of commit 29d9b37, ``runs/clean_signoff.rst``); the 0.5 ns pin skew is stated in
-       ``doc/integration.rst`` but not carried in the SDC
+       of ``clk`` in the SDC. The SDC carries 0.5 ns of skew between the two
+       pins, either way, on every path between the two clocks (R3-3), and
+       ``doc/integration.rst`` states it as the chip's requirement.
+     - setup and hold, func and bist, slow and fast (AXI ports and the
+       paths between ``clk`` and ``axi_clk``), flat timing,
+       ``+test=registers``
+     - closed: bench run passes; top setup and hold met with the AXI port
+       budgets and the 0.5 ns allowance (clean ``make signoff`` of commit
+       b43ab84, ``runs/release_1.1.rst``)
    * - DR-2
      - Marker search started at channel enable. Link latencies of 20 and 60
        cycles with an enable 40 cycles into a frame lock the two channels one
@@ -284,3 +287,40 @@ Changes after the plan
      - sign-off ``electrical``, floorplan check
      - closed: ``electrical`` 28 of 28 with no port missing a buffer, and the
        floorplan check passes at the 2.2:1 outline (clean ``make signoff`` of commit 29d9b37, ``runs/clean_signoff.rst``)
+   * - R3-3
+     - Release 1.0 timed the paths between ``clk`` and ``axi_clk`` with no
+       skew between the two pins, which no chip can deliver. With 0.5 ns
+       either way added, its layout misses setup by 0.265 ns from the
+       ``DELAY`` registers (``axi_clk``) through the ADD_CORRECTIONS adders
+       into ``u_core_access.sum_register`` (``clk``), and hold by 0.249 ns
+       at fast on 413 crossing endpoints. A hold delay cell of 0.79 ns sat
+       on the ``DELAY`` register's own net, ahead of the carry chain, to
+       serve a short branch of the same register.
+     - serious
+     - The SDC carries the allowance as inter-clock uncertainty. The RTL
+       takes ``DELAY`` into a ``clk`` register in ``u_core_config`` before
+       the adders, after the freeze (commit ad66326), so that no crossing
+       runs through the carry chains. The flow fixes crossing hold on each
+       failing endpoint's own pin and balances the two trees at slow and
+       fast.
+     - setup and hold, func and bist, slow and fast, at both cell library
+       revisions (flat timing); ``+test=calibration``, whose add follows a
+       ``DELAY`` write at once, on the RTL and both netlists; mutants at
+       both levels
+     - closed: top setup +0.547 ns and hold +0.069 ns at sign-off, flat
+       setup +0.484 / +0.405 ns and hold +0.057 / +0.051 ns with the cells
+       0.1.3 / 0.1.4; calibration passes on the RTL and both netlists;
+       mutants 28 of 30 and 20 of 20 at the top (clean ``make signoff`` of
+       commit b43ab84, ``runs/release_1.1.rst``)
+   * - R3-4
+     - The top's synchronized core reset reached its 1,776 loads through a
+       serial string of about 30 buffers that timing repair had left, 4.05
+       to 9.95 ns at slow, for +0.458 ns of recovery slack.
+     - minor
+     - The flow builds each synchronized reset of the top as a buffer tree
+       from its placed sinks and keeps repair off it (``doc/floorplan.rst``,
+       Reset trees).
+     - sign-off recovery and removal, ``6_eco.resets.rpt``
+     - closed: recovery +5.044 ns at slow and removal +0.247 ns at fast at
+       sign-off (clean ``make signoff`` of commit b43ab84,
+       ``runs/release_1.1.rst``)

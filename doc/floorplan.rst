@@ -8,11 +8,13 @@ and four memories fill a strip along the south edge. The flow computes every
 size below from the netlist that enters placement, so the numbers move with
 each synthesis.
 
-The figures are those of the signed-off layout of commit 29d9b37, built from netlists of
-16,999 partition cells and 11,009 top cells (macros and partition instances
-included, ``counts.rpt`` of synthesis). Each table names the flow report or
-log of that layout that holds its figures. Sign-off figures come from the
-clean sign-off run of commit 29d9b37.
+The figures are those of the signed-off layout of commit b43ab84, built from
+netlists of 16,999 partition cells and 11,042 top cells (macros and
+partition instances included, ``counts.rpt`` of synthesis). Each table names
+the flow report or log of that layout that holds its figures. Sign-off
+figures come from the clean sign-off run of commit b43ab84
+(``runs/release_1.1.rst``). The partition's layout is the same as in release
+1.0.
 
 .. image:: images/dla_top.png
    :width: 100%
@@ -121,7 +123,7 @@ Each pitch holds one VDD and one VSS strap. The rails reach TopMetal1 through
 via stacks at every crossing, and the Metal5 straps join TopMetal1 where they
 cross. ``VDDARRAY!`` is tied to VDD. The partition's share of the IR budget is
 0.4% (4.8 mV), measured from its TopMetal1 pins. The partition's sign-off run
-on the signed-off layout of commit 29d9b37 reads 0.049%.
+on the signed-off layout of commit b43ab84 reads 0.049%.
 
 Block outline
 -------------
@@ -146,9 +148,9 @@ Link band and clearance        2 rows (7.56 um) and 4.20 um below them, 11.76 um
 Partitions                     y = 1,398.60 - 11.76 - 1,058.40 = 328.44 um,
                                x = 35.04 + k x 778.56 um
 South strip                    328.44 - 37.80 = 290.64 um high
-Top cells (scan flops)         247,954 um2
+Top cells (scan flops)         253,845 um2
 Top memories                   4 x 596.48 x 118.78 = 283,400 um2
-Utilization outside the        531,354 / 999,700 um2 = 53.2% (core less the partitions,
+Utilization outside the        537,245 / 999,700 um2 = 53.7% (core less the partitions,
 partitions                     channels, band and clearance included)
 ============================== ==========================================================
 
@@ -183,9 +185,9 @@ stay in the band instead of landing in the south strip.
 - The 112 link buffers are fixed and kept from repair, so that they stay over
   their pins.
 
-On the final layout the band holds the 112 link buffers, 305 hold cells of
-the link nets (291 ``sg13g2_buf_1``, one ``sg13g2_buf_2`` and 13 delay cells)
-and the 112 antenna diodes beside the partitions' link pins. Filler takes the
+On the final layout the band holds the 112 link buffers, 208 hold cells of
+the link nets (130 ``sg13g2_buf_1`` and 78 delay cells) and the 112 antenna
+diodes beside the partitions' link pins. Filler takes the
 rest, since the kit needs no tap cells.
 
 .. image:: images/dla_top_band.png
@@ -297,7 +299,7 @@ at the five taps of each rail alone: VDD then dropped 1.33% at the centre of
 ``u_pair0``, where the partition's current meets the top grid, against the
 top's 1.2%. At a 50 um pitch twice as many straps cross each partition's
 TopMetal1 pins, and the drop fell to 1.16% on the layout of commit 4ed050b
-(``runs/dla_top_signoff.rst``). The clean sign-off run of commit 29d9b37 reads
+(``runs/dla_top_signoff.rst``). The clean sign-off run of commit b43ab84 reads
 0.91% on VDD (in ``u_pair1``) and 1.13% on VSS (in ``u_pair2``).
 
 The Metal5 straps over the top memories are kept sparse, because over the
@@ -352,7 +354,7 @@ synchronizer. The chains are listed in ``build/pnr/<level>/scan_chains.txt``.
 Level   Chains    Scan flops per chain          Lock-up latches  Flops off the chains
 ======= ========= ============================= ================ =====================
 pair    0 to 3    615, 616, 616, 616            0                2 (reset synchronizer)
-top     16 to 19  648, 648, 648, 649            2 (chains 16,    54 (50 in the TAP, 4
+top     16 to 19  670, 670, 670, 671            2 (chains 16,    54 (50 in the TAP, 4
                                                 17)              in reset
                                                                  synchronizers)
 ======= ========= ============================= ================ =====================
@@ -372,7 +374,7 @@ with 5% OCV and 3% setup uncertainty, on ideal clocks and estimated wires.
 Level   Utilization      Worst setup  Worst hold
 ======= ================ ============ ============
 pair    55.2%            +0.540 ns    -0.426 ns
-top     64.3% outside    -0.578 ns    -0.657 ns
+top     65.3% outside    -0.310 ns    -1.016 ns
         the partitions
 ======= ================ ============ ============
 
@@ -383,11 +385,14 @@ counted and the partitions and their keep-outs left out. The worst paths
 - Partition setup: from a lane buffer read to the window register.
 - Partition hold: from a lane control pointer to the lane buffer address.
 - Top setup: from the correlator's tone phase to its cosine register.
-- Top hold: from an output flop to a capture macro's data pin.
+- Top hold: from a coefficient staging register on ``axi_clk`` to a
+  coefficient macro's data pin, a crossing that carries 0.55 ns of hold
+  uncertainty.
 
 Hold on ideal clocks is repaired behind the clock tree, and so are the top's
-setup misses. The top's clock stage ends at +0.351 ns setup and +0.050 ns
-hold (``4_clock.log``).
+setup misses. Right after the first placement, before the timing-driven one,
+the top builds its reset trees (see `Reset trees`_). The top's clock stage
+ends at +0.854 ns setup and +0.034 ns hold (``4_clock.log``).
 
 Clock trees
 -----------
@@ -409,9 +414,9 @@ gets a clock buffer ahead of it.
 Level   Clock     Mean (slow)    Port registers    Spread about the mean
 ======= ========= ============== ================= ========================
 pair    clk       1.615 ns       225               -0.062 to +0.046 ns
-top     clk       3.209 ns       112               -0.041 to +0.058 ns
-top     axi_clk   3.178 ns       109               -0.020 to +0.008 ns
-top     tck       3.575 ns       12                -0.103 to +0.015 ns
+top     clk       3.010 ns       112               -0.041 to +0.050 ns
+top     axi_clk   2.987 ns       109               -0.035 to +0.046 ns
+top     tck       3.396 ns       12                -0.116 to +0.050 ns
 ======= ========= ============== ================= ========================
 
 The figures are those of ``4_clock.port_registers.rpt``. No port register was
@@ -426,19 +431,98 @@ average from its ``clk`` pin at slow). The tree builder balances the
 partitions' pins against the top's flops only roughly, so the flow then puts
 clock buffers ahead of each partition's ``clk`` pin until its flops, by the
 mean of that insertion delay, come within 50 ps of the mean of the top's
-flops. The aim is 3.209 - 1.506 = 1.703 ns at the pin, and one buffer each
-was needed (pins from 1.57-1.61 ns to 1.67-1.74 ns).
+flops. The aim is 3.010 - 1.506 = 1.504 ns at the pin, and one buffer each
+was needed (pins from 1.397-1.400 ns to 1.522-1.528 ns).
 
 The flops behind the AXI test clock mux came out about 2.0 ns earlier at slow
-than the core clock's flops behind the root gate and the enable gates (mean
-1.228 ns against 3.209 ns). Every path between the two clocks would pay that
-skew in hold buffers, which on an earlier layout reached two delay cells of
-1.2 and 1.8 ns on register file paths into the core and made those paths miss
-setup at sign-off. Clock buffers now go ahead of the functional leg of the
-AXI test clock mux until the mean of its flops comes within 50 ps of the core
-clock's (16 buffers, from 1.228 to 3.178 ns). The ``tck`` leg is left alone,
-and the shift-mode hold that this leaves is repaired in the ECO (see below).
-Both steps are listed in ``4_clock.partitions.rpt``.
+than the core clock's flops behind the root gate and the enable gates. Every
+path between the two clocks would pay that skew in hold buffers, which on an
+earlier layout reached two delay cells of 1.2 and 1.8 ns on register file
+paths into the core and made those paths miss setup at sign-off. Clock
+buffers therefore go ahead of the functional leg of the AXI test clock mux
+while the mean of its flops is more than 50 ps before the core clock's at
+either corner, and one is taken back where it leaves the worse corner
+further out. The core clock's tree is mostly wire, whose delay grows more
+from estimate to extraction and from fast to slow than a buffer's, so the
+routing and ECO stages balance the two again on their own parasitics. The
+``tck`` leg is left alone, and the shift-mode hold that this leaves is
+repaired in the ECO (see below).
+
+=============================== ========= ============== ==============
+Stage (report)                  Buffers   Slow           Fast
+=============================== ========= ============== ==============
+clock (``4_clock.partitions``)  16        -1.967 to      -0.861 to
+                                          -0.022 ns      -0.039 ns
+routing (``5_route.clocks``)    2 more    -0.243 to      -0.137 to
+                                          +0.010 ns      -0.031 ns
+ECO (``6_eco.clocks``)          none      -0.070 ns      +0.025 ns
+=============================== ========= ============== ==============
+
+The table gives the mean arrival at the ``axi_clk`` flops less that at the
+``clk`` flops, before and after each stage's buffers. At the ECO one more
+buffer was tried and taken back, because it left the worse corner further
+out. Timed flat
+on sign-off's extraction, the difference is -0.031 ns at slow and +0.039 ns
+at fast (``make check-flat-timing``, ``runs/release_1.1.rst``).
+
+Crossing hold
+-------------
+
+The paths between ``clk`` and ``axi_clk`` carry 0.55 ns of hold uncertainty
+(``doc/constraints.rst``), far more than the 50 ps inside each clock. The
+general hold repair puts its delay on the net of the launching register
+where several of its loads fail, and on release 1.0 that placed a 0.79 ns
+delay cell ahead of the ADD_CORRECTIONS carry chain to serve a short branch
+of the same register. Before the general repair, at the clock, routing and
+ECO stages, every endpoint of a crossing whose hold slack is under the
+stage's margin therefore gets a delay cell on its own pin, one more each
+round, until it passes: ``sg13g2_dlygate4sd3_1`` (about 0.6 ns at slow)
+where the endpoint has at least 1.0 ns of setup slack, and
+``sg13g2_dlygate4sd1_1`` (about 0.25 ns) where it has at least 0.6 ns. An
+endpoint with less would be left to the general repair and named in the log.
+The clock stage needs five rounds and 1,317 cells (``4_clock.log``), the
+routing stage 30 more and the ECO none, and no endpoint was left to the
+general repair. The general repair then adds 1,479 hold buffers over its
+four rounds, against 1,772 in release 1.0. These cells and the copy of ``DELAY`` are most of the top's growth in cell
+area from release 1.0 (see ``runs/release_1.1.rst``).
+
+Reset trees
+-----------
+
+The core and AXI resets leave their synchronizers in ``u_clock_control``
+for 1,776 and 188 loads, nearly all of them reset pins. Left to timing
+repair, the core reset became a serial string of about 30 buffers. The top
+now builds each as a buffer tree right after the first placement: the loads
+are cut in halves across the longer side of their bounding box until every
+group holds eight or fewer, a buffer is placed at the member nearest the
+group's centre, and the buffers are grouped the same way until one is left
+next to the synchronizer (``flow_reset_tree`` in ``flow/lib/flow.tcl``). The
+levels use ``sg13g2_buf_4``, ``sg13g2_buf_8`` and then ``sg13g2_buf_16``. The
+tree's buffers and every net of it that reaches only buffers and reset pins
+are then marked so that repair leaves them alone, and timing-driven
+placement moves them with their loads. The 19 nets that also reach logic or
+a data pin stay open to repair, which may delay such a load for hold.
+
+Both trees are reported at the clock and ECO stages (``4_clock.resets.rpt``,
+``6_eco.resets.rpt``):
+
+======= ======= ======== ============================== ========== ==========
+Reset   Loads   Levels   Reset pins after the output,   Recovery   Removal
+                built    slow / fast                    (slow)     (fast)
+======= ======= ======== ============================== ========== ==========
+core    1,776   4        0.28-1.43 / 0.12-0.72 ns       +4.95 ns   +0.26 ns
+AXI     188     3        0.09-0.76 / 0.03-0.32 ns       +13.14 ns  +0.31 ns
+======= ======= ======== ============================== ========== ==========
+
+The report counts six buffer stages below the core synchronizer and four
+below the AXI one, because repair buffered some of the open nets. In release 1.0 the core reset reached
+its latest pin 5.9 ns after the synchronizer at slow, with +0.458 ns of
+recovery slack.
+
+The synchronizers' own clock pins sit on the ungated branch of the core
+clock (``core_root_clk``), whose few sinks the tree builder delays with a
+string of single-fanout buffers to match the gated branches behind the root
+gate. That string is the tree builder's balance and is left as it is.
 
 Routing and fill
 ----------------
@@ -461,9 +545,9 @@ resistance of 20 ohms for Via1 to Via4 (the platform's wire settings give
 2 ohms for estimates), and the slow and fast corners are timed on 12% more
 and 12% less capacitance than the kit's nominal rules, as sign-off times
 them. Before that change the flow read the top's worst path 0.47 ns better
-than sign-off did. On the signed-off layout of commit 29d9b37 the flow and the sign-off
-run find the same worst path (``u_register_file.delay_register[3][0]`` to
-``u_core_access.sum_register[43]``), at +0.158 ns and +0.223 ns. The top's
+than sign-off did. On the signed-off layout of commit b43ab84 the flow and the
+sign-off run find the same worst path (``u_core_access.acknowledge`` to
+``u_axi_slave.s_axi_rdata[29]``), at +0.462 ns and +0.547 ns. The top's
 ECO asks setup repair for a margin of 0.35 ns, because flat timing reads the
 longest paths of the phase extractor about 0.27 ns worse than sign-off does.
 Every stage saves its database as .odb and DEF.
@@ -481,16 +565,18 @@ Flat timing also reads the link inputs' hold worse than the top does. The
 partition's model puts the hold at its link pins about 60 ps better than the
 flat netlist, and at fast the mean of all flops, from which the link budget
 counts, comes about 80 ps before the mean of the top's own flops. The
-functional round therefore repairs the link paths to 0.2 ns of hold, by
+functional round first balances the AXI clock again and repairs crossing
+hold on the endpoints (see `Clock trees`_ and `Crossing hold`_), and then
+repairs the link paths to 0.2 ns of hold, by
 lowering their minimum input delay for that repair alone.
 
 ========================= ============= ============= ===================================
 Top ECO (``6_eco.log``)   Setup before  Hold before   Repair
 ========================= ============= ============= ===================================
-shift round               +6.342 ns     -0.014 ns     404 hold buffers, hold to +0.079 ns
-                                        (63 ends)
-functional round, links   -0.342 ns     +0.079 ns     166 hold buffers on the link paths
-functional round, setup   -0.342 ns                   setup to +0.158 ns
+shift round               +7.028 ns     +0.024 ns     323 hold buffers, hold to +0.070 ns
+functional round, links   +0.467 ns     +0.047 ns     216 hold buffers, the link paths
+                                                      among them
+functional round, setup   +0.467 ns                   none needed, +0.462 ns at the end
 ========================= ============= ============= ===================================
 
 The partition's ECO ends at +0.796 ns setup and +0.060 ns hold.
@@ -503,16 +589,17 @@ the platform's layer map, and at the top with the partition's own GDS. The
 partition's views for the top are written from its final database, each
 corner in a session of its own and with the ports' driving cells left out,
 so that no corner takes another's clock-to-output and no arc carries a
-driver. ``make handoff`` collects the GDS, LEF, Liberty at three corners,
-netlist, SPEF and the SDC of each mode, as the final layout resolves them,
-under ``build/handoff/<level>/``. ``doc/integration.rst`` describes them.
+driver. ``make handoff`` collects the GDS, LEF, Liberty at three corners and
+the SDC of each mode, as the final layout resolves them, and the netlist and
+SPEF of each corner that the sign-off run extracted and timed, under
+``build/handoff/<level>/``. ``doc/integration.rst`` describes them.
 
 Open points
 -----------
 
-- The south strip is crowded. Its rows are 64.3% full after placement and
-  66.2% after the clock tree, and at placement the busiest 5% of the strip is
-  estimated at 1.20 times the horizontal routing target (``3_place.log``).
+- The south strip is crowded. Its rows are 65.3% full after placement and
+  69.8% after the clock tree, and at placement the busiest 5% of the strip is
+  estimated at 1.23 times the horizontal routing target (``3_place.log``).
   Global routing reports most of its crowded cells above the coefficient
   macros and beside the output gap (``5_route.congestion.rpt``).
 - The northmost TopMetal2 strap keeps 5.8 um from the VSS ring, close to the

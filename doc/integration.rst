@@ -10,8 +10,9 @@ registers. The chip places ``dla_top`` alone. The block has no pads. Its ports
 and registers are specified in ``doc/interface.rst``, its budgets in
 ``doc/constraints.rst`` and its layout in ``doc/floorplan.rst``.
 
-Sizes and pin positions are those of the signed-off layout of commit 29d9b37. Model
-figures come from the hand-off check on the views written from that layout.
+Sizes and pin positions are those of the signed-off layout of commit b43ab84
+(release 1.1). Model figures come from the hand-off check on the views
+written from that layout.
 
 Outline and pins
 ----------------
@@ -117,16 +118,18 @@ through its own propagated tree. Either phase of the chip's divider is
 acceptable, because nothing inside the block refers to one of the two ``clk``
 edges.
 
-The SDC carries no skew allowance between ``clk`` and ``axi_clk``. A path
-between the two clocks is a single-cycle path of 7.5 ns that takes only the
-uncertainty of its capturing clock (0.225 ns into ``clk`` flops, 0.45 ns into
-``axi_clk`` flops, and 0.05 ns of hold either way). The 0.5 ns of skew that
-this document once allowed between the two pins is not in the SDC and has not
-been timed. The chip must therefore bring each ``axi_clk`` edge to its pin
-together with the matching ``clk`` edge, and any skew that it leaves between
-the two pins falls on these paths. The crossing paths lie inside the block,
-where the timing models do not reach, so the chip can time that skew only on
-the netlist and SPEF.
+The chip must bring each ``axi_clk`` edge to its pin within 0.5 ns of the
+matching ``clk`` edge at its pin, either way, at every corner. The SDC
+carries that allowance on every path between the two clocks, for setup and
+for hold, on top of the capturing clock's own uncertainty (0.725 / 0.55 ns
+into ``clk`` flops, 0.95 / 0.55 ns into ``axi_clk`` flops), and the block is
+signed off with it. Inside the block the two trees are balanced: the mean
+arrival at the ``axi_clk`` flops differs from the ``clk`` flops' by -0.031 ns
+at slow and +0.039 ns at fast, timed flat on sign-off's extraction
+(``runs/release_1.1.rst``). The crossing
+paths lie inside the block, where the timing models do not reach, so a chip
+that needs more skew than 0.5 ns must time it on the hand-off netlist and
+SPEF.
 
 The AXI master must run on the same divider output as our pin, balanced
 against the ``clk`` tree. Where the master's clock and our ``axi_clk`` pin
@@ -294,18 +297,18 @@ There are 20 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``: chains
 4k to 4k + 3 run in ``u_pairk`` and chains 16 to 19 in the top. The TAP
 registers and the reset synchronizers stay off the chains. The lengths are
 those of ``scan_chains.txt`` of the signed-off layout (``make signoff`` of
-commit 29d9b37).
+commit b43ab84).
 
 ===================== ===================== =================================
 Chains                Scan flops per chain  Lock-up latches
 ===================== ===================== =================================
 4k in ``u_pairk``     615                   none
 4k + 1 to 4k + 3      616                   none
-16, 17                648                   one each, where the chain passes
+16, 17                670                   one each, where the chain passes
                                             from ``axi_clk`` to the core
                                             branch
-18                    648                   none
-19                    649                   none
+18                    670                   none
+19                    671                   none
 ===================== ===================== =================================
 
 The TAP has a 4-bit instruction register and no boundary-scan register.
@@ -361,13 +364,22 @@ Memory BIST on the tester:
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level from its final layout into
-``build/handoff/<level>/`` and then times them as a macro in a session of its
-own for each corner. The check fails on a missing view, a mode's SDC that
-sources another file or defines no clock, SPEF corners out of order, a pin on
-which the LEF and the Liberty disagree, a listed port without arcs, or a
-clock-to-output that does not fall from slow to fast. It must also turn down
-its bad case, a partition LEF with a renamed pin.
+``make handoff`` writes the views of each level into ``build/handoff/<level>/``.
+The GDS, LEF, Liberty and SDC come from the final layout. The netlist and the
+SPEF come from the level's sign-off run (``build/signoff/<level>``), whose
+timing they carry, so ``make signoff`` must have run first. The hand-off stops
+with a message when a sign-off file is missing or empty, or when the routed
+DEF that sign-off read is no longer the layout's.
+
+The views are then timed as a macro in a session of their own for each
+corner, and the netlist is read with each corner's SPEF in another session,
+the top's with the partition's LEF and Liberty. The check fails on a missing
+view, a mode's SDC that sources another file or defines no clock, SPEF
+corners out of order, a pin on which the LEF and the Liberty disagree, a
+listed port without arcs, a clock-to-output that does not fall from slow to
+fast, or a driver of the netlist that the SPEF leaves without parasitics. It
+must also turn down its two bad cases, a partition LEF with a renamed pin and
+a partition SPEF with one net left out.
 
 =============== ===================================== =====================================================
 View            File                                  Contents and how it is made
@@ -381,20 +393,25 @@ LEF             ``<level>.lef``                       Abstract of the final data
                                                       partition) and every routing layer obstructed over
                                                       the outline.
 Liberty         ``<level>_slow.lib``,                 Timing model of the final layout, one session a
-                ``<level>_typ.lib``,                  corner, with propagated clocks and the corner's own
-                ``<level>_fast.lib``                  SPEF, and with the ports' driving cells left out.
+                ``<level>_typ.lib``,                  corner, with propagated clocks and the flow's own
+                ``<level>_fast.lib``                  extraction of the corner, and with the ports' driving
+                                                      cells left out.
                                                       The corners are 1.08 V and 125 C, 1.20 V and 25 C,
                                                       and 1.32 V and -40 C, where the SRAM macros take the
                                                       kit's -55 C Liberty. The top's models are timed
                                                       through the partition's model of the same corner.
-netlist         ``<level>.v``                         Final gate netlist with scan, written by the last
-                                                      layout stage. The top holds the partitions as
-                                                      instances of ``dla_pair``.
-SPEF            ``<level>_slow.spef``,                One extraction of the final layout with the kit's
-                ``<level>_typ.spef``,                 nominal rules and the technology LEF's cut
-                ``<level>_fast.spef``                 resistance (20 ohms for Via1 to Via4). The slow file
-                                                      scales every capacitance by 1.12, the typical by
-                                                      1.0 and the fast by 0.88, with nominal resistance.
+netlist         ``<level>.v``                         Final gate netlist with scan, written by sign-off
+                                                      from the routed DEF that it extracted, so its names
+                                                      are those of the SPEF. Filler cells, which have no
+                                                      signal pins, are left out. The top holds the
+                                                      partitions as instances of ``dla_pair``.
+SPEF            ``<level>_slow.spef``,                Sign-off's extraction of the routed DEF with the
+                ``<level>_typ.spef``,                 kit's nominal rules and cut resistances of 22 ohms
+                ``<level>_fast.spef``                 (Cont), 20 ohms (Via1 to Via4), 4 ohms (TopVia1) and
+                                                      2.2 ohms (TopVia2). The three files hold the same
+                                                      values and differ in their ``*C_UNIT``: 1.12 pF at
+                                                      slow, 1 pF at typical and 0.88 pF at fast, with
+                                                      nominal resistance.
 SDC             ``<level>.func.sdc``,                 Each mode's constraints as the final layout resolves
                 ``<level>.shift.sdc``,                them, written by ``write_sdc`` in a session of the
                 ``<level>.bist.sdc``                  slow corner. Nothing is sourced.
@@ -405,7 +422,7 @@ What the timing models leave out
 
 The Liberty models are meant for the chip's timing at the block's boundary,
 and they leave out the following. The figures are from the hand-off check on
-the views of the signed-off layout of commit 29d9b37.
+the views of the signed-off layout of commit b43ab84.
 
 - Internal paths. No register-to-register path inside a level is in the
   models, neither setup nor hold. Those paths are signed off at block level
@@ -414,12 +431,13 @@ the views of the signed-off layout of commit 29d9b37.
   block's own clock tree. The insertion delay is in the models' minimum and
   maximum clock-tree-path values (table below). With ideal clocks a timer
   subtracts it, so the chip must be timed with propagated clocks. The input
-  hold of up to 3.65 ns at slow (``tms``) is this latency.
+  hold of up to 3.44 ns at slow (``tms``) is this latency.
 - On-chip variation. The flow's 5% early and late derates are inside the
   arcs and must not be applied again. Clock pessimism is not removed across
   the boundary.
 - RC corners. The slow and fast SPEF scale capacitance by +12% and -12% with
-  nominal resistance. There is no crosstalk delay or noise data.
+  nominal resistance, through their capacitance unit, which a reader must
+  apply. There is no crosstalk delay or noise data.
 - Modes. The models are written from the flow constraints, with the
   functional clocks and ``scan_en`` and ``test_mode`` timed as data.
   ``test_mode`` reaches only the selects of the test clock muxes, which those
@@ -445,9 +463,9 @@ the views of the signed-off layout of commit 29d9b37.
 Model            Clock pin   Slow, min-max      Fast, min-max
 ================ =========== ================== ==================
 ``dla_pair``     ``clk``     1.39-1.62 ns       0.59-0.68 ns
-``dla_top``      ``clk``     3.21-3.84 ns       1.36-1.64 ns
-``dla_top``      ``axi_clk`` 3.31-3.38 ns       1.41-1.44 ns
-``dla_top``      ``tck``     3.71-3.87 ns       1.52-1.55 ns
+``dla_top``      ``clk``     2.97-3.50 ns       1.26-1.41 ns
+``dla_top``      ``axi_clk`` 3.25-3.34 ns       1.37-1.41 ns
+``dla_top``      ``tck``     3.46-3.61 ns       1.42-1.51 ns
 ================ =========== ================== ==================
 
 The values are the first entries of the clock-tree-path tables, at the
@@ -458,12 +476,14 @@ the clock pins carry setup and hold arcs. The three resets carry setup
 Sign-off state
 --------------
 
-Both levels are signed off: a clean ``make signoff`` of commit 29d9b37 gave
-SIGNOFF PASS for ``dla_pair`` and ``dla_top``, with nothing pending
-(``runs/clean_signoff.rst``). Not run are the PDK's extra DRC rules and its
-density rules, metal fill and the stricter antenna deck, so the chip's own
-fill and density checks must cover the block. The layout was built and
-signed off with the flow platform's cell Liberty (revision 0.1.3). Timed
-with the PDK's later revision (0.1.4), the top's worst setup path, from
-``u_register_file`` into ``u_core_access``, misses by 9 ps. The top's VSS
-drop uses 1.13% of its 1.2% share.
+Both levels are signed off at release 1.1: a clean ``make signoff`` of
+commit b43ab84 gave SIGNOFF PASS for ``dla_pair`` and ``dla_top``, with the
+0.5 ns pin skew between ``clk`` and ``axi_clk`` in the SDC and nothing
+pending (``runs/release_1.1.rst``). Not run are the PDK's extra DRC rules and
+its density rules, metal fill and the stricter antenna deck, so the chip's
+own fill and density checks must cover the block. The layout was built and
+signed off with the flow platform's cell Liberty (revision 0.1.3). Timed flat
+with the PDK's later revision (0.1.4) as well, every mode and corner meets
+setup and hold; the top's worst setup path at slow, from
+``u_core_access.acknowledge`` into the register file, then has +0.405 ns. The
+top's VSS drop uses 1.13% of its 1.2% share.

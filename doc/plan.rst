@@ -26,15 +26,15 @@ Level     Module       Instances             Estimate     Synthesized  Contents
 partition ``dla_pair`` ``u_pair0`` to        17,000 cells 16,997 cells two channels, two lane buffers, BIST engines
                        ``u_pair3``, west to
                        east
-top       ``dla_top``  one                   12,000 cells 11,001 cells output stage, capture buffer, correlator, phase
+top       ``dla_top``  one                   12,000 cells 11,034 cells output stage, capture buffer, correlator, phase
                                                                        extractor, coefficient bank, update sequencer,
                                                                        registers, BIST controller, TAP, clocks
 ========= ============ ===================== ============ ============ ==================================================
 
 The synthesized counts are standard cells, from the synthesis of commit
-29d9b37 (``counts.rpt``, which also counts the two lane buffers of the
+b43ab84 (``counts.rpt``, which also counts the two lane buffers of the
 partition and the four memories and four partitions of the top: 16,999 and
-11,009 cells).
+11,042 cells).
 
 The partition is hardened once and placed four times. Its sign-off runs on the
 top's testbench with the partition instance ``dut.u_pair0``.
@@ -409,8 +409,8 @@ Test
 
 Scan is full, with four balanced chains per partition and four at the top
 (``scan_in[19:0]``, chains 4k to 4k + 3 in ``u_pairk``, 16 to 19 in the top).
-On the signed-off layout of commit 29d9b37 a partition chain holds 615 or 616 flops and
-a top chain 648 or 649. Flops are swapped for scan flops after the floorplan
+On the signed-off layout of commit b43ab84 a partition chain holds 615 or 616
+flops and a top chain 670 or 671. Flops are swapped for scan flops after the floorplan
 and stitched by location after global placement. TAP registers and the reset
 synchronizers stay off the chains, no chain ends on the first stage of a
 synchronizer, and a lock-up latch sits wherever a chain passes between the

@@ -302,8 +302,9 @@ dla_pair   26 of 30 (26)     19 of 20 (14)
 ========== ================= ===================
 
 The figure in brackets is the number needed. The figures come from the
-whole sign-off runs of the clean ``make signoff`` of commit 29d9b37
-(``runs/clean_signoff.rst``), with the twelve runs above.
+whole sign-off runs of the clean ``make signoff`` of commit b43ab84
+(``runs/release_1.1.rst``), with the twelve runs above, and are the same as
+in release 1.0.
 
 ``bist_faults`` catches the BIST engine mutants that survived the draw before
 it: one bit of the compare, the port A read enable, port B selected for the

@@ -39,6 +39,14 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
                         (release)
 18  cea938c    dla_top  sign-off  +0.223   0.000    +0.079   0        0     320,600         release_1.0.rst
                         (release)
+19  496d55a    dla_pair sign-off  +0.803   0.000    +0.057   0        0     326,289         release_1.1.rst
+                        (clean)
+20  496d55a    dla_top  sign-off  +0.498   0.000    +0.069   0        0     351,920         release_1.1.rst
+                        (clean)
+21  b43ab84    dla_pair sign-off  +0.803   0.000    +0.057   0        0     326,289         release_1.1.rst
+                        (clean)
+22  b43ab84    dla_top  sign-off  +0.547   0.000    +0.069   0        0     351,270         release_1.1.rst
+                        (clean)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -46,7 +54,10 @@ working tree with uncommitted changes on top of the named commit, so they
 cannot be repeated from that commit alone. Rows 15 and 16 come from one
 ``make signoff`` in a fresh checkout of commit 29d9b37 with an empty
 ``build/``, and rows 17 and 18 from ``make signoff SIGNOFF_FLAGS=--release``
-in a fresh checkout of release 1.0. Sign-off reads the DRC count from the kit's deck and the
+in a fresh checkout of release 1.0. Rows 19 to 22 are clean ``make
+signoff`` runs of the two commits named, with the 0.5 ns pin skew between
+``clk`` and ``axi_clk`` in the SDC; rows 21 and 22 sign off release 1.1.
+Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
 negative values there are expected; hold is repaired after the clock tree.

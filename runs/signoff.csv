@@ -24,16 +24,16 @@ dla_top,bench_peak_start_ns,8888
 dla_top,bench_samples_per_cycle,8
 dla_top,bench_window_end_ns,16995
 dla_top,bench_window_start_ns,8745
-dla_top,cell_area_um2,320603
+dla_top,cell_area_um2,351270
 dla_top,core_area_um2,4.21042e+06
 dla_top,die_area_um2,4.545e+06
 dla_top,excepted_endpoints,152
 dla_top,exceptions,17
-dla_top,hold_slack_ns,0.078703
+dla_top,hold_slack_ns,0.069106
 dla_top,max_delays_ns,42.5
 dla_top,period_ns,7.5
-dla_top,power_mw,154.365
-dla_top,setup_slack_ns,0.222689
-dla_top,synth_cells,11001
-dla_top,timed_endpoints,26220
-dla_top,wire_length_um,2.19098e+06
+dla_top,power_mw,154.933
+dla_top,setup_slack_ns,0.547415
+dla_top,synth_cells,11034
+dla_top,timed_endpoints,27012
+dla_top,wire_length_um,2.12799e+06
