@@ -152,8 +152,8 @@ Clock balance and resets
 ------------------------
 
 The mean clock arrival at the top's own flops, macros and clock gates
-aside, from the same flat sessions (run at commit 4d0a991 on this build,
-which prints it):
+aside, from the flat sessions (run at commit 4d0a991 on this build, and
+again in the release run below, with the same figures):
 
 ======== ============ ============== ============
 Corner   ``clk``      ``axi_clk``    Difference
@@ -209,6 +209,40 @@ exported, and the hand-off check times that netlist with each of them. On
 the layout of release 1.0 the flow's own extraction, which 1.0 handed off,
 read the top's five worst setup paths 0.05 to 0.08 ns worse than
 sign-off's, and hold within 0.01 ns.
+
+Release run
+-----------
+
+Release 1.1 is tag ``1.1`` on commit 7e3a038, which differs from b43ab84
+only in the flat timing's clock means and in documents. We cloned the tag
+into a fresh folder beside the working checkout, pointed ``build/`` at an
+empty folder and ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+The first took 30 minutes, the second under a minute::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 460 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dla_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 628 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dla_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``record`` found every figure of ``runs/signoff.csv`` again (top setup
++0.547 ns, hold +0.069 ns, cell area 351,270 um2, power 154.93 mW). The own
+checks gave the same lines and flat timing table as the clean run, each of
+the eleven bad inputs was turned down, and the hand-off check passed with its
+two cases. The clock means in the table above are those of this run's flat
+timing sessions. The hand-off SDC of both modes with both clocks holds the
+eight inter-clock uncertainty lines of each direction, as ``write_sdc``
+expands them by edge.
 
 Not run
 -------

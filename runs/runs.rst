@@ -47,6 +47,10 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
                         (clean)
 22  b43ab84    dla_top  sign-off  +0.547   0.000    +0.069   0        0     351,270         release_1.1.rst
                         (clean)
+23  7e3a038    dla_pair sign-off  +0.803   0.000    +0.057   0        0     326,289         release_1.1.rst
+                        (release)
+24  7e3a038    dla_top  sign-off  +0.547   0.000    +0.069   0        0     351,270         release_1.1.rst
+                        (release)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -56,7 +60,8 @@ cannot be repeated from that commit alone. Rows 15 and 16 come from one
 ``build/``, and rows 17 and 18 from ``make signoff SIGNOFF_FLAGS=--release``
 in a fresh checkout of release 1.0. Rows 19 to 22 are clean ``make
 signoff`` runs of the two commits named, with the 0.5 ns pin skew between
-``clk`` and ``axi_clk`` in the SDC; rows 21 and 22 sign off release 1.1.
+``clk`` and ``axi_clk`` in the SDC; rows 21 and 22 sign off release 1.1,
+and rows 23 and 24 are its release run from a fresh checkout of tag 1.1.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
