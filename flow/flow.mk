@@ -20,13 +20,20 @@ SDC_dla_top ?= constraints/dla_top.flow.sdc
 PNR_CONSTRAINTS_dla_pair := $(SDC_dla_pair) $(wildcard constraints/dla_pair.*.sdc) constraints/electrical.sdc
 PNR_CONSTRAINTS_dla_top := $(SDC_dla_top) $(wildcard constraints/dla_top.*.sdc) constraints/electrical.sdc
 
-PNR_LIBRARY := flow/lib/flow.tcl
+PNR_LIBRARY := flow/lib/flow.tcl flow/lib/fill.json
 PNR_SCAN := flow/scan/scan.tcl flow/scan/swap.tcl flow/scan/stitch.tcl
+
+# TOPMETAL2 ROWS OVER THE PARTITION
+# The top's TopMetal2 straps cross each partition in rows 10 um wide every
+# 25 um, the first centred 14.36 um above the partition's lower edge. The
+# partition's TopMetal2 fill keeps out of these rows, and the top's power
+# stage fails if a strap over a partition leaves them.
+PAIR_TM2_ROWS := 14.36 25.0 10.0
 
 # $(call pnr_run,DESIGN,SCRIPT,LOG[,MORE_VARIABLES])
 define pnr_run
 	@mkdir -p $(PNR_ROOT)/$(1)/logs $(PNR_ROOT)/$(1)/reports
-	$(4) DESIGN_NAME=$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) \
+	$(4) DESIGN_NAME=$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) PAIR_TM2_ROWS="$(PAIR_TM2_ROWS)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PNR_ROOT=$(PNR_ROOT) \
 	RESULTS_DIR=$(PNR_ROOT)/$(1) REPORTS_DIR=$(PNR_ROOT)/$(1)/reports \
 	taskset -c $(PNR_CPUS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) \
@@ -84,7 +91,8 @@ $(eval $(call pnr_level,dla_top,$(PAIR_VIEWS),$(PNR_ROOT)/dla_pair/dla_pair_fast
 
 # GDS
 # The routed DEF with the kit's cell and SRAM layouts, and at the top the
-# partition's own GDS, merged by KLayout.
+# partition's own GDS, merged by KLayout. The partition's GDS gains its
+# TopMetal2 fill, and the top's the kit's Activ and GatPoly fill.
 KLAYOUT ?= klayout
 KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 PNR_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -93,14 +101,17 @@ GDS_LEFS_dla_top := $(PNR_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.
 GDS_CELLS_dla_pair := $(KIT_CELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
 GDS_CELLS_dla_top := $(KIT_CELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(PNR_ROOT)/dla_pair/dla_pair.gds
 
-$(PNR_ROOT)/dla_pair/dla_pair.gds: $(PNR_ROOT)/dla_pair/6_eco.odb flow/lib/stream.py
-$(PNR_ROOT)/dla_top/dla_top.gds: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/stream.py $(PNR_ROOT)/dla_pair/dla_pair.gds
+$(PNR_ROOT)/dla_pair/dla_pair.gds: $(PNR_ROOT)/dla_pair/6_eco.odb flow/lib/stream.py flow/flow.mk
+$(PNR_ROOT)/dla_top/dla_top.gds: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/stream.py flow/lib/activ_fill.py $(PNR_ROOT)/dla_pair/dla_pair.gds
 $(PNR_ROOT)/dla_pair/dla_pair.gds $(PNR_ROOT)/dla_top/dla_top.gds:
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/lib/stream.py \
 	  -rd def_file=$(@D)/6_eco.def -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  $(if $(filter dla_pair.gds,$(@F)),-rd tm2_rows="$(PAIR_TM2_ROWS)") \
 	  -rd lef_files="$(GDS_LEFS_$(basename $(@F)))" -rd gds_files="$(GDS_CELLS_$(basename $(@F)))" \
 	  -rd out_file=$@ > $(@D)/logs/7_gds.log 2>&1 || { tail $(@D)/logs/7_gds.log; rm -f $@; exit 1; }
-	tail -1 $(@D)/logs/7_gds.log
+	$(if $(filter dla_top.gds,$(@F)),$(KLAYOUT) -zz -r flow/lib/activ_fill.py -rd gds_file=$@ \
+	  -rd work_dir=$(@D)/activ_fill >> $(@D)/logs/7_gds.log 2>&1 || { tail $(@D)/logs/7_gds.log; rm -f $@; exit 1; })
+	tail -3 $(@D)/logs/7_gds.log
 
 # TOP VIEWS
 # The top's own abstract and timing models, for chip integration. Each

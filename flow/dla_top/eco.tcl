@@ -17,6 +17,7 @@ flow_report 6_eco_shift_before
 # Fillers make way for the new cells, and only nets whose pins moved are
 # routed again.
 remove_fillers
+flow_remove_metal_fill
 flow_hook pre_eco
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05
@@ -50,11 +51,12 @@ set_input_delay {*}[at_mean_arrival clk] -min 0.0 $links
 repair_timing -setup -setup_margin 0.35
 detailed_placement
 global_route -end_incremental
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+flow_place_fillers
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco.drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco.antenna.rpt
+flow_metal_fill 6_eco
 
 flow_save 6_eco
 write_verilog $::env(RESULTS_DIR)/6_eco.v

@@ -54,6 +54,38 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 flow_check_supplies
 
+# TOPMETAL2 ROWS OVER THE PARTITIONS
+# Each partition fills TopMetal2 between the rows that PAIR_TM2_ROWS gives
+# (first centre, pitch and width, in um from its lower edge), so every
+# TopMetal2 shape of the top that crosses a partition must be a strap of
+# that width centred on one of those rows.
+lassign $::env(PAIR_TM2_ROWS) row_centre row_pitch row_width
+set crossing 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[flow_block] findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      foreach partition $partitions {
+        set box [$partition getBBox]
+        if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax] ||
+            [$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} {
+          continue
+        }
+        set centre [flow_microns [expr {([$shape yMin] + [$shape yMax]) / 2 - [$box yMin]}]]
+        set offset [expr {fmod($centre - $row_centre, $row_pitch)}]
+        set height [flow_microns [expr {[$shape yMax] - [$shape yMin]}]]
+        if {abs($offset) > 0.001 && abs($offset - $row_pitch) > 0.001 || abs($height - $row_width) > 0.001} {
+          error "$net_name TopMetal2 shape over [$partition getName] at $centre um from its edge, $height um tall, is not on the partition's rows"
+        }
+        incr crossing
+      }
+    }
+  }
+}
+puts "TopMetal2 over the partitions: $crossing strap crossings, all on the partitions' rows"
+
 # FEED POINTS
 # Each rail is fed at five TopMetal2 taps on its ring: at 1/6, 1/2 and 5/6
 # of the width on the north side and at 1/4 and 3/4 on the south side. The

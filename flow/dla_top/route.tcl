@@ -71,13 +71,13 @@ detailed_placement
 global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30
 
-# FILL AND DETAILED ROUTE
-# Filler only: the kit's decap cells break Metal1 spacing (M1.b).
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# FILLER, DETAILED ROUTE AND METAL FILL
+flow_place_fillers
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route.drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 check_antennas -report_file $::env(REPORTS_DIR)/5_route.antenna.rpt
+flow_metal_fill 5_route
 
 # The router's patches are lost in extraction, so the database is written
 # first.

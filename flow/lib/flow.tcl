@@ -632,3 +632,81 @@ proc flow_repair_crossing_hold {margin cells parasitics} {
     }
   }
 }
+
+# FILLER CELLS
+# Decap cells go first, so that the rows' free space carries Activ and
+# GatPoly: with plain filler the kit's global Activ density (AFil.g, 35% at
+# least) read 34.5% in the partition and 31.3% at the top of release 1.1.
+# They are placed before detailed routing, which keeps its wires clear of
+# their Metal1 (placed after routing, they break M1.b). The placer fills
+# every gap with plain filler of four sites at most, and each filler of four
+# sites then becomes the decap cell of the same width. The kit's eight-site
+# decap cell is only seven sites wide, and the gap that it leaves breaks the
+# pSD rules (pSD.b, pSD.k) against its neighbours.
+proc flow_place_fillers {} {
+  filler_placement {sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  set decap [[ord::get_db] findMaster sg13g2_decap_4]
+  set count 0
+  foreach inst [[flow_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_fill_4"} {
+      $inst swapMaster $decap
+      incr count
+    }
+  }
+  global_connect
+  puts "decap cells in place of filler: $count"
+}
+
+# METAL FILL
+# Floating fill on Metal1 to Metal5 and TopMetal1, in the database, so that
+# the GDS, the router's checks and every extraction see it. flow/lib/fill.json
+# holds the kit's fill rules: shapes no wider than 5 um on Metal1 to Metal5
+# (MFil.a2), 0.45 um from any other shape (MFil.c: 0.42), 0.6 um between
+# fill shapes (MFil.b); 5 to 10 um on TopMetal1, 3.05 um from any shape
+# (TM1Fil.b, .c: 3.0), which also holds at the die edge against the
+# parent's wires. Shapes down to 1 um fill the gaps between routes:
+# the platform's configuration (2 x 5 um only) and the kit's own KLayout
+# filler both left Metal2 of release 1.1's partition at 18.5% to 18.6%,
+# under the 35% of Mn.j. TopMetal2 is filled in the partition's GDS alone,
+# between the rows that the top's straps take (flow/lib/stream.py); at the
+# top its straps give it 40%.
+# The whole die is filled, the band between core and die edge too, which
+# the fill leaves out by default.
+proc flow_metal_fill {stage} {
+  set die [[flow_block] getDieArea]
+  density_fill -rules flow/lib/fill.json -area [list [flow_microns [$die xMin]] \
+    [flow_microns [$die yMin]] [flow_microns [$die xMax]] [flow_microns [$die yMax]]]
+  flow_report_metal_fill $::env(REPORTS_DIR)/$stage.fill.rpt
+}
+
+proc flow_remove_metal_fill {} {
+  set count 0
+  foreach fill [[flow_block] getFills] {
+    odb::dbFill_destroy $fill
+    incr count
+  }
+  puts "metal fill removed: $count shapes"
+}
+
+proc flow_report_metal_fill {file} {
+  set block [flow_block]
+  set die [$block getDieArea]
+  set die_area [expr {double([$die dx]) * [$die dy]}]
+  set count [dict create]
+  set area [dict create]
+  foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    set rect [$fill getRect]
+    dict incr count $layer
+    dict set area $layer [expr {[dict exists $area $layer] ? [dict get $area $layer] : 0.0}]
+    dict set area $layer [expr {[dict get $area $layer] + double([$rect dx]) * [$rect dy]}]
+  }
+  set out [open $file w]
+  puts $out "metal fill: shapes and their share of the die area"
+  foreach layer [dict keys $count] {
+    puts $out [format "%-10s %8d shapes %6.2f%%" $layer [dict get $count $layer] \
+      [expr {100.0 * [dict get $area $layer] / $die_area}]]
+  }
+  close $out
+  puts [exec cat $file]
+}
