@@ -6,10 +6,12 @@ synth = "build/synth/dla_pair/dla_pair.v"
 def = "build/pnr/dla_pair/6_eco.def"
 gds = "build/pnr/dla_pair/dla_pair.gds"
 
-# The partition holds some 20,000 cells, where the kit's extra rules run on
-# one core for most of an hour; a release leaves them out at this size too.
+# The kit's main and extra rules (a --release run leaves the extra ones
+# out above 10,000 cells), its density rules on the filled layout, and its
+# antenna deck as delivered.
 [decks]
-extra_rules = false
+density = true
+own = ["$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"]
 
 # MACROS
 [[macro]]

@@ -12,11 +12,12 @@ synth = "build/synth/dla_top/dla_top.v"
 def = "$layout/6_eco.def"
 gds = "$layout/dla_top.gds"
 
-# The top places 17,500 cells of its own and four partitions on a die of
-# 4.5 mm2, where the kit's extra rules run on one core for hours; a release
-# leaves them out at this size too.
+# The kit's main and extra rules (a --release run leaves the extra ones
+# out above 10,000 cells), its density rules on the filled layout, and its
+# antenna deck as delivered.
 [decks]
-extra_rules = false
+density = true
+own = ["$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"]
 
 # MACROS
 [[macro]]
