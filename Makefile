@@ -150,42 +150,60 @@ signoff-pair: $(PNR_ROOT)/dla_pair/dla_pair.gds
 signoff-top: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract
 	signoff run signoff/dla_top.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_top)
 
-# Views for chip integration, one folder a level: GDS, LEF and Liberty at
-# each corner from the final layout, each mode's SDC as write_sdc gives it
-# from the final layout, with nothing sourced, and the netlist and each
-# corner's SPEF from the level's sign-off run. The views are then timed as a
-# macro in a session of their own for each corner, the netlist is read with
-# each SPEF, and the check must turn down its bad cases. The ports named here
-# must carry arcs in the models.
+# Views for chip integration, one folder a level: GDS and LEF from the final
+# layout, each mode's SDC as write_sdc gives it from the final layout, with
+# nothing sourced, the netlist and each corner's SPEF from the level's
+# sign-off run, and each corner's Liberty written from the final layout with
+# that corner's SPEF. The views are then timed as a macro in a session of
+# their own for each corner, the netlist is read with each SPEF, and the
+# check must turn down its bad cases. The ports named here must carry arcs
+# in the models.
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift bist
 HANDOFF_TIMED_dla_pair := link_* ref_pulse cfg_* coef_* bist_* out_* sts_*
 HANDOFF_TIMED_dla_top := link_* ref_pulse s_axi_* out_* irq tms tdi tdo
 HANDOFF_CHECK_FILES := scripts/handoff/check_views.py scripts/handoff/check_views.tcl scripts/handoff/annotation.tcl
 
+# $(call handoff_spef,LEVEL,CORNER)
+handoff_spef = $(SIGNOFF_OUT_$(1))/parasitics/$(CHECK_CORNER_$(2)).spef
+
+# The models are written apart from the layout's own, which the top's flow
+# reads, and the top's are timed through the partition's hand-off model of
+# the same corner.
+HANDOFF_MODELS := $(HANDOFF_ROOT)/models
+HANDOFF_BLOCKS_dla_top := dla_pair
+
+define handoff_model
+$(HANDOFF_MODELS)/$(1)/$(1)_$(2).lib: $(PNR_ROOT)/$(1)/6_eco.odb flow/lib/abstract.tcl $(call handoff_spef,$(1),$(2)) \
+    $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(PNR_ROOT)/$(block)/$(block).lef $(HANDOFF_MODELS)/$(block)/$(block)_$(2).lib)
+	@mkdir -p $$(@D)
+	$$(call pnr_run,$(1),flow/lib/abstract.tcl,handoff_$(2),ABSTRACT_STAGE=6_eco ABSTRACT_CORNER=$(2) \
+	  ABSTRACT_SPEF=$(call handoff_spef,$(1),$(2)) ABSTRACT_LIBERTY=$$@ ABSTRACT_BLOCK_VIEWS=$(HANDOFF_MODELS))
+endef
+$(foreach level,dla_pair dla_top,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(level),$(corner)))))
+
 define handoff_level
 # Sign-off extracts each corner from the routed DEF and writes the netlist
 # that its parasitics annotate. It leaves its own copy of that DEF, which
 # must still be the layout's.
 HANDOFF_SIGNOFF_$(1) := $(SIGNOFF_OUT_$(1))/layout/final.v $(SIGNOFF_OUT_$(1))/layout/final.def \
-  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT_$(1))/parasitics/$(CHECK_CORNER_$(corner)).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
 $$(HANDOFF_SIGNOFF_$(1)):
 	@echo "FAIL: $$@ is missing: the hand-off takes the netlist and parasitics of the sign-off run (make signoff)"
 	@exit 1
 
-handoff-$(2): $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-    $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)) $$(HANDOFF_SIGNOFF_$(1)) $(HANDOFF_CHECK_FILES)
+handoff-$(2): $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODELS)/$(1)/$(1)_$(corner).lib) $$(HANDOFF_SIGNOFF_$(1)) $(HANDOFF_CHECK_FILES)
 	@for file in $$(HANDOFF_SIGNOFF_$(1)); do \
 	  test -s $$$$file || { echo "FAIL: $$$$file is empty: run the sign-off of $(1) again"; exit 1; }; done
 	@grep -v '^#' $(PNR_ROOT)/$(1)/6_eco.def | cmp -s - $(SIGNOFF_OUT_$(1))/layout/final.def || { \
 	  echo "FAIL: $(PNR_ROOT)/$(1)/6_eco.def is not the layout that $(SIGNOFF_OUT_$(1)) signed off: run the sign-off again"; exit 1; }
 	rm -rf $(HANDOFF_ROOT)/$(1) $(HANDOFF_ROOT)/check/$(1)
 	mkdir -p $(HANDOFF_ROOT)/$(1)
-	cp $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-	  $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)) $(HANDOFF_ROOT)/$(1)/
+	cp $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODELS)/$(1)/$(1)_$(corner).lib) $(HANDOFF_ROOT)/$(1)/
 	cp $(SIGNOFF_OUT_$(1))/layout/final.v $(HANDOFF_ROOT)/$(1)/$(1).v
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(SIGNOFF_OUT_$(1))/parasitics/$(CHECK_CORNER_$(corner)).spef $(HANDOFF_ROOT)/$(1)/$(1)_$(corner).spef;)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_spef,$(1),$(corner)) $(HANDOFF_ROOT)/$(1)/$(1)_$(corner).spef;)
 	$(call check_handoff,$(1),$(HANDOFF_ROOT)/$(1),$(HANDOFF_ROOT)/check/$(1),$(HANDOFF_TIMED_$(1)))
 endef
 $(eval $(call handoff_level,dla_pair,pair))

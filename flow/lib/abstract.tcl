@@ -3,8 +3,32 @@ source flow/$::env(DESIGN_NAME)/setup.tcl
 
 # One corner a session: with several loaded, every view takes the slow
 # corner's clock-to-output.
-set corners [list $::env(ABSTRACT_CORNER)]
+set corner $::env(ABSTRACT_CORNER)
+set corners [list $corner]
+
+# HAND-OFF
+# The hand-off's models read sign-off's SPEF (ABSTRACT_SPEF) and the
+# partitions' hand-off models (ABSTRACT_BLOCK_VIEWS). They are written to a
+# file of their own (ABSTRACT_LIBERTY), because the top's flow reads the
+# partition's layout models.
+set liberty $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {[info exists ::env(ABSTRACT_LIBERTY)]} {
+  set liberty $::env(ABSTRACT_LIBERTY)
+}
+set blocks $block_masters
+if {[info exists ::env(ABSTRACT_BLOCK_VIEWS)]} {
+  set block_masters {}
+}
+
+# LIBRARIES AND LAYOUT
 flow_read_libraries
+if {[info exists ::env(ABSTRACT_BLOCK_VIEWS)]} {
+  foreach block $blocks {
+    read_lef $::env(PNR_ROOT)/$block/$block.lef
+    read_liberty $::env(ABSTRACT_BLOCK_VIEWS)/$block/${block}_$corner.lib
+  }
+  set block_masters $blocks
+}
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 if {$::env(ABSTRACT_STAGE) ni {1_floorplan 2_power 3_place}} {
   set ::clock_tree_built 1
@@ -16,6 +40,7 @@ rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 flow_read_constraints
 
+# PARASITICS
 switch -glob $::env(ABSTRACT_STAGE) {
   *_place {
     estimate_parasitics -placement
@@ -26,23 +51,31 @@ switch -glob $::env(ABSTRACT_STAGE) {
   }
   default {
     # A corner whose scale is 1 may read the nominal extraction. The slow
-    # and fast models must read their own corner's file, or fail.
+    # and fast models must read their own corner's file, or fail. A file
+    # given in ABSTRACT_SPEF is read as it is, with no fallback.
     set_propagated_clock [all_clocks]
-    set nominal $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
-    set spef [flow_corner_spef $nominal $::env(ABSTRACT_CORNER)]
-    if {![file exists $spef] && [dict get $::rc_corner_scale $::env(ABSTRACT_CORNER)] == 1.0} {
-      set spef $nominal
+    if {[info exists ::env(ABSTRACT_SPEF)]} {
+      set spef $::env(ABSTRACT_SPEF)
+    } else {
+      set nominal $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
+      set spef [flow_corner_spef $nominal $corner]
+      if {![file exists $spef] && [dict get $::rc_corner_scale $corner] == 1.0} {
+        set spef $nominal
+      }
     }
     if {![file exists $spef]} {
-      error "no parasitics for the $::env(ABSTRACT_CORNER) corner: $spef"
+      error "no parasitics for the $corner corner: $spef"
     }
     read_spef $spef
   }
 }
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER) \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(ABSTRACT_CORNER).lib
 
-if {$::env(ABSTRACT_CORNER) eq "slow"} {
+# VIEWS
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $liberty
+
+# The hand-off copies the layout's LEF, so only the layout's own slow
+# session writes one.
+if {$corner eq "slow" && ![info exists ::env(ABSTRACT_LIBERTY)]} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
