@@ -234,8 +234,39 @@ of exactly 5 um does not count as wide. Any two facing edges closer than
 fault of rule TM2.bR. Straps and rings are both drawn on 134/0 and are both
 checked.
 
-The partition's GDS has no TopMetal2 and is not read. Metal fill is not
-checked, since the flow adds none.
+The partition draws no TopMetal2 lines and is not read. Fill (134/22) is
+left to the PDK's deck, which checks its spacing to every line.
+
+Timing with fill
+----------------
+
+Sign-off extracts the routed DEF without its fill, so its slack leaves out
+the metal fill of the database and the fill that only the GDS holds. ``make
+check-fill-timing`` bounds the difference. Each level's final database is
+opened in the layout tool with its libraries and the functional constraints
+at slow and fast (the top with the partition's layout models), and timed
+twice with the flow's own extraction, which reads the database's fill: with
+every fill, then with all fill removed.
+
+The fill that only the GDS holds is read with KLayout
+(``scripts/checks/fill_shapes.py``) and added to the session as fill of the
+database, and every rectangle must lie inside the die:
+
+- the partition's TopMetal2 fill (134/22) as TopMetal2 fill;
+- the footprints of the top's Activ and GatPoly fill (1/22, 5/22) as Metal1
+  fill. This is an upper bound, because a grounded plate at Metal1's height
+  lies closer to every wire above than the real fill does.
+
+Fill can move the worst path to another endpoint, so we take the largest
+loss of slack at any one endpoint off sign-off's worst slack: setup at slow
+and hold at fast, over every mode of the level's ``report.json``. The check
+fails when either bound is below zero, when the extraction with fill gives
+no more net capacitance than without it, when a fill layer of the GDS is
+empty, when a figure is missing or unread, or when the sign-off report was
+made from another ``6_eco.def``. The bound assumes that each endpoint's loss
+in the flow's extraction carries over to sign-off's, whose extractor was not
+run with fill. Fill inside the partition is covered by the partition's own
+run, since the top's session sees the partition through its layout models.
 
 SRAM enables when idle
 ----------------------
@@ -322,6 +353,11 @@ Target                      Bad input                                       Expe
 ``check-axi-reset-case``    ``axi_reset_async_core/``: a top whose AXI      ``FAIL: clk-domain pin
                             write request flop drives the core's block      u_core_config.block_enable_core``
                             enable flop through a NAND gate
+``check-fill-timing-case``  ``fill_timing_thin_slack/``: the partition's    ``FAIL: dla_pair setup at slow: sign-off
+                            sign-off figures with 10 ps of setup slack at   slack 0.010 ns less the fill loss of``
+                            slow
+``check-fill-timing-gds-``  the partition's GDS without its TopMetal2 fill, ``has no fill on 134/22 in dla_pair``
+``case``                    written by ``strip_layer.py``
 =========================== =============================================== ===========================================
 
 All bad inputs live in ``tests/cases/checks/``.

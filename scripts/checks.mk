@@ -102,8 +102,8 @@ endef
 # Every check has a case target that runs it on its bad input in
 # tests/cases/checks. Simulation and layout runs keep to the checks' own CPUs.
 CHECK_TARGETS := check-gated-flops check-power check-scan check-xprop check-bist check-flat-timing \
-  check-tm2 check-clock-slew check-sram-idle check-axi-reset
-CHECK_CASE_TARGETS := $(addsuffix -case,$(CHECK_TARGETS)) check-flat-timing-revision-case
+  check-tm2 check-clock-slew check-sram-idle check-axi-reset check-fill-timing
+CHECK_CASE_TARGETS := $(addsuffix -case,$(CHECK_TARGETS)) check-flat-timing-revision-case check-fill-timing-gds-case
 $(CHECK_TARGETS) $(CHECK_CASE_TARGETS): TOOL_CPUS = $(CHECK_CPUS)
 
 .PHONY: own-checks own-check-cases $(CHECK_TARGETS) $(CHECK_CASE_TARGETS)
@@ -326,6 +326,69 @@ check-clock-slew-case: check-final-views
 	  CHECK_MODE=func CHECK_CORNER=slow $(check_layout_run) scripts/checks/flat_timing.tcl \
 	  > $(CHECK_ROOT)/cases/clock_slew_limit.run.log 2>&1
 	$(call check_case,clock_slew_limit,$(TIMING_SUMMARY) --clock-slew $(CHECK_ROOT)/cases/clock_slew_limit.run.log,clock pins over 0.020 ns)
+
+# TIMING WITH FILL
+# Sign-off extracts no fill, so each level's final database is timed here at
+# slow and fast with the flow's own extraction, with every fill and with
+# none. The largest loss of slack at one endpoint is taken off sign-off's
+# worst slack. Fill that only the GDS holds is read from it into the
+# session as fill of the database.
+CHECK_FILL := $(CHECK_ROOT)/fill_timing
+FILL_GDS_dla_pair = $(CHECK_PNR_ROOT)/dla_pair/dla_pair.gds
+FILL_GDS_dla_top = $(FINAL_GDS_dla_top)
+FILL_LAYERS_dla_pair := 134/22
+FILL_LAYERS_dla_top := 1/22 5/22
+FILL_ON_dla_pair := TopMetal2
+FILL_ON_dla_top := Metal1
+FILL_NOTE_dla_pair := The partition's TopMetal2 fill (GDS 134/22) is added as TopMetal2 fill.
+FILL_NOTE_dla_top := The top's Activ and GatPoly fill (GDS 1/22 and 5/22) is added as Metal1 fill. \
+  This is an upper bound, because a grounded plate at Metal1's height lies closer to every wire above than the real fill does.
+FILL_SIGNOFF = $(or $(SIGNOFF_OUT_$(1)),build/signoff/$(1))/report.json
+
+# The top reads the partition's layout models, as its flow does.
+FILL_VIEWS = $(foreach level,dla_pair dla_top,$(addprefix $(CHECK_PNR_ROOT)/$(level)/,6_eco.odb 6_eco.def) $(FILL_GDS_$(level))) \
+  $(addprefix $(CHECK_PNR_ROOT)/dla_pair/,dla_pair.lef dla_pair_slow.lib dla_pair_fast.lib)
+
+.PHONY: check-fill-views
+check-fill-views:
+	@for file in $(FILL_VIEWS); do \
+	  test -s $$file || { echo "FAIL: $$file is missing; the layout must be built first"; exit 1; }; done
+
+FILL_SHAPES := $(CHECK_KLAYOUT_PYTHON) scripts/checks/fill_shapes.py
+
+$(CHECK_FILL)/%.log: check-fill-views scripts/checks/fill_shapes.py scripts/checks/fill_timing.tcl
+	@mkdir -p $(CHECK_FILL)/$*
+	$(FILL_SHAPES) $(FILL_GDS_$*) $(addprefix --layer ,$(FILL_LAYERS_$*)) --out $(CHECK_FILL)/$*.shapes
+	CHECK_LEVEL=$* CHECK_SDC=constraints/$*.func.sdc CHECK_SHAPES=$(CHECK_FILL)/$*.shapes CHECK_FILL_LAYER=$(FILL_ON_$*) \
+	  CHECK_OUT=$(CHECK_FILL)/$* PLATFORM_DIR=$(CHECK_PLATFORM) SRAM_DIR=$(CHECK_KIT)/sg13g2_sram \
+	  PNR_ROOT=$(CHECK_PNR_ROOT) RESULTS_DIR=$(CHECK_PNR_ROOT)/$* \
+	  $(check_layout_run) scripts/checks/fill_timing.tcl > $@.run 2>&1 || { tail -n 20 $@.run; exit 1; }
+	mv $@.run $@
+
+# $(call fill_timing,LEVEL,SIGNOFF REPORT,REPORT)
+fill_timing = $(CHECK_PYTHON) scripts/checks/fill_timing.py --level $(1) --log $(CHECK_FILL)/$(1).log \
+  --signoff $(2) --layout $(CHECK_PNR_ROOT)/$(1)/6_eco.def --corner slow=$(CHECK_CORNER_slow) \
+  --corner fast=$(CHECK_CORNER_fast) --note "$(FILL_NOTE_$(1))" --report $(3)
+
+check-fill-timing: $(CHECK_FILL)/dla_pair.log $(CHECK_FILL)/dla_top.log
+	@status=0; \
+	$(call fill_timing,dla_pair,$(call FILL_SIGNOFF,dla_pair),$(CHECK_FILL)/dla_pair.rpt) || status=1; \
+	$(call fill_timing,dla_top,$(call FILL_SIGNOFF,dla_top),$(CHECK_FILL)/dla_top.rpt) || status=1; \
+	exit $$status
+
+# The partition's sign-off figures with 10 ps of setup slack at slow, less
+# than the fill takes.
+check-fill-timing-case: $(CHECK_FILL)/dla_pair.log
+	@mkdir -p $(CHECK_ROOT)/cases
+	$(call check_case,fill_timing_thin_slack,$(call fill_timing,dla_pair,$(CHECK_CASES)/fill_timing_thin_slack/report.json,\
+	  $(CHECK_ROOT)/cases/fill_timing_thin_slack.rpt),FAIL: dla_pair setup at slow: sign-off slack 0.010 ns less the fill loss of)
+
+# The partition's GDS without its TopMetal2 fill.
+check-fill-timing-gds-case: check-fill-views
+	@mkdir -p $(CHECK_ROOT)/cases
+	$(CHECK_KLAYOUT_PYTHON) $(CHECK_CASES)/strip_layer.py $(FILL_GDS_dla_pair) $(CHECK_ROOT)/cases/fill_timing_no_tm2.gds 134/22
+	$(call check_case,fill_timing_no_tm2,$(FILL_SHAPES) $(CHECK_ROOT)/cases/fill_timing_no_tm2.gds --layer 134/22 \
+	  --out $(CHECK_ROOT)/cases/fill_timing_no_tm2.shapes,has no fill on 134/22 in dla_pair)
 
 # HAND-OFF VIEWS
 # Each level's hand-off views, timed as a macro in a wrapper netlist in one

@@ -1,0 +1,264 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+SHAPES = re.compile(r"^FILL SHAPES database (\d+) added (\d+) on (\S+) area (\S+) um2$")
+TIMING = re.compile(r"^FILL TIMING (with|without) (\S+) setup (\S+) hold (\S+) spef (\S+) endpoints (\S+) (\S+)$")
+ENDPOINT = re.compile(r"^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \((?:MET|VIOLATED)\)$")
+VARIANTS = ("without", "with")
+CHECKS = ("setup", "hold")
+CAP_UNITS = {"FF": 1e-3, "PF": 1.0, "NF": 1e3}
+
+# A session with no timed path reports an infinite slack.
+NO_PATH = 1e6
+
+
+class Failure(Exception):
+    pass
+
+
+def number(text, what):
+    try:
+        value = float(text)
+    except (TypeError, ValueError):
+        raise Failure(f"{what}: unparsed figure {text!r}")
+    if not math.isfinite(value) or abs(value) >= NO_PATH:
+        raise Failure(f"{what}: no timed path ({text})")
+    return value
+
+
+# Sum of the net totals of a SPEF file, in pF.
+def total_capacitance(spef):
+    scale = None
+    total = 0.0
+    nets = 0
+    with open(spef) as stream:
+        for line in stream:
+            if line.startswith("*C_UNIT"):
+                fields = line.split()
+                if len(fields) != 3 or fields[2].upper() not in CAP_UNITS:
+                    raise Failure(f"{spef}: unparsed line: {line.strip()}")
+                scale = float(fields[1]) * CAP_UNITS[fields[2].upper()]
+            elif line.startswith("*D_NET "):
+                fields = line.split()
+                if scale is None or len(fields) != 3:
+                    raise Failure(f"{spef}: unparsed line: {line.strip()}")
+                total += float(fields[2]) * scale
+                nets += 1
+    if not nets:
+        raise Failure(f"{spef} holds no net")
+    return total
+
+
+# Each endpoint's worst slack over its path groups, from an end-format
+# report whose worst entry must be the session's worst slack.
+def endpoint_slacks(report, worst):
+    slacks = {}
+    for line in Path(report).read_text().splitlines():
+        found = ENDPOINT.match(line.strip())
+        if found:
+            pin, slack = found.group(1), number(found.group(2), f"{report}: {found.group(1)}")
+            slacks[pin] = min(slack, slacks.get(pin, slack))
+    if not slacks:
+        raise Failure(f"{report} lists no endpoint")
+    if abs(min(slacks.values()) - worst) > 0.001:
+        raise Failure(f"{report}: worst endpoint {min(slacks.values()):.4f} ns against the session's {worst:.4f} ns")
+    return slacks
+
+
+def session(log):
+    lines = Path(log).read_text().splitlines()
+    errors = [line for line in lines if line.startswith("FILL ERROR") or line.startswith("Error")]
+    if errors:
+        raise Failure(f"{log}: {errors[0]}")
+    shapes = [SHAPES.match(line) for line in lines if line.startswith("FILL SHAPES")]
+    if len(shapes) != 1 or not shapes[0]:
+        raise Failure(f"{log}: {len(shapes) or 'no'} unparsed FILL SHAPES lines")
+    database, added, layer, area = shapes[0].groups()
+    timing = {}
+    for line in lines:
+        if not line.startswith("FILL TIMING"):
+            continue
+        found = TIMING.match(line)
+        if not found:
+            raise Failure(f"{log}: unparsed line: {line}")
+        variant, corner, setup, hold, spef, setup_report, hold_report = found.groups()
+        if (variant, corner) in timing:
+            raise Failure(f"{log}: {variant} fill at {corner} is timed twice")
+        what = f"{log}: {variant} fill at {corner}"
+        worst = {"setup": number(setup, what), "hold": number(hold, what)}
+        timing[variant, corner] = {
+            **worst, "spef": spef,
+            "endpoints": {"setup": endpoint_slacks(setup_report, worst["setup"]),
+                          "hold": endpoint_slacks(hold_report, worst["hold"])}}
+    return {"database": int(database), "added": int(added), "layer": layer, "area": float(area)}, timing
+
+
+# The largest loss of slack at one endpoint, and where.
+def largest_loss(without, with_fill, what):
+    if without.keys() != with_fill.keys():
+        raise Failure(f"{what}: {len(without.keys() ^ with_fill.keys())} endpoints are timed with or without fill alone")
+    return max((without[pin] - with_fill[pin], pin) for pin in without)
+
+
+# The level's worst slack at a corner over every mode of the sign-off
+# report, or over every corner where the report gives no corner of its own.
+def signoff_slack(figures, check, corner, report):
+    pattern = re.compile(rf"^{check}_slack_(\w+)_{re.escape(corner)}_ns$")
+    names = [name for name in figures if pattern.match(name)] or [f"{check}_slack_ns"]
+    values = []
+    for name in names:
+        value = figures.get(name)
+        if isinstance(value, dict):
+            value = value.get("value")
+        if value is None:
+            raise Failure(f"{report} gives no {check} slack at {corner} ({name})")
+        if isinstance(value, bool):
+            raise Failure(f"{report}: unparsed figure {name}: {value!r}")
+        values.append((number(value, f"{report}: {name}"), name))
+    return min(values, key=lambda value: value[0])
+
+
+# Sign-off must have timed this layout: its report records the DEF it read.
+def signoff_layout(inputs, level, definition):
+    recorded = [digest for path, digest in inputs.items() if path.endswith(f"{level}/6_eco.def")]
+    if len(recorded) != 1:
+        return f"it records {len(recorded) or 'no'} {level}/6_eco.def among its inputs"
+    digest = hashlib.sha256(Path(definition).read_bytes()).hexdigest()
+    if recorded[0] != digest:
+        return f"it timed another {level}/6_eco.def than {definition}"
+    return ""
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Bound the effect of fill on a level's worst setup and hold slack.")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--log", required=True, help="log of the layout tool's session")
+    parser.add_argument("--signoff", required=True, help="sign-off's report.json of the level")
+    parser.add_argument("--layout", required=True, help="the level's 6_eco.def, which sign-off must have read")
+    parser.add_argument("--corner", action="append", required=True, metavar="FLOW=SIGNOFF",
+                        help="the flow's name of a corner and sign-off's")
+    parser.add_argument("--setup-corner", default="slow")
+    parser.add_argument("--hold-corner", default="fast")
+    parser.add_argument("--note", required=True, help="how the GDS's own fill is added, for the report")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    level = args.level
+    corners = dict(text.split("=", 1) for text in args.corner)
+    bounded = {"setup": args.setup_corner, "hold": args.hold_corner}
+    rows = {}
+    try:
+        for path in (args.log, args.signoff, args.layout):
+            if not Path(path).is_file():
+                raise Failure(f"{path} is missing")
+        shapes, timing = session(args.log)
+        for corner in corners:
+            for variant in VARIANTS:
+                if (variant, corner) not in timing:
+                    raise Failure(f"{args.log}: {variant} fill is not timed at {corner}")
+                timing[variant, corner]["capacitance"] = total_capacitance(timing[variant, corner]["spef"])
+            without, with_fill = timing["without", corner], timing["with", corner]
+            row = {"without": without, "with": with_fill,
+                   "change": {key: with_fill[key] - without[key] for key in ("capacitance", "setup", "hold")},
+                   "loss": {check: largest_loss(without["endpoints"][check], with_fill["endpoints"][check],
+                                                f"{check} at {corner}") for check in CHECKS}}
+            rows[corner] = row
+        report = json.loads(Path(args.signoff).read_text())
+        figures = report.get("figures")
+        if not isinstance(figures, dict):
+            raise Failure(f"{args.signoff} has no figures")
+        signoff = {check: signoff_slack(figures, check, corners[bounded[check]], args.signoff) for check in CHECKS}
+    except (Failure, OSError, ValueError, KeyError) as error:
+        print(f"FAIL: {level}: {error}")
+        return 1
+
+    failures = []
+    stale = signoff_layout(report.get("inputs") or {}, level, args.layout)
+    if stale:
+        failures.append(f"{level}: {args.signoff} is not the sign-off of this layout: {stale}")
+
+    # CHANGES AND BOUNDS
+    # The largest loss at one endpoint is never less than the change of the
+    # worst slack, and it still holds where fill moves the worst path.
+    summary = []
+    bounds = []
+    figure_lines = []
+    for corner, row in rows.items():
+        without, with_fill, change = row["without"], row["with"], row["change"]
+        percent = 100.0 * change["capacitance"] / without["capacitance"]
+        if change["capacitance"] <= 0:
+            failures.append(f"{level} at {corner}: the extraction with fill gives no more net capacitance "
+                            f"({with_fill['capacitance']:.3f} pF) than without it ({without['capacitance']:.3f} pF), "
+                            f"so the extractor did not read the fill")
+        text = (f"{level} {corner}: net capacitance {without['capacitance']:.3f} to {with_fill['capacitance']:.3f} pF "
+                f"({percent:+.1f}%), setup {without['setup']:.3f} to {with_fill['setup']:.3f} ns ({change['setup']:+.3f}), "
+                f"hold {without['hold']:.3f} to {with_fill['hold']:.3f} ns ({change['hold']:+.3f})")
+        figure_lines.append(f"FIGURE fill_capacitance_{level}_{corner}_percent {percent:.2f}")
+        for check in CHECKS:
+            figure_lines.append(f"FIGURE fill_{check}_change_{level}_{corner}_ns {change[check]:.3f}")
+            if bounded[check] != corner:
+                continue
+            loss, pin = row["loss"][check]
+            loss = max(0.0, loss)
+            slack, name = signoff[check]
+            bound = slack - loss
+            text += f"; largest {check} loss {loss:.3f} ns at {pin}, sign-off {slack:.3f} ns, bound {bound:.3f} ns"
+            bounds.append(f"{check} at {corner}: sign-off {slack:.3f} ns ({name}) less the largest loss at one endpoint, "
+                          f"{loss:.3f} ns at {pin}, leaves {bound:.3f} ns. Less the change of worst slack alone it "
+                          f"would leave {slack + min(0.0, change[check]):.3f} ns.")
+            figure_lines.append(f"FIGURE fill_{check}_loss_{level}_{corner}_ns {loss:.3f}")
+            figure_lines.append(f"FIGURE fill_{check}_bound_{level}_{corner}_ns {bound:.3f}")
+            if bound < 0:
+                failures.append(f"{level} {check} at {corner}: sign-off slack {slack:.3f} ns less the fill loss "
+                                f"of {loss:.3f} ns leaves {bound:.3f} ns")
+        summary.append(text)
+
+    # REPORT
+    out = [f"{level}: worst slack with and without fill", "",
+           "Each corner is timed twice on the final database with the functional constraints and the flow's own "
+           "extraction, once with every fill removed and once with the database's metal fill and the GDS's own fill. "
+           "Sign-off extracts no fill, so its worst slack less the largest loss of slack that fill brings to any "
+           "one endpoint is taken as the bound.",
+           "",
+           f"{args.note} The database holds {shapes['database']} metal fill shapes, and {shapes['added']} rectangles "
+           f"of {shapes['area']:.0f} um2 in all are added on {shapes['layer']}, every one inside the die.",
+           "",
+           f"{'corner':<7} {'fill':<8} {'net cap pF':>11} {'setup ns':>9} {'hold ns':>9}"]
+    for corner, row in rows.items():
+        for variant in VARIANTS:
+            values = row[variant]
+            out.append(f"{corner:<7} {variant:<8} {values['capacitance']:>11.3f} {values['setup']:>9.3f} "
+                       f"{values['hold']:>9.3f}")
+        change = row["change"]
+        out.append(f"{corner:<7} {'change':<8} {change['capacitance']:>+11.3f} {change['setup']:>+9.3f} "
+                   f"{change['hold']:>+9.3f}")
+    out += ["", "Largest loss of slack at one endpoint:"]
+    for corner, row in rows.items():
+        for check in CHECKS:
+            loss, pin = row["loss"][check]
+            if loss > 0:
+                out.append(f"{check} at {corner}: {loss:.3f} ns at {pin}")
+            else:
+                out.append(f"{check} at {corner}: none, every endpoint gains {-loss:.3f} ns or more ({pin})")
+    out += ["", f"Sign-off: {args.signoff}"] + bounds + [""]
+    out += [f"FAIL: {failure}" for failure in failures] or [f"PASS: {level} keeps its setup and hold slack with fill"]
+    Path(args.report).write_text("\n".join(out) + "\n")
+
+    for line in summary + figure_lines:
+        print(line)
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    if failures:
+        return 1
+    print(f"PASS: {level} keeps its setup slack at {args.setup_corner} and hold slack at {args.hold_corner} with fill")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
