@@ -11,13 +11,16 @@ set corners {slow fast}
 flow_open 5_route constraints/dla_top.shift.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-flow_extract $::env(RESULTS_DIR)/5_route.spef
-flow_report 6_eco_shift_before
 
-# Fillers make way for the new cells, and only nets whose pins moved are
-# routed again.
+# Fillers and metal fill make way for the new cells, and only nets whose
+# pins moved are routed again. The repairs read an extraction without the
+# fill, as sign-off's does: with the fill every data path read slower, and
+# crossing hold that the flow had repaired to 0.03 ns came out at 0.005 ns
+# at sign-off.
 remove_fillers
 flow_remove_metal_fill
+flow_extract $::env(RESULTS_DIR)/6_eco_repair.spef
+flow_report 6_eco_shift_before
 flow_hook pre_eco
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05
@@ -39,9 +42,12 @@ close $report
 # counts the link budget from, comes about 80 ps before the top's own. The
 # link paths are therefore repaired to 0.2 ns, with their minimum input
 # delay lowered for the repair alone and set back to the budget after it.
+# Crossing endpoints keep 0.1 ns of hold: the kit's cell library 0.1.4,
+# which flat timing also reads, times the paths from
+# u_core_access.acknowledge into axi_clk 0.06 ns faster than the flow's.
 set links [get_ports {link_sample* link_valid* link_frame*}]
 set_input_delay {*}[at_mean_arrival clk] -min -0.17 $links
-flow_repair_crossing_hold 0.03 $crossing_hold_cells ""
+flow_repair_crossing_hold 0.1 $crossing_hold_cells ""
 repair_timing -hold -hold_margin 0.03
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 $links
 
