@@ -8,13 +8,15 @@ and four memories fill a strip along the south edge. The flow computes every
 size below from the netlist that enters placement, so the numbers move with
 each synthesis.
 
-The figures are those of the signed-off layout of commit b43ab84, built from
-netlists of 16,999 partition cells and 11,042 top cells (macros and
-partition instances included, ``counts.rpt`` of synthesis). Each table names
-the flow report or log of that layout that holds its figures. Sign-off
-figures come from the clean sign-off run of commit b43ab84
-(``runs/release_1.1.rst``). The partition's layout is the same as in release
-1.0.
+The figures are those of the signed-off layout of commit b43ab84 (release
+1.1), built from netlists of 16,999 partition cells and 11,042 top cells
+(macros and partition instances included, ``counts.rpt`` of synthesis),
+unless they name release 1.2. Each table names the flow report or log of
+that layout that holds its figures. Sign-off figures of 1.1 come from the
+clean sign-off run of commit b43ab84 (``runs/release_1.1.rst``). Release 1.2
+keeps the floorplan, placement and clock trees and changes the filler, the
+fill and the top's ECO (`Routing and fill`_); its figures are in
+``runs/release_1.2.rst``.
 
 .. image:: images/dla_top.png
    :width: 100%
@@ -123,7 +125,7 @@ Each pitch holds one VDD and one VSS strap. The rails reach TopMetal1 through
 via stacks at every crossing, and the Metal5 straps join TopMetal1 where they
 cross. ``VDDARRAY!`` is tied to VDD. The partition's share of the IR budget is
 0.4% (4.8 mV), measured from its TopMetal1 pins. The partition's sign-off run
-on the signed-off layout of commit b43ab84 reads 0.049%.
+on the signed-off layout of commit 295de26 (release 1.2) reads 0.050%.
 
 Block outline
 -------------
@@ -299,8 +301,9 @@ at the five taps of each rail alone: VDD then dropped 1.33% at the centre of
 ``u_pair0``, where the partition's current meets the top grid, against the
 top's 1.2%. At a 50 um pitch twice as many straps cross each partition's
 TopMetal1 pins, and the drop fell to 1.16% on the layout of commit 4ed050b
-(``runs/dla_top_signoff.rst``). The clean sign-off run of commit b43ab84 reads
-0.91% on VDD (in ``u_pair1``) and 1.13% on VSS (in ``u_pair2``).
+(``runs/dla_top_signoff.rst``). The clean sign-off run of commit 295de26
+(release 1.2) reads 0.91% on VDD (in ``u_pair1``) and 1.13% on VSS (in
+``u_pair2``).
 
 The Metal5 straps over the top memories are kept sparse, because over the
 macros Metal5 is the only layer left for signals running east to west. Every
@@ -531,16 +534,46 @@ The partition routes signals on Metal2 to Metal5 and the top on Metal2 to
 TopMetal1. Global routing holds back 65% of Metal2 and 50% of Metal3 in the
 partition (50% and 30% at the top, whose strip is crowded east to west) and
 15% of the layers above. Design rules, setup and hold are repaired on the
-global routes, antennas are repaired with ``sg13g2_antennanp`` at a ratio
-margin of 30%, and the rows are filled with plain fill cells only, since the
-kit's decap cells break Metal1 spacing (M1.b). At the top an antenna diode
-also stands beside every partition input and every gate that a partition
-output drives (928 diodes), because the partition's abstract carries no
-antenna figures.
+global routes, and antennas are repaired with ``sg13g2_antennanp`` at a ratio
+margin of 30%. At the top an antenna diode also stands beside every partition
+input and every gate that a partition output drives (928 diodes), because the
+partition's abstract carries no antenna figures.
+
+Filler goes in before detailed routing, so the router keeps its wires clear
+of the cells' Metal1. The rows are filled with fill cells of at most four
+sites, and every four-site filler then becomes ``sg13g2_decap_4``, which
+carries Activ and GatPoly. The kit's ``sg13g2_decap_8`` is seven sites wide,
+and the gap that it left beside its neighbour broke pSD.b and pSD.k (1,919
+markers in a trial partition), so it is not used. After detailed routing,
+metal fill (``flow/lib/fill.json``) covers Metal1 to Metal5 and TopMetal1 over
+the whole die, in shapes from 5 um down to 1 um, and is part of the
+database. The partition's GDS also gets TopMetal2 fill between the rows of
+the top's straps, and the top's GDS the kit's Activ and GatPoly fill outside
+every instance (``doc/integration.rst``, Fill and density).
+
+With plain filler and no fill, release 1.1 read these densities against the
+kit's lower limits (35% for Activ and Metal1 to Metal5, 25% for TopMetal1
+and TopMetal2):
+
+============ ========= ========= ========= ========= ========= ========= =========
+Level        Activ     Metal1    Metal2    Metal3    Metal4    Metal5    TopMetal1
+============ ========= ========= ========= ========= ========= ========= =========
+``dla_pair`` 34.5%     26.9%     12.1%     13.9%     12.3%     12.0%     15.8%
+``dla_top``  31.3%     25.3%     12.1%     15.6%     12.9%     12.9%     18.4%
+============ ========= ========= ========= ========= ========= ========= =========
+
+The kit's own metal filler and the platform's fill configuration (2 x 5 um
+shapes only) each brought the partition's Metal2 to 18.5% and 18.6%, because
+their shapes do not fit between routes. The fill also loads every wire
+beside it. The flow's extraction reads it and sign-off's does not. The
+partition's ECO repairs on timing with the fill and the top's without it
+(below), and ``make check-fill-timing`` bounds the difference
+(``doc/checks.rst``).
 
 The ECO stage starts from the routed database on extracted parasitics, takes
-the fillers out, repairs the last hold and setup misses, routes the changed
-nets again and fills again. Extraction takes the technology LEF's cut
+the fillers and the metal fill out, repairs the last hold and setup misses,
+routes the changed nets again and fills again. Extraction takes the
+technology LEF's cut
 resistance of 20 ohms for Via1 to Via4 (the platform's wire settings give
 2 ohms for estimates), and the slow and fast corners are timed on 12% more
 and 12% less capacitance than the kit's nominal rules, as sign-off times
@@ -573,13 +606,25 @@ lowering their minimum input delay for that repair alone.
 ========================= ============= ============= ===================================
 Top ECO (``6_eco.log``)   Setup before  Hold before   Repair
 ========================= ============= ============= ===================================
-shift round               +7.028 ns     +0.024 ns     323 hold buffers, hold to +0.070 ns
-functional round, links   +0.467 ns     +0.047 ns     216 hold buffers, the link paths
-                                                      among them
-functional round, setup   +0.467 ns                   none needed, +0.462 ns at the end
+shift round               +6.926 ns     -0.071 ns     305 hold buffers, hold to +0.074 ns
+functional round,         +0.012 ns     +0.074 ns     30 delay cells on crossing
+crossings and links                                   endpoints, 177 hold buffers, the
+                                                      link paths among them
+functional round, setup   +0.012 ns                   20 cells resized, +0.365 ns
 ========================= ============= ============= ===================================
 
-The partition's ECO ends at +0.796 ns setup and +0.060 ns hold.
+These figures are the flow's, from the clean ``make signoff`` of release
+1.2. The ECO repairs on an extraction without the metal fill, as sign-off
+times, because with the fill every data path reads slower: repaired with
+it, crossing hold that the flow read at 0.03 ns came out at +0.005 ns at
+sign-off. Crossing endpoints are repaired to 0.1 ns of hold, since the
+kit's cells 0.1.4, which flat timing also reads, time the paths from
+``u_core_access.acknowledge`` into ``axi_clk`` about 0.06 ns faster than the
+flow's. The top enters the ECO at +0.012 ns (+0.467 ns in release 1.1), on
+routes that go round the decap cells' Metal1. With the fill back in, the
+flow reads +0.232 ns setup and +0.075 ns hold at the end. The partition's
+ECO, which repairs on its extraction with the fill, ends at +0.500 ns setup
+and +0.066 ns hold.
 
 GDS and views
 -------------
@@ -589,10 +634,12 @@ the platform's layer map, and at the top with the partition's own GDS. The
 partition's views for the top are written from its final database, each
 corner in a session of its own and with the ports' driving cells left out,
 so that no corner takes another's clock-to-output and no arc carries a
-driver. ``make handoff`` collects the GDS, LEF, Liberty at three corners and
-the SDC of each mode, as the final layout resolves them, and the netlist and
-SPEF of each corner that the sign-off run extracted and timed, under
-``build/handoff/<level>/``. ``doc/integration.rst`` describes them.
+driver. ``make handoff`` collects the GDS, LEF and the SDC of each mode, as
+the final layout resolves them, and the netlist and SPEF of each corner that
+the sign-off run extracted and timed, under ``build/handoff/<level>/``. It
+writes the Liberty of each corner again from the final database with that
+corner's sign-off SPEF, in the same way. ``doc/integration.rst`` describes
+the views.
 
 Open points
 -----------

@@ -10,9 +10,9 @@ registers. The chip places ``dla_top`` alone. The block has no pads. Its ports
 and registers are specified in ``doc/interface.rst``, its budgets in
 ``doc/constraints.rst`` and its layout in ``doc/floorplan.rst``.
 
-Sizes and pin positions are those of the signed-off layout of commit b43ab84
-(release 1.1). Model figures come from the hand-off check on the views
-written from that layout.
+Sizes and pin positions are those of the signed-off layout of commit 295de26
+(release 1.2), which keeps the outline and pins of release 1.1. Model
+figures come from the hand-off check on the views written from that layout.
 
 Outline and pins
 ----------------
@@ -124,9 +124,9 @@ carries that allowance on every path between the two clocks, for setup and
 for hold, on top of the capturing clock's own uncertainty (0.725 / 0.55 ns
 into ``clk`` flops, 0.95 / 0.55 ns into ``axi_clk`` flops), and the block is
 signed off with it. Inside the block the two trees are balanced: the mean
-arrival at the ``axi_clk`` flops differs from the ``clk`` flops' by -0.031 ns
-at slow and +0.039 ns at fast, timed flat on sign-off's extraction
-(``runs/release_1.1.rst``). The crossing
+arrival at the ``axi_clk`` flops differs from the ``clk`` flops' by +0.071 ns
+at slow and +0.049 ns at fast, timed flat on sign-off's extraction
+(``runs/release_1.2.rst``). The crossing
 paths lie inside the block, where the timing models do not reach, so a chip
 that needs more skew than 0.5 ns must time it on the hand-off netlist and
 SPEF.
@@ -249,7 +249,7 @@ Metal2-Metal5 signals, Metal5 straps over the top          signals, Metal5 suppl
               memories
 TopMetal1     signals, vertical supply straps, east and    vertical supply straps, which are its
               west sides of the ring                       supply pins
-TopMetal2     power only: straps, north and south sides    not used
+TopMetal2     power only: straps, north and south sides    fill between the rows of the top's straps
               of the ring, supply pins
 ============= ============================================ ==========================================
 
@@ -266,10 +266,48 @@ reaches the signal pins at the die edge and the supply at the taps.
   wider than 5 um that runs for over 50 um beside one of them must keep 5 um
   from it (TM2.bR). The outer ring lines stand 7.8 um inside the north and
   south edges.
-- The block's GDS holds no metal fill, and its density has not been checked.
-  Fill is left to the chip.
 - The LEF gives antenna figures on every signal pin. The chip must respect
   them on its wires to the pins.
+
+Fill and density
+----------------
+
+The block is delivered filled, and each level passes the PDK's density
+rules on its own GDS.
+
+- Metal1 to Metal5 and TopMetal1 carry floating fill over the whole die,
+  also under the ring. It is part of the layout database, so the DEF and the
+  GDS hold it. It keeps 1.0 um from the die edge, 3.05 um on TopMetal1.
+- Each partition fills TopMetal2 between the rows where the top's straps
+  cross it, 3.05 um from the straps and from its edges. The rows (10 um wide
+  every 25 um, the first centred 14.36 um above the partition's lower edge)
+  are fixed in ``flow/flow.mk``, and the top's power stage fails if a strap
+  leaves them.
+- The top's GDS carries the PDK's Activ and GatPoly fill, placed by its own
+  filler script, outside every instance and inside the die edge by at least
+  2 um. It lies mostly in the band between the core and the die edge.
+
+Density of each level's own GDS, from the PDK's density deck in the clean
+``make signoff`` of release 1.2 (``runs/release_1.2.rst``):
+
+============ ======= ======= ======= ======= ======= ======= ======= ========= =========
+Level        Activ   GatPoly Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1 TopMetal2
+============ ======= ======= ======= ======= ======= ======= ======= ========= =========
+Limits       35-55%  15% min 35-60%  35-60%  35-60%  35-60%  35-60%  25-70%    25-70%
+``dla_pair`` 38.93%  22.68%  43.42%  40.44%  42.17%  48.98%  43.72%  55.19%    26.48%
+``dla_top``  36.89%  21.28%  46.31%  42.79%  43.12%  49.89%  41.27%  51.75%    58.94%
+============ ======= ======= ======= ======= ======= ======= ======= ========= =========
+
+The 800 um windows of the metal layers (25% to 75%) and of Activ (25% to
+65%) pass as well.
+
+The chip's fill must stay outside the block's outline on every layer, which
+the LEF obstructs in full. No fill of the block lies closer to the edge than
+the PDK's fill spacing to other shapes (0.42 um on Metal1 to Metal5, 3.0 um
+on TopMetal1, 1.1 um for Activ and GatPoly), so the chip's wires and fill may
+run up to the edge. The chip still owns the density of its whole die and of
+every 800 um window that reaches across the block's edge, its seal ring, and
+the rules that need its pads.
 
 Test
 ----
@@ -297,7 +335,7 @@ There are 20 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``: chains
 4k to 4k + 3 run in ``u_pairk`` and chains 16 to 19 in the top. The TAP
 registers and the reset synchronizers stay off the chains. The lengths are
 those of ``scan_chains.txt`` of the signed-off layout (``make signoff`` of
-commit b43ab84).
+commit 295de26).
 
 ===================== ===================== =================================
 Chains                Scan flops per chain  Lock-up latches
@@ -365,11 +403,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into ``build/handoff/<level>/``.
-The GDS, LEF, Liberty and SDC come from the final layout. The netlist and the
-SPEF come from the level's sign-off run (``build/signoff/<level>``), whose
-timing they carry, so ``make signoff`` must have run first. The hand-off stops
-with a message when a sign-off file is missing or empty, or when the routed
-DEF that sign-off read is no longer the layout's.
+The GDS, LEF and SDC come from the final layout. The netlist and the SPEF
+come from the level's sign-off run (``build/signoff/<level>``), whose timing
+they carry, so ``make signoff`` must have run first. The Liberty models are
+written from the final layout with sign-off's extraction, the same SPEF that
+is handed off. The hand-off stops with a message when a sign-off file is
+missing or empty, or when the routed DEF that sign-off read is no longer the
+layout's.
 
 The views are then timed as a macro in a session of their own for each
 corner, and the netlist is read with each corner's SPEF in another session,
@@ -393,8 +433,8 @@ LEF             ``<level>.lef``                       Abstract of the final data
                                                       partition) and every routing layer obstructed over
                                                       the outline.
 Liberty         ``<level>_slow.lib``,                 Timing model of the final layout, one session a
-                ``<level>_typ.lib``,                  corner, with propagated clocks and the flow's own
-                ``<level>_fast.lib``                  extraction of the corner, and with the ports' driving
+                ``<level>_typ.lib``,                  corner, with propagated clocks and the corner's
+                ``<level>_fast.lib``                  sign-off SPEF below, and with the ports' driving
                                                       cells left out.
                                                       The corners are 1.08 V and 125 C, 1.20 V and 25 C,
                                                       and 1.32 V and -40 C, where the SRAM macros take the
@@ -422,7 +462,7 @@ What the timing models leave out
 
 The Liberty models are meant for the chip's timing at the block's boundary,
 and they leave out the following. The figures are from the hand-off check on
-the views of the signed-off layout of commit b43ab84.
+the views of the signed-off layout of commit 295de26.
 
 - Internal paths. No register-to-register path inside a level is in the
   models, neither setup nor hold. Those paths are signed off at block level
@@ -431,7 +471,7 @@ the views of the signed-off layout of commit b43ab84.
   block's own clock tree. The insertion delay is in the models' minimum and
   maximum clock-tree-path values (table below). With ideal clocks a timer
   subtracts it, so the chip must be timed with propagated clocks. The input
-  hold of up to 3.44 ns at slow (``tms``) is this latency.
+  hold of up to 3.20 ns at slow (``tms``) is this latency.
 - On-chip variation. The flow's 5% early and late derates are inside the
   arcs and must not be applied again. Clock pessimism is not removed across
   the boundary.
@@ -462,10 +502,10 @@ the views of the signed-off layout of commit b43ab84.
 ================ =========== ================== ==================
 Model            Clock pin   Slow, min-max      Fast, min-max
 ================ =========== ================== ==================
-``dla_pair``     ``clk``     1.39-1.62 ns       0.59-0.68 ns
-``dla_top``      ``clk``     2.97-3.50 ns       1.26-1.41 ns
-``dla_top``      ``axi_clk`` 3.25-3.34 ns       1.37-1.41 ns
-``dla_top``      ``tck``     3.46-3.61 ns       1.42-1.51 ns
+``dla_pair``     ``clk``     1.38-1.61 ns       0.59-0.68 ns
+``dla_top``      ``clk``     2.77-3.39 ns       1.21-1.40 ns
+``dla_top``      ``axi_clk`` 3.24-3.33 ns       1.36-1.40 ns
+``dla_top``      ``tck``     3.30-3.39 ns       1.32-1.42 ns
 ================ =========== ================== ==================
 
 The values are the first entries of the clock-tree-path tables, at the
@@ -476,14 +516,18 @@ the clock pins carry setup and hold arcs. The three resets carry setup
 Sign-off state
 --------------
 
-Both levels are signed off at release 1.1: a clean ``make signoff`` of
-commit b43ab84 gave SIGNOFF PASS for ``dla_pair`` and ``dla_top``, with the
+Both levels are signed off at release 1.2: a clean ``make signoff`` of
+commit 295de26 gave SIGNOFF PASS for ``dla_pair`` and ``dla_top``, with the
 0.5 ns pin skew between ``clk`` and ``axi_clk`` in the SDC and nothing
-pending (``runs/release_1.1.rst``). Not run are the PDK's extra DRC rules and
-its density rules, metal fill and the stricter antenna deck, so the chip's
-own fill and density checks must cover the block. The layout was built and
-signed off with the flow platform's cell Liberty (revision 0.1.3). Timed flat
-with the PDK's later revision (0.1.4) as well, every mode and corner meets
-setup and hold; the top's worst setup path at slow, from
-``u_core_access.acknowledge`` into the register file, then has +0.405 ns. The
-top's VSS drop uses 1.13% of its 1.2% share.
+pending (``runs/release_1.2.rst``). Its DRC ran the PDK's main and extra
+rules, its density rules on the filled GDS and its antenna deck, and found
+nothing. The layout was built and signed off with the flow platform's cell
+Liberty (revision 0.1.3). Timed flat with the PDK's later revision (0.1.4)
+as well, every mode and corner meets setup and hold; the top's worst setup
+path at slow, from ``u_core_access.acknowledge`` into the register file,
+then has +0.289 ns, and hold in scan shift at fast +0.013 ns. Sign-off's
+timing leaves the fill out. With it, in the flow's extraction, no endpoint
+loses more than 0.28 ns of setup at the top or 0.39 ns in the partition,
+which leaves at least +0.159 ns on sign-off's worst slack
+(``doc/checks.rst``, Timing with fill). The top's VSS drop uses 1.13% of its
+1.2% share.

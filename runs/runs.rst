@@ -51,6 +51,14 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
                         (release)
 24  7e3a038    dla_top  sign-off  +0.547   0.000    +0.069   0        0     351,270         release_1.1.rst
                         (release)
+25  767a688    dla_pair sign-off  +0.804   0.000    +0.057   0        0     326,178         release_1.2.rst
+                        (clean)
+26  767a688    dla_top  sign-off  +0.459   0.000    +0.005   0        0     348,421         release_1.2.rst
+                        (clean)
+27  295de26    dla_pair sign-off  +0.804   0.000    +0.057   0        0     326,178         release_1.2.rst
+                        (clean)
+28  295de26    dla_top  sign-off  +0.436   0.000    +0.074   0        0     349,321         release_1.2.rst
+                        (clean)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -62,6 +70,9 @@ in a fresh checkout of release 1.0. Rows 19 to 22 are clean ``make
 signoff`` runs of the two commits named, with the 0.5 ns pin skew between
 ``clk`` and ``axi_clk`` in the SDC; rows 21 and 22 sign off release 1.1,
 and rows 23 and 24 are its release run from a fresh checkout of tag 1.1.
+Rows 25 to 28 are clean ``make signoff`` runs with the fill, the kit's extra
+DRC rules, its density rules and its antenna deck; rows 27 and 28 sign off
+release 1.2.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
