@@ -252,6 +252,38 @@ Die areas, mutants (top 28 of 30 and 20 of 20, partition 26 and 19),
 gated flops (95.0%), scan (815 shifts), throughput and latencies are
 unchanged.
 
+Release run
+-----------
+
+Release 1.2 is tag ``1.2`` on commit a0a3863, which differs from 295de26
+only in records, documents and pictures. We cloned the tag into a fresh
+folder beside the working checkout, pointed ``build/`` at an empty folder
+and ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+The first took 41 minutes, the second under a minute. ``--release`` leaves
+the extra rules out above 10,000 cells, and the drc check says so; the
+density rules and the antenna deck ran::
+
+    PASS  drc          4 of 4 items passed, 622 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dla_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          4 of 4 items passed, 1196 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dla_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``record`` found every figure of ``runs/signoff.csv`` again (top setup
++0.436 ns, hold +0.074 ns, cell area 349,321 um2, power 154.98 mW). The own
+checks gave the same lines as the clean run, each of the thirteen bad inputs
+was turned down, and the hand-off check passed with its two cases.
+
 Not run
 -------
 

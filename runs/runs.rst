@@ -59,6 +59,10 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
                         (clean)
 28  295de26    dla_top  sign-off  +0.436   0.000    +0.074   0        0     349,321         release_1.2.rst
                         (clean)
+29  a0a3863    dla_pair sign-off  +0.804   0.000    +0.057   0        0     326,178         release_1.2.rst
+                        (release)
+30  a0a3863    dla_top  sign-off  +0.436   0.000    +0.074   0        0     349,321         release_1.2.rst
+                        (release)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -72,7 +76,8 @@ signoff`` runs of the two commits named, with the 0.5 ns pin skew between
 and rows 23 and 24 are its release run from a fresh checkout of tag 1.1.
 Rows 25 to 28 are clean ``make signoff`` runs with the fill, the kit's extra
 DRC rules, its density rules and its antenna deck; rows 27 and 28 sign off
-release 1.2.
+release 1.2, and rows 29 and 30 are its release run from a fresh checkout of
+tag 1.2, without the extra rules.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
