@@ -30,7 +30,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # The hand-placed clock gates and test clock muxes stay as written, so that
 # the flow finds them by name and no buffer is put between them.
-set_dont_touch [get_cells -hierarchical *.u_cell]
+set_dont_touch [get_cells -hierarchical *.u_cell*]
 
 synthesize -stages $out/stages
 write_hints $out/hints
