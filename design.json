@@ -32,6 +32,7 @@
     "rtl/dla_calibration.sv",
     "rtl/status_collector.sv",
     "rtl/mbist_controller.sv",
+    "rtl/revision_cell.sv",
     "rtl/tap_controller.sv",
     "rtl/dla_top.sv"
   ],

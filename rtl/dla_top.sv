@@ -130,6 +130,18 @@ module dla_top (
     .read_data     (read_data)
   );
 
+  // REVISION
+  // Each bit is wired to one of a tie-high and a tie-low cell placed side by
+  // side, so that a later revision needs new metal only.
+  localparam logic [3:0] REVISION = 4'd1;
+
+  logic [3:0] revision;
+
+  revision_cell #(.VALUE(REVISION[0])) u_revision0 (.value(revision[0]));
+  revision_cell #(.VALUE(REVISION[1])) u_revision1 (.value(revision[1]));
+  revision_cell #(.VALUE(REVISION[2])) u_revision2 (.value(revision[2]));
+  revision_cell #(.VALUE(REVISION[3])) u_revision3 (.value(revision[3]));
+
   // REGISTER FILE
   logic         axi_running;
   logic         block_enable;
@@ -168,6 +180,7 @@ module dla_top (
   register_file u_register_file (
     .clk                     (axi_root_clk),
     .rst_n                   (axi_rst_n),
+    .revision                (revision),
     .write_request           (write_request),
     .write_address           (write_address),
     .write_data              (write_data),
@@ -627,7 +640,8 @@ module dla_top (
     .run_request  (run_request),
     .core_done    (bist_complete),
     .core_refused (bist_refused),
-    .fail_flags   (bist_fail_flags)
+    .fail_flags   (bist_fail_flags),
+    .revision     (revision)
   );
 
 endmodule

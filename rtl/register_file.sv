@@ -2,6 +2,7 @@
 module register_file (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [3:0]   revision,            // from the metal-programmable revision cells
 
   // SLAVE SIDE
   input  logic         write_request,
@@ -84,7 +85,7 @@ module register_file (
   localparam logic [9:0] CAPTURE_COMMAND = 10'h02D;
   localparam logic [9:0] CAPTURE_DATA_BASE = 10'h030;
 
-  localparam logic [31:0] ID_VALUE = 32'h444C_4101;
+  localparam logic [27:0] ID_VALUE = 28'h444C_410;
 
   // CORE RESET SEEN ON THE AXI CLOCK
   logic core_alive;
@@ -425,7 +426,7 @@ module register_file (
       read_data = core_response[31:0];
     end else begin
       case (read_word)
-        ID:              read_data = ID_VALUE;
+        ID:              read_data = {ID_VALUE, revision};
         CTRL:            read_data = {16'd0, channel_enable, 7'd0, block_enable};
         STATUS:          read_data = {16'd0, core_status, !core_alive};
         CHANNEL_FLAGS:   read_data = channel_flags;

@@ -8,13 +8,14 @@ module tap_controller (
   output logic       run_request,    // MBIST_CTRL bit, tck domain level
   input  logic       core_done,      // core domain; synchronize with sync_cell here (the only synchronized status bit besides refused)
   input  logic       core_refused,   // core domain level; synchronize with sync_cell here
-  input  logic [7:0] fail_flags      // core domain, stable while done is 1; read only when the synchronized done is 1
+  input  logic [7:0] fail_flags,     // core domain, stable while done is 1; read only when the synchronized done is 1
+  input  logic [3:0] revision        // from the metal-programmable revision cells
 );
 
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] MBIST_CTRL = 4'b1000;
   localparam logic [3:0] MBIST_STAT = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1DA1_0001;
+  localparam logic [27:0] IDCODE_VALUE = 28'hDA1_0001;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
 
   typedef enum logic [3:0] {
@@ -122,7 +123,7 @@ module tap_controller (
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       case (instruction)
-        IDCODE:     dr_shift <= IDCODE_VALUE;
+        IDCODE:     dr_shift <= {revision, IDCODE_VALUE};
         MBIST_CTRL: dr_shift <= {31'd0, run_request};
         MBIST_STAT: dr_shift <= {22'd0, status};
         default:    dr_shift <= 32'd0;
