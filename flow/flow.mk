@@ -20,7 +20,7 @@ SDC_dla_top ?= constraints/dla_top.flow.sdc
 PNR_CONSTRAINTS_dla_pair := $(SDC_dla_pair) $(wildcard constraints/dla_pair.*.sdc) constraints/electrical.sdc
 PNR_CONSTRAINTS_dla_top := $(SDC_dla_top) $(wildcard constraints/dla_top.*.sdc) constraints/electrical.sdc
 
-PNR_LIBRARY := flow/lib/flow.tcl flow/lib/fill.json
+PNR_LIBRARY := flow/lib/flow.tcl flow/lib/spares.tcl flow/lib/fill.json
 PNR_SCAN := flow/scan/scan.tcl flow/scan/swap.tcl flow/scan/stitch.tcl
 
 # TOPMETAL2 ROWS OVER THE PARTITION

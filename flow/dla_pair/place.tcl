@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/scan/scan.tcl
+source flow/lib/spares.tcl
 source flow/dla_pair/setup.tcl
 flow_open 2_power
 
@@ -10,6 +11,14 @@ set place_density 0.62
 flow_hook pre_place
 global_placement -density $place_density -skip_io
 source flow/scan/stitch.tcl
+
+# SPARE CELLS
+# Clusters on a grid of at most 210 um over the core, so that no cell is
+# more than 150 um from one. Points on the lane buffers move to the nearest
+# free rows.
+set core [[flow_block] getCoreArea]
+set spare_area [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {flow_microns $value}]
+flow_place_spares [list [concat $spare_area 210]] 150 150 $::env(REPORTS_DIR)/3_place.spares.rpt
 
 # PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven -incremental

@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/scan/scan.tcl
+source flow/lib/spares.tcl
 source flow/dla_top/setup.tcl
 flow_open 2_power
 
@@ -19,6 +20,48 @@ foreach flop $reset_synchronizers prefix {core_reset_tree axi_reset_tree} {
   flow_reset_tree $flop $prefix
   flow_keep_reset_tree $flop
 }
+
+# SPARE CELLS
+# The standard cells stand west of the memories, above them, east of them, in
+# the output gap between them and in the link band. The area above the
+# memories is 160 um high and takes one line of clusters, 250 um apart, so
+# that a cell at its edge is within 150 um of one. The others take a grid
+# of 210 um, and the band a cluster only where its cells need one.
+set core [[flow_block] getCoreArea]
+set memories [lsort -integer -index 0 [lmap inst [flow_instances_of RM_IHPSG13_1P_*] {
+  set box [$inst getBBox]
+  list [$box xMin] [$box xMax] [$box yMax]
+}]]
+set memory_west [lindex $memories 0 0]
+set memory_east [lindex $memories end 1]
+set memory_top [lindex $memories 0 2]
+set strip_top 0
+set band_bottom [$core yMax]
+foreach row [[flow_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] < [$core yMax] / 2} {
+    set strip_top [expr {max($strip_top, [$box yMax])}]
+  } else {
+    set band_bottom [expr {min($band_bottom, [$box yMin])}]
+  }
+}
+set spare_areas {}
+foreach west [lrange $memories 0 end-1] east [lrange $memories 1 end] {
+  if {[lindex $east 0] - [lindex $west 1] > [flow_dbu 100]} {
+    lappend spare_areas [list [lindex $west 1] [$core yMin] [lindex $east 0] $memory_top 210]
+  }
+}
+lappend spare_areas [list [$core xMin] [$core yMin] $memory_west $strip_top 210] \
+  [list $memory_west $memory_top $memory_east $strip_top 250] \
+  [list $memory_east [$core yMin] [$core xMax] $strip_top 210] \
+  [list [$core xMin] $band_bottom [$core xMax] [$core yMax] 0]
+set spare_areas [lmap area $spare_areas {
+  concat [lmap value [lrange $area 0 3] {flow_microns $value}] [lindex $area 4]
+}]
+flow_place_spares $spare_areas 150 150 $::env(REPORTS_DIR)/3_place.spares.rpt
+
+# REVISION CELLS
+flow_place_revision_cells u_revision*.u_cell_* u_register_file.* 100 $::env(REPORTS_DIR)/3_place.revision.rpt
 
 # PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven -incremental

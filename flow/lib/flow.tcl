@@ -169,9 +169,19 @@ proc flow_check_supplies {} {
 }
 
 # Every endpoint is constrained and every register has a clock.
+# Spare flops hold their clock pin low until a change uses them, so they
+# are the only unclocked registers allowed.
 proc flow_check_constraints {stage} {
   set file $::env(REPORTS_DIR)/$stage.check_setup.rpt
   check_setup -verbose -unconstrained_endpoints -no_clock > $file
+  set stream [open $file]
+  set lines [split [string trimright [read $stream]] "\n"]
+  close $stream
+  set spares [llength [lsearch -all -regexp $lines {^\s+spare_\d+_\S+/CLK$}]]
+  if {$spares > 0 && [llength $lines] == $spares + 1 &&
+      [regexp "^Warning: There are $spares unclocked register/latch pins\\.$" [lindex $lines 0]]} {
+    return
+  }
   if {[file size $file] > 0} {
     error "unconstrained endpoints or unclocked registers, see $file"
   }
