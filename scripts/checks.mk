@@ -102,8 +102,9 @@ endef
 # Every check has a case target that runs it on its bad input in
 # tests/cases/checks. Simulation and layout runs keep to the checks' own CPUs.
 CHECK_TARGETS := check-gated-flops check-power check-scan check-xprop check-bist check-flat-timing \
-  check-tm2 check-clock-slew check-sram-idle check-axi-reset check-fill-timing
-CHECK_CASE_TARGETS := $(addsuffix -case,$(CHECK_TARGETS)) check-flat-timing-revision-case check-fill-timing-gds-case
+  check-tm2 check-clock-slew check-sram-idle check-axi-reset check-fill-timing check-spares
+CHECK_CASE_TARGETS := $(addsuffix -case,$(CHECK_TARGETS)) check-flat-timing-revision-case check-fill-timing-gds-case \
+  check-spares-far-case
 $(CHECK_TARGETS) $(CHECK_CASE_TARGETS): TOOL_CPUS = $(CHECK_CPUS)
 
 .PHONY: own-checks own-check-cases $(CHECK_TARGETS) $(CHECK_CASE_TARGETS)
@@ -120,6 +121,32 @@ check-gated-flops: check-final-views
 
 check-gated-flops-case:
 	$(call check_case,gated_flops_low,$(GATED_FLOPS) $(wildcard $(CHECK_CASES)/gated_flops_low/*.v),FAIL: 6 of 11 flops)
+
+# SPARE CELLS
+# Each level's spares against the layout in which they were placed: unused
+# ones tied low within the fanout limit, none moved, resized or removed,
+# every cell within 150 um of a cluster, and 1 to 2% of the level's cells.
+# The case moves one spare flop in a copy of the partition's final DEF, and
+# the second asks for a radius that the clusters don't meet.
+CHECK_SPARES := $(CHECK_ROOT)/spares
+check_spares = $(CHECK_PYTHON) scripts/checks/spares.py --top $(1) --netlist $(FINAL_NETLIST_$(1)) \
+  $(addprefix --liberty ,$(call check_liberty,typ)) $(addprefix --lef ,$(CHECK_LEFS)) \
+  --placed $(CHECK_PNR_ROOT)/$(1)/3_place.def --def $(or $(2),$(FINAL_$(1)).def) $(3)
+
+check-spares: check-final-views
+	@mkdir -p $(CHECK_SPARES)
+	$(call check_spares,dla_pair) > $(CHECK_SPARES)/dla_pair.log || { cat $(CHECK_SPARES)/dla_pair.log; exit 1; }
+	$(call check_spares,dla_top) > $(CHECK_SPARES)/dla_top.log || { cat $(CHECK_SPARES)/dla_top.log; exit 1; }
+	@cat $(CHECK_SPARES)/dla_pair.log $(CHECK_SPARES)/dla_top.log
+
+check-spares-case: check-final-views
+	@mkdir -p $(CHECK_SPARES)
+	sed -E 's/^( *- spare_00_sdfrbpq_1_0 sg13g2_sdfrbpq_1 .*FIXED \( )([0-9]+) /\1480 /' $(FINAL_dla_pair).def \
+	  > $(CHECK_SPARES)/moved.def
+	$(call check_case,spares_moved,$(call check_spares,dla_pair,$(CHECK_SPARES)/moved.def),spare_00_sdfrbpq_1_0: moved)
+
+check-spares-far-case: check-final-views
+	$(call check_case,spares_far,$(call check_spares,dla_pair,,--radius 50),from the nearest cluster$(check_comma) most 50)
 
 # POWER
 # Each workload runs on the final netlists with a full dump. Its activity

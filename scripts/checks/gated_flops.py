@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 from collections import Counter
 from pathlib import Path
@@ -147,8 +148,12 @@ def main():
     gated = sum(1 for record in records if record[3][0] == "gate")
     share = 100.0 * gated / len(records)
     stops = Counter()
-    for _, _, _, flat in records:
-        if flat[0] != "gate":
+    for name, _, _, flat in records:
+        if flat[0] == "gate":
+            continue
+        if re.match(r"^spare_\d+_", name.rsplit("/", 1)[-1]):
+            stops["spare flops, clock pin tied low"] += 1
+        else:
             stops[f"{flat[0]} {flat[1]}"] += 1
     print()
     print("ungated flops by where their clock comes from:")
