@@ -68,4 +68,7 @@ for layer, datatype, name in [(1, 22, "Activ"), (5, 22, "GatPoly")]:
     top.shapes(layout.layer(layer, datatype)).insert(shapes)
     print(f"{name} fill: {shapes.count()} shapes, {shapes.area() * dbu * dbu / (die.area() * dbu * dbu) * 100:.2f}% of the die")
 
-layout.write(gds_file)
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)

@@ -84,8 +84,11 @@ if tm2_rows:
     print(f"TopMetal2 fill between the top's rows: {tm2_fill_shapes} shapes")
 
 # WRITE
+# Without the timestamps, the same database always gives the same file, so
+# that a rebuilt layout can be compared with a release by its hash.
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(out_file, save)
 print(f"{out_file}: {top.name}, {len(abstracts)} cells replaced, metal fill drawn in the top cell: {'yes' if fills else 'none'}")
