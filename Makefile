@@ -55,13 +55,17 @@ BENCH_ROOT := build/sim
 
 comma := ,
 
+# A log is named after its test alone, since a long +sram_fault list would
+# make the file name too long, and a run that leaves no log fails.
 bench:
 	@rm -rf $(BENCH_ROOT)
 	@mkdir -p $(BENCH_ROOT)
 	for run in $(BENCH_RUNS); do \
-	  $(call sim_run,dla_tb,1,$(BENCH_MODELS) $(BENCH_FILES) +$${run//$(comma)/ +}) > $(BENCH_ROOT)/$$run.log 2>&1 || true; \
-	  echo "$$run: $$(tail -1 $(BENCH_ROOT)/$$run.log)"; \
+	  log=$(BENCH_ROOT)/$${run%%$(comma)*}.log; \
+	  $(call sim_run,dla_tb,1,$(BENCH_MODELS) $(BENCH_FILES) +$${run//$(comma)/ +}) > $$log 2>&1 || true; \
+	  echo "$${run%%$(comma)*}: $$(tail -1 $$log)"; \
 	done
+	test "$$(ls $(BENCH_ROOT)/*.log | wc -l)" = $(words $(BENCH_RUNS))
 	! grep -L 'BENCH PASS' $(BENCH_ROOT)/*.log | grep .
 
 # SIGN-OFF OF THE SOURCES

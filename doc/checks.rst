@@ -162,12 +162,25 @@ passes when done rises within 60,000 ``clk`` cycles, the request is not
 refused, every fail bit is 0 and the status reads the same twice.
 
 ``make check-bist-case`` copies the kit's behavioural SRAM cores under
-``build/checks/bist/planted`` with one cell stuck at 1
-(``tests/cases/checks/plant_sram_fault.py``). The fault is cell 17 bit 5 in
-the lane buffer of channel 1 of ``u_pair2``, and cell 200 bit 40 in capture
-macro B.
-The same run must then fail and name exactly those two macros. The copies
-are made at run time and are never committed.
+``build/checks/bist/planted`` with planted faults
+(``tests/cases/checks/plant_sram_fault.py``):
+
+=============================== ================================================
+Macro                           Fault
+=============================== ================================================
+``u_pair2`` channel 1 buffer    cell 17 bit 5 stuck at 1
+capture macro B                 cell 200 bit 40 stuck at 1
+``u_pair0`` channel 0 buffer    a port B write of 0 over 1 in bit 7 of word 254
+                                sets bit 7 of word 255
+coefficient macro 0             the same for bit 47, through its one port
+=============================== ================================================
+
+The stuck cells are found early in the march. The two coupling faults are
+read only by the last element, and the port B one by the last read of the
+whole run (``doc/verification.rst``, Last March element). The same run must
+then fail and name exactly those four macros, and the copies print a
+``fault trace`` line at every coupling write and every BIST read of a victim
+word. The copies are made at run time and are never committed.
 
 Faults that March C- does not detect are out of reach, and so is the
 macros' real timing, since the kit's models run without delays.
@@ -338,8 +351,9 @@ Target                      Bad input                                       Expe
                             chains, of which chain 7 skips a flop
 ``check-xprop-case``        ``xprop_unreset_irq/``: a top whose ``irq``     ``unknown after reset: irq``
                             comes from a flop that no reset reaches
-``check-bist-case``         two stuck cells planted in copies of the kit's  ``compare failed in u_pair2 lane buffers,
-                            SRAM models                                     capture macro B``
+``check-bist-case``         two stuck cells and two coupling faults         ``compare failed in u_pair0 lane buffers,
+                            planted in copies of the kit's SRAM models      u_pair2 lane buffers, coefficient macro 0,
+                                                                            capture macro B``
 ``check-flat-timing-case``  ``flat_timing_hold.sdc``: func with 5 ns of     ``FAIL: negative hold slack in func at
                             hold uncertainty on ``clk``                     slow``
 ``check-tm2-case``          ``tm2_close_lines.py``: three pairs of lines,   ``4.00 um apart over 60.0 um``

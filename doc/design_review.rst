@@ -116,12 +116,17 @@ First review
      - minor
      - Fail settles before done, and done alone is synchronized to ``tck``.
      - ``+test=bist`` and ``+test=bist_faults`` (done and fail through the
-       TAP, each fault reported by its own macro alone), ``make check-bist``
-       on the final netlists with a planted fault
-     - partly closed: all three pass (clean ``make signoff`` of commit 29d9b37, ``runs/clean_signoff.rst``). No planted fault shows only
-       in the last March element. For that read the order rests on the RTL:
-       the engine leaves DRAIN five cycles after the last read is issued, one
-       cycle after that read's compare can set fail
+       TAP, each fault reported by its own macro alone, three of them read
+       only by the last March element), ``make check-bist`` and ``make
+       check-bist-case`` on the final netlists with planted faults
+     - closed: all pass (clean ``make signoff`` of commit 29d9b37,
+       ``runs/clean_signoff.rst``, before the last-element faults). With
+       them, ``make bench`` and ``make check-bist-case`` on the layout's
+       final netlists pass, and a port B coupling fault whose failing read
+       is the last of the run sets its macro's fail bit with done. An engine
+       copy whose last element never sets fail misses all three faults in
+       ``bist_faults`` (``runs/bist_last_element.rst``). Sign-off has not run
+       with them
    * - DR-11
      - A capture spanning a delay change records a blend of two phases.
      - minor

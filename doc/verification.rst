@@ -47,7 +47,11 @@ Bench structure
   instance path read without brackets, backslashes and spaces, so that
   ``pair0.channel1`` names the same macro in the RTL and in both netlists
   (``u_pair0.g_channel[1]...``, ``u_pair0.\u_g_channel[1]...`` and
-  ``\u_u_pair0.g_channel[1]...``). The kinds are in the table below.
+  ``\u_u_pair0.g_channel[1]...``). The kinds are in the table below. A
+  coupling fault reads ``PLACE.KIND.BIT.AGGRESSOR.VICTIM``, and the model
+  prints a note at every write that couples and at every BIST read of the
+  victim word, with the number of the read and the BIST cycle (rising edges
+  of the macro's clock since ``*_BIST_EN`` rose).
 - Reference model. The bank is filled with the Lagrange interpolator of order
   TAPS - 1 at TAPS/2 - 1 + p/256, rounded half away from zero to Q2.10, with
   ``TAPS`` read from ``dla_pkg``. The model runs the channel states, the marker
@@ -72,7 +76,7 @@ Bench structure
   1 + 4 ``CAL_SCALE`` / 65536 where that is larger (about 5 at a scale of
   0xFF01).
 - A watchdog ends a run after 60,000 cycles (80,000 in ``bist_faults``, whose
-  nine BIST runs take about 53,000), and every AXI transfer fails after 400
+  twelve BIST runs take 70,370), and every AXI transfer fails after 400
   ``axi_clk`` cycles without a response.
 
 =========================== =====================================================
@@ -82,6 +86,11 @@ Fault kind                  Effect during its BIST run
                             ports
 ``reada0``, ``reada1``      bit BIT of ``A_DOUT`` reads 0 (1) on every port A read
 ``readb0``, ``readb1``      bit BIT of ``B_DOUT`` reads 0 (1) on every port B read
+                            (two-port macro only)
+``couple``                  a write through either port that takes bit BIT of
+                            the word at AGGRESSOR from 1 to 0 sets bit BIT of
+                            the word at VICTIM to 1
+``coupleb``                 as ``couple``, for writes through port B alone
                             (two-port macro only)
 =========================== =====================================================
 
@@ -208,18 +217,19 @@ first review, R2-n from the second) are those of ``doc/design_review.rst``.
        streaming again after the bank is reloaded and marked valid.
      - DR-6, DR-10
    * - ``bist_faults``
-     - Eight BIST runs through the TAP right after reset, each with one fault
+     - Eleven BIST runs through the TAP right after reset, each with one fault
        planted by ``+sram_fault``: stuck cells in the lane buffers of
        ``u_pair0`` channel 1 (bit 11) and ``u_pair2`` channel 0 (bit 0 of the
        last word) and in coefficient macro 1 (bit 40), port A read faults in
        both lane buffers of ``u_pair0`` (bits 3 and 13) and in capture macro A
-       (bit 23), and port B read faults in ``u_pair3`` channel 0 (bit 4) and
-       ``u_pair1`` channel 1 (bit 9). Every run must end with ``done`` and the
-       fail bit of that macro alone, read twice the same, and ``done`` must
+       (bit 23), port B read faults in ``u_pair3`` channel 0 (bit 4) and
+       ``u_pair1`` channel 1 (bit 9), and three coupling faults that only the
+       last March element reads (below). Every run must end with ``done`` and
+       the fail bit of that macro alone, read twice the same, and ``done`` must
        clear after the request. All eight channels then stream for 300 cycles
        after the bank is reloaded, so that every lane buffer and its read port
        hold traffic, and a last run with no fault must pass.
-     - memory BIST faults
+     - memory BIST faults, DR-10
    * - ``drain``
      - Each channel streams alone and is disabled, twice with different
        offsets. The first time the link runs until the disable. The second
@@ -232,6 +242,71 @@ first review, R2-n from the second) are those of ``doc/design_review.rst``.
 
 Every run also checks that ``tdo`` changes only on a falling edge of ``tck``,
 and prints ``FIGURE cycles``.
+
+Last March element
+------------------
+
+The engine (``rtl/mbist_engine.sv``) runs March C- once through port A and,
+on a two-port macro, once more through port B. The fault model counts BIST
+cycles as rising edges of the macro clock since ``*_BIST_EN`` rose, and the
+elements fall in these cycles of the port A pass:
+
+======= ============ =============== ===============
+Element Operations   Addresses       BIST cycles
+======= ============ =============== ===============
+0       w0           0 up to 255     1 to 256
+1       r0, w1       0 up to 255     257 to 768
+2       r1, w0       0 up to 255     769 to 1280
+3       r0, w1       255 down to 0   1281 to 1792
+4       r1, w0       255 down to 0   1793 to 2304
+5       r0           0 up to 255     2305 to 2560
+======= ============ =============== ===============
+
+The port B pass adds 2560. Every element reads each word once, so read k of a
+word within a pass belongs to element k.
+
+A coupling fault whose aggressor lies below its victim is found by element 5
+alone. In element 2 the aggressor falls from 1 to 0 before the victim is
+reached, while the victim still holds 1. In element 4 the victim has already
+been read and written 0 when the aggressor falls, and its next read is the
+r0 of element 5. Writes of 1 never trigger the fault, and element 0 writes
+the victim after the aggressor.
+
+``bist_faults`` plants three of them. The failing read of the port B fault
+is the last read of the whole BIST run.
+
+==================================== ======================= ============ ==========
+Fault                                Macro                   Failing read MBIST_STAT
+==================================== ======================= ============ ==========
+``buffer.macro1.couple.47.254.255``  capture macro B         cycle 2560   0x201
+``pair3.channel1.couple.15.0.128``   ``u_pair3`` channel 1   cycles 2433  0x021
+                                                             and 4993
+``pair1.channel0.coupleb.7.254.255`` ``u_pair1`` channel 0   cycle 5120   0x009
+==================================== ======================= ============ ==========
+
+The notes of the port B fault in ``make bench``
+(``build/sim/test=bist_faults.log``, path shortened)::
+
+    u_pair1.g_channel[0]... BIST cycle 2560, port A read 5 of word 255, bit 7 reads 0
+    u_pair1.g_channel[0]... BIST cycle 3327, port B read 1 of word 255, bit 7 reads 0
+    u_pair1.g_channel[0]... BIST cycle 3838, port B write of 0 to word 254 sets word 255 bit 7, which held 1
+    u_pair1.g_channel[0]... BIST cycle 3839, port B read 2 of word 255, bit 7 reads 1
+    u_pair1.g_channel[0]... BIST cycle 3841, port B read 3 of word 255, bit 7 reads 0
+    u_pair1.g_channel[0]... BIST cycle 4353, port B read 4 of word 255, bit 7 reads 1
+    u_pair1.g_channel[0]... BIST cycle 4356, port B write of 0 to word 254 sets word 255 bit 7, which held 0
+    u_pair1.g_channel[0]... BIST cycle 5120, port B read 5 of word 255, bit 7 reads 1
+
+Reads 1 to 4 return what the march expects, and the victim bit changes only
+at the element 4 write of word 254. The other two faults show the same
+pattern in their own cycles (element 4 writes at 1796 in capture macro B, and
+at 2304 and 4864 in ``u_pair3`` channel 1).
+
+A copy of the engine whose element 5 reads never reach the compare fails
+``bist_faults`` on exactly these three runs, each with status 0x001, while
+the eight other faults are still reported (``runs/bist_last_element.rst``).
+``make check-bist-case`` plants the port B fault and the one-port fault in
+copies of the kit's models and finds them on the final netlists, with the same
+cycles in its notes (``doc/checks.rst``).
 
 Contract readings
 -----------------
@@ -268,8 +343,12 @@ Gaps
   the idle power figure, and fails on a missing macro, pin or window. It
   reads one zero-delay run, and leaves out WEN and REN, which act only with
   MEN high.
-- No planted fault shows only in the last March element (DR-10). Every fault
-  that ``bist_faults`` plants is found earlier in the march.
+- Only the port B coupling fault (``u_pair1`` channel 0 in ``bist_faults``,
+  ``u_pair0`` channel 0 in ``make check-bist-case``) tests the margin of
+  DR-10, where fail must be set one cycle before the engine's done. The
+  one-port engines end their march at BIST cycle 2560, long before the run's
+  ``done``, and every run is without delays. The engine copy that drops the
+  last element's compare ran on the RTL only.
 - Scan, timing budgets and clock arrivals (DR-1, DR-9, DR-14, DR-16) belong to
   sign-off.
 - An AXI reset alone never reaching a core register asynchronously (R2-2) is

@@ -249,9 +249,13 @@ check-xprop-case:
 	  $(CHECK_CASES)/xprop_unreset_irq/dla_top.v scripts/checks/xprop_tb.sv),unknown after reset: irq)
 
 # MEMORY BIST
-# The clean run must pass. The case plants one stuck cell in a lane buffer
-# of u_pair2 and in capture macro B, in copies of the kit's models made
-# under the build folder, and the run must name exactly those two.
+# The clean run must pass. The case plants faults in copies of the kit's
+# models made under the build folder, and the run must name exactly the four
+# macros that hold them. A stuck cell in a lane buffer of u_pair2 and in
+# capture macro B is found early in the march. A coupling fault in a lane
+# buffer of u_pair0 (port B writes only) and in coefficient macro 0 sets
+# word 255 when word 254 is written from 1 to 0, which only the last
+# element's reads see.
 CHECK_BIST := $(CHECK_ROOT)/bist
 check_bist = $(call sim_run,bist_tb,1,-I scripts/checks $(CHECK_CELL_MODELS) $(1) $(FINAL_NETLISTS) \
   tb/tap_driver.sv scripts/checks/bist_tb.sv)
@@ -266,14 +270,17 @@ check-bist: check-final-views
 $(CHECK_BIST)/planted/%: $(CHECK_SRAM_MODELS)/% $(CHECK_CASES)/plant_sram_fault.py
 	$(CHECK_PYTHON) $(CHECK_CASES)/plant_sram_fault.py $< $@ $(CHECK_PLANT_$*)
 
-CHECK_PLANT_$(notdir $(CHECK_CORE_2P)) := --instance u_pair2 --instance 'g_channel[1]' --address 17 --bit 5
-CHECK_PLANT_$(notdir $(CHECK_CORE_1P)) := --instance u_buffer --instance 'g_macro[1]' --address 200 --bit 40
+CHECK_PLANT_$(notdir $(CHECK_CORE_2P)) := --instance u_pair2 --instance 'g_channel[1]' --address 17 --bit 5 \
+  --couple-instance u_pair0 --couple-instance 'g_channel[0]' --aggressor 254 --victim 255 --couple-bit 7 --couple-port B
+CHECK_PLANT_$(notdir $(CHECK_CORE_1P)) := --instance u_buffer --instance 'g_macro[1]' --address 200 --bit 40 \
+  --couple-instance u_coefficient_bank --couple-instance 'g_macro[0]' --aggressor 254 --victim 255 --couple-bit 47
 CHECK_PLANTED := $(CHECK_BIST)/planted/$(notdir $(CHECK_CORE_2P)) $(CHECK_BIST)/planted/$(notdir $(CHECK_CORE_1P))
 
 check-bist-case: check-final-views $(CHECK_PLANTED)
-	$(call check_case,bist_planted,$(call check_bist,$(CHECK_PLANTED)),compare failed in u_pair2 lane buffers$(check_comma) capture macro B)
-	@test "$$(grep -c '^planted fault' $(CHECK_ROOT)/cases/bist_planted.log)" = 2 || \
-	  { echo "bist_planted: the faults were not planted in exactly two macros"; exit 1; }
+	$(call check_case,bist_planted,$(call check_bist,$(CHECK_PLANTED)),compare failed in u_pair0 lane buffers$(check_comma) u_pair2 lane buffers$(check_comma) coefficient macro 0$(check_comma) capture macro B)
+	@test "$$(grep -c '^planted fault' $(CHECK_ROOT)/cases/bist_planted.log)" = 4 || \
+	  { echo "bist_planted: the faults were not planted in exactly four macros"; exit 1; }
+	@grep '^fault trace' $(CHECK_ROOT)/cases/bist_planted.log
 
 # FLAT TIMING
 # One session a cell library revision, mode and corner, on the top's netlist

@@ -14,7 +14,7 @@ module dla_tb;
   localparam int APPLY_SETTLE = 100;   // bound on the sequencer filling all shadow sets
   localparam int COMMIT_SLACK = 24;    // bound on commit pipeline plus FIR stages
   localparam int MAX_CYCLES = 60000;
-  localparam int MAX_FAULT_CYCLES = 80000; // bist_faults: nine BIST runs of about 5,800 cycles
+  localparam int MAX_FAULT_CYCLES = 100000; // bist_faults: twelve BIST runs of about 5,800 cycles
   localparam int NEVER = 32'h3FFF_FFFF;
   localparam int MAX_PRINTED = 30;
 
@@ -2745,7 +2745,8 @@ module dla_tb;
     split_text(fault, ".", words);
     place = "";
     foreach (words[i]) begin
-      if (words[i].len() >= 4 && (words[i].substr(0, 3) == "cell" || words[i].substr(0, 3) == "read"))
+      if (words[i].len() >= 4 && (words[i].substr(0, 3) == "cell" || words[i].substr(0, 3) == "read"
+                                  || words[i].substr(0, 3) == "coup"))
         break;
       place = (i == 0) ? words[i] : {place, ".", words[i]};
     end

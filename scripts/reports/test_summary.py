@@ -228,8 +228,8 @@ def main():
         "",
         "Not simulated here: scan capture and any pattern but the flush, timing",
         "(both runs are without delays), and faults that March C- does not find.",
-        "``make check-bist-case`` runs the same bench with two planted faults,",
-        "which it must name.",
+        "``make check-bist-case`` runs the same bench with four planted faults,",
+        "two of them read only by the last March element, whose macros it must name.",
         "",
     ]
     Path(args.output).write_text("\n".join(out))

@@ -66,19 +66,29 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
   logic [15:0] a_value;
   logic [15:0] b_mask;
   logic [15:0] b_value;
+  logic [7:0]  aggressor_address;
+  logic [7:0]  victim_address;
+  logic [15:0] couple_a_mask;
+  logic [15:0] couple_b_mask;
+  int          run_cycle;
 
   sram_fault #(
     .DATA_BITS (16)
   ) u_fault (
-    .clk          (a_clock),
-    .bist_enable  (A_BIST_EN),
-    .cell_address (cell_address),
-    .cell_mask    (cell_mask),
-    .cell_value   (cell_value),
-    .a_mask       (a_mask),
-    .a_value      (a_value),
-    .b_mask       (b_mask),
-    .b_value      (b_value)
+    .clk               (a_clock),
+    .bist_enable       (A_BIST_EN),
+    .cell_address      (cell_address),
+    .cell_mask         (cell_mask),
+    .cell_value        (cell_value),
+    .a_mask            (a_mask),
+    .a_value           (a_value),
+    .b_mask            (b_mask),
+    .b_value           (b_value),
+    .aggressor_address (aggressor_address),
+    .victim_address    (victim_address),
+    .couple_a_mask     (couple_a_mask),
+    .couple_b_mask     (couple_b_mask),
+    .run_cycle         (run_cycle)
   );
 
   function automatic [15:0] as_read(input [15:0] data, input [7:0] address, input [15:0] port_mask,
@@ -90,12 +100,23 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
     return (result & ~port_mask) | (port_value & port_mask);
   endfunction
 
+  wire [15:0] a_written = (memory[a_address] & ~a_bit_mask) | (a_wdata & a_bit_mask);
+  wire [15:0] b_written = (memory[b_address] & ~b_bit_mask) | (b_wdata & b_bit_mask);
+  wire        a_couples = a_address == aggressor_address && |(memory[a_address] & ~a_written & couple_a_mask);
+  wire        b_couples = b_address == aggressor_address && |(memory[b_address] & ~b_written & couple_b_mask);
+
   // A write with REN also set returns the written word.
   always @(posedge a_clock) begin
     if (a_enable && a_write) begin
-      memory[a_address] <= (memory[a_address] & ~a_bit_mask) | (a_wdata & a_bit_mask);
+      memory[a_address] <= a_written;
+      if (a_couples) begin
+        memory[victim_address] <= memory[victim_address] | couple_a_mask;
+        $display("NOTE sram_fault: %m BIST cycle %0d, port A write of 0 to word %0d sets word %0d bit %0d, which held %b",
+                 run_cycle, a_address, victim_address, $clog2(couple_a_mask),
+                 |(memory[victim_address] & couple_a_mask));
+      end
       if (a_read)
-        a_data <= as_read((memory[a_address] & ~a_bit_mask) | (a_wdata & a_bit_mask), a_address, a_mask, a_value);
+        a_data <= as_read(a_written, a_address, a_mask, a_value);
     end else if (a_enable && a_read) begin
       a_data <= as_read(memory[a_address], a_address, a_mask, a_value);
     end
@@ -103,11 +124,44 @@ module RM_IHPSG13_2P_256x16_c2_bm_bist (
 
   always @(posedge b_clock) begin
     if (b_enable && b_write) begin
-      memory[b_address] <= (memory[b_address] & ~b_bit_mask) | (b_wdata & b_bit_mask);
+      memory[b_address] <= b_written;
+      if (b_couples) begin
+        memory[victim_address] <= memory[victim_address] | couple_b_mask;
+        $display("NOTE sram_fault: %m BIST cycle %0d, port B write of 0 to word %0d sets word %0d bit %0d, which held %b",
+                 run_cycle, b_address, victim_address, $clog2(couple_b_mask),
+                 |(memory[victim_address] & couple_b_mask));
+      end
       if (b_read)
-        b_data <= as_read((memory[b_address] & ~b_bit_mask) | (b_wdata & b_bit_mask), b_address, b_mask, b_value);
+        b_data <= as_read(b_written, b_address, b_mask, b_value);
     end else if (b_enable && b_read) begin
       b_data <= as_read(memory[b_address], b_address, b_mask, b_value);
+    end
+  end
+
+  // VICTIM READS
+  // Every BIST read of a coupling fault's victim is noted, so that the log
+  // shows which march element first sees the fault.
+  wire [15:0] victim_bit = couple_a_mask | couple_b_mask;
+  int         a_victim_reads;
+  int         b_victim_reads;
+
+  always @(posedge a_clock) begin
+    if (!A_BIST_EN) begin
+      a_victim_reads <= 0;
+    end else if (|victim_bit && a_enable && a_read && !a_write && a_address == victim_address) begin
+      a_victim_reads <= a_victim_reads + 1;
+      $display("NOTE sram_fault: %m BIST cycle %0d, port A read %0d of word %0d, bit %0d reads %b", run_cycle,
+               a_victim_reads + 1, a_address, $clog2(victim_bit), |(memory[a_address] & victim_bit));
+    end
+  end
+
+  always @(posedge b_clock) begin
+    if (!B_BIST_EN) begin
+      b_victim_reads <= 0;
+    end else if (|victim_bit && b_enable && b_read && !b_write && b_address == victim_address) begin
+      b_victim_reads <= b_victim_reads + 1;
+      $display("NOTE sram_fault: %m BIST cycle %0d, port B read %0d of word %0d, bit %0d reads %b", run_cycle,
+               b_victim_reads + 1, b_address, $clog2(victim_bit), |(memory[b_address] & victim_bit));
     end
   end
 

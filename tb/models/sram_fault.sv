@@ -10,7 +10,12 @@ module sram_fault #(
   output logic [DATA_BITS-1:0] a_mask,         // bits of A_DOUT stuck on every port A read
   output logic [DATA_BITS-1:0] a_value,
   output logic [DATA_BITS-1:0] b_mask,         // bits of B_DOUT stuck on every port B read
-  output logic [DATA_BITS-1:0] b_value
+  output logic [DATA_BITS-1:0] b_value,
+  output logic [7:0]           aggressor_address,
+  output logic [7:0]           victim_address,
+  output logic [DATA_BITS-1:0] couple_a_mask,  // bit that a port A write of 1 to 0 at the aggressor sets at the victim
+  output logic [DATA_BITS-1:0] couple_b_mask,  // the same for port B writes
+  output int                   run_cycle       // macro clock edges since BIST_EN rose
 );
 
   // +sram_fault=F1-F2-... plants Fn in the n-th BIST run, counted by the
@@ -19,7 +24,10 @@ module sram_fault #(
   // without brackets, backslashes and spaces, so that "pair0.channel1" names
   // the same macro in the RTL and in both netlists. KIND is cell0 or cell1
   // (one cell reads stuck on both ports), or reada0, reada1, readb0, readb1
-  // (one output bit of one port reads stuck at every address).
+  // (one output bit of one port reads stuck at every address). A coupling
+  // fault is PLACE.couple.BIT.AGGRESSOR.VICTIM: a write that takes bit BIT of
+  // word AGGRESSOR from 1 to 0 sets bit BIT of word VICTIM. With coupleb only
+  // writes through port B do so.
 
   localparam int RUNS = 32;
 
@@ -27,12 +35,15 @@ module sram_fault #(
     NONE,
     CELL,
     READ_A,
-    READ_B
+    READ_B,
+    COUPLE,
+    COUPLE_B
   } kind_t;
 
   kind_t kind [1:RUNS];
   int    fault_bit [1:RUNS];
   int    fault_address [1:RUNS];
+  int    fault_victim [1:RUNS];
   logic  stuck [1:RUNS];
 
   // TEXT HELPERS
@@ -90,6 +101,7 @@ module sram_fault #(
       kind[run] = NONE;
       fault_bit[run] = 0;
       fault_address[run] = 0;
+      fault_victim[run] = 0;
       stuck[run] = 1'b0;
     end
     if ($value$plusargs("sram_fault=%s", list)) begin
@@ -112,10 +124,15 @@ module sram_fault #(
             entry_kind = READ_A;
           else if (kind_word == "readb0" || kind_word == "readb1")
             entry_kind = READ_B;
+          else if (kind_word == "couple")
+            entry_kind = COUPLE;
+          else if (kind_word == "coupleb")
+            entry_kind = COUPLE_B;
           if (entry_kind != NONE)
             place_words = i;
         end
-        if (place_words < 1 || place_words + 1 >= count || (entry_kind == CELL && place_words + 2 >= count)) begin
+        if (place_words < 1 || place_words + 1 >= count || (entry_kind == CELL && place_words + 2 >= count)
+            || ((entry_kind == COUPLE || entry_kind == COUPLE_B) && place_words + 3 >= count)) begin
           $error("sram_fault: cannot read fault %0d, '%s'", run, entries[run - 1]);
           continue;
         end
@@ -123,9 +140,12 @@ module sram_fault #(
           kind[run] = entry_kind;
           stuck[run] = kind_word.getc(kind_word.len() - 1) == "1";
           fault_bit[run] = words[place_words + 1].atoi();
-          if (entry_kind == CELL)
+          if (entry_kind == CELL || entry_kind == COUPLE || entry_kind == COUPLE_B)
             fault_address[run] = words[place_words + 2].atoi();
-          if (fault_bit[run] < 0 || fault_bit[run] >= DATA_BITS || fault_address[run] < 0 || fault_address[run] > 255)
+          if (entry_kind == COUPLE || entry_kind == COUPLE_B)
+            fault_victim[run] = words[place_words + 3].atoi();
+          if (fault_bit[run] < 0 || fault_bit[run] >= DATA_BITS || fault_address[run] < 0 || fault_address[run] > 255
+              || fault_victim[run] < 0 || fault_victim[run] > 255)
             $error("sram_fault: fault %0d, '%s', lies outside %s", run, entries[run - 1], path);
           $display("NOTE sram_fault: %s planted in BIST run %0d of %s", entries[run - 1], run, path);
         end
@@ -154,6 +174,15 @@ module sram_fault #(
 
   assign run_now = enable_before === 1'b1 ? runs_seen : runs_seen + 1;
 
+  int cycles_in_run;
+
+  initial cycles_in_run = 0;
+
+  always @(posedge clk)
+    cycles_in_run <= bist_enable === 1'b1 ? cycles_in_run + 1 : 0;
+
+  assign run_cycle = cycles_in_run;
+
   // ACTIVE FAULT
   always_comb begin
     cell_address = '0;
@@ -163,6 +192,10 @@ module sram_fault #(
     a_value = '0;
     b_mask = '0;
     b_value = '0;
+    aggressor_address = '0;
+    victim_address = '0;
+    couple_a_mask = '0;
+    couple_b_mask = '0;
     if (bist_enable === 1'b1 && run_now >= 1 && run_now <= RUNS) begin
       case (kind[run_now])
         CELL: begin
@@ -177,6 +210,12 @@ module sram_fault #(
         READ_B: begin
           b_mask[fault_bit[run_now]] = 1'b1;
           b_value[fault_bit[run_now]] = stuck[run_now];
+        end
+        COUPLE, COUPLE_B: begin
+          aggressor_address = 8'(fault_address[run_now]);
+          victim_address = 8'(fault_victim[run_now]);
+          couple_a_mask[fault_bit[run_now]] = kind[run_now] == COUPLE;
+          couple_b_mask[fault_bit[run_now]] = 1'b1;
         end
         default: ;
       endcase
