@@ -58,12 +58,9 @@ foreach instance $::env(CHECK_PARTITIONS) {
   read_spef -path $instance $::env(CHECK_SPEF_PARTITION)
 }
 set report $::env(CHECK_REPORT)
-report_parasitic_annotation > $report.annotation
-set stream [open $report.annotation]
-set annotation [read $stream]
-close $stream
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  puts "TIMING ERROR: no parasitic annotation report"
+source [file join [file dirname [info script]] annotation.tcl]
+if {[catch {check_unannotated_drivers $report.annotation} unannotated]} {
+  puts "TIMING ERROR: $unannotated"
   exit 1
 }
 

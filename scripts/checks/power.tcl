@@ -21,7 +21,8 @@ read_spef $::env(CHECK_SPEF_TOP)
 foreach instance $::env(CHECK_PARTITIONS) {
   read_spef -path $instance $::env(CHECK_SPEF_PARTITION)
 }
-report_parasitic_annotation
+source [file join [file dirname [info script]] annotation.tcl]
+check_unannotated_drivers $::env(CHECK_REPORT).annotation
 
 # ACTIVITY
 read_saif -scope $::env(CHECK_SCOPE) $::env(CHECK_SAIF)
