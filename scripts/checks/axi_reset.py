@@ -287,7 +287,8 @@ def main():
         for pin in cell.clock:
             root = trace_clock(top, top.pin_net(instance, pin), args.test_mode)
             if root.startswith("stop:"):
-                if root != "stop: constant":
+                # A spare flop's clock pin is tied, as a constant is.
+                if root != "stop: constant" and not root.startswith(("stop: sg13g2_tielo ", "stop: sg13g2_tiehi ")):
                     unresolved[root] += 1
             else:
                 roots.add(root)
