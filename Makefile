@@ -248,5 +248,11 @@ doc/images/dla_pair.png: $(PNR_ROOT)/dla_pair/6_eco.odb scripts/render_layout.tc
 	LAYOUT_DEF=$(PNR_ROOT)/dla_pair/6_eco.def LAYOUT_IMAGE=$@ LAYOUT_WIDTH=800 LAYOUT_VIEW=placement \
 	LAYOUT_LABELS='$(LAYOUT_LABELS_dla_pair)' LAYOUT_LEFS="$(PNR_VIEW_LEFS)" $(LAYOUT_RENDER)
 
+# The spare clusters of each level, with the 150 um that each one covers.
+doc/images/spares_%.svg: $(PNR_ROOT)/%/6_eco.odb scripts/reports/spare_map.py
+	python3 scripts/reports/spare_map.py --def $(PNR_ROOT)/$*/6_eco.def $(addprefix --lef ,$(PNR_VIEW_LEFS)) \
+	  $(if $(filter dla_top,$*),--lef $(PNR_ROOT)/dla_pair/dla_pair.lef --width 1600,--width 600) \
+	  --source "$(PNR_ROOT)/$*/6_eco.def by make layout-picture" $@
+
 layout-picture: doc/images/dla_top.png doc/images/dla_top_band.png doc/images/dla_top_output_gap.png \
-  doc/images/dla_pair.png
+  doc/images/dla_pair.png doc/images/spares_dla_top.svg doc/images/spares_dla_pair.svg
