@@ -49,8 +49,11 @@
       "rtl/dla_calibration.sv",
       "rtl/status_collector.sv",
       "rtl/mbist_controller.sv",
+      "rtl/revision_cell.sv",
       "rtl/tap_controller.sv",
       "rtl/dla_top.sv",
+      "tb/models/sg13g2_tiehi.v",
+      "tb/models/sg13g2_tielo.v",
       "tb/dla_tb_pkg.sv",
       "tb/axi_lite_master.sv",
       "tb/tap_driver.sv",

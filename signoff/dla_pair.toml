@@ -13,13 +13,6 @@ gds = "build/pnr/dla_pair/dla_pair.gds"
 density = true
 own = ["$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"]
 
-# KIT TIE CELLS
-# The command's own models of the kit cells in the RTL leave out the two tie
-# cells of the revision bits, which have no inputs, so the bench's models of
-# them stand in, in RTL and netlists alike.
-[sim]
-models = ["tb/models/sg13g2_tiehi.v", "tb/models/sg13g2_tielo.v"]
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
