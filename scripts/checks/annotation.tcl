@@ -24,7 +24,8 @@ proc check_unannotated_drivers {scratch} {
       continue
     }
     set net [get_nets -quiet -of_objects [get_pins $pin]]
-    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    if {[llength $net] == 0 || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+        && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0)} {
       incr open
     } else {
       incr missing
