@@ -68,6 +68,8 @@ for the partitions' flops that sit ahead of the partition gate.
 - TAP flops run on ``tck`` with no gate and count as ungated.
 - The AXI domain, the reset synchronizers and the reference input run ahead
   of the root gate and count as ungated.
+- Spare flops hold their clock pin at a tie cell until a change uses them,
+  and count as ungated (204 in the block at release 1.3).
 
 The check also prints each level counted alone, with the partition's ``clk``
 pin as an ungated root, which is how synthesis counts it. That figure leaves
@@ -101,7 +103,7 @@ partial / full ``test=partial``       40%
 ============== ====================== =======
 
 The check fails when a run does not end in ``BENCH PASS``, when any driver
-lacks parasitics, or when fewer than 95% of the pins get their activity from
+whose net has a load lacks parasitics, or when fewer than 95% of the pins get their activity from
 the dump. It still prints the figures in those cases.
 
 The check leaves out macro power, glitches (the simulation has no delays),
@@ -280,6 +282,29 @@ made from another ``6_eco.def``. The bound assumes that each endpoint's loss
 in the flow's extraction carries over to sign-off's, whose extractor was not
 run with fill. Fill inside the partition is covered by the partition's own
 run, since the top's session sees the partition through its layout models.
+
+Spare cells
+-----------
+
+``make check-spares`` runs ``scripts/checks/spares.py`` on each level's
+final netlist and DEF, with the DEF of the placement stage, where the
+spares are placed, as reference. A spare is an instance named
+``spare_NN_...``, NN being its cluster. The check counts a spare as used
+when its output has a load, and then asks nothing more of it. It fails when:
+
+- an input of an unused spare is not driven by a ``sg13g2_tielo``, or a tie
+  cell of the spares drives more than 8 loads;
+- a spare of the placement stage is missing, has another cell, has moved or
+  is not ``FIXED``, or a spare was added after placement;
+- a standard cell (fill and decap cells aside) lies more than 150 um from
+  the centre of the nearest cluster;
+- the spares are fewer than 1% or more than 2% of the level's standard
+  cells.
+
+It prints the spares by cell and the used ones, the number of clusters,
+their area, their share and the farthest cell. Of its two bad inputs, one
+moves a spare flop of the partition in a copy of its DEF, and the other
+asks for a radius of 50 um, which the clusters do not meet.
 
 SRAM enables when idle
 ----------------------

@@ -125,8 +125,9 @@ First review
        final netlists pass, and a port B coupling fault whose failing read
        is the last of the run sets its macro's fail bit with done. An engine
        copy whose last element never sets fail misses all three faults in
-       ``bist_faults`` (``runs/bist_last_element.rst``). Sign-off has not run
-       with them
+       ``bist_faults`` (``runs/bist_last_element.rst``). The clean ``make
+       signoff`` of commit 98ea557 (release 1.3) ran them in its bench,
+       gate-level simulation and ``make check-bist-case``, and all passed
    * - DR-11
      - A capture spanning a delay change records a blend of two phases.
      - minor
@@ -329,3 +330,19 @@ Changes after the plan
      - closed: recovery +5.044 ns at slow and removal +0.247 ns at fast at
        sign-off (clean ``make signoff`` of commit b43ab84,
        ``runs/release_1.1.rst``)
+   * - R3-5
+     - The block revision (``ID`` 0x444C4101, ``IDCODE`` 0x1DA10001) was a
+       constant of the RTL that synthesis folds into the read logic, so even
+       a revision step after tapeout needed new base layers.
+     - minor
+     - After the freeze, ``rtl/revision_cell.sv`` gives each of the four
+       revision bits a tie-high and a tie-low cell side by side, kept through
+       synthesis and layout, and the bit feeds ``ID[3:0]`` and
+       ``IDCODE[31:28]``. A new revision rewires the bits in metal.
+     - ``+test=registers`` (``ID`` through AXI) and ``+test=bist``
+       (``IDCODE`` through the TAP) on the RTL and both netlists, sign-off
+       ``equiv`` and ``rtl``
+     - closed: ``ID`` reads 0x444C4101 and ``IDCODE`` 0x1DA10001 in the
+       bench, gate-level simulation, ``equiv`` and ``rtl`` pass at both
+       levels (clean ``make signoff`` of commit 98ea557,
+       ``runs/release_1.3.rst``)

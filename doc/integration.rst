@@ -309,6 +309,68 @@ run up to the edge. The chip still owns the density of its whole die and of
 every 800 um window that reaches across the block's edge, its seal ring, and
 the rules that need its pads.
 
+Spare cells and revision
+------------------------
+
+Both levels carry clusters of spare cells for a later fix in metal alone.
+Each cluster holds two scan flops of the kind the design uses
+(``sg13g2_sdfrbpq_1``), the gates that the final netlists use most and the
+tie cells that hold their inputs:
+
+======================================== ===== ==========================================
+Cell                                     Count Use
+======================================== ===== ==========================================
+``sg13g2_sdfrbpq_1``                     2     scan flop with reset, as every design flop
+``sg13g2_inv_1``                         2
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``    1     of each
+``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``   1     of each
+``sg13g2_a22oi_1``, ``sg13g2_xnor2_1``   1     of each
+``sg13g2_buf_2``                         1     buffer for a long net
+``sg13g2_dlygate4sd3_1``                 1     hold delay
+``sg13g2_tielo``                         4     ties every spare input low, at most 8 each
+``sg13g2_tiehi``                         1     spare, for a flop with a synchronous reset
+======================================== ===== ==========================================
+
+Every spare input is tied low, so a spare flop sits in reset with its clock
+pin held low, and every spare output is open. The spares are placed fixed
+and kept from repair, and no spare flop is in a clock tree or scan chain
+until a change uses it. Spare instances are named ``spare_NN_CELL_K`` for
+cluster NN, and their tie nets ``spare_NN_tie_K``.
+
+The clusters stand on an even grid over each level's standard-cell area
+(``flow/lib/spares.tcl``), so that every standard cell lies within 150 um of
+one: a grid of at most 210 um over the partition's core, and at the top a
+grid of 210 um west and east of the memories and in the output gap, one line
+of clusters 250 um apart over the memories, and one cluster in the link band
+at each partition's link pins. ``make check-spares`` counts them on the
+final layout: every unused spare tied low within the fanout limit, none
+moved, resized or removed since placement, every cell within 150 um of a
+cluster, and 1 to 2% of the level's cells. The gated-flop share counts
+spare flops as ungated.
+
+============ ======== ====== ============ ======== =================
+Level        Clusters Spares Area (um2)   Share    Farthest cell (um)
+============ ======== ====== ============ ======== =================
+``dla_pair`` 20       340    5,152.9      1.71%    139.2
+``dla_top``  22       374    5,668.2      1.90%    140.2
+============ ======== ====== ============ ======== =================
+
+.. image:: images/spares_dla_top.svg
+   :width: 100%
+   :alt: spare clusters of dla_top, in red, with the 150 um that each covers
+
+.. image:: images/spares_dla_pair.svg
+   :width: 40%
+   :alt: spare clusters of dla_pair
+
+The block revision is a 4-bit value that reads in ``ID[3:0]`` and in
+``IDCODE[31:28]``. Each bit comes from one of a tie-high and a tie-low cell
+(``u_revisionN.u_cell_high`` and ``u_revisionN.u_cell_low``) placed side by
+side, so that a new revision changes only the metal that joins the bit to
+one cell or the other. The eight cells stand in one row at the register
+file (x = 464.64 to 480.00 um, y = 226.80 um), shown in green above. At
+release 1.3 the revision is 1.
+
 Test
 ----
 

@@ -5,35 +5,35 @@ dla_pair,bench_peak_start_ns,8888
 dla_pair,bench_samples_per_cycle,8
 dla_pair,bench_window_end_ns,16995
 dla_pair,bench_window_start_ns,8745
-dla_pair,cell_area_um2,326178
+dla_pair,cell_area_um2,329573
 dla_pair,core_area_um2,775199
 dla_pair,die_area_um2,802691
 dla_pair,excepted_endpoints,12
 dla_pair,exceptions,4
-dla_pair,hold_slack_ns,0.057338
+dla_pair,hold_slack_ns,0.058721
 dla_pair,max_delays_ns,4
 dla_pair,period_ns,7.5
-dla_pair,power_mw,33.6386
-dla_pair,setup_slack_ns,0.803868
+dla_pair,power_mw,33.4844
+dla_pair,setup_slack_ns,0.619431
 dla_pair,synth_cells,16997
 dla_pair,timed_endpoints,22929
-dla_pair,wire_length_um,790529
+dla_pair,wire_length_um,798238
 dla_top,bench_cycles,4435
 dla_top,bench_peak_end_ns,29303
 dla_top,bench_peak_start_ns,8888
 dla_top,bench_samples_per_cycle,8
 dla_top,bench_window_end_ns,16995
 dla_top,bench_window_start_ns,8745
-dla_top,cell_area_um2,349321
+dla_top,cell_area_um2,354924
 dla_top,core_area_um2,4.21042e+06
 dla_top,die_area_um2,4.545e+06
 dla_top,excepted_endpoints,152
 dla_top,exceptions,17
-dla_top,hold_slack_ns,0.074138
+dla_top,hold_slack_ns,0.065735
 dla_top,max_delays_ns,42.5
 dla_top,period_ns,7.5
-dla_top,power_mw,154.981
-dla_top,setup_slack_ns,0.435539
-dla_top,synth_cells,11034
+dla_top,power_mw,154.395
+dla_top,setup_slack_ns,0.418039
+dla_top,synth_cells,11055
 dla_top,timed_endpoints,27012
-dla_top,wire_length_um,2.14062e+06
+dla_top,wire_length_um,2.14225e+06
