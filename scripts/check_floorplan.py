@@ -461,6 +461,9 @@ def check_chains(check, design, layout, chains, settings):
     loose = [name for name, c in layout.components.items() if SCAN_FLOP.match(c[0]) and name not in chained]
     if excluded:
         loose = [name for name in loose if not re.search(r"u_tap", name)]
+    # Spare flops join a chain only when a change uses them.
+    spares = [name for name in loose if re.match(r"spare_\d+_", name)]
+    loose = [name for name in loose if name not in spares]
     check.expect(not loose, f"{len(loose)} scan flops on no chain, such as {loose[:3]}")
 
 
