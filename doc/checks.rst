@@ -149,7 +149,7 @@ cycles and must be neither X nor Z:
   ``s_axi_rvalid``, ``s_axi_bresp`` and ``s_axi_rresp``
 - ``irq`` and ``tdo``
 
-Halfway through, one AXI read of ``ID`` must return 0x444C4101 with OKAY.
+Halfway through, one AXI read of ``ID`` must return 0x444C4102 with OKAY.
 
 ``out_sample`` and ``s_axi_rdata`` are not checked outside that read, since
 they may be unknown while their valids are low.

@@ -313,7 +313,7 @@ on a write with ``WSTRB[0]`` set.
 ========= ================ ====== ======= ===============================================
 Address   Name             Access Reset   Fields
 ========= ================ ====== ======= ===============================================
-0x000     ID               RO     ..      block identifier and version, 0x444C4101
+0x000     ID               RO     ..      block identifier 0x444C4102, [3:0] revision
 0x004     CTRL             RW     0       [0] block enable, [15:8] channel enable
 0x008     STATUS           RO     ..      [0] core in reset, [1] apply busy, [2] capture
                                           busy, [3] correlate busy, [4] BIST running,
@@ -323,8 +323,9 @@ Address   Name             Access Reset   Fields
                                           [23:16] marker error, [31:24] window error
 0x010     EVENTS           W1C    0       [0] apply done, [1] apply refused, [2] capture
                                           done, [3] capture failed, [4] correlate done,
-                                          [5] correction saturated
-0x014     IRQ_ENABLE       RW     0       [5:0] per EVENTS bit, [6] any channel flag
+                                          [5] correction saturated, [6] reference pulse
+0x014     IRQ_ENABLE       RW     0       [5:0] EVENTS[5:0], [6] any channel flag,
+                                          [7] EVENTS[6]
 0x020     FRAME_LENGTH     RW     64      [11:0] valid samples per frame
 0x024     WINDOW_START     RW     0       [11:0]
 0x028     WINDOW_LENGTH    RW     32      [7:0]
@@ -348,7 +349,18 @@ Address   Name             Access Reset   Fields
 ========= ================ ====== ======= ===============================================
 
 ``irq`` is high while any enabled EVENTS bit is set, or bit 6 of IRQ_ENABLE
-is set and any CHANNEL_FLAGS bit is set.
+is set and any CHANNEL_FLAGS bit is set. EVENTS[5:0] are enabled by
+IRQ_ENABLE[5:0] and EVENTS[6] by IRQ_ENABLE[7].
+
+EVENTS[6] is set for each reference pulse that the top's input register
+takes, whether the block is enabled or not. The core events reach the AXI
+side in windows of two ``clk`` cycles, so each pulse sets the bit once. With
+IRQ_ENABLE[7] set, ``irq`` rises at most 6 ``clk`` edges after the edge at
+which ``ref_pulse`` is sampled. The pulse register is ahead of the root clock
+gate and does not hold the gate open.
+
+The revision is 2. It is ID[3:0] and IDCODE[31:28], and it is set by tie
+cells placed in pairs, so that a later revision needs new metal only.
 
 Responses. OKAY unless listed here.
 
@@ -401,7 +413,7 @@ The TAP has a 4-bit instruction register.
 =========== ====== ====================================================
 Instruction Code   Data register
 =========== ====== ====================================================
-IDCODE      0001   32 bits, 0x1DA10001; selected after reset
+IDCODE      0001   32 bits, 0x2DA10001; selected after reset
 MBIST_CTRL  1000   1 bit: run request, applied at Update-DR
 MBIST_STAT  1001   10 bits: [0] done, [1] refused, [5:2] partition
                    fail, [9:6] fail of coefficient macro 0 and 1 and

@@ -13,9 +13,9 @@ fails when a run's last line is not ``BENCH PASS``. Our behavioural models in
 cells. Sign-off builds the same bench in Verilator and takes the SRAM models
 from the ``[[macro]]`` entries of ``signoff/dla_top.toml`` and
 ``signoff/dla_pair.toml``, so the RTL runs, the netlist runs and the mutants
-all use them. The twelve runs took 2.0 s of simulation together in the
-partition's bench check of the clean sign-off run (``rtl_simulation_s`` in
-its report), about half of it in ``bist_faults``.
+all use them. The twelve runs before ``reference_event`` took 2.0 s of
+simulation together in the partition's bench check of the clean sign-off run
+(``rtl_simulation_s`` in its report), about half of it in ``bist_faults``.
 
 Bench structure
 ---------------
@@ -239,6 +239,16 @@ first review, R2-n from the second) are those of ``doc/design_review.rst``.
        ``doc/interface.rst`` gives it from the last valid output, or at that
        edge, and each channel gets both cases. A second read follows at once.
      - DR-5
+   * - ``reference_event``
+     - With the block disabled for most of the run, EVENTS[6] is 0 after
+       reset and while no pulse arrives, and is set by each pulse, on either
+       phase of ``axi_clk``. Each pulse sets it again after a write of 1 has
+       cleared it. W1C of 0x40 clears it and leaves apply done, and writes of
+       0 and 0x3F leave it. ``irq`` stays low on every cycle before a pulse,
+       rises at most 6 cycles after it with IRQ_ENABLE[7] set and falls after
+       the clear. It stays low with IRQ_ENABLE 0x7F. IRQ_ENABLE reads back
+       bit 7.
+     - EVENTS[6]
 
 Every run also checks that ``tdo`` changes only on a falling edge of ``tck``,
 and prints ``FIGURE cycles``.

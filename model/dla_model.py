@@ -354,6 +354,10 @@ class Aligner:
                 channel.schedule_commit(self.commit_edge, offset, coefficients)
             self.update_ready = None
 
+        # The top's input register reports every pulse it takes, armed channels or not.
+        if ref_pulse:
+            self.registers.events.add("reference_pulse")
+
         at_channel = self.pulse_pipe[-1]
         self.pulse_pipe = [ref_pulse] + self.pulse_pipe[:-1]
         outputs = []
@@ -400,6 +404,40 @@ class DelayRegisters:
         if saturated:
             self.events.add("correction_saturated")
         return saturated
+
+
+# EVENTS AND INTERRUPT
+
+EVENT_BITS = ("apply_done", "apply_refused", "capture_done", "capture_failed", "correlate_done",
+              "correction_saturated", "reference_pulse")
+EVENTS_MASK = (1 << len(EVENT_BITS)) - 1
+IRQ_ENABLE_MASK = 0xFF
+IRQ_CHANNEL_FLAGS = 6    # IRQ_ENABLE bit for any CHANNEL_FLAGS bit
+IRQ_REFERENCE_PULSE = 7  # IRQ_ENABLE bit for EVENTS[6]
+
+
+def events_word(names):
+    return sum(1 << EVENT_BITS.index(name) for name in set(names))
+
+
+def write_events(events, data):
+    """EVENTS after a write, each bit written as 1 cleared."""
+    return events & ~data & EVENTS_MASK
+
+
+def irq_level(events, channel_flags, irq_enable):
+    """irq for the registers as they stand, with EVENTS[6] enabled by IRQ_ENABLE[7]."""
+    enabled_events = (irq_enable & 0x3F) | (irq_enable >> IRQ_REFERENCE_PULSE & 1) << 6
+    flags_enabled = bool(irq_enable >> IRQ_CHANNEL_FLAGS & 1)
+    return bool(events & enabled_events) or (flags_enabled and channel_flags != 0)
+
+
+# IDENTIFICATION
+# The revision is ID[3:0] and IDCODE[31:28].
+
+REVISION = 2
+ID_VALUE = 0x444C4100 | REVISION
+IDCODE_VALUE = REVISION << 28 | 0x0DA10001
 
 
 # CAPTURE

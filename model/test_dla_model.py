@@ -367,6 +367,44 @@ def test_add_corrections_saturates():
     assert not m.DelayRegisters().add_corrections([1] * m.CHANNELS)
 
 
+# EVENTS, INTERRUPT AND IDENTIFICATION
+
+def test_reference_pulse_event_without_channels():
+    aligner = m.Aligner()
+    run(aligner, [idle_traffic(100)] * m.CHANNELS, set(), 100)
+    assert "reference_pulse" not in aligner.registers.events
+    run(aligner, [idle_traffic(100)] * m.CHANNELS, {40}, 100)
+    assert aligner.registers.events == {"reference_pulse"}
+    assert m.events_word(aligner.registers.events) == 0x40
+
+
+def test_events_write_one_to_clear():
+    events = m.events_word(["apply_done", "reference_pulse"])
+    assert m.write_events(events, 0) == 0x41
+    assert m.write_events(events, 0x40) == 0x01
+    assert m.write_events(events, 0x3F) == 0x40
+    assert m.write_events(0x7F, 0xFFFFFFFF) == 0
+
+
+def test_irq_enables():
+    reference = m.events_word(["reference_pulse"])
+    assert m.irq_level(reference, 0, 0x80)
+    assert not m.irq_level(reference, 0, 0x7F)
+    assert not m.irq_level(0, 0, 0xFF)
+    assert m.irq_level(0, 1 << 24, 0x40)
+    assert not m.irq_level(0x3F, 1 << 24, 0x80)
+    for bit in range(6):
+        assert m.irq_level(1 << bit, 0, 1 << bit)
+        assert not m.irq_level(1 << bit, 0, 0xFF & ~(1 << bit))
+    assert 0xFFFFFFFF & m.IRQ_ENABLE_MASK == 0xFF
+
+
+def test_identification():
+    assert m.ID_VALUE == 0x444C4102
+    assert m.IDCODE_VALUE == 0x2DA10001
+    assert m.ID_VALUE & 0xF == m.IDCODE_VALUE >> 28 == m.REVISION
+
+
 # CAPTURE AND CALIBRATION
 
 def test_capture_fails_on_an_invalid_enabled_channel():

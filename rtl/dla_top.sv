@@ -133,7 +133,7 @@ module dla_top (
   // REVISION
   // Each bit is wired to one of a tie-high and a tie-low cell placed side by
   // side, so that a later revision needs new metal only.
-  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [3:0] REVISION = 4'd2;
 
   logic [3:0] revision;
 
@@ -175,7 +175,7 @@ module dla_top (
   logic [95:0]  core_response;
   logic [15:1]  core_status;
   logic [31:0]  channel_flag_events;
-  logic [3:0]   core_events;
+  logic [4:0]   core_events;
 
   register_file u_register_file (
     .clk                     (axi_root_clk),
@@ -601,6 +601,7 @@ module dla_top (
     .bist_active         (bist_active),
     .bank_valid          (bank_valid),
     .access_pending      (access_pending),
+    .reference_pulse     (reference_pulse),
     .core_status         (core_status),
     .channel_flag_events (channel_flag_events),
     .core_events         (core_events),

@@ -56,7 +56,7 @@ module register_file (
   // CORE STATUS AND EVENTS
   input  logic [15:1]  core_status,
   input  logic [31:0]  channel_flag_events,
-  input  logic [3:0]   core_events         // [0] apply done, [1] capture done, [2] capture failed, [3] correlate done
+  input  logic [4:0]   core_events         // [0] apply done, [1] capture done, [2] capture failed, [3] correlate done, [4] reference pulse
 );
 
   // ADDRESS MAP (word addresses)
@@ -386,17 +386,17 @@ module register_file (
 
   // FLAGS, EVENTS AND INTERRUPT
   logic [31:0] channel_flags;
-  logic [5:0]  events;
-  logic [6:0]  irq_enable;
+  logic [6:0]  events;
+  logic [7:0]  irq_enable;
   logic [31:0] flag_clear;
-  logic [5:0]  event_clear;
-  logic [5:0]  event_set;
+  logic [6:0]  event_clear;
+  logic [6:0]  event_set;
 
   assign flag_clear = write_plain && write_word == CHANNEL_FLAGS ? write_data & strobe_mask : 32'd0;
-  assign event_clear = write_plain && write_word == EVENTS ? write_data[5:0] & strobe_mask[5:0] : 6'd0;
+  assign event_clear = write_plain && write_word == EVENTS ? write_data[6:0] & strobe_mask[6:0] : 7'd0;
 
   always_comb begin
-    event_set = {1'b0, core_events[3:1], 1'b0, core_events[0]};
+    event_set = {core_events[4], 1'b0, core_events[3:1], 1'b0, core_events[0]};
     if (write_core_finish) begin
       event_set[1] = core_answer && core_apply_refused;
       event_set[5] = core_okay && request_add && core_response[88];
@@ -406,16 +406,16 @@ module register_file (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_flags <= 32'd0;
-      events <= 6'd0;
-      irq_enable <= 7'd0;
+      events <= 7'd0;
+      irq_enable <= 8'd0;
       irq <= 1'b0;
     end else begin
       channel_flags <= (channel_flags & ~flag_clear) | channel_flag_events;
       events <= (events & ~event_clear) | event_set;
       if (write_word == IRQ_ENABLE && write_bytes[0]) begin
-        irq_enable <= write_data[6:0];
+        irq_enable <= write_data[7:0];
       end
-      irq <= |(events & irq_enable[5:0]) || (irq_enable[6] && |channel_flags);
+      irq <= |(events[5:0] & irq_enable[5:0]) || (irq_enable[6] && |channel_flags) || (events[6] && irq_enable[7]);
     end
   end
 
@@ -430,8 +430,8 @@ module register_file (
         CTRL:            read_data = {16'd0, channel_enable, 7'd0, block_enable};
         STATUS:          read_data = {16'd0, core_status, !core_alive};
         CHANNEL_FLAGS:   read_data = channel_flags;
-        EVENTS:          read_data = {26'd0, events};
-        IRQ_ENABLE:      read_data = {25'd0, irq_enable};
+        EVENTS:          read_data = {25'd0, events};
+        IRQ_ENABLE:      read_data = {24'd0, irq_enable};
         FRAME_LENGTH:    read_data = {20'd0, frame_length};
         WINDOW_START:    read_data = {20'd0, window_start};
         WINDOW_LENGTH:   read_data = {24'd0, window_length};

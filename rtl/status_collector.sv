@@ -24,11 +24,12 @@ module status_collector (
   input  logic        bist_active,
   input  logic        bank_valid,
   input  logic        access_pending,
+  input  logic        reference_pulse,
 
   // TO THE AXI SIDE
   output logic [15:1] core_status,
   output logic [31:0] channel_flag_events,
-  output logic [3:0]  core_events,         // [0] apply done, [1] capture done, [2] capture failed, [3] correlate done
+  output logic [4:0]  core_events,         // [0] apply done, [1] capture done, [2] capture failed, [3] correlate done, [4] reference pulse
 
   // TO THE ROOT GATE AND THE BIST CONTROLLER
   output logic        core_busy,
@@ -61,27 +62,27 @@ module status_collector (
   // over two core cycles and each window is held for exactly two cycles.
   // The AXI side then sees every event once.
   logic        capture_done_delayed;
-  logic [35:0] pulses;
-  logic [35:0] gathered;
-  logic [35:0] window;
+  logic [36:0] pulses;
+  logic [36:0] gathered;
+  logic [36:0] window;
   logic        window_phase;
   logic        pulse_seen;
 
-  assign pulses = {correlate_done, capture_done_delayed && capture_failed, capture_done, apply_done,
-                   window_error, marker_error, overflow, underflow};
+  assign pulses = {reference_pulse, correlate_done, capture_done_delayed && capture_failed, capture_done,
+                   apply_done, window_error, marker_error, overflow, underflow};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_done_delayed <= 1'b0;
       window_phase <= 1'b0;
-      gathered <= 36'd0;
+      gathered <= 37'd0;
       pulse_seen <= 1'b0;
     end else begin
       capture_done_delayed <= capture_done;
       window_phase <= !window_phase;
-      pulse_seen <= |pulses;
+      pulse_seen <= |pulses[35:0];
       if (window_phase) begin
-        gathered <= 36'd0;
+        gathered <= 37'd0;
       end else begin
         gathered <= gathered | pulses;
       end
@@ -90,18 +91,19 @@ module status_collector (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window <= 36'd0;
+      window <= 37'd0;
     end else if (window_phase) begin
       window <= gathered | pulses;
     end
   end
 
   assign channel_flag_events = window[31:0];
-  assign core_events = window[35:32];
+  assign core_events = window[36:32];
 
   // ROOT GATE AND BIST START
   // An event flop behind the gate keeps the gate open for one more edge, so
-  // that it is never frozen high.
+  // that it is never frozen high. The reference pulse comes from a register
+  // ahead of the gate and is left out.
   assign core_busy = !drained || core_status[1] || core_status[2] || core_status[3] || pulse_seen;
   assign bist_allowed = channel_enable == 8'd0 && drained && !apply_pending && !capture_busy && !correlate_busy && !access_pending;
 

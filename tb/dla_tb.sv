@@ -1634,7 +1634,7 @@ module dla_tb;
       if (first_valid - arm_pulse[c] != 2 + 100 + OUTPUT_LATENCY + TAPS - 1 + 4)
         fail($sformatf("latency: channel %0d first output %0d cycles after its pulse", c, first_valid - arm_pulse[c]));
     end
-    axi_write(EVENTS_ADDRESS, 32'h3F);
+    axi_write(EVENTS_ADDRESS, 32'h7F);
 
     // Markers spread around the pulse; the window skips the split frame
     axi_write(CTRL_ADDRESS, 32'h1);
@@ -1973,7 +1973,7 @@ module dla_tb;
     // axi_aresetn alone, mid-traffic, with an apply pending
     after_pulse(30);
     write_delays(abandoned);
-    axi_write(IRQ_ENABLE_ADDRESS, 32'h7F);
+    axi_write(IRQ_ENABLE_ADDRESS, 32'hFF);
     axi_write(COMMAND_ADDRESS, COMMAND_APPLY);
     wait_cycles(20);
     to_mid_cycle();
@@ -2189,7 +2189,7 @@ module dla_tb;
   task automatic run_registers();
     register_t read_write [] = '{
       '{CTRL_ADDRESS, 32'h0, 32'h0000_FF01},
-      '{IRQ_ENABLE_ADDRESS, 32'h0, 32'h0000_007F},
+      '{IRQ_ENABLE_ADDRESS, 32'h0, 32'h0000_00FF},
       '{FRAME_LENGTH_ADDRESS, 32'd64, 32'h0000_0FFF},
       '{WINDOW_START_ADDRESS, 32'd0, 32'h0000_0FFF},
       '{WINDOW_LENGTH_ADDRESS, 32'd32, 32'h0000_00FF},
@@ -2295,9 +2295,9 @@ module dla_tb;
     if (!irq)
       fail("registers: irq low with apply done enabled");
     axi_write(EVENTS_ADDRESS, 32'h0);
-    axi_expect(EVENTS_ADDRESS, 32'h1 << EVENT_APPLY_DONE);
+    axi_expect(EVENTS_ADDRESS, (32'h1 << EVENT_APPLY_DONE) | (32'h1 << EVENT_REFERENCE_PULSE));
     axi_write(EVENTS_ADDRESS, 32'h1 << EVENT_APPLY_DONE);
-    axi_expect(EVENTS_ADDRESS, 32'h0);
+    axi_expect(EVENTS_ADDRESS, 32'h1 << EVENT_REFERENCE_PULSE);
     wait_cycles(4);
     if (irq)
       fail("registers: irq high after clearing apply done");
@@ -2510,7 +2510,7 @@ module dla_tb;
     if (!data[STATUS_CAPTURE_FAILED])
       fail("calibration: STATUS last capture failed low");
     axi_write(COMMAND_ADDRESS, COMMAND_CORRELATE, 2);
-    axi_write(EVENTS_ADDRESS, 32'h3F);
+    axi_write(EVENTS_ADDRESS, 32'h7F);
 
     // The accepted capture has cleared the corrections' valid bits.
     for (int c = 0; c < CHANNELS; c++)
@@ -2954,6 +2954,141 @@ module dla_tb;
     check_flags("drain");
   endtask
 
+  // RUN: REFERENCE EVENT
+  // Most of the run keeps the block disabled and its root gate closed, since
+  // the pulse register sits ahead of the gate and must report pulses all the
+  // same. An odd pulse period puts every other pulse on the second clk edge
+  // of an AXI cycle.
+  localparam int REFERENCE_PERIOD = 301;
+  localparam int IRQ_BOUND = 6;        // pulse edge to irq, in clk cycles
+
+  // Reads EVENTS until shortly before the next pulse. Bit 6 must stay low.
+  task automatic reference_quiet(input string where);
+    logic [31:0] data;
+    int pulse;
+    pulse = next_pulse(cycle);
+    while (cycle < pulse - 24) begin
+      axi_read(EVENTS_ADDRESS, data);
+      if (data[EVENT_REFERENCE_PULSE])
+        fail($sformatf("reference_event: %s: EVENTS 0x%08h with no pulse since the clear", where, data));
+      wait_cycles(16);
+    end
+  endtask
+
+  // Checks irq low on every cycle up to the edge that takes the next pulse,
+  // then high within IRQ_BOUND cycles of it.
+  task automatic reference_irq(input string where);
+    int pulse;
+    pulse = next_pulse(cycle);
+    while (cycle <= pulse) begin
+      if (irq)
+        fail($sformatf("reference_event: %s: irq high %0d cycles before the pulse", where, pulse - cycle));
+      @(negedge clk);
+    end
+    while (!irq && cycle < pulse + IRQ_BOUND)
+      @(negedge clk);
+    if (irq)
+      note($sformatf("reference_event: %s: irq %0d cycles after the pulse at edge %0d", where, cycle - pulse, pulse));
+    else
+      fail($sformatf("reference_event: %s: irq low %0d cycles after the pulse", where, IRQ_BOUND));
+  endtask
+
+  task automatic run_reference_event();
+    logic [31:0] data;
+    int pulse;
+
+    // Reset values, and no event while no pulse arrives
+    axi_expect(EVENTS_ADDRESS, 32'h0);
+    axi_expect(IRQ_ENABLE_ADDRESS, 32'h0);
+    ref_period = REFERENCE_PERIOD;
+    ref_origin = cycle + 200;
+    ref_running = 1'b1;
+    reference_quiet("after reset");
+
+    // One event for each pulse, cleared in between
+    for (int n = 0; n < 4; n++) begin
+      pulse = next_pulse(cycle);
+      wait_until(pulse + 24);
+      axi_read(EVENTS_ADDRESS, data);
+      if (data != 32'h1 << EVENT_REFERENCE_PULSE)
+        fail($sformatf("reference_event: EVENTS 0x%08h after pulse %0d at edge %0d", data, n, pulse));
+      axi_write(EVENTS_ADDRESS, 32'h1 << EVENT_REFERENCE_PULSE);
+      axi_expect(EVENTS_ADDRESS, 32'h0);
+      reference_quiet($sformatf("after pulse %0d", n));
+    end
+
+    // irq follows the event with IRQ_ENABLE[7] set, and falls after the clear
+    axi_write(IRQ_ENABLE_ADDRESS, 32'h1 << IRQ_REFERENCE_PULSE);
+    axi_expect(IRQ_ENABLE_ADDRESS, 32'h1 << IRQ_REFERENCE_PULSE);
+    for (int n = 0; n < 4; n++) begin
+      reference_irq($sformatf("pulse %0d", n));
+      axi_expect(EVENTS_ADDRESS, 32'h1 << EVENT_REFERENCE_PULSE);
+      axi_write(EVENTS_ADDRESS, 32'h1 << EVENT_REFERENCE_PULSE);
+      wait_cycles(4);
+      if (irq)
+        fail("reference_event: irq high after clearing EVENTS[6]");
+    end
+
+    // Every other enable leaves the pulse off irq
+    axi_write(IRQ_ENABLE_ADDRESS, 32'h7F);
+    pulse = next_pulse(cycle);
+    while (cycle < pulse + 3 * IRQ_BOUND) begin
+      if (irq)
+        fail("reference_event: irq high from a pulse with IRQ_ENABLE 0x7F");
+      @(negedge clk);
+    end
+    axi_expect(EVENTS_ADDRESS, 32'h1 << EVENT_REFERENCE_PULSE);
+    axi_write(IRQ_ENABLE_ADDRESS, 32'hFF);
+    wait_cycles(4);
+    if (!irq)
+      fail("reference_event: irq low after setting IRQ_ENABLE[7] over a pending event");
+    axi_write(IRQ_ENABLE_ADDRESS, 32'h7F);
+    wait_cycles(4);
+    if (irq)
+      fail("reference_event: irq high after clearing IRQ_ENABLE[7]");
+
+    // W1C of the other bits and a write of 0 leave bit 6
+    axi_write(IRQ_ENABLE_ADDRESS, 32'hFF);
+    axi_write(EVENTS_ADDRESS, 32'h3F);
+    axi_expect(EVENTS_ADDRESS, 32'h1 << EVENT_REFERENCE_PULSE);
+    axi_write(EVENTS_ADDRESS, 32'h0);
+    axi_expect(EVENTS_ADDRESS, 32'h1 << EVENT_REFERENCE_PULSE);
+    if (!irq)
+      fail("reference_event: irq low with EVENTS[6] and IRQ_ENABLE[7] set");
+    axi_write(EVENTS_ADDRESS, 32'h1 << EVENT_REFERENCE_PULSE);
+    axi_expect(EVENTS_ADDRESS, 32'h0);
+    wait_cycles(4);
+    if (irq)
+      fail("reference_event: irq high after clearing EVENTS[6] under IRQ_ENABLE 0xFF");
+    axi_write(IRQ_ENABLE_ADDRESS, 32'h0);
+
+    // W1C of bit 6 beside apply done, which the same pulse commits
+    axi_write(CTRL_ADDRESS, 32'h1);
+    load_phase(0);
+    axi_write(BANK_COMMAND_ADDRESS, BANK_MARK_VALID);
+    axi_write(COMMAND_ADDRESS, COMMAND_APPLY);
+    wait_commit();
+    wait_cycles(20);
+    axi_expect(EVENTS_ADDRESS, (32'h1 << EVENT_REFERENCE_PULSE) | (32'h1 << EVENT_APPLY_DONE));
+    axi_write(EVENTS_ADDRESS, 32'h1 << EVENT_REFERENCE_PULSE);
+    axi_expect(EVENTS_ADDRESS, 32'h1 << EVENT_APPLY_DONE);
+    axi_write(EVENTS_ADDRESS, 32'h0);
+    axi_expect(EVENTS_ADDRESS, 32'h1 << EVENT_APPLY_DONE);
+    axi_write(EVENTS_ADDRESS, 32'h1 << EVENT_APPLY_DONE);
+    axi_expect(EVENTS_ADDRESS, 32'h0);
+    axi_write(CTRL_ADDRESS, 32'h0);
+
+    // IRQ_ENABLE keeps bit 7, written through byte 0
+    axi_write(IRQ_ENABLE_ADDRESS, 32'hFFFF_FFFF);
+    axi_expect(IRQ_ENABLE_ADDRESS, 32'hFF);
+    axi_write(IRQ_ENABLE_ADDRESS, 32'h0000_0000, 0, 4'b1110);
+    axi_expect(IRQ_ENABLE_ADDRESS, 32'hFF);
+    axi_write(IRQ_ENABLE_ADDRESS, 32'hFFFF_FF80, 0, 4'b0001);
+    axi_expect(IRQ_ENABLE_ADDRESS, 32'h80);
+    axi_write(IRQ_ENABLE_ADDRESS, 32'h0);
+    axi_expect(IRQ_ENABLE_ADDRESS, 32'h0);
+  endtask
+
   // MAIN
   string test_name;
   bit started = 1'b0;
@@ -3038,6 +3173,7 @@ module dla_tb;
     case (test_name)
       "sustained", "idle", "partial", "delay_update", "latency", "link_errors", "resets", "registers",
       "calibration", "bist", "bist_faults", "drain": started = 1'b1;
+      "reference_event": started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3143,6 +3279,14 @@ module dla_tb;
     wait (started);
     if (test_name == "drain") begin
       run_drain();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reference_event") begin
+      run_reference_event();
       end_run();
     end
   end

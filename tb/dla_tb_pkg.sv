@@ -27,8 +27,9 @@ package dla_tb_pkg;
   localparam logic [11:0] CAPTURE_DATA_ADDRESS = 12'h0C0;
 
   // REGISTER VALUES
-  localparam logic [31:0] ID_VALUE = 32'h444C_4101;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1DA1_0001;
+  localparam logic [3:0] REVISION = 4'd2;
+  localparam logic [31:0] ID_VALUE = {28'h444C_410, REVISION};
+  localparam logic [31:0] IDCODE_VALUE = {REVISION, 28'hDA1_0001};
 
   localparam int STATUS_CORE_RESET = 0;
   localparam int STATUS_APPLY_BUSY = 1;
@@ -45,6 +46,8 @@ package dla_tb_pkg;
   localparam int EVENT_CAPTURE_FAILED = 3;
   localparam int EVENT_CORRELATE_DONE = 4;
   localparam int EVENT_SATURATED = 5;
+  localparam int EVENT_REFERENCE_PULSE = 6;
+  localparam int IRQ_REFERENCE_PULSE = 7;  // IRQ_ENABLE bit of EVENTS[6], above the channel flag enable
 
   localparam logic [31:0] COMMAND_APPLY = 32'h1;
   localparam logic [31:0] COMMAND_CAPTURE = 32'h2;

@@ -6,7 +6,8 @@ module xprop_tb;
   localparam real TCK_NS = 40.0;
   localparam int RESET_CYCLES = 32;     // longer than every reset's minimum, 6 tck periods
   localparam int WATCH_CYCLES = 512;
-  localparam logic [31:0] ID_VALUE = 32'h444C_4101;
+  localparam logic [3:0] REVISION = 4'd2;
+  localparam logic [31:0] ID_VALUE = {28'h444C_410, REVISION};
 
   `include "dla_ports.svh"
 

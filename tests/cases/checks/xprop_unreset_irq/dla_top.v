@@ -60,7 +60,7 @@ module dla_top (
   assign s_axi_bresp = 2'b00;
   assign s_axi_bvalid = 1'b0;
   assign s_axi_arready = axi_aresetn && !read_valid;
-  assign s_axi_rdata = 32'h444C_4101;
+  assign s_axi_rdata = 32'h444C_4102;
   assign s_axi_rresp = 2'b00;
   assign s_axi_rvalid = read_valid;
   assign irq = held_irq;
