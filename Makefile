@@ -178,10 +178,10 @@ HANDOFF_MODELS := $(HANDOFF_ROOT)/models
 HANDOFF_BLOCKS_dla_top := dla_pair
 
 define handoff_model
-$(HANDOFF_MODELS)/$(1)/$(1)_$(2).lib: $(PNR_ROOT)/$(1)/6_eco.odb flow/lib/abstract.tcl $(call handoff_spef,$(1),$(2)) \
+$(HANDOFF_MODELS)/$(1)/$(1)_$(2).lib: $(PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).odb flow/lib/abstract.tcl $(call handoff_spef,$(1),$(2)) \
     $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(PNR_ROOT)/$(block)/$(block).lef $(HANDOFF_MODELS)/$(block)/$(block)_$(2).lib)
 	@mkdir -p $$(@D)
-	$$(call pnr_run,$(1),flow/lib/abstract.tcl,handoff_$(2),ABSTRACT_STAGE=6_eco ABSTRACT_CORNER=$(2) \
+	$$(call pnr_run,$(1),flow/lib/abstract.tcl,handoff_$(2),ABSTRACT_STAGE=$(FINAL_STAGE_$(1)) ABSTRACT_CORNER=$(2) \
 	  ABSTRACT_SPEF=$(call handoff_spef,$(1),$(2)) ABSTRACT_LIBERTY=$$@ ABSTRACT_BLOCK_VIEWS=$(HANDOFF_MODELS))
 endef
 $(foreach level,dla_pair dla_top,$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(level),$(corner)))))
@@ -200,8 +200,8 @@ handoff-$(2): $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(foreach mode,$(H
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODELS)/$(1)/$(1)_$(corner).lib) $$(HANDOFF_SIGNOFF_$(1)) $(HANDOFF_CHECK_FILES)
 	@for file in $$(HANDOFF_SIGNOFF_$(1)); do \
 	  test -s $$$$file || { echo "FAIL: $$$$file is empty: run the sign-off of $(1) again"; exit 1; }; done
-	@grep -v '^#' $(PNR_ROOT)/$(1)/6_eco.def | cmp -s - $(SIGNOFF_OUT_$(1))/layout/final.def || { \
-	  echo "FAIL: $(PNR_ROOT)/$(1)/6_eco.def is not the layout that $(SIGNOFF_OUT_$(1)) signed off: run the sign-off again"; exit 1; }
+	@grep -v '^#' $(PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).def | cmp -s - $(SIGNOFF_OUT_$(1))/layout/final.def || { \
+	  echo "FAIL: $(PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).def is not the layout that $(SIGNOFF_OUT_$(1)) signed off: run the sign-off again"; exit 1; }
 	rm -rf $(HANDOFF_ROOT)/$(1) $(HANDOFF_ROOT)/check/$(1)
 	mkdir -p $(HANDOFF_ROOT)/$(1)
 	cp $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)) \
@@ -232,16 +232,16 @@ LAYOUT_LABELS_dla_top := {u_coefficient_bank.g_macro\[0\].u_sram.u_macro} {coeff
 LAYOUT_LABELS_dla_pair := {g_channel\[0\].u_channel.u_lane_buffer.u_macro} {lane buffer, channel 0} \
   {g_channel\[1\].u_channel.u_lane_buffer.u_macro} {lane buffer, channel 1}
 
-doc/images/dla_top.png: $(PNR_ROOT)/dla_top/6_eco.odb scripts/render_layout.tcl
-	LAYOUT_DEF=$(PNR_ROOT)/dla_top/6_eco.def LAYOUT_IMAGE=$@ LAYOUT_WIDTH=1600 LAYOUT_VIEW=placement \
+doc/images/dla_top.png: $(PNR_ROOT)/dla_top/$(TOP_FINAL).odb scripts/render_layout.tcl
+	LAYOUT_DEF=$(PNR_ROOT)/dla_top/$(TOP_FINAL).def LAYOUT_IMAGE=$@ LAYOUT_WIDTH=1600 LAYOUT_VIEW=placement \
 	LAYOUT_LABELS='$(LAYOUT_LABELS_dla_top)' LAYOUT_LEFS="$(LAYOUT_LEFS_dla_top)" $(LAYOUT_RENDER)
 
-doc/images/dla_top_band.png: $(PNR_ROOT)/dla_top/6_eco.odb scripts/render_layout.tcl
-	LAYOUT_DEF=$(PNR_ROOT)/dla_top/6_eco.def LAYOUT_IMAGE=$@ LAYOUT_WIDTH=1200 LAYOUT_VIEW=placement \
+doc/images/dla_top_band.png: $(PNR_ROOT)/dla_top/$(TOP_FINAL).odb scripts/render_layout.tcl
+	LAYOUT_DEF=$(PNR_ROOT)/dla_top/$(TOP_FINAL).def LAYOUT_IMAGE=$@ LAYOUT_WIDTH=1200 LAYOUT_VIEW=placement \
 	LAYOUT_AREA="440 1366.4 560 1436.4" LAYOUT_LEFS="$(LAYOUT_LEFS_dla_top)" $(LAYOUT_RENDER)
 
-doc/images/dla_top_output_gap.png: $(PNR_ROOT)/dla_top/6_eco.odb scripts/render_layout.tcl
-	LAYOUT_DEF=$(PNR_ROOT)/dla_top/6_eco.def LAYOUT_IMAGE=$@ LAYOUT_WIDTH=1000 LAYOUT_VIEW=placement \
+doc/images/dla_top_output_gap.png: $(PNR_ROOT)/dla_top/$(TOP_FINAL).odb scripts/render_layout.tcl
+	LAYOUT_DEF=$(PNR_ROOT)/dla_top/$(TOP_FINAL).def LAYOUT_IMAGE=$@ LAYOUT_WIDTH=1000 LAYOUT_VIEW=placement \
 	LAYOUT_AREA="2160 0 2520 360" LAYOUT_LEFS="$(LAYOUT_LEFS_dla_top)" $(LAYOUT_RENDER)
 
 doc/images/dla_pair.png: $(PNR_ROOT)/dla_pair/6_eco.odb scripts/render_layout.tcl
@@ -249,10 +249,10 @@ doc/images/dla_pair.png: $(PNR_ROOT)/dla_pair/6_eco.odb scripts/render_layout.tc
 	LAYOUT_LABELS='$(LAYOUT_LABELS_dla_pair)' LAYOUT_LEFS="$(PNR_VIEW_LEFS)" $(LAYOUT_RENDER)
 
 # The spare clusters of each level, with the 150 um that each one covers.
-doc/images/spares_%.svg: $(PNR_ROOT)/%/6_eco.odb scripts/reports/spare_map.py
-	python3 scripts/reports/spare_map.py --def $(PNR_ROOT)/$*/6_eco.def $(addprefix --lef ,$(PNR_VIEW_LEFS)) \
+doc/images/spares_%.svg: $(PNR_ROOT)/%/$(FINAL_STAGE_$*).odb scripts/reports/spare_map.py
+	python3 scripts/reports/spare_map.py --def $(PNR_ROOT)/$*/$(FINAL_STAGE_$*).def $(addprefix --lef ,$(PNR_VIEW_LEFS)) \
 	  $(if $(filter dla_top,$*),--lef $(PNR_ROOT)/dla_pair/dla_pair.lef --width 1600,--width 600) \
-	  --source "$(PNR_ROOT)/$*/6_eco.def by make layout-picture" $@
+	  --source "$(PNR_ROOT)/$*/$(FINAL_STAGE_$*).def by make layout-picture" $@
 
 layout-picture: doc/images/dla_top.png doc/images/dla_top_band.png doc/images/dla_top_output_gap.png \
   doc/images/dla_pair.png doc/images/spares_dla_top.svg doc/images/spares_dla_pair.svg

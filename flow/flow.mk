@@ -12,7 +12,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 NETLIST_dla_pair ?= $(SYNTH_ROOT)/dla_pair/dla_pair.v
-NETLIST_dla_top ?= $(SYNTH_ROOT)/dla_top/dla_top.v
+NETLIST_NEW_dla_top ?= $(SYNTH_ROOT)/dla_top/dla_top.v
+
+# The top is laid out from release 1.3's netlist, the base of the metal-only
+# change to the current RTL (METAL-ONLY ECO OF THE TOP below).
+NETLIST_dla_top ?= flow/dla_top/release_1.3.v
 SDC_dla_pair ?= constraints/dla_pair.flow.sdc
 SDC_dla_top ?= constraints/dla_top.flow.sdc
 
@@ -101,36 +105,52 @@ GDS_LEFS_dla_top := $(PNR_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.
 GDS_CELLS_dla_pair := $(KIT_CELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
 GDS_CELLS_dla_top := $(KIT_CELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(PNR_ROOT)/dla_pair/dla_pair.gds
 
+# The top's final layout is the metal-only change of its release 1.3 base
+# (TOP_FINAL); the base's own GDS is streamed as well, to compare it with the
+# release by its hash.
+TOP_FINAL ?= 7_metal_eco
+FINAL_STAGE_dla_pair := 6_eco
+FINAL_STAGE_dla_top := $(TOP_FINAL)
+GDS_STAGE_dla_pair := 6_eco
+GDS_STAGE_dla_top := $(TOP_FINAL)
+GDS_STAGE_dla_top_base := 6_eco
+GDS_LEFS_dla_top_base := $(GDS_LEFS_dla_top)
+GDS_CELLS_dla_top_base := $(GDS_CELLS_dla_top)
+
 $(PNR_ROOT)/dla_pair/dla_pair.gds: $(PNR_ROOT)/dla_pair/6_eco.odb flow/lib/stream.py flow/flow.mk
-$(PNR_ROOT)/dla_top/dla_top.gds: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/stream.py flow/lib/activ_fill.py $(PNR_ROOT)/dla_pair/dla_pair.gds
-$(PNR_ROOT)/dla_pair/dla_pair.gds $(PNR_ROOT)/dla_top/dla_top.gds:
+$(PNR_ROOT)/dla_top/dla_top.gds: $(PNR_ROOT)/dla_top/$(TOP_FINAL).odb flow/lib/stream.py flow/lib/activ_fill.py \
+  $(PNR_ROOT)/dla_pair/dla_pair.gds
+$(PNR_ROOT)/dla_top/dla_top_base.gds: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/stream.py flow/lib/activ_fill.py \
+  $(PNR_ROOT)/dla_pair/dla_pair.gds
+$(PNR_ROOT)/dla_pair/dla_pair.gds $(PNR_ROOT)/dla_top/dla_top.gds $(PNR_ROOT)/dla_top/dla_top_base.gds:
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/lib/stream.py \
-	  -rd def_file=$(@D)/6_eco.def -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd def_file=$(@D)/$(GDS_STAGE_$(basename $(@F))).def -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  $(if $(filter dla_pair.gds,$(@F)),-rd tm2_rows="$(PAIR_TM2_ROWS)") \
 	  -rd lef_files="$(GDS_LEFS_$(basename $(@F)))" -rd gds_files="$(GDS_CELLS_$(basename $(@F)))" \
-	  -rd out_file=$@ > $(@D)/logs/7_gds.log 2>&1 || { tail $(@D)/logs/7_gds.log; rm -f $@; exit 1; }
-	$(if $(filter dla_top.gds,$(@F)),$(KLAYOUT) -zz -r flow/lib/activ_fill.py -rd gds_file=$@ \
-	  -rd work_dir=$(@D)/activ_fill >> $(@D)/logs/7_gds.log 2>&1 || { tail $(@D)/logs/7_gds.log; rm -f $@; exit 1; })
-	tail -3 $(@D)/logs/7_gds.log
+	  -rd out_file=$@ > $(@D)/logs/$(basename $(@F)).gds.log 2>&1 || { tail $(@D)/logs/$(basename $(@F)).gds.log; rm -f $@; exit 1; }
+	$(if $(filter dla_top%,$(@F)),$(KLAYOUT) -zz -r flow/lib/activ_fill.py -rd gds_file=$@ \
+	  -rd work_dir=$(@D)/activ_fill$(if $(filter dla_top.gds,$(@F)),_final) >> $(@D)/logs/$(basename $(@F)).gds.log 2>&1 \
+	  || { tail $(@D)/logs/$(basename $(@F)).gds.log; rm -f $@; exit 1; })
+	tail -3 $(@D)/logs/$(basename $(@F)).gds.log
 
 # TOP VIEWS
 # The top's own abstract and timing models, for chip integration. Each
 # corner's model is timed through the partitions' model of the same corner,
 # so that their port arcs carry on to the top's ports.
-$(PNR_ROOT)/dla_top/dla_top.lef $(PNR_ROOT)/dla_top/dla_top_slow.lib &: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/abstract.tcl \
-    $(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_slow.lib
-	$(call pnr_run,dla_top,flow/lib/abstract.tcl,abstract_slow,ABSTRACT_STAGE=6_eco ABSTRACT_CORNER=slow)
+$(PNR_ROOT)/dla_top/dla_top.lef $(PNR_ROOT)/dla_top/dla_top_slow.lib &: $(PNR_ROOT)/dla_top/$(TOP_FINAL).odb \
+    flow/lib/abstract.tcl $(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_slow.lib
+	$(call pnr_run,dla_top,flow/lib/abstract.tcl,abstract_slow,ABSTRACT_STAGE=$(TOP_FINAL) ABSTRACT_CORNER=slow)
 
-$(PNR_ROOT)/dla_top/dla_top_%.lib: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/abstract.tcl \
+$(PNR_ROOT)/dla_top/dla_top_%.lib: $(PNR_ROOT)/dla_top/$(TOP_FINAL).odb flow/lib/abstract.tcl \
     $(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_%.lib
-	$(call pnr_run,dla_top,flow/lib/abstract.tcl,abstract_$*,ABSTRACT_STAGE=6_eco ABSTRACT_CORNER=$*)
+	$(call pnr_run,dla_top,flow/lib/abstract.tcl,abstract_$*,ABSTRACT_STAGE=$(TOP_FINAL) ABSTRACT_CORNER=$*)
 
 # TYPICAL PARASITICS
 # The last stage writes its nominal extraction and the slow and fast
 # corners' files. The typical corner's file is scaled from the nominal one
 # by the flow's own factor, as the stage would write it.
-$(PNR_ROOT)/%/6_eco_typ.spef: $(PNR_ROOT)/%/6_eco.odb flow/lib/flow.tcl
-	echo 'source flow/lib/flow.tcl; flow_scale_spef $(@D)/6_eco.spef $@.part [dict get $$rc_corner_scale typ]' | tclsh
+$(PNR_ROOT)/%_typ.spef: $(PNR_ROOT)/%.odb flow/lib/flow.tcl
+	echo 'source flow/lib/flow.tcl; flow_scale_spef $(PNR_ROOT)/$*.spef $@.part [dict get $$rc_corner_scale typ]' | tclsh
 	mv $@.part $@
 
 # MODE CONSTRAINTS
@@ -138,8 +158,8 @@ $(PNR_ROOT)/%/6_eco_typ.spef: $(PNR_ROOT)/%/6_eco.odb flow/lib/flow.tcl
 $(PNR_ROOT)/dla_pair/dla_pair.%.sdc: $(PNR_ROOT)/dla_pair/6_eco.odb flow/lib/modes.tcl $(PNR_CONSTRAINTS_dla_pair)
 	$(call pnr_run,dla_pair,flow/lib/modes.tcl,sdc_$*,HANDOFF_MODE=$*)
 
-$(PNR_ROOT)/dla_top/dla_top.%.sdc: $(PNR_ROOT)/dla_top/6_eco.odb flow/lib/modes.tcl $(PNR_CONSTRAINTS_dla_top)
-	$(call pnr_run,dla_top,flow/lib/modes.tcl,sdc_$*,HANDOFF_MODE=$*)
+$(PNR_ROOT)/dla_top/dla_top.%.sdc: $(PNR_ROOT)/dla_top/$(TOP_FINAL).odb flow/lib/modes.tcl $(PNR_CONSTRAINTS_dla_top)
+	$(call pnr_run,dla_top,flow/lib/modes.tcl,sdc_$*,HANDOFF_MODE=$* ABSTRACT_STAGE=$(TOP_FINAL))
 
 .PHONY: dla_pair-gds dla_top-gds pnr-gds
 dla_pair-gds: $(PNR_ROOT)/dla_pair/dla_pair.gds
@@ -170,3 +190,76 @@ $(PNR_ROOT)/%/layout.png: $(PNR_ROOT)/%/3_place.odb scripts/render_layout.tcl
 	LAYOUT_LEFS="$(PNR_VIEW_LEFS) $(PNR_PICTURE_LEFS)" $(OPENROAD) -exit -no_splash scripts/render_layout.tcl
 
 pnr-picture: $(PNR_ROOT)/dla_pair/layout.png $(PNR_ROOT)/dla_top/layout.png
+
+# METAL-ONLY ECO OF THE TOP
+# Release 1.4 is a metal-only change of release 1.3's top. The top's stages
+# up to 6_eco rebuild the 1.3 layout from its committed netlist, and the
+# rebuilt DEF and GDS of both levels must equal the release's by their
+# hashes. The new RTL's netlist is then mapped onto the base's spare cells
+# as a patch (a Tcl file of eco_disconnect and eco_connect calls, with the
+# scan chains after it), the patch session writes the patched DEF, the
+# touched nets' stubs to pins that left them are cut, the touched nets are
+# routed with every other net held, and their wiring is spliced into the
+# start DEF. The last session fills the changed metal layers again, checks,
+# extracts and times. Wiring above METAL_ECO_TOP_LAYER is never changed.
+METAL_ECO_START ?= $(PNR_ROOT)/dla_top/6_eco
+METAL_ECO_PATCH ?= $(PNR_ROOT)/dla_top/eco_edits.tcl
+METAL_ECO_TOP_LAYER ?= Metal4
+METAL_ECO_DIR ?= $(PNR_ROOT)/dla_top/metal_eco
+METAL_ECO_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+METAL_ECO_VARIABLES := METAL_ECO_START=$(METAL_ECO_START) METAL_ECO_PATCH=$(METAL_ECO_PATCH) \
+  METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER) METAL_ECO_DIR=$(METAL_ECO_DIR)
+BASE_HASHES ?= flow/dla_top/release_1.3.sha256
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+$(PNR_ROOT)/base.ok: $(BASE_HASHES) $(PNR_ROOT)/dla_top/6_eco.odb $(PNR_ROOT)/dla_top/dla_top_base.gds \
+    $(PNR_ROOT)/dla_pair/dla_pair.gds
+	cd $(PNR_ROOT) && sha256sum -c $(CURDIR)/$(BASE_HASHES) | tee $(@F).part
+	mv $@.part $@
+
+$(PNR_ROOT)/dla_top/eco_edits.tcl $(PNR_ROOT)/dla_top/7_metal_eco.scan_chains.txt &: $(PNR_ROOT)/base.ok \
+    $(NETLIST_NEW_dla_top) flow/lib/eco_patch.py scripts/checks/netlist.py
+	python3 flow/lib/eco_patch.py --liberty $(ECO_LIBERTY) --base $(PNR_ROOT)/dla_top/6_eco.v \
+	  --base-def $(PNR_ROOT)/dla_top/6_eco.def --chains $(PNR_ROOT)/dla_top/scan_chains.txt --new $(NETLIST_NEW_dla_top) \
+	  --patch $(PNR_ROOT)/dla_top/eco_edits.tcl.part --chains-out $(PNR_ROOT)/dla_top/7_metal_eco.scan_chains.txt \
+	  --report $(PNR_ROOT)/dla_top/reports/eco_patch.rpt > $(PNR_ROOT)/dla_top/logs/eco_patch.log 2>&1 \
+	  || { tail $(PNR_ROOT)/dla_top/logs/eco_patch.log; exit 1; }
+	mv $(PNR_ROOT)/dla_top/eco_edits.tcl.part $(PNR_ROOT)/dla_top/eco_edits.tcl
+	tail -3 $(PNR_ROOT)/dla_top/reports/eco_patch.rpt
+
+$(PNR_ROOT)/dla_top/7_metal_eco.odb: $(METAL_ECO_PATCH) $(METAL_ECO_START).odb $(PAIR_VIEWS) $(PNR_ROOT)/dla_pair/dla_pair_fast.lib \
+    flow/dla_top/metal_eco_patch.tcl flow/dla_top/metal_eco_route.tcl \
+    flow/dla_top/metal_eco.tcl flow/lib/metal_eco.tcl flow/lib/metal_eco.py flow/lib/def_wiring.py \
+    scripts/checks/metal_diff.py $(PNR_LIBRARY)
+	@rm -rf $(METAL_ECO_DIR)
+	$(call pnr_run,dla_top,flow/dla_top/metal_eco_patch.tcl,7_metal_eco_patch,$(METAL_ECO_VARIABLES))
+	python3 flow/lib/metal_eco.py prune --patched $(METAL_ECO_DIR)/patched.def --nets $(METAL_ECO_DIR)/nets.txt \
+	  --lef $(METAL_ECO_TECH_LEF) --top-layer $(METAL_ECO_TOP_LAYER) --out $(METAL_ECO_DIR)/pruned.def
+	$(call pnr_run,dla_top,flow/dla_top/metal_eco_route.tcl,7_metal_eco_route,$(METAL_ECO_VARIABLES))
+	python3 flow/lib/metal_eco.py splice --start $(METAL_ECO_START).def --routed $(METAL_ECO_DIR)/routed.def \
+	  --nets $(METAL_ECO_DIR)/nets.txt --lef $(METAL_ECO_TECH_LEF) --out $(METAL_ECO_DIR)/spliced.def \
+	  --layers $(METAL_ECO_DIR)/layers.txt --fill-rules flow/lib/fill.json --fill-out $(METAL_ECO_DIR)/fill.json
+	$(call pnr_run,dla_top,flow/dla_top/metal_eco.tcl,7_metal_eco,$(METAL_ECO_VARIABLES))
+	python3 scripts/checks/metal_diff.py $(METAL_ECO_START).def $(PNR_ROOT)/dla_top/7_metal_eco.def \
+	  --lef $(METAL_ECO_TECH_LEF) --nets $(METAL_ECO_DIR)/nets.txt --layers $(METAL_ECO_DIR)/layers.txt \
+	  > $(PNR_ROOT)/dla_top/reports/7_metal_eco.diff.rpt || { cat $(PNR_ROOT)/dla_top/reports/7_metal_eco.diff.rpt; rm -f $@; exit 1; }
+	tail -1 $(PNR_ROOT)/dla_top/reports/7_metal_eco.diff.rpt
+
+.PHONY: dla_top-metal-eco dla_top-base
+dla_top-metal-eco: $(PNR_ROOT)/dla_top/7_metal_eco.odb
+dla_top-base: $(PNR_ROOT)/base.ok
+
+# The comparison must also turn down a copy of the patched DEF in which one
+# net outside the patch has moved.
+METAL_ECO_DIFF = python3 scripts/checks/metal_diff.py $(METAL_ECO_START).def --lef $(METAL_ECO_TECH_LEF) \
+  --nets $(METAL_ECO_DIR)/nets.txt --layers $(METAL_ECO_DIR)/layers.txt
+
+.PHONY: dla_top-metal-eco-check
+dla_top-metal-eco-check: $(PNR_ROOT)/dla_top/7_metal_eco.odb
+	$(METAL_ECO_DIFF) $(PNR_ROOT)/dla_top/7_metal_eco.def | tail -1
+	python3 tests/cases/checks/shift_net_wire.py $(PNR_ROOT)/dla_top/7_metal_eco.def \
+	  $(METAL_ECO_DIR)/moved_net.def _08693_ 480
+	@if $(METAL_ECO_DIFF) $(METAL_ECO_DIR)/moved_net.def > $(METAL_ECO_DIR)/moved_net.rpt; then \
+	  echo "the metal ECO comparison passed a DEF with a moved net outside the patch"; exit 1; fi
+	@grep -E "not in the patch|FAIL" $(METAL_ECO_DIR)/moved_net.rpt
+	@echo "a DEF with a moved net outside the patch fails the comparison, as it must"

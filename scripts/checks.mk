@@ -15,8 +15,8 @@ CHECK_PNR_ROOT ?= $(or $(PNR_ROOT),build/pnr)
 # for both) reads its netlist and parasitics from SIGNOFF_OUT_<level> instead.
 # A % in a SPEF name stands for the corner: sign-off's name of it for
 # sign-off's files, and slow, typ or fast for the layout's.
-FINAL_dla_pair ?= $(CHECK_PNR_ROOT)/dla_pair/6_eco
-FINAL_dla_top ?= $(CHECK_PNR_ROOT)/dla_top/6_eco
+FINAL_dla_pair ?= $(CHECK_PNR_ROOT)/dla_pair/$(FINAL_STAGE_dla_pair)
+FINAL_dla_top ?= $(CHECK_PNR_ROOT)/dla_top/$(FINAL_STAGE_dla_top)
 CHECK_VIEWS ?= flow
 define check_views
 CHECK_VIEWS_$(1) ?= $$(CHECK_VIEWS)
@@ -30,7 +30,7 @@ endef
 $(eval $(call check_views,dla_pair))
 $(eval $(call check_views,dla_top))
 FINAL_CHAINS_dla_pair ?= $(CHECK_PNR_ROOT)/dla_pair/scan_chains.txt
-FINAL_CHAINS_dla_top ?= $(CHECK_PNR_ROOT)/dla_top/scan_chains.txt
+FINAL_CHAINS_dla_top ?= $(CHECK_PNR_ROOT)/dla_top/7_metal_eco.scan_chains.txt
 FINAL_GDS_dla_top ?= $(CHECK_PNR_ROOT)/dla_top/dla_top.gds
 FINAL_NETLISTS = $(FINAL_NETLIST_dla_pair) $(FINAL_NETLIST_dla_top)
 PARTITIONS := u_pair0 u_pair1 u_pair2 u_pair3
@@ -380,7 +380,7 @@ FILL_NOTE_dla_top := The top's Activ and GatPoly fill (GDS 1/22 and 5/22) is add
 FILL_SIGNOFF = $(or $(SIGNOFF_OUT_$(1)),build/signoff/$(1))/report.json
 
 # The top reads the partition's layout models, as its flow does.
-FILL_VIEWS = $(foreach level,dla_pair dla_top,$(addprefix $(CHECK_PNR_ROOT)/$(level)/,6_eco.odb 6_eco.def) $(FILL_GDS_$(level))) \
+FILL_VIEWS = $(foreach level,dla_pair dla_top,$(addprefix $(CHECK_PNR_ROOT)/$(level)/$(FINAL_STAGE_$(level)),.odb .def) $(FILL_GDS_$(level))) \
   $(addprefix $(CHECK_PNR_ROOT)/dla_pair/,dla_pair.lef dla_pair_slow.lib dla_pair_fast.lib)
 
 .PHONY: check-fill-views
@@ -393,7 +393,8 @@ FILL_SHAPES := $(CHECK_KLAYOUT_PYTHON) scripts/checks/fill_shapes.py
 $(CHECK_FILL)/%.log: check-fill-views scripts/checks/fill_shapes.py scripts/checks/fill_timing.tcl
 	@mkdir -p $(CHECK_FILL)/$*
 	$(FILL_SHAPES) $(FILL_GDS_$*) $(addprefix --layer ,$(FILL_LAYERS_$*)) --out $(CHECK_FILL)/$*.shapes
-	CHECK_LEVEL=$* CHECK_SDC=constraints/$*.func.sdc CHECK_SHAPES=$(CHECK_FILL)/$*.shapes CHECK_FILL_LAYER=$(FILL_ON_$*) \
+	CHECK_LEVEL=$* CHECK_STAGE=$(FINAL_STAGE_$*) CHECK_SDC=constraints/$*.func.sdc CHECK_SHAPES=$(CHECK_FILL)/$*.shapes \
+	  CHECK_FILL_LAYER=$(FILL_ON_$*) \
 	  CHECK_OUT=$(CHECK_FILL)/$* PLATFORM_DIR=$(CHECK_PLATFORM) SRAM_DIR=$(CHECK_KIT)/sg13g2_sram \
 	  PNR_ROOT=$(CHECK_PNR_ROOT) RESULTS_DIR=$(CHECK_PNR_ROOT)/$* \
 	  $(check_layout_run) scripts/checks/fill_timing.tcl > $@.run 2>&1 || { tail -n 20 $@.run; exit 1; }
@@ -401,7 +402,7 @@ $(CHECK_FILL)/%.log: check-fill-views scripts/checks/fill_shapes.py scripts/chec
 
 # $(call fill_timing,LEVEL,SIGNOFF REPORT,REPORT)
 fill_timing = $(CHECK_PYTHON) scripts/checks/fill_timing.py --level $(1) --log $(CHECK_FILL)/$(1).log \
-  --signoff $(2) --layout $(CHECK_PNR_ROOT)/$(1)/6_eco.def --corner slow=$(CHECK_CORNER_slow) \
+  --signoff $(2) --layout $(CHECK_PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).def --corner slow=$(CHECK_CORNER_slow) \
   --corner fast=$(CHECK_CORNER_fast) --note "$(FILL_NOTE_$(1))" --report $(3)
 
 check-fill-timing: $(CHECK_FILL)/dla_pair.log $(CHECK_FILL)/dla_top.log

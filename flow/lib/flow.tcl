@@ -193,7 +193,7 @@ proc flow_check_constraints {stage} {
 proc flow_open {stage {sdc ""}} {
   flow_read_libraries
   read_db $::env(RESULTS_DIR)/$stage.odb
-  if {$stage in {4_clock 5_route 6_eco}} {
+  if {$stage in {4_clock 5_route 6_eco 7_metal_eco}} {
     set ::clock_tree_built 1
   }
   flow_read_constraints $sdc

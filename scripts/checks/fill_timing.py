@@ -126,12 +126,13 @@ def signoff_slack(figures, check, corner, report):
 
 # Sign-off must have timed this layout: its report records the DEF it read.
 def signoff_layout(inputs, level, definition):
-    recorded = [digest for path, digest in inputs.items() if path.endswith(f"{level}/6_eco.def")]
+    name = f"{level}/{Path(definition).name}"
+    recorded = [digest for path, digest in inputs.items() if path.endswith(name)]
     if len(recorded) != 1:
-        return f"it records {len(recorded) or 'no'} {level}/6_eco.def among its inputs"
+        return f"it records {len(recorded) or 'no'} {name} among its inputs"
     digest = hashlib.sha256(Path(definition).read_bytes()).hexdigest()
     if recorded[0] != digest:
-        return f"it timed another {level}/6_eco.def than {definition}"
+        return f"it timed another {name} than {definition}"
     return ""
 
 
@@ -140,7 +141,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--log", required=True, help="log of the layout tool's session")
     parser.add_argument("--signoff", required=True, help="sign-off's report.json of the level")
-    parser.add_argument("--layout", required=True, help="the level's 6_eco.def, which sign-off must have read")
+    parser.add_argument("--layout", required=True, help="the level's final DEF, which sign-off must have read")
     parser.add_argument("--corner", action="append", required=True, metavar="FLOW=SIGNOFF",
                         help="the flow's name of a corner and sign-off's")
     parser.add_argument("--setup-corner", default="slow")

@@ -3,7 +3,8 @@ source flow/$::env(CHECK_LEVEL)/setup.tcl
 set corners {slow fast}
 
 # INPUTS
-foreach file [list $::env(RESULTS_DIR)/6_eco.odb $::env(CHECK_SDC) $::env(CHECK_SHAPES)] {
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_eco"}]
+foreach file [list $::env(RESULTS_DIR)/$stage.odb $::env(CHECK_SDC) $::env(CHECK_SHAPES)] {
   if {![file isfile $file] || [file size $file] == 0} {
     puts "FILL ERROR: $file is missing"
     exit 1
@@ -11,12 +12,12 @@ foreach file [list $::env(RESULTS_DIR)/6_eco.odb $::env(CHECK_SDC) $::env(CHECK_
 }
 
 # FINAL LAYOUT
-flow_open 6_eco $::env(CHECK_SDC)
+flow_open $stage $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 set block [flow_block]
 set database_fill [llength [$block getFills]]
 if {!$database_fill} {
-  puts "FILL ERROR: $::env(RESULTS_DIR)/6_eco.odb holds no metal fill"
+  puts "FILL ERROR: $::env(RESULTS_DIR)/$stage.odb holds no metal fill"
   exit 1
 }
 
