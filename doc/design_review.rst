@@ -346,3 +346,15 @@ Changes after the plan
        bench, gate-level simulation, ``equiv`` and ``rtl`` pass at both
        levels (clean ``make signoff`` of commit 98ea557,
        ``runs/release_1.3.rst``)
+   * - R3-6
+     - Release 1.3 gives the AXI side no sign of the reference pulse, so
+       software can neither count the pulses nor take an interrupt on them.
+     - minor
+     - ``EVENTS[6]`` is set for each reference pulse that the top's input
+       register takes, gathered over two ``clk`` cycles like the other core
+       events and cleared by writing 1, and ``IRQ_ENABLE[7]`` puts it on
+       ``irq``. The revision becomes 2. The change is made in metal alone
+       on release 1.3's spare cells (``doc/metal_eco.rst``).
+     - ``+test=reference_event`` on the RTL and both netlists, sign-off
+       ``equiv``, ``rtl`` and ``frozen``
+     - @R36STATUS@

@@ -368,8 +368,30 @@ The block revision is a 4-bit value that reads in ``ID[3:0]`` and in
 (``u_revisionN.u_cell_high`` and ``u_revisionN.u_cell_low``) placed side by
 side, so that a new revision changes only the metal that joins the bit to
 one cell or the other. The eight cells stand in one row at the register
-file (x = 464.64 to 480.00 um, y = 226.80 um), shown in green above. At
-release 1.3 the revision is 1.
+file (x = 464.64 to 480.00 um, y = 226.80 um), shown in green above. The
+revision was 1 at release 1.3 and is 2 at release 1.4, which rewired bits 0
+and 1.
+
+Release 1.4 is a change of release 1.3's top in metal alone, made by the
+flow's own stage (``doc/metal_eco.rst``). A later change is made the same
+way:
+
+#. Change the RTL, and keep ``flow/dla_top/release_1.3.v`` and
+   ``flow/dla_top/release_1.3.sha256``, the base's netlist and hashes.
+#. ``make synth pnr-gds``: the flow rebuilds the base, checks its hashes,
+   writes the patch from the new netlist onto the spares
+   (``build/pnr/dla_top/eco_edits.tcl``, ``reports/eco_patch.rpt``),
+   routes it on Metal1 to Metal4 with every other wire held, fills the
+   changed layers again and streams the GDS.
+#. ``make signoff``: the top's ``[frozen]`` check holds the base layers,
+   ports, pins, their order, the outline and Via4 to TopMetal2 against the
+   rebuilt base, and ``equiv`` proves the patched netlist equal to the new
+   one.
+
+The masks of such a respin are the metal and via layers that the stage
+reports as changed (``metal_eco/layers.txt``), at most Metal1 to Metal4 and
+Via1 to Via3. The 1.4 change used 4 spare flops and 27 spare gates of the
+top's 374 spares (``runs/release_1.4.rst``).
 
 Test
 ----
@@ -416,7 +438,7 @@ The TAP has a 4-bit instruction register and no boundary-scan register.
 =========== ====== ====================================================
 Instruction Code   Data register
 =========== ====== ====================================================
-IDCODE      0001   32 bits, 0x1DA10001; selected after reset
+IDCODE      0001   32 bits, 0x2DA10001; selected after reset
 MBIST_CTRL  1000   1 bit: run request, applied at Update-DR
 MBIST_STAT  1001   10 bits: [0] done, [1] refused, [5:2] partition
                    fail, [9:6] fail of coefficient macro 0 and 1 and

@@ -1,0 +1,122 @@
+Metal-only changes
+==================
+
+Release 1.4 is release 1.3's top with new metal only. The flow rebuilds the
+1.3 layout from the committed netlist ``flow/dla_top/release_1.3.v``, checks
+it against the release by hash, maps the current RTL's netlist onto the
+spare cells and the revision cells as a patch, and routes the patch with
+every other wire held. The partition is rebuilt from its RTL, which did not
+change, and is checked by hash as well.
+
+Flow
+----
+
+``make pnr-gds`` runs these steps after the top's ``6_eco``:
+
+#. ``build/pnr/base.ok``: the DEF of both levels, the partition's GDS and
+   the top's base GDS (``dla_top_base.gds``) must equal the hashes in
+   ``flow/dla_top/release_1.3.sha256``.
+#. ``eco_edits.tcl``: ``flow/lib/eco_patch.py`` compares the base netlist
+   with the new RTL's synthesized netlist and writes the patch, the scan
+   chains after it (``7_metal_eco.scan_chains.txt``) and
+   ``reports/eco_patch.rpt``.
+#. ``7_metal_eco.odb``: the metal ECO stage applies the patch, routes the
+   touched nets and fills the changed layers again.
+#. ``dla_top.gds`` is streamed from ``7_metal_eco.def``. Every check,
+   sign-off, the hand-off and the pictures read ``7_metal_eco`` as the
+   top's final layout (``TOP_FINAL`` in ``flow/flow.mk``).
+
+Patch
+-----
+
+``eco_patch.py`` gives every net of both netlists a signature: its value
+over 81,920 patterns of the registers, macro outputs and input ports, which
+are drawn with a one in 2, 8 and 32 and seven in 8 and 31 in 32, so that
+address decodes show ones. A register whose next state (the clock gate's
+enable choosing between D and Q) differs, or that the base lacks, is a
+target.
+
+- Revision bits: a bit whose tie cell differs moves to the other cell of
+  its pair, and the cell that lets go takes over its partner's open net.
+- New registers take the spare flop nearest the registers of the same name.
+  Clock, reset and scan enable come from the nearest register that shares
+  them in the new netlist; a synchronous reset takes the cluster's spare
+  tie-high.
+- A new register's next state is built from the new netlist, taking every
+  net whose signature (or its inverse) a base net has. Each remaining gate
+  becomes spare gates of the cluster kinds.
+- A changed register keeps its old next state and ORs in a term of existing
+  nets and a new register's output, found by signature. The term is taken
+  ahead of the last hold delay cell where the old value passes two or more,
+  so that the change costs the crossing no setup slack; the two gates of
+  the term stand in for that delay.
+- A new register that reads the other clock gets a spare delay cell on D,
+  as the flow gives every crossing endpoint. A base net whose driver lies
+  over 60 um from the register is tapped through a spare buffer beside the
+  driver. No net is taken over a fanout of 8, and no net with wiring above
+  Metal4 is tapped or loses a pin.
+- Each new register joins a scan chain of its clock after the nearest
+  register whose nets stay below Metal5, ahead of any hold buffer on that
+  register's scan output.
+
+Last, the patched base netlist must give every register of the new netlist
+its next state and reset, and every output its value, over all patterns.
+Sign-off's ``equiv`` then proves the routed result equal to the new
+netlist.
+
+The patch is a Tcl file of ``eco_disconnect INST PIN`` and ``eco_connect INST
+PIN NET`` calls. A net left without a pin is removed, and the stage fails if
+the number of instances changes.
+
+Routing
+-------
+
+The stage (``flow/dla_top/metal_eco_patch.tcl``, ``flow/lib/metal_eco.py
+prune``, ``flow/dla_top/metal_eco_route.tcl``, ``flow/lib/metal_eco.py
+splice`` and ``flow/dla_top/metal_eco.tcl``) runs three router sessions and
+two Python steps:
+
+#. The patch is applied to the start DEF, which lists, for each touched
+   net, the pins that it keeps and those that left it.
+#. A touched net that lost a pin and has no wiring above Metal4 loses all
+   its wiring. A longer net loses only the stubs to the pins that left it,
+   back to the first junction.
+#. In a scratch session from the DEF, every other net becomes a special net
+   with its shapes as special wires, so the router cannot move them, and
+   the fill of Metal1 to Metal4 is removed. The router completes the
+   touched nets on Metal2 to Metal4, with antennas cured by metal bridges
+   alone.
+#. The touched nets' entries of the routed DEF replace theirs in the start
+   DEF, and every other line is copied unchanged.
+#. The last session removes the fill of the metal layers whose wiring
+   changed and fills them again over the whole die, from the same rules.
+   The fill is deterministic, so a refilled layer changes only beside the
+   new wiring. It then counts the router's violations and antennas, saves,
+   extracts and times.
+
+``scripts/checks/metal_diff.py`` compares the result with the start:
+components, ports, supply nets, blockages, regions, the wiring of every net
+by layer and the fill shapes by layer. It fails when a net outside the
+patch or a layer outside the changed ones differs. ``make
+dla_top-metal-eco-check`` also runs it on a copy in which an unpatched net
+moved by one track, which must fail.
+
+Sign-off's ``[frozen]`` check in ``signoff/dla_top.toml`` compares the final
+layout with the rebuilt 1.3 layout: the base layers (every cell and fill
+cell in its place), ports, pins, their order and the outline, and the
+layers named in ``layers``. The command holds the named layers unchanged,
+so the list names the layers above the change (Via4 to TopMetal2); the
+masks of the respin are the others that the stage reports.
+
+Limits
+------
+
+- The stage reads the DEF, so its database lacks the marks that only the
+  start database held, such as dont_touch.
+- A rerouted clock net gets the LEF's spacing where the router cannot keep
+  its non-default rule.
+- Antennas are cured by metal bridges only. A patch whose new route still
+  breaks a rule must be routed differently.
+- The signatures are simulation, not proof. A net that is wrongly reused
+  would show in the last comparison or, failing that, in sign-off's
+  ``equiv``.
