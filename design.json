@@ -94,8 +94,7 @@
       "+test=calibration",
       "+test=bist",
       "+test=bist_faults +sram_fault=pair0.channel1.cell0.11.90-pair0.channel0.reada1.3-pair0.channel1.reada0.13-pair3.channel0.readb1.4-pair1.channel1.readb0.9-pair2.channel0.cell1.0.255-coefficient_bank.macro1.cell0.40.129-buffer.macro0.reada1.23-buffer.macro1.couple.47.254.255-pair3.channel1.couple.15.0.128-pair1.channel0.coupleb.7.254.255",
-      "+test=drain",
-      "+test=reference_event"
+      "+test=drain"
     ]
   },
   "spec": "doc/interface.rst",

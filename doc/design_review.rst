@@ -355,6 +355,7 @@ Changes after the plan
        events and cleared by writing 1, and ``IRQ_ENABLE[7]`` puts it on
        ``irq``. The revision becomes 2. The change is made in metal alone
        on release 1.3's spare cells (``doc/metal_eco.rst``).
-     - ``+test=reference_event`` on the RTL and both netlists, sign-off
+     - ``+test=registers`` (its reference event part) on the RTL and both
+       netlists, sign-off
        ``equiv``, ``rtl`` and ``frozen``
      - @R36STATUS@

@@ -13,8 +13,8 @@ fails when a run's last line is not ``BENCH PASS``. Our behavioural models in
 cells. Sign-off builds the same bench in Verilator and takes the SRAM models
 from the ``[[macro]]`` entries of ``signoff/dla_top.toml`` and
 ``signoff/dla_pair.toml``, so the RTL runs, the netlist runs and the mutants
-all use them. The twelve runs before ``reference_event`` took 2.0 s of
-simulation together in the partition's bench check of the clean sign-off run
+all use them. The twelve runs, before the reference event joined
+``registers``, took 2.0 s of simulation together in the partition's bench check of the clean sign-off run
 (``rtl_simulation_s`` in its report), about half of it in ``bist_faults``.
 
 Bench structure
@@ -239,8 +239,10 @@ first review, R2-n from the second) are those of ``doc/design_review.rst``.
        ``doc/interface.rst`` gives it from the last valid output, or at that
        edge, and each channel gets both cases. A second read follows at once.
      - DR-5
-   * - ``reference_event``
-     - With the block disabled for most of the run, EVENTS[6] is 0 after
+   * - ``registers``, second part
+     - After ``registers``, the same run resets the block and checks the
+       reference pulse event, since the sign-off command allows twelve runs.
+       With the block disabled for most of the part, EVENTS[6] is 0 after
        reset and while no pulse arrives, and is set by each pulse, on either
        phase of ``axi_clk``. Each pulse sets it again after a write of 1 has
        cleared it. W1C of 0x40 clears it and leaves apply done, and writes of

@@ -3247,6 +3247,15 @@ module dla_tb;
     wait (started);
     if (test_name == "registers") begin
       run_registers();
+
+      // The reference pulse event follows in the same run from a fresh
+      // reset, which keeps the bench to twelve runs.
+      ref_running = 1'b0;
+      wait_cycles(8);
+      reset_all_minimum();
+      reset_register_image();
+      wait_cycles(8);
+      run_reference_event();
       end_run();
     end
   end
