@@ -141,4 +141,38 @@ change of release 1.3::
 A second layout run of the same netlists on other CPUs, before the GDS
 change, gave the same DEF at every stage of both levels.
 
+Release run
+-----------
+
+Release 1.3 is tag ``1.3`` on commit 00ca384, which differs from 98ea557 in
+records, documents, pictures and the hand-off and own checks' count of open
+outputs (commit 369c2ce). We cloned the tag into a fresh folder beside the
+working checkout, pointed ``build/`` at an empty folder and ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+The sign-off took 37 minutes and ``make handoff`` passed::
+
+    PASS  drc          4 of 4 items passed, 562 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dla_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          4 of 4 items passed, 1057 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dla_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+    HANDOFF CHECK PASS: dla_pair, 3 corners, every driver annotated
+    HANDOFF CHECK PASS: dla_top, 3 corners, every driver annotated
+
+``record`` found every figure equal to ``runs/signoff.csv``, and every own
+check passed with the figures above. ``--release`` leaves the PDK's extra
+rules out above 10,000 cells (the command notes it), so the clean run is
+the one that covers them.
+
+The floorplan check of CI (``make pnr-check``) fails on the tag: it counts
+the 40 spare flops of the partition as scan flops on no chain. Commit
+1197a7a, after the tag, leaves spare flops out of that count, and CI passes
+from there on. Sign-off and the release run do not run this check.
+
 Not run: Magic's DRC rules and the stricter antenna deck, as in 1.2.
