@@ -358,4 +358,6 @@ Changes after the plan
      - ``+test=registers`` (its reference event part) on the RTL and both
        netlists, sign-off
        ``equiv``, ``rtl`` and ``frozen``
-     - @R36STATUS@
+     - closed: the bench passes on the RTL and both netlists and fails on
+       the release 1.3 RTL; ``equiv``, ``rtl`` and ``frozen`` pass (clean
+       ``make signoff`` of commit 2999e1c, ``runs/release_1.4.rst``)

@@ -10,8 +10,8 @@ registers. The chip places ``dla_top`` alone. The block has no pads. Its ports
 and registers are specified in ``doc/interface.rst``, its budgets in
 ``doc/constraints.rst`` and its layout in ``doc/floorplan.rst``.
 
-Sizes and pin positions are those of the signed-off layout of commit 295de26
-(release 1.2), which keeps the outline and pins of release 1.1. Model
+Sizes and pin positions are those of the signed-off layout of commit 2999e1c
+(release 1.4), which keeps the outline and pins of release 1.1. Model
 figures come from the hand-off check on the views written from that layout.
 
 Outline and pins
@@ -418,16 +418,16 @@ answer as in ``func``.
 There are 20 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``: chains
 4k to 4k + 3 run in ``u_pairk`` and chains 16 to 19 in the top. The TAP
 registers and the reset synchronizers stay off the chains. The lengths are
-those of ``scan_chains.txt`` of the signed-off layout (``make signoff`` of
-commit 295de26).
+those of the signed-off layout (``make signoff`` of commit 2999e1c, release
+1.4), whose metal change put its four new registers on chain 16.
 
 ===================== ===================== =================================
 Chains                Scan flops per chain  Lock-up latches
 ===================== ===================== =================================
 4k in ``u_pairk``     615                   none
 4k + 1 to 4k + 3      616                   none
-16, 17                670                   one each, where the chain passes
-                                            from ``axi_clk`` to the core
+16                    674                   one each, where the chain passes
+17                    670                   from ``axi_clk`` to the core
                                             branch
 18                    670                   none
 19                    671                   none
@@ -466,7 +466,7 @@ Scan shift on the tester:
 - Each ``scan_out`` returns the stream that entered its ``scan_in`` exactly
   the chain's length of shifts earlier. The first 16 shifts after entering
   shift are not compared, since the partitions' reset synchronizers release
-  in that time. A flush of 793 shifts covers every chain (31.7 us).
+  in that time. A flush of 818 shifts covers every chain (32.7 us).
 
 Memory BIST on the tester:
 
@@ -546,7 +546,7 @@ What the timing models leave out
 
 The Liberty models are meant for the chip's timing at the block's boundary,
 and they leave out the following. The figures are from the hand-off check on
-the views of the signed-off layout of commit 295de26.
+the views of the signed-off layout of commit 2999e1c.
 
 - Internal paths. No register-to-register path inside a level is in the
   models, neither setup nor hold. Those paths are signed off at block level
@@ -600,18 +600,19 @@ the clock pins carry setup and hold arcs. The three resets carry setup
 Sign-off state
 --------------
 
-Both levels are signed off at release 1.2: a clean ``make signoff`` of
-commit 295de26 gave SIGNOFF PASS for ``dla_pair`` and ``dla_top``, with the
+Both levels are signed off at release 1.4: a clean ``make signoff`` of
+commit 2999e1c gave SIGNOFF PASS for ``dla_pair`` and ``dla_top``, with the
 0.5 ns pin skew between ``clk`` and ``axi_clk`` in the SDC and nothing
-pending (``runs/release_1.2.rst``). Its DRC ran the PDK's main and extra
-rules, its density rules on the filled GDS and its antenna deck, and found
+pending (``runs/release_1.4.rst``). The top is release 1.3's with new metal
+only, and its sign-off's ``frozen`` check holds its base layers, ports, pins
+and outline against release 1.3. Its DRC ran the PDK's main and extra rules,
+its density rules on the filled GDS and its antenna deck, and found
 nothing. The layout was built and signed off with the flow platform's cell
 Liberty (revision 0.1.3). Timed flat with the PDK's later revision (0.1.4)
 as well, every mode and corner meets setup and hold; the top's worst setup
 path at slow, from ``u_core_access.acknowledge`` into the register file,
-then has +0.289 ns, and hold in scan shift at fast +0.013 ns. Sign-off's
-timing leaves the fill out. With it, in the flow's extraction, no endpoint
-loses more than 0.28 ns of setup at the top or 0.39 ns in the partition,
-which leaves at least +0.159 ns on sign-off's worst slack
-(``doc/checks.rst``, Timing with fill). The top's VSS drop uses 1.13% of its
-1.2% share.
+then has +0.266 ns, and its worst hold +0.055 ns. Sign-off's timing leaves
+the fill out. With it, in the flow's extraction, no endpoint loses more
+than 0.31 ns of setup at the top or 0.37 ns in the partition, which leaves
+at least +0.114 ns on sign-off's worst slack (``doc/checks.rst``, Timing
+with fill). The top's VSS drop uses 1.12% of its 1.2% share.

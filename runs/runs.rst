@@ -71,6 +71,10 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
                         (release)
 34  00ca384    dla_top  sign-off  +0.418   0.000    +0.066   0        0     354,924         release_1.3.rst
                         (release)
+35  2999e1c    dla_pair sign-off  +0.619   0.000    +0.059   0        0     329,573         release_1.4.rst
+                        (clean)
+36  2999e1c    dla_top  sign-off  +0.424   0.000    +0.066   0        0     354,924         release_1.4.rst
+                        (clean)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -87,7 +91,9 @@ DRC rules, its density rules and its antenna deck; rows 27 and 28 sign off
 release 1.2, and rows 29 and 30 are its release run from a fresh checkout of
 tag 1.2, without the extra rules. Rows 31 and 32 are the clean ``make
 signoff`` of release 1.3, with the spare cells and revision cells, and rows
-33 and 34 its release run from a fresh checkout of tag 1.3.
+33 and 34 its release run from a fresh checkout of tag 1.3. Rows 35 and 36
+are the clean ``make signoff`` of release 1.4, whose top is the metal-only
+change of 1.3, signed off with ``frozen`` against it.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so

@@ -29,11 +29,11 @@ dla_top,core_area_um2,4.21042e+06
 dla_top,die_area_um2,4.545e+06
 dla_top,excepted_endpoints,152
 dla_top,exceptions,17
-dla_top,hold_slack_ns,0.065735
+dla_top,hold_slack_ns,0.065733
 dla_top,max_delays_ns,42.5
 dla_top,period_ns,7.5
-dla_top,power_mw,154.395
-dla_top,setup_slack_ns,0.418039
-dla_top,synth_cells,11055
-dla_top,timed_endpoints,27012
-dla_top,wire_length_um,2.14225e+06
+dla_top,power_mw,154.426
+dla_top,setup_slack_ns,0.423628
+dla_top,synth_cells,11035
+dla_top,timed_endpoints,27045
+dla_top,wire_length_um,2.15003e+06
