@@ -16,7 +16,11 @@ that layout that holds its figures. Sign-off figures of 1.1 come from the
 clean sign-off run of commit b43ab84 (``runs/release_1.1.rst``). Release 1.2
 keeps the floorplan, placement and clock trees and changes the filler, the
 fill and the top's ECO (`Routing and fill`_); its figures are in
-``runs/release_1.2.rst``.
+``runs/release_1.2.rst``. Release 1.3 places spare-cell clusters, fixed,
+before the timing-driven placement of both levels, and the revision cells
+at the register file (``doc/integration.rst``, Spare cells and revision).
+Release 1.4 changes the top's metal alone (``doc/metal_eco.rst``). Their
+figures are in ``runs/release_1.3.rst`` and ``runs/release_1.4.rst``.
 
 .. image:: images/dla_top.png
    :width: 100%
