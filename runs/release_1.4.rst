@@ -211,4 +211,35 @@ adds no cell. Die areas, density (lowest Activ 36.85% at the top), IR drop
 Release run
 -----------
 
-@RELEASE@
+Release 1.4 is tag ``1.4`` on commit 3acad9e, which differs from 2999e1c
+in records and documents only. We cloned the tag into a fresh folder beside
+the working checkout, pointed ``build/`` at an empty folder and ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+    make handoff
+
+The clone rebuilt release 1.3 from its committed netlist, its hashes
+matched, and the patch and the stage gave the same layout. The sign-off
+took 38 minutes, every own check passed with every bad input turned down,
+and ``make handoff`` passed::
+
+    PASS  drc          4 of 4 items passed, 653 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dla_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  frozen       11 of 11 items passed, 66 s
+    PASS  drc          4 of 4 items passed, 1038 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dla_top: 32 passed; not applicable: rebuilt, faults
+
+    HANDOFF CHECK PASS: dla_pair, 3 corners, every driver annotated
+    HANDOFF CHECK PASS: dla_top, 3 corners, every driver annotated
+
+``record`` found every figure equal to ``runs/signoff.csv``. ``--release``
+leaves the PDK's extra rules out above 10,000 cells, so the clean run is the
+one that covers them.
+
+CI (``.ci/run`` with an empty ``HOME``, in a fresh clone of commit 6bd0b64
+on three CPUs) passed in 8 minutes 38 seconds.
+
+Not run: Magic's DRC rules and the stricter antenna deck, as in 1.2.

@@ -75,6 +75,10 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
                         (clean)
 36  2999e1c    dla_top  sign-off  +0.424   0.000    +0.066   0        0     354,924         release_1.4.rst
                         (clean)
+37  3acad9e    dla_pair sign-off  +0.619   0.000    +0.059   0        0     329,573         release_1.4.rst
+                        (release)
+38  3acad9e    dla_top  sign-off  +0.424   0.000    +0.066   0        0     354,924         release_1.4.rst
+                        (release)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -93,7 +97,8 @@ tag 1.2, without the extra rules. Rows 31 and 32 are the clean ``make
 signoff`` of release 1.3, with the spare cells and revision cells, and rows
 33 and 34 its release run from a fresh checkout of tag 1.3. Rows 35 and 36
 are the clean ``make signoff`` of release 1.4, whose top is the metal-only
-change of 1.3, signed off with ``frozen`` against it.
+change of 1.3, signed off with ``frozen`` against it, and rows 37 and 38
+its release run from a fresh checkout of tag 1.4.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
