@@ -1,0 +1,269 @@
+#!/usr/bin/env python3
+"""Hold-repair cells of one level, by the way the flow made them.
+
+Every instance of the level's final netlist is named by the step that made
+it: synthesis names cells after their module, and each layout step gives
+the cells that it inserts a prefix of its own (crossing_hold for the delay
+cells on the endpoints of clk/axi_clk paths, hold for the general hold
+repair, rebuffer and the like for setup and electrical repair, clkbuf for
+the clock tree, and so on). A hold cell's round comes from the first stage
+database that holds it; within the ECO stage, the shift round's cells are
+the first ones that the stage inserted, as many as its log gives for the
+shift round. Cells on a link input's path form a class of their own.
+
+The script fails on an instance that no rule names, on a hold cell of the
+ECO stage whose round it can't tell, and on a stage file that is missing.
+"""
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+from netlist import read_liberty, read_verilog  # noqa: E402
+
+# Rules in order: (class, pattern on the instance name).
+RULES = [
+    ("physical", r"^FILLER_"),
+    ("spare", r"^spare_\d+_"),
+    ("diode", r"^(partition_diode_|ANTENNA_|antenna_)"),
+    ("crossing", r"^crossing_hold\d+$"),
+    ("hold", r"^hold\d+$"),
+    ("clock tree", r"^(clkbuf_|clkload|port_clock_pad|axi_clock_delay|partition_clock_delay)"),
+    ("reset tree", r"^(core_reset_tree_|axi_reset_tree_|reset_tree_)"),
+    ("port buffer", r"^(input|output|link_buffer|link_buffered)\d+$"),
+    ("port buffer", r"^link_buffer(ed)?_"),
+    ("repair", r"^(rebuffer|fanout|load_slew|max_length|max_cap|remap|split|wire|gain|clone|buffer)\d+$"),
+    ("repair", r"^clone_\d+_"),
+    ("scan", r"^scan_(lockup|out_buffer)_"),
+    ("partition", r"^u_pair\d+$"),
+    ("synthesis", r"^(u_|g_|clockgate\$|\$|_)"),
+]
+
+DELAY_MASTER = re.compile(r"^sg13g2_dlygate")
+HOLD_CLASSES = ["crossing", "general hold", "shift round", "ECO round", "link nets", "delay cells of other repair"]
+
+
+def def_components(path):
+    names = set()
+    inside = False
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside:
+            words = line.split()
+            if len(words) >= 3 and words[0] == "-":
+                names.add(words[1].replace("\\", ""))
+    if not names:
+        raise SystemExit(f"{path}: no components")
+    return names
+
+
+def shift_round_count(log):
+    """Hold buffers that the ECO stage's first repair (the shift round)
+    inserted, from its log: the first RSZ hold insertion line."""
+    text = Path(log).read_text()
+    counts = re.findall(r"Inserted (\d+) hold buffers", text)
+    if not counts:
+        raise SystemExit(f"{log}: no hold insertion line")
+    return int(counts[0])
+
+
+def hold_number(name):
+    return int(re.search(r"(\d+)$", name).group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--netlist", required=True, help="the level's final netlist")
+    parser.add_argument("--liberty", action="append", required=True, help="Liberty for pin directions")
+    parser.add_argument("--stage", action="append", required=True,
+                        help="NAME=DEF of each stage in flow order, the ECO stage last")
+    parser.add_argument("--eco-log", required=True, help="the ECO stage's log")
+    parser.add_argument("--link-ports", default="link_", help="prefix of the link input ports")
+    parser.add_argument("--source", required=True, help="what the figures come from, for the report's title")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    for path in [args.netlist, args.eco_log] + [s.split("=", 1)[1] for s in args.stage]:
+        if not Path(path).is_file():
+            raise SystemExit(f"missing: {path}")
+
+    cells = read_liberty(args.liberty)
+    modules = read_verilog([args.netlist])
+    tops = [m for m in modules.values() if m.instances]
+    if len(tops) != 1:
+        raise SystemExit(f"{args.netlist}: expected one flat module, found {len(tops)}")
+    top = tops[0]
+
+    stages = []
+    for entry in args.stage:
+        name, path = entry.split("=", 1)
+        stages.append((name, def_components(path)))
+    eco_stage = stages[-1][0]
+
+    # Class of every instance by its name.
+    kinds = {}
+    unnamed = []
+    for inst in top.instances:
+        for kind, pattern in RULES:
+            if re.search(pattern, inst.name):
+                kinds[inst.name] = kind
+                break
+        else:
+            unnamed.append(inst.name)
+    if unnamed:
+        for name in unnamed[:20]:
+            print(f"no rule names instance {name}", file=sys.stderr)
+        raise SystemExit(f"{len(unnamed)} instances that no rule names")
+
+    # Nets: driver and loads.
+    drivers = {}
+    loads = defaultdict(list)
+    masters = {}
+    for inst in top.instances:
+        masters[inst.name] = inst.master
+        cell = cells.get(inst.master)
+        for pin, bits in inst.connections.items():
+            for net in bits:
+                if net.startswith("const:"):
+                    continue
+                if cell is not None and pin in cell.outputs:
+                    drivers[net] = (inst.name, pin)
+                else:
+                    loads[net].append((inst.name, pin))
+    outputs_of = defaultdict(list)
+    inputs_of = defaultdict(list)
+    for inst in top.instances:
+        cell = cells.get(inst.master)
+        for pin, bits in inst.connections.items():
+            for net in bits:
+                if cell is not None and pin in cell.outputs:
+                    outputs_of[inst.name].append(net)
+                elif cell is not None and pin in cell.inputs:
+                    inputs_of[inst.name].append(net)
+
+    def first_stage(name):
+        for stage, names in stages:
+            if name in names:
+                return stage
+        return None
+
+    def is_hold_cell(name):
+        return kinds[name] in ("crossing", "hold") or (kinds[name] == "repair" and DELAY_MASTER.match(masters[name]))
+
+    def chain_source(name):
+        """The first driver ahead of a string of hold cells."""
+        seen = set()
+        while name not in seen:
+            seen.add(name)
+            nets = inputs_of.get(name, [])
+            if len(nets) != 1:
+                return ("instance", name)
+            net = nets[0]
+            if net not in drivers:
+                return ("port", net)
+            driver = drivers[net][0]
+            if not is_hold_cell(driver):
+                return ("instance", driver)
+            name = driver
+        return ("instance", name)
+
+    def chain_ends(name):
+        """Instance pins that a string of hold cells ends on."""
+        ends = []
+        queue = [name]
+        seen = set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for net in outputs_of.get(current, []):
+                for load, pin in loads.get(net, []):
+                    if is_hold_cell(load):
+                        queue.append(load)
+                    else:
+                        ends.append((load, pin))
+        return ends
+
+    # ECO stage: the shift round's hold cells are the first that it made.
+    before_eco = set().union(*[names for stage, names in stages[:-1]])
+    eco_hold = sorted((n for n in kinds if kinds[n] == "hold" and n in stages[-1][1] and n not in before_eco),
+                      key=hold_number)
+    shift = shift_round_count(args.eco_log) if eco_hold else 0
+    if shift > len(eco_hold):
+        raise SystemExit(f"the ECO log gives {shift} shift-round cells, the netlist has {len(eco_hold)} new hold cells")
+    shift_cells = set(eco_hold[:shift])
+
+    classes = {}
+    link_sources = set()
+    for name in kinds:
+        if not is_hold_cell(name):
+            continue
+        kind, source = chain_source(name)
+        source_name = source
+        on_link = False
+        if kind == "port" and source.startswith(args.link_ports):
+            on_link = True
+        elif kind == "instance" and re.match(r"^(link_buffer|input)", source):
+            nets = inputs_of.get(source, [])
+            on_link = any(net.startswith(args.link_ports) for net in nets)
+        if on_link:
+            classes[name] = "link nets"
+            link_sources.add(source_name)
+            continue
+        if kinds[name] == "crossing":
+            classes[name] = "crossing"
+        elif kinds[name] == "repair":
+            classes[name] = "delay cells of other repair"
+        else:
+            stage = first_stage(name)
+            if stage is None:
+                raise SystemExit(f"hold cell {name} is in no stage database before the final netlist")
+            if stage != eco_stage:
+                classes[name] = "general hold"
+            elif name in shift_cells:
+                classes[name] = "shift round"
+            else:
+                classes[name] = "ECO round"
+
+    counts = Counter(classes.values())
+    masters_by_class = defaultdict(Counter)
+    endpoints_by_class = defaultdict(Counter)
+    for name, kind in classes.items():
+        masters_by_class[kind][masters[name]] += 1
+        for load, pin in chain_ends(name):
+            label = f"{masters[load]}/{pin}"
+            if kinds.get(load) == "synthesis":
+                label = f"{load.split('.')[0]} {label}"
+            endpoints_by_class[kind][label] += 1
+
+    total_instances = Counter(kinds.values())
+    with open(args.output, "w") as out:
+        out.write(f"Hold-repair cells of {args.level} ({args.source})\n\n")
+        out.write(f"{'class':30s} {'cells':>6s}\n")
+        for kind in HOLD_CLASSES:
+            out.write(f"{kind:30s} {counts.get(kind, 0):6d}\n")
+        out.write(f"{'total':30s} {sum(counts.values()):6d}\n\n")
+        out.write("Instances of the final netlist by the step that made them:\n")
+        for kind, count in sorted(total_instances.items()):
+            out.write(f"  {kind:28s} {count:6d}\n")
+        for kind in HOLD_CLASSES:
+            if not counts.get(kind):
+                continue
+            out.write(f"\n{kind}: cells\n")
+            for master, count in masters_by_class[kind].most_common():
+                out.write(f"  {master:28s} {count:6d}\n")
+            out.write(f"{kind}: where the strings end (cell counts on each endpoint kind)\n")
+            for label, count in endpoints_by_class[kind].most_common(12):
+                out.write(f"  {label:44s} {count:6d}\n")
+    print(Path(args.output).read_text())
+
+
+if __name__ == "__main__":
+    main()
