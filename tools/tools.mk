@@ -26,6 +26,9 @@ endef
 # of RTL simulation, so specify blocks are left out.
 sim_run = taskset -c $(TOOL_CPUS) $(SIM) sim --threads $(TOOL_THREADS) -nospecify --top $(1) --seed $(2) $(3)
 
+# The simulator's report of a failed assertion or $$error, which ends no run.
+SIM_FAILED := ^ERROR:
+
 # EQUIVALENCE
 # $(call equiv_reference,TOP,LIBERTY,REMOVED_OUTPUT,SOURCES,FILE)
 equiv_reference = taskset -c $(TOOL_CPUS) $(SYNTH) ref --top $(1) $(addprefix --lib ,$(2)) --remove-port $(3) \
