@@ -133,9 +133,20 @@ Via3 and Metal4. Sign-off's ``frozen`` check compared the final layout with
 the rebuilt base: base layers, ports, pins, pin order and outline unchanged,
 and Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged.
 Its figures: cells_added 1, cells_removed 0, cells_resized 0, cells_moved 0
-and nets_rerouted 82, with ``base_layers`` at 0 changes. We did not trace
-which cell the command counts as added; the DEF comparison above finds the
-same 53,560 components with the same masters and places.
+and nets_rerouted 82, with ``base_layers`` at 0 changes. The DEF comparison
+above finds the same 53,560 components with the same masters and places.
+
+The added cell was traced later, on the layout of the release run of tag 1.4,
+with ``signoff run signoff/dla_top.toml --only frozen -v``. The check's own
+instance lists of the start and final layouts are equal, so we compared the
+nets of the two DEFs that it wrote. Exactly one component has no net in the
+base and one in the release: ``spare_04_tiehi_0``, the tie-high cell of
+spare cluster 4. The base leaves every cluster's tie-high cell unconnected
+until a change needs a logic 1, and the patch tied the reset of the spare
+flop ``spare_04_sdfrbpq_1_1`` to it (net ``eco_tie_04``). Every other spare
+cell that the patch used was already tied low in the base. The command thus
+counts a cell that enters the netlist as added, although the layout holds it
+unchanged. The figure is not held to a limit.
 
 Run
 ---
