@@ -56,7 +56,8 @@ BENCH_ROOT := build/sim
 comma := ,
 
 # A log is named after its test alone, since a long +sram_fault list would
-# make the file name too long, and a run that leaves no log fails.
+# make the file name too long. A run that leaves no log, or whose log reports
+# a failed assertion, fails.
 bench:
 	@rm -rf $(BENCH_ROOT)
 	@mkdir -p $(BENCH_ROOT)
@@ -67,6 +68,7 @@ bench:
 	done
 	test "$$(ls $(BENCH_ROOT)/*.log | wc -l)" = $(words $(BENCH_RUNS))
 	! grep -L 'BENCH PASS' $(BENCH_ROOT)/*.log | grep .
+	! grep -E '$(SIM_FAILED)' $(BENCH_ROOT)/*.log
 
 # SIGN-OFF OF THE SOURCES
 check: check-pair check-top

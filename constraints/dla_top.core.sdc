@@ -21,6 +21,20 @@ set axi_inputs [get_ports -filter "direction == input" s_axi_*]
 set_input_delay {*}$axi_outside -max 6.0 $axi_inputs
 set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
 
+# AXI REQUESTS ON THE CORE CLOCK
+# The register file runs on the core root clock and moves only on AXI clock
+# edges. It takes the slave's request, address and data on every core clock
+# edge, and reads them on the AXI clock edge half an AXI cycle later. The
+# value taken on a core edge that is also an AXI clock edge is overwritten
+# before anything reads it, so these flops keep their setup check from
+# axi_clk and no hold check. An assertion in rtl/register_file.sv checks, on
+# every AXI clock edge of the testbench, that the register file's enable is
+# high there, which is what makes the value unread.
+set slave_requests [get_pins -of_objects [get_cells {u_register_file.write_request* u_register_file.write_address*
+  u_register_file.write_data* u_register_file.write_strobe* u_register_file.read_request*
+  u_register_file.read_address*}] -filter "name == D"]
+set_multicycle_path -hold -end 1 -from [get_clocks axi_clk] -to $slave_requests
+
 # irq is a level on axi_clk and goes to the same interrupt controller as the
 # AXI responses, so it gets their budget.
 set axi_outputs [get_ports -filter "direction == output" {s_axi_* irq}]

@@ -1,18 +1,20 @@
-// Register map on the AXI clock and the AXI side of every core access.
+// Register map on the core root clock, stepped on AXI clock edges, and the AXI side of every core access.
 module register_file (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic         clk,                 // core root clock, ahead of the root gate
+  input  logic         axi_clk,             // interrupt output only
+  input  logic         rst_n,               // synchronized AXI reset
+  input  logic         test_mode,
   input  logic [3:0]   revision,            // from the metal-programmable revision cells
 
   // SLAVE SIDE
-  input  logic         write_request,
-  input  logic [11:0]  write_address,
-  input  logic [31:0]  write_data,
-  input  logic [3:0]   write_strobe,
+  input  logic         slave_write_request,
+  input  logic [11:0]  slave_write_address,
+  input  logic [31:0]  slave_write_data,
+  input  logic [3:0]   slave_write_strobe,
   output logic         write_done,
   output logic         write_error,
-  input  logic         read_request,
-  input  logic [11:0]  read_address,
+  input  logic         slave_read_request,
+  input  logic [11:0]  slave_read_address,
   output logic         read_done,
   output logic         read_error,
   output logic [31:0]  read_data,
@@ -87,15 +89,84 @@ module register_file (
 
   localparam logic [27:0] ID_VALUE = 28'h444C_410;
 
-  // CORE RESET SEEN ON THE AXI CLOCK
+  // AXI CLOCK EDGES
+  // axi_clk is clk divided by two in phase. A level that changes on every
+  // AXI clock edge, and at the release of the AXI reset, is taken on every
+  // core clock edge, so axi_edge is high in each core cycle that ends on an
+  // AXI clock edge. Every register below moves only on those edges, exactly
+  // as on axi_clk. With test_mode high both clocks are tck, and axi_edge is
+  // held high. The registers take the AXI reset synchronously from its copy on the
+  // core clock, so that no path from axi_clk ends on a reset pin. The reset
+  // stays asserted for at least two AXI clock cycles, which the copy sees.
+  logic axi_toggle;
+  logic axi_phase;
+  logic axi_phase_seen;
+  logic axi_phase_last;
+  logic axi_reset_seen_n;
+  logic axi_edge;
+
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_toggle <= 1'b0;
+    end else begin
+      axi_toggle <= !axi_toggle;
+    end
+  end
+
+  assign axi_phase = axi_toggle ^ rst_n;
+
+  always_ff @(posedge clk) begin
+    axi_reset_seen_n <= rst_n;
+    axi_phase_seen <= axi_phase;
+    axi_phase_last <= axi_phase_seen;
+  end
+
+  assign axi_edge = test_mode || axi_phase_seen ^ axi_phase_last;
+
+  // The constraints keep no hold check from axi_clk to the request flops
+  // below, because the value that they take on an AXI clock edge is never
+  // read. That holds only while axi_edge is high on every AXI clock edge.
+`ifndef SYNTHESIS
+  always @(posedge axi_clk) begin
+    if (rst_n && axi_reset_seen_n && !axi_edge) begin
+      $error("register_file: axi_edge low on an AXI clock edge");
+    end
+  end
+`endif
+
+  // SLAVE REQUESTS ON THE CORE CLOCK
+  // The slave's outputs change on AXI clock edges only. They are taken on
+  // every core edge, and the registers read them on the following AXI clock
+  // edge, so the only paths from axi_clk end on these flops.
+  logic        write_request;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  logic        read_request;
+  logic [11:0] read_address;
+
+  always_ff @(posedge clk) begin
+    write_request <= slave_write_request;
+    write_address <= slave_write_address;
+    write_data <= slave_write_data;
+    write_strobe <= slave_write_strobe;
+    read_request <= slave_read_request;
+    read_address <= slave_read_address;
+  end
+
+  // CORE RESET SEEN ON AXI CLOCK EDGES
+  logic core_alive_stage;
   logic core_alive;
 
-  sync_cell u_core_reset_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .data_in  (core_reset_n),
-    .data_out (core_alive)
-  );
+  always_ff @(posedge clk) begin
+    if (!axi_reset_seen_n) begin
+      core_alive_stage <= 1'b0;
+      core_alive <= 1'b0;
+    end else if (axi_edge) begin
+      core_alive_stage <= core_reset_n;
+      core_alive <= core_alive_stage;
+    end
+  end
 
   // WRITE DECODE
   logic [9:0]  write_word;
@@ -199,7 +270,7 @@ module register_file (
   assign read_core_finish = core_finish && !core_for_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!axi_reset_seen_n) begin
       core_request <= 1'b0;
       core_for_write <= 1'b0;
       request_apply <= 1'b0;
@@ -212,11 +283,11 @@ module register_file (
       request_capture_read <= 1'b0;
       request_capture_data <= 1'b0;
       request_index <= 3'd0;
-    end else if (core_request) begin
+    end else if (axi_edge && core_request) begin
       if (core_finish) begin
         core_request <= 1'b0;
       end
-    end else if (!core_acknowledge && (write_core || read_core)) begin
+    end else if (axi_edge && !core_acknowledge && (write_core || read_core)) begin
       core_request <= 1'b1;
       core_for_write <= write_core;
       request_apply <= write_core && write_word == COMMAND && write_data[0];
@@ -287,7 +358,7 @@ module register_file (
   assign write_bytes = write_plain ? write_strobe : 4'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!axi_reset_seen_n) begin
       axi_running <= 1'b0;
       block_enable <= 1'b0;
       channel_enable <= 8'd0;
@@ -301,7 +372,7 @@ module register_file (
       reference_channel <= 3'd0;
       bank_address <= 8'd0;
       capture_address <= 8'd0;
-    end else begin
+    end else if (axi_edge) begin
       axi_running <= 1'b1;
       case (write_word)
         CTRL: begin
@@ -350,8 +421,10 @@ module register_file (
   // add_corrections loads all eight from the core's saturated sums.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      if (!rst_n) begin
+      if (!axi_reset_seen_n) begin
         delay_register[c] <= 11'h400;
+      end else if (!axi_edge) begin
+        delay_register[c] <= delay_register[c];
       end else if (write_core_finish && core_okay && request_add) begin
         delay_register[c] <= core_response[11 * c +: 11];
       end else if (write_is_delay && write_word[2:0] == 3'(c)) begin
@@ -370,8 +443,10 @@ module register_file (
   // BANK STAGING
   always_ff @(posedge clk) begin
     for (int w = 0; w < 3; w++) begin
-      if (!rst_n) begin
+      if (!axi_reset_seen_n) begin
         bank_data[w] <= 32'd0;
+      end else if (!axi_edge) begin
+        bank_data[w] <= bank_data[w];
       end else if (write_core_finish && core_okay && request_bank_read) begin
         bank_data[w] <= core_response[32 * w +: 32];
       end else if (write_word == BANK_DATA0 + 10'(w)) begin
@@ -403,18 +478,25 @@ module register_file (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!axi_reset_seen_n) begin
       channel_flags <= 32'd0;
       events <= 7'd0;
       irq_enable <= 8'd0;
-      irq <= 1'b0;
-    end else begin
+    end else if (axi_edge) begin
       channel_flags <= (channel_flags & ~flag_clear) | channel_flag_events;
       events <= (events & ~event_clear) | event_set;
       if (write_word == IRQ_ENABLE && write_bytes[0]) begin
         irq_enable <= write_data[7:0];
       end
+    end
+  end
+
+  // irq is a port timed on axi_clk, so its flop stays on that clock.
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq <= 1'b0;
+    end else begin
       irq <= |(events[5:0] & irq_enable[5:0]) || (irq_enable[6] && |channel_flags) || (events[6] && irq_enable[7]);
     end
   end

@@ -14,7 +14,6 @@ from netlist import Cell, liberty_groups, read_verilog  # noqa: E402
 SYNCHRONIZERS = [
     ("u_clock_control.u_core_reset.*", "rst_n released on clk, data input tied high"),
     ("u_clock_control.u_axi_reset.*", "axi_aresetn released on axi_clk"),
-    ("u_register_file.u_core_reset_sync.*", "core reset level into the axi_clk domain"),
     ("u_mbist_controller.u_request_sync.*", "BIST run request from tck into the clk domain"),
     ("u_tap.u_done_sync.*", "BIST done from clk into the tck domain"),
     ("u_tap.u_refused_sync.*", "BIST refused from clk into the tck domain"),
@@ -190,7 +189,7 @@ def reset_ports(top, net, memo):
 
 
 # FAN-OUT CONE
-def fan_out(top, sources, domain, core_clock, synchronizer_of):
+def fan_out(top, sources, domain, core_clock, synchronizer_of, axi_side):
     """Breadth-first from the outputs of the sources through combinational
     cells. Returns the violations with their paths and a count of the other
     endpoints."""
@@ -218,6 +217,9 @@ def fan_out(top, sources, domain, core_clock, synchronizer_of):
                 elif core_clock not in domain[instance.name]:
                     kind = "clock gate" if cell.is_clock_gate else "flop, latch or macro"
                     endpoints[f"{kind} on {'/'.join(sorted(domain[instance.name])) or 'no clock'}"] += 1
+                elif instance.name in axi_side:
+                    kind = "clock gate" if cell.is_clock_gate else "flop"
+                    endpoints[f"AXI-side {kind} on {core_clock}"] += 1
                 elif synchronizer_of(instance.name):
                     endpoints[f"listed synchronizer {synchronizer_of(instance.name)}"] += 1
                 else:
@@ -240,6 +242,30 @@ def scan_lockup(top, instance, cell):
     return bool(sinks) and all(pin in getattr(top.cells.get(other.master), "scan_in", ()) for other, pin, _ in sinks)
 
 
+def clocked_flops(top, net):
+    """Flops and latches whose clock pin a gated clock reaches through
+    buffers and inverters."""
+    found = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin, _ in top.sinks.get(net, []):
+            cell = top.cells.get(instance.master)
+            if cell is None:
+                found.add(instance.name)
+            elif cell.clock and pin in cell.clock:
+                found.add(instance.name)
+            elif cell.single_input_function():
+                stack.append(top.pin_net(instance, cell.outputs[0]))
+            else:
+                found.add(instance.name)
+    return found
+
+
 def path_to(parent, net):
     steps = []
     while net is not None:
@@ -258,6 +284,8 @@ def main():
     parser.add_argument("--axi-reset", default="axi_aresetn")
     parser.add_argument("--test-mode", default="test_mode")
     parser.add_argument("--paths", type=int, default=20, help="paths printed in full")
+    parser.add_argument("--axi-side", action="append", default=None,
+                        help="instances of the AXI side that run on the core clock (default u_register_file.*)")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -295,6 +323,24 @@ def main():
         domain[instance.name] = roots
     flops = {instance.name: instance for instance in top.instances
              if instance.master in cells and cells[instance.master].is_flop}
+
+    # AXI SIDE ON THE CORE CLOCK
+    # The register file runs on the core root clock and moves on AXI clock
+    # edges only. Its flops, and the clock gates that clock nothing else,
+    # belong to the AXI side as flops on axi_clk do.
+    patterns = args.axi_side or ["u_register_file.*"]
+    axi_side = {name for name in flops if any(fnmatchcase(name, pattern) for pattern in patterns)}
+    for pattern in patterns:
+        if not any(fnmatchcase(name, pattern) for name in flops):
+            print(f"error: no flop matches the AXI-side pattern {pattern}")
+            return 1
+    for instance in top.instances:
+        cell = cells.get(instance.master)
+        if cell is None or not cell.is_clock_gate:
+            continue
+        members = clocked_flops(top, top.pin_net(instance, cell.outputs[0]))
+        if members and all(member in axi_side for member in members):
+            axi_side.add(instance.name)
     by_clock = Counter(root for name in flops for root in domain[name])
     print("flops by clock port: " + ", ".join(f"{root} {count}" for root, count in sorted(by_clock.items())))
 
@@ -302,7 +348,7 @@ def main():
     memo = {}
     sources = []
     for name, instance in flops.items():
-        if args.axi_clock not in domain[name]:
+        if args.axi_clock not in domain[name] and name not in axi_side:
             continue
         cell = cells[instance.master]
         ports = set()
@@ -310,7 +356,8 @@ def main():
             ports |= reset_ports(top, top.pin_net(instance, pin), memo)
         if args.axi_reset in ports:
             sources.append(instance)
-    print(f"flops on {args.axi_clock} reset asynchronously from {args.axi_reset}: {len(sources)}")
+    print(f"AXI-side flops on {args.core_clock}: {sum(1 for name in axi_side if name in flops)}")
+    print(f"flops on {args.axi_clock} or the AXI side reset asynchronously from {args.axi_reset}: {len(sources)}")
 
     # LISTED SYNCHRONIZERS
     def synchronizer_of(name):
@@ -324,7 +371,7 @@ def main():
         count = sum(1 for instance in top.instances if fnmatchcase(instance.name, pattern))
         print(f"  {pattern:<40} {count:>3} flops  {reason}")
 
-    violations, endpoints, parent = fan_out(top, sources, domain, args.core_clock, synchronizer_of)
+    violations, endpoints, parent = fan_out(top, sources, domain, args.core_clock, synchronizer_of, axi_side)
     print("endpoints of the fan-out cone:")
     for endpoint, count in sorted(endpoints.items()):
         print(f"  {count:>6}  {endpoint}")
