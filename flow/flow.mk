@@ -14,9 +14,7 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 NETLIST_dla_pair ?= $(SYNTH_ROOT)/dla_pair/dla_pair.v
 NETLIST_NEW_dla_top ?= $(SYNTH_ROOT)/dla_top/dla_top.v
 
-# The top is laid out from release 1.3's netlist, the base of the metal-only
-# change to the current RTL (METAL-ONLY ECO OF THE TOP below).
-NETLIST_dla_top ?= flow/dla_top/release_1.3.v
+NETLIST_dla_top ?= $(NETLIST_NEW_dla_top)
 SDC_dla_pair ?= constraints/dla_pair.flow.sdc
 SDC_dla_top ?= constraints/dla_top.flow.sdc
 
@@ -105,10 +103,11 @@ GDS_LEFS_dla_top := $(PNR_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.
 GDS_CELLS_dla_pair := $(KIT_CELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds
 GDS_CELLS_dla_top := $(KIT_CELL_GDS) $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds $(PNR_ROOT)/dla_pair/dla_pair.gds
 
-# The top's final layout is the metal-only change of its release 1.3 base
-# (TOP_FINAL); the base's own GDS is streamed as well, to compare it with the
-# release by its hash.
-TOP_FINAL ?= 7_metal_eco
+# The top's final layout is its base, 6_eco. A metal-only change of a
+# released base ends at 7_metal_eco instead (METAL-ONLY ECO OF THE TOP
+# below), and the base's own GDS is then streamed as well, to compare it with
+# the release by its hash.
+TOP_FINAL ?= 6_eco
 FINAL_STAGE_dla_pair := 6_eco
 FINAL_STAGE_dla_top := $(TOP_FINAL)
 GDS_STAGE_dla_pair := 6_eco

@@ -30,7 +30,7 @@ endef
 $(eval $(call check_views,dla_pair))
 $(eval $(call check_views,dla_top))
 FINAL_CHAINS_dla_pair ?= $(CHECK_PNR_ROOT)/dla_pair/scan_chains.txt
-FINAL_CHAINS_dla_top ?= $(CHECK_PNR_ROOT)/dla_top/7_metal_eco.scan_chains.txt
+FINAL_CHAINS_dla_top ?= $(CHECK_PNR_ROOT)/dla_top/$(if $(filter 7_metal_eco,$(FINAL_STAGE_dla_top)),7_metal_eco.)scan_chains.txt
 FINAL_GDS_dla_top ?= $(CHECK_PNR_ROOT)/dla_top/dla_top.gds
 FINAL_NETLISTS = $(FINAL_NETLIST_dla_pair) $(FINAL_NETLIST_dla_top)
 PARTITIONS := u_pair0 u_pair1 u_pair2 u_pair3

@@ -9,7 +9,7 @@ layout = "build/pnr/dla_top"
 
 [files]
 synth = "build/synth/dla_top/dla_top.v"
-def = "$layout/7_metal_eco.def"
+def = "$layout/6_eco.def"
 gds = "$layout/dla_top.gds"
 
 # The kit's main and extra rules (a --release run leaves the extra ones
@@ -25,16 +25,6 @@ own = ["$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"]
 # them stand in, in RTL and netlists alike.
 [sim]
 models = ["tb/models/sg13g2_tiehi.v", "tb/models/sg13g2_tielo.v"]
-
-# METAL-ONLY CHANGE
-# Release 1.4 is release 1.3's top with new metal only. Every cell, filler
-# and spare stays where it was, and so do the ports, pins and outline. The
-# change routes on Metal1 to Metal4 with Via1 to Via3, and the layers listed
-# here, which it must not touch, keep their wires, vias and fill.
-[frozen]
-start = "$layout/6_eco.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # MACROS
 [[macro]]
