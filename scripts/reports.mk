@@ -74,3 +74,32 @@ test-reports: check-scan check-bist scripts/reports/test_summary.py scripts/repo
 	  --scan-bench scripts/checks/scan_flush_tb.sv --bist-bench scripts/checks/bist_tb.sv \
 	  --pair-chains $(FINAL_CHAINS_dla_pair) --top-chains $(FINAL_CHAINS_dla_top) $(addprefix --partition ,$(PARTITIONS)) \
 	  --view "$(FINAL_NETLIST_dla_pair)" --view "$(FINAL_NETLIST_dla_top)" --output runs/test.rst
+
+# HOLD-REPAIR CELLS
+# Each level's hold-repair cells by the flow step that made them, from its
+# final netlist, its stage databases and the ECO stage's log.
+REPORT_HOLD := $(REPORT_ROOT)/hold
+HOLD_CELLS := $(REPORT_PYTHON) scripts/reports/hold_cells.py \
+  --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CORNER_slow).lib $(addprefix --liberty ,$(call check_sram_liberty,slow))
+hold_cells = $(HOLD_CELLS) --level $(1) --netlist $(CHECK_PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).v \
+  $(foreach stage,4_clock 5_route 6_eco,--stage $(stage)=$(CHECK_PNR_ROOT)/$(1)/$(stage).def) \
+  --eco-log $(CHECK_PNR_ROOT)/$(1)/logs/6_eco.log
+
+.PHONY: hold-report hold-report-case
+hold-report:
+	@mkdir -p $(REPORT_HOLD)
+	$(call hold_cells,dla_pair) --source "$(CHECK_PNR_ROOT)/dla_pair, commit $$(git rev-parse --short HEAD)" \
+	  --output $(REPORT_HOLD)/dla_pair.rpt --cells $(REPORT_HOLD)/dla_pair.cells > /dev/null
+	$(call hold_cells,dla_top) --liberty $(CHECK_PNR_ROOT)/dla_pair/dla_pair_slow.lib \
+	  --source "$(CHECK_PNR_ROOT)/dla_top, commit $$(git rev-parse --short HEAD)" \
+	  --output $(REPORT_HOLD)/dla_top.rpt --cells $(REPORT_HOLD)/dla_top.cells > /dev/null
+	head -n 12 $(REPORT_HOLD)/dla_pair.rpt $(REPORT_HOLD)/dla_top.rpt
+
+# A netlist with an instance that no rule of the flow's names.
+hold-report-case:
+	$(call check_case,hold_cells_unnamed,$(HOLD_CELLS) --level dla_top \
+	  --netlist $(CHECK_CASES)/hold_cells_unnamed/dla_top.v \
+	  $(foreach stage,4_clock 5_route 6_eco,--stage $(stage)=$(CHECK_CASES)/hold_cells_unnamed/$(stage).def) \
+	  --eco-log $(CHECK_CASES)/hold_cells_unnamed/6_eco.log --source case --output $(CHECK_ROOT)/cases/hold_cells.rpt,no rule names instance mystery_cell)
+
+own-check-cases: hold-report-case

@@ -1,19 +1,4 @@
 #!/usr/bin/env python3
-"""Hold-repair cells of one level, by the way the flow made them.
-
-Every instance of the level's final netlist is named by the step that made
-it: synthesis names cells after their module, and each layout step gives
-the cells that it inserts a prefix of its own (crossing_hold for the delay
-cells on the endpoints of clk/axi_clk paths, hold for the general hold
-repair, rebuffer and the like for setup and electrical repair, clkbuf for
-the clock tree, and so on). A hold cell's round comes from the first stage
-database that holds it; within the ECO stage, the shift round's cells are
-the first ones that the stage inserted, as many as its log gives for the
-shift round. Cells on a link input's path form a class of their own.
-
-The script fails on an instance that no rule names, on a hold cell of the
-ECO stage whose round it can't tell, and on a stage file that is missing.
-"""
 import argparse
 import re
 import sys
@@ -23,7 +8,12 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
 from netlist import read_liberty, read_verilog  # noqa: E402
 
-# Rules in order: (class, pattern on the instance name).
+# NAMING RULES
+# Synthesis names cells after their module, and each layout step gives the
+# cells that it inserts a prefix of its own. A hold cell's round comes from
+# the first stage database that holds it; the ECO stage's shift round made
+# its first hold cells, as many as its log gives. The rules go in order, and
+# an instance that none of them names fails the report.
 RULES = [
     ("physical", r"^FILLER_"),
     ("spare", r"^spare_\d+_"),
@@ -39,6 +29,7 @@ RULES = [
     ("scan", r"^scan_(lockup|out_buffer)_"),
     ("partition", r"^u_pair\d+$"),
     ("synthesis", r"^(u_|g_|clockgate\$|\$|_)"),
+    ("synthesis", r"\$_(DFF|SDFF|DLATCH)"),
 ]
 
 DELAY_MASTER = re.compile(r"^sg13g2_dlygate")
@@ -63,12 +54,15 @@ def def_components(path):
 
 
 def shift_round_count(log):
-    """Hold buffers that the ECO stage's first repair (the shift round)
-    inserted, from its log: the first RSZ hold insertion line."""
+    """Hold buffers of the ECO stage's shift round, which the stage reports
+    as 6_eco_shift and runs before any other repair: the count of its log's
+    first hold insertion. A stage without the shift round gives 0."""
     text = Path(log).read_text()
-    counts = re.findall(r"Inserted (\d+) hold buffers", text)
-    if not counts:
-        raise SystemExit(f"{log}: no hold insertion line")
+    if "6_eco_shift" not in text:
+        return 0
+    counts = re.findall(r"Inserted (\d+) hold buffers", text[:text.index("6_eco_shift:")])
+    if len(counts) != 1:
+        raise SystemExit(f"{log}: {len(counts)} hold insertion lines before the shift round's report")
     return int(counts[0])
 
 
@@ -77,7 +71,7 @@ def hold_number(name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Hold-repair cells of one level, by the flow step that made them.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True, help="the level's final netlist")
     parser.add_argument("--liberty", action="append", required=True, help="Liberty for pin directions")
@@ -87,6 +81,7 @@ def main():
     parser.add_argument("--link-ports", default="link_", help="prefix of the link input ports")
     parser.add_argument("--source", required=True, help="what the figures come from, for the report's title")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--cells", help="also write each hold cell with its class and master")
     args = parser.parse_args()
 
     for path in [args.netlist, args.eco_log] + [s.split("=", 1)[1] for s in args.stage]:
@@ -195,7 +190,7 @@ def main():
     before_eco = set().union(*[names for stage, names in stages[:-1]])
     eco_hold = sorted((n for n in kinds if kinds[n] == "hold" and n in stages[-1][1] and n not in before_eco),
                       key=hold_number)
-    shift = shift_round_count(args.eco_log) if eco_hold else 0
+    shift = shift_round_count(args.eco_log)
     if shift > len(eco_hold):
         raise SystemExit(f"the ECO log gives {shift} shift-round cells, the netlist has {len(eco_hold)} new hold cells")
     shift_cells = set(eco_hold[:shift])
@@ -237,15 +232,25 @@ def main():
     endpoints_by_class = defaultdict(Counter)
     for name, kind in classes.items():
         masters_by_class[kind][masters[name]] += 1
+        labels = set()
         for load, pin in chain_ends(name):
             label = f"{masters[load]}/{pin}"
             if kinds.get(load) == "synthesis":
                 label = f"{load.split('.')[0]} {label}"
+            labels.add(label)
+        for label in labels:
             endpoints_by_class[kind][label] += 1
+
+    if args.cells:
+        with open(args.cells, "w") as out:
+            for name in sorted(classes):
+                ends = sorted({f"{load}/{pin}" for load, pin in chain_ends(name)})
+                out.write(f"{name} {masters[name]} {classes[name].replace(' ', '_')} {' '.join(ends[:3])}\n")
 
     total_instances = Counter(kinds.values())
     with open(args.output, "w") as out:
-        out.write(f"Hold-repair cells of {args.level} ({args.source})\n\n")
+        out.write(f"Hold-repair cells of {args.level} ({args.source})\n")
+        out.write("Written by scripts/reports/hold_cells.py\n\n")
         out.write(f"{'class':30s} {'cells':>6s}\n")
         for kind in HOLD_CLASSES:
             out.write(f"{kind:30s} {counts.get(kind, 0):6d}\n")
@@ -259,7 +264,7 @@ def main():
             out.write(f"\n{kind}: cells\n")
             for master, count in masters_by_class[kind].most_common():
                 out.write(f"  {master:28s} {count:6d}\n")
-            out.write(f"{kind}: where the strings end (cell counts on each endpoint kind)\n")
+            out.write(f"{kind}: where the strings end (cells that reach each kind of endpoint)\n")
             for label, count in endpoints_by_class[kind].most_common(12):
                 out.write(f"  {label:44s} {count:6d}\n")
     print(Path(args.output).read_text())
