@@ -45,13 +45,32 @@ From        To          Setup    Hold
 Paths inside each clock keep the uncertainty of the first table. The value is
 in ``dla_top.clocks.sdc``, so every mode that defines both clocks (func and
 bist), the layout flow, sign-off, the flat timing check and the hand-off SDC
-carry it. The sums of ADD_CORRECTIONS, the one deep path between the clocks
-in release 1.0, now start from a ``clk`` copy of the ``DELAY`` registers in
-``u_core_config``, as the other configuration values already did. The
-remaining crossings pass a few gates of request, answer and write-back
-logic. Their hold delay goes on each failing endpoint's own pin (see
-``doc/floorplan.rst``), so that no longer branch from the same register pays
-for it.
+carry it.
+
+Since release 1.5 the register file runs on the core root clock
+(``core_root_clk``, ahead of the root gate) and moves only on the core
+clock edges that are also AXI clock edges, which it finds from a level that
+changes on every AXI edge (``axi_edge`` in ``rtl/register_file.sv``). Only
+the AXI slave, the reset synchronizer and the ``irq`` flop stay on
+``axi_clk``, so the crossings are the slave's requests into the register
+file and the register file's answers and read data into the slave:
+
+- The register file takes the slave's request, address, data and strobe
+  on every core edge and reads them only at the next AXI edge, half an AXI
+  cycle later. What it takes on a core edge that is also an AXI edge is
+  overwritten before anything reads it, so these 62 flops keep their setup
+  check from ``axi_clk`` but no hold check (a multicycle hold of one core
+  cycle). The level behind ``axi_edge`` and the AXI reset's copy on the
+  core clock are taken with their full hold check, because the phase of
+  ``axi_edge`` rests on them.
+- The slave's response flops (``s_axi_rdata``, ``rresp``, ``rvalid``,
+  ``bresp``, ``bvalid``) and ``irq`` take their data from the core clock,
+  with the full allowance. Their hold delay goes on each failing
+  endpoint's own pin (see ``doc/floorplan.rst``).
+
+In release 1.4 about 650 endpoints crossed, most of them the core's copies
+of the configuration registers and the register file's inputs from the
+core.
 
 ======= ============= =========== ==================================================
 Mode    ``test_mode`` ``scan_en`` Clocks
@@ -194,6 +213,16 @@ the same pair from ``clk`` to             BIST done and refused into the TAP syn
 ``u_tap.u_refused_sync``
 the same pair from ``clk`` to             fail flags, held while done is high and read
 ``u_tap.dr_shift``                        only behind the synchronized done
+``set_multicycle_path -hold -end 1``      the value taken on a core edge that is also an
+from ``axi_clk`` to the register file's   AXI edge is never read, because the register
+request flops (func, bist, layout)        file reads them only on AXI edges. An assertion
+                                          in ``rtl/register_file.sv`` checks, on every AXI
+                                          edge of the testbench, that ``axi_edge`` is high
+                                          there, and the bench fails if it is not (seen
+                                          failing with ``axi_edge`` inverted)
+``set_false_path -hold`` from ``scan_en`` layout only: ``scan_en`` changes only in shift,
+to ``axi_clk`` (``dla_top.flow.sdc``)     where ``tck`` clocks both roots, and every
+                                          sign-off mode holds it constant
 ``set_disable_timing`` of the ``tck``     the timer keeps a mux leg open whatever its
 legs (A1 to X) of the two test clock      select holds, so ``tck`` would reach every core
 muxes (func, bist, layout)                and AXI flop beside the functional clocks
@@ -205,7 +234,7 @@ selects (``dla_top.flow.sdc``)            from ``clk`` and ``axi_clk`` while ``t
 ``tck`` is asynchronous to ``clk`` and ``axi_clk``, and the memory BIST bits
 above are its only crossings. Each is bounded to one core cycle, so a new
 crossing shows as an unbounded path rather than passing silently. There is no
-clock group, no multicycle path and no false path inside one clock.
+clock group, and no multicycle or false path inside one clock.
 
 Layout
 ------
