@@ -353,7 +353,13 @@ each chain runs up the west half of its slice and back down the east half, so
 that both ends are near the scan pins. Falling-edge flops come first in a
 chain, then each clock branch in turn. A lock-up latch (``sg13g2_dllrq_1``,
 reset tied high) is inserted where a chain passes from the ``axi_clk`` branch
-to the core branch. TAP registers and the reset synchronizers stay off the
+to the core branch. Within a branch the flops behind the most clock gates
+come first, so that a link never passes to a flop behind more gates than its
+own. Each gate adds a cell and usually a buffer level, which the tree
+builder balances only roughly, and at the top the ungated registers of
+``u_core_config`` reached their clock 0.1 to 0.3 ns before the enable-gated
+registers of ``u_core_access`` and ``u_update_sequencer`` that followed them
+on the chains. TAP registers and the reset synchronizers stay off the
 chains and keep their plain flops, and no chain ends on the first stage of a
 synchronizer. The chains are listed in ``build/pnr/<level>/scan_chains.txt``.
 
@@ -451,9 +457,41 @@ while the mean of its flops is more than 50 ps before the core clock's at
 either corner, and one is taken back where it leaves the worse corner
 further out. The core clock's tree is mostly wire, whose delay grows more
 from estimate to extraction and from fast to slow than a buffer's, so the
-routing and ECO stages balance the two again on their own parasitics. The
-``tck`` leg is left alone, and the shift-mode hold that this leaves is
-repaired in the ECO (see below).
+routing and ECO stages balance the two again on their own parasitics.
+
+In scan shift ``tck`` reaches the AXI flops through the other leg (A1) of
+the same mux, and the AXI ports are timed against the mean of all ``tck``
+flops. The AXI output registers sit early on their tree and the input
+registers late, so centring the mean of the AXI flops only moves the misses
+from the outputs to the inputs. The routing stage therefore reads the shift
+constraints and puts clock buffers ahead of A1 while each one raises the
+worst hold slack of the AXI ports at the worse corner. The buffers are
+routed and extracted before the ECO times shift.
+
+SRAM clocks
+-----------
+
+An SRAM's hold times are long and its input setup times small or negative
+(``RM_IHPSG13_1P_256x48_c2_bm_bist``, A_DIN: hold 0.37 ns at fast and about
+1.0 ns at slow, setup -0.2 to -0.9 ns), while its clock-to-output (1.92 ns
+at fast, 5.26 ns at slow) binds the read path. Clocked at the mean of its
+flops, a macro misses hold on every short path into it: clock-to-output of
+the launching flop is about 0.16 ns at fast and 0.35 ns at slow, which
+leaves about -0.3 and -0.7 ns against the hold time and 50 ps of
+uncertainty. The top's clock stage therefore clocks each macro early by as
+much as its own hold needs. The leaf buffer of each clock pin (A_CLK,
+A_BIST_CLK) is hung off the net one buffer further up its branch at a
+time, until every path into the macro from its own clock has 50 ps of hold
+at slow and fast. The climb stays below the root gate, skips nets that
+would pass the fanout of 8, and stops before setup into the macro falls
+under 1 ns or hold out of it under 50 ps. The reads start earlier by the
+same amount, which adds to setup out of the macro.
+
+The partition's two-port macros show the same misses, but their branch
+below the channel gate is short: the climb reached the gate's output with
+0.18 to 0.27 ns of the 0.24 to 0.29 ns that hold needs at fast, and the
+partition's hold cells did not fall, so the partition keeps its tree as it
+was.
 
 =============================== ========= ============== ==============
 Stage (report)                  Buffers   Slow           Fast
@@ -591,12 +629,19 @@ Every stage saves its database as .odb and DEF.
 
 The earlier stages of the top time the functional mode alone, where the test
 clock muxes pass ``clk`` and ``axi_clk``. In scan shift ``tck`` reaches the
-AXI flops through the other leg of their mux, ahead of the mean of all flops
-at fast, and the outputs that those flops launch can miss hold against that
-mean. The top's ECO therefore first repairs hold in the shift mode, with the
-shift constraints and a margin of 50 ps, and then runs its functional round.
-Both modes are timed in turn in one session, on the same extracted
-parasitics.
+AXI flops through the other leg of their mux, which the routing stage
+balances against the AXI ports' hold (see `Clock trees`_). The top's ECO
+first repairs what hold is left in the shift mode, with the shift
+constraints and a margin of 50 ps, and then runs its functional round. Both
+modes are timed in turn in one session, on the same extracted parasitics.
+
+Scan links (Q to SCD) and the AXI input registers have setup slack to spare
+in every mode. Repair would string buffers on the launching flop's net,
+which its functional loads share, or on the input's net, at about four
+cells an endpoint. Before each general repair (clock, routing and both ECO
+rounds) every such endpoint under the round's margin therefore gets one
+``sg13g2_dlygate4sd1_1`` on its own pin. Paths between clocks are left to
+the crossing repair.
 
 Flat timing also reads the link inputs' hold worse than the top does. The
 partition's model puts the hold at its link pins about 60 ps better than the

@@ -51,8 +51,8 @@ close $report
 # skew in hold buffers. Clock buffers go ahead of the functional leg of the
 # AXI test clock mux until the mean of its flops comes within 50 ps of the
 # core clock's at slow and fast, and the routing and ECO stages balance the
-# two again on their own parasitics. The tck leg is left alone, since the
-# tree already balances the two domains for scan shift there.
+# two again on their own parasitics. The routing stage also balances the
+# tck leg, in the shift mode.
 set report [open $::env(REPORTS_DIR)/4_clock.partitions.rpt a]
 balance_axi_clock placement $report
 close $report
@@ -70,6 +70,14 @@ close $report
 flow_read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM CLOCKS
+# Each macro is clocked ahead of the flops that launch into it, by as much
+# as hold into it needs at slow and fast, keeping 1 ns of setup slack into
+# it. Its reads then start earlier as well.
+set report [open $::env(REPORTS_DIR)/4_clock.macro_clocks.rpt w]
+flow_advance_macro_clocks RM_IHPSG13_1P_* 0.05 1.0 placement $report
+close $report
 
 # PORT BUFFERS
 # Setup repair would take the buffer off rst_n to gain on the reset path,
@@ -92,6 +100,7 @@ puts "port buffers kept: $port_buffers"
 
 # TIMING REPAIR
 flow_repair_crossing_hold 0.05 $crossing_hold_cells placement
+repair_pin_hold 0.05 sg13g2_dlygate4sd1_1 placement
 repair_timing -setup -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

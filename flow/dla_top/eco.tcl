@@ -5,9 +5,10 @@ set corners {slow fast}
 # SCAN SHIFT HOLD
 # The earlier stages time the functional mode alone, where the test clock
 # muxes pass clk and axi_clk. In shift, tck reaches the AXI flops through
-# the other leg of their mux about 0.2 ns before the mean of all flops, and
-# the outputs that they launch miss hold against that mean. Hold is
-# therefore repaired in the shift mode first, before the functional round.
+# the other leg of their mux, about 0.28 ns at fast before the mean of all
+# flops, and the outputs that they launch would miss hold against that
+# mean. The routing stage balances that leg, and what hold is left in
+# shift is repaired here before the functional round.
 flow_open 5_route constraints/dla_top.shift.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -20,9 +21,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 remove_fillers
 flow_remove_metal_fill
 flow_extract $::env(RESULTS_DIR)/6_eco_repair.spef
+set report [open $::env(REPORTS_DIR)/6_eco.clocks.rpt w]
+foreach corner $corners slack [axi_port_hold] {
+  puts $report [format "tck at the AXI ports at %s: worst hold %+.3f ns" $corner $slack]
+}
+close $report
 flow_report 6_eco_shift_before
 flow_hook pre_eco
 global_route -start_incremental
+repair_pin_hold 0.05 sg13g2_dlygate4sd1_1 ""
 repair_timing -hold -hold_margin 0.05
 flow_report 6_eco_shift
 
@@ -33,7 +40,7 @@ flow_report 6_eco_before
 
 # The extracted core clock tree comes out later at slow than its global
 # routes gave, so the AXI clock is balanced against it once more.
-set report [open $::env(REPORTS_DIR)/6_eco.clocks.rpt w]
+set report [open $::env(REPORTS_DIR)/6_eco.clocks.rpt a]
 balance_axi_clock "" $report
 close $report
 
@@ -48,6 +55,7 @@ close $report
 set links [get_ports {link_sample* link_valid* link_frame*}]
 set_input_delay {*}[at_mean_arrival clk] -min -0.17 $links
 flow_repair_crossing_hold 0.1 $crossing_hold_cells ""
+repair_pin_hold 0.03 sg13g2_dlygate4sd1_1 ""
 repair_timing -hold -hold_margin 0.03
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 $links
 

@@ -63,9 +63,19 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set report [open $::env(REPORTS_DIR)/5_route.clocks.rpt w]
 balance_axi_clock global_routing $report
+
+# The tck leg of the same mux is balanced here, in the shift mode, so that
+# its buffers are routed and extracted before the ECO times shift.
+flow_read_constraints constraints/dla_top.shift.sdc shift
+set_propagated_clock [all_clocks]
+balance_axi_test_clock global_routing $report
+flow_read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 close $report
 repair_design
 flow_repair_crossing_hold 0.05 $crossing_hold_cells global_routing
+repair_pin_hold 0.05 sg13g2_dlygate4sd1_1 global_routing
 repair_timing -setup -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental

@@ -81,3 +81,89 @@ proc axi_clock_offsets {} {
 proc axi_clock_worst {offsets} {
   tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
 }
+
+# In scan shift, tck reaches the AXI flops through the other leg of the same
+# mux, and the AXI ports are timed against the mean of all tck flops. The
+# AXI output registers sit early on their tree and the input registers late,
+# so centring the mean of the AXI flops would only move the misses from the
+# outputs to the inputs. Clock buffers go ahead of the tck leg instead while
+# each raises the worst hold slack of the AXI ports at the worse corner.
+proc balance_axi_test_clock {parasitics report} {
+  set leg [get_pins u_clock_control.u_axi_mux.u_cell/A1]
+  set before [axi_port_hold]
+  set slacks $before
+  set added 0
+  while {$added < 24} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $leg -buffer_name axi_test_clock_delay \
+      -net_name axi_test_clock_delay]
+    if {$parasitics ne ""} {
+      estimate_parasitics -$parasitics
+    }
+    set trial [axi_port_hold]
+    if {[tcl::mathfunc::min {*}$trial] <= [tcl::mathfunc::min {*}$slacks]} {
+      if {[catch {get_full_name $buffer} name]} {
+        set name [$buffer getName]
+      }
+      remove_buffers [get_cells $name]
+      break
+    }
+    set slacks $trial
+    incr added
+  }
+  foreach corner $::corners slack_before $before slack_after $slacks {
+    puts $report [format "tck at the AXI ports at %s: worst hold from %+.3f to %+.3f ns with %d buffers" \
+      $corner $slack_before $slack_after $added]
+  }
+}
+
+proc axi_port_hold {} {
+  set inputs [get_ports -filter "direction == input" s_axi_*]
+  set outputs [get_ports -filter "direction == output" {s_axi_* irq}]
+  lmap corner $::corners {
+    expr {min([flow_worst_slack [find_timing_paths -path_delay min -from $inputs -corner $corner]],
+      [flow_worst_slack [find_timing_paths -path_delay min -to $outputs -corner $corner]])}
+  }
+}
+
+# HOLD ON SCAN LINKS AND AXI INPUTS
+# Scan links (Q to SCD) and the AXI input registers have setup slack to
+# spare in every mode, so a hold miss there takes one delay cell on the
+# endpoint's own pin. Repair would string buffers on the launching net,
+# which the flop's functional loads share, or on the input's net, at about
+# four cells an endpoint. Crossings keep their own repair.
+proc repair_pin_hold {margin cell parasitics} {
+  set scan_pins {}
+  foreach inst [[flow_block] getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL" && [[$inst findITerm SCD] getNet] ne "NULL"} {
+      lappend scan_pins [get_pins "[$inst getName]/SCD"]
+    }
+  }
+  set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+  set total 0
+  for {set round 0} {$round < 4} {incr round} {
+    set endpoints {}
+    foreach paths [list [find_timing_paths -path_delay min -to $scan_pins -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1] \
+        [find_timing_paths -path_delay min -from $axi_inputs -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1]] {
+      foreach path $paths {
+        if {[get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]} {
+          continue
+        }
+        set pin [get_property $path endpoint]
+        dict set endpoints [get_full_name $pin] $pin
+      }
+    }
+    if {![dict size $endpoints]} {
+      break
+    }
+    dict for {name pin} $endpoints {
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name pin_hold -net_name pin_hold
+    }
+    incr total [dict size $endpoints]
+    if {$parasitics ne ""} {
+      estimate_parasitics -$parasitics
+    }
+  }
+  puts "hold on scan links and AXI inputs: $total delay cells"
+}

@@ -643,6 +643,151 @@ proc flow_repair_crossing_hold {margin cells parasitics} {
   }
 }
 
+# MACRO CLOCK ADVANCE
+# An SRAM's hold times are long (A_DIN about 1.0 ns at slow and 0.37 ns at
+# fast) while its input setup times are small or negative, and its read
+# path binds setup out of it. Clocking the macro ahead of the flops around
+# it therefore serves both hold into it and setup out of it. The buffer
+# that drives each clock pin of a macro (the tree's own leaf buffer where it
+# drives that pin alone) is hung off an earlier net of the same branch, one
+# buffer further up at a time, until hold into the macro from its own clock
+# clears the margin at every corner. The climb stops below the first cell
+# that is not a buffer, so the macro stays behind its clock gate, skips nets
+# that would pass the fanout of 8, and never takes more than the setup slack
+# into the macro (less setup_room) or the hold slack out of it leave.
+# Crossings into a macro keep their own repair.
+proc flow_advance_macro_clocks {master_pattern margin setup_room parasitics report} {
+  foreach inst [flow_instances_of $master_pattern] {
+    set name [$inst getName]
+    set cell [get_cells $name]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set clock_iterms {}
+    foreach iterm [$inst getITerms] {
+      if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend clock_iterms $iterm
+      }
+    }
+    set clock_pins [lmap iterm $clock_iterms {get_pins "$name/[[$iterm getMTerm] getName]"}]
+    if {![llength $clock_pins]} {
+      continue
+    }
+
+    set need {}
+    set room {}
+    foreach corner $::corners {
+      set worst $margin
+      foreach path [find_timing_paths -path_delay min -to $inputs -corner $corner -slack_max $margin \
+          -group_path_count 10000 -endpoint_path_count 1] {
+        if {[get_name [get_property $path startpoint_clock]] eq [get_name [get_property $path endpoint_clock]]} {
+          set worst [expr {min($worst, [get_property $path slack])}]
+        }
+      }
+      set setup [flow_worst_slack [find_timing_paths -path_delay max -to $inputs -corner $corner \
+        -group_path_count 1 -endpoint_path_count 1]]
+      set hold_out [flow_worst_slack [find_timing_paths -path_delay min -from $clock_pins -corner $corner \
+        -group_path_count 1 -endpoint_path_count 1]]
+      lappend need [expr {$margin - $worst}]
+      lappend room [expr {min($setup - $setup_room, $hold_out - $margin)}]
+    }
+    if {[tcl::mathfunc::max {*}$need] <= 0.0} {
+      puts $report "$name: hold into the macro met, clock left in place"
+      continue
+    }
+
+    foreach iterm $clock_iterms pin $clock_pins {
+      set before [lmap corner $::corners {flow_clock_arrival $pin $corner}]
+      set net [$iterm getNet]
+      set tap [flow_net_driver $net]
+      if {[llength [$net getITerms]] != 2 || $tap eq "" || ![string match sg13g2_buf_* [[$tap getMaster] getName]]} {
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name macro_clock_tap \
+          -net_name macro_clock_tap]
+        if {[catch {get_full_name $buffer} buffer_name]} {
+          set buffer_name [$buffer getName]
+        }
+        set tap [[flow_block] findInst $buffer_name]
+      }
+      set tap_input [$tap findITerm A]
+      set net [$tap_input getNet]
+      set placed $net
+      set advance [lmap value $before {expr 0.0}]
+      set levels 0
+      while {[set parent [flow_clock_parent $net]] ne ""} {
+        set net $parent
+        if {[llength [$net getITerms]] > 8} {
+          continue
+        }
+        $tap_input disconnect
+        $tap_input connect $net
+        if {$parasitics ne ""} {
+          estimate_parasitics -$parasitics
+        }
+        set trial {}
+        set over 0
+        set short 0
+        foreach corner $::corners value $before limit $room wanted $need {
+          set gained [expr {$value - [flow_clock_arrival $pin $corner]}]
+          lappend trial $gained
+          set over [expr {$over || $gained > $limit}]
+          set short [expr {$short || $gained < $wanted}]
+        }
+        if {$over} {
+          $tap_input disconnect
+          $tap_input connect $placed
+          if {$parasitics ne ""} {
+            estimate_parasitics -$parasitics
+          }
+          break
+        }
+        set placed $net
+        set advance $trial
+        incr levels
+        if {!$short} {
+          break
+        }
+      }
+      puts $report [format "%s: %d levels up onto %s, advance %s ns for a need of %s ns (room %s ns)" \
+        [get_full_name $pin] $levels [$placed getName] [flow_join_ns $advance] [flow_join_ns $need] \
+        [flow_join_ns $room]]
+    }
+  }
+}
+
+proc flow_join_ns {values} {
+  join [lmap value $values {format %.3f $value}] /
+}
+
+proc flow_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The net ahead of the buffer that drives a clock net, or nothing where the
+# driver is not a buffer.
+proc flow_clock_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return [[$inst findITerm A] getNet]
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+proc flow_worst_slack {paths} {
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 # FILLER CELLS
 # Decap cells go first, so that the rows' free space carries Activ and
 # GatPoly: with plain filler the kit's global Activ density (AFil.g, 35% at

@@ -16,15 +16,17 @@ proc scan_is_scan_flop {inst} {
 # CLOCK TRACE
 # Follows a clock pin back through buffers, inverters, clock gates and the
 # functional leg (A0) of clock muxes to the port it comes from. Returns the
-# port, whether the edge is inverted, and whether a mux was passed.
+# port, whether the edge is inverted, whether a mux was passed, and the
+# number of clock gates passed.
 proc scan_clock_root {iterm} {
   set inverted 0
   set muxed 0
+  set gates 0
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list [$bterm getName] $inverted $muxed]
+        return [list [$bterm getName] $inverted $muxed $gates]
       }
     }
     set driver ""
@@ -47,6 +49,7 @@ proc scan_clock_root {iterm} {
         set input A
       }
       sg13g2_slgcp_* - sg13g2_lgcp_* {
+        incr gates
         set input CLK
       }
       sg13g2_mux2_* {
@@ -59,7 +62,7 @@ proc scan_clock_root {iterm} {
     }
     set net [[$inst findITerm $input] getNet]
   }
-  return [list "" $inverted $muxed]
+  return [list "" $inverted $muxed $gates]
 }
 
 # RESET SYNCHRONIZERS

@@ -4,6 +4,14 @@
 # down its east half, so that both ends lie near the scan ports on the south
 # edge. Within a chain falling-edge flops come first, then each clock branch
 # in turn, and a lock-up latch joins two branches.
+#
+# Within a branch the flops behind the most clock gates come first. Each gate
+# puts a cell and usually a buffer level on the way to its flops, which the
+# tree builder balances only roughly, so a link from a flop behind fewer
+# gates into one behind more would be launched early and captured late (the
+# ungated registers of u_core_config into the enable-gated ones of
+# u_core_access, for example). Taken in this order a link only ever passes to
+# a flop behind as many gates or fewer, where its capture is not the later.
 set block [flow_block]
 set db [ord::get_db]
 set band_height 40.0
@@ -58,17 +66,18 @@ foreach inst [$block getInsts] {
   if {![scan_is_scan_flop $inst]} {
     continue
   }
-  lassign [scan_clock_root [$inst findITerm CLK]] root inverted muxed
+  lassign [scan_clock_root [$inst findITerm CLK]] root inverted muxed gates
   if {!$muxed && $root in $scan_excluded_clocks} {
     continue
   }
-  dict set flop_info $inst [list $root $inverted {*}[stitch_center $inst]]
+  dict set flop_info $inst [list $root $inverted {*}[stitch_center $inst] $gates]
 }
 set flops [lsort -real -index 1 [lmap flop [dict keys $flop_info] {
   list $flop [lindex [dict get $flop_info $flop] 2]
 }]]
 set flops [lmap entry $flops {lindex $entry 0}]
 set domains [lsort -unique [lmap flop $flops {lindex [dict get $flop_info $flop] 0}]]
+set depths [lsort -integer -decreasing -unique [lmap flop $flops {lindex [dict get $flop_info $flop] 4}]]
 
 # CHAINS
 set chain_count [llength $scan_chain_indices]
@@ -80,14 +89,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members {}
   foreach inverted {1 0} {
     foreach domain $domains {
-      set group {}
-      foreach flop [lrange $flops $first $last] {
-        lassign [dict get $flop_info $flop] flop_domain flop_inverted
-        if {$flop_domain eq $domain && $flop_inverted == $inverted} {
-          lappend group $flop
+      foreach depth $depths {
+        set group {}
+        foreach flop [lrange $flops $first $last] {
+          lassign [dict get $flop_info $flop] flop_domain flop_inverted flop_x flop_y flop_depth
+          if {$flop_domain eq $domain && $flop_inverted == $inverted && $flop_depth == $depth} {
+            lappend group $flop
+          }
         }
+        lappend members {*}[stitch_order $group]
       }
-      lappend members {*}[stitch_order $group]
     }
   }
 

@@ -20,7 +20,8 @@ RULES = [
     ("diode", r"^(partition_diode_|ANTENNA_|antenna_)"),
     ("crossing", r"^crossing_hold\d+$"),
     ("hold", r"^hold\d+$"),
-    ("clock tree", r"^(clkbuf_|clkload|port_clock_pad|axi_clock_delay|partition_clock_delay)"),
+    ("pin hold", r"^pin_hold\d+$"),
+    ("clock tree", r"^(clkbuf_|clkload|port_clock_pad|axi_clock_delay|axi_test_clock_delay|partition_clock_delay|macro_clock_tap)"),
     ("reset tree", r"^(core_reset_tree_|axi_reset_tree_|reset_tree_)"),
     ("port buffer", r"^(input|output|link_buffer|link_buffered)\d+$"),
     ("port buffer", r"^link_buffer(ed)?_"),
@@ -53,17 +54,23 @@ def def_components(path):
     return names
 
 
-def shift_round_count(log):
-    """Hold buffers of the ECO stage's shift round, which the stage reports
-    as 6_eco_shift and runs before any other repair: the count of its log's
-    first hold insertion. A stage without the shift round gives 0."""
+def shift_round_counts(log):
+    """Cells of the ECO stage's shift round, which the stage reports as
+    6_eco_shift and runs before any other repair: the general repair's hold
+    buffers and the delay cells on the pins of scan links and AXI inputs,
+    from the log lines ahead of that report. A stage without the shift
+    round gives none."""
     text = Path(log).read_text()
     if "6_eco_shift" not in text:
-        return 0
-    counts = re.findall(r"Inserted (\d+) hold buffers", text[:text.index("6_eco_shift:")])
+        return {"hold": 0, "pin hold": 0}
+    head = text[:text.index("6_eco_shift:")]
+    counts = re.findall(r"Inserted (\d+) hold buffers", head)
     if len(counts) != 1:
         raise SystemExit(f"{log}: {len(counts)} hold insertion lines before the shift round's report")
-    return int(counts[0])
+    pins = re.findall(r"hold on scan links and AXI inputs: (\d+) delay cells", head)
+    if len(pins) > 1:
+        raise SystemExit(f"{log}: {len(pins)} pin repair lines before the shift round's report")
+    return {"hold": int(counts[0]), "pin hold": int(pins[0]) if pins else 0}
 
 
 def hold_number(name):
@@ -149,7 +156,7 @@ def main():
         return None
 
     def is_hold_cell(name):
-        return kinds[name] in ("crossing", "hold") or (kinds[name] == "repair" and DELAY_MASTER.match(masters[name]))
+        return kinds[name] in ("crossing", "hold", "pin hold") or (kinds[name] == "repair" and DELAY_MASTER.match(masters[name]))
 
     def chain_source(name):
         """The first driver ahead of a string of hold cells."""
@@ -186,14 +193,17 @@ def main():
                         ends.append((load, pin))
         return ends
 
-    # ECO stage: the shift round's hold cells are the first that it made.
+    # ECO stage: the shift round's cells of each kind are the first that it
+    # made.
     before_eco = set().union(*[names for stage, names in stages[:-1]])
-    eco_hold = sorted((n for n in kinds if kinds[n] == "hold" and n in stages[-1][1] and n not in before_eco),
-                      key=hold_number)
-    shift = shift_round_count(args.eco_log)
-    if shift > len(eco_hold):
-        raise SystemExit(f"the ECO log gives {shift} shift-round cells, the netlist has {len(eco_hold)} new hold cells")
-    shift_cells = set(eco_hold[:shift])
+    shift_cells = set()
+    for kind, shift in shift_round_counts(args.eco_log).items():
+        eco_new = sorted((n for n in kinds if kinds[n] == kind and n in stages[-1][1] and n not in before_eco),
+                         key=hold_number)
+        if shift > len(eco_new):
+            raise SystemExit(f"the ECO log gives {shift} shift-round cells of {kind}, "
+                             f"the netlist has {len(eco_new)} new ones")
+        shift_cells |= set(eco_new[:shift])
 
     classes = {}
     link_sources = set()
