@@ -348,6 +348,24 @@ moved, resized or removed since placement, every cell within 150 um of a
 cluster, and 1 to 2% of the level's cells. The gated-flop share counts
 spare flops as ungated.
 
+The spares go in at the end of the placement stage, once the placement is
+legal. Each cell of a cluster, widest first, takes the free sites nearest
+its grid point, with every placed cell, macro halo and hard blockage as an
+obstacle, so no placed cell moves and the timing-driven placement never
+works round a spare. A cluster's cells therefore stand in the gaps around
+its point rather than in two abutting rows. The placement report
+(``3_place.spares.rpt``) gives each cluster's centre, its point and the
+distance from the point to its farthest cell, which is 9 to 31 um in the
+partition, and up to 82 um where a point falls on a lane buffer. At the
+top the points are still taken from the first placement. Release 1.3
+fixed the clusters before the timing-driven placement instead, and the
+partition's setup fell by 0.185 ns with it (``runs/spare_placement.rst``).
+
+The table gives release 1.3's figures. On the layout of
+``runs/spare_placement.rst``, with the spares placed after placement, ``make
+check-spares`` reads 1.70% and 139.4 um in the partition, and 1.97% and
+144.7 um at the top.
+
 ============ ======== ====== ============ ======== =================
 Level        Clusters Spares Area (um2)   Share    Farthest cell (um)
 ============ ======== ====== ============ ======== =================

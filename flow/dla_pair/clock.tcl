@@ -34,7 +34,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup -hold -hold_margin 0.05
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 

@@ -12,14 +12,6 @@ flow_hook pre_place
 global_placement -density $place_density -skip_io
 source flow/scan/stitch.tcl
 
-# SPARE CELLS
-# Clusters on a grid of at most 210 um over the core, so that no cell is
-# more than 150 um from one. Points on the lane buffers move to the nearest
-# free rows.
-set core [[flow_block] getCoreArea]
-set spare_area [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {flow_microns $value}]
-flow_place_spares [list [concat $spare_area 210]] 150 150 $::env(REPORTS_DIR)/3_place.spares.rpt
-
 # PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 estimate_parasitics -placement
@@ -32,6 +24,16 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 flow_read_constraints
 detailed_placement
+
+# SPARE CELLS
+# Clusters on a grid of at most 210 um over the core, so that no cell is
+# more than 150 um from one. They go into free sites near each point once
+# the placement is legal, so that the timing-driven placement never has to
+# work round them and no placed cell moves. Points on the lane buffers move
+# to the nearest free rows.
+set core [[flow_block] getCoreArea]
+set spare_area [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {flow_microns $value}]
+flow_place_spares [spare_grid [list [concat $spare_area 210]] 150] 150 $::env(REPORTS_DIR)/3_place.spares.rpt
 check_placement -verbose
 
 flow_check_supplies

@@ -18,7 +18,7 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/5_route.congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 0.05
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30

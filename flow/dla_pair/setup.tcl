@@ -16,3 +16,10 @@ set scan_chain_indices {0 1 2 3}
 set scan_enable_port scan_en
 set scan_excluded_clocks {}
 set scan_sync_first_stage {*stage_1*}
+
+# TIMING REPAIR
+# Repair at the tree and on global routes aims for 0.8 ns of setup slack,
+# the sign-off target of 0.75 ns and a little over. Aimed at zero, it also
+# sizes down cells on paths that meet, and the FIR sum and lane buffer read
+# paths then end near 0.7 ns.
+set setup_margin 0.8

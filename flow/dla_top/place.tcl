@@ -26,7 +26,10 @@ foreach flop $reset_synchronizers prefix {core_reset_tree axi_reset_tree} {
 # the output gap between them and in the link band. The area above the
 # memories is 160 um high and takes one line of clusters, 250 um apart, so
 # that a cell at its edge is within 150 um of one. The others take a grid
-# of 210 um, and the band a cluster only where its cells need one.
+# of 210 um, and the band a cluster only where its cells need one. The
+# points are found here, from the cells of the first placement, and the
+# clusters go into free sites near them once the placement is legal, so
+# that the timing-driven placement never sees them.
 set core [[flow_block] getCoreArea]
 set memories [lsort -integer -index 0 [lmap inst [flow_instances_of RM_IHPSG13_1P_*] {
   set box [$inst getBBox]
@@ -58,7 +61,7 @@ lappend spare_areas [list [$core xMin] [$core yMin] $memory_west $strip_top 210]
 set spare_areas [lmap area $spare_areas {
   concat [lmap value [lrange $area 0 3] {flow_microns $value}] [lindex $area 4]
 }]
-flow_place_spares $spare_areas 150 150 $::env(REPORTS_DIR)/3_place.spares.rpt
+set spare_points [spare_grid $spare_areas 150]
 
 # REVISION CELLS
 flow_place_revision_cells u_revision*.u_cell_* u_register_file.* 100 $::env(REPORTS_DIR)/3_place.revision.rpt
@@ -81,6 +84,9 @@ repair_design
 unset_dont_touch $link_nets
 flow_read_constraints
 detailed_placement
+
+# SPARE CELLS IN FREE SITES
+flow_place_spares $spare_points 150 $::env(REPORTS_DIR)/3_place.spares.rpt
 check_placement -verbose
 
 flow_check_supplies

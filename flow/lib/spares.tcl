@@ -1,6 +1,6 @@
 # SPARE CELLS
 # A cluster holds scan flops of the kind the design uses and the gates that
-# the final netlists use most, in two rows. Every input is tied low, so the
+# the final netlists use most, close together. Every input is tied low, so the
 # flops sit in reset with their clock pin held, and every output is open. The
 # tie-high cell is spare as well, for a flop that a change needs with a
 # synchronous reset.
@@ -12,9 +12,10 @@ set spare_gates {
 set spare_tie_fanout 8
 
 # FREE SPANS
+# For cells that are fixed before a placement, such as the revision cells.
 # Fixed cells, macros and hard blockages are obstacles. Cells that are still
-# movable give way to the spares in the next placement, and a region's
-# members give way as well.
+# movable give way in the next placement, and a region's members give way
+# as well.
 proc spare_obstacles {} {
   set boxes {}
   foreach inst [[flow_block] getInsts] {
@@ -265,22 +266,172 @@ proc spare_cluster {number} {
     $net setDoNotTouch 1
   }
 
-  # Flops and two ties in the lower row, the gates and the other ties above.
-  set split [expr {min(2, [llength $ties])}]
-  return [list [concat $flops [lrange $ties 0 $split-1]] [concat $gates [lrange $ties $split end]]]
+  return [concat $flops $gates $ties]
 }
 
-proc flow_place_spares {areas radius reach report_file} {
-  set points [spare_grid $areas $radius]
+# FREE SITES
+# The spares go in once the placement is legal, into sites that no cell
+# takes, so that the timing-driven placement never sees them and no placed
+# cell moves. Every placed instance, macro halo and hard blockage is an
+# obstacle, and each row segment keeps a sorted list of its free gaps,
+# trimmed to whole sites.
+proc spare_free_gaps {} {
+  set block [flow_block]
+  set ::spare_row_list {}
+  set row_index [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    dict lappend row_index [$box yMin] [llength $::spare_row_list]
+    lappend ::spare_row_list [list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient] $site]
+  }
+  set row_ys [lsort -integer [dict keys $row_index]]
+
+  set taken [dict create]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      lappend boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    } elseif {[dict exists $row_index [$box yMin]] && [$box dy] <= [lindex $::spare_row_list 0 1] - [lindex $::spare_row_list 0 0]} {
+      foreach index [dict get $row_index [$box yMin]] {
+        dict lappend taken $index [list [$box xMin] [$box xMax]]
+      }
+    } else {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    foreach y $row_ys {
+      foreach index [dict get $row_index $y] {
+        if {$by0 < [lindex $::spare_row_list $index 1] && $by1 > $y} {
+          dict lappend taken $index [list $bx0 $bx1]
+        }
+      }
+    }
+  }
+
+  array unset ::spare_gaps
+  set index 0
+  foreach row $::spare_row_list {
+    lassign $row y0 y1 x0 x1 orient site
+    set intervals [expr {[dict exists $taken $index] ? [lsort -integer -index 0 [dict get $taken $index]] : {}}]
+    set gaps {}
+    set start $x0
+    foreach interval [concat $intervals [list [list $x1 $x1]]] {
+      lassign $interval left right
+      set left [expr {min($left, $x1)}]
+      set gap_start [expr {$x0 + (($start - $x0 + $site - 1) / $site) * $site}]
+      set gap_end [expr {$x0 + (($left - $x0) / $site) * $site}]
+      if {$gap_end > $gap_start} {
+        lappend gaps [list $gap_start $gap_end]
+      }
+      set start [expr {max($start, $right)}]
+    }
+    set ::spare_gaps($index) $gaps
+    incr index
+  }
+}
+
+# Puts one instance into the free gap whose nearest site brings its centre
+# closest to the target, within the reach, and takes that span out of the
+# gap. Returns the distance, or fails.
+proc spare_place_in_gap {inst target_x target_y reach_dbu} {
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  set index 0
+  set nearest {}
+  foreach row $::spare_row_list {
+    lappend nearest [list [expr {abs(([lindex $row 0] + [lindex $row 1]) / 2.0 - $target_y)}] $index]
+    incr index
+  }
+  foreach entry [lsort -real -index 0 $nearest] {
+    lassign $entry row_distance index
+    if {$row_distance > $reach_dbu || ($best ne "" && $row_distance >= [lindex $best 0])} {
+      break
+    }
+    lassign [lindex $::spare_row_list $index] y0 y1 x0 x1 orient site
+    set gap_number 0
+    foreach gap $::spare_gaps($index) {
+      lassign $gap gap_start gap_end
+      if {$gap_end - $gap_start >= $width} {
+        set x [expr {$x0 + round(($target_x - $width / 2.0 - $x0) / $site) * $site}]
+        set x [expr {min(max($x, $gap_start), $gap_end - $width)}]
+        set distance [expr {hypot($x + $width / 2.0 - $target_x, $row_distance)}]
+        if {$distance <= $reach_dbu && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $index $gap_number $x]
+        }
+      }
+      incr gap_number
+    }
+  }
+  if {$best eq ""} {
+    error "no free gap of [flow_microns $width] um within [flow_microns $reach_dbu] um of\
+      ([flow_microns $target_x], [flow_microns $target_y]) for [$inst getName]"
+  }
+  lassign $best distance index gap_number x
+  lassign [lindex $::spare_row_list $index] y0 y1 x0 x1 orient site
+  lassign [lindex $::spare_gaps($index) $gap_number] gap_start gap_end
+  set pieces {}
+  if {$x > $gap_start} {
+    lappend pieces [list $gap_start $x]
+  }
+  if {$gap_end > $x + $width} {
+    lappend pieces [list [expr {$x + $width}] $gap_end]
+  }
+  set ::spare_gaps($index) [lreplace $::spare_gaps($index) $gap_number $gap_number {*}$pieces]
+  $inst setOrient $orient
+  $inst setLocation $x $y0
+  $inst setPlacementStatus LOCKED
+  return $distance
+}
+
+# Points come from spare_grid, in dbu. The report gives each cluster's
+# centre, its point and the distance from the point to its farthest cell.
+proc flow_place_spares {points reach report_file} {
+  spare_free_gaps
+  set reach_dbu [flow_dbu $reach]
   set report [open $report_file w]
-  puts $report [format "%-9s %10s %10s %10s %10s" cluster x y target_x target_y]
+  puts $report [format "%-9s %10s %10s %10s %10s %10s" cluster x y target_x target_y spread]
   set number 0
   foreach point $points {
     lassign $point x y
     set group [spare_cluster $number]
-    lassign [spare_place_group $group $x $y $reach] centre_x centre_y
-    puts $report [format "%-9s %10.2f %10.2f %10.2f %10.2f" [format spare_%02d $number] \
-      [flow_microns $centre_x] [flow_microns $centre_y] [flow_microns $x] [flow_microns $y]]
+
+    # Widest cells first, since the gaps that fit them are the fewest.
+    set members [lsort -integer -decreasing -index 0 [lmap inst $group {
+      list [[$inst getMaster] getWidth] $inst
+    }]]
+    set spread 0.0
+    set box {}
+    foreach member $members {
+      set inst [lindex $member 1]
+      set spread [expr {max($spread, [spare_place_in_gap $inst $x $y $reach_dbu])}]
+      set inst_box [$inst getBBox]
+      if {$box eq ""} {
+        set box [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+      } else {
+        lassign $box bx0 by0 bx1 by1
+        set box [list [expr {min($bx0, [$inst_box xMin])}] [expr {min($by0, [$inst_box yMin])}] \
+          [expr {max($bx1, [$inst_box xMax])}] [expr {max($by1, [$inst_box yMax])}]]
+      }
+    }
+    lassign $box bx0 by0 bx1 by1
+    puts $report [format "%-9s %10.2f %10.2f %10.2f %10.2f %10.2f" [format spare_%02d $number] \
+      [flow_microns [expr {($bx0 + $bx1) / 2}]] [flow_microns [expr {($by0 + $by1) / 2}]] \
+      [flow_microns $x] [flow_microns $y] [flow_microns $spread]]
     incr number
   }
 
