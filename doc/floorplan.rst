@@ -20,7 +20,9 @@ fill and the top's ECO (`Routing and fill`_); its figures are in
 before the timing-driven placement of both levels, and the revision cells
 at the register file (``doc/integration.rst``, Spare cells and revision).
 Release 1.4 changes the top's metal alone (``doc/metal_eco.rst``). Their
-figures are in ``runs/release_1.3.rst`` and ``runs/release_1.4.rst``.
+figures are in ``runs/release_1.3.rst`` and ``runs/release_1.4.rst``. The
+flow now places the clusters in free sites once each level's placement is
+legal (``runs/release_1.5.rst``).
 
 .. image:: images/dla_top.png
    :width: 100%
