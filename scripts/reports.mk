@@ -83,7 +83,8 @@ HOLD_CELLS := $(REPORT_PYTHON) scripts/reports/hold_cells.py \
   --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CORNER_slow).lib $(addprefix --liberty ,$(call check_sram_liberty,slow))
 hold_cells = $(HOLD_CELLS) --level $(1) --netlist $(CHECK_PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).v \
   $(foreach stage,4_clock 5_route 6_eco,--stage $(stage)=$(CHECK_PNR_ROOT)/$(1)/$(stage).def) \
-  --eco-log $(CHECK_PNR_ROOT)/$(1)/logs/6_eco.log
+  --eco-log $(CHECK_PNR_ROOT)/$(1)/logs/6_eco.log $(HOLD_SHIFT_$(1))
+HOLD_SHIFT_dla_top = --shift-cells $(CHECK_PNR_ROOT)/dla_top/reports/6_eco.shift_round.txt
 
 .PHONY: hold-report hold-report-case
 hold-report:

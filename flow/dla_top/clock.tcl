@@ -100,8 +100,8 @@ puts "port buffers kept: $port_buffers"
 
 # TIMING REPAIR
 flow_repair_crossing_hold 0.05 $crossing_hold_cells placement
-repair_pin_hold 0.05 sg13g2_dlygate4sd1_1 placement
-repair_timing -setup -hold -hold_margin 0.05
+repair_pin_hold 0.05 $pin_hold_cells placement all
+repair_timing -setup -hold -hold_margin 0.05 {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -29,9 +29,20 @@ close $report
 flow_report 6_eco_shift_before
 flow_hook pre_eco
 global_route -start_incremental
-repair_pin_hold 0.05 sg13g2_dlygate4sd1_1 ""
-repair_timing -hold -hold_margin 0.05
+set before_shift [lmap inst [[flow_block] getInsts] {$inst getName}]
+repair_pin_hold 0.08 $pin_hold_cells "" all
+repair_timing -hold -hold_margin 0.08 {*}$hold_repair_options
 flow_report 6_eco_shift
+
+# The cells that the shift round added are listed for the hold-cell report.
+set stream [open $::env(REPORTS_DIR)/6_eco.shift_round.txt w]
+set known [dict create {*}[concat {*}[lmap name $before_shift {list $name 1}]]]
+foreach inst [[flow_block] getInsts] {
+  if {![dict exists $known [$inst getName]]} {
+    puts $stream [$inst getName]
+  }
+}
+close $stream
 
 # FUNCTIONAL ROUND
 flow_read_constraints $::env(SDC_FILE) func
@@ -53,16 +64,20 @@ close $report
 # which flat timing also reads, times the paths from
 # u_core_access.acknowledge into axi_clk 0.06 ns faster than the flow's.
 set links [get_ports {link_sample* link_valid* link_frame*}]
-set_input_delay {*}[at_mean_arrival clk] -min -0.17 $links
+set_input_delay {*}[at_mean_arrival clk] -min -0.10 $links
 flow_repair_crossing_hold 0.1 $crossing_hold_cells ""
-repair_pin_hold 0.03 sg13g2_dlygate4sd1_1 ""
-repair_timing -hold -hold_margin 0.03
+repair_pin_hold 0.1 $pin_hold_cells "" all
+repair_timing -hold -hold_margin 0.1 {*}$hold_repair_options
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 $links
 
 # Setup keeps 0.35 ns in hand. Flat timing reads the phase extractor's
 # paths about 0.27 ns worse than sign-off does, and a small change of load
-# on the long nets across the south strip moves the slack most.
+# on the long nets across the south strip moves the slack most. The setup
+# repair speeds up some short paths too, so hold is repaired once more
+# after it.
 repair_timing -setup -setup_margin 0.35
+repair_pin_hold 0.1 $pin_hold_cells "" all
+repair_timing -hold -hold_margin 0.1 {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 flow_place_fillers

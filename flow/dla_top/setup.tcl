@@ -35,6 +35,11 @@ set reset_synchronizers {u_clock_control.u_core_reset.rst_out_n* u_clock_control
 # of delay at slow, with at least 0.35 ns left.
 set crossing_hold_cells {sg13g2_dlygate4sd3_1 1.0 sg13g2_dlygate4sd1_1 0.6}
 
+# OWN-PIN HOLD
+# Cells for hold on an endpoint's own pin, with the setup slack that an
+# endpoint needs to take each: about 0.3 and 0.08 ns of delay at slow.
+set pin_hold_cells {sg13g2_dlygate4sd1_1 0.5 sg13g2_buf_1 0.15}
+
 # AXI CLOCK BALANCE
 # Clock buffers go ahead of the functional leg of the AXI test clock mux
 # while the mean arrival at the axi_clk flops is more than 50 ps before the
@@ -125,13 +130,19 @@ proc axi_port_hold {} {
   }
 }
 
-# HOLD ON SCAN LINKS AND AXI INPUTS
-# Scan links (Q to SCD) and the AXI input registers have setup slack to
-# spare in every mode, so a hold miss there takes one delay cell on the
-# endpoint's own pin. Repair would string buffers on the launching net,
-# which the flop's functional loads share, or on the input's net, at about
-# four cells an endpoint. Crossings keep their own repair.
-proc repair_pin_hold {margin cell parasitics} {
+# HOLD ON THE ENDPOINT'S OWN PIN
+# A hold miss takes delay cells on the endpoint's own pin, or for an output
+# on the input of its port buffer, one a round, each chosen like the
+# crossing delay cells by the setup slack that the endpoint has for it.
+# The general repair would string buffers on the launching net, which the
+# flop's other loads share, or on an input's net, and it also pads
+# endpoints that already meet hold: in shift it took over 400 buffers for
+# 13 AXI outputs, and 422 more where the worst hold was already 51 ps. With
+# the scope "ports" only scan links (Q to SCD), the AXI input registers and
+# the AXI outputs are taken, with "all" every endpoint. Paths between
+# clocks are left to the crossing repair, and endpoints without the room
+# to the general repair, which is listed.
+proc repair_pin_hold {margin cells parasitics {scope ports}} {
   set scan_pins {}
   foreach inst [[flow_block] getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL" && [[$inst findITerm SCD] getNet] ne "NULL"} {
@@ -139,31 +150,87 @@ proc repair_pin_hold {margin cell parasitics} {
     }
   }
   set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+  set axi_outputs [get_ports -filter "direction == output" {s_axi_* irq}]
+  set search {-path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1}
   set total 0
+  set skipped {}
   for {set round 0} {$round < 4} {incr round} {
+    if {$scope eq "all"} {
+      set found [list [find_timing_paths {*}[subst $search]]]
+    } else {
+      set found [list [find_timing_paths -to $scan_pins {*}[subst $search]] \
+        [find_timing_paths -from $axi_inputs {*}[subst $search]] \
+        [find_timing_paths -to $axi_outputs {*}[subst $search]]]
+    }
     set endpoints {}
-    foreach paths [list [find_timing_paths -path_delay min -to $scan_pins -slack_max $margin \
-        -group_path_count 100000 -endpoint_path_count 1] \
-        [find_timing_paths -path_delay min -from $axi_inputs -slack_max $margin \
-        -group_path_count 100000 -endpoint_path_count 1]] {
+    foreach paths $found {
       foreach path $paths {
         if {[get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]} {
           continue
         }
         set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+          set pin [port_buffer_input $pin]
+          if {$pin eq ""} {
+            continue
+          }
+        }
         dict set endpoints [get_full_name $pin] $pin
       }
     }
-    if {![dict size $endpoints]} {
+
+    # A port buffer is kept from repair, which would refuse the new cell,
+    # so the mark is lifted for the insertion alone.
+    set inserted 0
+    dict for {name pin} $endpoints {
+      set setup [get_property $pin slack_max]
+      set chosen ""
+      foreach {cell room} $cells {
+        if {$setup >= $room} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        dict set skipped $name 1
+        continue
+      }
+      set load [[flow_block] findInst [get_full_name [$pin instance]]]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name pin_hold -net_name pin_hold
+      $load setDoNotTouch $kept
+      incr inserted
+    }
+    incr total $inserted
+    if {!$inserted} {
       break
     }
-    dict for {name pin} $endpoints {
-      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name pin_hold -net_name pin_hold
-    }
-    incr total [dict size $endpoints]
     if {$parasitics ne ""} {
       estimate_parasitics -$parasitics
     }
   }
-  puts "hold on scan links and AXI inputs: $total delay cells"
+  puts "hold on the endpoints' own pins ($scope): $total delay cells, [dict size $skipped] endpoints without setup room"
+  foreach name [dict keys $skipped] {
+    puts "  left to the general repair: $name"
+  }
+}
+
+# The input pin of the buffer that drives an output port, or nothing where a
+# port has no buffer of its own.
+proc port_buffer_input {port} {
+  set terminal [[flow_block] findBTerm [get_name $port]]
+  if {$terminal eq "NULL" || [$terminal getNet] eq "NULL"} {
+    return ""
+  }
+  set net [$terminal getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return [get_pins "[$inst getName]/A"]
+      }
+    }
+  }
+  return ""
 }

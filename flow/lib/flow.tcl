@@ -197,7 +197,11 @@ proc flow_open {stage {sdc ""}} {
     set ::clock_tree_built 1
   }
   flow_read_constraints $sdc
+  flow_hook repair
 }
+
+# Options that the layout tool adds to every hold repair, from its hook.
+set hold_repair_options {}
 
 proc flow_save {stage} {
   write_db $::env(RESULTS_DIR)/$stage.odb

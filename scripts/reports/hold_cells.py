@@ -57,20 +57,16 @@ def def_components(path):
 def shift_round_counts(log):
     """Cells of the ECO stage's shift round, which the stage reports as
     6_eco_shift and runs before any other repair: the general repair's hold
-    buffers and the delay cells on the pins of scan links and AXI inputs,
-    from the log lines ahead of that report. A stage without the shift
-    round gives none."""
+    buffers from the log lines ahead of that report. A stage without the
+    shift round gives none."""
     text = Path(log).read_text()
     if "6_eco_shift" not in text:
-        return {"hold": 0, "pin hold": 0}
+        return {"hold": 0}
     head = text[:text.index("6_eco_shift:")]
     counts = re.findall(r"Inserted (\d+) hold buffers", head)
     if len(counts) != 1:
         raise SystemExit(f"{log}: {len(counts)} hold insertion lines before the shift round's report")
-    pins = re.findall(r"hold on scan links and AXI inputs: (\d+) delay cells", head)
-    if len(pins) > 1:
-        raise SystemExit(f"{log}: {len(pins)} pin repair lines before the shift round's report")
-    return {"hold": int(counts[0]), "pin hold": int(pins[0]) if pins else 0}
+    return {"hold": int(counts[0])}
 
 
 def hold_number(name):
@@ -85,6 +81,8 @@ def main():
     parser.add_argument("--stage", action="append", required=True,
                         help="NAME=DEF of each stage in flow order, the ECO stage last")
     parser.add_argument("--eco-log", required=True, help="the ECO stage's log")
+    parser.add_argument("--shift-cells", help="the cells that the ECO stage's shift round added, one a line; "
+                        "without it the round is read from the log")
     parser.add_argument("--link-ports", default="link_", help="prefix of the link input ports")
     parser.add_argument("--source", required=True, help="what the figures come from, for the report's title")
     parser.add_argument("--output", required=True)
@@ -197,7 +195,13 @@ def main():
     # made.
     before_eco = set().union(*[names for stage, names in stages[:-1]])
     shift_cells = set()
-    for kind, shift in shift_round_counts(args.eco_log).items():
+    if args.shift_cells:
+        shift_cells = set(Path(args.shift_cells).read_text().split())
+        missing = [name for name in shift_cells if name not in kinds and not name.startswith("FILLER_")]
+        if missing:
+            raise SystemExit(f"{args.shift_cells}: {len(missing)} cells are not in the final netlist, "
+                             f"such as {missing[0]}")
+    for kind, shift in ({} if args.shift_cells else shift_round_counts(args.eco_log)).items():
         eco_new = sorted((n for n in kinds if kinds[n] == kind and n in stages[-1][1] and n not in before_eco),
                          key=hold_number)
         if shift > len(eco_new):
