@@ -258,10 +258,13 @@ Timing with fill
 Sign-off extracts the routed DEF without its fill, so its slack leaves out
 the metal fill of the database and the fill that only the GDS holds. ``make
 check-fill-timing`` bounds the difference. Each level's final database is
-opened in the layout tool with its libraries and the functional constraints
-at slow and fast (the top with the partition's layout models), and timed
-twice with the flow's own extraction, which reads the database's fill: with
-every fill, then with all fill removed.
+opened in the layout tool with its libraries at slow and fast (the top with
+the partition's layout models), once for each mode that the ``[[mode]]``
+entries of ``signoff/<level>.toml`` name (``func``, ``shift`` and ``bist``),
+with that mode's SDC. Each session times the mode twice with the flow's own
+extraction, which reads the database's fill: with every fill, then with all
+fill removed. A mode takes a session of its own, because the layout tool
+ties the corners to the first mode that a session reads.
 
 The fill that only the GDS holds is read with KLayout
 (``scripts/checks/fill_shapes.py``) and added to the session as fill of the
@@ -273,12 +276,15 @@ database, and every rectangle must lie inside the die:
   lies closer to every wire above than the real fill does.
 
 Fill can move the worst path to another endpoint, so we take the largest
-loss of slack at any one endpoint off sign-off's worst slack: setup at slow
-and hold at fast, over every mode of the level's ``report.json``. The check
-fails when either bound is below zero, when the extraction with fill gives
-no more net capacitance than without it, when a fill layer of the GDS is
-empty, when a figure is missing or unread, or when the sign-off report was
-made from another ``6_eco.def``. The bound assumes that each endpoint's loss
+loss of slack at any one endpoint off sign-off's worst slack of the same
+mode, corner and check (``setup_slack_<mode>_<corner>_ns`` and
+``hold_slack_<mode>_<corner>_ns`` of ``report.json``). That gives twelve
+bounds a level: setup and hold in three modes at slow and fast. The check
+fails when any bound is below zero, when a mode or corner is not timed in
+both variants, when the extraction with fill gives no more net capacitance
+than without it, when a fill layer of the GDS is empty, when a figure is
+missing or unread, or when the sign-off report was made from another final
+DEF. The bound assumes that each endpoint's loss
 in the flow's extraction carries over to sign-off's, whose extractor was not
 run with fill. Fill inside the partition is covered by the partition's own
 run, since the top's session sees the partition through its layout models.
@@ -392,11 +398,13 @@ Target                      Bad input                                       Expe
 ``check-axi-reset-case``    ``axi_reset_async_core/``: a top whose AXI      ``FAIL: clk-domain pin
                             write request flop drives the core's block      u_core_config.block_enable_core``
                             enable flop through a NAND gate
-``check-fill-timing-case``  ``fill_timing_thin_slack/``: the partition's    ``FAIL: dla_pair setup at slow: sign-off
-                            sign-off figures with 10 ps of setup slack at   slack 0.010 ns less the fill loss of``
-                            slow
+``check-fill-timing-case``  ``fill_timing_thin_slack/``: the partition's    ``FAIL: dla_pair func setup at slow:
+                            sign-off figures with 10 ps of setup slack at   sign-off slack 0.010 ns less the fill
+                            slow                                            loss of``
 ``check-fill-timing-gds-``  the partition's GDS without its TopMetal2 fill, ``has no fill on 134/22 in dla_pair``
 ``case``                    written by ``strip_layer.py``
+``check-fill-timing-mode-`` the partition's session log without the         ``fill is not timed in mode shift at
+``case``                    ``shift`` mode at fast                          fast``
 =========================== =============================================== ===========================================
 
 All bad inputs live in ``tests/cases/checks/``.

@@ -583,17 +583,40 @@ margin of 30%. At the top an antenna diode also stands beside every partition
 input and every gate that a partition output drives (928 diodes), because the
 partition's abstract carries no antenna figures.
 
-Filler goes in before detailed routing, so the router keeps its wires clear
-of the cells' Metal1. The rows are filled with fill cells of at most four
-sites, and every four-site filler then becomes ``sg13g2_decap_4``, which
-carries Activ and GatPoly. The kit's ``sg13g2_decap_8`` is seven sites wide,
-and the gap that it left beside its neighbour broke pSD.b and pSD.k (1,919
-markers in a trial partition), so it is not used. After detailed routing,
-metal fill (``flow/lib/fill.json``) covers Metal1 to Metal5 and TopMetal1 over
-the whole die, in shapes from 5 um down to 1 um, and is part of the
-database. The partition's GDS also gets TopMetal2 fill between the rows of
-the top's straps, and the top's GDS the kit's Activ and GatPoly fill outside
-every instance (``doc/integration.rst``, Fill and density).
+Plain filler goes in before detailed routing. The rows are filled with fill
+cells of at most four sites, and after detailed routing every four-site
+filler becomes ``sg13g2_decap_4``, which carries Activ and GatPoly. The
+router's own check then runs on the whole die, and a decap cell within
+0.5 um of a marker goes back to filler, because its Metal1 can break M1.b
+against a wire that the router laid over the filler. The check runs again
+until it is clean (``flow_place_decaps``, ``5_route.decap_drc.rpt``). On the
+layouts of ``runs/fill_and_decap.rst`` no decap cell had to go back. The
+kit's ``sg13g2_decap_8`` is seven sites wide, and the gap that it left beside
+its neighbour broke pSD.b and pSD.k (1,919 markers in a trial partition), so
+it is not used.
+
+Metal fill (``flow/lib/fill.json``) then covers Metal1 to Metal5 and
+TopMetal1 over the whole die, in shapes from 5 um down to 1 um, and is part
+of the database. The partition's GDS also gets TopMetal2 fill between the
+rows of the top's straps, and the top's GDS the kit's Activ and GatPoly fill
+outside every instance (``doc/integration.rst``, Fill and density).
+
+The fill keeps clear of the wires whose timing it would cost
+(``flow_metal_fill``). It stays 1 um from them on their own layer and off
+their footprint on the layers above and below. These nets are:
+
+- every clock net, so that fill moves no clock arrival and costs no hold;
+- every net at a macro or partition pin;
+- every net whose driver has less than 0.6 ns of setup slack;
+- the nets of every path whose setup slack the fill cuts by more than
+  0.15 ns. The stage times each endpoint on an extraction without fill and
+  again after filling, adds the nets of the paths that lost more, and fills
+  again, for up to four rounds.
+
+In the flow's extraction no endpoint then loses more than 0.15 ns to the
+database's fill. Wider keep-outs cost density: at 2 um on the own layer and
+1 um across, with a budget of 0.08 ns, the partition's Metal2 fill fell to
+19.8% of the die, about 32% with its wires.
 
 With plain filler and no fill, release 1.1 read these densities against the
 kit's lower limits (35% for Activ and Metal1 to Metal5, 25% for TopMetal1
@@ -671,11 +694,16 @@ it, crossing hold that the flow read at 0.03 ns came out at +0.005 ns at
 sign-off. Crossing endpoints are repaired to 0.1 ns of hold, since the
 kit's cells 0.1.4, which flat timing also reads, time the paths from
 ``u_core_access.acknowledge`` into ``axi_clk`` about 0.06 ns faster than the
-flow's. The top enters the ECO at +0.012 ns (+0.467 ns in release 1.1), on
-routes that go round the decap cells' Metal1. With the fill back in, the
-flow reads +0.232 ns setup and +0.075 ns hold at the end. The partition's
-ECO, which repairs on its extraction with the fill, ends at +0.500 ns setup
-and +0.066 ns hold.
+flow's. The top enters the ECO at +0.012 ns (+0.467 ns in release 1.1).
+With the fill back in, the flow reads +0.232 ns setup and +0.075 ns hold at
+the end. The partition's ECO, which repairs on its extraction with the fill,
+ends at +0.500 ns setup and +0.066 ns hold.
+
+The drop from release 1.1 was put down to routes that go round the decap
+cells' Metal1. The router shows no such detour: routed from the same
+clock-stage database with the decap cells in the rows or with plain filler,
+the top's ``5_route.def`` holds the same wires, and so does the partition's
+(``runs/fill_and_decap.rst``).
 
 GDS and views
 -------------

@@ -277,7 +277,12 @@ rules on its own GDS.
 
 - Metal1 to Metal5 and TopMetal1 carry floating fill over the whole die,
   also under the ring. It is part of the layout database, so the DEF and the
-  GDS hold it. It keeps 1.0 um from the die edge, 3.05 um on TopMetal1.
+  GDS hold it. It keeps 1.0 um from the die edge, 3.05 um on TopMetal1. It
+  also keeps 1 um from the clock nets, the nets at macro and partition pins
+  and the nets of the paths that fill would slow, and off their footprint on
+  the layers above and below (``doc/floorplan.rst``, Routing and fill).
+- Decap cells (``sg13g2_decap_4``) take the place of four-site fillers
+  after routing, so the rows carry Activ and GatPoly.
 - Each partition fills TopMetal2 between the rows where the top's straps
   cross it, 3.05 um from the straps and from its edges. The rows (10 um wide
   every 25 um, the first centred 14.36 um above the partition's lower edge)

@@ -104,6 +104,7 @@ endef
 CHECK_TARGETS := check-gated-flops check-power check-scan check-xprop check-bist check-flat-timing \
   check-tm2 check-clock-slew check-sram-idle check-axi-reset check-fill-timing check-spares
 CHECK_CASE_TARGETS := $(addsuffix -case,$(CHECK_TARGETS)) check-flat-timing-revision-case check-fill-timing-gds-case \
+  check-fill-timing-mode-case \
   check-spares-far-case
 $(CHECK_TARGETS) $(CHECK_CASE_TARGETS): TOOL_CPUS = $(CHECK_CPUS)
 
@@ -362,10 +363,11 @@ check-clock-slew-case: check-final-views
 	$(call check_case,clock_slew_limit,$(TIMING_SUMMARY) --clock-slew $(CHECK_ROOT)/cases/clock_slew_limit.run.log,clock pins over 0.020 ns)
 
 # TIMING WITH FILL
-# Sign-off extracts no fill, so each level's final database is timed here at
-# slow and fast with the flow's own extraction, with every fill and with
-# none. The largest loss of slack at one endpoint is taken off sign-off's
-# worst slack. Fill that only the GDS holds is read from it into the
+# Sign-off extracts no fill, so each level's final database is timed here in
+# every mode of its sign-off configuration, at slow and fast, with the flow's
+# own extraction, with every fill and with none. The largest loss of slack
+# at one endpoint is taken off sign-off's worst slack of the same mode,
+# corner and check. Fill that only the GDS holds is read from it into the
 # session as fill of the database.
 CHECK_FILL := $(CHECK_ROOT)/fill_timing
 FILL_GDS_dla_pair = $(CHECK_PNR_ROOT)/dla_pair/dla_pair.gds
@@ -378,6 +380,12 @@ FILL_NOTE_dla_pair := The partition's TopMetal2 fill (GDS 134/22) is added as To
 FILL_NOTE_dla_top := The top's Activ and GatPoly fill (GDS 1/22 and 5/22) is added as Metal1 fill. \
   This is an upper bound, because a grounded plate at Metal1's height lies closer to every wire above than the real fill does.
 FILL_SIGNOFF = $(or $(SIGNOFF_OUT_$(1)),build/signoff/$(1))/report.json
+FILL_CONFIG = signoff/$(1).toml
+
+# Each mode's name and SDC file, as the configuration's [[mode]] entries
+# give them. A mode of several SDC files stops the check.
+fill_modes = $(shell $(CHECK_PYTHON) -c 'import sys, tomllib; print(" ".join(m["name"] + " " + m["sdc"][0] \
+  for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if len(m["sdc"]) == 1 or sys.exit(1)))' $(1))
 
 # The top reads the partition's layout models, as its flow does.
 FILL_VIEWS = $(foreach level,dla_pair dla_top,$(addprefix $(CHECK_PNR_ROOT)/$(level)/$(FINAL_STAGE_$(level)),.odb .def) $(FILL_GDS_$(level))) \
@@ -393,17 +401,23 @@ FILL_SHAPES := $(CHECK_KLAYOUT_PYTHON) scripts/checks/fill_shapes.py
 $(CHECK_FILL)/%.log: check-fill-views scripts/checks/fill_shapes.py scripts/checks/fill_timing.tcl
 	@mkdir -p $(CHECK_FILL)/$*
 	$(FILL_SHAPES) $(FILL_GDS_$*) $(addprefix --layer ,$(FILL_LAYERS_$*)) --out $(CHECK_FILL)/$*.shapes
-	CHECK_LEVEL=$* CHECK_STAGE=$(FINAL_STAGE_$*) CHECK_SDC=constraints/$*.func.sdc CHECK_SHAPES=$(CHECK_FILL)/$*.shapes \
-	  CHECK_FILL_LAYER=$(FILL_ON_$*) \
-	  CHECK_OUT=$(CHECK_FILL)/$* PLATFORM_DIR=$(CHECK_PLATFORM) SRAM_DIR=$(CHECK_KIT)/sg13g2_sram \
-	  PNR_ROOT=$(CHECK_PNR_ROOT) RESULTS_DIR=$(CHECK_PNR_ROOT)/$* \
-	  $(check_layout_run) scripts/checks/fill_timing.tcl > $@.run 2>&1 || { tail -n 20 $@.run; exit 1; }
+	@rm -f $@.run
+	set -- $(call fill_modes,$(call FILL_CONFIG,$*)); \
+	test $$# -gt 0 || { echo "FAIL: $(call FILL_CONFIG,$*) gives no mode"; exit 1; }; \
+	while [ $$# -gt 1 ]; do \
+	  CHECK_LEVEL=$* CHECK_STAGE=$(FINAL_STAGE_$*) CHECK_MODE=$$1 CHECK_SDC=$$2 CHECK_SHAPES=$(CHECK_FILL)/$*.shapes \
+	    CHECK_FILL_LAYER=$(FILL_ON_$*) \
+	    CHECK_OUT=$(CHECK_FILL)/$* PLATFORM_DIR=$(CHECK_PLATFORM) SRAM_DIR=$(CHECK_KIT)/sg13g2_sram \
+	    PNR_ROOT=$(CHECK_PNR_ROOT) RESULTS_DIR=$(CHECK_PNR_ROOT)/$* \
+	    $(check_layout_run) scripts/checks/fill_timing.tcl >> $@.run 2>&1 || { tail -n 20 $@.run; exit 1; }; \
+	  shift 2; \
+	done
 	mv $@.run $@
 
-# $(call fill_timing,LEVEL,SIGNOFF REPORT,REPORT)
-fill_timing = $(CHECK_PYTHON) scripts/checks/fill_timing.py --level $(1) --log $(CHECK_FILL)/$(1).log \
-  --signoff $(2) --layout $(CHECK_PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).def --corner slow=$(CHECK_CORNER_slow) \
-  --corner fast=$(CHECK_CORNER_fast) --note "$(FILL_NOTE_$(1))" --report $(3)
+# $(call fill_timing,LEVEL,SIGNOFF REPORT,REPORT[,LOG])
+fill_timing = $(CHECK_PYTHON) scripts/checks/fill_timing.py --level $(1) --log $(or $(4),$(CHECK_FILL)/$(1).log) \
+  --signoff $(2) --config $(call FILL_CONFIG,$(1)) --layout $(CHECK_PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).def \
+  --corner slow=$(CHECK_CORNER_slow) --corner fast=$(CHECK_CORNER_fast) --note "$(FILL_NOTE_$(1))" --report $(3)
 
 check-fill-timing: $(CHECK_FILL)/dla_pair.log $(CHECK_FILL)/dla_top.log
 	@status=0; \
@@ -416,7 +430,14 @@ check-fill-timing: $(CHECK_FILL)/dla_pair.log $(CHECK_FILL)/dla_top.log
 check-fill-timing-case: $(CHECK_FILL)/dla_pair.log
 	@mkdir -p $(CHECK_ROOT)/cases
 	$(call check_case,fill_timing_thin_slack,$(call fill_timing,dla_pair,$(CHECK_CASES)/fill_timing_thin_slack/report.json,\
-	  $(CHECK_ROOT)/cases/fill_timing_thin_slack.rpt),FAIL: dla_pair setup at slow: sign-off slack 0.010 ns less the fill loss of)
+	  $(CHECK_ROOT)/cases/fill_timing_thin_slack.rpt),FAIL: dla_pair func setup at slow: sign-off slack 0.010 ns less the fill loss of)
+
+# The partition's session log without the shift mode at fast.
+check-fill-timing-mode-case: $(CHECK_FILL)/dla_pair.log
+	@mkdir -p $(CHECK_ROOT)/cases
+	grep -v -E '^FILL TIMING \S+ shift fast ' $(CHECK_FILL)/dla_pair.log > $(CHECK_ROOT)/cases/fill_timing_no_shift_fast.session
+	$(call check_case,fill_timing_no_shift_fast,$(call fill_timing,dla_pair,$(CHECK_CASES)/fill_timing_thin_slack/report.json,\
+	  $(CHECK_ROOT)/cases/fill_timing_no_shift_fast.rpt,$(CHECK_ROOT)/cases/fill_timing_no_shift_fast.session),fill is not timed in mode shift at fast)
 
 # The partition's GDS without its TopMetal2 fill.
 check-fill-timing-gds-case: check-fill-views

@@ -101,7 +101,7 @@ puts "port buffers kept: $port_buffers"
 # TIMING REPAIR
 flow_repair_crossing_hold 0.05 $crossing_hold_cells placement
 repair_pin_hold 0.05 $pin_hold_cells placement all
-repair_timing -setup -hold -hold_margin 0.05 {*}$hold_repair_options
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 0.05 {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -85,6 +85,7 @@ global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco.drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco.antenna.rpt
+flow_place_decaps 6_eco
 flow_metal_fill 6_eco
 
 flow_save 6_eco

@@ -76,17 +76,18 @@ close $report
 repair_design
 flow_repair_crossing_hold 0.05 $crossing_hold_cells global_routing
 repair_pin_hold 0.05 $pin_hold_cells global_routing all
-repair_timing -setup -hold -hold_margin 0.05 {*}$hold_repair_options
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 0.05 {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30
 
-# FILLER, DETAILED ROUTE AND METAL FILL
+# FILLER, DETAILED ROUTE, DECAP AND METAL FILL
 flow_place_fillers
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route.drc.rpt \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 check_antennas -report_file $::env(REPORTS_DIR)/5_route.antenna.rpt
+flow_place_decaps 5_route
 flow_metal_fill 5_route
 
 # The router's patches are lost in extraction, so the database is written

@@ -31,14 +31,22 @@ set reset_synchronizers {u_clock_control.u_core_reset.rst_out_n* u_clock_control
 
 # CROSSING HOLD
 # Delay cells for the endpoints of paths between clk and axi_clk, each with
-# the setup slack that an endpoint needs to take it: about 0.6 and 0.25 ns
-# of delay at slow, with at least 0.35 ns left.
-set crossing_hold_cells {sg13g2_dlygate4sd3_1 1.0 sg13g2_dlygate4sd1_1 0.6}
+# the setup slack that an endpoint needs to take it and its delay at fast:
+# about 0.6 and 0.25 ns of delay at slow, with at least 0.35 ns left.
+set crossing_hold_cells {sg13g2_dlygate4sd3_1 1.0 0.25 sg13g2_dlygate4sd1_1 0.6 0.1}
+
+# TIMING REPAIR
+# Repair at the tree and on global routes aims for 0.6 ns of setup slack,
+# the sign-off target of 0.5 ns and a little over. Aimed at zero, it leaves
+# weak drivers on the long nets between the register file and the core
+# access, where the route stage read +0.195 ns.
+set setup_margin 0.6
 
 # OWN-PIN HOLD
 # Cells for hold on an endpoint's own pin, with the setup slack that an
-# endpoint needs to take each: about 0.3 and 0.08 ns of delay at slow.
-set pin_hold_cells {sg13g2_dlygate4sd1_1 0.5 sg13g2_buf_1 0.15}
+# endpoint needs to take each and its delay at fast: about 0.3 and 0.08 ns
+# of delay at slow.
+set pin_hold_cells {sg13g2_dlygate4sd1_1 0.5 0.1 sg13g2_buf_1 0.15 0.03}
 
 # AXI CLOCK BALANCE
 # Clock buffers go ahead of the functional leg of the AXI test clock mux
@@ -175,22 +183,16 @@ proc repair_pin_hold {margin cells parasitics {scope ports}} {
             continue
           }
         }
-        dict set endpoints [get_full_name $pin] $pin
+        dict set endpoints [get_full_name $pin] [list $pin [get_property $path slack]]
       }
     }
 
     # A port buffer is kept from repair, which would refuse the new cell,
     # so the mark is lifted for the insertion alone.
     set inserted 0
-    dict for {name pin} $endpoints {
-      set setup [get_property $pin slack_max]
-      set chosen ""
-      foreach {cell room} $cells {
-        if {$setup >= $room} {
-          set chosen $cell
-          break
-        }
-      }
+    dict for {name found} $endpoints {
+      lassign $found pin slack
+      set chosen [flow_delay_cell $cells [get_property $pin slack_max] [expr {$margin - $slack}]]
       if {$chosen eq ""} {
         dict set skipped $name 1
         continue

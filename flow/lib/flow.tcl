@@ -596,14 +596,37 @@ proc flow_data_arrival {pin corner} {
   error "no arrival at [get_full_name $pin] at $corner"
 }
 
+# HOLD DELAY CELLS
+# Each entry of a list of delay cells gives the cell, the setup slack that
+# an endpoint needs to take it and its delay at the fast corner, about. Of
+# the cells that the endpoint has room for, the one that covers the missing
+# hold with the least delay is taken, else the longest.
+proc flow_delay_cell {cells setup missing} {
+  set chosen ""
+  set longest ""
+  foreach {cell room delay} $cells {
+    if {$setup < $room} {
+      continue
+    }
+    if {$delay >= $missing && ($chosen eq "" || $delay < $chosen_delay)} {
+      set chosen $cell
+      set chosen_delay $delay
+    }
+    if {$longest eq "" || $delay > $longest_delay} {
+      set longest $cell
+      set longest_delay $delay
+    }
+  }
+  return [expr {$chosen ne "" ? $chosen : $longest}]
+}
+
 # CROSSING HOLD
 # Paths between clk and axi_clk carry the pin skew allowance in their hold
 # uncertainty. Repair would put the delay on the launching register's net,
 # which the long branches of the same register share, so each failing
-# endpoint of a crossing first gets delay cells on its own pin. The cells
-# are given as pairs of a cell and the setup slack that an endpoint needs to
-# take it; an endpoint with too little for the last is left to the general
-# repair, and listed.
+# endpoint of a crossing first gets delay cells on its own pin, chosen by
+# flow_delay_cell; an endpoint without the setup slack for any is left to the
+# general repair, and listed.
 proc flow_repair_crossing_hold {margin cells parasitics} {
   for {set round 0} {$round < 6} {incr round} {
     set endpoints {}
@@ -612,20 +635,14 @@ proc flow_repair_crossing_hold {margin cells parasitics} {
         -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
       foreach path $paths {
         set pin [get_property $path endpoint]
-        dict set endpoints [get_full_name $pin] $pin
+        dict set endpoints [get_full_name $pin] [list $pin [get_property $path slack]]
       }
     }
     set inserted 0
     set skipped {}
-    dict for {name pin} $endpoints {
-      set setup [get_property $pin slack_max]
-      set chosen ""
-      foreach {cell room} $cells {
-        if {$setup >= $room} {
-          set chosen $cell
-          break
-        }
-      }
+    dict for {name found} $endpoints {
+      lassign $found pin slack
+      set chosen [flow_delay_cell $cells [get_property $pin slack_max] [expr {$margin - $slack}]]
       if {$chosen eq ""} {
         lappend skipped $name
         continue
@@ -793,27 +810,82 @@ proc flow_worst_slack {paths} {
 }
 
 # FILLER CELLS
-# Decap cells go first, so that the rows' free space carries Activ and
-# GatPoly: with plain filler the kit's global Activ density (AFil.g, 35% at
-# least) read 34.5% in the partition and 31.3% at the top of release 1.1.
-# They are placed before detailed routing, which keeps its wires clear of
-# their Metal1 (placed after routing, they break M1.b). The placer fills
-# every gap with plain filler of four sites at most, and each filler of four
-# sites then becomes the decap cell of the same width. The kit's eight-site
-# decap cell is only seven sites wide, and the gap that it leaves breaks the
-# pSD rules (pSD.b, pSD.k) against its neighbours.
+# The rows are filled with plain filler of four sites at most before
+# detailed routing. Decap cells replace the four-site fillers after routing
+# (flow_place_decaps), where each one is checked against the routed Metal1.
+# The kit's eight-site decap cell is only seven sites wide, and the gap that
+# it leaves breaks the pSD rules (pSD.b, pSD.k) against its neighbours.
 proc flow_place_fillers {} {
   filler_placement {sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+}
+
+# DECAP CELLS
+# Decap cells carry Activ and GatPoly in the rows' free space: with plain
+# filler the kit's global Activ density (AFil.g, 35% at least) read 34.5% in
+# the partition and 31.3% at the top of release 1.1. On a routed layout
+# each four-site filler becomes sg13g2_decap_4, and the router's own check
+# is run. A decap cell near a marker goes back to filler, since its Metal1
+# can break M1.b against a wire that the router laid over the filler, and
+# the check is run again until it is clean.
+proc flow_place_decaps {stage} {
+  set block [flow_block]
   set decap [[ord::get_db] findMaster sg13g2_decap_4]
-  set count 0
-  foreach inst [[flow_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_fill_4"} {
-      $inst swapMaster $decap
-      incr count
+  set filler [[ord::get_db] findMaster sg13g2_fill_4]
+  set rows {}
+  set candidates 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_fill_4"} {
+      continue
     }
+    $inst swapMaster $decap
+    dict lappend rows [[$inst getBBox] yMin] $inst
+    incr candidates
   }
   global_connect
-  puts "decap cells in place of filler: $count"
+
+  set report $::env(REPORTS_DIR)/$stage.decap_drc.rpt
+  set margin [flow_dbu 0.5]
+  set kept_out 0
+  for {set round 0} {$round < 4} {incr round} {
+    drt::check_drc -output_file $report
+    set category [$block findMarkerCategory DRC]
+    set markers [expr {$category eq "NULL" ? {} : [$category getAllMarkers]}]
+    if {![llength $markers]} {
+      break
+    }
+    set reverted 0
+    foreach marker $markers {
+      set box [$marker getBBox]
+      set x1 [expr {[$box xMin] - $margin}]
+      set x2 [expr {[$box xMax] + $margin}]
+      set y1 [expr {[$box yMin] - $margin}]
+      set y2 [expr {[$box yMax] + $margin}]
+      dict for {row cells} $rows {
+        if {$row > $y2 || $row + [$decap getHeight] < $y1} {
+          continue
+        }
+        foreach inst $cells {
+          set cell [$inst getBBox]
+          if {[$inst getMaster] eq $decap && [$cell xMin] < $x2 && [$cell xMax] > $x1} {
+            $inst swapMaster $filler
+            incr reverted
+          }
+        }
+      }
+    }
+    puts "decap round $round: [llength $markers] markers, $reverted decap cells back to filler"
+    if {!$reverted} {
+      error "$stage: [llength $markers] router markers lie at no decap cell, see $report"
+    }
+    incr kept_out $reverted
+    global_connect
+  }
+  if {$round == 4} {
+    error "$stage: decap cells still leave router markers, see $report"
+  }
+  puts "decap cells in place of filler: [expr {$candidates - $kept_out}] of $candidates four-site fillers,\
+    $kept_out left as filler beside routed Metal1"
 }
 
 # METAL FILL
@@ -831,11 +903,211 @@ proc flow_place_fillers {} {
 # top its straps give it 40%.
 # The whole die is filled, the band between core and die edge too, which
 # the fill leaves out by default.
+#
+# Fill next to a wire loads it, and in release 1.4 it took 0.37 ns from a
+# partition path and 0.31 ns from a capture macro's address pin. Fill is
+# therefore kept fill_keepout from the wires of sensitive nets on their own
+# layer, and fill_keepout_across from their footprint on the layers above
+# and below, by fill obstructions that live for the fill alone. The
+# sensitive nets are the clock nets, so that fill moves no clock arrival and
+# costs no hold, the nets at macro and partition pins, the nets whose setup
+# slack is under fill_slack_floor, and the nets of every path whose slack
+# the fill itself cuts by more than fill_loss_budget. The last are found by
+# the timer: each endpoint's slack is read on an extraction without fill and
+# again with it, and the stage fills again with the new keep-outs until no
+# path loses more or a round adds no net. The keep-outs are kept narrow: at
+# 2 um on the own layer and 1 um across, with a budget of 0.08 ns, the
+# partition's Metal2 fill fell to 19.8% of the die, about 32% with its
+# wires, under the 35% of Mn.j.
+set fill_keepout 1.0
+set fill_keepout_across 0.0
+set fill_slack_floor 0.6
+set fill_loss_budget 0.15
+set fill_rounds 4
+
 proc flow_metal_fill {stage} {
-  set die [[flow_block] getDieArea]
-  density_fill -rules flow/lib/fill.json -area [list [flow_microns [$die xMin]] \
-    [flow_microns [$die yMin]] [flow_microns [$die xMax]] [flow_microns [$die yMax]]]
+  set block [flow_block]
+  set die [$block getDieArea]
+  set area [list [flow_microns [$die xMin]] [flow_microns [$die yMin]] \
+    [flow_microns [$die xMax]] [flow_microns [$die yMax]]]
+  set scratch $::env(RESULTS_DIR)/fill_rounds
+  file mkdir $scratch
+  set report [open $::env(REPORTS_DIR)/$stage.fill_nets.rpt w]
+
+  flow_remove_metal_fill
+  flow_extract $scratch/$stage.spef
+  puts $report [format "without fill: worst setup slack %.3f ns, worst hold slack %.3f ns" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  set before [flow_endpoint_slacks]
+  set nets [flow_fill_sensitive_nets $report]
+
+  for {set round 0} {$round < $::fill_rounds} {incr round} {
+    set kept [dict size $nets]
+    set keepouts [flow_fill_keepouts [dict values $nets]]
+    density_fill -rules flow/lib/fill.json -area $area
+    foreach keepout $keepouts {
+      odb::dbObstruction_destroy $keepout
+    }
+    flow_extract $scratch/$stage.spef
+    set after [flow_endpoint_slacks]
+
+    set worst 0.0
+    set worst_pin ""
+    set losing {}
+    dict for {name entry} $before {
+      if {![dict exists $after $name]} {
+        continue
+      }
+      set loss [expr {[lindex $entry 0] - [lindex [dict get $after $name] 0]}]
+      if {$loss > $worst} {
+        set worst $loss
+        set worst_pin $name
+      }
+      if {$loss > $::fill_loss_budget} {
+        lappend losing [lindex [dict get $after $name] 1]
+      }
+    }
+    set added 0
+    foreach path $losing {
+      foreach net [flow_path_nets $path] {
+        set name [$net getName]
+        if {![dict exists $nets $name]} {
+          dict set nets $name $net
+          incr added
+        }
+      }
+    }
+    puts $report [format "round %d: %d nets kept clear, %d keep-outs, largest loss %.3f ns at %s,\
+      %d endpoints lose over %.3f ns, %d nets added" $round $kept [llength $keepouts] $worst \
+      $worst_pin [llength $losing] $::fill_loss_budget $added]
+    if {!$added || $round == $::fill_rounds - 1} {
+      break
+    }
+    flow_remove_metal_fill
+  }
+  puts $report [format "with fill: worst setup slack %.3f ns, worst hold slack %.3f ns" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  close $report
+  puts [exec cat $::env(REPORTS_DIR)/$stage.fill_nets.rpt]
   flow_report_metal_fill $::env(REPORTS_DIR)/$stage.fill.rpt
+}
+
+# Each endpoint's worst setup slack over the session's corners, with the
+# path that gives it.
+proc flow_endpoint_slacks {} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $slacks $name] || $slack < [lindex [dict get $slacks $name] 0]} {
+      dict set slacks $name [list $slack $path]
+    }
+  }
+  return $slacks
+}
+
+proc flow_path_nets {path} {
+  set nets {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
+      set net [[flow_block] findNet [get_full_name $pin]]
+    } else {
+      set net [sta::sta_to_db_net [$pin net]]
+    }
+    if {$net ne "NULL" && $net ne "" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# Clock nets, nets at macro and partition pins, and nets of low setup
+# slack, by name.
+proc flow_fill_sensitive_nets {report} {
+  set nets {}
+  set counts {clock 0 macro 0 slack 0}
+  foreach net [[flow_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set kind ""
+    if {[$net getSigType] eq "CLOCK"} {
+      set kind clock
+    }
+    foreach iterm [$net getITerms] {
+      if {$kind ne ""} {
+        break
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set kind macro
+      } elseif {[$iterm isClocked]} {
+        set kind clock
+      }
+    }
+    if {$kind eq ""} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set slack [get_property [sta::db_to_sta_pin $driver] slack_max]
+        if {$slack ne "INF" && $slack < $::fill_slack_floor} {
+          set kind slack
+        }
+      }
+    }
+    if {$kind ne ""} {
+      dict set nets [$net getName] $net
+      dict incr counts $kind
+    }
+  }
+  puts $report [format "nets kept clear of fill: %d clock, %d at macro or partition pins,\
+    %d under %.2f ns of setup slack" {*}[dict values $counts] $::fill_slack_floor]
+  return $nets
+}
+
+# Fill obstructions over the wires of the given nets, grown by fill_keepout,
+# on each wire's layer and the routing layers next to it.
+proc flow_fill_keepouts {nets} {
+  set block [flow_block]
+  set tech [ord::get_db_tech]
+  set grow [flow_dbu $::fill_keepout]
+  set grow_across [flow_dbu $::fill_keepout_across]
+  set filled {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+  set neighbours {}
+  foreach name $filled {
+    set index [lsearch $filled $name]
+    set layers {}
+    foreach other [lrange $filled [expr {max(0, $index - 1)}] [expr {$index + 1}]] {
+      lappend layers [$tech findLayer $other]
+    }
+    dict set neighbours $name $layers
+  }
+  set keepouts {}
+  set shape [odb::dbShape]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {![dict exists $neighbours $layer]} {
+        continue
+      }
+      foreach target [dict get $neighbours $layer] {
+        set margin [expr {[$target getName] eq $layer ? $grow : $grow_across}]
+        set keepout [odb::dbObstruction_create $block $target [expr {[$shape xMin] - $margin}] \
+          [expr {[$shape yMin] - $margin}] [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+        $keepout setFillObstruction 1
+        lappend keepouts $keepout
+      }
+    }
+  }
+  return $keepouts
 }
 
 proc flow_remove_metal_fill {} {

@@ -5,10 +5,11 @@ import json
 import math
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 SHAPES = re.compile(r"^FILL SHAPES database (\d+) added (\d+) on (\S+) area (\S+) um2$")
-TIMING = re.compile(r"^FILL TIMING (with|without) (\S+) setup (\S+) hold (\S+) spef (\S+) endpoints (\S+) (\S+)$")
+TIMING = re.compile(r"^FILL TIMING (with|without) (\S+) (\S+) setup (\S+) hold (\S+) spef (\S+) endpoints (\S+) (\S+)$")
 ENDPOINT = re.compile(r"^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \((?:MET|VIOLATED)\)$")
 VARIANTS = ("without", "with")
 CHECKS = ("setup", "hold")
@@ -76,9 +77,12 @@ def session(log):
     errors = [line for line in lines if line.startswith("FILL ERROR") or line.startswith("Error")]
     if errors:
         raise Failure(f"{log}: {errors[0]}")
+    # One session a mode, each with the same fill.
     shapes = [SHAPES.match(line) for line in lines if line.startswith("FILL SHAPES")]
-    if len(shapes) != 1 or not shapes[0]:
-        raise Failure(f"{log}: {len(shapes) or 'no'} unparsed FILL SHAPES lines")
+    if not shapes or not all(shapes):
+        raise Failure(f"{log}: no FILL SHAPES line, or an unparsed one")
+    if len({found.groups() for found in shapes}) != 1:
+        raise Failure(f"{log}: the sessions of the modes read different fill")
     database, added, layer, area = shapes[0].groups()
     timing = {}
     for line in lines:
@@ -87,12 +91,12 @@ def session(log):
         found = TIMING.match(line)
         if not found:
             raise Failure(f"{log}: unparsed line: {line}")
-        variant, corner, setup, hold, spef, setup_report, hold_report = found.groups()
-        if (variant, corner) in timing:
-            raise Failure(f"{log}: {variant} fill at {corner} is timed twice")
-        what = f"{log}: {variant} fill at {corner}"
+        variant, mode, corner, setup, hold, spef, setup_report, hold_report = found.groups()
+        if (variant, mode, corner) in timing:
+            raise Failure(f"{log}: {variant} fill in mode {mode} at {corner} is timed twice")
+        what = f"{log}: {variant} fill in mode {mode} at {corner}"
         worst = {"setup": number(setup, what), "hold": number(hold, what)}
-        timing[variant, corner] = {
+        timing[variant, mode, corner] = {
             **worst, "spef": spef,
             "endpoints": {"setup": endpoint_slacks(setup_report, worst["setup"]),
                           "hold": endpoint_slacks(hold_report, worst["hold"])}}
@@ -106,22 +110,28 @@ def largest_loss(without, with_fill, what):
     return max((without[pin] - with_fill[pin], pin) for pin in without)
 
 
-# The level's worst slack at a corner over every mode of the sign-off
-# report, or over every corner where the report gives no corner of its own.
-def signoff_slack(figures, check, corner, report):
-    pattern = re.compile(rf"^{check}_slack_(\w+)_{re.escape(corner)}_ns$")
-    names = [name for name in figures if pattern.match(name)] or [f"{check}_slack_ns"]
-    values = []
-    for name in names:
-        value = figures.get(name)
-        if isinstance(value, dict):
-            value = value.get("value")
-        if value is None:
-            raise Failure(f"{report} gives no {check} slack at {corner} ({name})")
-        if isinstance(value, bool):
-            raise Failure(f"{report}: unparsed figure {name}: {value!r}")
-        values.append((number(value, f"{report}: {name}"), name))
-    return min(values, key=lambda value: value[0])
+# Sign-off's worst slack of one mode at one corner.
+def signoff_slack(figures, check, mode, corner, report):
+    name = f"{check}_slack_{mode}_{corner}_ns"
+    value = figures.get(name)
+    if isinstance(value, dict):
+        value = value.get("value")
+    if value is None:
+        raise Failure(f"{report} gives no {check} slack in mode {mode} at {corner} ({name})")
+    if isinstance(value, bool):
+        raise Failure(f"{report}: unparsed figure {name}: {value!r}")
+    return number(value, f"{report}: {name}"), name
+
+
+# The modes of a level, from the [[mode]] entries of its sign-off
+# configuration.
+def configured_modes(config):
+    with open(config, "rb") as stream:
+        entries = tomllib.load(stream).get("mode")
+    names = [entry.get("name") for entry in entries or [] if isinstance(entry, dict)]
+    if not names or not all(isinstance(name, str) and name for name in names):
+        raise Failure(f"{config} lists no named [[mode]]")
+    return names
 
 
 # Sign-off must have timed this layout: its report records the DEF it read.
@@ -141,41 +151,50 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--log", required=True, help="log of the layout tool's session")
     parser.add_argument("--signoff", required=True, help="sign-off's report.json of the level")
+    parser.add_argument("--config", required=True, help="the level's sign-off configuration, for its modes")
     parser.add_argument("--layout", required=True, help="the level's final DEF, which sign-off must have read")
     parser.add_argument("--corner", action="append", required=True, metavar="FLOW=SIGNOFF",
                         help="the flow's name of a corner and sign-off's")
-    parser.add_argument("--setup-corner", default="slow")
-    parser.add_argument("--hold-corner", default="fast")
     parser.add_argument("--note", required=True, help="how the GDS's own fill is added, for the report")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     level = args.level
     corners = dict(text.split("=", 1) for text in args.corner)
-    bounded = {"setup": args.setup_corner, "hold": args.hold_corner}
     rows = {}
+    capacitance = {}
     try:
-        for path in (args.log, args.signoff, args.layout):
+        for path in (args.log, args.signoff, args.config, args.layout):
             if not Path(path).is_file():
                 raise Failure(f"{path} is missing")
+        modes = configured_modes(args.config)
         shapes, timing = session(args.log)
+        for mode in modes:
+            for corner in corners:
+                for variant in VARIANTS:
+                    if (variant, mode, corner) not in timing:
+                        raise Failure(f"{args.log}: {variant} fill is not timed in mode {mode} at {corner}")
+        extra = sorted({f"{mode} at {corner}" for _, mode, corner in timing if mode not in modes or corner not in corners})
+        if extra:
+            raise Failure(f"{args.log}: timed in {', '.join(extra)}, which {args.config} and the corners do not name")
         for corner in corners:
             for variant in VARIANTS:
-                if (variant, corner) not in timing:
-                    raise Failure(f"{args.log}: {variant} fill is not timed at {corner}")
-                timing[variant, corner]["capacitance"] = total_capacitance(timing[variant, corner]["spef"])
-            without, with_fill = timing["without", corner], timing["with", corner]
-            row = {"without": without, "with": with_fill,
-                   "change": {key: with_fill[key] - without[key] for key in ("capacitance", "setup", "hold")},
-                   "loss": {check: largest_loss(without["endpoints"][check], with_fill["endpoints"][check],
-                                                f"{check} at {corner}") for check in CHECKS}}
-            rows[corner] = row
+                capacitance[variant, corner] = total_capacitance(timing[variant, modes[0], corner]["spef"])
+        for mode in modes:
+            for corner in corners:
+                without, with_fill = timing["without", mode, corner], timing["with", mode, corner]
+                rows[mode, corner] = {
+                    "without": without, "with": with_fill,
+                    "change": {key: with_fill[key] - without[key] for key in CHECKS},
+                    "loss": {check: largest_loss(without["endpoints"][check], with_fill["endpoints"][check],
+                                                 f"{check} in mode {mode} at {corner}") for check in CHECKS}}
         report = json.loads(Path(args.signoff).read_text())
         figures = report.get("figures")
         if not isinstance(figures, dict):
             raise Failure(f"{args.signoff} has no figures")
-        signoff = {check: signoff_slack(figures, check, corners[bounded[check]], args.signoff) for check in CHECKS}
-    except (Failure, OSError, ValueError, KeyError) as error:
+        signoff = {(mode, corner, check): signoff_slack(figures, check, mode, corners[corner], args.signoff)
+                   for mode in modes for corner in corners for check in CHECKS}
+    except (Failure, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL: {level}: {error}")
         return 1
 
@@ -184,69 +203,67 @@ def main():
     if stale:
         failures.append(f"{level}: {args.signoff} is not the sign-off of this layout: {stale}")
 
+    # CAPACITANCE
+    summary = []
+    figure_lines = []
+    for corner in corners:
+        before, after = capacitance["without", corner], capacitance["with", corner]
+        percent = 100.0 * (after - before) / before
+        if after <= before:
+            failures.append(f"{level} at {corner}: the extraction with fill gives no more net capacitance "
+                            f"({after:.3f} pF) than without it ({before:.3f} pF), so the extractor did not read the fill")
+        summary.append(f"{level} {corner}: net capacitance {before:.3f} to {after:.3f} pF ({percent:+.1f}%)")
+        figure_lines.append(f"FIGURE fill_capacitance_{level}_{corner}_percent {percent:.2f}")
+
     # CHANGES AND BOUNDS
     # The largest loss at one endpoint is never less than the change of the
     # worst slack, and it still holds where fill moves the worst path.
-    summary = []
     bounds = []
-    figure_lines = []
-    for corner, row in rows.items():
+    table = []
+    for (mode, corner), row in rows.items():
         without, with_fill, change = row["without"], row["with"], row["change"]
-        percent = 100.0 * change["capacitance"] / without["capacitance"]
-        if change["capacitance"] <= 0:
-            failures.append(f"{level} at {corner}: the extraction with fill gives no more net capacitance "
-                            f"({with_fill['capacitance']:.3f} pF) than without it ({without['capacitance']:.3f} pF), "
-                            f"so the extractor did not read the fill")
-        text = (f"{level} {corner}: net capacitance {without['capacitance']:.3f} to {with_fill['capacitance']:.3f} pF "
-                f"({percent:+.1f}%), setup {without['setup']:.3f} to {with_fill['setup']:.3f} ns ({change['setup']:+.3f}), "
-                f"hold {without['hold']:.3f} to {with_fill['hold']:.3f} ns ({change['hold']:+.3f})")
-        figure_lines.append(f"FIGURE fill_capacitance_{level}_{corner}_percent {percent:.2f}")
+        text = (f"{level} {mode} {corner}: setup {without['setup']:.3f} to {with_fill['setup']:.3f} ns "
+                f"({change['setup']:+.3f}), hold {without['hold']:.3f} to {with_fill['hold']:.3f} ns ({change['hold']:+.3f})")
+        cells = []
         for check in CHECKS:
-            figure_lines.append(f"FIGURE fill_{check}_change_{level}_{corner}_ns {change[check]:.3f}")
-            if bounded[check] != corner:
-                continue
             loss, pin = row["loss"][check]
             loss = max(0.0, loss)
-            slack, name = signoff[check]
+            slack, name = signoff[mode, corner, check]
             bound = slack - loss
-            text += f"; largest {check} loss {loss:.3f} ns at {pin}, sign-off {slack:.3f} ns, bound {bound:.3f} ns"
-            bounds.append(f"{check} at {corner}: sign-off {slack:.3f} ns ({name}) less the largest loss at one endpoint, "
-                          f"{loss:.3f} ns at {pin}, leaves {bound:.3f} ns. Less the change of worst slack alone it "
-                          f"would leave {slack + min(0.0, change[check]):.3f} ns.")
-            figure_lines.append(f"FIGURE fill_{check}_loss_{level}_{corner}_ns {loss:.3f}")
-            figure_lines.append(f"FIGURE fill_{check}_bound_{level}_{corner}_ns {bound:.3f}")
+            cells += [slack, loss, bound]
+            text += f"; {check} loss {loss:.3f} ns, bound {bound:.3f} ns"
+            bounds.append(f"{check} in {mode} at {corner}: sign-off {slack:.3f} ns ({name}) less the largest loss at "
+                          f"one endpoint, {loss:.3f} ns at {pin}, leaves {bound:.3f} ns.")
+            figure_lines.append(f"FIGURE fill_{check}_change_{level}_{mode}_{corner}_ns {change[check]:.3f}")
+            figure_lines.append(f"FIGURE fill_{check}_loss_{level}_{mode}_{corner}_ns {loss:.3f}")
+            figure_lines.append(f"FIGURE fill_{check}_bound_{level}_{mode}_{corner}_ns {bound:.3f}")
             if bound < 0:
-                failures.append(f"{level} {check} at {corner}: sign-off slack {slack:.3f} ns less the fill loss "
+                failures.append(f"{level} {mode} {check} at {corner}: sign-off slack {slack:.3f} ns less the fill loss "
                                 f"of {loss:.3f} ns leaves {bound:.3f} ns")
+        table.append(f"{mode:<6} {corner:<6} " + " ".join(f"{value:>8.3f}" for value in cells))
         summary.append(text)
 
     # REPORT
     out = [f"{level}: worst slack with and without fill", "",
-           "Each corner is timed twice on the final database with the functional constraints and the flow's own "
+           "Each mode is timed at each corner on the final database with its own constraints and the flow's own "
            "extraction, once with every fill removed and once with the database's metal fill and the GDS's own fill. "
-           "Sign-off extracts no fill, so its worst slack less the largest loss of slack that fill brings to any "
-           "one endpoint is taken as the bound.",
+           "Sign-off extracts no fill, so its worst slack of the mode and corner less the largest loss of slack that "
+           "fill brings to any one endpoint is taken as the bound.",
            "",
            f"{args.note} The database holds {shapes['database']} metal fill shapes, and {shapes['added']} rectangles "
            f"of {shapes['area']:.0f} um2 in all are added on {shapes['layer']}, every one inside the die.",
            "",
-           f"{'corner':<7} {'fill':<8} {'net cap pF':>11} {'setup ns':>9} {'hold ns':>9}"]
-    for corner, row in rows.items():
-        for variant in VARIANTS:
-            values = row[variant]
-            out.append(f"{corner:<7} {variant:<8} {values['capacitance']:>11.3f} {values['setup']:>9.3f} "
-                       f"{values['hold']:>9.3f}")
-        change = row["change"]
-        out.append(f"{corner:<7} {'change':<8} {change['capacitance']:>+11.3f} {change['setup']:>+9.3f} "
-                   f"{change['hold']:>+9.3f}")
-    out += ["", "Largest loss of slack at one endpoint:"]
-    for corner, row in rows.items():
-        for check in CHECKS:
-            loss, pin = row["loss"][check]
-            if loss > 0:
-                out.append(f"{check} at {corner}: {loss:.3f} ns at {pin}")
-            else:
-                out.append(f"{check} at {corner}: none, every endpoint gains {-loss:.3f} ns or more ({pin})")
+           f"{'corner':<7} {'net cap pF, without':>20} {'with':>9} {'change':>8}"]
+    for corner in corners:
+        before, after = capacitance["without", corner], capacitance["with", corner]
+        out.append(f"{corner:<7} {before:>20.3f} {after:>9.3f} {after - before:>+8.3f}")
+    out += ["", f"{'mode':<6} {'corner':<6} {'worst setup ns, without':>24} {'with':>7} {'worst hold ns, without':>23} {'with':>7}"]
+    for (mode, corner), row in rows.items():
+        out.append(f"{mode:<6} {corner:<6} {row['without']['setup']:>24.3f} {row['with']['setup']:>7.3f} "
+                   f"{row['without']['hold']:>23.3f} {row['with']['hold']:>7.3f}")
+    out += ["", "Sign-off slack, largest loss at one endpoint and bound, in ns:", "",
+            f"{'mode':<6} {'corner':<6} {'setup':>8} {'loss':>8} {'bound':>8} {'hold':>8} {'loss':>8} {'bound':>8}"]
+    out += table
     out += ["", f"Sign-off: {args.signoff}"] + bounds + [""]
     out += [f"FAIL: {failure}" for failure in failures] or [f"PASS: {level} keeps its setup and hold slack with fill"]
     Path(args.report).write_text("\n".join(out) + "\n")
@@ -257,7 +274,7 @@ def main():
         print(f"FAIL: {failure}")
     if failures:
         return 1
-    print(f"PASS: {level} keeps its setup slack at {args.setup_corner} and hold slack at {args.hold_corner} with fill")
+    print(f"PASS: {level} keeps its setup and hold slack with fill in {', '.join(modes)} at {', '.join(corners)}")
     return 0
 
 

@@ -3,7 +3,10 @@ source flow/$::env(CHECK_LEVEL)/setup.tcl
 set corners {slow fast}
 
 # INPUTS
+# One session times one mode, because the corners belong to the first mode
+# that a session reads.
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_eco"}]
+set mode $::env(CHECK_MODE)
 foreach file [list $::env(RESULTS_DIR)/$stage.odb $::env(CHECK_SDC) $::env(CHECK_SHAPES)] {
   if {![file isfile $file] || [file size $file] == 0} {
     puts "FILL ERROR: $file is missing"
@@ -84,7 +87,7 @@ foreach variant {with without} {
       exit 1
     }
   }
-  set spef $::env(CHECK_OUT)/$variant.spef
+  set spef $::env(CHECK_OUT)/$variant.$mode.spef
   flow_extract $spef
   foreach corner $corners {
     set scene [sta::find_scene $corner]
@@ -92,12 +95,12 @@ foreach variant {with without} {
     set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
     set endpoints {}
     foreach {check delay} {setup max hold min} {
-      set file $::env(CHECK_OUT)/$variant.$corner.$check.end
+      set file $::env(CHECK_OUT)/$variant.$mode.$corner.$check.end
       report_checks -path_delay $delay -scenes $corner -format end -group_path_count 1000000 \
         -endpoint_path_count 1 -digits 4 -no_line_splits > $file
       lappend endpoints $file
     }
-    puts [format "FILL TIMING %s %s setup %.4f hold %.4f spef %s endpoints %s %s" $variant $corner $setup $hold \
-      [flow_corner_spef $spef $corner] {*}$endpoints]
+    puts [format "FILL TIMING %s %s %s setup %.4f hold %.4f spef %s endpoints %s %s" $variant $mode $corner \
+      $setup $hold [flow_corner_spef $spef $corner] {*}$endpoints]
   }
 }
