@@ -251,7 +251,9 @@ doc/images/dla_pair.png: $(PNR_ROOT)/dla_pair/6_eco.odb scripts/render_layout.tc
 	LAYOUT_LABELS='$(LAYOUT_LABELS_dla_pair)' LAYOUT_LEFS="$(PNR_VIEW_LEFS)" $(LAYOUT_RENDER)
 
 # The spare clusters of each level, with the 150 um that each one covers.
-doc/images/spares_%.svg: $(PNR_ROOT)/%/$(FINAL_STAGE_$*).odb scripts/reports/spare_map.py
+# The level's final stage is found from the stem, in a second expansion.
+.SECONDEXPANSION:
+doc/images/spares_%.svg: $(PNR_ROOT)/%/$$(FINAL_STAGE_$$*).odb scripts/reports/spare_map.py
 	python3 scripts/reports/spare_map.py --def $(PNR_ROOT)/$*/$(FINAL_STAGE_$*).def $(addprefix --lef ,$(PNR_VIEW_LEFS)) \
 	  $(if $(filter dla_top,$*),--lef $(PNR_ROOT)/dla_pair/dla_pair.lef --width 1600,--width 600) \
 	  --source "$(PNR_ROOT)/$*/$(FINAL_STAGE_$*).def by make layout-picture" $@

@@ -361,3 +361,39 @@ Changes after the plan
      - closed: the bench passes on the RTL and both netlists and fails on
        the release 1.3 RTL; ``equiv``, ``rtl`` and ``frozen`` pass (clean
        ``make signoff`` of commit 2999e1c, ``runs/release_1.4.rst``)
+   * - R3-7
+     - The register file ran on ``axi_clk``, so about 650 endpoints crossed
+       between ``clk`` and ``axi_clk``, each paying the 0.55 ns hold
+       allowance with no common clock path: release 1.4's top carried 1,279
+       crossing delay cells, and the response paths into the slave were its
+       worst setup paths (``make hold-report``, ``runs/release_1.5.rst``).
+     - serious
+     - After the freeze, ``rtl/register_file.sv`` runs on the core root
+       clock and moves only when ``axi_edge`` is high, in each core cycle
+       that ends on an AXI clock edge. ``axi_edge`` comes from a level that
+       changes on every AXI edge and at the AXI reset's release, taken on
+       every core edge, and is held high with ``test_mode``. The slave, the
+       AXI reset synchronizer and the ``irq`` flop stay on ``axi_clk``. The
+       register file takes the slave's requests on every core edge and
+       reads them half an AXI cycle later, so the constraints give those 62
+       flops a multicycle hold of one core cycle from ``axi_clk``
+       (``doc/constraints.rst``). The registers take the AXI reset
+       synchronously from its copy on the core clock.
+     - the whole bench on the RTL and both netlists; an assertion in the
+       register file that ``axi_edge`` is high on every AXI clock edge,
+       which fails the bench (seen with ``axi_edge`` inverted); sign-off
+       ``equiv``, ``rtl``, ``exceptions`` and ``constrained``; ``make
+       check-axi-reset`` with the register file counted as the AXI side
+     - closed: see ``runs/release_1.5.rst``
+   * - R3-8
+     - The layout constraints time ``scan_en`` as an input on ``clk``, so its
+       paths into the AXI slave's scan enables took crossing delay cells
+       for the 0.55 ns allowance, although ``scan_en`` changes only in shift.
+     - minor
+     - ``dla_top.flow.sdc`` keeps no hold check from ``scan_en`` into
+       ``axi_clk``. In shift ``tck`` clocks both roots, and every sign-off
+       mode holds ``scan_en`` by case analysis, so no sign-off path starts
+       there.
+     - sign-off ``slack`` in ``shift``, where the scan enables are timed on
+       ``tck``; ``make check-scan``
+     - closed: see ``runs/release_1.5.rst``

@@ -512,26 +512,100 @@ out. Timed flat
 on sign-off's extraction, the difference is -0.031 ns at slow and +0.039 ns
 at fast (``make check-flat-timing``, ``runs/release_1.1.rst``).
 
-Crossing hold
--------------
+Hold repair
+-----------
 
-The paths between ``clk`` and ``axi_clk`` carry 0.55 ns of hold uncertainty
-(``doc/constraints.rst``), far more than the 50 ps inside each clock. The
-general hold repair puts its delay on the net of the launching register
-where several of its loads fail, and on release 1.0 that placed a 0.79 ns
-delay cell ahead of the ADD_CORRECTIONS carry chain to serve a short branch
-of the same register. Before the general repair, at the clock, routing and
-ECO stages, every endpoint of a crossing whose hold slack is under the
-stage's margin therefore gets a delay cell on its own pin, one more each
-round, until it passes: ``sg13g2_dlygate4sd3_1`` (about 0.6 ns at slow)
-where the endpoint has at least 1.0 ns of setup slack, and
-``sg13g2_dlygate4sd1_1`` (about 0.25 ns) where it has at least 0.6 ns. An
-endpoint with less would be left to the general repair and named in the log.
-The clock stage needs five rounds and 1,317 cells (``4_clock.log``), the
-routing stage 30 more and the ECO none, and no endpoint was left to the
-general repair. The general repair then adds 1,479 hold buffers over its
-four rounds, against 1,772 in release 1.0. These cells and the copy of ``DELAY`` are most of the top's growth in cell
-area from release 1.0 (see ``runs/release_1.1.rst``).
+``make hold-report`` (``scripts/reports/hold_cells.py``) counts each
+level's hold-repair cells by the flow step that made them: the crossing
+repair, the general repair at the clock and routing stages, the top's shift
+and functional ECO rounds, and the cells on the link inputs' paths, which
+get a margin of their own. Every instance of the final netlist must be
+named by one of the flow's rules, or the report fails. Release 1.4 carried
+2,960 such cells at the top and 427 in the partition (clean run of
+2999e1c). We read the unrepaired paths of each class, with the hold cells
+removed from the final database, and found these causes:
+
+- **Crossings (1,279).** About 650 endpoints between ``clk`` and
+  ``axi_clk``, mostly the core's copies of the configuration registers and
+  the register file's inputs from the core. Each pays the 0.55 ns
+  allowance, and the two clocks share no tree, so OCV applies to both
+  insertion delays in full. For example ``u_status_collector.core_status[14]``
+  (clock pin at 1.644 ns at fast) into ``u_axi_slave.s_axi_rdata[14]``
+  (2.230 ns) missed by 0.78 ns, and ``u_register_file.window_start[9]``
+  (2.020 ns) into ``u_core_config.cfg_window_start[9]`` (1.852 ns) by
+  0.12 ns. Each repair round also took the longest delay cell that the
+  endpoint's setup allowed, so an endpoint repaired at three stages could
+  gather five cells (2.35 ns at slow on ``s_axi_rdata[29]``).
+- **General hold (909).** 228 cells ended on the macros' data and address
+  pins. A macro's hold time on A_DIN is 0.37 ns at fast and 1.08 ns at
+  slow, and the tree clocked it at the mean of its flops:
+  ``u_output_stage.out_sample[47]`` (1.747 ns) into a capture macro (A_CLK
+  at 2.007 ns) missed by 0.39 ns. 189 ended on scan links (Q to SCD), where
+  a flop behind fewer clock gates launched into one behind more: the
+  ungated ``u_core_config`` flops came 0.1 to 0.3 ns ahead of the gated
+  ``u_core_access`` and ``u_update_sequencer`` flops that followed them on
+  the chains. 273 padded the crossing endpoints of the AXI side further.
+  The repair itself adds to all of these: it also pads endpoints that
+  already meet hold narrowly, up to 0.6% of the area in each call, and
+  strings buffers on a launching net that other loads share.
+- **Shift round (372).** In shift ``tck`` reaches the AXI flops through the
+  A1 leg of their clock mux, which was not balanced, 0.28 ns at fast before
+  the mean of all flops, and the AXI outputs missed hold against that mean.
+  The repair put its buffers on the slave's shared nets: a trial took 436
+  buffers for 13 failing endpoints.
+- **ECO round (186).** The functional round on extracted wires, with the
+  same padding.
+- **Link nets (128).** The link paths are repaired to 0.2 ns, because the
+  partition's model reads hold at its link pins about 60 ps better than
+  flat timing, and at fast the mean of all flops comes about 80 ps before
+  the top's own.
+- **Delay cells of other repair (86).** Delay cells that the combined setup
+  and hold repair inserted under its setup names, most of them on macro
+  data pins.
+
+The fixes, all in release 1.5:
+
+- The register file runs on the core root clock and moves only on AXI
+  clock edges (review row R3-7, ``doc/constraints.rst``). Only the slave's
+  62 requests, which keep no hold check, its 37 response flops and ``irq``
+  cross, and the core's copies are now paths inside ``clk``.
+- Each macro is clocked ahead of its flops by its own hold need (`SRAM
+  clocks`_).
+- The chains take the flops behind the most clock gates first within each
+  branch (`Scan chains`_), and the routing stage balances the A1 leg of the
+  AXI clock mux in shift (`Clock trees`_).
+- Every repair round first puts delay cells on the own pin of each endpoint
+  under its margin (for an output, on the input of its port buffer), one a
+  round, each the shortest of ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1`` and,
+  at crossings, ``sg13g2_dlygate4sd3_1`` that covers the missing hold and
+  that the endpoint's setup slack allows. The general repair then mends
+  only what is left, to an explicit margin and without padding (a setting
+  of the router, ``tools/hooks/repair.tcl``). The margins are 0.05 ns at the
+  clock and routing stages, 0.08 ns in the shift round and 0.1 ns in the
+  functional round, which repairs once more after its setup repair. Paths
+  between the clocks keep their own repair, and crossing endpoints 0.1 ns,
+  because the kit's cell library 0.1.4, which flat timing also reads, times
+  the paths from ``u_core_access.acknowledge`` into ``axi_clk`` about 0.06 ns
+  faster than the flow's.
+
+================================ ============= ============= =========== ===========
+Class                            Top 1.4       Top 1.5       Pair 1.4    Pair 1.5
+================================ ============= ============= =========== ===========
+crossing                         1,279         130           0           0
+general hold                     909           162           360         207
+shift round                      372           119           0           0
+ECO round                        186           11            18          11
+link nets                        128           112           42          39
+delay cells of other repair      86            0             7           15
+total                            2,960         534           427         272
+================================ ============= ============= =========== ===========
+
+The 1.5 figures are those of ``make hold-report`` on the layout of the clean
+run of release 1.5 (``runs/release_1.5.rst``). The partition keeps the
+general repair, with its margin of 50 ps at the clock and routing stages and
+30 ps in the ECO; its classes fell with the spares and the repair aim of
+0.8 ns (`Placement`_). Its delay cells of other repair grew from 7 to 15,
+on the lane buffers' data and BIST address pins.
 
 Reset trees
 -----------
@@ -673,7 +747,7 @@ partition's model puts the hold at its link pins about 60 ps better than the
 flat netlist, and at fast the mean of all flops, from which the link budget
 counts, comes about 80 ps before the mean of the top's own flops. The
 functional round first balances the AXI clock again and repairs crossing
-hold on the endpoints (see `Clock trees`_ and `Crossing hold`_), and then
+hold on the endpoints (see `Clock trees`_ and `Hold repair`_), and then
 repairs the link paths to 0.2 ns of hold, by
 lowering their minimum input delay for that repair alone.
 

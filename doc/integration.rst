@@ -395,12 +395,14 @@ file (x = 464.64 to 480.00 um, y = 226.80 um), shown in green above. The
 revision was 1 at release 1.3 and is 2 at release 1.4, which rewired bits 0
 and 1.
 
-Release 1.4 is a change of release 1.3's top in metal alone, made by the
-flow's own stage (``doc/metal_eco.rst``). A later change is made the same
-way:
+Release 1.4 was a change of release 1.3's top in metal alone, made by the
+flow's own stage (``doc/metal_eco.rst``). Release 1.5 is a new base of both
+levels, and the next metal-only change starts from it:
 
-#. Change the RTL, and keep ``flow/dla_top/release_1.3.v`` and
-   ``flow/dla_top/release_1.3.sha256``, the base's netlist and hashes.
+#. Change the RTL, and keep ``flow/dla_top/release_1.5.v`` and
+   ``flow/dla_top/release_1.5.sha256``, the base's netlist and hashes.
+#. Set ``TOP_FINAL`` to ``7_metal_eco`` and restore the top's ``[frozen]``
+   sign-off section as ``doc/metal_eco.rst`` says.
 #. ``make synth pnr-gds``: the flow rebuilds the base, checks its hashes,
    writes the patch from the new netlist onto the spares
    (``build/pnr/dla_top/eco_edits.tcl``, ``reports/eco_patch.rpt``),

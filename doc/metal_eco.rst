@@ -1,21 +1,43 @@
 Metal-only changes
 ==================
 
-Release 1.4 is release 1.3's top with new metal only. The flow rebuilds the
-1.3 layout from the committed netlist ``flow/dla_top/release_1.3.v``, checks
-it against the release by hash, maps the current RTL's netlist onto the
-spare cells and the revision cells as a patch, and routes the patch with
-every other wire held. The partition is rebuilt from its RTL, which did not
-change, and is checked by hash as well.
+The flow can change the top in metal alone, on the spare cells and the
+revision cells of a released base. It rebuilds the base from the committed
+top netlist, checks both levels against the release by hash, maps the
+current RTL's netlist onto the spare cells and the revision cells as a
+patch, and routes the patch with every other wire held.
+
+Release 1.4 was such a change of release 1.3's top (tag 1.4 keeps its
+files). Release 1.5 is a new base of both levels: its top netlist is
+``flow/dla_top/release_1.5.v``, which synthesis of the 1.5 RTL gives, and
+the hashes of both levels' final DEF and GDS are in
+``flow/dla_top/release_1.5.sha256``. On release 1.5 itself the patch is
+empty, since every register and output of the synthesized netlist matches
+the base over all 81,920 patterns, and ``make dla_top-metal-eco-check`` runs
+the stage on it as a check of the path.
+
+The next change starts from the 1.5 base:
+
+#. Change the RTL, and keep ``flow/dla_top/release_1.5.v`` and
+   ``flow/dla_top/release_1.5.sha256``.
+#. Set ``TOP_FINAL`` to ``7_metal_eco`` in ``flow/flow.mk``, and give
+   ``signoff/dla_top.toml`` the ``[frozen]`` section of tag 1.4, which holds
+   the base layers, ports, pins, their order, the outline and Via4 to
+   TopMetal2 against ``$layout/6_eco.def``, with its ``def`` pointing at
+   ``7_metal_eco.def``.
+#. ``make signoff``: the flow rebuilds the base, checks its hashes, writes
+   the patch, routes it and signs the result off, with ``equiv`` proving the
+   patched netlist equal to the new one.
 
 Flow
 ----
 
-``make pnr-gds`` runs these steps after the top's ``6_eco``:
+With ``TOP_FINAL`` at ``7_metal_eco``, ``make pnr-gds`` runs these steps
+after the top's ``6_eco`` (``make dla_top-metal-eco`` runs them at any time):
 
 #. ``build/pnr/base.ok``: the DEF of both levels, the partition's GDS and
    the top's base GDS (``dla_top_base.gds``) must equal the hashes in
-   ``flow/dla_top/release_1.3.sha256``.
+   ``flow/dla_top/release_1.5.sha256``.
 #. ``eco_edits.tcl``: ``flow/lib/eco_patch.py`` compares the base netlist
    with the new RTL's synthesized netlist and writes the patch, the scan
    chains after it (``7_metal_eco.scan_chains.txt``) and
@@ -23,8 +45,8 @@ Flow
 #. ``7_metal_eco.odb``: the metal ECO stage applies the patch, routes the
    touched nets and fills the changed layers again.
 #. ``dla_top.gds`` is streamed from ``7_metal_eco.def``. Every check,
-   sign-off, the hand-off and the pictures read ``7_metal_eco`` as the
-   top's final layout (``TOP_FINAL`` in ``flow/flow.mk``).
+   sign-off, the hand-off and the pictures then read ``7_metal_eco`` as the
+   top's final layout.
 
 Patch
 -----
@@ -101,12 +123,14 @@ patch or a layer outside the changed ones differs. ``make
 dla_top-metal-eco-check`` also runs it on a copy in which an unpatched net
 moved by one track, which must fail.
 
-Sign-off's ``[frozen]`` check in ``signoff/dla_top.toml`` compares the final
-layout with the rebuilt 1.3 layout: the base layers (every cell and fill
-cell in its place), ports, pins, their order and the outline, and the
-layers named in ``layers``. The command holds the named layers unchanged,
-so the list names the layers above the change (Via4 to TopMetal2); the
-masks of the respin are the others that the stage reports.
+Sign-off's ``[frozen]`` check compares the final layout with the rebuilt
+base: the base layers (every cell and fill cell in its place), ports, pins,
+their order and the outline, and the layers named in ``layers``. The command
+holds the named layers unchanged, so the list names the layers above the
+change (Via4 to TopMetal2); the masks of the respin are the others that the
+stage reports. In release 1.4 it counted one cell as added: the tie-high
+cell of spare cluster 4, which the base leaves unconnected and the patch
+tied to a spare flop's reset (``runs/release_1.4.rst``).
 
 Limits
 ------
@@ -117,6 +141,10 @@ Limits
   its non-default rule.
 - Antennas are cured by metal bridges only. A patch whose new route still
   breaks a rule must be routed differently.
+- The stage refills the changed layers with the plain fill rules, without
+  the keep-outs that the flow's fill gives clock nets, macro pins and nets of
+  low slack (``doc/floorplan.rst``, Routing and fill). A change that moves
+  wiring beside such a net must be checked with ``make check-fill-timing``.
 - The signatures are simulation, not proof. A net that is wrongly reused
   would show in the last comparison or, failing that, in sign-off's
   ``equiv``.
