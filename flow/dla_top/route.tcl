@@ -76,7 +76,7 @@ close $report
 repair_design
 flow_repair_crossing_hold 0.05 $crossing_hold_cells global_routing
 repair_pin_hold 0.05 $pin_hold_cells global_routing all
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 0.05 {*}$hold_repair_options
+repair_timing -setup -hold -setup_margin $global_route_setup_margin -hold_margin 0.05 {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30

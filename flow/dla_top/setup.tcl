@@ -25,6 +25,16 @@ set ring_width 10.0
 set ring_spacing 5.0
 set ring_offset 5.0
 
+# SPARE CELLS
+# With the hold cells gone the top holds about 17,800 cells, so its 22
+# clusters of 17 would be 2.1% of them, over the 2% limit. Each cluster here
+# keeps both flops and one of each gate but the xnor2, with one inverter:
+# 15 cells, four tie-low cells for its 27 inputs and the tie-high.
+set spare_gates {
+  sg13g2_inv_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_o21ai_1 1 sg13g2_a21oi_1 1
+  sg13g2_a22oi_1 1 sg13g2_buf_2 1 sg13g2_dlygate4sd3_1 1
+}
+
 # RESETS
 # Each synchronizer's output gets a buffer tree built from its sinks.
 set reset_synchronizers {u_clock_control.u_core_reset.rst_out_n* u_clock_control.u_axi_reset.rst_out_n*}
@@ -36,11 +46,14 @@ set reset_synchronizers {u_clock_control.u_core_reset.rst_out_n* u_clock_control
 set crossing_hold_cells {sg13g2_dlygate4sd3_1 1.0 0.25 sg13g2_dlygate4sd1_1 0.6 0.1}
 
 # TIMING REPAIR
-# Repair at the tree and on global routes aims for 0.6 ns of setup slack,
-# the sign-off target of 0.5 ns and a little over. Aimed at zero, it leaves
-# weak drivers on the long nets between the register file and the core
-# access, where the route stage read +0.195 ns.
+# Repair at the tree aims for 0.6 ns of setup slack, the sign-off target of
+# 0.5 ns and a little over. Aimed at zero, it leaves weak drivers on the
+# long nets between the register file and the core access, where the route
+# stage read +0.195 ns. Global routes read those nets about 0.5 ns better
+# than the extraction after detailed routing (+0.726 against +0.220 ns), so
+# the repair on them aims 0.5 ns further.
 set setup_margin 0.6
+set global_route_setup_margin 1.1
 
 # OWN-PIN HOLD
 # Cells for hold on an endpoint's own pin, with the setup slack that an

@@ -511,6 +511,14 @@ def main():
             patch_nets.setdefault(value, result)
         return result
 
+    # A level whose clusters hold no xnor2 builds it from four nand2 and an
+    # inverter.
+    def xnor(a, b):
+        if spares.get("xnor2_1"):
+            return gate("xnor2_1", [a, b])
+        both = gate("nand2_1", [a, b])
+        return invert(gate("nand2_1", [gate("nand2_1", [a, both]), gate("nand2_1", [b, both])]))
+
     def template(function, p):
         families = {
             "!(A)": lambda: gate("inv_1", [p["A"]]),
@@ -519,8 +527,8 @@ def main():
             "!(A+B)": lambda: gate("nor2_1", [p["A"], p["B"]]),
             "(A*B)": lambda: invert(gate("nand2_1", [p["A"], p["B"]])),
             "(A+B)": lambda: invert(gate("nor2_1", [p["A"], p["B"]])),
-            "!(A^B)": lambda: gate("xnor2_1", [p["A"], p["B"]]),
-            "(A^B)": lambda: invert(gate("xnor2_1", [p["A"], p["B"]])),
+            "!(A^B)": lambda: xnor(p["A"], p["B"]),
+            "(A^B)": lambda: invert(xnor(p["A"], p["B"])),
             "!((A1*A2)+B1)": lambda: gate("a21oi_1", [p["A1"], p["A2"], p["B1"]]),
             "((A1*A2)+B1)": lambda: invert(gate("a21oi_1", [p["A1"], p["A2"], p["B1"]])),
             "!((A1+A2)*B1)": lambda: gate("o21ai_1", [p["A1"], p["A2"], p["B1"]]),
