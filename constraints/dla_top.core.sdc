@@ -23,13 +23,13 @@ set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
 
 # AXI REQUESTS ON THE CORE CLOCK
 # The register file runs on the core root clock and moves only on AXI clock
-# edges. It takes the slave's request, address and data on every core clock
-# edge, and reads them on the AXI clock edge half an AXI cycle later. The
-# value taken on a core edge that is also an AXI clock edge is overwritten
-# before anything reads it, so these flops keep their setup check from
-# axi_clk and no hold check. An assertion in rtl/register_file.sv checks, on
-# every AXI clock edge of the testbench, that the register file's enable is
-# high there, which is what makes the value unread.
+# edges. It takes the slave's request, address and data on the core clock
+# edge between two AXI clock edges, and reads them on the AXI clock edge half
+# an AXI cycle later. On a core edge that is also an AXI clock edge these
+# flops hold, so they keep their setup check from axi_clk and no hold check.
+# An assertion in rtl/register_file.sv checks, on every AXI clock edge of the
+# testbench, that the register file's enable is high there, which is the
+# phase that holds these flops on those edges.
 set slave_requests [get_pins -of_objects [get_cells {u_register_file.write_request* u_register_file.write_address*
   u_register_file.write_data* u_register_file.write_strobe* u_register_file.read_request*
   u_register_file.read_address*}] -filter "name == D"]

@@ -93,11 +93,12 @@ module register_file (
   // axi_clk is clk divided by two in phase. A level that changes on every
   // AXI clock edge, and at the release of the AXI reset, is taken on every
   // core clock edge, so axi_edge is high in each core cycle that ends on an
-  // AXI clock edge. Every register below moves only on those edges, exactly
-  // as on axi_clk. With test_mode high both clocks are tck, and axi_edge is
-  // held high. The registers take the AXI reset synchronously from its copy on the
-  // core clock, so that no path from axi_clk ends on a reset pin. The reset
-  // stays asserted for at least two AXI clock cycles, which the copy sees.
+  // AXI clock edge. The registers below move only on those edges, through a
+  // clock gate, exactly as on axi_clk. With test_mode high both clocks are
+  // tck, and axi_edge is held high. The registers take the AXI reset
+  // synchronously from its copy on the core clock, so that no path from
+  // axi_clk ends on a reset pin. The reset stays asserted for at least two
+  // AXI clock cycles, which the copy sees.
   logic axi_toggle;
   logic axi_phase;
   logic axi_phase_seen;
@@ -124,8 +125,8 @@ module register_file (
   assign axi_edge = test_mode || axi_phase_seen ^ axi_phase_last;
 
   // The constraints keep no hold check from axi_clk to the request flops
-  // below, because the value that they take on an AXI clock edge is never
-  // read. That holds only while axi_edge is high on every AXI clock edge.
+  // below, which hold on AXI clock edges. That holds only while axi_edge is
+  // high on every AXI clock edge.
 `ifndef SYNTHESIS
   always @(posedge axi_clk) begin
     if (rst_n && axi_reset_seen_n && !axi_edge) begin
@@ -136,8 +137,11 @@ module register_file (
 
   // SLAVE REQUESTS ON THE CORE CLOCK
   // The slave's outputs change on AXI clock edges only. They are taken on
-  // every core edge, and the registers read them on the following AXI clock
-  // edge, so the only paths from axi_clk end on these flops.
+  // the core edge between two AXI edges, and the registers read them on the
+  // following AXI clock edge, so the only paths from axi_clk end on these
+  // flops. With test_mode they are taken on every edge, as the registers
+  // move on every edge.
+  logic        request_enable;
   logic        write_request;
   logic [11:0] write_address;
   logic [31:0] write_data;
@@ -145,7 +149,18 @@ module register_file (
   logic        read_request;
   logic [11:0] read_address;
 
-  always_ff @(posedge clk) begin
+  logic        request_clk;
+
+  assign request_enable = test_mode || !(axi_phase_seen ^ axi_phase_last);
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (test_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     write_request <= slave_write_request;
     write_address <= slave_write_address;
     write_data <= slave_write_data;
@@ -154,15 +169,28 @@ module register_file (
     read_address <= slave_read_address;
   end
 
+  // REGISTER CLOCK
+  // The registers below take a clock that the gate passes on AXI clock edges
+  // and on every core edge while the AXI reset is applied, which their
+  // synchronous reset needs.
+  logic file_clk;
+
+  clock_gate u_file_gate (
+    .clk         (clk),
+    .enable      (axi_edge || !axi_reset_seen_n),
+    .test_enable (test_mode),
+    .gated_clk   (file_clk)
+  );
+
   // CORE RESET SEEN ON AXI CLOCK EDGES
   logic core_alive_stage;
   logic core_alive;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (!axi_reset_seen_n) begin
       core_alive_stage <= 1'b0;
       core_alive <= 1'b0;
-    end else if (axi_edge) begin
+    end else begin
       core_alive_stage <= core_reset_n;
       core_alive <= core_alive_stage;
     end
@@ -269,7 +297,7 @@ module register_file (
   assign write_core_finish = core_finish && core_for_write;
   assign read_core_finish = core_finish && !core_for_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (!axi_reset_seen_n) begin
       core_request <= 1'b0;
       core_for_write <= 1'b0;
@@ -283,11 +311,11 @@ module register_file (
       request_capture_read <= 1'b0;
       request_capture_data <= 1'b0;
       request_index <= 3'd0;
-    end else if (axi_edge && core_request) begin
+    end else if (core_request) begin
       if (core_finish) begin
         core_request <= 1'b0;
       end
-    end else if (axi_edge && !core_acknowledge && (write_core || read_core)) begin
+    end else if (!core_acknowledge && (write_core || read_core)) begin
       core_request <= 1'b1;
       core_for_write <= write_core;
       request_apply <= write_core && write_word == COMMAND && write_data[0];
@@ -357,7 +385,7 @@ module register_file (
 
   assign write_bytes = write_plain ? write_strobe : 4'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (!axi_reset_seen_n) begin
       axi_running <= 1'b0;
       block_enable <= 1'b0;
@@ -372,7 +400,7 @@ module register_file (
       reference_channel <= 3'd0;
       bank_address <= 8'd0;
       capture_address <= 8'd0;
-    end else if (axi_edge) begin
+    end else begin
       axi_running <= 1'b1;
       case (write_word)
         CTRL: begin
@@ -419,12 +447,10 @@ module register_file (
 
   // DELAYS
   // add_corrections loads all eight from the core's saturated sums.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     for (int c = 0; c < 8; c++) begin
       if (!axi_reset_seen_n) begin
         delay_register[c] <= 11'h400;
-      end else if (!axi_edge) begin
-        delay_register[c] <= delay_register[c];
       end else if (write_core_finish && core_okay && request_add) begin
         delay_register[c] <= core_response[11 * c +: 11];
       end else if (write_is_delay && write_word[2:0] == 3'(c)) begin
@@ -441,12 +467,10 @@ module register_file (
   end
 
   // BANK STAGING
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     for (int w = 0; w < 3; w++) begin
       if (!axi_reset_seen_n) begin
         bank_data[w] <= 32'd0;
-      end else if (!axi_edge) begin
-        bank_data[w] <= bank_data[w];
       end else if (write_core_finish && core_okay && request_bank_read) begin
         bank_data[w] <= core_response[32 * w +: 32];
       end else if (write_word == BANK_DATA0 + 10'(w)) begin
@@ -478,12 +502,12 @@ module register_file (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (!axi_reset_seen_n) begin
       channel_flags <= 32'd0;
       events <= 7'd0;
       irq_enable <= 8'd0;
-    end else if (axi_edge) begin
+    end else begin
       channel_flags <= (channel_flags & ~flag_clear) | channel_flag_events;
       events <= (events & ~event_clear) | event_set;
       if (write_word == IRQ_ENABLE && write_bytes[0]) begin
