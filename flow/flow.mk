@@ -93,6 +93,7 @@ $(PNR_ROOT)/dla_pair/dla_pair_%.lib: $(PNR_ROOT)/dla_pair/$(ABSTRACT_STAGE).odb 
 
 $(eval $(call pnr_level,dla_pair,))
 $(eval $(call pnr_level,dla_top,$(PAIR_VIEWS),$(PNR_ROOT)/dla_pair/dla_pair_fast.lib))
+$(PNR_ROOT)/dla_top/6_eco.odb: $(PNR_ROOT)/dla_pair/dla_pair_typ.lib
 
 # GDS
 # The routed DEF with the kit's cell and SRAM layouts, and at the top the

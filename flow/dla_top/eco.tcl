@@ -1,6 +1,11 @@
 source flow/lib/flow.tcl
 source flow/dla_top/setup.tcl
-set corners {slow fast}
+
+# The partition's outputs reach the top's output stage with less hold at the
+# typical corner than at either end (+0.021 ns at sign-off against +0.098 ns
+# at fast), because the partition's model and the top's tree scale apart, so
+# the last repairs time all three corners.
+set corners {slow typ fast}
 
 # SCAN SHIFT HOLD
 # The earlier stages time the functional mode alone, where the test clock
@@ -30,8 +35,16 @@ flow_report 6_eco_shift_before
 flow_hook pre_eco
 global_route -start_incremental
 set before_shift [lmap inst [[flow_block] getInsts] {$inst getName}]
+
+# Flat timing counts the input budgets from the mean clock arrival at every
+# flop of both levels, which comes up to 80 ps before the top's own mean, so
+# the inputs are repaired 0.1 ns further, their minimum input delay lowered
+# for the repair alone.
+set shifted_inputs [get_ports -filter "direction == input" {link_* ref_pulse s_axi_* scan_in*}]
+set_input_delay {*}[at_mean_arrival tck] -min -0.10 $shifted_inputs
 repair_pin_hold 0.08 $pin_hold_cells "" all
 repair_timing -hold -hold_margin 0.08 {*}$hold_repair_options
+set_input_delay {*}[at_mean_arrival tck] -min 0.0 $shifted_inputs
 flow_report 6_eco_shift
 
 # The cells that the shift round added are listed for the hold-cell report.
@@ -63,12 +76,16 @@ close $report
 # Crossing endpoints keep 0.1 ns of hold: the kit's cell library 0.1.4,
 # which flat timing also reads, times the paths from
 # u_core_access.acknowledge into axi_clk 0.06 ns faster than the flow's.
-set links [get_ports {link_sample* link_valid* link_frame*}]
-set_input_delay {*}[at_mean_arrival clk] -min -0.10 $links
+# The other inputs are repaired 0.1 ns further as in the shift round.
+set core_inputs [get_ports {link_sample* link_valid* link_frame* ref_pulse}]
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set_input_delay {*}[at_mean_arrival clk] -min -0.10 $core_inputs
+set_input_delay {*}[at_mean_arrival axi_clk] -min -0.10 $axi_inputs
 flow_repair_crossing_hold 0.1 $crossing_hold_cells ""
 repair_pin_hold 0.1 $pin_hold_cells "" all
 repair_timing -hold -hold_margin 0.1 {*}$hold_repair_options
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 $links
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 $core_inputs
+set_input_delay {*}[at_mean_arrival axi_clk] -min 0.0 $axi_inputs
 
 # Setup keeps 0.35 ns in hand. Flat timing reads the phase extractor's
 # paths about 0.27 ns worse than sign-off does, and a small change of load

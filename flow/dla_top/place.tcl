@@ -24,8 +24,9 @@ foreach flop $reset_synchronizers prefix {core_reset_tree axi_reset_tree} {
 # SPARE CELLS
 # The standard cells stand west of the memories, above them, east of them, in
 # the output gap between them and in the link band. The area above the
-# memories is 160 um high and takes one line of clusters, 250 um apart, so
-# that a cell at its edge is within 150 um of one. The others take a grid
+# memories is 160 um high and takes one line of clusters, 230 um apart, so
+# that a cell at its edge is within 140 um of a point, and within 150 um of
+# a cluster that stands up to 10 um off its point. The others take a grid
 # of 210 um, and the band a cluster only where its cells need one. The
 # points are found here, from the cells of the first placement, and the
 # clusters go into free sites near them once the placement is legal, so
@@ -55,7 +56,7 @@ foreach west [lrange $memories 0 end-1] east [lrange $memories 1 end] {
   }
 }
 lappend spare_areas [list [$core xMin] [$core yMin] $memory_west $strip_top 210] \
-  [list $memory_west $memory_top $memory_east $strip_top 250] \
+  [list $memory_west $memory_top $memory_east $strip_top 230] \
   [list $memory_east [$core yMin] [$core xMax] $strip_top 210] \
   [list [$core xMin] $band_bottom [$core xMax] [$core yMax] 0]
 set spare_areas [lmap area $spare_areas {
