@@ -581,7 +581,7 @@ The fixes, all in release 1.5:
   that the endpoint's setup slack allows. The general repair then mends
   only what is left, to an explicit margin and without padding (a setting
   of the router, ``tools/hooks/repair.tcl``). The margins are 0.05 ns at the
-  clock and routing stages, 0.08 ns in the shift round and 0.1 ns in the
+  clock and routing stages and 0.1 ns in the shift round and in the
   functional round, which repairs once more after its setup repair. Paths
   between the clocks keep their own repair, and crossing endpoints 0.1 ns,
   because the kit's cell library 0.1.4, which flat timing also reads, times

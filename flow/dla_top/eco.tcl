@@ -39,11 +39,13 @@ set before_shift [lmap inst [[flow_block] getInsts] {$inst getName}]
 # Flat timing counts the input budgets from the mean clock arrival at every
 # flop of both levels, which comes up to 80 ps before the top's own mean, so
 # the inputs are repaired 0.1 ns further, their minimum input delay lowered
-# for the repair alone.
+# for the repair alone. The margin is 0.1 ns, as in the functional round:
+# the kit's cells 0.1.4 time the slave's requests into the register file
+# about 0.04 ns faster than the flow's cells.
 set shifted_inputs [get_ports -filter "direction == input" {link_* ref_pulse s_axi_* scan_in*}]
 set_input_delay {*}[at_mean_arrival tck] -min -0.10 $shifted_inputs
-repair_pin_hold 0.08 $pin_hold_cells "" all
-repair_timing -hold -hold_margin 0.08 {*}$hold_repair_options
+repair_pin_hold 0.1 $pin_hold_cells "" all
+repair_timing -hold -hold_margin 0.1 {*}$hold_repair_options
 set_input_delay {*}[at_mean_arrival tck] -min 0.0 $shifted_inputs
 flow_report 6_eco_shift
 
@@ -77,7 +79,7 @@ close $report
 # which flat timing also reads, times the paths from
 # u_core_access.acknowledge into axi_clk 0.06 ns faster than the flow's.
 # The other inputs are repaired 0.1 ns further as in the shift round.
-set core_inputs [get_ports {link_sample* link_valid* link_frame* ref_pulse}]
+set core_inputs [get_ports {link_sample* link_valid* link_frame* ref_pulse scan_in*}]
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]
 set_input_delay {*}[at_mean_arrival clk] -min -0.10 $core_inputs
 set_input_delay {*}[at_mean_arrival axi_clk] -min -0.10 $axi_inputs
