@@ -56,11 +56,11 @@ the AXI slave, the reset synchronizer and the ``irq`` flop stay on
 file and the register file's answers and read data into the slave:
 
 - The register file takes the slave's request, address, data and strobe
-  on every core edge and reads them only at the next AXI edge, half an AXI
-  cycle later. What it takes on a core edge that is also an AXI edge is
-  overwritten before anything reads it, so these 62 flops keep their setup
-  check from ``axi_clk`` but no hold check (a multicycle hold of one core
-  cycle). The level behind ``axi_edge`` and the AXI reset's copy on the
+  on the core edge between two AXI edges, through a clock gate of their own,
+  and reads them at the next AXI edge, half an AXI cycle later. On a core
+  edge that is also an AXI edge these 62 flops hold, so they keep their
+  setup check from ``axi_clk`` but no hold check (a multicycle hold of one
+  core cycle). The level behind ``axi_edge`` and the AXI reset's copy on the
   core clock are taken with their full hold check, because the phase of
   ``axi_edge`` rests on them.
 - The slave's response flops (``s_axi_rdata``, ``rresp``, ``rvalid``,

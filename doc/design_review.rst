@@ -369,14 +369,15 @@ Changes after the plan
        worst setup paths (``make hold-report``, ``runs/release_1.5.rst``).
      - serious
      - After the freeze, ``rtl/register_file.sv`` runs on the core root
-       clock and moves only when ``axi_edge`` is high, in each core cycle
-       that ends on an AXI clock edge. ``axi_edge`` comes from a level that
-       changes on every AXI edge and at the AXI reset's release, taken on
-       every core edge, and is held high with ``test_mode``. The slave, the
-       AXI reset synchronizer and the ``irq`` flop stay on ``axi_clk``. The
-       register file takes the slave's requests on every core edge and
-       reads them half an AXI cycle later, so the constraints give those 62
-       flops a multicycle hold of one core cycle from ``axi_clk``
+       clock, and its registers take a clock that a gate passes when
+       ``axi_edge`` is high, in each core cycle that ends on an AXI clock
+       edge. ``axi_edge`` comes from a level that changes on every AXI edge
+       and at the AXI reset's release, taken on every core edge, and is held
+       high with ``test_mode``. The slave, the AXI reset synchronizer and the
+       ``irq`` flop stay on ``axi_clk``. The register file takes the slave's
+       requests through a second gate, only on the core edge between two AXI
+       edges, and reads them half an AXI cycle later, so the constraints give
+       those 62 flops a multicycle hold of one core cycle from ``axi_clk``
        (``doc/constraints.rst``). The registers take the AXI reset
        synchronously from its copy on the core clock.
      - the whole bench on the RTL and both netlists; an assertion in the
