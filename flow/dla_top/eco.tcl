@@ -81,8 +81,15 @@ close $report
 # The other inputs are repaired 0.1 ns further as in the shift round.
 set core_inputs [get_ports {link_sample* link_valid* link_frame* ref_pulse scan_in*}]
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+# The kit's cells 0.1.4 also read the register file's paths into the
+# slave's response flops faster, which left +0.046 ns of flat hold at fast
+# with the crossings repaired to 0.1 ns. The paths between the clocks are
+# therefore repaired with 0.05 ns more than the SDC's 0.55 ns of hold
+# uncertainty, which is set back after the repairs.
 set_input_delay {*}[at_mean_arrival clk] -min -0.10 $core_inputs
 set_input_delay {*}[at_mean_arrival axi_clk] -min -0.10 $axi_inputs
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -hold 0.6
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold 0.6
 flow_repair_crossing_hold 0.1 $crossing_hold_cells ""
 repair_pin_hold 0.1 $pin_hold_cells "" all
 repair_timing -hold -hold_margin 0.1 {*}$hold_repair_options
@@ -97,6 +104,8 @@ set_input_delay {*}[at_mean_arrival axi_clk] -min 0.0 $axi_inputs
 repair_timing -setup -setup_margin 0.35
 repair_pin_hold 0.1 $pin_hold_cells "" all
 repair_timing -hold -hold_margin 0.1 {*}$hold_repair_options
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -hold 0.55
+set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold 0.55
 detailed_placement
 global_route -end_incremental
 flow_place_fillers

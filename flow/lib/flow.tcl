@@ -596,6 +596,22 @@ proc flow_data_arrival {pin corner} {
   error "no arrival at [get_full_name $pin] at $corner"
 }
 
+# The first pin after the launching register on the worst hold path into
+# an endpoint from the other clock, or nothing where that path starts at a
+# port.
+proc flow_launch_branch {endpoint margin} {
+  set paths [find_timing_paths -path_delay min -to $endpoint -slack_max $margin \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  set points [get_property [lindex $paths 0] points]
+  if {[llength $points] < 3 || [get_property [get_property [lindex $points 0] pin] is_port]} {
+    return ""
+  }
+  return [get_property [lindex $points 1] pin]
+}
+
 # HOLD DELAY CELLS
 # Each entry of a list of delay cells gives the cell, the setup slack that
 # an endpoint needs to take it and its delay at the fast corner, about. Of
@@ -644,8 +660,18 @@ proc flow_repair_crossing_hold {margin cells parasitics} {
       lassign $found pin slack
       set chosen [flow_delay_cell $cells [get_property $pin slack_max] [expr {$margin - $slack}]]
       if {$chosen eq ""} {
-        lappend skipped $name
-        continue
+        # An endpoint whose long paths leave no setup slack for the cell
+        # takes it on the branch of its worst hold path instead: the first
+        # pin after the launching register.
+        set branch [flow_launch_branch $pin $margin]
+        if {$branch ne ""} {
+          set chosen [flow_delay_cell $cells [get_property $branch slack_max] [expr {$margin - $slack}]]
+        }
+        if {$chosen eq ""} {
+          lappend skipped $name
+          continue
+        }
+        set pin $branch
       }
       insert_buffer -buffer_cell $chosen -load_pins $pin -buffer_name crossing_hold -net_name crossing_hold
       incr inserted
