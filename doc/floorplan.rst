@@ -582,22 +582,30 @@ The fixes, all in release 1.5:
   only what is left, to an explicit margin and without padding (a setting
   of the router, ``tools/hooks/repair.tcl``). The margins are 0.05 ns at the
   clock and routing stages and 0.1 ns in the shift round and in the
-  functional round, which repairs once more after its setup repair. Paths
-  between the clocks keep their own repair, and crossing endpoints 0.1 ns,
+  functional round, which repairs once more after its setup repair. Inputs
+  are repaired 0.1 ns further, because flat timing counts their budgets from
+  the mean of every flop of both levels, up to 80 ps earlier than the top's
+  own, and the last round also times the typical corner, where the
+  partitions' outputs into the output stage read least hold.
+- Paths between the clocks keep their own repair. A crossing endpoint whose
+  long paths leave no setup slack for a delay cell, such as a response flop
+  of the slave behind the read mux, takes it on the first pin after the
+  register that launches its worst hold path. The functional round repairs
+  the crossings against 0.6 ns of hold uncertainty, 0.05 ns over the SDC's,
   because the kit's cell library 0.1.4, which flat timing also reads, times
-  the paths from ``u_core_access.acknowledge`` into ``axi_clk`` about 0.06 ns
-  faster than the flow's.
+  the register file's paths into the slave up to 0.06 ns faster than the
+  flow's.
 
 ================================ ============= ============= =========== ===========
 Class                            Top 1.4       Top 1.5       Pair 1.4    Pair 1.5
 ================================ ============= ============= =========== ===========
-crossing                         1,279         130           0           0
-general hold                     909           162           360         207
-shift round                      372           119           0           0
-ECO round                        186           11            18          11
-link nets                        128           112           42          39
+crossing                         1,279         207           0           0
+general hold                     909           255           360         207
+shift round                      372           242           0           0
+ECO round                        186           37            18          11
+link nets                        128           142           42          39
 delay cells of other repair      86            0             7           15
-total                            2,960         534           427         272
+total                            2,960         883           427         272
 ================================ ============= ============= =========== ===========
 
 The 1.5 figures are those of ``make hold-report`` on the layout of the clean

@@ -336,6 +336,12 @@ Cell                                     Count Use
 ``sg13g2_tiehi``                         1     spare, for a flop with a synchronous reset
 ======================================== ===== ==========================================
 
+That is 17 cells in the partition. Since release 1.5 the top's clusters
+leave out the xnor2 and one inverter (15 cells): with its hold cells gone
+the top holds about 18,600 cells, and 17 cells a cluster would pass the 2%
+limit. The patch generator builds an xnor2 from four nand2 and an inverter
+where a level has none.
+
 Every spare input is tied low, so a spare flop sits in reset with its clock
 pin held low, and every spare output is open. The spares are placed fixed
 and kept from repair, and no spare flop is in a clock tree or scan chain
@@ -346,7 +352,7 @@ The clusters stand on an even grid over each level's standard-cell area
 (``flow/lib/spares.tcl``), so that every standard cell lies within 150 um of
 one: a grid of at most 210 um over the partition's core, and at the top a
 grid of 210 um west and east of the memories and in the output gap, one line
-of clusters 250 um apart over the memories, and one cluster in the link band
+of clusters 230 um apart over the memories, and one cluster in the link band
 at each partition's link pins. ``make check-spares`` counts them on the
 final layout: every unused spare tied low within the fanout limit, none
 moved, resized or removed since placement, every cell within 150 um of a
@@ -362,20 +368,20 @@ its point rather than in two abutting rows. The placement report
 (``3_place.spares.rpt``) gives each cluster's centre, its point and the
 distance from the point to its farthest cell, which is 9 to 31 um in the
 partition, and up to 82 um where a point falls on a lane buffer. At the
-top the points are still taken from the first placement. Release 1.3
-fixed the clusters before the timing-driven placement instead, and the
-partition's setup fell by 0.185 ns with it (``runs/spare_placement.rst``).
+top the points are still taken from the first placement, and a cluster
+stands up to 10 um off its point, so the line over the memories is 230 um
+apart rather than 250 um. Releases 1.3 and 1.4 fixed the clusters before
+the timing-driven placement instead, and the partition's setup fell by
+0.185 ns with it (``runs/spare_placement.rst``).
 
-The table gives release 1.3's figures. On the layout of
-``runs/spare_placement.rst``, with the spares placed after placement, ``make
-check-spares`` reads 1.70% and 139.4 um in the partition, and 1.97% and
-144.7 um at the top.
+The table gives release 1.5's figures (``make check-spares``,
+``runs/release_1.5.rst``).
 
 ============ ======== ====== ============ ======== =================
 Level        Clusters Spares Area (um2)   Share    Farthest cell (um)
 ============ ======== ====== ============ ======== =================
-``dla_pair`` 20       340    5,152.9      1.71%    139.2
-``dla_top``  22       374    5,668.2      1.90%    140.2
+``dla_pair`` 20       340    5,152.9      1.71%    140.2
+``dla_top``  23       345    5,466.8      1.85%    140.8
 ============ ======== ====== ============ ======== =================
 
 .. image:: images/spares_dla_top.svg
@@ -391,9 +397,9 @@ The block revision is a 4-bit value that reads in ``ID[3:0]`` and in
 (``u_revisionN.u_cell_high`` and ``u_revisionN.u_cell_low``) placed side by
 side, so that a new revision changes only the metal that joins the bit to
 one cell or the other. The eight cells stand in one row at the register
-file (x = 464.64 to 480.00 um, y = 226.80 um), shown in green above. The
-revision was 1 at release 1.3 and is 2 at release 1.4, which rewired bits 0
-and 1.
+file (x = 440.64 to 456.00 um, y = 219.24 um in release 1.5), shown in
+green above. The revision was 1 at release 1.3 and is 2 since release 1.4,
+which rewired bits 0 and 1.
 
 Release 1.4 was a change of release 1.3's top in metal alone, made by the
 flow's own stage (``doc/metal_eco.rst``). Release 1.5 is a new base of both
