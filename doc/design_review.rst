@@ -385,7 +385,10 @@ Changes after the plan
        which fails the bench (seen with ``axi_edge`` inverted); sign-off
        ``equiv``, ``rtl``, ``exceptions`` and ``constrained``; ``make
        check-axi-reset`` with the register file counted as the AXI side
-     - closed: see ``runs/release_1.5.rst``
+     - closed: the bench passes on the RTL and both netlists, ``equiv``,
+       ``rtl``, ``exceptions``, ``constrained`` and ``check-axi-reset``
+       pass, and the top's crossing delay cells fell from 1,279 to 207
+       (clean ``make signoff`` of commit f90b735, ``runs/release_1.5.rst``)
    * - R3-8
      - The layout constraints time ``scan_en`` as an input on ``clk``, so its
        paths into the AXI slave's scan enables took crossing delay cells
@@ -395,6 +398,7 @@ Changes after the plan
        ``axi_clk``. In shift ``tck`` clocks both roots, and every sign-off
        mode holds ``scan_en`` by case analysis, so no sign-off path starts
        there.
-     - sign-off ``slack`` in ``shift``, where the scan enables are timed on
-       ``tck``; ``make check-scan``
-     - closed: see ``runs/release_1.5.rst``
+     - sign-off ``slack`` in every mode, which holds ``scan_en`` by case
+       analysis; ``make check-scan`` (every chain flushed)
+     - closed: sign-off ``slack`` and ``check-scan`` pass (clean ``make
+       signoff`` of commit f90b735, ``runs/release_1.5.rst``)

@@ -601,11 +601,11 @@ Class                            Top 1.4       Top 1.5       Pair 1.4    Pair 1.
 ================================ ============= ============= =========== ===========
 crossing                         1,279         207           0           0
 general hold                     909           255           360         207
-shift round                      372           242           0           0
+shift round                      372           237           0           0
 ECO round                        186           37            18          11
 link nets                        128           142           42          39
 delay cells of other repair      86            0             7           15
-total                            2,960         883           427         272
+total                            2,960         878           427         272
 ================================ ============= ============= =========== ===========
 
 The 1.5 figures are those of ``make hold-report`` on the layout of the clean

@@ -79,6 +79,13 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
                         (release)
 38  3acad9e    dla_top  sign-off  +0.424   0.000    +0.066   0        0     354,924         release_1.4.rst
                         (release)
+39  d91d22e    dla_pair timing    +0.620   0.000    +0.059   n/a      n/a   n/a             fill_and_decap.rst
+40  d91d22e    dla_top  timing    +0.623   0.000    +0.067   n/a      n/a   n/a             fill_and_decap.rst
+41  798263a    dla_pair timing    +1.078   0.000    +0.054   n/a      n/a   331,964         spare_placement.rst
+42  f90b735    dla_pair sign-off  +1.010   0.000    +0.064   0        0     331,422         release_1.5.rst
+                        (clean)
+43  f90b735    dla_top  sign-off  +0.554   0.000    +0.105   0        0     335,564         release_1.5.rst
+                        (clean)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -98,7 +105,12 @@ signoff`` of release 1.3, with the spare cells and revision cells, and rows
 33 and 34 its release run from a fresh checkout of tag 1.3. Rows 35 and 36
 are the clean ``make signoff`` of release 1.4, whose top is the metal-only
 change of 1.3, signed off with ``frozen`` against it, and rows 37 and 38
-its release run from a fresh checkout of tag 1.4.
+its release run from a fresh checkout of tag 1.4. Rows 39 to 41 are
+``signoff run --only timing`` of working trees with uncommitted changes on
+top of the named commits, before the register file moved onto the core
+clock (row 40 times the top's base, 6_eco, of the 1.3 netlist). Rows 42
+and 43 are the clean ``make signoff`` of release 1.5, a new base of both
+levels.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
