@@ -212,6 +212,29 @@ Not run
 Release run
 -----------
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` and ``make
-handoff`` from a fresh checkout of tag 1.5, is recorded below once it has
-run.
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make handoff`` ran in a
+fresh checkout of tag 1.5 (commit f8592ac) with an empty ``build/`` on four
+threads a tool. ``make signoff`` took 45 minutes by the machine's clock
+(03:18 to 04:03 UTC); the kit's DRC deck was its longest check (752 s in
+the partition, 1,162 s at the top).
+
+- ``dla_pair``: SIGNOFF PASS, 30 passed; not applicable: frozen, rebuilt,
+  levels, faults. ``record`` 21 of 21: every recorded figure equals the
+  clean run's (setup +1.010 ns, hold +0.064 ns, cell area 331,422 um2,
+  33.58 mW).
+- ``dla_top``: SIGNOFF PASS, 31 passed; not applicable: frozen, rebuilt,
+  faults. ``record`` 22 of 22 (setup +0.554 ns, hold +0.105 ns, cell area
+  335,564 um2, 154.91 mW, 11,443 synthesized cells).
+- The base check found both levels' DEF and GDS equal to
+  ``flow/dla_top/release_1.5.sha256`` (four lines OK), the patch generator
+  found an empty patch against the 1.5 netlist, the metal ECO stage's
+  comparison passed and its bad case failed as it must.
+- Every own check passed, and each check's bad case failed as it must.
+- ``make handoff`` passed: HANDOFF CHECK PASS for ``dla_pair`` and
+  ``dla_top`` at slow, typical and fast, every driver annotated (0 of
+  20,500 and 0 of 18,635 unannotated), and both of the check's bad cases
+  failed as they must.
+
+The partition's final DEF and GDS of this run are byte for byte those of
+the clean run of f90b735 (the synthesized netlists too), since the tag
+changes only records.

@@ -86,6 +86,10 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
                         (clean)
 43  f90b735    dla_top  sign-off  +0.554   0.000    +0.105   0        0     335,564         release_1.5.rst
                         (clean)
+44  f8592ac    dla_pair sign-off  +1.010   0.000    +0.064   0        0     331,422         release_1.5.rst
+                        (release)
+45  f8592ac    dla_top  sign-off  +0.554   0.000    +0.105   0        0     335,564         release_1.5.rst
+                        (release)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -110,7 +114,7 @@ its release run from a fresh checkout of tag 1.4. Rows 39 to 41 are
 top of the named commits, before the register file moved onto the core
 clock (row 40 times the top's base, 6_eco, of the 1.3 netlist). Rows 42
 and 43 are the clean ``make signoff`` of release 1.5, a new base of both
-levels.
+levels, and rows 44 and 45 its release run from a fresh checkout of tag 1.5.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
