@@ -1,10 +1,12 @@
+source [file join [file dirname [info script]] grade.sdc]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # LINKS
-# The top's 3.4 ns, plus its port buffer and the short wire to the north pins.
+# The top's budget (3.4 ns at 133, 3.03 ns at 150), plus 0.2 ns for its port
+# buffer and the short wire to the north pins.
 set links [get_ports {link_sample* link_valid* link_frame*}]
-set_input_delay {*}$outside -max 3.6 $links
+set_input_delay {*}$outside -max [dict get $grade pair_link_input] $links
 set_input_delay {*}$outside -min 0.0 $links
 
 # INPUTS FROM TOP REGISTERS

@@ -1,8 +1,10 @@
 set constraints [file dirname [info script]]
 
+source $constraints/grade.sdc
+
 # CLOCKS
-create_clock -name clk -period 7.5 [get_ports clk]
-set_clock_uncertainty -setup 0.225 [get_clocks clk]
+create_clock -name clk -period [dict get $grade clk_period] [get_ports clk]
+set_clock_uncertainty -setup [dict get $grade clk_setup] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # TEST CONTROLS

@@ -1,24 +1,25 @@
+source [file join [file dirname [info script]] grade.sdc]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
 
 # LINKS
 set links [get_ports {link_sample* link_valid* link_frame*}]
-set_input_delay {*}$core_outside -max 3.4 $links
+set_input_delay {*}$core_outside -max [dict get $grade link_input] $links
 set_input_delay {*}$core_outside -min 0.0 $links
 
 # REFERENCE PULSE
-set_input_delay {*}$core_outside -max 3.75 [get_ports ref_pulse]
+set_input_delay {*}$core_outside -max [dict get $grade ref_input] [get_ports ref_pulse]
 set_input_delay {*}$core_outside -min 0.0 [get_ports ref_pulse]
 
 # ALIGNED OUTPUT
 set samples [get_ports {out_sample* out_valid*}]
-set_output_delay {*}$core_outside -max 4.9 $samples
+set_output_delay {*}$core_outside -max [dict get $grade out_output] $samples
 set_output_delay {*}$core_outside -min 0.0 $samples
 
 # AXI4-LITE
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]
-set_input_delay {*}$axi_outside -max 6.0 $axi_inputs
+set_input_delay {*}$axi_outside -max [dict get $grade axi_input] $axi_inputs
 set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
 
 # AXI REQUESTS ON THE CORE CLOCK
@@ -38,15 +39,16 @@ set_multicycle_path -hold -end 1 -from [get_clocks axi_clk] -to $slave_requests
 # irq is a level on axi_clk and goes to the same interrupt controller as the
 # AXI responses, so it gets their budget.
 set axi_outputs [get_ports -filter "direction == output" {s_axi_* irq}]
-set_output_delay {*}$axi_outside -max 6.0 $axi_outputs
+set_output_delay {*}$axi_outside -max [dict get $grade axi_output] $axi_outputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
 # SCAN CHAINS
 # Outside shift the chains hold functional data. The scan ports are timed
-# against clk with a quarter of the period, so that nothing is left untimed.
-set_input_delay {*}$core_outside -max 2.0 [get_ports scan_in*]
+# against clk with about a quarter of the period, so that nothing is left
+# untimed.
+set_input_delay {*}$core_outside -max [dict get $grade scan_port] [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 2.0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max [dict get $grade scan_port] [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
 # MEMORY BIST CROSSINGS
@@ -55,17 +57,17 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 # hold check.
 set core_synchronizer [get_pins u_mbist_controller.u_request_sync.stage_1*/D]
 # The run request enters the core through a two-flop synchronizer.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks tck] -to $core_synchronizer
+set_max_delay [dict get $grade clk_period] -ignore_clock_latency -from [get_clocks tck] -to $core_synchronizer
 set_false_path -hold -from [get_clocks tck] -to $core_synchronizer
 
 set tap_synchronizers [get_pins {u_tap.u_done_sync.stage_1*/D u_tap.u_refused_sync.stage_1*/D}]
 # Done and refused enter the TAP through two-flop synchronizers of their own.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to $tap_synchronizers
+set_max_delay [dict get $grade clk_period] -ignore_clock_latency -from [get_clocks clk] -to $tap_synchronizers
 set_false_path -hold -from [get_clocks clk] -to $tap_synchronizers
 
 set tap_status [get_pins u_tap.dr_shift*/D]
 # The fail flags are held from before done rises until the request falls, and
 # the TAP shifts them out only while its synchronized done is high. They get
 # the same bound into the MBIST_STAT shift register, without a hold check.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to $tap_status
+set_max_delay [dict get $grade clk_period] -ignore_clock_latency -from [get_clocks clk] -to $tap_status
 set_false_path -hold -from [get_clocks clk] -to $tap_status

@@ -19,7 +19,7 @@ source $constraints/dla_top.resets.sdc
 # test_mode and scan_en are timed as data from the east edge, so that the
 # scan paths get setup and hold repair.
 set test_controls [get_ports {test_mode scan_en}]
-set_input_delay {*}[at_mean_arrival clk] -max 2.0 $test_controls
+set_input_delay {*}[at_mean_arrival clk] -max [dict get $grade scan_port] $test_controls
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 $test_controls
 
 # scan_en changes only in shift, where tck clocks both roots, and every

@@ -1,70 +1,38 @@
-include = "signoff/dla_top.limits.toml"
-design = "design.json"
+include = ["signoff/dla_top.limits.toml", "signoff/dla_top.level.toml"]
 
-# The partition's views; an early run before they exist points this at an
-# empty folder and judges the top without the partition's arcs.
-[vars]
-pair_views = "build/pnr/dla_pair"
-layout = "build/pnr/dla_top"
+# The top level at the 133.33 MHz speed grade (the specification). The SDC takes
+# every figure that follows the core clock from the grade that DLA_GRADE
+# names (constraints/grade.sdc).
 
-[files]
-synth = "build/synth/dla_top/dla_top.v"
-def = "$layout/6_eco.def"
-gds = "$layout/dla_top.gds"
-
-# The kit's main and extra rules (a --release run leaves the extra ones
-# out above 10,000 cells), its density rules on the filled layout, and its
-# antenna deck as delivered.
-[decks]
-density = true
-own = ["$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"]
-
-# KIT TIE CELLS
-# The command's own models of the kit cells in the RTL leave out the two tie
-# cells of the revision bits, which have no inputs, so the bench's models of
-# them stand in, in RTL and netlists alike.
-[sim]
-models = ["tb/models/sg13g2_tiehi.v", "tb/models/sg13g2_tielo.v"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-model = ["tb/models/sram_fault.sv", "tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/models/sram_fault.sv", "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
-
+# The partition's views, written from its one layout. The levels check reads
+# the partition's sign-off run at the same grade.
 [[macro]]
 name = "dla_pair"
 lef = "$pair_views/dla_pair.lef"
 gds = "$pair_views/dla_pair.gds"
 lib = { slow = "$pair_views/dla_pair_slow.lib", typical = "$pair_views/dla_pair_typ.lib", fast = "$pair_views/dla_pair_fast.lib" }
+report = "build/signoff/dla_pair/report.json"
 
 # MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/dla_top.func.sdc"]
+vars = { DLA_GRADE = "133" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dla_top.shift.sdc"]
+vars = { DLA_GRADE = "133" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/dla_top.bist.sdc"]
+vars = { DLA_GRADE = "133" }
 
-# PORT BUDGETS
-# The budgets that doc/constraints.rst chooses for the ports that the
-# specification leaves open.
-[[timing.port]]
-name = ["tms", "tdi"]
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = ["tdo"]
-output_ns = [0.0, 5.0]
-
+# PORT BUDGETS OF THE GRADE
+# irq goes to the same interrupt controller as the AXI responses and gets
+# their budget; the scan ports are timed against clk outside shift with about
+# a quarter of the period (doc/constraints.rst).
 [[timing.port]]
 name = ["irq"]
 modes = ["func", "bist"]
@@ -79,69 +47,3 @@ input_ns = [0.0, 2.0]
 name = ["scan_out*"]
 modes = ["func", "bist"]
 output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# A kit buffer drives every input and 20 fF loads every output.
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# STRUCTURE
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lock-up latches where a scan chain passes between the axi_clk and core branches"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched by location after the first global placement, and scan_en is low outside shift"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "axi_aresetn"]
-modes = ["func", "bist"]
-reason = "outside resets, each released through reset_sync in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_aresetn"]
-modes = ["shift"]
-reason = "in scan shift the tester holds rst_n and axi_aresetn inactive; the reset synchronizers are left off the chains and keep their released state while they are clocked by tck"
-
-[[crossing]]
-scheme = "other"
-from = ["trst_n"]
-reason = "IEEE 1149.1 resets the TAP asynchronously; trst_n is released with tms high, so the controller stays in Test-Logic-Reset"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_tap.run_request"]
-reason = "MBIST_CTRL run request, taken into the core by u_mbist_controller.u_request_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist_controller.done", "u_mbist_controller.refused"]
-reason = "BIST done and refused levels, taken into the TAP by u_tap.u_done_sync and u_tap.u_refused_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist_controller.fail_flags"]
-reason = "the fail flags settle before done rises and hold while it is high; the TAP selects them only with its synchronized done"
-
-# SUPPLY FEED POINTS
-# The five TopMetal2 taps of each rail, three on the north edge at 1/6, 1/2
-# and 5/6 of the width and two on the south edge at 1/4 and 3/4, as the flow
-# reports them in build/pnr/dla_top/reports/feed_points.rpt.
-[power]
-sources.VDD = [["TopMetal2", 527.36, 1423.60], ["TopMetal2", 1582.08, 1423.60], ["TopMetal2", 2636.80, 1423.60], ["TopMetal2", 791.04, 12.80], ["TopMetal2", 2373.12, 12.80]]
-sources.VSS = [["TopMetal2", 527.36, 1408.60], ["TopMetal2", 1582.08, 1408.60], ["TopMetal2", 2636.80, 1408.60], ["TopMetal2", 791.04, 27.80], ["TopMetal2", 2373.12, 27.80]]
