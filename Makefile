@@ -19,8 +19,8 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 design_files = $(shell python3 -c 'import functools, json, sys; print(" ".join(functools.reduce(dict.get, sys.argv[2].split("."), json.load(open(sys.argv[1])))))' $(1) $(2))
 PAIR_RTL := $(call design_files,designs/dla_pair.json,files)
 TOP_RTL := $(call design_files,design.json,files)
-PAIR_SDC := $(wildcard constraints/dla_pair.*.sdc) constraints/electrical.sdc
-TOP_SDC := $(wildcard constraints/dla_top.*.sdc) constraints/electrical.sdc
+PAIR_SDC := $(wildcard constraints/dla_pair.*.sdc) constraints/electrical.sdc constraints/grade.sdc
+TOP_SDC := $(wildcard constraints/dla_top.*.sdc) constraints/electrical.sdc constraints/grade.sdc
 
 .PHONY: all model synth synth-pair synth-top bench check check-pair check-top equiv-pair early early-pair early-top ci
 
@@ -33,6 +33,9 @@ all: synth
 synth: synth-pair synth-top
 synth-pair: $(SYNTH_ROOT)/dla_pair/dla_pair.v
 synth-top: $(SYNTH_ROOT)/dla_top/dla_top.v
+
+# Synthesis maps for the speed grade that the layout is built at.
+$(SYNTH_ROOT)/dla_pair/dla_pair.v $(SYNTH_ROOT)/dla_top/dla_top.v: export DLA_GRADE = $(FLOW_GRADE)
 
 $(SYNTH_ROOT)/dla_pair/dla_pair.v: $(PAIR_RTL) $(PAIR_SDC) $(SYNTH_SCRIPT)
 	@mkdir -p $(@D)

@@ -21,9 +21,14 @@ NETLIST_dla_top ?= flow/dla_top/release_1.5.v
 SDC_dla_pair ?= constraints/dla_pair.flow.sdc
 SDC_dla_top ?= constraints/dla_top.flow.sdc
 
+# SPEED GRADE
+# Both levels are laid out once, at the faster of the two speed grades that
+# they are signed off at (constraints/grade.sdc).
+FLOW_GRADE ?= 150
+
 # The flow's constraints source the level's other files.
-PNR_CONSTRAINTS_dla_pair := $(SDC_dla_pair) $(wildcard constraints/dla_pair.*.sdc) constraints/electrical.sdc
-PNR_CONSTRAINTS_dla_top := $(SDC_dla_top) $(wildcard constraints/dla_top.*.sdc) constraints/electrical.sdc
+PNR_CONSTRAINTS_dla_pair := $(SDC_dla_pair) $(wildcard constraints/dla_pair.*.sdc) constraints/electrical.sdc constraints/grade.sdc
+PNR_CONSTRAINTS_dla_top := $(SDC_dla_top) $(wildcard constraints/dla_top.*.sdc) constraints/electrical.sdc constraints/grade.sdc
 
 PNR_LIBRARY := flow/lib/flow.tcl flow/lib/spares.tcl flow/lib/fill.json
 PNR_SCAN := flow/scan/scan.tcl flow/scan/swap.tcl flow/scan/stitch.tcl
@@ -38,7 +43,7 @@ PAIR_TM2_ROWS := 14.36 25.0 10.0
 # $(call pnr_run,DESIGN,SCRIPT,LOG[,MORE_VARIABLES])
 define pnr_run
 	@mkdir -p $(PNR_ROOT)/$(1)/logs $(PNR_ROOT)/$(1)/reports
-	$(4) DESIGN_NAME=$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) PAIR_TM2_ROWS="$(PAIR_TM2_ROWS)" \
+	$(4) DLA_GRADE=$(FLOW_GRADE) DESIGN_NAME=$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) PAIR_TM2_ROWS="$(PAIR_TM2_ROWS)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PNR_ROOT=$(PNR_ROOT) \
 	RESULTS_DIR=$(PNR_ROOT)/$(1) REPORTS_DIR=$(PNR_ROOT)/$(1)/reports \
 	taskset -c $(PNR_CPUS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) \

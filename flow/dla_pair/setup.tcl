@@ -18,8 +18,9 @@ set scan_excluded_clocks {}
 set scan_sync_first_stage {*stage_1*}
 
 # TIMING REPAIR
-# Repair at the tree and on global routes aims for 0.8 ns of setup slack,
-# the sign-off target of 0.75 ns and a little over. Aimed at zero, it also
-# sizes down cells on paths that meet, and the FIR sum and lane buffer read
-# paths then end near 0.7 ns.
-set setup_margin 0.8
+# Repair at the tree and on global routes aims for 0.5 ns of setup slack at
+# the 150 MHz grade. Sign-off wants about 0.3 ns there, so that the fill's
+# loss leaves 0.1 ns and the 133.33 MHz grade keeps 1.0 ns. Aimed at zero,
+# repair also sizes down cells on paths that meet, and the FIR sum and lane
+# buffer read paths then end near the margin's floor.
+set setup_margin 0.5

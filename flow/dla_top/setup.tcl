@@ -46,14 +46,14 @@ set reset_synchronizers {u_clock_control.u_core_reset.rst_out_n* u_clock_control
 set crossing_hold_cells {sg13g2_dlygate4sd3_1 1.0 0.25 sg13g2_dlygate4sd1_1 0.6 0.1}
 
 # TIMING REPAIR
-# Repair at the tree aims for 0.6 ns of setup slack, the sign-off target of
-# 0.5 ns and a little over. Aimed at zero, it leaves weak drivers on the
-# long nets between the register file and the core access, where the route
-# stage read +0.195 ns. Global routes read those nets about 0.5 ns better
-# than the extraction after detailed routing (+0.726 against +0.220 ns), so
-# the repair on them aims 0.5 ns further.
-set setup_margin 0.6
-set global_route_setup_margin 1.1
+# Repair at the tree aims for 0.5 ns of setup slack at the 150 MHz grade,
+# where sign-off wants about 0.3 ns so that the fill's loss leaves 0.1 ns.
+# Aimed at zero, it leaves weak drivers on the long nets between the
+# register file and the core access. Global routes read those nets about
+# 0.5 ns better than the extraction after detailed routing, so the repair on
+# them aims 0.5 ns further.
+set setup_margin 0.5
+set global_route_setup_margin 1.0
 
 # OWN-PIN HOLD
 # Cells for hold on an endpoint's own pin, with the setup slack that an
