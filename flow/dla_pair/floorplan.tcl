@@ -12,10 +12,15 @@ flow_read_constraints
 remove_buffers
 
 # OUTLINE
-# Standard cells, counted as scan flops, and macros fill 53% of the core,
-# whose width to height is 1:1.4.
+# The core was sized at RTL freeze for standard cells, counted as scan
+# flops, and macros to fill 53% of it at a width to height of 1:1.4, which
+# gave 743.04 x 1,043.28 um. The top's floorplan and the die area limit are
+# built on that outline, so it stays as it was, and a netlist synthesized
+# for another clock only changes the utilization that the report gives.
 set utilization 0.53
 set aspect 1.4
+set core_width 743.04
+set core_height 1043.28
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [flow_microns [$site getWidth]]
 set row_height [flow_microns [$site getHeight]]
@@ -26,9 +31,6 @@ foreach macro $lane_buffers {
   set macro_area [expr {$macro_area + [flow_area_of [$macro getMaster]]}]
 }
 set cell_area [scan_planned_cell_area]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
 
 # Pins need a short free margin outside the rows.
 set margin_x [expr {16 * $site_width}]
@@ -90,8 +92,9 @@ source flow/scan/swap.tcl
 set file [open $::env(REPORTS_DIR)/1_floorplan.rpt w]
 puts $file [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height \
   [expr {$core_urx + $margin_x}] [expr {$core_ury + $margin_y}]]
-puts $file [format "cell area %.1f um2, macro area %.1f um2, utilization %.1f%%" $cell_area $macro_area \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $file [format "cell area %.1f um2, macro area %.1f um2, utilization %.1f%% (%.0f%% at RTL freeze, 1:%.1f)" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100 * $utilization}] $aspect]
 close $file
 
 flow_save 1_floorplan
