@@ -104,3 +104,19 @@ hold-report-case:
 	  --eco-log $(CHECK_CASES)/hold_cells_unnamed/6_eco.log --source case --output $(CHECK_ROOT)/cases/hold_cells.rpt,no rule names instance mystery_cell)
 
 own-check-cases: hold-report-case
+
+# SETUP PATHS BY CLASS
+# Flat timing of the final views at slow in the functional mode, at each
+# speed grade, with the worst path of each class of paths.
+REPORT_CLASSES := $(REPORT_ROOT)/setup_classes
+REPORT_GRADES := 133 150
+
+$(REPORT_CLASSES)/%.tsv: check-final-views scripts/reports/setup_classes.tcl
+	@mkdir -p $(@D)
+	$(call check_layout_env,slow,constraints/dla_top.func.sdc,$@) DLA_GRADE=$* CHECK_CORNER=slow \
+	  $(check_layout_run) scripts/reports/setup_classes.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+.PHONY: setup-classes
+setup-classes: $(addprefix $(REPORT_CLASSES)/,$(addsuffix .tsv,$(REPORT_GRADES))) scripts/reports/setup_classes.py
+	$(REPORT_PYTHON) scripts/reports/setup_classes.py \
+	  $(foreach grade,$(REPORT_GRADES),$(grade)=$(REPORT_CLASSES)/$(grade).tsv) | tee $(REPORT_CLASSES)/classes.rpt
