@@ -11,9 +11,12 @@ set_input_delay {*}$outside -min 0.0 $links
 
 # INPUTS FROM TOP REGISTERS
 # Launched by top flops up to 3 mm away, with the top's repeaters on the way.
+# None arrives sooner than its flop's clock-to-output after the clock, about
+# 0.2 ns at fast, so the hold budget counts 0.15 ns of it. Flat timing of the
+# whole block checks the real paths.
 set from_top [get_ports {ref_pulse cfg_* coef_* bist_run}]
 set_input_delay {*}$outside -max 3.1 $from_top
-set_input_delay {*}$outside -min 0.0 $from_top
+set_input_delay {*}$outside -min 0.15 $from_top
 
 # ALIGNED OUTPUT
 # Captured by the top's output flops at the south edge, up to 2.2 mm away.

@@ -31,7 +31,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports {link_sample* link_valid* link_f
 
 set from_top [get_ports {ref_pulse cfg_* coef_* bist_run}]
 set_input_delay {*}$outside -max 3.1 $from_top
-set_input_delay {*}$outside -min 0.0 $from_top
+set_input_delay {*}$outside -min 0.15 $from_top
 
 set_output_delay {*}$outside -max 2.2 [get_ports {out_sample* out_valid*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {out_sample* out_valid*}]

@@ -37,7 +37,7 @@ input_ns = [0.0, 10.2]
 
 [[timing.port]]
 name = ["ref_pulse", "cfg_*", "coef_*", "bist_run"]
-input_ns = [0.0, 3.1]
+input_ns = [0.15, 3.1]
 
 [[timing.port]]
 name = ["out_*"]
