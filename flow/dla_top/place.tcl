@@ -16,8 +16,13 @@ source flow/scan/stitch.tcl
 # Built and kept from repair before timing-driven placement, whose repair
 # would otherwise string buffers along each synchronized reset. Placement
 # still moves the tree's buffers with their sinks.
-foreach flop $reset_synchronizers prefix {core_reset_tree axi_reset_tree} {
-  flow_reset_tree $flop $prefix
+# The core reset reaches its nearest flops 0.08 ns after the synchronizer
+# at fast, where removal kept only 0.06 ns at the clock stage at 150 MHz,
+# and the repair can't buffer a kept reset net. A delay cell at its root
+# gives every flop more removal slack, out of recovery slack, which is near
+# 3 ns at slow.
+foreach flop $reset_synchronizers prefix {core_reset_tree axi_reset_tree} root_delay {sg13g2_dlygate4sd1_1 {}} {
+  flow_reset_tree $flop $prefix $root_delay
   flow_keep_reset_tree $flop
 }
 

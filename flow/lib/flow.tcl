@@ -426,7 +426,7 @@ proc flow_split_groups {points size} {
     [flow_split_groups [lrange $sorted $cut end] $size]]
 }
 
-proc flow_reset_tree {flop_pattern prefix} {
+proc flow_reset_tree {flop_pattern prefix {root_delay ""}} {
   set block [flow_block]
   set flops [flow_instances_of_name $flop_pattern]
   if {[llength $flops] != 1} {
@@ -489,6 +489,20 @@ proc flow_reset_tree {flop_pattern prefix} {
     puts "reset tree $prefix: level $level, [llength $next] buffers of [$master getName]"
     set sinks $next
   }
+
+  # An optional delay cell between the synchronizer and the tree's root.
+  if {$root_delay ne ""} {
+    set root [[lindex $sinks 0] getInst]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $root_delay] ${prefix}_delay]
+    set net [odb::dbNet_create $block ${prefix}_net_delay]
+    [lindex $sinks 0] disconnect
+    [lindex $sinks 0] connect $net
+    [$delay findITerm X] connect $net
+    [$delay findITerm A] connect $root_net
+    $delay setLocation {*}[$root getLocation]
+    $delay setPlacementStatus PLACED
+    puts "reset tree $prefix: $root_delay ahead of the root"
+  }
   puts "reset tree $prefix: $sink_count sinks, $level levels"
 }
 
@@ -502,8 +516,8 @@ proc flow_instances_of_name {pattern} {
   return $found
 }
 
-# Every buffer below a reset synchronizer's output, and every net that
-# reaches only buffers and reset pins. A net that also feeds logic or a data
+# Every buffer below a reset synchronizer's output, the delay cell at the
+# root if there is one, and every net that reaches only those and reset pins. A net that also feeds logic or a data
 # pin stays open to repair, which may need to delay that load for hold.
 proc flow_keep_reset_tree {flop_pattern} {
   set nets 0
@@ -521,7 +535,7 @@ proc flow_keep_reset_tree {flop_pattern} {
       }
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match *reset_tree_delay [$inst getName]]} {
         $inst setDoNotTouch 1
         incr buffers
         lappend queue [[$inst findITerm X] getNet]
@@ -551,7 +565,8 @@ proc flow_report_reset_tree {flop_pattern stream} {
     foreach net $level {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && ([string match sg13g2_buf_* [[$inst getMaster] getName]]
+            || [string match *reset_tree_delay [$inst getName]])} {
           lappend next [[$inst findITerm X] getNet]
         }
       }
