@@ -83,7 +83,26 @@ CHECK_CELL_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT
   $(CHECK_SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(CHECK_SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v
 CHECK_MODELS = $(CHECK_CELL_MODELS) $(CHECK_CORE_2P) $(CHECK_CORE_1P)
 CHECK_BENCH := rtl/dla_pkg.sv $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-CHECK_PERIOD_NS := 7.5
+
+# SPEED GRADES
+# The layout is signed off at both grades, so each check that depends on the
+# clock runs at both: flat timing and power, and fill timing through each
+# grade's sign-off configuration. constraints/grade.sdc reads DLA_GRADE.
+CHECK_GRADES := 133 150
+CHECK_PERIOD_NS_133 := 7.5
+CHECK_PERIOD_NS_150 := 6.666
+CHECK_CONFIG_GRADE_dla_pair := 133
+CHECK_CONFIG_GRADE_dla_top := 133
+CHECK_CONFIG_GRADE_dla_pair_150 := 150
+CHECK_CONFIG_GRADE_dla_top_150 := 150
+CHECK_CONFIG_LEVEL_dla_pair := dla_pair
+CHECK_CONFIG_LEVEL_dla_top := dla_top
+CHECK_CONFIG_LEVEL_dla_pair_150 := dla_pair
+CHECK_CONFIG_LEVEL_dla_top_150 := dla_top
+
+# A target's stem GRADE/NAME
+stem_grade = $(patsubst %/,%,$(dir $*))
+stem_name = $(notdir $*)
 
 # $(call check_case,NAME,COMMAND,EXPECTED LINE)
 # Passes only when COMMAND fails with the expected line in its output. A
@@ -150,10 +169,11 @@ check-spares-far-case: check-final-views
 	$(call check_case,spares_far,$(call check_spares,dla_pair,,--radius 50),from the nearest cluster$(check_comma) most 50)
 
 # POWER
-# Each workload runs on the final netlists with a full dump. Its activity
-# inside the window that the run prints is then read with the extracted
-# parasitics at the typical corner. A failed run still gives its figures,
-# but fails the check.
+# Each workload runs on the final netlists with a full dump, at each speed
+# grade's period. Its activity inside the window that the run prints is then
+# read with the extracted parasitics at the typical corner, under the
+# grade's clocks. A failed run still gives its figures, but fails the check.
+# The files of a grade lie in a folder of its own.
 CHECK_POWER := $(CHECK_ROOT)/power
 CHECK_WINDOW_idle := window_start_ns window_end_ns
 CHECK_WINDOW_partial := window_start_ns window_end_ns
@@ -170,42 +190,52 @@ check_layout_run = taskset -c $(CHECK_CPUS) $(PNR) -exit -no_splash -threads $(C
 $(CHECK_POWER)/%.log: check-final-views $(CHECK_BENCH)
 	@mkdir -p $(@D)
 	$(call sim_run,dla_tb,1,-vcd $(CHECK_POWER)/$*.vcd $(CHECK_MODELS) $(FINAL_NETLISTS) $(CHECK_BENCH) \
-	  +test=$* +period_ns=$(CHECK_PERIOD_NS)) > $@.run 2>&1 || true
+	  +test=$(stem_name) +period_ns=$(CHECK_PERIOD_NS_$(stem_grade))) > $@.run 2>&1 || true
 	mv $@.run $@
 	@grep -E 'FIGURE|BENCH' $@
 
 $(CHECK_POWER)/%.saif: $(CHECK_POWER)/%.log scripts/checks/activity.py
 	$(CHECK_PYTHON) scripts/checks/activity.py $(CHECK_POWER)/$*.vcd $@ --scope dla_tb.dut --log $< \
-	  --begin $(word 1,$(CHECK_WINDOW_$*)) --end $(word 2,$(CHECK_WINDOW_$*))
+	  --begin $(word 1,$(CHECK_WINDOW_$(stem_name))) --end $(word 2,$(CHECK_WINDOW_$(stem_name)))
 
 $(CHECK_POWER)/%.rpt: $(CHECK_POWER)/%.saif scripts/checks/power.tcl
 	$(call check_layout_env,typ,constraints/dla_top.func.sdc,$@) CHECK_SAIF=$< CHECK_SCOPE=dla_tb/dut \
-	  $(check_layout_run) scripts/checks/power.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	  DLA_GRADE=$(stem_grade) $(check_layout_run) scripts/checks/power.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	mv $@.log $@
 
 # The dumps and activity stay for a look once the check has run.
-.SECONDARY: $(foreach run,idle partial sustained,$(CHECK_POWER)/$(run).log $(CHECK_POWER)/$(run).saif)
+CHECK_WORKLOADS := idle partial sustained
+.SECONDARY: $(foreach grade,$(CHECK_GRADES),$(foreach run,$(CHECK_WORKLOADS),$(CHECK_POWER)/$(grade)/$(run).log \
+  $(CHECK_POWER)/$(grade)/$(run).saif))
 
 POWER_RATIOS = $(CHECK_PYTHON) scripts/checks/power_ratios.py --idle-limit 15 --partial-limit 40
+check_power_reports = $(foreach grade,$(CHECK_GRADES),$(addprefix $(CHECK_POWER)/$(grade)/,$(addsuffix .rpt,$(CHECK_WORKLOADS))))
 
-check-power: $(addprefix $(CHECK_POWER)/,idle.rpt partial.rpt sustained.rpt)
-	$(POWER_RATIOS) --full $(CHECK_POWER)/sustained.log $(CHECK_POWER)/sustained.rpt \
-	  --idle $(CHECK_POWER)/idle.log $(CHECK_POWER)/idle.rpt --partial $(CHECK_POWER)/partial.log $(CHECK_POWER)/partial.rpt
+# $(call power_ratios,GRADE)
+power_ratios = $(POWER_RATIOS) --full $(CHECK_POWER)/$(1)/sustained.log $(CHECK_POWER)/$(1)/sustained.rpt \
+  --idle $(CHECK_POWER)/$(1)/idle.log $(CHECK_POWER)/$(1)/idle.rpt \
+  --partial $(CHECK_POWER)/$(1)/partial.log $(CHECK_POWER)/$(1)/partial.rpt
+
+check-power: $(check_power_reports)
+	@status=0; $(foreach grade,$(CHECK_GRADES),echo "speed grade $(grade)"; $(call power_ratios,$(grade)) || status=1;) \
+	exit $$status
 
 # The sustained run's activity offered as idle, against the idle run as full
 # load, so that the idle share is far over its limit.
-check-power-case: $(addprefix $(CHECK_POWER)/,idle.rpt partial.rpt sustained.rpt)
-	$(call check_case,power_swapped,$(POWER_RATIOS) --full $(CHECK_POWER)/idle.log $(CHECK_POWER)/idle.rpt \
-	  --idle $(CHECK_POWER)/sustained.log $(CHECK_POWER)/sustained.rpt \
-	  --partial $(CHECK_POWER)/partial.log $(CHECK_POWER)/partial.rpt,FAIL: idle power is)
+check-power-case: $(addprefix $(CHECK_POWER)/150/,idle.rpt partial.rpt sustained.rpt)
+	$(call check_case,power_swapped,$(POWER_RATIOS) --full $(CHECK_POWER)/150/idle.log $(CHECK_POWER)/150/idle.rpt \
+	  --idle $(CHECK_POWER)/150/sustained.log $(CHECK_POWER)/150/sustained.rpt \
+	  --partial $(CHECK_POWER)/150/partial.log $(CHECK_POWER)/150/partial.rpt,FAIL: idle power is)
 
 # SRAM ENABLES WHEN IDLE
 # Read from the idle run's activity, over the window of the idle power.
 SRAM_IDLE := $(CHECK_PYTHON) scripts/checks/sram_idle.py --top dla_top --scope dla_tb/dut --macros 12 \
   --begin $(word 1,$(CHECK_WINDOW_idle)) --end $(word 2,$(CHECK_WINDOW_idle))
 
-check-sram-idle: $(CHECK_POWER)/idle.saif
-	$(SRAM_IDLE) --log $(CHECK_POWER)/idle.log $< $(FINAL_NETLISTS)
+check-sram-idle: $(foreach grade,$(CHECK_GRADES),$(CHECK_POWER)/$(grade)/idle.saif)
+	@status=0; $(foreach grade,$(CHECK_GRADES),echo "speed grade $(grade)"; \
+	  $(SRAM_IDLE) --log $(CHECK_POWER)/$(grade)/idle.log $(CHECK_POWER)/$(grade)/idle.saif $(FINAL_NETLISTS) || status=1;) \
+	exit $$status
 
 # One enable of a lane buffer in u_pair2 toggles inside the window.
 check-sram-idle-case:
@@ -284,31 +314,35 @@ check-bist-case: check-final-views $(CHECK_PLANTED)
 	@grep '^fault trace' $(CHECK_ROOT)/cases/bist_planted.log
 
 # FLAT TIMING
-# One session a cell library revision, mode and corner, on the top's netlist
-# with the partitions' linked in and each level's parasitics. A log is named
-# MODE.CORNER.REVISION.log.
+# One session a speed grade, cell library revision, mode and corner, on the
+# top's netlist with the partitions' linked in and each level's parasitics.
+# A log is named GRADE/MODE.CORNER.REVISION.log.
 CHECK_MODES := func shift bist
 CHECK_TIMING_CORNERS := slow typ fast
 CHECK_TIMING := $(CHECK_ROOT)/timing
-check_timing_logs = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_TIMING_CORNERS),$(CHECK_TIMING)/$(mode).$(corner).$(1).log))
+check_grade_timing_logs = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_TIMING_CORNERS),\
+  $(CHECK_TIMING)/$(1)/$(mode).$(corner).$(2).log))
+check_timing_logs = $(foreach grade,$(CHECK_GRADES),$(call check_grade_timing_logs,$(grade),$(1)))
 CHECK_TIMING_LOGS = $(foreach revision,$(CHECK_REVISIONS),$(call check_timing_logs,$(revision)))
 CHECK_SDC_func := constraints/dla_top.func.sdc
 CHECK_SDC_shift := constraints/dla_top.shift.sdc
 CHECK_SDC_bist := constraints/dla_top.bist.sdc
-timing_session = $(word $(1),$(subst ., ,$*))
+timing_session = $(word $(1),$(subst ., ,$(stem_name)))
 
 $(CHECK_TIMING)/%.log: check-final-views scripts/checks/flat_timing.tcl
 	@mkdir -p $(@D)
 	$(call check_layout_env,$(call timing_session,2),$(CHECK_SDC_$(call timing_session,1)),$(@:.log=.rpt),$(call timing_session,3)) \
-	  CHECK_MODE=$(call timing_session,1) CHECK_CORNER=$(call timing_session,2) \
+	  CHECK_MODE=$(call timing_session,1) CHECK_CORNER=$(call timing_session,2) DLA_GRADE=$(stem_grade) \
 	  $(check_layout_run) scripts/checks/flat_timing.tcl > $@.run 2>&1 || { tail -n 20 $@.run; exit 1; }
 	mv $@.run $@
 
 TIMING_SUMMARY := $(CHECK_PYTHON) scripts/checks/timing_summary.py
 
 check-flat-timing: $(CHECK_TIMING_LOGS)
-	$(TIMING_SUMMARY) --revisions $(CHECK_REVISIONS) --modes $(CHECK_MODES) --corners $(CHECK_TIMING_CORNERS) \
-	  -- $(CHECK_TIMING_LOGS)
+	@status=0; $(foreach grade,$(CHECK_GRADES),echo "speed grade $(grade)"; \
+	  $(TIMING_SUMMARY) --revisions $(CHECK_REVISIONS) --modes $(CHECK_MODES) --corners $(CHECK_TIMING_CORNERS) \
+	  -- $(foreach revision,$(CHECK_REVISIONS),$(call check_grade_timing_logs,$(grade),$(revision))) || status=1;) \
+	exit $$status
 
 # The functional constraints with 5 ns of hold uncertainty on the core
 # clock, which no path of this design meets.
@@ -364,11 +398,12 @@ check-clock-slew-case: check-final-views
 
 # TIMING WITH FILL
 # Sign-off extracts no fill, so each level's final database is timed here in
-# every mode of its sign-off configuration, at slow and fast, with the flow's
-# own extraction, with every fill and with none. The largest loss of slack
-# at one endpoint is taken off sign-off's worst slack of the same mode,
-# corner and check. Fill that only the GDS holds is read from it into the
-# session as fill of the database.
+# every mode of each of its sign-off configurations, one a speed grade, at
+# slow and fast, with the flow's own extraction, with every fill and with
+# none. The largest loss of slack at one endpoint is taken off sign-off's
+# worst slack of the same configuration, mode, corner and check. Fill that
+# only the GDS holds is read from it into the session as fill of the
+# database.
 CHECK_FILL := $(CHECK_ROOT)/fill_timing
 FILL_GDS_dla_pair = $(CHECK_PNR_ROOT)/dla_pair/dla_pair.gds
 FILL_GDS_dla_top = $(FINAL_GDS_dla_top)
@@ -381,11 +416,14 @@ FILL_NOTE_dla_top := The top's Activ and GatPoly fill (GDS 1/22 and 5/22) is add
   This is an upper bound, because a grounded plate at Metal1's height lies closer to every wire above than the real fill does.
 FILL_SIGNOFF = $(or $(SIGNOFF_OUT_$(1)),build/signoff/$(1))/report.json
 FILL_CONFIG = signoff/$(1).toml
+FILL_CONFIGS := dla_pair dla_top dla_pair_150 dla_top_150
 
-# Each mode's name and SDC file, as the configuration's [[mode]] entries
-# give them. A mode of several SDC files stops the check.
+# Each mode's name, SDC file and speed grade, as the configuration's
+# [[mode]] entries give them. A mode of several SDC files, or without the
+# grade among its variables, stops the check.
 fill_modes = $(shell $(CHECK_PYTHON) -c 'import sys, tomllib; print(" ".join(m["name"] + " " + m["sdc"][0] \
-  for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if len(m["sdc"]) == 1 or sys.exit(1)))' $(1))
+  + " " + m["vars"]["DLA_GRADE"] for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] \
+  if len(m["sdc"]) == 1 and "DLA_GRADE" in m.get("vars", {}) or sys.exit(1)))' $(1))
 
 # The top reads the partition's layout models, as its flow does.
 FILL_VIEWS = $(foreach level,dla_pair dla_top,$(addprefix $(CHECK_PNR_ROOT)/$(level)/$(FINAL_STAGE_$(level)),.odb .def) $(FILL_GDS_$(level))) \
@@ -398,31 +436,35 @@ check-fill-views:
 
 FILL_SHAPES := $(CHECK_KLAYOUT_PYTHON) scripts/checks/fill_shapes.py
 
+# A log is named after the configuration, whose level gives the layout.
 $(CHECK_FILL)/%.log: check-fill-views scripts/checks/fill_shapes.py scripts/checks/fill_timing.tcl
 	@mkdir -p $(CHECK_FILL)/$*
-	$(FILL_SHAPES) $(FILL_GDS_$*) $(addprefix --layer ,$(FILL_LAYERS_$*)) --out $(CHECK_FILL)/$*.shapes
+	$(FILL_SHAPES) $(FILL_GDS_$(CHECK_CONFIG_LEVEL_$*)) $(addprefix --layer ,$(FILL_LAYERS_$(CHECK_CONFIG_LEVEL_$*))) \
+	  --out $(CHECK_FILL)/$*.shapes
 	@rm -f $@.run
 	set -- $(call fill_modes,$(call FILL_CONFIG,$*)); \
 	test $$# -gt 0 || { echo "FAIL: $(call FILL_CONFIG,$*) gives no mode"; exit 1; }; \
-	while [ $$# -gt 1 ]; do \
-	  CHECK_LEVEL=$* CHECK_STAGE=$(FINAL_STAGE_$*) CHECK_MODE=$$1 CHECK_SDC=$$2 CHECK_SHAPES=$(CHECK_FILL)/$*.shapes \
-	    CHECK_FILL_LAYER=$(FILL_ON_$*) \
+	while [ $$# -gt 2 ]; do \
+	  CHECK_LEVEL=$(CHECK_CONFIG_LEVEL_$*) CHECK_STAGE=$(FINAL_STAGE_$(CHECK_CONFIG_LEVEL_$*)) CHECK_MODE=$$1 CHECK_SDC=$$2 \
+	    DLA_GRADE=$$3 CHECK_SHAPES=$(CHECK_FILL)/$*.shapes CHECK_FILL_LAYER=$(FILL_ON_$(CHECK_CONFIG_LEVEL_$*)) \
 	    CHECK_OUT=$(CHECK_FILL)/$* PLATFORM_DIR=$(CHECK_PLATFORM) SRAM_DIR=$(CHECK_KIT)/sg13g2_sram \
-	    PNR_ROOT=$(CHECK_PNR_ROOT) RESULTS_DIR=$(CHECK_PNR_ROOT)/$* \
+	    PNR_ROOT=$(CHECK_PNR_ROOT) RESULTS_DIR=$(CHECK_PNR_ROOT)/$(CHECK_CONFIG_LEVEL_$*) \
 	    $(check_layout_run) scripts/checks/fill_timing.tcl >> $@.run 2>&1 || { tail -n 20 $@.run; exit 1; }; \
-	  shift 2; \
+	  shift 3; \
 	done
 	mv $@.run $@
 
-# $(call fill_timing,LEVEL,SIGNOFF REPORT,REPORT[,LOG])
+# $(call fill_timing,CONFIGURATION,SIGNOFF REPORT,REPORT[,LOG])
+fill_level = $(CHECK_CONFIG_LEVEL_$(1))
 fill_timing = $(CHECK_PYTHON) scripts/checks/fill_timing.py --level $(1) --log $(or $(4),$(CHECK_FILL)/$(1).log) \
-  --signoff $(2) --config $(call FILL_CONFIG,$(1)) --layout $(CHECK_PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).def \
-  --corner slow=$(CHECK_CORNER_slow) --corner fast=$(CHECK_CORNER_fast) --note "$(FILL_NOTE_$(1))" --report $(3)
+  --signoff $(2) --config $(call FILL_CONFIG,$(1)) \
+  --layout $(CHECK_PNR_ROOT)/$(fill_level)/$(FINAL_STAGE_$(fill_level)).def \
+  --corner slow=$(CHECK_CORNER_slow) --corner fast=$(CHECK_CORNER_fast) --note "$(FILL_NOTE_$(fill_level))" --report $(3)
 
-check-fill-timing: $(CHECK_FILL)/dla_pair.log $(CHECK_FILL)/dla_top.log
+check-fill-timing: $(addprefix $(CHECK_FILL)/,$(addsuffix .log,$(FILL_CONFIGS)))
 	@status=0; \
-	$(call fill_timing,dla_pair,$(call FILL_SIGNOFF,dla_pair),$(CHECK_FILL)/dla_pair.rpt) || status=1; \
-	$(call fill_timing,dla_top,$(call FILL_SIGNOFF,dla_top),$(CHECK_FILL)/dla_top.rpt) || status=1; \
+	$(foreach config,$(FILL_CONFIGS),$(call fill_timing,$(config),$(call FILL_SIGNOFF,$(config)),$(CHECK_FILL)/$(config).rpt) \
+	  || status=1;) \
 	exit $$status
 
 # The partition's sign-off figures with 10 ps of setup slack at slow, less
@@ -463,7 +505,7 @@ check_handoff_macros = $(addprefix --macro-lef ,$(CHECK_SRAM_LEFS)) \
     $(foreach corner,slow typ fast,--macro-liberty $(corner)=$(CHECK_HANDOFF_ROOT)/dla_pair/dla_pair_$(corner).lib))
 
 # $(call check_handoff,LEVEL,VIEWS,OUTPUT,TIMED PORTS)
-check_handoff = $(CHECK_PYTHON) scripts/handoff/check_views.py --level $(1) --views $(2) --out $(3) \
+check_handoff = $(CHECK_PYTHON) scripts/handoff/check_views.py --level $(1) --views $(2) --out $(3) --modes "$(HANDOFF_MODES)" \
   --tool "taskset -c $(CHECK_CPUS) $(PNR) -exit -no_splash -threads $(CHECK_THREADS)" \
   --tech-lef $(CHECK_PLATFORM)/lef/sg13g2_tech.lef --cell-lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach corner,slow typ fast,--cell-liberty $(corner)=$(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CORNER_$(corner)).lib) \

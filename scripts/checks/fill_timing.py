@@ -134,9 +134,10 @@ def configured_modes(config):
     return names
 
 
-# Sign-off must have timed this layout: its report records the DEF it read.
-def signoff_layout(inputs, level, definition):
-    name = f"{level}/{Path(definition).name}"
+# Sign-off must have timed this layout: its report records the DEF it read,
+# by the level's folder and the file's name.
+def signoff_layout(inputs, definition):
+    name = f"{Path(definition).parent.name}/{Path(definition).name}"
     recorded = [digest for path, digest in inputs.items() if path.endswith(name)]
     if len(recorded) != 1:
         return f"it records {len(recorded) or 'no'} {name} among its inputs"
@@ -199,7 +200,7 @@ def main():
         return 1
 
     failures = []
-    stale = signoff_layout(report.get("inputs") or {}, level, args.layout)
+    stale = signoff_layout(report.get("inputs") or {}, args.layout)
     if stale:
         failures.append(f"{level}: {args.signoff} is not the sign-off of this layout: {stale}")
 
