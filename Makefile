@@ -108,11 +108,17 @@ PAIR_VIEWS_DIR := $(PNR_ROOT)/dla_pair
 PAIR_VIEWS_BUILT := $(and $(wildcard $(PAIR_VIEWS_DIR)/dla_pair_slow.lib),$(wildcard $(PAIR_VIEWS_DIR)/dla_pair_typ.lib),$(wildcard $(PAIR_VIEWS_DIR)/dla_pair_fast.lib))
 EARLY_PAIR_VIEWS := $(if $(PAIR_VIEWS_BUILT),$(PAIR_VIEWS_DIR),$(SYNTH_ROOT)/dla_top)
 
+# Each level at each speed grade: GRADE_SUFFIX=_150 takes the 150 MHz
+# configurations.
+GRADE_SUFFIX ?=
+
 early: early-pair early-top
 early-pair: $(EARLY_dla_pair)
-	signoff run signoff/dla_pair.toml --early $(EARLY_dla_pair) -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_pair.early
+	signoff run signoff/dla_pair$(GRADE_SUFFIX).toml --early $(EARLY_dla_pair) -j $(TOOL_THREADS) \
+	  --out $(SIGNOFF_ROOT)/dla_pair$(GRADE_SUFFIX).early
 early-top: $(EARLY_dla_top)
-	signoff run signoff/dla_top.toml -D pair_views=$(EARLY_PAIR_VIEWS) --early $(EARLY_dla_top) -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_top.early
+	signoff run signoff/dla_top$(GRADE_SUFFIX).toml -D pair_views=$(EARLY_PAIR_VIEWS) --early $(EARLY_dla_top) \
+	  -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_top$(GRADE_SUFFIX).early
 
 # CONTINUOUS INTEGRATION
 # Sign-off checks of the sources in CI, one list per level.
@@ -122,53 +128,76 @@ CI_CHECKS_dla_top ?= lock,design,bench,coverage,mutants
 model:
 	python3 -m pytest -q model
 
+# Each level is checked at both speed grades.
+CI_GRADE_SUFFIXES := "" _150
+
 ci:
 	$(MAKE) model
-	signoff run signoff/dla_top.toml --only $(CI_CHECKS_dla_top) -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_top.check
-	signoff run signoff/dla_pair.toml --only $(CI_CHECKS_dla_pair) -j $(TOOL_THREADS) --out $(SIGNOFF_ROOT)/dla_pair.check
+	for suffix in $(CI_GRADE_SUFFIXES); do \
+	  signoff run signoff/dla_top$$suffix.toml --only $(CI_CHECKS_dla_top) -j $(TOOL_THREADS) \
+	    --out $(SIGNOFF_ROOT)/dla_top$$suffix.check; \
+	  signoff run signoff/dla_pair$$suffix.toml --only $(CI_CHECKS_dla_pair) -j $(TOOL_THREADS) \
+	    --out $(SIGNOFF_ROOT)/dla_pair$$suffix.check; \
+	done
 	$(MAKE) synth
 	$(MAKE) pnr-check
 	$(MAKE) equiv-pair EQUIV_NETLIST=$(PNR_ROOT)/dla_pair/3_place.v
 	$(MAKE) dla_pair-abstract
-	$(MAKE) early-pair EARLY_dla_pair=$(PNR_ROOT)/dla_pair/3_place.def
-	$(MAKE) early-top EARLY_dla_top=$(PNR_ROOT)/dla_top/3_place.def
+	for suffix in $(CI_GRADE_SUFFIXES); do \
+	  $(MAKE) early-pair EARLY_dla_pair=$(PNR_ROOT)/dla_pair/3_place.def GRADE_SUFFIX=$$suffix; \
+	  $(MAKE) early-top EARLY_dla_top=$(PNR_ROOT)/dla_top/3_place.def GRADE_SUFFIX=$$suffix; \
+	done
 
 # SIGN-OFF AND HAND-OFF
 # Kept by physical design. signoff rebuilds both levels from an empty layout
 # folder through synthesis, layout and GDS, then runs the partition's
-# sign-off and the top's, whose levels check reads the partition's run, and
-# last the project's own checks on the views that sign-off extracted.
+# sign-off and the top's at each speed grade, on the same layouts, and last
+# the project's own checks on the views that sign-off extracted. The top's
+# levels check reads the partition's run of the same grade. The runs go one
+# at a time.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT_dla_pair := $(SIGNOFF_ROOT)/dla_pair
 SIGNOFF_OUT_dla_top := $(SIGNOFF_ROOT)/dla_top
+SIGNOFF_OUT_dla_pair_150 := $(SIGNOFF_ROOT)/dla_pair_150
+SIGNOFF_OUT_dla_top_150 := $(SIGNOFF_ROOT)/dla_top_150
 HANDOFF_ROOT := build/handoff
 
-.PHONY: signoff signoff-pair signoff-top handoff handoff-pair handoff-top layout-picture
+.PHONY: signoff signoff-pair signoff-top signoff-pair-150 signoff-top-150 handoff handoff-pair handoff-top layout-picture
 
 signoff:
 	rm -rf $(PNR_ROOT) $(SYNTH_ROOT)/dla_pair $(SYNTH_ROOT)/dla_top
 	$(MAKE) synth
 	$(MAKE) pnr-gds dla_pair-abstract
 	$(MAKE) signoff-pair
+	$(MAKE) signoff-pair-150
 	$(MAKE) signoff-top
+	$(MAKE) signoff-top-150
 	$(MAKE) -k own-checks CHECK_VIEWS=signoff
 
 signoff-pair: $(PNR_ROOT)/dla_pair/dla_pair.gds
 	signoff run signoff/dla_pair.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_pair)
 
+signoff-pair-150: $(PNR_ROOT)/dla_pair/dla_pair.gds
+	signoff run signoff/dla_pair_150.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_pair_150)
+
 signoff-top: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract
 	signoff run signoff/dla_top.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_top)
 
+signoff-top-150: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract
+	signoff run signoff/dla_top_150.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_top_150)
+
 # Views for chip integration, one folder a level: GDS and LEF from the final
-# layout, each mode's SDC as write_sdc gives it from the final layout, with
-# nothing sourced, the netlist and each corner's SPEF from the level's
+# layout, each mode's SDC at each speed grade as write_sdc gives it from the
+# final layout, with nothing sourced, the integration notes with the clocks
+# and budgets of both grades, the netlist and each corner's SPEF from the level's
 # sign-off run, and each corner's Liberty written from the final layout with
 # that corner's SPEF. The views are then timed as a macro in a session of
 # their own for each corner, the netlist is read with each SPEF, and the
 # check must turn down its bad cases. The ports named here must carry arcs
 # in the models.
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift bist
+# The modes at 133.33 MHz, then at 150 MHz.
+HANDOFF_MODES := func shift bist func_150 shift_150 bist_150
 HANDOFF_TIMED_dla_pair := link_* ref_pulse cfg_* coef_* bist_* out_* sts_*
 HANDOFF_TIMED_dla_top := link_* ref_pulse s_axi_* out_* irq tms tdi tdo
 HANDOFF_CHECK_FILES := scripts/handoff/check_views.py scripts/handoff/check_views.tcl scripts/handoff/annotation.tcl
@@ -212,6 +241,7 @@ handoff-$(2): $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(foreach mode,$(H
 	cp $(addprefix $(PNR_ROOT)/$(1)/,$(1).gds $(1).lef $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODELS)/$(1)/$(1)_$(corner).lib) $(HANDOFF_ROOT)/$(1)/
 	cp $(SIGNOFF_OUT_$(1))/layout/final.v $(HANDOFF_ROOT)/$(1)/$(1).v
+	cp doc/integration.rst $(HANDOFF_ROOT)/$(1)/integration.rst
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_spef,$(1),$(corner)) $(HANDOFF_ROOT)/$(1)/$(1)_$(corner).spef;)
 	$(call check_handoff,$(1),$(HANDOFF_ROOT)/$(1),$(HANDOFF_ROOT)/check/$(1),$(HANDOFF_TIMED_$(1)))
 endef

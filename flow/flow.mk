@@ -41,11 +41,12 @@ PNR_SCAN := flow/scan/scan.tcl flow/scan/swap.tcl flow/scan/stitch.tcl
 PAIR_TM2_ROWS := 14.36 25.0 10.0
 
 # $(call pnr_run,DESIGN,SCRIPT,LOG[,MORE_VARIABLES])
+# The variables given last win over the ones before them.
 define pnr_run
 	@mkdir -p $(PNR_ROOT)/$(1)/logs $(PNR_ROOT)/$(1)/reports
-	$(4) DLA_GRADE=$(FLOW_GRADE) DESIGN_NAME=$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) PAIR_TM2_ROWS="$(PAIR_TM2_ROWS)" \
+	DLA_GRADE=$(FLOW_GRADE) DESIGN_NAME=$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) PAIR_TM2_ROWS="$(PAIR_TM2_ROWS)" \
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PNR_ROOT=$(PNR_ROOT) \
-	RESULTS_DIR=$(PNR_ROOT)/$(1) REPORTS_DIR=$(PNR_ROOT)/$(1)/reports \
+	RESULTS_DIR=$(PNR_ROOT)/$(1) REPORTS_DIR=$(PNR_ROOT)/$(1)/reports $(4) \
 	taskset -c $(PNR_CPUS) $(PNR) -exit -no_splash -threads $(PNR_THREADS) \
 	  -log $(PNR_ROOT)/$(1)/logs/$(3).log $(2)
 endef
@@ -162,12 +163,18 @@ $(PNR_ROOT)/%_typ.spef: $(PNR_ROOT)/%.odb flow/lib/flow.tcl
 	mv $@.part $@
 
 # MODE CONSTRAINTS
-# Each mode's SDC as the final layout resolves it, one session a mode.
+# Each mode's SDC as the final layout resolves it, one session a mode and
+# speed grade. A file is named after its mode at 133.33 MHz, and after its
+# mode and grade at 150 MHz (func_150).
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_grade = $(or $(word 2,$(subst _, ,$(1))),133)
+handoff_sdc_variables = HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_NAME=$(1) DLA_GRADE=$(call handoff_grade,$(1))
+
 $(PNR_ROOT)/dla_pair/dla_pair.%.sdc: $(PNR_ROOT)/dla_pair/6_eco.odb flow/lib/modes.tcl $(PNR_CONSTRAINTS_dla_pair)
-	$(call pnr_run,dla_pair,flow/lib/modes.tcl,sdc_$*,HANDOFF_MODE=$*)
+	$(call pnr_run,dla_pair,flow/lib/modes.tcl,sdc_$*,$(call handoff_sdc_variables,$*))
 
 $(PNR_ROOT)/dla_top/dla_top.%.sdc: $(PNR_ROOT)/dla_top/$(TOP_FINAL).odb flow/lib/modes.tcl $(PNR_CONSTRAINTS_dla_top)
-	$(call pnr_run,dla_top,flow/lib/modes.tcl,sdc_$*,HANDOFF_MODE=$* ABSTRACT_STAGE=$(TOP_FINAL))
+	$(call pnr_run,dla_top,flow/lib/modes.tcl,sdc_$*,$(call handoff_sdc_variables,$*) ABSTRACT_STAGE=$(TOP_FINAL))
 
 .PHONY: dla_pair-gds dla_top-gds pnr-gds
 dla_pair-gds: $(PNR_ROOT)/dla_pair/dla_pair.gds

@@ -11,4 +11,4 @@ read_spef $::env(RESULTS_DIR)/${stage}_slow.spef
 set ::clock_tree_built 1
 read_sdc constraints/$::env(DESIGN_NAME).$::env(HANDOFF_MODE).sdc
 set_propagated_clock [all_clocks]
-write_sdc $::env(RESULTS_DIR)/$::env(DESIGN_NAME).$::env(HANDOFF_MODE).sdc
+write_sdc $::env(RESULTS_DIR)/$::env(DESIGN_NAME).$::env(HANDOFF_NAME).sdc
