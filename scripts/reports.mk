@@ -4,8 +4,15 @@ REPORT_CPUS ?= 12-14
 REPORT_THREADS ?= 3
 REPORT_PYTHON ?= python3
 REPORT_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-REPORT_SIGNOFF_dla_pair ?= $(SIGNOFF_ROOT)/dla_pair
-REPORT_SIGNOFF_dla_top ?= $(SIGNOFF_ROOT)/dla_top
+
+# SPEED GRADE
+# The power and IR reports are written for one grade a make call. The
+# 133.33 MHz grade's go to runs/power.rst and runs/ir.rst, the 150 MHz
+# grade's to files named with _150.
+REPORT_GRADE ?= 133
+REPORT_SUFFIX = $(if $(filter 150,$(REPORT_GRADE)),_150)
+REPORT_SIGNOFF_dla_pair ?= $(SIGNOFF_ROOT)/dla_pair$(REPORT_SUFFIX)
+REPORT_SIGNOFF_dla_top ?= $(SIGNOFF_ROOT)/dla_top$(REPORT_SUFFIX)
 
 # The reports reuse the checks' simulations and router sessions, which then
 # run on the reports' own CPUs.
@@ -16,26 +23,29 @@ $(REPORT_TARGETS): TOOL_THREADS = $(REPORT_THREADS)
 $(REPORT_TARGETS): CHECK_CPUS = $(REPORT_CPUS)
 $(REPORT_TARGETS): CHECK_THREADS = $(REPORT_THREADS)
 
-reports: $(REPORT_TARGETS)
+reports: test-reports
+	$(MAKE) power-reports ir-report REPORT_GRADE=133
+	$(MAKE) power-reports ir-report REPORT_GRADE=150
 
 # POWER
 # The check's activity of each workload, read again in a session that also
 # splits the power by level. The ratios come from the check's own script;
 # a ratio over its limit is written into the tables, not raised as an error.
-REPORT_POWER := $(REPORT_ROOT)/power
+REPORT_POWER := $(REPORT_ROOT)/power/$(REPORT_GRADE)
+REPORT_CHECK_POWER := $(CHECK_POWER)/$(REPORT_GRADE)
 REPORT_WORKLOADS := idle partial sustained
 REPORT_POWER_FILES := $(addprefix $(REPORT_POWER)/,$(addsuffix .rpt,$(REPORT_WORKLOADS)))
 
-$(REPORT_POWER)/%.rpt: $(CHECK_POWER)/%.saif scripts/reports/power_levels.tcl scripts/checks/power.tcl
+$(REPORT_POWER)/%.rpt: $(REPORT_CHECK_POWER)/%.saif scripts/reports/power_levels.tcl scripts/checks/power.tcl
 	@mkdir -p $(@D)
 	$(call check_layout_env,typ,constraints/dla_top.func.sdc,$@) CHECK_SAIF=$< CHECK_SCOPE=dla_tb/dut \
-	  $(check_layout_run) scripts/reports/power_levels.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	  DLA_GRADE=$(REPORT_GRADE) $(check_layout_run) scripts/reports/power_levels.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	mv $@.log $@
 
 $(REPORT_POWER)/ratios.log: $(REPORT_POWER_FILES) scripts/checks/power_ratios.py
-	$(POWER_RATIOS) --full $(CHECK_POWER)/sustained.log $(REPORT_POWER)/sustained.rpt \
-	  --idle $(CHECK_POWER)/idle.log $(REPORT_POWER)/idle.rpt \
-	  --partial $(CHECK_POWER)/partial.log $(REPORT_POWER)/partial.rpt > $@.run 2>&1 || true
+	$(POWER_RATIOS) --full $(REPORT_CHECK_POWER)/sustained.log $(REPORT_POWER)/sustained.rpt \
+	  --idle $(REPORT_CHECK_POWER)/idle.log $(REPORT_POWER)/idle.rpt \
+	  --partial $(REPORT_CHECK_POWER)/partial.log $(REPORT_POWER)/partial.rpt > $@.run 2>&1 || true
 	mv $@.run $@
 
 report_views = --view "$(FINAL_NETLIST_dla_pair)" --view "$(FINAL_NETLIST_dla_top)" \
@@ -43,22 +53,22 @@ report_views = --view "$(FINAL_NETLIST_dla_pair)" --view "$(FINAL_NETLIST_dla_to
 
 power-reports: $(REPORT_POWER)/ratios.log scripts/reports/power_tables.py scripts/reports/provenance.py
 	$(REPORT_PYTHON) scripts/reports/power_tables.py --ratios $< $(report_views) \
-	  $(foreach run,$(REPORT_WORKLOADS),--run $(run) $(CHECK_POWER)/$(run).log $(REPORT_POWER)/$(run).rpt $(CHECK_WINDOW_$(run))) \
-	  --idle-limit 15 --partial-limit 40 --output runs/power.rst
+	  $(foreach run,$(REPORT_WORKLOADS),--run $(run) $(REPORT_CHECK_POWER)/$(run).log $(REPORT_POWER)/$(run).rpt $(CHECK_WINDOW_$(run))) \
+	  --idle-limit 15 --partial-limit 40 --output runs/power$(REPORT_SUFFIX).rst
 
 # PEAK IR DROP
 # Read from the last whole sign-off run of each level, which must have been
 # made on the layout that is in the build folder now. The partitions'
 # in-context power comes from the sustained report above.
-IR_PICTURE := doc/images/dla_top_ir.png
+IR_PICTURE = doc/images/dla_top_ir$(REPORT_SUFFIX).png
 
 ir-report: $(REPORT_POWER)/sustained.rpt scripts/reports/ir_tables.py scripts/reports/ir_map.py \
-    scripts/reports/ir_common.py scripts/reports/provenance.py signoff/dla_top.toml
-	$(REPORT_PYTHON) scripts/reports/ir_tables.py --config signoff/dla_top.toml \
+    scripts/reports/ir_common.py scripts/reports/provenance.py signoff/dla_top.level.toml
+	$(REPORT_PYTHON) scripts/reports/ir_tables.py --config signoff/dla_top.level.toml \
 	  --top $(REPORT_SIGNOFF_dla_top) --partition $(REPORT_SIGNOFF_dla_pair) \
 	  --partition-lef $(CHECK_PNR_ROOT)/dla_pair/dla_pair.lef \
 	  --feed-points $(CHECK_PNR_ROOT)/dla_top/reports/feed_points.rpt --power $(REPORT_POWER)/sustained.rpt \
-	  --scale 1.25 --limit 2.0 --picture $(IR_PICTURE) --output runs/ir.rst
+	  --scale 1.25 --limit 2.0 --picture $(IR_PICTURE) --output runs/ir$(REPORT_SUFFIX).rst
 	$(REPORT_KLAYOUT_PYTHON) scripts/reports/ir_map.py --top $(REPORT_SIGNOFF_dla_top) \
 	  $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_PNR_ROOT)/dla_pair/dla_pair.lef) --output $(IR_PICTURE)
 
