@@ -7,13 +7,50 @@ clocks and test controls and then reads the parts that are shared, one per
 clock and interface. The same files serve synthesis, the layout flow and
 sign-off, so that every tool sees one set of budgets.
 
+Speed grades
+------------
+
+One layout of each level is signed off at two speed grades, 133.33 MHz and
+150 MHz (``doc/plan.rst``). ``grade.sdc`` holds one row of figures for each
+grade, and the environment variable ``DLA_GRADE`` (133 or 150) picks the row.
+Each sign-off configuration sets it for its modes (``signoff/dla_top.toml``
+and ``signoff/dla_top_150.toml``, and the same for the partition), the flow
+sets it from ``FLOW_GRADE``, and the checks set it for each session. A
+session without it is timed at 133.33 MHz, and an unknown grade stops the
+SDC. Synthesis and layout run at 150 MHz, the faster grade, so that one
+layout meets both.
+
+========================================= =========== ===========
+Figure in ``grade.sdc``                   133         150
+========================================= =========== ===========
+``clk`` period, setup uncertainty         7.5, 0.225  6.666, 0.2
+``axi_clk`` period, setup uncertainty     15, 0.45    13.332, 0.4
+``link_*`` input                          3.4         3.03
+``ref_pulse`` input                       3.75        3.34
+``s_axi_*`` and ``irq``                   6.0         5.34
+``out_*`` output                          4.9         4.36
+scan ports outside shift                  2.0         1.78
+partition ``link_*`` input                3.6         3.23
+partition ``rst_n`` bound                 4.0         3.56
+========================================= =========== ===========
+
+The 150 MHz figures are the 133.33 MHz ones times 133.33/150, rounded to
+the tighter 10 ps. The partition's budgets for paths to and from top
+registers (3.1, 2.2 and 2.8 ns below) stand for the top's wires and
+repeaters, whose delay does not follow the clock, so they are the same at
+both grades and leave the partition less time at 150 MHz. Every exception
+below holds at both grades for the same reason as at 133.33 MHz: each bound
+that is one period of a domain takes the grade's period, and the
+inter-clock allowance between ``clk`` and ``axi_clk`` stays 0.5 ns on top
+of the grade's own uncertainty.
+
 Clocks and modes
 ----------------
 
 =========== ================ ======== ================= ==================================
 Clock       Source           Period   Setup / hold      Modes
 =========== ================ ======== ================= ==================================
-``clk``     port ``clk``     7.5 ns   0.225 / 0.05 ns   func, bist
+``clk``     port ``clk``     7.5 ns   0.225 / 0.05 ns   func, bist (133.33 MHz grade)
 ``axi_clk`` port ``axi_clk`` 15 ns    0.45 / 0.05 ns    func, bist, generated from ``clk``
 ``tck``     port ``tck``     40 ns    1.2 / 0.05 ns     every mode at the top; shift in
                                                         the partition, on its ``clk`` port
@@ -35,12 +72,12 @@ uncertainty, for setup and for hold, in both directions. We set it as an
 inter-clock uncertainty, which replaces the per-clock value on those paths
 alone:
 
-=========== =========== ======== ========
-From        To          Setup    Hold
-=========== =========== ======== ========
-``axi_clk`` ``clk``     0.725 ns 0.55 ns
-``clk``     ``axi_clk`` 0.95 ns  0.55 ns
-=========== =========== ======== ========
+=========== =========== ================ ========
+From        To          Setup 133 / 150  Hold
+=========== =========== ================ ========
+``axi_clk`` ``clk``     0.725 / 0.7 ns   0.55 ns
+``clk``     ``axi_clk`` 0.95 / 0.9 ns    0.55 ns
+=========== =========== ================ ========
 
 Paths inside each clock keep the uncertainty of the first table. The value is
 in ``dla_top.clocks.sdc``, so every mode that defines both clocks (func and
@@ -87,6 +124,7 @@ on ``*_BIST_EN``, so there is nothing to set apart.
 ============================= =====================================================
 File                          Contents
 ============================= =====================================================
+``grade.sdc``                 the figures of each speed grade
 ``dla_top.clocks.sdc``        ``clk``, ``axi_clk`` and ``tck``
 ``dla_top.func.sdc``          clocks and test controls of func, then the parts
 ``dla_top.bist.sdc``          func
@@ -172,7 +210,8 @@ resistance (2.07 ohm/um, 0.173 fF/um), so 0.70 ns/mm, or 0.74 ns/mm with the
 ========================================= ====================================== =========
 Ports                                     Derivation                             Budget
 ========================================= ====================================== =========
-``link_*``, func and bist                 3.4 + 0.2                              3.6 ns
+``link_*``, func and bist                 3.4 + 0.2 (150 MHz: 3.03 + 0.2)        3.6 ns
+                                                                                 (3.23 ns)
 ``link_*``, shift                         10 + 0.2                               10.2 ns
 ``ref_pulse``, ``cfg_*``, ``coef_*``,     0.58 + 3 mm x 0.74 + 0.3 = 3.09        3.1 ns
 ``bist_run``
@@ -183,8 +222,18 @@ Ports                                     Derivation                            
 ``test_mode``, ``scan_en``, layout only   2 + 3 mm x 0.74 = 4.22                 4.3 ns
 ========================================= ====================================== =========
 
+The inputs from top registers have a minimum of 0.15 ns, where every
+other minimum is 0. Each is launched by a top flop, whose clock to output
+alone is about 0.2 ns at fast, so no value can arrive sooner. With a
+minimum of 0 the partition put a hold buffer on the register behind each of
+these pins at the 150 MHz layout (134 cells), while flat timing of the same
+layout read 0.31 ns or more of hold slack at those registers with the
+buffers in place (``runs/release_1.6.rst``). Flat timing checks the real
+paths, and the top's timing reads the partition's hold constraints at the
+pins from its models.
+
 Inputs from top registers leave the partition 4.2 ns for its input buffer
-and the register at the pin, and ``out_*`` leave it 5.1 ns for clock to
+and the register at the pin (3.4 ns at 150 MHz), and ``out_*`` leave it 5.1 ns for clock to
 output and the output buffer. In shift the top's own flops shift on ``tck``,
 so the register-to-register budgets stay as in func; only the links and the
 scan ports come straight from top ports that the tester drives. The farthest
@@ -202,10 +251,12 @@ Exception                                 Reason
 case analysis on ``test_mode`` and        sets the mode; each value is taken in some mode
 ``scan_en`` (every mode SDC)
 ``set_max_delay -ignore_clock_latency``   asynchronous inputs: one period of their domain
-and ``set_false_path -hold`` from         (7.5 ns and 15 ns), half a ``tck`` period for
-``rst_n``, ``axi_aresetn``, ``trst_n``    ``trst_n`` because part of the TAP takes the
-                                          falling edge, and 4.0 ns for the partition's
-                                          ``rst_n`` (the cycle less the top's 3.1 ns)
+and ``set_false_path -hold`` from         (7.5 ns and 15 ns, 6.666 and 13.332 ns at
+``rst_n``, ``axi_aresetn``, ``trst_n``    150 MHz), half a ``tck`` period for
+                                          ``trst_n`` because part of the TAP takes the
+                                          falling edge, and 4.0 ns (3.56 ns) for the
+                                          partition's ``rst_n`` (the cycle less the
+                                          top's 3.1 ns)
 the same pair from ``tck`` to             BIST run request into the core synchronizer
 ``u_mbist_controller.u_request_sync``
 the same pair from ``clk`` to             BIST done and refused into the TAP synchronizers

@@ -91,6 +91,31 @@ Port                        Dir   Clock        ``func`` and ``bist``            
 ``scan_out[19:0]``          out   ``clk``      output 2 ns                      output 10 ns on ``tck``
 =========================== ===== ============ ================================ ===============================
 
+The table gives the 133.33 MHz speed grade. The same layout is also signed
+off at 150 MHz (``signoff/dla_top_150.toml``), where every figure that
+follows the core clock is scaled by 133.33/150 and rounded to the tighter
+10 ps, and the others stay:
+
+=========================== ============ ============ ============
+Port                        Dir          133.33 MHz   150 MHz
+=========================== ============ ============ ============
+``clk``                     in, period   7.5 ns       6.666 ns
+``axi_clk``                 in, period   15 ns        13.332 ns
+``rst_n``                   in, bound    7.5 ns       6.666 ns
+``axi_aresetn``             in, bound    15 ns        13.332 ns
+``link_*``                  in           3.4 ns       3.03 ns
+``ref_pulse``               in           3.75 ns      3.34 ns
+``s_axi_*``                 in and out   6 ns         5.34 ns
+``irq``                     out          6 ns         5.34 ns
+``out_sample``,             out          4.9 ns       4.36 ns
+``out_valid``
+``scan_in``, ``scan_out``   in and out   2 ns         1.78 ns
+=========================== ============ ============ ============
+
+The hand-off holds each mode's SDC at both grades, ``dla_top.func.sdc`` and
+``dla_top.func_150.sdc`` and so on. The partition's budgets follow the same
+rule (``doc/constraints.rst``).
+
 The reset figures are the bounds inside the block from the pin, without clock
 latency and without a hold check (``constraints/dla_top.resets.sdc``). The
 block is timed with ``sg13g2_buf_4`` driving every input, clock pins included,
@@ -101,15 +126,15 @@ loads on the netlist and SPEF.
 Clocks
 ------
 
-=========== ======== ============================== ======================
-Clock       Period   Source                         Uncertainty (setup /
-                                                    hold)
-=========== ======== ============================== ======================
-``clk``     7.5 ns   port ``clk``                   0.225 / 0.05 ns
-``axi_clk`` 15 ns    port ``axi_clk``, the chip's   0.45 / 0.05 ns
-                     divide-by-two of ``clk``
-``tck``     40 ns    port ``tck``, asynchronous     1.2 / 0.05 ns
-=========== ======== ============================== ======================
+=========== ============== ============================== ======================
+Clock       Period         Source                         Uncertainty (setup /
+            (133 / 150)                                   hold), 133 / 150
+=========== ============== ============================== ======================
+``clk``     7.5 / 6.666 ns port ``clk``                   0.225 or 0.2 / 0.05 ns
+``axi_clk`` 15 / 13.332 ns port ``axi_clk``, the chip's   0.45 or 0.4 / 0.05 ns
+                           divide-by-two of ``clk``
+``tck``     40 ns          port ``tck``, asynchronous     1.2 / 0.05 ns
+=========== ============== ============================== ======================
 
 ``constraints/dla_top.clocks.sdc`` declares ``axi_clk`` as a generated clock
 of the ``clk`` port, divided by 2, on the ``axi_clk`` port. Both clocks
@@ -122,8 +147,9 @@ The chip must bring each ``axi_clk`` edge to its pin within 0.5 ns of the
 matching ``clk`` edge at its pin, either way, at every corner. The SDC
 carries that allowance on every path between the two clocks, for setup and
 for hold, on top of the capturing clock's own uncertainty (0.725 / 0.55 ns
-into ``clk`` flops, 0.95 / 0.55 ns into ``axi_clk`` flops), and the block is
-signed off with it. Inside the block the two trees are balanced: the mean
+into ``clk`` flops, 0.95 / 0.55 ns into ``axi_clk`` flops, and 0.7 and
+0.9 ns of setup at 150 MHz), and the block is signed off with it at both
+grades. Inside the block the two trees are balanced: the mean
 arrival at the ``axi_clk`` flops differs from the ``clk`` flops' by +0.071 ns
 at slow and +0.049 ns at fast, timed flat on sign-off's extraction
 (``runs/release_1.2.rst``). The crossing

@@ -95,6 +95,34 @@ Mode        ``test_mode`` ``scan_en`` Clocks
                                       port at 133.33 MHz, the TAP runs on ``tck``
 =========== ============= =========== ===================================================
 
+Speed grades
+------------
+
+One layout of each level serves two converter families, and is signed off at
+both clock rates. The 133.33 MHz grade is the one that the rest of this
+document describes. At the 150 MHz grade every period, setup uncertainty and
+port budget is that of 133.33 MHz scaled by 133.33/150 and rounded to the
+tighter 10 ps.
+
+======================================== ============== ==============
+Figure                                   133.33 MHz     150 MHz
+======================================== ============== ==============
+``clk`` period, setup uncertainty        7.5, 0.225 ns  6.666, 0.2 ns
+``axi_clk`` period, setup uncertainty    15, 0.45 ns    13.332, 0.4 ns
+Link inputs, external delay              3.4 ns         3.03 ns
+``ref_pulse``, external delay            3.75 ns        3.34 ns
+AXI4-Lite inputs and outputs             6.0 ns         5.34 ns
+Aligned outputs, external delay          4.9 ns         4.36 ns
+======================================== ============== ==============
+
+Both grades keep the 25 MHz ``tck`` with its budgets, 50 ps of hold
+uncertainty, 5% OCV, the IR drop shares (1.2% at the top, 0.4% in each
+partition), the routing layers and both outlines. The 0.5 ns of pin skew
+allowed between ``clk`` and ``axi_clk`` holds at both grades. The function,
+the latencies in cycles, the register map and the revision are the same, so
+a latency in nanoseconds shrinks with the period. Peak power rises with the
+clock rate, by about an eighth at 150 MHz.
+
 Channel data path
 -----------------
 
