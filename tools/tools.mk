@@ -6,6 +6,12 @@ EQUIV := eqcheck
 TOOL_THREADS := 4
 TOOL_CPUS ?= 4-7
 
+# VERSIONS
+# The stamps of the stages that a tool runs hold its version, so that a
+# new build of the tool runs them again.
+SYNTH_VERSION := $(shell $(SYNTH) --version)
+PNR_VERSION := $(shell $(PNR) -version)
+
 # LAYOUT HOOKS
 # Settings of the router that the flow takes at its named hook points.
 export PNR_HOOKS := $(CURDIR)/tools/hooks
