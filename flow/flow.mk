@@ -81,15 +81,24 @@ endef
 # PARTITION VIEWS FOR THE TOP
 # The top places the partition from its abstract and timing model, written
 # from the partition's final database, so that the top's tree is balanced
-# against the partition's own insertion delay.
+# against the partition's own insertion delay. Make names the SPEF file that
+# each view reads (ABSTRACT_SPEF): its corner's own, and for the typical
+# corner, whose scale is 1, the nominal extraction. A view must not find its
+# file by name, since a typical extraction kept from an earlier layout would
+# give the top another typical model and another ECO.
 ABSTRACT_STAGE ?= 6_eco
 PAIR_VIEWS := $(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_slow.lib
 
+# $(call abstract_spef,DESIGN,STAGE,CORNER), nothing before routing
+abstract_spef = $(if $(filter 5_route 6_eco 7_metal_eco,$(2)),$(PNR_ROOT)/$(1)/$(2)$(if $(filter typ,$(3)),,_$(3)).spef)
+
 $(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_slow.lib &: $(PNR_ROOT)/dla_pair/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
-	$(call pnr_run,dla_pair,flow/lib/abstract.tcl,abstract_slow,ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=slow)
+	$(call pnr_run,dla_pair,flow/lib/abstract.tcl,abstract_slow,ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=slow \
+	  ABSTRACT_SPEF=$(call abstract_spef,dla_pair,$(ABSTRACT_STAGE),slow))
 
 $(PNR_ROOT)/dla_pair/dla_pair_%.lib: $(PNR_ROOT)/dla_pair/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
-	$(call pnr_run,dla_pair,flow/lib/abstract.tcl,abstract_$*,ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=$*)
+	$(call pnr_run,dla_pair,flow/lib/abstract.tcl,abstract_$*,ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=$* \
+	  ABSTRACT_SPEF=$(call abstract_spef,dla_pair,$(ABSTRACT_STAGE),$*))
 
 $(eval $(call pnr_level,dla_pair,))
 $(eval $(call pnr_level,dla_top,$(PAIR_VIEWS),$(PNR_ROOT)/dla_pair/dla_pair_fast.lib))
@@ -142,11 +151,13 @@ $(PNR_ROOT)/dla_pair/dla_pair.gds $(PNR_ROOT)/dla_top/dla_top.gds $(PNR_ROOT)/dl
 # so that their port arcs carry on to the top's ports.
 $(PNR_ROOT)/dla_top/dla_top.lef $(PNR_ROOT)/dla_top/dla_top_slow.lib &: $(PNR_ROOT)/dla_top/$(TOP_FINAL).odb \
     flow/lib/abstract.tcl $(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_slow.lib
-	$(call pnr_run,dla_top,flow/lib/abstract.tcl,abstract_slow,ABSTRACT_STAGE=$(TOP_FINAL) ABSTRACT_CORNER=slow)
+	$(call pnr_run,dla_top,flow/lib/abstract.tcl,abstract_slow,ABSTRACT_STAGE=$(TOP_FINAL) ABSTRACT_CORNER=slow \
+	  ABSTRACT_SPEF=$(call abstract_spef,dla_top,$(TOP_FINAL),slow))
 
 $(PNR_ROOT)/dla_top/dla_top_%.lib: $(PNR_ROOT)/dla_top/$(TOP_FINAL).odb flow/lib/abstract.tcl \
     $(PNR_ROOT)/dla_pair/dla_pair.lef $(PNR_ROOT)/dla_pair/dla_pair_%.lib
-	$(call pnr_run,dla_top,flow/lib/abstract.tcl,abstract_$*,ABSTRACT_STAGE=$(TOP_FINAL) ABSTRACT_CORNER=$*)
+	$(call pnr_run,dla_top,flow/lib/abstract.tcl,abstract_$*,ABSTRACT_STAGE=$(TOP_FINAL) ABSTRACT_CORNER=$* \
+	  ABSTRACT_SPEF=$(call abstract_spef,dla_top,$(TOP_FINAL),$*))
 
 # TYPICAL PARASITICS
 # The last stage writes its nominal extraction and the slow and fast

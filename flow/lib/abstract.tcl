@@ -50,21 +50,13 @@ switch -glob $::env(ABSTRACT_STAGE) {
     estimate_parasitics -placement
   }
   default {
-    # A corner whose scale is 1 may read the nominal extraction. The slow
-    # and fast models must read their own corner's file, or fail. A file
-    # given in ABSTRACT_SPEF is read as it is, with no fallback.
+    # Make names the file (ABSTRACT_SPEF), which is read as it is. The view
+    # never looks for a file by its name, since one kept from an earlier
+    # layout would then change it.
     set_propagated_clock [all_clocks]
-    if {[info exists ::env(ABSTRACT_SPEF)]} {
-      set spef $::env(ABSTRACT_SPEF)
-    } else {
-      set nominal $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
-      set spef [flow_corner_spef $nominal $corner]
-      if {![file exists $spef] && [dict get $::rc_corner_scale $corner] == 1.0} {
-        set spef $nominal
-      }
-    }
-    if {![file exists $spef]} {
-      error "no parasitics for the $corner corner: $spef"
+    set spef [expr {[info exists ::env(ABSTRACT_SPEF)] ? $::env(ABSTRACT_SPEF) : ""}]
+    if {$spef eq "" || ![file exists $spef]} {
+      error "no parasitics for the $corner corner: ABSTRACT_SPEF is '$spef'"
     }
     read_spef $spef
   }
