@@ -19,8 +19,8 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 design_files = $(shell python3 -c 'import functools, json, sys; print(" ".join(functools.reduce(dict.get, sys.argv[2].split("."), json.load(open(sys.argv[1])))))' $(1) $(2))
 PAIR_RTL := $(call design_files,designs/dla_pair.json,files)
 TOP_RTL := $(call design_files,design.json,files)
-PAIR_SDC := $(wildcard constraints/dla_pair.*.sdc) constraints/electrical.sdc
-TOP_SDC := $(wildcard constraints/dla_top.*.sdc) constraints/electrical.sdc
+PAIR_SDC := $(wildcard constraints/dla_pair.*.sdc) constraints/electrical.sdc constraints/grade.sdc $(SDC_HELPER)
+TOP_SDC := $(wildcard constraints/dla_top.*.sdc) constraints/electrical.sdc constraints/grade.sdc $(SDC_HELPER)
 
 .PHONY: all model synth synth-pair synth-top bench check check-pair check-top equiv-pair early early-pair early-top ci
 
@@ -29,19 +29,29 @@ all: synth
 # SYNTHESIS
 # The partition is built on its own; the top keeps dla_pair as a black box
 # with the ports of its RTL. A constraint that the synthesis can't apply
-# fails the run.
+# fails the run. Each level depends on the content of its RTL, constraints,
+# script and the kit's slow views, on the tool's version and on the grade
+# (CONTENT STAMPS in flow/flow.mk).
 synth: synth-pair synth-top
 synth-pair: $(SYNTH_ROOT)/dla_pair/dla_pair.v
 synth-top: $(SYNTH_ROOT)/dla_top/dla_top.v
 
-$(SYNTH_ROOT)/dla_pair/dla_pair.v: $(PAIR_RTL) $(PAIR_SDC) $(SYNTH_SCRIPT)
+SYNTH_KIT := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+$(eval $(call content_stamp,$(SYNTH_ROOT)/dla_pair/dla_pair.v,$(PAIR_RTL) $(PAIR_SDC) $(SYNTH_SCRIPT) $(SYNTH_KIT),SYNTH_VERSION FLOW_GRADE))
+$(eval $(call content_stamp,$(SYNTH_ROOT)/dla_top/dla_top.v,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(SYNTH_KIT),SYNTH_VERSION FLOW_GRADE))
+
+$(SYNTH_ROOT)/dla_pair/dla_pair.v: $(call stamp_of,$(SYNTH_ROOT)/dla_pair/dla_pair.v)
 	@mkdir -p $(@D)
-	$(call synth_run,dla_pair,$(@D),constraints/dla_pair.func.sdc,,$(PAIR_RTL),$(@D)/synth.log)
+	DLA_GRADE=$(FLOW_GRADE) $(call synth_run,dla_pair,$(@D),constraints/dla_pair.func.sdc,,$(PAIR_RTL),$(@D)/synth.log)
 	cat $(@D)/counts.rpt
 
-$(SYNTH_ROOT)/dla_top/dla_top.v: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT)
+$(SYNTH_ROOT)/dla_top/dla_top.v: $(call stamp_of,$(SYNTH_ROOT)/dla_top/dla_top.v)
 	@mkdir -p $(@D)
-	$(call synth_run,dla_top,$(@D),constraints/dla_top.func.sdc,dla_pair,$(TOP_RTL),$(@D)/synth.log)
+	DLA_GRADE=$(FLOW_GRADE) $(call synth_run,dla_top,$(@D),constraints/dla_top.func.sdc,dla_pair,$(TOP_RTL),$(@D)/synth.log)
 	cat $(@D)/counts.rpt
 
 # TESTBENCH
@@ -180,8 +190,11 @@ HANDOFF_MODELS := $(HANDOFF_ROOT)/models
 HANDOFF_BLOCKS_dla_top := dla_pair
 
 define handoff_model
-$(HANDOFF_MODELS)/$(1)/$(1)_$(2).lib: $(PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).odb flow/lib/abstract.tcl $(call handoff_spef,$(1),$(2)) \
-    $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(PNR_ROOT)/$(block)/$(block).lef $(HANDOFF_MODELS)/$(block)/$(block)_$(2).lib)
+$(call content_stamp,$(HANDOFF_MODELS)/$(1)/$(1)_$(2).lib,$(PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).odb flow/lib/abstract.tcl \
+  $(call handoff_spef,$(1),$(2)) $(PNR_COMMON_$(1)) \
+  $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(PNR_ROOT)/$(block)/$(block).lef $(HANDOFF_MODELS)/$(block)/$(block)_$(2).lib),$(PNR_VALUES_$(1)))
+
+$(HANDOFF_MODELS)/$(1)/$(1)_$(2).lib: $(call stamp_of,$(HANDOFF_MODELS)/$(1)/$(1)_$(2).lib)
 	@mkdir -p $$(@D)
 	$$(call pnr_run,$(1),flow/lib/abstract.tcl,handoff_$(2),ABSTRACT_STAGE=$(FINAL_STAGE_$(1)) ABSTRACT_CORNER=$(2) \
 	  ABSTRACT_SPEF=$(call handoff_spef,$(1),$(2)) ABSTRACT_LIBERTY=$$@ ABSTRACT_BLOCK_VIEWS=$(HANDOFF_MODELS))
