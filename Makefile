@@ -54,6 +54,16 @@ $(SYNTH_ROOT)/dla_top/dla_top.v: $(call stamp_of,$(SYNTH_ROOT)/dla_top/dla_top.v
 	DLA_GRADE=$(FLOW_GRADE) $(call synth_run,dla_top,$(@D),constraints/dla_top.func.sdc,dla_pair,$(TOP_RTL),$(@D)/synth.log)
 	cat $(@D)/counts.rpt
 
+# DESIGN FILES OF THE 150 MHZ GRADE
+# Each level's design file with the grade's clock periods from its locked
+# limits, which sign-off's bench and power workload take. Generated and
+# committed, since sign-off reads them.
+design_150.json: design.json signoff/dla_top_150.limits.toml scripts/grade_design.py
+	python3 scripts/grade_design.py $< signoff/dla_top_150.limits.toml $@
+
+designs/dla_pair_150.json: designs/dla_pair.json signoff/dla_pair_150.limits.toml scripts/grade_design.py
+	python3 scripts/grade_design.py $< signoff/dla_pair_150.limits.toml $@
+
 # TESTBENCH
 # Every run that design.json lists, on the RTL, in the simulator. The bench's
 # own models stand in for the kit cells: the two SRAM macros, which plant the
@@ -138,7 +148,7 @@ model:
 # Each level is checked at both speed grades.
 CI_GRADE_SUFFIXES := "" _150
 
-ci:
+ci: design_150.json designs/dla_pair_150.json
 	$(MAKE) model
 	for suffix in $(CI_GRADE_SUFFIXES); do \
 	  signoff run signoff/dla_top$$suffix.toml --only $(CI_CHECKS_dla_top) -j $(TOOL_THREADS) \
@@ -184,13 +194,13 @@ signoff:
 signoff-pair: $(PNR_ROOT)/dla_pair/dla_pair.gds
 	signoff run signoff/dla_pair.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_pair)
 
-signoff-pair-150: $(PNR_ROOT)/dla_pair/dla_pair.gds
+signoff-pair-150: $(PNR_ROOT)/dla_pair/dla_pair.gds designs/dla_pair_150.json
 	signoff run signoff/dla_pair_150.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_pair_150)
 
 signoff-top: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract
 	signoff run signoff/dla_top.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_top)
 
-signoff-top-150: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract
+signoff-top-150: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract design_150.json
 	signoff run signoff/dla_top_150.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_top_150)
 
 # Views for chip integration, one folder a level: GDS and LEF from the final

@@ -2,8 +2,6 @@
 # memories, the port budgets that hold at every speed grade, scan and the
 # reset crossing. signoff/dla_pair.toml and signoff/dla_pair_150.toml add the
 # grade's limits, modes and link budget.
-design = "designs/dla_pair.json"
-
 [files]
 synth = "build/synth/dla_pair/dla_pair.v"
 def = "build/pnr/dla_pair/6_eco.def"

@@ -1,4 +1,5 @@
 include = ["signoff/dla_pair.limits.toml", "signoff/dla_pair.level.toml"]
+design = "designs/dla_pair.json"
 
 # The partition at the 133.33 MHz speed grade. The SDC takes every figure that
 # follows the core clock from the grade that DLA_GRADE names

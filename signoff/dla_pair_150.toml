@@ -1,5 +1,9 @@
 include = ["signoff/dla_pair_150.limits.toml", "signoff/dla_pair.level.toml"]
 
+# The design file with the grade's clock periods, which the bench and the
+# power workload take (scripts/grade_design.py writes it from the level's own).
+design = "designs/dla_pair_150.json"
+
 # The partition at the 150 MHz speed grade. The SDC takes every figure that
 # follows the core clock from the grade that DLA_GRADE names
 # (constraints/grade.sdc).

@@ -2,8 +2,6 @@
 # memories, the test ports and crossings and the supply taps, which hold at
 # every speed grade. signoff/dla_top.toml and signoff/dla_top_150.toml add
 # the grade's limits, modes, partition run and port budgets.
-design = "design.json"
-
 # The partition's views; an early run before they exist points this at an
 # empty folder and judges the top without the partition's arcs.
 [vars]

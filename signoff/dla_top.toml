@@ -1,8 +1,9 @@
 include = ["signoff/dla_top.limits.toml", "signoff/dla_top.level.toml"]
+design = "design.json"
 
-# The top level at the 133.33 MHz speed grade (the specification). The SDC takes
-# every figure that follows the core clock from the grade that DLA_GRADE
-# names (constraints/grade.sdc).
+# The top level at the 133.33 MHz speed grade. The SDC takes every figure
+# that follows the core clock from the grade that DLA_GRADE names
+# (constraints/grade.sdc).
 
 # The partition's views, written from its one layout. The levels check reads
 # the partition's sign-off run at the same grade.

@@ -1,8 +1,12 @@
 include = ["signoff/dla_top_150.limits.toml", "signoff/dla_top.level.toml"]
 
-# The top level at the 150 MHz speed grade (its section on the speed grade). The SDC takes
-# every figure that follows the core clock from the grade that DLA_GRADE
-# names (constraints/grade.sdc).
+# The design file with the grade's clock periods, which the bench and the
+# power workload take (scripts/grade_design.py writes it from the level's own).
+design = "design_150.json"
+
+# The top level at the 150 MHz speed grade. The SDC takes every figure that
+# follows the core clock from the grade that DLA_GRADE names
+# (constraints/grade.sdc).
 
 # The partition's views, written from its one layout. The levels check reads
 # the partition's sign-off run at the same grade.
