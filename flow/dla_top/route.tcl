@@ -73,7 +73,11 @@ flow_read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 close $report
-repair_design
+
+# Sign-off's extraction read 300.8 fF on a coefficient bank read register's
+# output, against the 300 fF limit, where global routes had left it under.
+# The margin keeps every net 10% clear of its capacitance limit.
+repair_design -cap_margin 10
 flow_repair_crossing_hold 0.05 $crossing_hold_cells global_routing
 repair_pin_hold 0.05 $pin_hold_cells global_routing all
 repair_timing -setup -hold -setup_margin $global_route_setup_margin -hold_margin 0.05 {*}$hold_repair_options
