@@ -42,8 +42,11 @@ set reset_synchronizers {u_clock_control.u_core_reset.rst_out_n* u_clock_control
 # CROSSING HOLD
 # Delay cells for the endpoints of paths between clk and axi_clk, each with
 # the setup slack that an endpoint needs to take it and its delay at fast:
-# about 0.6 and 0.25 ns of delay at slow, with at least 0.35 ns left.
-set crossing_hold_cells {sg13g2_dlygate4sd3_1 1.0 0.25 sg13g2_dlygate4sd1_1 0.6 0.1}
+# about 0.6 and 0.25 ns of delay at slow, with at least 0.45 ns left. At 150
+# MHz the slave's read data ends the worst setup paths of the top, and the
+# fill takes up to 0.15 ns off them, so an endpoint with less room is left
+# to the general repair, which delays its short paths alone.
+set crossing_hold_cells {sg13g2_dlygate4sd3_1 1.1 0.25 sg13g2_dlygate4sd1_1 0.7 0.1}
 
 # TIMING REPAIR
 # Repair at the tree aims for 0.5 ns of setup slack at the 150 MHz grade,
