@@ -42,6 +42,9 @@ The partition core is sized for 53% utilization, counted as standard-cell and
 macro area over core area after the scan flops have replaced the plain flops
 and the 556 buffers of synthesis have been removed. Its width to height is
 1:1.4. The width is rounded up to whole sites and the height to whole rows.
+Since release 1.6 the core stays at the size that this gave at RTL freeze,
+743.04 x 1,043.28 um, since the netlist synthesized for 150 MHz would round
+to one site more, and the top and the die area limit are built on it.
 
 ================================== ===========================================
 Quantity (``1_floorplan.rpt``)     Value
@@ -786,6 +789,72 @@ cells' Metal1. The router shows no such detour: routed from the same
 clock-stage database with the decap cells in the rows or with plain filler,
 the top's ``5_route.def`` holds the same wires, and so does the partition's
 (``runs/fill_and_decap.rst``).
+
+Timing at 150 MHz
+-----------------
+
+Both levels are synthesized and laid out at the 150 MHz grade and signed off
+at both grades. Before any change we timed release 1.5's layouts at 150 MHz
+(sign-off's timing checks with the 150 MHz configurations, and ``make
+setup-classes`` for the worst path of each class across the hierarchy). At
+slow, in func and bist:
+
+===================== ========== ========== =====================================================
+Class                 1.5 at 133 1.5 at 150 Worst path at 150 MHz
+===================== ========== ========== =====================================================
+crossings             +0.554     -0.230     ``u_register_file.read_address`` to the slave's
+                                            ``s_axi_rdata`` (``clk`` to ``axi_clk``)
+top internal          +0.872     +0.063     the core reset synchronizer to
+                                            ``u_core_access.response`` (synchronous reset)
+lane buffer           +1.008     +0.199     lane buffer ``B_DOUT`` to the FIR window
+FIR                   +1.010     +0.201     a tap product to ``u_fir_sum.sum``
+partition ports       +1.224     +0.415     ``u_core_config`` to the partition's port registers
+top macros            +1.241     +0.432     ``u_update_sequencer`` to a coefficient macro's
+                                            address
+ports                 +0.802     +0.451     a partition's scan chain end to ``scan_out``
+partition internal    +1.646     +0.837     lane control state to ``release_due``
+===================== ========== ========== =====================================================
+
+Every class loses 0.8 ns of period and about 0.03 ns of uncertainty, but
+the classes differ in what is left. The causes, read from the paths:
+
+- Crossings. The read address fans out through the register file's read
+  multiplexer into the slave, one core period less 0.9 ns of setup
+  allowance. Repaired for 7.5 ns, the path had been left with weak drivers
+  on its long nets (an ``a22oi_1`` driving 44 fF in 0.55 ns and a
+  ``nand3_1`` driving 47 fF in 0.65 ns), and the slave's ``s_axi_rdata``
+  pins carry crossing hold delay cells of 1.3 ns for the 0.55 ns hold
+  allowance.
+- Top internal. The core reset reaches the response flops of
+  ``u_core_access`` as a synchronous clear, through its buffer tree, and
+  the tree's open nets had been sized for 7.5 ns.
+- Lane buffer. The macro's clock to output is 5.40 ns at slow, so 0.6 ns of
+  logic into the window register is all the path holds. It lost the
+  period alone.
+- FIR. The sum of the eight products was synthesized for 7.5 ns as a
+  carry chain of about a dozen ``a21o`` and ``a21oi`` stages after the
+  compressor, which fits 7.5 ns and not 6.666 ns.
+- The other classes kept 0.4 ns or more.
+
+None of the paths is long by design at 150 MHz. The fixes, in one run:
+
+- Synthesis and every layout stage use the 150 MHz constraints
+  (``FLOW_GRADE``), and repair aims for 0.5 ns of setup slack at that grade
+  at both levels (``setup.tcl``), so that sign-off keeps about 0.3 ns and
+  the fill's loss leaves 0.1 ns. Synthesized at 150 MHz the partition has
+  17,027 cells (16,999 at 133.33 MHz) and the top 11,625 (11,451).
+- The partition's layout keeps no setup check from ``scan_en``, whose paths
+  into the clock gates held the repair at +0.07 ns with 950 endpoints under
+  its margin (review row R4-5).
+- The partition's inputs from top registers get a hold budget of 0.15 ns
+  (R4-2), and the core reset tree a delay cell at its root (R4-4), both for
+  hold.
+- The fill's keep-outs, spare clusters and decap after routing are as in
+  release 1.5. The fill's slack floor of 0.6 ns now counts at 150 MHz, so it
+  keeps more nets clear than before.
+
+The RTL is unchanged, so latencies and function are those of release 1.5.
+The final figures of each class and level are in ``runs/release_1.6.rst``.
 
 GDS and views
 -------------

@@ -8,26 +8,30 @@ current RTL's netlist onto the spare cells and the revision cells as a
 patch, and routes the patch with every other wire held.
 
 Release 1.4 was such a change of release 1.3's top (tag 1.4 keeps its
-files). Release 1.5 is a new base of both levels: its top netlist is
-``flow/dla_top/release_1.5.v``, which synthesis of the 1.5 RTL gives, and
-the hashes of both levels' final DEF and GDS are in
-``flow/dla_top/release_1.5.sha256``. On release 1.5 itself the patch is
-empty, since every register and output of the synthesized netlist matches
-the base over all 81,920 patterns, and ``make dla_top-metal-eco-check`` runs
-the stage on it as a check of the path.
+files). Releases 1.5 and 1.6 are new bases of both levels, and tag 1.5 keeps
+its own netlist and hashes. The base is now release 1.6, laid out at the
+150 MHz grade: its top netlist is ``flow/dla_top/release_1.6.v``, which
+synthesis of the 1.6 RTL at that grade gives, and the hashes of both levels'
+final DEF and GDS are in ``flow/dla_top/release_1.6.sha256``. On release 1.6
+itself the patch is empty, since every register and output of the
+synthesized netlist matches the base, and ``make dla_top-metal-eco-check``
+runs the stage on it as a check of the path. A patch must be signed off at
+both grades, since the new gates and wires change the timing of each.
 
-The next change starts from the 1.5 base:
+The next change starts from the 1.6 base:
 
-#. Change the RTL, and keep ``flow/dla_top/release_1.5.v`` and
-   ``flow/dla_top/release_1.5.sha256``.
+#. Change the RTL, and keep ``flow/dla_top/release_1.6.v`` and
+   ``flow/dla_top/release_1.6.sha256``.
 #. Set ``TOP_FINAL`` to ``7_metal_eco`` in ``flow/flow.mk``, and give
    ``signoff/dla_top.toml`` the ``[frozen]`` section of tag 1.4, which holds
    the base layers, ports, pins, their order, the outline and Via4 to
    TopMetal2 against ``$layout/6_eco.def``, with its ``def`` pointing at
    ``7_metal_eco.def``.
 #. ``make signoff``: the flow rebuilds the base, checks its hashes, writes
-   the patch, routes it and signs the result off, with ``equiv`` proving the
-   patched netlist equal to the new one.
+   the patch, routes it and signs the result off at both grades, with
+   ``equiv`` proving the patched netlist equal to the new one. The
+   ``[frozen]`` section goes into ``signoff/dla_top.level.toml``, which both
+   grades' configurations include.
 
 Flow
 ----
@@ -37,7 +41,7 @@ after the top's ``6_eco`` (``make dla_top-metal-eco`` runs them at any time):
 
 #. ``build/pnr/base.ok``: the DEF of both levels, the partition's GDS and
    the top's base GDS (``dla_top_base.gds``) must equal the hashes in
-   ``flow/dla_top/release_1.5.sha256``.
+   ``flow/dla_top/release_1.6.sha256``.
 #. ``eco_edits.tcl``: ``flow/lib/eco_patch.py`` compares the base netlist
    with the new RTL's synthesized netlist and writes the patch, the scan
    chains after it (``7_metal_eco.scan_chains.txt``) and
