@@ -19,10 +19,12 @@ define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 18.0 -extend_to_core_ring
 
 # A VDD and VSS pair also runs down the middle of each channel between the
-# partitions, which the regular TopMetal1 pitch misses.
+# partitions, which the regular TopMetal1 pitch misses. The pair goes in
+# ahead of the regular straps, so that where one of those falls into a
+# channel it is the regular strap that is cut. Added after them, the pair
+# lost its VSS strap in the third channel and its VDD ends in the first.
 set partitions [flow_instances_of dla_pair]
 set partition_width [flow_microns [[[lindex $partitions 0] getMaster] getWidth]]
 set partition_pitch [flow_microns [expr {[lindex [[lindex $partitions 1] getLocation] 0] \
@@ -30,6 +32,8 @@ set partition_pitch [flow_microns [expr {[lindex [[lindex $partitions 1] getLoca
 set channel [expr {$partition_pitch - $partition_width}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 2.0 -pitch $partition_pitch \
   -offset [expr {$partition_width + $channel / 2 - 3.5}] -extend_to_core_ring
+
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 18.0 -extend_to_core_ring
 
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 30.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
