@@ -35,7 +35,18 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 2.0 -pitch $parti
 
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 18.0 -extend_to_core_ring
 
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 30.0 -extend_to_core_ring
+# TopMetal2 straps alternate VSS and VDD 25 um apart. The last VDD strap of
+# the pattern would fill the band between the partitions and the inner ring
+# alone, and give VDD a second line beside its ring along the three north
+# taps. That band is shared instead: VDD keeps a strap of half the width at
+# the same lower edge, and VSS gets a strap on its ring below (VSS BAND
+# STRAP).
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 30.0 -nets VSS -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 55.0 -nets VDD -number_of_straps 26 \
+  -extend_to_core_ring
+set band_offset [expr {55.0 + 26 * 50.0 - 2.5}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 50.0 -offset $band_offset -nets VDD -number_of_straps 1 \
+  -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -54,6 +65,29 @@ define_pdn_grid -name partitions -macro -cells dla_pair -grid_over_boundary
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# VSS BAND STRAP
+# The strap lies outside the core, where the grid places none, so it is
+# drawn onto the lower edge of the north VSS ring line, one ring spacing
+# (TM2.bR) above the VDD band strap. It joins the ring along its length and
+# takes no vias of its own.
+proc top_topmetal2 {net_name shape_type} {
+  set found ""
+  foreach shape [[lindex [[[flow_block] findNet $net_name] getSWires] 0] getWires] {
+    if {[$shape isVia] || [$shape getWireShapeType] ne $shape_type || [[$shape getTechLayer] getName] ne "TopMetal2"} {
+      continue
+    }
+    if {$found eq "" || [$shape yMax] > [$found yMax]} {
+      set found $shape
+    }
+  }
+  return $found
+}
+set ring_line [top_topmetal2 VSS RING]
+set band_strap [top_topmetal2 VDD STRIPE]
+odb::dbSBox_create [lindex [[[flow_block] findNet VSS] getSWires] 0] [$ring_line getTechLayer] [$ring_line xMin] \
+  [expr {[$band_strap yMax] + [flow_dbu $ring_spacing]}] [$ring_line xMax] [$ring_line yMin] STRIPE
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 flow_check_supplies
