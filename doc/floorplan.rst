@@ -292,11 +292,14 @@ TopMetal1/2   10 um     ring       one VDD and one VSS ring, 5 um apart and
 TopMetal2     10 um     50 um      horizontal straps across the die, dropping
                                    onto the partitions' TopMetal1 pins and the
                                    top's own TopMetal1 straps
+TopMetal2     5, 5.8 um band       a VDD strap above the partitions and a VSS
+                                   strap on the north VSS ring line, which
+                                   share the band below the inner ring
 TopMetal1     6 um      75.6 um    vertical straps in the south strip, and
                                    short ones from the band to the north ring
 TopMetal1     5 um      778.56 um  a VDD and a VSS strap 2 um apart in each
-                                   channel, (20.16 - 12) / 2 = 4.08 um from
-                                   either partition
+                                   channel from ring to ring, (20.16 - 12) / 2
+                                   = 4.08 um from either partition
 Metal5        2 um      60 um      straps over each top memory, crossing its
                                    Metal4 pins
 Metal1        0.44 um   rows       rails of the top's rows
@@ -311,20 +314,72 @@ TopMetal1 pins, and the drop fell to 1.16% on the layout of commit 4ed050b
 (release 1.2) reads 0.91% on VDD (in ``u_pair1``) and 1.13% on VSS (in
 ``u_pair2``).
 
+In release 1.5 the top's VSS dropped about a quarter more than its VDD,
+1.124% against 0.906% at 133.33 MHz. Both rails draw the same 129 mA from
+their five taps, 112 mA of it for the partitions, so the difference lay in
+the grid. We found it in the current file of the IR analysis, rebuilding the
+voltage of each node from the currents and the resistance of each segment.
+
+- The 50 um TopMetal2 pattern put its last VDD strap (y = 1,392.80 um) in the
+  band between the partitions and the inner ring, and the 42 short TopMetal1
+  straps of the band tie it to the VDD ring. VDD had two 10 um TopMetal2
+  lines along the three north taps, and VSS had one.
+- The north VSS ring line carried the current of the taps at x = 527 and
+  2,637 um to the ring's corners, where the TopMetal1 sides feed the outer
+  partitions. The corners sat at 8.9 and 9.2 mV on VSS against 5.9 mV on
+  VDD, and the worst VSS paths into ``u_pair0`` and ``u_pair3`` lost 8.6 to
+  9.0 mV along that line alone.
+- The channel pairs were also short on both rails, as mirror images. A
+  regular TopMetal1 strap cut the first channel's VDD strap off both rings
+  and took the place of the third channel's VSS strap.
+
+We changed the grid in two steps. The channel pair now goes in ahead of the
+regular TopMetal1 straps, so that every channel has a VDD and a VSS strap
+from ring to ring. The two rails then share the band above the partitions.
+VDD keeps a 5 um strap at the old lower edge, and a 5.8 um VSS strap, 5 um
+above it, joins the north VSS ring line, which becomes 15.8 um tall. The taps
+stay where they were.
+
+=========== ==== =========== ======== ===========
+Grade       Rail Release 1.5 Channels Band shared
+=========== ==== =========== ======== ===========
+133.33 MHz  VDD  0.906%      0.775%   0.834%
+133.33 MHz  VSS  1.124%      0.958%   0.866%
+150 MHz     VDD  1.013%               0.932%
+150 MHz     VSS  1.259%               0.969%
+=========== ==== =========== ======== ===========
+
+The last column at 133.33 MHz is ``signoff run signoff/dla_top.toml --only
+power,ir`` on the layout of commit e231863, with a passing whole sign-off run
+of the partition beside it. The other figures come from the same two checks
+with each partition's power given as ``power.macro_mw``, which is 33.58 mW
+from the partition's own run at 133.33 MHz, or 37.78 mW from its power check
+with the bench at 6.666 ns. The 150 MHz configurations can't run the power
+check yet, because their workload keeps clk at 7.5 ns. So the 150 MHz rows
+hold the partitions at their 150 MHz power and the top's own cells (21 of
+172 mW) at 133.33 MHz. The partition itself drops 0.083% at 150 MHz, against
+its share of 0.4%.
+
+What limits the drop now is the centre channel straps' join to the north
+ring, 10 TopVia2 cuts for a 5 um strap, which takes 4.4 mV of the worst VSS
+path, and VDD's ring line from the west tap to the corner (5.8 mV).
+
 The Metal5 straps over the top memories are kept sparse, because over the
 macros Metal5 is the only layer left for signals running east to west. Every
 rail of the link band has a via stack at each of the short TopMetal1 straps
 (42 or 43 a rail), which join the north side of the ring next to the three
 north taps.
 
-Every TopMetal2 line is wider than 5 um, so each keeps 5 um from a parallel
-neighbour that runs beside it for over 50 um (TM2.bR). The strap offset of
-30 um from the south edge of the core and the 50 um pitch place 27 straps of
-each rail, alternating VDD and VSS 25 um apart (15 um between them). The two
-ring lines are exactly 5 um apart. The southmost strap (VSS, y = 67.80 um)
-stands 30 um from the ring, and the northmost (VDD, y = 1,392.80 um) 5.8 um,
-because its edge ends 0.8 um below the top of the core. The floorplan check
-measures this on the placed layout.
+Every TopMetal2 line but the VDD band strap is wider than 5 um, so each
+keeps 5 um from a parallel neighbour that runs beside it for over 50 um
+(TM2.bR). The strap offset of 30 um from the south edge of the core and the
+50 um pitch place 27 VSS and 26 VDD straps of 10 um, alternating 25 um apart
+(15 um between them). The two ring lines are exactly 5 um apart. The
+southmost strap (VSS, y = 67.80 um) stands 30 um from the ring. Above the
+partitions, the VDD band strap (y = 1,387.80 to 1,392.80 um) keeps 5 um from
+the VSS band strap, which runs from y = 1,397.80 um up to the VSS ring line
+and joins it. The floorplan check and ``make check-tm2`` measure this on the
+layout.
 
 Each rail is fed at five TopMetal2 taps on its ring, at 1/6, 1/2 and 5/6 of
 the die width on the north side and at 1/4 and 3/4 on the south side. They
