@@ -19,10 +19,12 @@ define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 18.0 -extend_to_core_ring
 
 # A VDD and VSS pair also runs down the middle of each channel between the
-# partitions, which the regular TopMetal1 pitch misses.
+# partitions, which the regular TopMetal1 pitch misses. The pair goes in
+# ahead of the regular straps, so that where one of those falls into a
+# channel it is the regular strap that is cut. Added after them, the pair
+# lost its VSS strap in the third channel and its VDD ends in the first.
 set partitions [flow_instances_of dla_pair]
 set partition_width [flow_microns [[[lindex $partitions 0] getMaster] getWidth]]
 set partition_pitch [flow_microns [expr {[lindex [[lindex $partitions 1] getLocation] 0] \
@@ -31,7 +33,20 @@ set channel [expr {$partition_pitch - $partition_width}]
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 2.0 -pitch $partition_pitch \
   -offset [expr {$partition_width + $channel / 2 - 3.5}] -extend_to_core_ring
 
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 30.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 18.0 -extend_to_core_ring
+
+# TopMetal2 straps alternate VSS and VDD 25 um apart. The last VDD strap of
+# the pattern would fill the band between the partitions and the inner ring
+# alone, and give VDD a second line beside its ring along the three north
+# taps. That band is shared instead: VDD keeps a strap of half the width at
+# the same lower edge, and VSS gets a strap on its ring below (VSS BAND
+# STRAP).
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 30.0 -nets VSS -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 55.0 -nets VDD -number_of_straps 26 \
+  -extend_to_core_ring
+set band_offset [expr {55.0 + 26 * 50.0 - 2.5}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 50.0 -offset $band_offset -nets VDD -number_of_straps 1 \
+  -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -50,6 +65,29 @@ define_pdn_grid -name partitions -macro -cells dla_pair -grid_over_boundary
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# VSS BAND STRAP
+# The strap lies outside the core, where the grid places none, so it is
+# drawn onto the lower edge of the north VSS ring line, one ring spacing
+# (TM2.bR) above the VDD band strap. It joins the ring along its length and
+# takes no vias of its own.
+proc top_topmetal2 {net_name shape_type} {
+  set found ""
+  foreach shape [[lindex [[[flow_block] findNet $net_name] getSWires] 0] getWires] {
+    if {[$shape isVia] || [$shape getWireShapeType] ne $shape_type || [[$shape getTechLayer] getName] ne "TopMetal2"} {
+      continue
+    }
+    if {$found eq "" || [$shape yMax] > [$found yMax]} {
+      set found $shape
+    }
+  }
+  return $found
+}
+set ring_line [top_topmetal2 VSS RING]
+set band_strap [top_topmetal2 VDD STRIPE]
+odb::dbSBox_create [lindex [[[flow_block] findNet VSS] getSWires] 0] [$ring_line getTechLayer] [$ring_line xMin] \
+  [expr {[$band_strap yMax] + [flow_dbu $ring_spacing]}] [$ring_line xMax] [$ring_line yMin] STRIPE
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 flow_check_supplies
