@@ -173,6 +173,7 @@ ci: design_150.json designs/dla_pair_150.json
 # levels check reads the partition's run of the same grade. The runs go one
 # at a time.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(TOOL_THREADS)
 SIGNOFF_OUT_dla_pair := $(SIGNOFF_ROOT)/dla_pair
 SIGNOFF_OUT_dla_top := $(SIGNOFF_ROOT)/dla_top
 SIGNOFF_OUT_dla_pair_150 := $(SIGNOFF_ROOT)/dla_pair_150
@@ -192,16 +193,16 @@ signoff:
 	$(MAKE) -k own-checks CHECK_VIEWS=signoff
 
 signoff-pair: $(PNR_ROOT)/dla_pair/dla_pair.gds
-	signoff run signoff/dla_pair.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_pair)
+	signoff run signoff/dla_pair.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_dla_pair)
 
 signoff-pair-150: $(PNR_ROOT)/dla_pair/dla_pair.gds designs/dla_pair_150.json
-	signoff run signoff/dla_pair_150.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_pair_150)
+	signoff run signoff/dla_pair_150.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_dla_pair_150)
 
 signoff-top: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract
-	signoff run signoff/dla_top.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_top)
+	signoff run signoff/dla_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_dla_top)
 
 signoff-top-150: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract design_150.json
-	signoff run signoff/dla_top_150.toml $(SIGNOFF_FLAGS) -j $(TOOL_THREADS) --out $(SIGNOFF_OUT_dla_top_150)
+	signoff run signoff/dla_top_150.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_dla_top_150)
 
 # Views for chip integration, one folder a level: GDS and LEF from the final
 # layout, each mode's SDC at each speed grade as write_sdc gives it from the

@@ -402,3 +402,88 @@ Changes after the plan
        analysis; ``make check-scan`` (every chain flushed)
      - closed: sign-off ``slack`` and ``check-scan`` pass (clean ``make
        signoff`` of commit f90b735, ``runs/release_1.5.rst``)
+   * - R4-1
+     - Release 1.5's layouts, timed at 150 MHz, miss setup by 0.23 ns at the
+       top on the register file's read data into the AXI slave (a crossing
+       with 0.9 ns of uncertainty), and the partition keeps +0.20 ns on its
+       lane buffer reads and FIR sums. Both levels were synthesized and
+       repaired for 7.5 ns, so the drivers on these paths were sized for
+       that period (``runs/release_1.6.rst``).
+     - serious
+     - Both levels are synthesized and laid out at the 150 MHz grade, with
+       every period, uncertainty and budget taken from the grade's row of
+       ``constraints/grade.sdc``; sign-off runs at both grades over the same
+       layouts (``signoff/*_150.toml``). No RTL change.
+     - sign-off ``slack`` of the four configurations, ``make
+       check-fill-timing`` and ``make check-flat-timing`` at both grades
+     - CLOSE-R4-1
+   * - R4-2
+     - With a hold budget of 0 on the partition's inputs from top
+       registers, the 150 MHz layout put a hold buffer behind 134 of those
+       pins in each partition, while flat timing read at least 0.31 ns of
+       hold slack at those registers with the buffers in place.
+     - minor
+     - Those inputs have a minimum input delay of 0.15 ns, below the
+       launching top flops' clock to output at fast (about 0.2 ns), in the
+       partition's SDC and its configuration (``doc/constraints.rst``).
+     - sign-off ``slack`` (hold) at the top, which reads the partition's
+       hold constraints at its pins, and ``make check-flat-timing`` at both
+       grades, which times the real paths
+     - CLOSE-R4-2
+   * - R4-3
+     - The partition's outline followed the synthesized cell count. The
+       netlist synthesized for 150 MHz was a few cells larger, and the rule
+       gave a die one site wider (758.88 um), over the die area limit and
+       off the top's floorplan.
+     - serious
+     - The outline stays at its RTL-freeze size of 743.04 x 1,043.28 um of
+       core, and the floorplan reports the utilization instead.
+     - sign-off ``goals`` (die area) and the floorplan check (``make
+       pnr-check``)
+     - CLOSE-R4-3
+   * - R4-4
+     - At 150 MHz the core reset reached its nearest flops 0.08 ns after its
+       synchronizer at fast, removal kept 0.06 ns at the clock stage, and
+       the routing stage's repair stopped on a kept reset net (RSZ-3017).
+     - minor
+     - A delay cell stands at the root of the core reset tree, out of its
+       recovery slack, which is near 3 ns at slow.
+     - the flow's reset report (``4_clock.resets.rpt``: removal +0.30 ns at
+       fast) and sign-off ``slack`` (asynchronous checks) in every mode
+     - CLOSE-R4-4
+   * - R4-5
+     - The layout flow timed ``scan_en`` as data into the partition's clock
+       gates at 150 MHz, where those paths stayed the repair's worst at
+       +0.07 ns and kept it from 950 endpoints under its margin, the FIR
+       sums among them.
+     - minor
+     - ``dla_pair.flow.sdc`` keeps no setup check from ``scan_en``, which
+       every sign-off mode holds constant. Its hold check stays.
+     - sign-off ``slack`` in every mode, which holds ``scan_en`` by case
+       analysis; ``make check-scan``
+     - CLOSE-R4-5
+   * - R4-6
+     - A working build that kept the partition's typical extraction from an
+       earlier layout wrote another typical timing view, and the top then
+       came out different from a fresh checkout's (``runs/release_1.5.rst``).
+     - minor
+     - Each stage depends on the content of every file that it reads and on
+       the settings that change it, by a content stamp, and the views read
+       only the extraction that make names (``runs/reproducibility.rst``).
+     - a working build changed, rebuilt, reverted and rebuilt against a
+       fresh clone, by the hashes of both levels' final DEF and GDS
+     - CLOSE-R4-6
+   * - R4-7
+     - The top's VSS dropped 1.124% of its 1.2% share at 133.33 MHz, a
+       quarter more than VDD, and would pass the share at 150 MHz (1.26%).
+       The 50 um TopMetal2 pattern gave the band above the partitions to
+       VDD alone, so VSS fed the outer partitions along a single ring line,
+       and a regular TopMetal1 strap cut one channel strap of each rail.
+     - serious
+     - The channels' VDD and VSS TopMetal1 pairs go in ahead of the regular
+       straps, and the band is shared by a 5 um VDD strap and a 5.8 um VSS
+       strap on the north VSS ring line (``doc/floorplan.rst``). The five
+       taps of each rail stay where they were.
+     - sign-off ``ir`` and ``grid`` at both grades, ``make check-tm2``, the
+       floorplan check
+     - CLOSE-R4-7
