@@ -188,6 +188,27 @@ both levels and the top's LEF and three models. The base check passed
 none``), the metal ECO ran its three sessions and the comparison turned its
 bad case down. A second call of all of these ran nothing in 3.2 s.
 
+Release 1.6
+-----------
+
+The same stamps then carried the 150 MHz work. The working build
+(``/var/cache/dla-build`` behind ``build``) was reused across every change
+of that work, with stages rerun only where their inputs' content changed:
+the grade, the partition's budgets and layout constraints, the reset tree,
+the tree builder's skew bound set to 0.10 ns at the top and back, the
+top's routing and crossing hold settings, its grid, and one whole layout
+folder copied back from an earlier run. At commit 43efacd the working build
+and the clean run of @@CLEAN in a fresh clone with an empty ``build/``
+gave the same final DEF and GDS of both levels (``PNR_CPUS`` 0-3 in both,
+four threads)::
+
+    5ceaaa77d70852ef3a32ce3eef3c4218451f24944ec338f3efbe8f821eccec42  dla_pair/6_eco.def
+    9a0487b84e479929dbadefef5748a2fc3137b4b077d743c592e5eef3f72a5392  dla_pair/dla_pair.gds
+    b048d6d6a2cd41cad772873665300836295522d9d3f432a806e33fb70512c172  dla_top/6_eco.def
+    fc05d906588fc1a4e0e558e6b79065bc9161bd5ded0ea2ee74fce418956eece8  dla_top/dla_top.gds
+
+No layout input changed between 43efacd and @@CLEAN.
+
 Left out and unchecked
 ----------------------
 
@@ -202,7 +223,8 @@ Left out and unchecked
 - ``PNR_CPUS`` and the folder paths are not in any stamp. We did not check
   that other CPUs or an absolute ``PNR_ROOT`` give the same layout. The
   thread count is in the stamps, and other counts were not tried.
-- We built no layout at grade 150, only the partition's synthesis.
+- In the first runs we built no layout at grade 150, only the partition's
+  synthesis; release 1.6 builds both levels at 150 MHz (above).
 - The hand-off models are stamped but were not built, since they need
   sign-off's extraction, and no sign-off ran. The checks in
   ``scripts/checks.mk``, the reports, the layout pictures and the
