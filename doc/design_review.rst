@@ -416,7 +416,10 @@ Changes after the plan
        layouts (``signoff/*_150.toml``). No RTL change.
      - sign-off ``slack`` of the four configurations, ``make
        check-fill-timing`` and ``make check-flat-timing`` at both grades
-     - CLOSE-R4-1
+     - closed: sign-off ``slack`` +1.202 / +1.101 ns at 133.33 MHz and
+       +0.393 / +0.317 ns at 150 MHz, fill bound and flat timing pass at
+       both grades (clean ``make signoff`` of commit 6ffb65d,
+       ``runs/release_1.6.rst``)
    * - R4-2
      - With a hold budget of 0 on the partition's inputs from top
        registers, the 150 MHz layout put a hold buffer behind 134 of those
@@ -429,7 +432,9 @@ Changes after the plan
      - sign-off ``slack`` (hold) at the top, which reads the partition's
        hold constraints at its pins, and ``make check-flat-timing`` at both
        grades, which times the real paths
-     - CLOSE-R4-2
+     - closed: sign-off hold +0.074 ns at the top and flat hold +0.068 ns
+       (0.1.3) at both grades, partition hold cells 330 to 191 (clean
+       ``make signoff`` of commit 6ffb65d)
    * - R4-3
      - The partition's outline followed the synthesized cell count. The
        netlist synthesized for 150 MHz was a few cells larger, and the rule
@@ -440,7 +445,8 @@ Changes after the plan
        core, and the floorplan reports the utilization instead.
      - sign-off ``goals`` (die area) and the floorplan check (``make
        pnr-check``)
-     - CLOSE-R4-3
+     - closed: sign-off ``goals`` and the floorplan check pass at 758.40 x
+       1,058.40 um (commit 6ffb65d)
    * - R4-4
      - At 150 MHz the core reset reached its nearest flops 0.08 ns after its
        synchronizer at fast, removal kept 0.06 ns at the clock stage, and
@@ -448,9 +454,11 @@ Changes after the plan
      - minor
      - A delay cell stands at the root of the core reset tree, out of its
        recovery slack, which is near 3 ns at slow.
-     - the flow's reset report (``4_clock.resets.rpt``: removal +0.30 ns at
-       fast) and sign-off ``slack`` (asynchronous checks) in every mode
-     - CLOSE-R4-4
+     - the flow's reset report (``4_clock.resets.rpt``: removal +0.244 ns at
+       fast, recovery +3.672 ns at slow, at 150 MHz) and sign-off ``slack``
+       (asynchronous checks) in every mode
+     - closed: sign-off ``slack`` passes the asynchronous checks in every
+       mode at both grades (clean ``make signoff`` of commit 6ffb65d)
    * - R4-5
      - The layout flow timed ``scan_en`` as data into the partition's clock
        gates at 150 MHz, where those paths stayed the repair's worst at
@@ -461,7 +469,8 @@ Changes after the plan
        every sign-off mode holds constant. Its hold check stays.
      - sign-off ``slack`` in every mode, which holds ``scan_en`` by case
        analysis; ``make check-scan``
-     - CLOSE-R4-5
+     - closed: sign-off ``slack`` and ``check-scan`` pass (clean ``make
+       signoff`` of commit 6ffb65d)
    * - R4-6
      - A working build that kept the partition's typical extraction from an
        earlier layout wrote another typical timing view, and the top then
@@ -472,7 +481,9 @@ Changes after the plan
        only the extraction that make names (``runs/reproducibility.rst``).
      - a working build changed, rebuilt, reverted and rebuilt against a
        fresh clone, by the hashes of both levels' final DEF and GDS
-     - CLOSE-R4-6
+     - closed: the working build and a fresh clone gave the same hashes of
+       both levels' final DEF and GDS at commit 6ffb65d
+       (``runs/reproducibility.rst``)
    * - R4-7
      - The top's VSS dropped 1.124% of its 1.2% share at 133.33 MHz, a
        quarter more than VDD, and would pass the share at 150 MHz (1.26%).
@@ -486,4 +497,6 @@ Changes after the plan
        taps of each rail stay where they were.
      - sign-off ``ir`` and ``grid`` at both grades, ``make check-tm2``, the
        floorplan check
-     - CLOSE-R4-7
+     - closed: the worse rail reads 0.879% at 133.33 MHz and 0.989% at
+       150 MHz, ``grid`` and ``check-tm2`` pass (clean ``make signoff`` of
+       commit 6ffb65d)

@@ -346,22 +346,21 @@ stay where they were.
 =========== ==== =========== ======== ===========
 Grade       Rail Release 1.5 Channels Band shared
 =========== ==== =========== ======== ===========
-133.33 MHz  VDD  0.906%      0.775%   0.834%
-133.33 MHz  VSS  1.124%      0.958%   0.866%
-150 MHz     VDD  1.013%               0.932%
-150 MHz     VSS  1.259%               0.969%
+133.33 MHz  VDD  0.906%      0.775%   0.846%
+133.33 MHz  VSS  1.124%      0.958%   0.879%
+150 MHz     VDD  1.013%               0.952%
+150 MHz     VSS  1.259%               0.989%
 =========== ==== =========== ======== ===========
 
-The last column at 133.33 MHz is ``signoff run signoff/dla_top.toml --only
-power,ir`` on the layout of commit e231863, with a passing whole sign-off run
-of the partition beside it. The other figures come from the same two checks
-with each partition's power given as ``power.macro_mw``, which is 33.58 mW
-from the partition's own run at 133.33 MHz, or 37.78 mW from its power check
-with the bench at 6.666 ns. The 150 MHz configurations can't run the power
-check yet, because their workload keeps clk at 7.5 ns. So the 150 MHz rows
-hold the partitions at their 150 MHz power and the top's own cells (21 of
-172 mW) at 133.33 MHz. The partition itself drops 0.083% at 150 MHz, against
-its share of 0.4%.
+The columns before the last come from sign-off's ``power`` and ``ir`` checks
+on the layouts of release 1.5 and of commit cc9b3d6, with each partition's
+power given as ``power.macro_mw`` (33.58 mW from the partition's own run at
+133.33 MHz, 37.78 mW from its power check with the bench at 6.666 ns) and,
+at 150 MHz, the top's own cells at their 133.33 MHz power. The last column
+comes from the whole sign-off runs of ``dla_top`` and ``dla_top_150`` in the
+clean run of commit 6ffb65d (``runs/release_1.6.rst``), which read 0.846%
+and 0.879% at 133.33 MHz and 0.952% and 0.989% at 150 MHz on the final
+layout. The partition drops 0.065% at 150 MHz, against its share of 0.4%.
 
 What limits the drop now is the centre channel straps' join to the north
 ring, 10 TopVia2 cuts for a 5 um strap, which takes 4.4 mV of the worst VSS
@@ -700,6 +699,12 @@ Reset   Loads   Levels   Reset pins after the output,   Recovery   Removal
 core    1,776   4        0.28-1.43 / 0.12-0.72 ns       +4.95 ns   +0.26 ns
 AXI     188     3        0.09-0.76 / 0.03-0.32 ns       +13.14 ns  +0.31 ns
 ======= ======= ======== ============================== ========== ==========
+
+Since release 1.6 a ``sg13g2_dlygate4sd1_1`` stands between the core
+synchronizer and its tree, because at 150 MHz removal at fast kept only
+0.06 ns at the clock stage. The clean run of 6ffb65d reads the core reset's
+pins 0.208 to 1.249 ns after the output at fast, removal +0.244 ns and
+recovery +3.672 ns at 150 MHz. The table gives release 1.5.
 
 The report counts six buffer stages below the core synchronizer and four
 below the AXI one, because repair buffered some of the open nets. In release 1.0 the core reset reached

@@ -198,7 +198,7 @@ the grade, the partition's budgets and layout constraints, the reset tree,
 the tree builder's skew bound set to 0.10 ns at the top and back, the
 top's routing and crossing hold settings, its grid, and one whole layout
 folder copied back from an earlier run. At commit 43efacd the working build
-and the clean run of @@CLEAN in a fresh clone with an empty ``build/``
+and the clean run of 6ffb65d in a fresh clone with an empty ``build/``
 gave the same final DEF and GDS of both levels (``PNR_CPUS`` 0-3 in both,
 four threads)::
 
@@ -207,7 +207,7 @@ four threads)::
     b048d6d6a2cd41cad772873665300836295522d9d3f432a806e33fb70512c172  dla_top/6_eco.def
     fc05d906588fc1a4e0e558e6b79065bc9161bd5ded0ea2ee74fce418956eece8  dla_top/dla_top.gds
 
-No layout input changed between 43efacd and @@CLEAN.
+No layout input changed between 43efacd and 6ffb65d.
 
 Left out and unchecked
 ----------------------

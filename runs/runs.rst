@@ -90,6 +90,32 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
                         (release)
 45  f8592ac    dla_top  sign-off  +0.554   0.000    +0.105   0        0     335,564         release_1.5.rst
                         (release)
+46  c6c2925    dla_pair timing    +0.201   0.000    +0.064   n/a      n/a   n/a             release_1.6.rst
+                        (150, 1.5
+                        layout)
+47  c6c2925    dla_top  timing    -0.230   -0.329   +0.105   n/a      n/a   n/a             release_1.6.rst
+                        (150, 1.5
+                        layout)
+48  9bcda11    dla_pair slack     +0.390   0.000    +0.061   n/a      n/a   n/a             release_1.6.rst
+                        (150)
+49  9bcda11    dla_top  slack     +0.366   0.000    +0.095   n/a      n/a   n/a             release_1.6.rst
+                        (150)
+50  b434253    dla_pair slack     +0.393   0.000    +0.068   n/a      n/a   n/a             release_1.6.rst
+                        (150)
+51  b434253    dla_top  slack     +0.420   0.000    +0.094   n/a      n/a   n/a             release_1.6.rst
+                        (150)
+52  11f4c62    dla_top  slack     +0.507   0.000    +0.091   n/a      n/a   n/a             release_1.6.rst
+                        (150)
+53  6ffb65d    dla_pair sign-off  +1.202   0.000    +0.068   0        0     328,604         release_1.6.rst
+                        (clean)
+54  6ffb65d    dla_pair sign-off  +0.393   0.000    +0.068   0        0     328,604         release_1.6.rst
+                        (clean,
+                        150)
+55  6ffb65d    dla_top  sign-off  +1.101   0.000    +0.074   0        0     346,173         release_1.6.rst
+                        (clean)
+56  6ffb65d    dla_top  sign-off  +0.317   0.000    +0.074   0        0     346,173         release_1.6.rst
+                        (clean,
+                        150)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -114,7 +140,12 @@ its release run from a fresh checkout of tag 1.4. Rows 39 to 41 are
 top of the named commits, before the register file moved onto the core
 clock (row 40 times the top's base, 6_eco, of the 1.3 netlist). Rows 42
 and 43 are the clean ``make signoff`` of release 1.5, a new base of both
-levels, and rows 44 and 45 its release run from a fresh checkout of tag 1.5.
+levels, and rows 44 and 45 its release run from a fresh checkout of tag 1.5. Rows 46 and 47 time release 1.5's layouts with the 150 MHz
+configurations of c6c2925 (``--only timing``), and rows 48 to 52 are
+``--only slack`` runs of the 150 MHz configurations on layouts of the
+working build at the named commits. Rows 53 to 56 are the clean ``make
+signoff`` of release 1.6, one layout of each level signed off at 133.33
+and 150 MHz; rows 54 and 56 end OPEN on the bench's pending ``bist`` run.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
