@@ -15,6 +15,14 @@ these ourselves on the final layout of both levels.
 input. ``make own-checks`` runs all of them, and ``make -k own-checks`` goes on
 past a failing check so that every figure is printed.
 
+The layout is signed off at two speed grades (``doc/constraints.rst``), so
+the checks that depend on the clock run at both: flat timing and the power
+ratios once a grade, each session with its ``DLA_GRADE`` and the power
+workloads at the grade's period (``CHECK_GRADES``, ``CHECK_PERIOD_NS_*``),
+the SRAM enables on each grade's idle run, and timing with fill through each
+of the four sign-off configurations, whose modes give the grade. Their files
+lie in a folder a grade (``build/checks/timing/150/`` and so on).
+
 Inputs
 ------
 
