@@ -339,4 +339,28 @@ Not run
 Release run
 -----------
 
-The release run from a fresh checkout of tag 1.6 follows here once made.
+From a fresh clone of tag 1.6 (65525bc) with an empty ``build/``, ``make
+signoff SIGNOFF_FLAGS=--release`` (08:05 to 08:29 by the machine's clock)
+rebuilt both levels and ran the partition at both grades::
+
+    SIGNOFF PASS dla_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL dla_pair_150 (not signed off): 26 passed; failed: bench, coverage,
+      mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
+
+With ``--release`` nothing may be open, so the pending ``bist`` run and the
+checks that stop on it fail the 150 MHz configurations, and ``make
+signoff`` stopped there. In the same tree we then ran ``make signoff-top``
+and ``make signoff-top-150`` with ``--release`` (08:35 to 09:15), ``make -k
+-j4 own-checks CHECK_VIEWS=signoff`` and ``make handoff`` (09:15 to 09:23)::
+
+    SIGNOFF PASS dla_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF FAIL dla_top_150 (not signed off): 28 passed; failed: bench, coverage,
+      levels; not applicable: frozen, rebuilt, faults
+
+Every recorded figure was equal (``record`` 21 of 21 at the partition and
+22 of 22 at the top, at both grades), the base check read ``OK`` for all
+four files of ``flow/dla_top/release_1.6.sha256``, and the own checks and
+the hand-off check passed. The 150 MHz runs failed on the bench's pending
+items and the top's ``levels``, which needs the partition's 150 MHz run to
+pass, and on nothing else: their DRC, LVS, timing, power, IR and record
+checks passed.

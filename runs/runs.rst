@@ -116,6 +116,16 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
 56  6ffb65d    dla_top  sign-off  +0.317   0.000    +0.074   0        0     346,173         release_1.6.rst
                         (clean,
                         150)
+57  65525bc    dla_pair sign-off  +1.202   0.000    +0.068   0        0     328,604         release_1.6.rst
+                        (release)
+58  65525bc    dla_pair sign-off  +0.393   0.000    +0.068   0        0     328,604         release_1.6.rst
+                        (release,
+                        150)
+59  65525bc    dla_top  sign-off  +1.101   0.000    +0.074   0        0     346,173         release_1.6.rst
+                        (release)
+60  65525bc    dla_top  sign-off  +0.317   0.000    +0.074   0        0     346,173         release_1.6.rst
+                        (release,
+                        150)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -145,7 +155,8 @@ configurations of c6c2925 (``--only timing``), and rows 48 to 52 are
 ``--only slack`` runs of the 150 MHz configurations on layouts of the
 working build at the named commits. Rows 53 to 56 are the clean ``make
 signoff`` of release 1.6, one layout of each level signed off at 133.33
-and 150 MHz; rows 54 and 56 end OPEN on the bench's pending ``bist`` run.
+and 150 MHz; rows 54 and 56 end OPEN on the bench's pending ``bist`` run. Rows 57 to 60 are its release run from a fresh checkout of tag 1.6 with
+``--release``, under which rows 58 and 60 fail on those pending items.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
