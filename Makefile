@@ -215,7 +215,7 @@ signoff-top-150: $(PNR_ROOT)/dla_top/dla_top.gds dla_pair-abstract design_150.js
 # in the models.
 HANDOFF_CORNERS := slow typ fast
 # The modes at 133.33 MHz, then at 150 MHz.
-HANDOFF_MODES := func shift bist func_150 shift_150 bist_150
+HANDOFF_MODES := func shift capture bist func_150 shift_150 capture_150 bist_150
 HANDOFF_TIMED_dla_pair := link_* ref_pulse cfg_* coef_* bist_* out_* sts_*
 HANDOFF_TIMED_dla_top := link_* ref_pulse s_axi_* out_* irq tms tdi tdo
 HANDOFF_CHECK_FILES := scripts/handoff/check_views.py scripts/handoff/check_views.tcl scripts/handoff/annotation.tcl

@@ -199,7 +199,7 @@ Flat timing
 -----------
 
 ``make check-flat-timing`` times the whole block in one router session for
-each of func, shift and bist at slow, typical and fast
+each of func, shift, capture and bist at slow, typical and fast
 (``scripts/checks/flat_timing.tcl``), once with each revision of the
 standard-cell Liberty:
 
@@ -286,8 +286,8 @@ database, and every rectangle must lie inside the die:
 Fill can move the worst path to another endpoint, so we take the largest
 loss of slack at any one endpoint off sign-off's worst slack of the same
 mode, corner and check (``setup_slack_<mode>_<corner>_ns`` and
-``hold_slack_<mode>_<corner>_ns`` of ``report.json``). That gives twelve
-bounds a level: setup and hold in three modes at slow and fast. The check
+``hold_slack_<mode>_<corner>_ns`` of ``report.json``). That gives sixteen
+bounds a level: setup and hold in four modes at slow and fast. The check
 fails when any bound is below zero, when a mode or corner is not timed in
 both variants, when the extraction with fill gives no more net capacitance
 than without it, when a fill layer of the GDS is empty, when a figure is

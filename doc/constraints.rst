@@ -1,7 +1,7 @@
 Constraints
 ===========
 
-Kerguelen-DLA is timed in three modes at both levels, ``dla_top`` and the
+Kerguelen-DLA is timed in four modes at both levels, ``dla_top`` and the
 partition ``dla_pair``. Each mode has its own SDC, which sets the mode's
 clocks and test controls and then reads the parts that are shared, one per
 clock and interface. The same files serve synthesis, the layout flow and
@@ -52,8 +52,9 @@ Clock       Source           Period   Setup / hold      Modes
 =========== ================ ======== ================= ==================================
 ``clk``     port ``clk``     7.5 ns   0.225 / 0.05 ns   func, bist (133.33 MHz grade)
 ``axi_clk`` port ``axi_clk`` 15 ns    0.45 / 0.05 ns    func, bist, generated from ``clk``
-``tck``     port ``tck``     40 ns    1.2 / 0.05 ns     every mode at the top; shift in
-                                                        the partition, on its ``clk`` port
+``tck``     port ``tck``     40 ns    1.2 / 0.05 ns     every mode at the top; shift and
+                                                        capture in the partition, on its
+                                                        ``clk`` port
 =========== ================ ======== ================= ==================================
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps. ``axi_clk``
@@ -115,11 +116,42 @@ Mode    ``test_mode`` ``scan_en`` Clocks
 func    0             0           ``clk``, ``axi_clk``, ``tck``
 bist    0             0           as func; the March engines run at speed
 shift   1             1           ``tck`` only; the test clock muxes select it
+capture 1             timed       ``tck`` only; the test clock muxes select it
 ======= ============= =========== ==================================================
 
 The bist SDC reads the func SDC. Memory BIST runs on the functional clocks
 with both test controls low, and the macros' Liberty has no arcs that depend
 on ``*_BIST_EN``, so there is nothing to set apart.
+
+Scan capture
+------------
+
+In capture the tester pulses ``tck`` with ``scan_en`` low, and every scan
+flop, the TAP and both memory BIST synchronizers take their functional
+input on the one 25 MHz clock. The paths that cross between ``clk``,
+``axi_clk`` and ``tck`` in func are then paths inside ``tck``, so the mode
+times them with the full hold check: core to AXI and back through the two
+test clock muxes, and core to TAP and back. The resets are held inactive as
+in shift, and every port has the tester's 10 ns each way.
+
+We time ``scan_en`` as data from the tester (10 ns at the top, 12.3 ns at the
+partition's pin, as its scan chains) rather than hold it at 0. A stuck-at
+pattern lowers ``scan_en`` after the last shift and raises it again after
+the capture pulse, so the enable must reach every scan mux and clock gate
+within one ``tck`` period and must not change the capturing flop's input
+inside its hold window. Held at 0, the mode would leave both turns untimed.
+The mode then times both legs of each scan mux, so it also repeats the shift
+paths at the shift budgets. It adds no exception of its own: its false paths
+are those of ``dla_top.resets.sdc`` and ``dla_pair.reset.sdc`` on the reset
+ports, as in shift, and nothing inside ``tck`` is cut or given more cycles.
+
+The TAP updates its data registers on the falling edge of ``tck``, so the
+run request reaches the core's synchronizer half a period after it is
+launched, and the core's done, refused and fail flags reach the TAP a full
+period after theirs. The flow repairs hold in func and shift only. The
+capture paths run on the trees that those repairs see, and between
+``clk`` and ``axi_clk`` they carry 0.05 ns of hold uncertainty instead of
+func's 0.55 ns, so they come out at least as well as func.
 
 ============================= =====================================================
 File                          Contents
@@ -129,6 +161,8 @@ File                          Contents
 ``dla_top.func.sdc``          clocks and test controls of func, then the parts
 ``dla_top.bist.sdc``          func
 ``dla_top.shift.sdc``         ``tck``, test controls of shift, shift port budgets
+``dla_top.capture.sdc``       ``tck``, test controls of capture, tester budgets
+                              with ``scan_en`` as data
 ``dla_top.core.sdc``          links, reference, AXI4-Lite, aligned output, scan
                               ports outside shift, memory BIST crossings
 ``dla_top.tap.sdc``           TAP ports
@@ -137,6 +171,7 @@ File                          Contents
 ``dla_pair.func.sdc``         clock and test controls of func, then the parts
 ``dla_pair.bist.sdc``         func
 ``dla_pair.shift.sdc``        ``tck`` on ``clk``, shift port budgets
+``dla_pair.capture.sdc``      ``tck`` on ``clk``, shift budgets and ``scan_en``
 ``dla_pair.core.sdc``         port budgets against ``clk``
 ``dla_pair.reset.sdc``        the partition's reset input
 ``dla_pair.flow.sdc``         layout: func clock with the test controls free
@@ -173,7 +208,7 @@ Ports                            Clock     Input   Output  Source
 ``scan_in*``, ``scan_out*``      clk       2 ns    2 ns    chosen, func and bist
 ``tms``, ``tdi``                 tck fall  5 ns            chosen
 ``tdo``                          tck               5 ns    chosen
-every port but the TAP's, shift  tck       10 ns   10 ns   chosen
+non-TAP ports, shift and capture tck       10 ns   10 ns   chosen
 ================================ ========= ======= ======= ==============================
 
 We chose the remaining budgets as follows.
@@ -185,7 +220,8 @@ We chose the remaining budgets as follows.
   covers the board and the tester, and leaves the TAP at least 13 ns.
 * In shift the tester drives every input up to 10 ns after the rising edge of
   ``tck`` and samples every output 10 ns before the next one. That is a
-  quarter of the period each way, which any production tester meets.
+  quarter of the period each way, which any production tester meets. In
+  capture the same holds, and ``scan_en`` is one of the inputs.
 * Outside shift the scan chains carry functional data and end on the scan
   ports, which nothing reads then. We time them against ``clk`` with a quarter
   of the period rather than cut them, so that no endpoint is left untimed and
@@ -248,8 +284,9 @@ Every exception has its reason beside it in the SDC. They are:
 ========================================= ===================================================
 Exception                                 Reason
 ========================================= ===================================================
-case analysis on ``test_mode`` and        sets the mode; each value is taken in some mode
-``scan_en`` (every mode SDC)
+case analysis on ``test_mode`` and        sets the mode; each value is taken in some mode,
+``scan_en`` (every mode SDC; capture      and capture times ``scan_en`` as data
+sets ``test_mode`` alone)
 ``set_max_delay -ignore_clock_latency``   asynchronous inputs: one period of their domain
 and ``set_false_path -hold`` from         (7.5 ns and 15 ns, 6.666 and 13.332 ns at
 ``rst_n``, ``axi_aresetn``, ``trst_n``    150 MHz), half a ``tck`` period for

@@ -464,13 +464,29 @@ Mode        ``test_mode`` ``scan_en`` Clocks
 ``shift``   1             1           the test clock muxes put ``tck`` on the core and
                                       AXI roots, every scan flop shifts at 25 MHz,
                                       ``rst_n`` and ``axi_aresetn`` held high
+``capture`` 1             0           as ``shift``, every scan flop takes its
+                                      functional input on the ``tck`` pulse
 ``bist``    0             0           March C- on all twelve macros at 133.33 MHz, the
                                       TAP on ``tck``
 =========== ============= =========== ===================================================
 
 With ``test_mode`` = 1 and ``scan_en`` = 0 every core and AXI register runs on
 ``tck`` with its function (scan capture), so the TAP and the BIST controller
-answer as in ``func``.
+answer as in ``func``. ``test_mode`` is static in a test and changes only
+while ``clk``, ``axi_clk`` and ``tck`` are stopped low.
+
+Sign-off times capture as a mode of its own at both levels
+(``dla_top.capture.sdc``, ``dla_pair.capture.sdc``). It covers every path
+inside ``tck``: register to register in both levels, into and out of the
+SRAM macros, the paths that cross between ``clk``, ``axi_clk`` and ``tck``
+in func (core to AXI and back, core to TAP and back), and ``scan_en`` into
+every scan mux and clock gate, with the tester's 10 ns on ``scan_en`` and
+every other port. The reset ports keep no hold check, as in every mode,
+since the tester holds ``rst_n`` and ``axi_aresetn`` high through shift and
+capture. No capture path has to be masked on the tester for timing.
+Unrelated to timing, the chains do not load the SRAM macros, so a pattern
+generator must treat their read data as unknown unless the pattern writes
+the macro first.
 
 There are 20 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``: chains
 4k to 4k + 3 run in ``u_pairk`` and chains 16 to 19 in the top. The TAP

@@ -294,7 +294,7 @@ $(foreach spef,dla_pair/5_route dla_pair/6_eco dla_top/5_route dla_top/6_eco dla
 # Each mode's SDC as the final layout resolves it, one session a mode and
 # speed grade. A file is named after its mode at 133.33 MHz, and after its
 # mode and grade at 150 MHz (func_150).
-PNR_MODES := func shift bist func_150 shift_150 bist_150
+PNR_MODES := func shift capture bist func_150 shift_150 capture_150 bist_150
 handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_grade = $(or $(word 2,$(subst _, ,$(1))),133)
 handoff_sdc_variables = HANDOFF_MODE=$(call handoff_mode,$(1)) HANDOFF_NAME=$(1) DLA_GRADE=$(call handoff_grade,$(1))

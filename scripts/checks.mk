@@ -317,7 +317,7 @@ check-bist-case: check-final-views $(CHECK_PLANTED)
 # One session a speed grade, cell library revision, mode and corner, on the
 # top's netlist with the partitions' linked in and each level's parasitics.
 # A log is named GRADE/MODE.CORNER.REVISION.log.
-CHECK_MODES := func shift bist
+CHECK_MODES := func shift capture bist
 CHECK_TIMING_CORNERS := slow typ fast
 CHECK_TIMING := $(CHECK_ROOT)/timing
 check_grade_timing_logs = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_TIMING_CORNERS),\
@@ -326,6 +326,7 @@ check_timing_logs = $(foreach grade,$(CHECK_GRADES),$(call check_grade_timing_lo
 CHECK_TIMING_LOGS = $(foreach revision,$(CHECK_REVISIONS),$(call check_timing_logs,$(revision)))
 CHECK_SDC_func := constraints/dla_top.func.sdc
 CHECK_SDC_shift := constraints/dla_top.shift.sdc
+CHECK_SDC_capture := constraints/dla_top.capture.sdc
 CHECK_SDC_bist := constraints/dla_top.bist.sdc
 timing_session = $(word $(1),$(subst ., ,$(stem_name)))
 

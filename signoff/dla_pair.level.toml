@@ -30,7 +30,7 @@ model = ["tb/models/sram_fault.sv", "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.s
 # and repeaters, which take the same time at either grade.
 [[timing.port]]
 name = ["link_*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.2]
 
 [[timing.port]]
@@ -57,13 +57,20 @@ output_ns = [0.0, 4.3]
 
 [[timing.port]]
 name = ["scan_in*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 12.3]
 
 [[timing.port]]
 name = ["scan_out*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 12.3]
+
+# In capture scan_en is data from the tester through the top's tree, with
+# the chains' budget.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [0.0, 12.3]
 
 # A kit buffer drives every input and 20 fF loads every output.
 [[timing.port]]
@@ -90,3 +97,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan shift the tester holds rst_n inactive; the partition reset synchronizer is left off the chains and keeps its released state while it is clocked by tck"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in scan capture the tester holds rst_n inactive as in shift; the partition reset synchronizer, off the chains, stays released while tck captures"

@@ -34,10 +34,11 @@ modes = ["func", "bist"]
 period_ns = 7.5
 uncertainty_ns = [0.05, 0.225]
 
-# In scan shift the partition's clock pin carries the 25 MHz scan clock.
+# In scan shift and scan capture the partition's clock pin carries the
+# 25 MHz scan clock.
 [[timing.clock]]
 name = "tck"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 

@@ -20,6 +20,11 @@ sdc = ["constraints/dla_pair.shift.sdc"]
 vars = { DLA_GRADE = "150" }
 
 [[mode]]
+name = "capture"
+sdc = ["constraints/dla_pair.capture.sdc"]
+vars = { DLA_GRADE = "150" }
+
+[[mode]]
 name = "bist"
 sdc = ["constraints/dla_pair.bist.sdc"]
 vars = { DLA_GRADE = "150" }

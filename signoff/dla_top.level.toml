@@ -49,7 +49,7 @@ output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
@@ -84,6 +84,12 @@ scheme = "other"
 from = ["rst_n", "axi_aresetn"]
 modes = ["shift"]
 reason = "in scan shift the tester holds rst_n and axi_aresetn inactive; the reset synchronizers are left off the chains and keep their released state while they are clocked by tck"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["capture"]
+reason = "in scan capture the tester holds rst_n and axi_aresetn inactive as in shift; the reset synchronizers, off the chains, stay released while tck captures"
 
 [[crossing]]
 scheme = "other"

@@ -47,10 +47,12 @@ modes = ["func", "bist"]
 period_ns = 13.332
 uncertainty_ns = [0.05, 0.4]
 
-# Scan and TAP clock, asynchronous to the core clock, as in dla_top.
+# Scan and TAP clock, asynchronous to the core clock, as in dla_top. In scan
+# shift and scan capture the test clock muxes put it on the core and AXI
+# roots as well.
 [[timing.clock]]
 name = "tck"
-modes = ["func", "shift", "bist"]
+modes = ["func", "shift", "capture", "bist"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 

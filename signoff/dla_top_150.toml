@@ -29,6 +29,11 @@ sdc = ["constraints/dla_top.shift.sdc"]
 vars = { DLA_GRADE = "150" }
 
 [[mode]]
+name = "capture"
+sdc = ["constraints/dla_top.capture.sdc"]
+vars = { DLA_GRADE = "150" }
+
+[[mode]]
 name = "bist"
 sdc = ["constraints/dla_top.bist.sdc"]
 vars = { DLA_GRADE = "150" }
