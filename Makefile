@@ -90,6 +90,19 @@ bench:
 	! grep -L 'BENCH PASS' $(BENCH_ROOT)/*.log | grep .
 	! grep -E '$(SIM_FAILED)' $(BENCH_ROOT)/*.log
 
+# Release 1.6's select_test_clock changed test_mode with axi_clk high at
+# 150 MHz. Put back into a copy of the bench, it must fail test=bist there.
+BENCH_CLOCK_CASE := $(CHECK_ROOT)/bench_clock_case
+.PHONY: check-bench-clock-case
+check-bench-clock-case:
+	@rm -rf $(BENCH_CLOCK_CASE)
+	@mkdir -p $(BENCH_CLOCK_CASE)
+	cp tb/dla_tb.sv $(BENCH_CLOCK_CASE)/dla_tb.sv
+	patch -s --no-backup-if-mismatch $(BENCH_CLOCK_CASE)/dla_tb.sv tests/cases/select_test_clock_1_6.patch
+	$(call check_case,bench_clock_select,$(call sim_run,dla_tb,1,$(BENCH_MODELS) \
+	  $(patsubst tb/dla_tb.sv,$(BENCH_CLOCK_CASE)/dla_tb.sv,$(BENCH_FILES)) +test=bist +period_ns=6.666),BENCH FAIL \
+	  test_mode changed to 1 with clk 0$(check_comma) axi_clk 1 and tck 0$(check_comma) not all low)
+
 # SIGN-OFF OF THE SOURCES
 check: check-pair check-top
 check-pair:
@@ -150,6 +163,7 @@ CI_GRADE_SUFFIXES := "" _150
 
 ci: design_150.json designs/dla_pair_150.json
 	$(MAKE) model
+	$(MAKE) check-bench-clock-case
 	for suffix in $(CI_GRADE_SUFFIXES); do \
 	  signoff run signoff/dla_top$$suffix.toml --only $(CI_CHECKS_dla_top) -j $(TOOL_THREADS) \
 	    --out $(SIGNOFF_ROOT)/dla_top$$suffix.check; \

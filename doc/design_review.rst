@@ -500,3 +500,38 @@ Changes after the plan
      - closed: the worse rail reads 0.879% at 133.33 MHz and 0.989% at
        150 MHz, ``grid`` and ``check-tm2`` pass (clean ``make signoff`` of
        commit 6ffb65d)
+   * - R5-1
+     - The bench's ``select_test_clock`` changed ``test_mode`` a tenth of a
+       period after the first falling edge of ``clk`` that follows one of
+       ``tck``. At 150 MHz ``axi_clk`` is still high there, so the AXI test
+       clock mux made an edge that a chip, whose ``test_mode`` changes only
+       with its clocks stopped, never sees, and the register file's
+       assertion found ``axi_edge`` low in ``+test=bist``.
+     - minor
+     - The task waits for a later falling edge of ``clk`` until ``clk``,
+       ``axi_clk`` and ``tck`` are all low, which keeps the change where it
+       was at 133.33 MHz. The bench fails any change of ``test_mode`` while
+       one of the three is high or at one of their edges.
+     - ``+test=bist`` at both grades in the bench, gate-level runs,
+       coverage and mutants; the bad case
+       ``tests/cases/select_test_clock_1_6.patch`` (``make
+       check-bench-clock-case``)
+     - open until the clean run: ``+test=bist`` passes at 6.666 and
+       7.5 ns, and the 1.6 task fails the check at 6.666 ns
+   * - R5-2
+     - Scan capture was timed in no mode. With ``test_mode`` 1 and
+       ``scan_en`` 0 the core, AXI and TAP registers all run on ``tck``, so
+       the crossings of func (core to AXI, core and TAP) become paths inside
+       one clock whose hold nothing checked, and a stuck-at pattern through
+       one of them could fail on the tester with every sign-off mode
+       passing.
+     - serious
+     - A ``capture`` mode at both levels and grades, with ``scan_en``
+       timed as data from the tester so that the turn between shift and
+       capture is timed too (``doc/constraints.rst``), in the hand-off SDCs,
+       flat timing and the fill bound.
+     - sign-off ``slack`` in ``capture`` at both levels and grades, ``make
+       check-flat-timing`` and ``make check-fill-timing``
+     - open until the clean run: on release 1.6's layouts capture reads
+       +0.068 ns (partition) and +0.074 ns (top) of hold at fast, and at
+       least +3.37 ns of setup at slow

@@ -2576,11 +2576,42 @@ module dla_tb;
       fail("bist: done not set in time");
   endtask
 
-  // Switches test_mode while clk and tck are both low, so the clock muxes make no short pulse.
+  // TEST MODE CHECK
+  // A change after time zero fails while clk, axi_clk or tck is high, and at an edge of any of them,
+  // because the simulator may order the two either way.
+  realtime clock_moved = -1.0;
+  realtime test_mode_moved = -1.0;
+
+  always @(clk or axi_clk or tck) begin
+    clock_moved = $realtime;
+    if ($realtime > 0 && $realtime == test_mode_moved) begin
+      fail($sformatf("test_mode changed to %b at an edge of clk, axi_clk or tck", test_mode));
+      test_mode_moved = -1.0;
+    end
+  end
+
+  always @(test_mode)
+    if ($realtime > 0) begin
+      if (clk !== 1'b0 || axi_clk !== 1'b0 || tck !== 1'b0)
+        fail($sformatf("test_mode changed to %b with clk %b, axi_clk %b and tck %b, not all low", test_mode,
+                       clk, axi_clk, tck));
+      else if ($realtime == clock_moved)
+        fail($sformatf("test_mode changed to %b at an edge of clk, axi_clk or tck", test_mode));
+      else
+        test_mode_moved = $realtime;
+    end
+
+  // Switches test_mode while clk, axi_clk and tck are all low, so the clock muxes make no short pulse.
   task automatic select_test_clock(input logic value);
     @(negedge tck);
     @(negedge clk);
     #(period_ns * 0.1);
+    while (clk || axi_clk || tck) begin
+      if (tck)
+        @(negedge tck);
+      @(negedge clk);
+      #(period_ns * 0.1);
+    end
     test_mode = value;
   endtask
 
