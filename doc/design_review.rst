@@ -535,3 +535,18 @@ Changes after the plan
      - open until the clean run: on release 1.6's layouts capture reads
        +0.068 ns (partition) and +0.074 ns (top) of hold at fast, and at
        least +3.37 ns of setup at slow
+   * - R5-3
+     - Flat hold with the kit's cells 0.1.4 read +0.044 ns at fast, under
+       the +0.05 ns bar, on ``u_core_config.cfg_delay[77]`` to
+       ``u_core_access.sum_register[77]``. The path runs from an ungated
+       core flop to one behind the root gate, whose branches share only
+       0.31 ns of tree, and the 0.1.4 cells give every input pin a
+       capacitance range that loads early arrivals light and late ones
+       heavy, which takes 29 to 41 ps off such paths (30 ps here). The
+       repair had left the path at +0.10 ns, its margin.
+     - minor
+     - The top's ECO stage keeps 0.13 ns of hold on every path from an
+       ungated to a gated core flop, with delay cells on the endpoint's own
+       pin (``flow/dla_top/eco.tcl``).
+     - ``make check-flat-timing`` with both cell revisions at both grades
+     - open until the clean run

@@ -16,10 +16,10 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 NETLIST_dla_pair ?= $(SYNTH_ROOT)/dla_pair/dla_pair.v
 NETLIST_NEW_dla_top ?= $(SYNTH_ROOT)/dla_top/dla_top.v
 
-# The top is laid out from release 1.6's netlist, the base of a later
+# The top is laid out from release 1.7's netlist, the base of a later
 # metal-only change (METAL-ONLY ECO OF THE TOP below). Synthesis of the
 # current RTL gives the same netlist, which the patch of that change checks.
-NETLIST_dla_top ?= flow/dla_top/release_1.6.v
+NETLIST_dla_top ?= flow/dla_top/release_1.7.v
 SDC_dla_pair ?= constraints/dla_pair.flow.sdc
 SDC_dla_top ?= constraints/dla_top.flow.sdc
 
@@ -342,7 +342,7 @@ $(PNR_ROOT)/%/layout.png: $(PNR_ROOT)/%/3_place.odb scripts/render_layout.tcl
 pnr-picture: $(PNR_ROOT)/dla_pair/layout.png $(PNR_ROOT)/dla_top/layout.png
 
 # METAL-ONLY ECO OF THE TOP
-# Release 1.6 is the base of the next metal-only change. The top's stages up
+# Release 1.7 is the base of the next metal-only change. The top's stages up
 # to 6_eco build it from its committed netlist, and the DEF and GDS of both
 # levels must equal the release's by their hashes. The new RTL's netlist is
 # then mapped onto the base's spare cells as a patch (a Tcl file of
@@ -351,7 +351,7 @@ pnr-picture: $(PNR_ROOT)/dla_pair/layout.png $(PNR_ROOT)/dla_top/layout.png
 # left them are cut, the touched nets are routed with every other net held,
 # and their wiring is spliced into the start DEF. The last session fills the
 # changed metal layers again, checks, extracts and times. Wiring above
-# METAL_ECO_TOP_LAYER is never changed. For release 1.6 itself the patch is
+# METAL_ECO_TOP_LAYER is never changed. For release 1.7 itself the patch is
 # empty, and the stage runs as a check of the path (dla_top-metal-eco-check).
 METAL_ECO_START ?= $(PNR_ROOT)/dla_top/6_eco
 METAL_ECO_PATCH ?= $(PNR_ROOT)/dla_top/eco_edits.tcl
@@ -360,7 +360,7 @@ METAL_ECO_DIR ?= $(PNR_ROOT)/dla_top/metal_eco
 METAL_ECO_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 METAL_ECO_VARIABLES := METAL_ECO_START=$(METAL_ECO_START) METAL_ECO_PATCH=$(METAL_ECO_PATCH) \
   METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER) METAL_ECO_DIR=$(METAL_ECO_DIR)
-BASE_HASHES ?= flow/dla_top/release_1.6.sha256
+BASE_HASHES ?= flow/dla_top/release_1.7.sha256
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # The files that the base's hashes list.

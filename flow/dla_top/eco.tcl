@@ -106,6 +106,53 @@ repair_pin_hold 0.1 $pin_hold_cells "" all
 repair_timing -hold -hold_margin 0.1 {*}$hold_repair_options
 set_clock_uncertainty -from [get_clocks clk] -to [get_clocks axi_clk] -hold 0.55
 set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks clk] -hold 0.55
+
+# UNGATED TO GATED HOLD
+# The flops behind the core root gate take their clock 0.1 to 0.3 ns after
+# the ungated ones, from a branch that parts from theirs at the root, so
+# about 1 ns of tree on each side is not shared. The kit's cells 0.1.4,
+# which flat timing also reads, give every input pin a capacitance range
+# whose low end loads early arrivals and whose high end loads late ones.
+# On the paths from ungated to gated flops that takes 29 to 41 ps of hold
+# at fast (30 ps from u_core_config.cfg_delay[77] to
+# u_core_access.sum_register[77]), where the median path elsewhere inside
+# clk loses 7 ps. These endpoints therefore keep 0.13 ns, in delay cells on
+# their own pins.
+set gated_clock_pins {}
+foreach pin [get_fanout -from [get_pins u_clock_control.u_root_gate.u_cell/GCLK] -endpoints_only -flat] {
+  dict set gated_clock_pins [get_full_name $pin] 1
+}
+set ungated_flops {}
+set gated_flops {}
+dict for {name pin} [flow_tree_sinks clk] {
+  if {[dict exists $gated_clock_pins $name]} {
+    lappend gated_flops [$pin instance]
+  } else {
+    lappend ungated_flops [$pin instance]
+  }
+}
+set inserted 0
+set skipped {}
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -from $ungated_flops -to $gated_flops -slack_max 0.13 \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set before $inserted
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set cell [flow_delay_cell $pin_hold_cells [get_property $pin slack_max] [expr {0.13 - [get_property $path slack]}]]
+    if {$cell eq ""} {
+      dict set skipped [get_full_name $pin] 1
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name pin_hold -net_name pin_hold
+    incr inserted
+  }
+  if {$inserted == $before} {
+    break
+  }
+}
+puts "ungated to gated hold: $inserted delay cells, [dict size $skipped] endpoints without setup room"
+
 detailed_placement
 global_route -end_incremental
 flow_place_fillers

@@ -1,4 +1,4 @@
-// Release 1.6's top netlist, written by synthesis of the RTL of release 1.6
+// Release 1.7's top netlist, written by synthesis of the RTL of release 1.7
 // at the 150 MHz grade (make synth-top). It is the base of the next
 // metal-only change, and is never edited.
 module dla_top(clk, rst_n, link_sample, link_valid, link_frame, ref_pulse, axi_clk, axi_aresetn,
