@@ -78,8 +78,12 @@ close $report
 # Crossing endpoints keep 0.1 ns of hold: the kit's cell library 0.1.4,
 # which flat timing also reads, times the paths from
 # u_core_access.acknowledge into axi_clk 0.06 ns faster than the flow's.
-# The other inputs are repaired 0.1 ns further as in the shift round.
-set core_inputs [get_ports {link_sample* link_valid* link_frame* ref_pulse scan_in*}]
+# The other inputs are repaired 0.1 ns further as in the shift round, and
+# so is scan_en, which scan capture times as data from the tester into the
+# scan enables: its latest capture branches behind the macros' BIST logic
+# read +0.027 ns of flat hold with the kit's cells 0.1.4 when it kept only
+# the 0.1 ns margin.
+set core_inputs [get_ports {link_sample* link_valid* link_frame* ref_pulse scan_in* scan_en}]
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]
 # The kit's cells 0.1.4 also read the register file's paths into the
 # slave's response flops faster, which left +0.046 ns of flat hold at fast

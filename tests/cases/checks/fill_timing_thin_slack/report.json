@@ -14,6 +14,12 @@
     "hold_slack_shift_typ_1p20V_25C_ns": 0.122867,
     "setup_slack_shift_fast_1p32V_m40C_ns": 3.839154,
     "hold_slack_shift_fast_1p32V_m40C_ns": 0.057359,
+    "setup_slack_capture_slow_1p08V_125C_ns": 0.01,
+    "hold_slack_capture_slow_1p08V_125C_ns": 0.20534,
+    "setup_slack_capture_typ_1p20V_25C_ns": 3.755853,
+    "hold_slack_capture_typ_1p20V_25C_ns": 0.122867,
+    "setup_slack_capture_fast_1p32V_m40C_ns": 3.839154,
+    "hold_slack_capture_fast_1p32V_m40C_ns": 0.057359,
     "setup_slack_bist_slow_1p08V_125C_ns": 0.01,
     "hold_slack_bist_slow_1p08V_125C_ns": 0.205367,
     "setup_slack_bist_typ_1p20V_25C_ns": 2.370399,
