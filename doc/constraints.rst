@@ -151,7 +151,10 @@ launched, and the core's done, refused and fail flags reach the TAP a full
 period after theirs. The flow repairs hold in func and shift only. The
 capture paths run on the trees that those repairs see, and between
 ``clk`` and ``axi_clk`` they carry 0.05 ns of hold uncertainty instead of
-func's 0.55 ns, so they come out at least as well as func.
+func's 0.55 ns, so they come out at least as well as func. ``scan_en``,
+which the layout SDC times as data against ``clk``, is repaired at the top
+with the other core inputs, 0.1 ns past its budget, because flat timing
+counts its budget from the mean of both levels' flops.
 
 ============================= =====================================================
 File                          Contents

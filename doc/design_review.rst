@@ -529,7 +529,10 @@ Changes after the plan
      - A ``capture`` mode at both levels and grades, with ``scan_en``
        timed as data from the tester so that the turn between shift and
        capture is timed too (``doc/constraints.rst``), in the hand-off SDCs,
-       flat timing and the fill bound.
+       flat timing and the fill bound. Flat timing with the kit's cells
+       0.1.4 then read +0.027 ns of capture hold from ``scan_en`` into the
+       capture macros' BIST flops, so the top's ECO repairs ``scan_en``
+       0.1 ns past its budget, as it does the other core inputs.
      - sign-off ``slack`` in ``capture`` at both levels and grades, ``make
        check-flat-timing`` and ``make check-fill-timing``
      - open until the clean run: on release 1.6's layouts capture reads

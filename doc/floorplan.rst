@@ -652,6 +652,13 @@ The fixes, all in release 1.5:
   because the kit's cell library 0.1.4, which flat timing also reads, times
   the register file's paths into the slave up to 0.06 ns faster than the
   flow's.
+- Paths from an ungated core flop to one behind the core root gate keep
+  0.13 ns, on delay cells at the endpoint's own pin after the last general
+  repair. The two branches share only the top 0.31 ns of the tree, and the
+  kit's cells 0.1.4 give every input pin a capacitance range that loads the
+  early branch light and the late one heavy, which takes 29 to 41 ps of
+  hold off such a path at fast where other paths lose about 7 ps
+  (``runs/release_1.7.rst``).
 
 ================================ ============= ============= =========== ===========
 Class                            Top 1.4       Top 1.5       Pair 1.4    Pair 1.5

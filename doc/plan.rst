@@ -91,9 +91,16 @@ Mode        ``test_mode`` ``scan_en`` Clocks
                                       ``tck``, every scan flop shifts at 25 MHz, reset
                                       pins held high and the synchronizers, off
                                       the chains, hold every reset inactive
+``capture`` 1             0           as ``shift``, and every scan flop takes its
+                                      functional input on the ``tck`` pulse
 ``bist``    0             0           March C- engines drive every macro through its BIST
                                       port at 133.33 MHz, the TAP runs on ``tck``
 =========== ============= =========== ===================================================
+
+``test_mode`` is static within a test and changes only while ``clk``,
+``axi_clk`` and ``tck`` are stopped low, so the test clock muxes never make
+a short pulse. The bench fails any change of ``test_mode`` while one of the
+three is high.
 
 Speed grades
 ------------
@@ -445,6 +452,13 @@ synchronizer, and a lock-up latch sits wherever a chain passes between the
 ``axi_clk`` and core branches. A scan shift simulation
 flushes every chain on the final netlists.
 
+Scan capture is timed as a mode of its own. With every register on ``tck``,
+the paths that cross between ``clk``, ``axi_clk`` and ``tck`` in func (core
+to AXI and back, core and TAP) are paths inside one clock there, with the
+full hold check. ``scan_en`` is timed as data from the tester, so that the
+turn between shift and capture is timed at every scan mux and clock gate.
+No capture path needs masking on the tester for timing.
+
 Memory BIST runs March C- {any(w0); up(r0,w1); up(r1,w0); down(r0,w1);
 down(r1,w0); any(r0)} on all twelve macros, with both ports of the two-port
 macros exercised. A March test is used because it reaches stuck-at,
@@ -581,7 +595,8 @@ is also checked at the fast corner.
 ================================== ================================================ ==============================
 Target                             Limit                                            Checked by
 ================================== ================================================ ==============================
-setup and hold                     clean in ``func``, ``shift`` and ``bist``        sign-off timing
+setup and hold                     clean in ``func``, ``shift``, ``capture`` and    sign-off timing
+                                   ``bist``
 throughput                         one sample per channel every cycle               ``+test=sustained``
 latency beyond programmed delay    at most 12 cycles, equal on every channel        ``+test=latency``
                                    (8 to 10 planned)
