@@ -516,8 +516,9 @@ Changes after the plan
        coverage and mutants; the bad case
        ``tests/cases/select_test_clock_1_6.patch`` (``make
        check-bench-clock-case``)
-     - open until the clean run: ``+test=bist`` passes at 6.666 and
-       7.5 ns, and the 1.6 task fails the check at 6.666 ns
+     - closed: ``bench``, ``coverage``, ``mutants`` and ``gatesim`` pass at
+       both grades and ``signoff/pending`` is empty, and the 1.6 task fails
+       the check at 6.666 ns (clean ``make signoff`` of commit 300d680)
    * - R5-2
      - Scan capture was timed in no mode. With ``test_mode`` 1 and
        ``scan_en`` 0 the core, AXI and TAP registers all run on ``tck``, so
@@ -535,9 +536,10 @@ Changes after the plan
        0.1 ns past its budget, as it does the other core inputs.
      - sign-off ``slack`` in ``capture`` at both levels and grades, ``make
        check-flat-timing`` and ``make check-fill-timing``
-     - open until the clean run: on release 1.6's layouts capture reads
-       +0.068 ns (partition) and +0.074 ns (top) of hold at fast, and at
-       least +3.37 ns of setup at slow
+     - closed: capture reads +0.068 ns (partition) and +0.103 ns (top) of
+       hold at fast and +2.928 ns of setup at slow at worst, flat capture
+       hold with cells 0.1.4 +0.060 ns, and the fill bound passes in
+       capture (clean ``make signoff`` of commit 300d680)
    * - R5-3
      - Flat hold with the kit's cells 0.1.4 read +0.044 ns at fast, under
        the +0.05 ns bar, on ``u_core_config.cfg_delay[77]`` to
@@ -552,4 +554,6 @@ Changes after the plan
        ungated to a gated core flop, with delay cells on the endpoint's own
        pin (``flow/dla_top/eco.tcl``).
      - ``make check-flat-timing`` with both cell revisions at both grades
-     - open until the clean run
+     - closed: flat hold +0.060 ns with cells 0.1.4 and +0.068 ns with
+       0.1.3 at both grades, in every mode (clean ``make signoff`` of
+       commit 300d680)

@@ -126,6 +126,26 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
 60  65525bc    dla_top  sign-off  +0.317   0.000    +0.074   0        0     346,173         release_1.6.rst
                         (release,
                         150)
+61  e3e7db6    dla_pair sign-off  +1.202   0.000    +0.068   0        0     328,604         release_1.7.rst
+                        (clean)
+62  e3e7db6    dla_pair sign-off  +0.393   0.000    +0.068   0        0     328,604         release_1.7.rst
+                        (clean,
+                        150)
+63  e3e7db6    dla_top  sign-off  +1.094   0.000    +0.103   0        0     346,739         release_1.7.rst
+                        (clean)
+64  e3e7db6    dla_top  sign-off  +0.310   0.000    +0.103   0        0     346,739         release_1.7.rst
+                        (clean,
+                        150)
+65  300d680    dla_pair sign-off  +1.202   0.000    +0.068   0        0     328,604         release_1.7.rst
+                        (clean)
+66  300d680    dla_pair sign-off  +0.393   0.000    +0.068   0        0     328,604         release_1.7.rst
+                        (clean,
+                        150)
+67  300d680    dla_top  sign-off  +1.098   0.000    +0.103   0        0     346,790         release_1.7.rst
+                        (clean)
+68  300d680    dla_top  sign-off  +0.314   0.000    +0.103   0        0     346,790         release_1.7.rst
+                        (clean,
+                        150)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -156,7 +176,12 @@ configurations of c6c2925 (``--only timing``), and rows 48 to 52 are
 working build at the named commits. Rows 53 to 56 are the clean ``make
 signoff`` of release 1.6, one layout of each level signed off at 133.33
 and 150 MHz; rows 54 and 56 end OPEN on the bench's pending ``bist`` run. Rows 57 to 60 are its release run from a fresh checkout of tag 1.6 with
-``--release``, under which rows 58 and 60 fail on those pending items.
+``--release``, under which rows 58 and 60 fail on those pending items. Rows
+61 to 64 are the first clean ``make signoff`` of release 1.7, with the
+capture mode and the ECO's hold cells on paths from ungated to gated flops;
+its own checks found flat capture hold short with the kit's cells 0.1.4.
+Rows 65 to 68 are the clean ``make signoff`` of release 1.7 with
+``scan_en`` repaired as well, all four SIGNOFF PASS.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
