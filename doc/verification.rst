@@ -377,18 +377,16 @@ Gaps
   contract, so the bench only checks that they agree. A single reference
   pulse at each of the eight cycles after the release of ``rst_n`` must arm
   every channel or none.
-- At the 150 MHz grade (``+period_ns=6.666``) the ``bist`` run fails on
-  the register file's assertion that ``axi_edge`` is high on every AXI clock
-  edge. The bench drops ``test_mode`` with ``clk`` and ``tck`` low, and at
-  that period ``axi_clk`` is high there, so the AXI test clock mux passes a
-  rising edge that a chip changing ``test_mode`` with its clocks stopped
-  never sees. That edge toggles the AXI phase that ``axi_edge`` follows, and
-  ``axi_edge`` is low on the next AXI edge. The run passes at 7.5 ns, where
-  ``axi_clk`` is low at that point. With the bench also waiting for
-  ``axi_clk`` low before the change, in a copy outside the project, the run
-  passes at both periods. The bench is locked, so the run and the coverage
-  that stops on it stand as pending rows of the 150 MHz configurations
-  (``signoff/pending``).
+- ``test_mode`` must change only while ``clk``, ``axi_clk`` and ``tck`` are
+  all low, because the test clock muxes would otherwise pass an edge that a
+  chip, which changes ``test_mode`` with its clocks stopped, never sees. The
+  bench's ``select_test_clock`` waits for that, and a check in the bench
+  fails any change of ``test_mode`` while one of the three is high or in the
+  same time step as one of their edges. The task of release 1.6, which
+  waited only for ``clk`` and ``tck``, fails the check at 6.666 ns, where
+  ``axi_clk`` was still high (``make check-bench-clock-case``). The bench
+  does not test a change of ``test_mode`` with the clocks running, which the
+  design does not support.
 
 Mutants
 -------
