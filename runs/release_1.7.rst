@@ -453,3 +453,28 @@ Not run
 - The partition's placement with ``scan_en`` timed was laid out once, for
   the trace above, and not signed off in full.
 - ATPG. Capture is timed, but no pattern set was generated or simulated.
+
+Release run
+-----------
+
+From a fresh clone of tag 1.7 (f55cd07) with an empty ``build/``, ``make
+signoff SIGNOFF_FLAGS=--release`` (13:52 to 15:21 by the machine's clock)
+rebuilt both levels, checked the base hashes and ran the four
+configurations::
+
+    SIGNOFF PASS dla_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dla_pair_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dla_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS dla_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every recorded figure was equal (``record`` 21 of 21 in the partition and
+22 of 22 at the top, at both grades). The base check read ``OK`` for all four
+files of ``flow/dla_top/release_1.7.sha256``, the patch of the RTL onto the
+base was empty, every own check passed at both grades and turned down its
+bad input, and ``make handoff`` passed with the ``capture`` SDCs of both levels
+at both grades (15:25, ``HANDOFF CHECK PASS`` for ``dla_pair`` and
+``dla_top``).
+
+CI (``.ci/run`` with an empty ``HOME`` in a fresh clone of b400285, beside
+the release run) passed in 18 minutes, with the capture mode in each
+configuration's early sign-off and the bench's clock select case.

@@ -146,6 +146,16 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
 68  300d680    dla_top  sign-off  +0.314   0.000    +0.103   0        0     346,790         release_1.7.rst
                         (clean,
                         150)
+69  f55cd07    dla_pair sign-off  +1.202   0.000    +0.068   0        0     328,604         release_1.7.rst
+                        (release)
+70  f55cd07    dla_pair sign-off  +0.393   0.000    +0.068   0        0     328,604         release_1.7.rst
+                        (release,
+                        150)
+71  f55cd07    dla_top  sign-off  +1.098   0.000    +0.103   0        0     346,790         release_1.7.rst
+                        (release)
+72  f55cd07    dla_top  sign-off  +0.314   0.000    +0.103   0        0     346,790         release_1.7.rst
+                        (release,
+                        150)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -181,7 +191,9 @@ and 150 MHz; rows 54 and 56 end OPEN on the bench's pending ``bist`` run. Rows 5
 capture mode and the ECO's hold cells on paths from ungated to gated flops;
 its own checks found flat capture hold short with the kit's cells 0.1.4.
 Rows 65 to 68 are the clean ``make signoff`` of release 1.7 with
-``scan_en`` repaired as well, all four SIGNOFF PASS.
+``scan_en`` repaired as well, all four SIGNOFF PASS. Rows 69 to 72 are its release run
+from a fresh checkout of tag 1.7 with ``--release``, every recorded figure
+equal.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
