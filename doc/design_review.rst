@@ -557,3 +557,30 @@ Changes after the plan
      - closed: flat hold +0.060 ns with cells 0.1.4 and +0.068 ns with
        0.1.3 at both grades, in every mode (clean ``make signoff`` of
        commit 300d680)
+   * - R6-1
+     - The README's status named the first clean run of release 1.7
+       (commit e3e7db6) as the one that gave SIGNOFF PASS with every own
+       check passing, while two own checks failed in that run and the
+       figures, the Releases row and the record come from the run of
+       commit 300d680.
+     - minor
+     - The status names the run that gave its figures, and says what the
+       first run left open.
+     - reading the README against ``runs/release_1.7.rst``
+     - open
+   * - R6-2
+     - ``make check-flat-timing`` failed only on negative slack, while its
+       target is hold of at least +0.05 ns, so release 1.7's first clean
+       run read +0.027 ns of flat hold and the check passed.
+     - serious
+     - Each own check that measures a README target fails below that
+       target's bar, which it takes from one place.
+     - one bad case for each such check, just under its bar
+     - open
+   * - R6-3
+     - ``runs/release_1.7.rst`` said "We did not take it". Records speak of
+       the project and its runs, not of people.
+     - minor
+     - The run records speak of commits, runs and checks.
+     - reading ``runs/``
+     - open

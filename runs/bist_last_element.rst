@@ -4,7 +4,7 @@ Faults of the last March element
 DR-10 asks that a fault which only the last element of March C- reads, the
 r0 after the last write element, still fails the BIST run. Every fault that
 ``bist_faults`` planted before was found earlier in the march, so the order
-of fail before done rested on the RTL alone. We added coupling faults to the
+of fail before done rested on the RTL alone. Coupling faults were added to the
 bench's SRAM models and to the planted copies of the kit's models. The
 aggressor word lies below the victim, so the victim goes wrong only at the
 element 4 write of the aggressor, after its own element 4 visit

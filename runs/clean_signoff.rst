@@ -1,8 +1,8 @@
 Clean sign-off of both levels
 =============================
 
-We cloned commit 29d9b37 into a fresh folder, pointed ``build/`` at an
-empty folder and ran::
+Commit 29d9b37 was cloned into a fresh folder, with ``build/`` pointed at
+an empty folder, and the run was::
 
     make signoff SIGNOFF_FLAGS=--record
 
@@ -60,8 +60,8 @@ path that sign-off reads at +0.223 ns. The delays differed stage by stage,
 with the same parasitics and derates. The cause was the cell Liberty: the own
 checks read the kit's copy (revision 0.1.4), while the flow and sign-off
 read the flow platform's (revision 0.1.3). Commit 1db0f73 points the own
-checks at the platform's copy. We checked that commit out in the same folder
-and ran the own checks again on the same build with ``make -k own-checks
+checks at the platform's copy. That commit was checked out in the same folder
+and the own checks ran again on the same build with ``make -k own-checks
 CHECK_VIEWS=signoff``::
 
     PASS: 11961 of 12507 flops behind clock gates (95.6%, least 90%)

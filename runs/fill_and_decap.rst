@@ -8,7 +8,7 @@ Metal1 to TopMetal1 up to 0.45 um from every signal wire. The fill took
 +0.249 ns and +0.114 ns on sign-off's setup slack. That check also timed the
 functional mode alone.
 
-We changed three things:
+Three things changed:
 
 - Plain filler goes in before detailed routing, and the four-site fillers
   become ``sg13g2_decap_4`` after it. The router's check runs on the whole

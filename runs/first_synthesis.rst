@@ -17,8 +17,8 @@ and only the three hand-placed gates of each partition and the root gate
 remained. The top came to 14,089 cells with 73.6% of its flops gated.
 
 Synthesis gates an enable only behind a reset that it can time, and a reset
-net that is a logic function of a test input is not one. We took the
-bypass out of the synchronizers (commit de209dd): their last register drives
+net that is a logic function of a test input is not one. Commit de209dd takes the
+bypass out of the synchronizers: their last register drives
 the resets, and in scan shift the reset pins are held high while the
 synchronizers stay off the chains. A kit OR cell in place of the RTL OR, and
 moving the OR to the synchronizer's clear, were tried first and gave no

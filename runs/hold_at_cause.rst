@@ -3,8 +3,8 @@ Hold repair at its cause in the top's clock tree
 
 Release 1.4's top carries 2,960 hold-repair cells. Apart from the crossings
 between ``clk`` and ``axi_clk``, most of them ended on SRAM inputs, on scan
-links and, in the shift round, on the AXI ports. We traced each group to its
-clock arrivals and changed the tree or the chain order rather than the data
+links and, in the shift round, on the AXI ports. Each group was traced to its
+clock arrivals, and the fix changed the tree or the chain order rather than the data
 paths. The figures below come from layout runs of a working tree of commit
 d91d22e with this change, before the register file moved onto the core
 clock, at three threads: the partition rebuilt from its floorplan, then the top's stages up

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is tag ``1.0`` on commit cea938c. We cloned that commit into a
+Release 1.0 is tag ``1.0`` on commit cea938c. That commit was cloned into a
 fresh folder beside the working checkout, so that sign-off could compare the
 locked limits, pointed ``build/`` at an empty folder and ran::
 

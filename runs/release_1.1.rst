@@ -4,7 +4,7 @@ Release 1.1
 Release 1.0 timed the paths between ``clk`` and ``axi_clk`` with no skew
 between the two pins. The chip's divider drives ``axi_clk`` and its clock
 tree drives ``clk``, so the two pins can see a matching pair of edges up to
-0.5 ns apart, differently at each corner. We added that allowance to the SDC
+0.5 ns apart, differently at each corner. The SDC takes that allowance
 (0.5 ns either way, for setup and hold, on top of the capturing clock's own
 uncertainty) and timed the released layout of tag 1.0 flat with it, on
 sign-off's extraction:
@@ -47,8 +47,8 @@ Fix
 Runs
 ----
 
-We cloned each commit into a fresh folder beside the working checkout,
-pointed ``build/`` at an empty folder and ran::
+Each commit was cloned into a fresh folder beside the working checkout,
+with ``build/`` pointed at an empty folder, and the run was::
 
     make signoff SIGNOFF_FLAGS=--record
 
@@ -214,8 +214,8 @@ Release run
 -----------
 
 Release 1.1 is tag ``1.1`` on commit 7e3a038, which differs from b43ab84
-only in the flat timing's clock means and in documents. We cloned the tag
-into a fresh folder beside the working checkout, pointed ``build/`` at an
+only in the flat timing's clock means and in documents. The tag was cloned
+into a fresh folder beside the working checkout, with ``build/`` pointed at an
 empty folder and ran::
 
     make signoff SIGNOFF_FLAGS=--release

@@ -11,7 +11,7 @@ rules and its antenna deck.
 Release 1.1 as built
 --------------------
 
-We cloned tag 1.1 and ran the drc check alone on its own build
+Tag 1.1 was cloned and the drc check ran alone on its own build
 (``signoff run --only drc``, four threads, ``extra_rules`` on and ``density``
 on in an uncommitted copy of each configuration), and the kit's antenna deck
 (``antenna.drc``) on each level's GDS with KLayout, two threads:
@@ -81,8 +81,8 @@ on the crossing endpoints, which gave 30 of them a delay cell.
 Runs
 ----
 
-We cloned each commit into a fresh folder beside the working checkout,
-pointed ``build/`` at an empty folder and ran::
+Each commit was cloned into a fresh folder beside the working checkout,
+with ``build/`` pointed at an empty folder, and the run was::
 
     make signoff SIGNOFF_FLAGS=--record
 
@@ -256,8 +256,8 @@ Release run
 -----------
 
 Release 1.2 is tag ``1.2`` on commit a0a3863, which differs from 295de26
-only in records, documents and pictures. We cloned the tag into a fresh
-folder beside the working checkout, pointed ``build/`` at an empty folder
+only in records, documents and pictures. The tag was cloned into a fresh
+folder beside the working checkout, with ``build/`` pointed at an empty folder
 and ran::
 
     make signoff SIGNOFF_FLAGS=--release

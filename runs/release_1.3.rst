@@ -40,8 +40,8 @@ run is the first sign-off of.
 Run
 ---
 
-We cloned commit 98ea557 into a fresh folder beside the working checkout,
-pointed ``build/`` at an empty folder and ran::
+Commit 98ea557 was cloned into a fresh folder beside the working checkout,
+with ``build/`` pointed at an empty folder, and the run was::
 
     make signoff SIGNOFF_FLAGS=--record
 
@@ -146,8 +146,8 @@ Release run
 
 Release 1.3 is tag ``1.3`` on commit 00ca384, which differs from 98ea557 in
 records, documents, pictures and the hand-off and own checks' count of open
-outputs (commit 369c2ce). We cloned the tag into a fresh folder beside the
-working checkout, pointed ``build/`` at an empty folder and ran::
+outputs (commit 369c2ce). The tag was cloned into a fresh folder beside the
+working checkout, with ``build/`` pointed at an empty folder, and the run was::
 
     make signoff SIGNOFF_FLAGS=--release
     make handoff

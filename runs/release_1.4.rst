@@ -138,8 +138,8 @@ above finds the same 53,560 components with the same masters and places.
 
 The added cell was traced later, on the layout of the release run of tag 1.4,
 with ``signoff run signoff/dla_top.toml --only frozen -v``. The check's own
-instance lists of the start and final layouts are equal, so we compared the
-nets of the two DEFs that it wrote. Exactly one component has no net in the
+instance lists of the start and final layouts are equal, so the
+nets of the two DEFs were compared that it wrote. Exactly one component has no net in the
 base and one in the release: ``spare_04_tiehi_0``, the tie-high cell of
 spare cluster 4. The base leaves every cluster's tie-high cell unconnected
 until a change needs a logic 1, and the patch tied the reset of the spare
@@ -151,8 +151,8 @@ unchanged. The figure is not held to a limit.
 Run
 ---
 
-We cloned commit 2999e1c into a fresh folder beside the working checkout,
-pointed ``build/`` at an empty folder and ran::
+Commit 2999e1c was cloned into a fresh folder beside the working checkout,
+with ``build/`` pointed at an empty folder, and the run was::
 
     make signoff SIGNOFF_FLAGS=--record
 
@@ -223,8 +223,8 @@ Release run
 -----------
 
 Release 1.4 is tag ``1.4`` on commit 3acad9e, which differs from 2999e1c
-in records and documents only. We cloned the tag into a fresh folder beside
-the working checkout, pointed ``build/`` at an empty folder and ran::
+in records and documents only. The tag was cloned into a fresh folder beside
+the working checkout, with ``build/`` pointed at an empty folder, and the run was::
 
     make signoff SIGNOFF_FLAGS=--release
     make handoff

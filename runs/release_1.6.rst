@@ -333,7 +333,7 @@ Not run
 - The bench's ``bist`` run at 150 MHz with the bench as it stands passes
   nowhere; it passed only in a copy outside the project.
 - The hand-off's Liberty models were written with the 150 MHz SDC, the
-  flow's grade. We did not compare them with models written at 133.33 MHz.
+  flow's grade. They were not compared with models written at 133.33 MHz.
   The hand-off holds the SDC of each mode at both grades.
 
 Release run
@@ -349,8 +349,8 @@ rebuilt both levels and ran the partition at both grades::
 
 With ``--release`` nothing may be open, so the pending ``bist`` run and the
 checks that stop on it fail the 150 MHz configurations, and ``make
-signoff`` stopped there. In the same tree we then ran ``make signoff-top``
-and ``make signoff-top-150`` with ``--release`` (08:35 to 09:15), ``make -k
+signoff`` stopped there. In the same tree ``make signoff-top``
+and ``make signoff-top-150`` then ran with ``--release`` (08:35 to 09:15), ``make -k
 -j4 own-checks CHECK_VIEWS=signoff`` and ``make handoff`` (09:15 to 09:23)::
 
     SIGNOFF PASS dla_top: 31 passed; not applicable: frozen, rebuilt, faults

@@ -203,7 +203,7 @@ the endpoint's own pin after the last general repair
 
     ungated to gated hold: 78 delay cells, 0 endpoints without setup room
 
-We first tried repairing with the 0.1.4 fast Liberty loaded as a fourth
+A first trial repaired with the 0.1.4 fast Liberty loaded as a fourth
 corner of the ECO. It met the flat target but gave 1,057 hold cells at the
 top, over the 1,000 limit, and took setup at 150 MHz to +0.259 ns, so it
 was dropped.
@@ -232,7 +232,7 @@ Moves of release 1.6
 
 Release 1.6 left three moves untraced: the top's shift-round hold cells
 (237 to 295), its ECO-round cells (37 to 63) and the partition's wire
-length (793 to 868 mm). We traced them on the layouts of releases 1.5 and
+length (793 to 868 mm). They were traced on the layouts of releases 1.5 and
 1.6, following each hold string of the final netlist to its endpoint, and
 laid out the partition once more to confirm the wire length's cause.
 
@@ -280,11 +280,11 @@ total                                             255     237     37      142   
 No 1.6 setting acts on either round of the top. The same paths get about
 the same delay at another step, the total fell from 878 to 819, and the
 split between the rounds moves with every tree (the grid change alone on the
-1.5 base gave 328 and 2), so we made no change for it. For the partition,
+1.5 base gave 328 and 2), so the flow has no change for it. For the partition,
 timing ``scan_en`` in placement alone gave 823 mm, +0.449 ns of setup at
 150 MHz (+0.393) and 34.21 mW (34.13 mW), but 392 more cells and 12 ps less
-hold (+0.056 ns), and it would need a new partition layout. We did not take
-it, and the partition keeps 1.6's layout.
+hold (+0.056 ns), and it would need a new partition layout. That layout was not
+taken, and the partition keeps 1.6's layout.
 
 Sign-off
 --------
@@ -422,7 +422,7 @@ Figures that moved
 - The top's setup at 133.33 MHz, +1.101 to +1.098 ns, and at 150 MHz,
   +0.317 to +0.314 ns, on the same crossing read path, which carries none
   of the new cells. The ECO's placement and routing around them moved the
-  path's wires. We did not trace it further.
+  path's wires. It was not traced further.
 - The top's hold, +0.074 to +0.103 ns, and its ECO-round hold cells (above).
 
 Everything else, the partition included, is as in release 1.6.

@@ -4,8 +4,8 @@ Builds that follow content, not dates
 The release 1.5 record noted that a working build which kept a typical
 extraction of the partition from an earlier layout wrote another typical
 view of the partition, and that the top's ECO, which reads that view, then
-gave another DEF than a fresh checkout. We reproduced that on the flow of
-c6c2925, removed its cause, and made every stage of the build depend on the
+gave another DEF than a fresh checkout. That was reproduced on the flow of
+c6c2925 and its cause removed, and every stage of the build now depends on the
 content of the files it reads instead of their dates.
 
 Cause
@@ -107,11 +107,11 @@ is a clone checked out at aefe607 with its own empty build folder under
 ``/var/cache``, built the same way once. The old flow ran in a third clone
 at c6c2925.
 
-The hazard on the old flow. After a fresh build, we set the partition's
-tree to ``-sink_clustering_max_diameter 100`` in ``flow/dla_pair/clock.tcl``
-and ran ``make dla_pair-eco build/pnr/dla_pair/6_eco_typ.spef``, which left
-that layout's typical extraction. We then restored the file and ran ``make
-pnr-gds dla_pair-abstract``. The partition came back to its fresh layout,
+The hazard on the old flow. After a fresh build, the partition's
+tree was set to ``-sink_clustering_max_diameter 100`` in ``flow/dla_pair/clock.tcl``
+and ``make dla_pair-eco build/pnr/dla_pair/6_eco_typ.spef`` ran, which left
+that layout's typical extraction. The file was then restored and ``make
+pnr-gds dla_pair-abstract`` ran. The partition came back to its fresh layout,
 but its typical view read the kept file::
 
     read build/pnr/dla_pair/6_eco_typ.spef
@@ -122,8 +122,8 @@ its three rounds). A first try with the placement density at 0.60 instead
 of the tree change also left a stale file and another typical view, but the
 same top DEF.
 
-The same steps on build A. We changed ``clock.tcl`` in the same way, built
-with the typical SPEF, restored it and built again. The kept file is still
+The same steps on build A. ``clock.tcl`` was changed in the same way, the build ran
+with the typical SPEF, and the file was restored and built again. The kept file is still
 in the folder (``76c2b96541f8...``, the same as the old flow's), and the
 view read the nominal extraction::
 
@@ -154,7 +154,7 @@ matches ``dla_top.gds`` here)::
 
 Every stamp of B but the hook paths matched A's, and the databases and
 DEF files of all twelve stages were the same in both. The partition's LEF, slow and fast models were
-equal in every column but A's changed one, where we did not take them.
+equal in every column but A's changed one, where they were not taken.
 
 What each incremental call ran on build A, from its log:
 
@@ -182,7 +182,7 @@ the comment, so the GDS, which hashes its DEF, was not streamed again. A
 result whose inputs are unchanged in content is skipped even when the stage
 before it ran again.
 
-On A we also ran ``make dla_top-metal-eco-check``, the three mode SDCs of
+On A, ``make dla_top-metal-eco-check`` also ran, with the three mode SDCs of
 both levels and the top's LEF and three models. The base check passed
 (``OK`` for all four files), the patch was empty (``registers added:
 none``), the metal ECO ran its three sessions and the comparison turned its
@@ -220,10 +220,10 @@ Left out and unchecked
   level's whole constraint set, the kit at three corners and every hook, so
   a change to, say, ``dla_pair.bist.sdc`` runs synthesis and every stage of
   the partition again.
-- ``PNR_CPUS`` and the folder paths are not in any stamp. We did not check
+- ``PNR_CPUS`` and the folder paths are not in any stamp. No run checked
   that other CPUs or an absolute ``PNR_ROOT`` give the same layout. The
   thread count is in the stamps, and other counts were not tried.
-- In the first runs we built no layout at grade 150, only the partition's
+- The first runs built no layout at grade 150, only the partition's
   synthesis; release 1.6 builds both levels at 150 MHz (above).
 - The hand-off models are stamped but were not built, since they need
   sign-off's extraction, and no sign-off ran. The checks in
