@@ -8,12 +8,18 @@ the share of gated flops, the power of the idle and partial workloads against
 full load, the scan chains, the outputs after reset in four-state simulation,
 memory BIST with a planted fault, timing across the hierarchy, TopMetal2
 spacing (TM2.bR), the SRAM enables in the idle workload, the AXI reset
-structure and, where the constraints ask for it, clock-path slew. We check
-these ourselves on the final layout of both levels.
+structure, the hold-repair cells of each level and, where the constraints ask
+for it, clock-path slew. We check these ourselves on the final layout of both
+levels.
 
 ``scripts/checks.mk`` has one target for each check and one for its bad
 input. ``make own-checks`` runs all of them, and ``make -k own-checks`` goes on
 past a failing check so that every figure is printed.
+
+Each limit that a check holds a README target to is set once, in the
+``LIMITS`` section of ``scripts/checks.mk``, and passed to the check's script.
+A figure fails when it lies beyond its limit by any amount, so a hold slack of
++0.049 ns fails against +0.05 ns.
 
 The layout is signed off at two speed grades (``doc/constraints.rst``), so
 the checks that depend on the clock run at both: flat timing and the power
@@ -228,7 +234,8 @@ them as a table and as figures, ``setup_slack_<mode>_<corner>_ns`` and
 ``hold_slack_<mode>_<corner>_ns`` with the platform's cells and the same
 names ending in ``_kit_ns`` with the kit's.
 
-The check fails on negative setup or hold slack at either revision, on any
+The check fails on negative setup slack or on hold slack under +0.05 ns
+(``LIMIT_SETUP_NS``, ``LIMIT_HOLD_NS``) at either revision, on any
 driver without parasitics, and when a session of the eighteen is missing,
 has no ``TIMING`` line or one that cannot be read, or times no path. The
 sessions run one after another on ``CHECK_CPUS``, in about a minute in all.
@@ -288,7 +295,9 @@ loss of slack at any one endpoint off sign-off's worst slack of the same
 mode, corner and check (``setup_slack_<mode>_<corner>_ns`` and
 ``hold_slack_<mode>_<corner>_ns`` of ``report.json``). That gives sixteen
 bounds a level: setup and hold in four modes at slow and fast. The check
-fails when any bound is below zero, when a mode or corner is not timed in
+fails when a setup bound is under +0.25 ns at 133.33 MHz or +0.10 ns at
+150 MHz, or a hold bound under +0.05 ns at either grade
+(``LIMIT_FILL_SETUP_NS_<grade>``, ``LIMIT_FILL_HOLD_NS_<grade>``), when a mode or corner is not timed in
 both variants, when the extraction with fill gives no more net capacitance
 than without it, when a fill layer of the GDS is empty, when a figure is
 missing or unread, or when the sign-off report was made from another final
@@ -316,9 +325,24 @@ when its output has a load, and then asks nothing more of it. It fails when:
   cells.
 
 It prints the spares by cell and the used ones, the number of clusters,
-their area, their share and the farthest cell. Of its two bad inputs, one
-moves a spare flop of the partition in a copy of its DEF, and the other
-asks for a radius of 50 um, which the clusters do not meet.
+their area, their share and the farthest cell. Of its bad inputs, one
+moves a spare flop of the partition in a copy of its DEF, and another asks
+for a radius of 50 um, which the clusters do not meet. The last three hold
+the limits themselves on a level of one cluster of three spares
+(``spares_limits/``): with 303 other cells the spares are 0.99% of the
+level, with 149 they are 2.01%, and in the third one cell lies 150.1 um from
+the cluster.
+
+Hold-repair cells
+-----------------
+
+``make check-hold-cells`` counts each level's hold-repair cells by the flow
+step that made them, as ``make hold-report`` does
+(``scripts/reports/hold_cells.py``), from the flow's final netlist, the
+databases of the clock, route and ECO stages and the ECO stage's log. It
+fails when the top holds more than 1,000 cells or the partition more than
+300 (``LIMIT_HOLD_CELLS_<level>``), or when an instance of the netlist has no
+naming rule. Each level's report lies in ``build/checks/hold/``.
 
 SRAM enables when idle
 ----------------------
@@ -379,40 +403,56 @@ Bad inputs
 Each check has a ``-case`` target that runs it on a bad input and passes
 only when the check fails with the expected line.
 
-=========================== =============================================== ===========================================
-Target                      Bad input                                       Expected failure
-=========================== =============================================== ===========================================
-``check-gated-flops-case``  ``gated_flops_low/``: a top and partition of    ``FAIL: 6 of 11 flops``
-                            eleven flops, five of them ungated
-``check-power-case``        the sustained run's activity offered as idle,   ``FAIL: idle power is``
-                            against the idle run as full load
-``check-scan-case``         ``scan_short_chain/``: twenty three-flop        ``chain 7`` out after 2 shifts
-                            chains, of which chain 7 skips a flop
-``check-xprop-case``        ``xprop_unreset_irq/``: a top whose ``irq``     ``unknown after reset: irq``
-                            comes from a flop that no reset reaches
-``check-bist-case``         two stuck cells and two coupling faults         ``compare failed in u_pair0 lane buffers,
-                            planted in copies of the kit's SRAM models      u_pair2 lane buffers, coefficient macro 0,
-                                                                            capture macro B``
-``check-flat-timing-case``  ``flat_timing_hold.sdc``: func with 5 ns of     ``FAIL: negative hold slack in func at
-                            hold uncertainty on ``clk``                     slow``
-``check-tm2-case``          ``tm2_close_lines.py``: three pairs of lines,   ``4.00 um apart over 60.0 um``
-                            of which only the wide pair 4 um apart over
-                            60 um breaks the rule
-``check-clock-slew-case``   ``clock_slew_limit.sdc``: func with a 20 ps     ``clock pins over 0.020 ns``
-                            clock-path limit
-``check-sram-idle-case``    ``sram_idle_toggle/``: netlists and activity    ``B_MEN: high``
-                            in which one lane buffer enable of ``u_pair2``
-                            toggles four times
-``check-axi-reset-case``    ``axi_reset_async_core/``: a top whose AXI      ``FAIL: clk-domain pin
-                            write request flop drives the core's block      u_core_config.block_enable_core``
-                            enable flop through a NAND gate
-``check-fill-timing-case``  ``fill_timing_thin_slack/``: the partition's    ``FAIL: dla_pair func setup at slow:
-                            sign-off figures with 10 ps of setup slack at   sign-off slack 0.010 ns less the fill
-                            slow                                            loss of``
-``check-fill-timing-gds-``  the partition's GDS without its TopMetal2 fill, ``has no fill on 134/22 in dla_pair``
-``case``                    written by ``strip_layer.py``
-``check-fill-timing-mode-`` the partition's session log without the         ``fill is not timed in mode shift at
-``case``                    ``shift`` mode at fast                          fast``
-=========================== =============================================== ===========================================
+====================================== =============================================== ===========================================
+Target                                 Bad input                                       Expected failure
+====================================== =============================================== ===========================================
+``check-gated-flops-case``             ``gated_flops_low/``: a top and partition of    ``FAIL: 6 of 11 flops``
+                                       eleven flops, five of them ungated
+``check-power-case``                   the sustained run's activity offered as idle,   ``FAIL: idle power is``
+                                       against the idle run as full load
+``check-scan-case``                    ``scan_short_chain/``: twenty three-flop        ``chain 7`` out after 2 shifts
+                                       chains, of which chain 7 skips a flop
+``check-xprop-case``                   ``xprop_unreset_irq/``: a top whose ``irq``     ``unknown after reset: irq``
+                                       comes from a flop that no reset reaches
+``check-bist-case``                    two stuck cells and two coupling faults         ``compare failed in u_pair0 lane buffers,
+                                       planted in copies of the kit's SRAM models      u_pair2 lane buffers, coefficient macro 0,
+                                                                                       capture macro B``
+``check-flat-timing-case``             ``flat_timing_hold.sdc``: func with 5 ns of     ``FAIL: negative hold slack in func at
+                                       hold uncertainty on ``clk``                     slow``
+``check-tm2-case``                     ``tm2_close_lines.py``: three pairs of lines,   ``4.00 um apart over 60.0 um``
+                                       of which only the wide pair 4 um apart over
+                                       60 um breaks the rule
+``check-clock-slew-case``              ``clock_slew_limit.sdc``: func with a 20 ps     ``clock pins over 0.020 ns``
+                                       clock-path limit
+``check-sram-idle-case``               ``sram_idle_toggle/``: netlists and activity    ``B_MEN: high``
+                                       in which one lane buffer enable of ``u_pair2``
+                                       toggles four times
+``check-axi-reset-case``               ``axi_reset_async_core/``: a top whose AXI      ``FAIL: clk-domain pin
+                                       write request flop drives the core's block      u_core_config.block_enable_core``
+                                       enable flop through a NAND gate
+``check-fill-timing-case``             ``fill_timing_thin_slack/``: the partition's    ``FAIL: dla_pair func setup at slow:
+                                       sign-off figures with 10 ps of setup slack at   sign-off slack 0.010 ns less the fill
+                                       slow                                            loss of``
+``check-fill-timing-gds-case``         the partition's GDS without its TopMetal2 fill, ``has no fill on 134/22 in dla_pair``
+                                       written by ``strip_layer.py``
+``check-fill-timing-mode-case``        the partition's session log without the         ``fill is not timed in mode shift at
+                                       ``shift`` mode at fast                          fast``
+``check-flat-timing-thin-hold-case``   ``flat_timing_thin_hold/``: a func session at   ``FAIL: hold slack 0.049 ns in func at
+                                       fast with the kit's cells and +0.049 ns of      fast with the kit cells (0.1.4), under
+                                       hold slack                                      0.050 ns``
+``check-fill-timing-thin-bound-case``  ``fill_timing_thin_bound/``: a session of two   ``leaves 0.249 ns, under 0.250 ns`` for
+                                       endpoints that lose 10 ps of setup with fill,   ``dla_pair`` and ``leaves 0.099 ns,
+                                       and sign-off figures that leave +0.249 ns at    under 0.100 ns`` for ``dla_pair_150``
+                                       133.33 MHz and +0.099 ns at 150 MHz
+``check-hold-cells-case``              ``hold_cells_over.py``: a top with a string of  ``FAIL: dla_top: 1001 hold-repair
+                                       1,001 hold cells                                cells, more than 1000``
+``check-power-idle-over-case``         ``power_idle_over/``: reports whose idle power  ``FAIL: idle power is 15.1% of full
+                                       is 15.1% of full load                           load, over 15%``
+``check-spares-limits-case``           ``spares_limits/``: spares 0.99% and 2.01% of   ``(0.99%), outside 1 to 2%``,
+                                       the level, and a cell 150.1 um from the         ``(2.01%), outside 1 to 2%``,
+                                       cluster                                         ``150.1 um from the nearest cluster``
+``check-gated-flops-thin-case``        ``gated_flops_thin/``: a top with 62 of its 69  ``FAIL: 62 of 69 flops behind clock
+                                       flops gated (89.9%)                             gates (89.9%, least 90%)``
+====================================== =============================================== ===========================================
 
 All bad inputs live in ``tests/cases/checks/``.

@@ -100,6 +100,23 @@ CHECK_CONFIG_LEVEL_dla_top := dla_top
 CHECK_CONFIG_LEVEL_dla_pair_150 := dla_pair
 CHECK_CONFIG_LEVEL_dla_top_150 := dla_top
 
+# LIMITS
+# The targets of the README that the checks below measure, each given here
+# once. Slack in ns, with the fill's bound on sign-off slack by speed grade.
+LIMIT_SETUP_NS := 0
+LIMIT_HOLD_NS := 0.05
+LIMIT_FILL_SETUP_NS_133 := 0.25
+LIMIT_FILL_SETUP_NS_150 := 0.10
+LIMIT_FILL_HOLD_NS_133 := 0.05
+LIMIT_FILL_HOLD_NS_150 := 0.05
+LIMIT_HOLD_CELLS_dla_pair := 300
+LIMIT_HOLD_CELLS_dla_top := 1000
+LIMIT_IDLE_PERCENT := 15
+LIMIT_PARTIAL_PERCENT := 40
+LIMIT_SPARE_PERCENT := 1 2
+LIMIT_SPARE_RADIUS_UM := 150
+LIMIT_GATED_PERCENT := 90
+
 # A target's stem GRADE/NAME
 stem_grade = $(patsubst %/,%,$(dir $*))
 stem_name = $(notdir $*)
@@ -121,10 +138,11 @@ endef
 # Every check has a case target that runs it on its bad input in
 # tests/cases/checks. Simulation and layout runs keep to the checks' own CPUs.
 CHECK_TARGETS := check-gated-flops check-power check-scan check-xprop check-bist check-flat-timing \
-  check-tm2 check-clock-slew check-sram-idle check-axi-reset check-fill-timing check-spares
+  check-tm2 check-clock-slew check-sram-idle check-axi-reset check-fill-timing check-spares check-hold-cells
 CHECK_CASE_TARGETS := $(addsuffix -case,$(CHECK_TARGETS)) check-flat-timing-revision-case check-fill-timing-gds-case \
   check-fill-timing-mode-case \
-  check-spares-far-case
+  check-spares-far-case check-flat-timing-thin-hold-case check-fill-timing-thin-bound-case check-power-idle-over-case \
+  check-spares-limits-case check-gated-flops-thin-case
 $(CHECK_TARGETS) $(CHECK_CASE_TARGETS): TOOL_CPUS = $(CHECK_CPUS)
 
 .PHONY: own-checks own-check-cases $(CHECK_TARGETS) $(CHECK_CASE_TARGETS)
@@ -133,7 +151,7 @@ own-check-cases: $(CHECK_CASE_TARGETS) dla_top-metal-eco-check check-bench-clock
 
 # GATED FLOPS
 # Traced across the hierarchy, from each partition's clock pin into the top.
-GATED_FLOPS := $(CHECK_PYTHON) scripts/checks/gated_flops.py --top dla_top --limit 90 \
+GATED_FLOPS := $(CHECK_PYTHON) scripts/checks/gated_flops.py --top dla_top --limit $(LIMIT_GATED_PERCENT) \
   $(addprefix --liberty ,$(call check_liberty,typ))
 
 check-gated-flops: check-final-views
@@ -142,6 +160,10 @@ check-gated-flops: check-final-views
 check-gated-flops-case:
 	$(call check_case,gated_flops_low,$(GATED_FLOPS) $(wildcard $(CHECK_CASES)/gated_flops_low/*.v),FAIL: 6 of 11 flops)
 
+# A flat top with 62 of its 69 flops behind the clock gate.
+check-gated-flops-thin-case:
+	$(call check_case,gated_flops_thin,$(GATED_FLOPS) $(CHECK_CASES)/gated_flops_thin/dla_top.v,FAIL: 62 of 69 flops behind clock gates (89.9%$(check_comma) least 90%))
+
 # SPARE CELLS
 # Each level's spares against the layout in which they were placed: unused
 # ones tied low within the fanout limit, none moved, resized or removed,
@@ -149,8 +171,9 @@ check-gated-flops-case:
 # The case moves one spare flop in a copy of the partition's final DEF, and
 # the second asks for a radius that the clusters don't meet.
 CHECK_SPARES := $(CHECK_ROOT)/spares
-check_spares = $(CHECK_PYTHON) scripts/checks/spares.py --top $(1) --netlist $(FINAL_NETLIST_$(1)) \
-  $(addprefix --liberty ,$(call check_liberty,typ)) $(addprefix --lef ,$(CHECK_LEFS)) \
+SPARES := $(CHECK_PYTHON) scripts/checks/spares.py --share $(LIMIT_SPARE_PERCENT) --radius $(LIMIT_SPARE_RADIUS_UM) \
+  $(addprefix --liberty ,$(call check_liberty,typ)) $(addprefix --lef ,$(CHECK_LEFS))
+check_spares = $(SPARES) --top $(1) --netlist $(FINAL_NETLIST_$(1)) \
   --placed $(CHECK_PNR_ROOT)/$(1)/3_place.def --def $(or $(2),$(FINAL_$(1)).def) $(3)
 
 check-spares: check-final-views
@@ -167,6 +190,16 @@ check-spares-case: check-final-views
 
 check-spares-far-case: check-final-views
 	$(call check_case,spares_far,$(call check_spares,dla_pair,,--radius 50),from the nearest cluster$(check_comma) most 50)
+
+# A level of one cluster of three spares, with 303 or 149 other cells, or
+# with one cell 150.1 um from the cluster.
+spares_limits = $(SPARES) --top dla_pair --netlist $(CHECK_CASES)/spares_limits/dla_pair.v \
+  --placed $(CHECK_CASES)/spares_limits/placed.def --def $(CHECK_CASES)/spares_limits/$(1).def
+
+check-spares-limits-case:
+	$(call check_case,spares_few,$(call spares_limits,few),fault: 3 spares of 303 cells (0.99%)$(check_comma) outside 1 to 2%)
+	$(call check_case,spares_many,$(call spares_limits,many),fault: 3 spares of 149 cells (2.01%)$(check_comma) outside 1 to 2%)
+	$(call check_case,spares_beyond,$(call spares_limits,far),fault: u_logic_far: 150.1 um from the nearest cluster$(check_comma) most 150)
 
 # POWER
 # Each workload runs on the final netlists with a full dump, at each speed
@@ -208,7 +241,8 @@ CHECK_WORKLOADS := idle partial sustained
 .SECONDARY: $(foreach grade,$(CHECK_GRADES),$(foreach run,$(CHECK_WORKLOADS),$(CHECK_POWER)/$(grade)/$(run).log \
   $(CHECK_POWER)/$(grade)/$(run).saif))
 
-POWER_RATIOS = $(CHECK_PYTHON) scripts/checks/power_ratios.py --idle-limit 15 --partial-limit 40
+POWER_RATIOS = $(CHECK_PYTHON) scripts/checks/power_ratios.py --idle-limit $(LIMIT_IDLE_PERCENT) \
+  --partial-limit $(LIMIT_PARTIAL_PERCENT)
 check_power_reports = $(foreach grade,$(CHECK_GRADES),$(addprefix $(CHECK_POWER)/$(grade)/,$(addsuffix .rpt,$(CHECK_WORKLOADS))))
 
 # $(call power_ratios,GRADE)
@@ -226,6 +260,11 @@ check-power-case: $(addprefix $(CHECK_POWER)/150/,idle.rpt partial.rpt sustained
 	$(call check_case,power_swapped,$(POWER_RATIOS) --full $(CHECK_POWER)/150/idle.log $(CHECK_POWER)/150/idle.rpt \
 	  --idle $(CHECK_POWER)/150/sustained.log $(CHECK_POWER)/150/sustained.rpt \
 	  --partial $(CHECK_POWER)/150/partial.log $(CHECK_POWER)/150/partial.rpt,FAIL: idle power is)
+
+# Reports whose idle power is 15.1% of full load.
+check-power-idle-over-case:
+	$(call check_case,power_idle_over,$(POWER_RATIOS) $(foreach run,full idle partial,\
+	  --$(run) $(CHECK_CASES)/power_idle_over/bench.log $(CHECK_CASES)/power_idle_over/$(run).rpt),FAIL: idle power is 15.1% of full load$(check_comma) over 15%)
 
 # SRAM ENABLES WHEN IDLE
 # Read from the idle run's activity, over the window of the idle power.
@@ -338,10 +377,11 @@ $(CHECK_TIMING)/%.log: check-final-views scripts/checks/flat_timing.tcl
 	mv $@.run $@
 
 TIMING_SUMMARY := $(CHECK_PYTHON) scripts/checks/timing_summary.py
+FLAT_TIMING := $(TIMING_SUMMARY) --setup-least $(LIMIT_SETUP_NS) --hold-least $(LIMIT_HOLD_NS)
 
 check-flat-timing: $(CHECK_TIMING_LOGS)
 	@status=0; $(foreach grade,$(CHECK_GRADES),echo "speed grade $(grade)"; \
-	  $(TIMING_SUMMARY) --revisions $(CHECK_REVISIONS) --modes $(CHECK_MODES) --corners $(CHECK_TIMING_CORNERS) \
+	  $(FLAT_TIMING) --revisions $(CHECK_REVISIONS) --modes $(CHECK_MODES) --corners $(CHECK_TIMING_CORNERS) \
 	  -- $(foreach revision,$(CHECK_REVISIONS),$(call check_grade_timing_logs,$(grade),$(revision))) || status=1;) \
 	exit $$status
 
@@ -352,13 +392,46 @@ check-flat-timing-case: check-final-views
 	$(call check_layout_env,slow,$(CHECK_CASES)/flat_timing_hold.sdc,$(CHECK_ROOT)/cases/flat_timing_hold.rpt) \
 	  CHECK_MODE=func CHECK_CORNER=slow $(check_layout_run) scripts/checks/flat_timing.tcl \
 	  > $(CHECK_ROOT)/cases/flat_timing_hold.run.log 2>&1
-	$(call check_case,flat_timing_hold,$(TIMING_SUMMARY) $(CHECK_ROOT)/cases/flat_timing_hold.run.log,FAIL: negative hold slack in func at slow)
+	$(call check_case,flat_timing_hold,$(FLAT_TIMING) $(CHECK_ROOT)/cases/flat_timing_hold.run.log,FAIL: negative hold slack in func at slow)
 
 # A func session at slow with the platform's cells alone, where the kit's
 # are expected as well.
 check-flat-timing-revision-case:
-	$(call check_case,flat_timing_no_kit,$(TIMING_SUMMARY) --revisions platform kit --modes func --corners slow \
+	$(call check_case,flat_timing_no_kit,$(FLAT_TIMING) --revisions platform kit --modes func --corners slow \
 	  -- $(CHECK_CASES)/flat_timing_no_kit/func.slow.platform.log,FAIL: func at slow has no session with the kit cells)
+
+# A session of the kit's cells whose hold slack is 1 ps short of the limit.
+check-flat-timing-thin-hold-case:
+	$(call check_case,flat_timing_thin_hold,$(FLAT_TIMING) \
+	  $(CHECK_CASES)/flat_timing_thin_hold/func.fast.kit.log,FAIL: hold slack 0.049 ns in func at fast with the kit cells (0.1.4)$(check_comma) under 0.050 ns)
+
+# HOLD-REPAIR CELLS
+# Each level's hold-repair cells by the flow step that made them, from its
+# final netlist, its stage databases and the ECO stage's log. The top also
+# reads the partition's Liberty.
+CHECK_HOLD := $(CHECK_ROOT)/hold
+HOLD_CELLS := $(CHECK_PYTHON) scripts/reports/hold_cells.py \
+  --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CORNER_slow).lib $(addprefix --liberty ,$(call check_sram_liberty,slow))
+hold_cells = $(HOLD_CELLS) --level $(1) --netlist $(CHECK_PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).v \
+  $(foreach stage,4_clock 5_route 6_eco,--stage $(stage)=$(CHECK_PNR_ROOT)/$(1)/$(stage).def) \
+  --eco-log $(CHECK_PNR_ROOT)/$(1)/logs/6_eco.log $(HOLD_SHIFT_$(1)) $(HOLD_MODELS_$(1))
+HOLD_SHIFT_dla_top = --shift-cells $(CHECK_PNR_ROOT)/dla_top/reports/6_eco.shift_round.txt
+HOLD_MODELS_dla_top = --liberty $(CHECK_PNR_ROOT)/dla_pair/dla_pair_slow.lib
+
+check-hold-cells:
+	@mkdir -p $(CHECK_HOLD)
+	@status=0; $(foreach level,dla_pair dla_top,$(call hold_cells,$(level)) --most $(LIMIT_HOLD_CELLS_$(level)) \
+	  --source "$(CHECK_PNR_ROOT)/$(level)" --output $(CHECK_HOLD)/$(level).rpt > $(CHECK_HOLD)/$(level).log 2>&1 \
+	  || status=1; tail -n 1 $(CHECK_HOLD)/$(level).log;) exit $$status
+
+# A string of delay cells, one more than the top may hold.
+check-hold-cells-case:
+	$(CHECK_PYTHON) $(CHECK_CASES)/hold_cells_over.py --level dla_top --cells 1001 \
+	  --out $(CHECK_ROOT)/cases/hold_cells_over
+	$(call check_case,hold_cells_over,$(HOLD_CELLS) --level dla_top --netlist $(CHECK_ROOT)/cases/hold_cells_over/dla_top.v \
+	  $(foreach stage,4_clock 5_route 6_eco,--stage $(stage)=$(CHECK_ROOT)/cases/hold_cells_over/$(stage).def) \
+	  --eco-log $(CHECK_ROOT)/cases/hold_cells_over/6_eco.log --most $(LIMIT_HOLD_CELLS_dla_top) --source case \
+	  --output $(CHECK_ROOT)/cases/hold_cells_over.rpt,FAIL: dla_top: 1001 hold-repair cells$(check_comma) more than 1000)
 
 # TOPMETAL2 SPACING
 TM2_SPACING := $(CHECK_KLAYOUT_PYTHON) scripts/checks/tm2_spacing.py
@@ -458,7 +531,8 @@ $(CHECK_FILL)/%.log: check-fill-views scripts/checks/fill_shapes.py scripts/chec
 # $(call fill_timing,CONFIGURATION,SIGNOFF REPORT,REPORT[,LOG])
 fill_level = $(CHECK_CONFIG_LEVEL_$(1))
 fill_timing = $(CHECK_PYTHON) scripts/checks/fill_timing.py --level $(1) --log $(or $(4),$(CHECK_FILL)/$(1).log) \
-  --signoff $(2) --config $(call FILL_CONFIG,$(1)) \
+  --signoff $(2) --config $(call FILL_CONFIG,$(1)) --setup-least $(LIMIT_FILL_SETUP_NS_$(CHECK_CONFIG_GRADE_$(1))) \
+  --hold-least $(LIMIT_FILL_HOLD_NS_$(CHECK_CONFIG_GRADE_$(1))) \
   --layout $(CHECK_PNR_ROOT)/$(fill_level)/$(FINAL_STAGE_$(fill_level)).def \
   --corner slow=$(CHECK_CORNER_slow) --corner fast=$(CHECK_CORNER_fast) --note "$(FILL_NOTE_$(fill_level))" --report $(3)
 
@@ -474,6 +548,15 @@ check-fill-timing-case: $(CHECK_FILL)/dla_pair.log
 	@mkdir -p $(CHECK_ROOT)/cases
 	$(call check_case,fill_timing_thin_slack,$(call fill_timing,dla_pair,$(CHECK_CASES)/fill_timing_thin_slack/report.json,\
 	  $(CHECK_ROOT)/cases/fill_timing_thin_slack.rpt),FAIL: dla_pair func setup at slow: sign-off slack 0.010 ns less the fill loss of)
+
+# Sign-off figures that leave the bound 1 ps under its limit at each grade,
+# against a session of two endpoints that loses 10 ps of setup with fill.
+check-fill-timing-thin-bound-case:
+	@mkdir -p $(CHECK_ROOT)/cases
+	$(call check_case,fill_timing_thin_bound_133,$(call fill_timing,dla_pair,$(CHECK_CASES)/fill_timing_thin_bound/report_133.json,\
+	  $(CHECK_ROOT)/cases/fill_timing_thin_bound_133.rpt,$(CHECK_CASES)/fill_timing_thin_bound/session.log),FAIL: dla_pair func setup at slow: sign-off slack 0.259 ns less the fill loss of 0.010 ns leaves 0.249 ns$(check_comma) under 0.250 ns)
+	$(call check_case,fill_timing_thin_bound_150,$(call fill_timing,dla_pair_150,$(CHECK_CASES)/fill_timing_thin_bound/report_150.json,\
+	  $(CHECK_ROOT)/cases/fill_timing_thin_bound_150.rpt,$(CHECK_CASES)/fill_timing_thin_bound/session.log),FAIL: dla_pair_150 func setup at slow: sign-off slack 0.109 ns less the fill loss of 0.010 ns leaves 0.099 ns$(check_comma) under 0.100 ns)
 
 # The partition's session log without the shift mode at fast.
 check-fill-timing-mode-case: $(CHECK_FILL)/dla_pair.log

@@ -54,7 +54,7 @@ report_views = --view "$(FINAL_NETLIST_dla_pair)" --view "$(FINAL_NETLIST_dla_to
 power-reports: $(REPORT_POWER)/ratios.log scripts/reports/power_tables.py scripts/reports/provenance.py
 	$(REPORT_PYTHON) scripts/reports/power_tables.py --ratios $< $(report_views) \
 	  $(foreach run,$(REPORT_WORKLOADS),--run $(run) $(REPORT_CHECK_POWER)/$(run).log $(REPORT_POWER)/$(run).rpt $(CHECK_WINDOW_$(run))) \
-	  --idle-limit 15 --partial-limit 40 --output runs/power$(REPORT_SUFFIX).rst
+	  --idle-limit $(LIMIT_IDLE_PERCENT) --partial-limit $(LIMIT_PARTIAL_PERCENT) --output runs/power$(REPORT_SUFFIX).rst
 
 # PEAK IR DROP
 # Read from the last whole sign-off run of each level, which must have been
@@ -86,23 +86,16 @@ test-reports: check-scan check-bist scripts/reports/test_summary.py scripts/repo
 	  --view "$(FINAL_NETLIST_dla_pair)" --view "$(FINAL_NETLIST_dla_top)" --output runs/test.rst
 
 # HOLD-REPAIR CELLS
-# Each level's hold-repair cells by the flow step that made them, from its
-# final netlist, its stage databases and the ECO stage's log.
+# Each level's hold-repair cells by the flow step that made them, counted as
+# check-hold-cells counts them.
 REPORT_HOLD := $(REPORT_ROOT)/hold
-HOLD_CELLS := $(REPORT_PYTHON) scripts/reports/hold_cells.py \
-  --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_$(CHECK_CORNER_slow).lib $(addprefix --liberty ,$(call check_sram_liberty,slow))
-hold_cells = $(HOLD_CELLS) --level $(1) --netlist $(CHECK_PNR_ROOT)/$(1)/$(FINAL_STAGE_$(1)).v \
-  $(foreach stage,4_clock 5_route 6_eco,--stage $(stage)=$(CHECK_PNR_ROOT)/$(1)/$(stage).def) \
-  --eco-log $(CHECK_PNR_ROOT)/$(1)/logs/6_eco.log $(HOLD_SHIFT_$(1))
-HOLD_SHIFT_dla_top = --shift-cells $(CHECK_PNR_ROOT)/dla_top/reports/6_eco.shift_round.txt
 
 .PHONY: hold-report hold-report-case
 hold-report:
 	@mkdir -p $(REPORT_HOLD)
 	$(call hold_cells,dla_pair) --source "$(CHECK_PNR_ROOT)/dla_pair, commit $$(git rev-parse --short HEAD)" \
 	  --output $(REPORT_HOLD)/dla_pair.rpt --cells $(REPORT_HOLD)/dla_pair.cells > /dev/null
-	$(call hold_cells,dla_top) --liberty $(CHECK_PNR_ROOT)/dla_pair/dla_pair_slow.lib \
-	  --source "$(CHECK_PNR_ROOT)/dla_top, commit $$(git rev-parse --short HEAD)" \
+	$(call hold_cells,dla_top) --source "$(CHECK_PNR_ROOT)/dla_top, commit $$(git rev-parse --short HEAD)" \
 	  --output $(REPORT_HOLD)/dla_top.rpt --cells $(REPORT_HOLD)/dla_top.cells > /dev/null
 	head -n 12 $(REPORT_HOLD)/dla_pair.rpt $(REPORT_HOLD)/dla_top.rpt
 

@@ -156,11 +156,14 @@ def main():
     parser.add_argument("--layout", required=True, help="the level's final DEF, which sign-off must have read")
     parser.add_argument("--corner", action="append", required=True, metavar="FLOW=SIGNOFF",
                         help="the flow's name of a corner and sign-off's")
+    parser.add_argument("--setup-least", type=float, required=True, help="least bound on setup slack, ns")
+    parser.add_argument("--hold-least", type=float, required=True, help="least bound on hold slack, ns")
     parser.add_argument("--note", required=True, help="how the GDS's own fill is added, for the report")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     level = args.level
+    least = {"setup": args.setup_least, "hold": args.hold_least}
     corners = dict(text.split("=", 1) for text in args.corner)
     rows = {}
     capacitance = {}
@@ -230,7 +233,9 @@ def main():
             loss, pin = row["loss"][check]
             loss = max(0.0, loss)
             slack, name = signoff[mode, corner, check]
-            bound = slack - loss
+            # Rounded to the sign-off figures' places, so that a bound exactly
+            # at its limit is not lost to the float subtraction.
+            bound = round(slack - loss, 6)
             cells += [slack, loss, bound]
             text += f"; {check} loss {loss:.3f} ns, bound {bound:.3f} ns"
             bounds.append(f"{check} in {mode} at {corner}: sign-off {slack:.3f} ns ({name}) less the largest loss at "
@@ -238,9 +243,9 @@ def main():
             figure_lines.append(f"FIGURE fill_{check}_change_{level}_{mode}_{corner}_ns {change[check]:.3f}")
             figure_lines.append(f"FIGURE fill_{check}_loss_{level}_{mode}_{corner}_ns {loss:.3f}")
             figure_lines.append(f"FIGURE fill_{check}_bound_{level}_{mode}_{corner}_ns {bound:.3f}")
-            if bound < 0:
+            if bound < least[check]:
                 failures.append(f"{level} {mode} {check} at {corner}: sign-off slack {slack:.3f} ns less the fill loss "
-                                f"of {loss:.3f} ns leaves {bound:.3f} ns")
+                                f"of {loss:.3f} ns leaves {bound:.3f} ns, under {least[check]:.3f} ns")
         table.append(f"{mode:<6} {corner:<6} " + " ".join(f"{value:>8.3f}" for value in cells))
         summary.append(text)
 
@@ -265,6 +270,7 @@ def main():
     out += ["", "Sign-off slack, largest loss at one endpoint and bound, in ns:", "",
             f"{'mode':<6} {'corner':<6} {'setup':>8} {'loss':>8} {'bound':>8} {'hold':>8} {'loss':>8} {'bound':>8}"]
     out += table
+    out += ["", f"The bound must be at least {least['setup']:.3f} ns for setup and {least['hold']:.3f} ns for hold."]
     out += ["", f"Sign-off: {args.signoff}"] + bounds + [""]
     out += [f"FAIL: {failure}" for failure in failures] or [f"PASS: {level} keeps its setup and hold slack with fill"]
     Path(args.report).write_text("\n".join(out) + "\n")
@@ -275,7 +281,8 @@ def main():
         print(f"FAIL: {failure}")
     if failures:
         return 1
-    print(f"PASS: {level} keeps its setup and hold slack with fill in {', '.join(modes)} at {', '.join(corners)}")
+    print(f"PASS: {level} keeps its setup and hold slack with fill in {', '.join(modes)} at {', '.join(corners)}, "
+          f"bounds at least {least['setup']:.3f} and {least['hold']:.3f} ns")
     return 0
 
 

@@ -112,7 +112,7 @@ def main():
     parser = argparse.ArgumentParser(description="Share of flops behind clock gates, across the hierarchy.")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--limit", type=float, default=90.0, help="least share in percent")
+    parser.add_argument("--limit", type=float, required=True, help="least share in percent")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 

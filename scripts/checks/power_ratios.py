@@ -48,8 +48,8 @@ def main():
     parser.add_argument("--full", nargs=2, metavar=("LOG", "REPORT"), required=True)
     parser.add_argument("--idle", nargs=2, metavar=("LOG", "REPORT"), required=True)
     parser.add_argument("--partial", nargs=2, metavar=("LOG", "REPORT"), required=True)
-    parser.add_argument("--idle-limit", type=float, default=15.0, help="percent of full load")
-    parser.add_argument("--partial-limit", type=float, default=40.0, help="percent of full load")
+    parser.add_argument("--idle-limit", type=float, required=True, help="percent of full load")
+    parser.add_argument("--partial-limit", type=float, required=True, help="percent of full load")
     args = parser.parse_args()
 
     power = {}

@@ -61,8 +61,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="the final layout")
     parser.add_argument("--placed", required=True, help="the layout where the spares were placed")
-    parser.add_argument("--radius", type=float, default=150.0, help="largest distance of a cell to a cluster, um")
-    parser.add_argument("--share", type=float, nargs=2, default=(1.0, 2.0), help="least and most share, percent")
+    parser.add_argument("--radius", type=float, required=True, help="largest distance of a cell to a cluster, um")
+    parser.add_argument("--share", type=float, nargs=2, required=True, help="least and most share, percent")
     parser.add_argument("--fanout", type=int, default=8, help="most loads on one tie")
     args = parser.parse_args()
 

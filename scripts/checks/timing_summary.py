@@ -18,7 +18,7 @@ def figure_suffix(cells):
     return "" if cells == "platform" else f"_{cells}"
 
 
-def slack(logs, expected):
+def slack(logs, expected, least):
     rows = []
     failures = []
     for log in logs:
@@ -63,11 +63,15 @@ def slack(logs, expected):
                 failures.append(f"no {check} path timed in {mode} at {corner} with the {cells} cells")
             elif value < 0:
                 failures.append(f"negative {check} slack in {mode} at {corner} with the {cells} cells ({revision})")
+            elif value < least[check]:
+                failures.append(f"{check} slack {value:.3f} ns in {mode} at {corner} with the {cells} cells "
+                                f"({revision}), under {least[check]:.3f} ns")
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
         return 1
-    print(f"PASS: setup and hold met across the hierarchy in {len(rows)} sessions")
+    print(f"PASS: setup and hold met across the hierarchy in {len(rows)} sessions, "
+          f"setup at least {least['setup']:.3f} ns and hold at least {least['hold']:.3f} ns")
     return 0
 
 
@@ -107,6 +111,8 @@ def main():
     parser.add_argument("--revisions", nargs="+", default=[], metavar="CELLS", help="cell libraries expected")
     parser.add_argument("--modes", nargs="+", default=[], help="modes expected")
     parser.add_argument("--corners", nargs="+", default=[], help="corners expected")
+    parser.add_argument("--setup-least", type=float, help="least setup slack in ns")
+    parser.add_argument("--hold-least", type=float, help="least hold slack in ns")
     parser.add_argument("logs", nargs="+")
     args = parser.parse_args()
     grid = (args.revisions, args.modes, args.corners)
@@ -118,7 +124,10 @@ def main():
             return 1
     if args.clock_slew:
         return clock_slew(args.logs)
-    return slack(args.logs, list(itertools.product(*grid)) if all(grid) else [])
+    if args.setup_least is None or args.hold_least is None:
+        parser.error("--setup-least and --hold-least are needed for slack")
+    return slack(args.logs, list(itertools.product(*grid)) if all(grid) else [],
+                 {"setup": args.setup_least, "hold": args.hold_least})
 
 
 if __name__ == "__main__":

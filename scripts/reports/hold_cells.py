@@ -87,6 +87,7 @@ def main():
     parser.add_argument("--source", required=True, help="what the figures come from, for the report's title")
     parser.add_argument("--output", required=True)
     parser.add_argument("--cells", help="also write each hold cell with its class and master")
+    parser.add_argument("--most", type=int, help="fail above this many hold cells")
     args = parser.parse_args()
 
     for path in [args.netlist, args.eco_log] + [s.split("=", 1)[1] for s in args.stage]:
@@ -283,6 +284,15 @@ def main():
                 out.write(f"  {label:44s} {count:6d}\n")
     print(Path(args.output).read_text())
 
+    total = sum(counts.values())
+    if args.most is None:
+        return 0
+    if total > args.most:
+        print(f"FAIL: {args.level}: {total} hold-repair cells, more than {args.most}")
+        return 1
+    print(f"PASS: {args.level}: {total} hold-repair cells, at most {args.most}")
+    return 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
