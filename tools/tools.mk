@@ -32,6 +32,17 @@ endef
 # of RTL simulation, so specify blocks are left out.
 sim_run = taskset -c $(TOOL_CPUS) $(SIM) sim --threads $(TOOL_THREADS) -nospecify --top $(1) --seed $(2) $(3)
 
+# $(call sim_slice,TOP,SOURCES AND PLUSARGS)
+# One single-thread run for a runner that starts several side by side. The
+# runner puts each run's CPU in place of @CPU@.
+sim_slice = taskset -c @CPU@ $(SIM) sim --threads 1 -nospecify --top $(1) --seed 1 $(2)
+
+# $(call sim_slice_timed,TOP,SCOPE=SDF ...,MIN OR MAX,SOURCES AND PLUSARGS)
+# The same with SDF delays and the timing checks on. Each run writes its
+# violations to @SLICE@.timing, where the runner names the run.
+sim_slice_timed = taskset -c @CPU@ $(SIM) sim --threads 1 --top $(1) --seed 1 $(addprefix -sdf $(3):,$(2)) \
+  -tchk_report @SLICE@.timing $(4)
+
 # The simulator's report of a failed assertion or $$error, which ends no run.
 SIM_FAILED := ^ERROR:
 
