@@ -7,6 +7,7 @@ SDC_dla_top := constraints/dla_top.flow.sdc
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/reports.mk
+include flow/atpg/atpg.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
@@ -164,6 +165,7 @@ CI_GRADE_SUFFIXES := "" _150
 ci: design_150.json designs/dla_pair_150.json
 	$(MAKE) model
 	$(MAKE) check-bench-clock-case
+	$(MAKE) atpg-ci
 	for suffix in $(CI_GRADE_SUFFIXES); do \
 	  signoff run signoff/dla_top$$suffix.toml --only $(CI_CHECKS_dla_top) -j $(TOOL_THREADS) \
 	    --out $(SIGNOFF_ROOT)/dla_top$$suffix.check; \
@@ -194,7 +196,8 @@ SIGNOFF_OUT_dla_pair_150 := $(SIGNOFF_ROOT)/dla_pair_150
 SIGNOFF_OUT_dla_top_150 := $(SIGNOFF_ROOT)/dla_top_150
 HANDOFF_ROOT := build/handoff
 
-.PHONY: signoff signoff-pair signoff-top signoff-pair-150 signoff-top-150 handoff handoff-pair handoff-top layout-picture
+.PHONY: signoff signoff-pair signoff-top signoff-pair-150 signoff-top-150 handoff handoff-pair handoff-top handoff-patterns \
+  layout-picture
 
 signoff:
 	rm -rf $(PNR_ROOT) $(SYNTH_ROOT)/dla_pair $(SYNTH_ROOT)/dla_top
@@ -286,7 +289,26 @@ $(eval $(call handoff_level,dla_top,top))
 # The top's netlist is read with the partition's hand-off views.
 handoff-top: handoff-pair
 
-handoff: handoff-pair handoff-top
+# The whole block's stuck-at patterns go with the top: the pattern file,
+# its fault classes and report, and the bench that replays it with the port
+# wiring written for the block. They must come from the netlists that are
+# handed off.
+HANDOFF_ATPG_FILES := $(ATPG_ROOT)/block/patterns.txt $(ATPG_ROOT)/block/faults.txt $(ATPG_ROOT)/block/report.json \
+  $(REPLAY_ROOT)/block/patterns/replay_ports.svh $(REPLAY_ROOT)/block/patterns/summary.txt
+handoff-patterns: handoff-top
+	@for file in $(HANDOFF_ATPG_FILES) $(ATPG_MODEL_ROOT)/netlists.sha256; do \
+	  test -s $$file || { echo "FAIL: $$file is missing: run make check-atpg after make signoff"; exit 1; }; done
+	@sha256sum --quiet -c $(ATPG_MODEL_ROOT)/netlists.sha256 || { \
+	  echo "FAIL: the patterns were generated from other netlists than the ones signed off: run make check-atpg again"; exit 1; }
+	@grep -q '^REPLAY PASS' $(REPLAY_ROOT)/block/patterns/summary.txt || { \
+	  echo "FAIL: the block's patterns did not pass their replay"; exit 1; }
+	mkdir -p $(HANDOFF_ROOT)/dla_top/patterns
+	cp $(ATPG_ROOT)/block/patterns.txt $(HANDOFF_ROOT)/dla_top/patterns/dla_top.patterns
+	cp $(ATPG_ROOT)/block/faults.txt $(HANDOFF_ROOT)/dla_top/patterns/dla_top.faults
+	cp $(ATPG_ROOT)/block/report.json $(HANDOFF_ROOT)/dla_top/patterns/dla_top.atpg.json
+	cp tb/atpg/replay_tb.sv $(REPLAY_ROOT)/block/patterns/replay_ports.svh $(HANDOFF_ROOT)/dla_top/patterns/
+
+handoff: handoff-pair handoff-top handoff-patterns
 	$(MAKE) check-handoff-case check-handoff-spef-case
 
 # The routed levels without their supply straps, for the documents: each

@@ -138,7 +138,8 @@ endef
 # Every check has a case target that runs it on its bad input in
 # tests/cases/checks. Simulation and layout runs keep to the checks' own CPUs.
 CHECK_TARGETS := check-gated-flops check-power check-scan check-xprop check-bist check-flat-timing \
-  check-tm2 check-clock-slew check-sram-idle check-axi-reset check-fill-timing check-spares check-hold-cells
+  check-tm2 check-clock-slew check-sram-idle check-axi-reset check-fill-timing check-spares check-hold-cells \
+  check-atpg
 CHECK_CASE_TARGETS := $(addsuffix -case,$(CHECK_TARGETS)) check-flat-timing-revision-case check-fill-timing-gds-case \
   check-fill-timing-mode-case \
   check-spares-far-case check-flat-timing-thin-hold-case check-fill-timing-thin-bound-case check-power-idle-over-case \
