@@ -11,15 +11,21 @@ include scripts/atpg/replay.mk
 atpg: atpg-models atpg-models-frames2
 	$(MAKE) atpg-patterns
 
-# Every pattern of the block replayed without delays, a leading share of
-# them with sign-off's delays at slow and fast, random loads of both levels
-# against the model, and the generator's sample of detected faults planted
-# one at a time.
-ATPG_CHECK_TIMED_COUNT ?= 32
+# Every pattern of the block replayed without delays, a share of them with
+# sign-off's delays at slow and fast (the leading ones and the first
+# two-pulse ones), random loads of both levels against the model, and the
+# generator's sample of detected faults planted one at a time.
+ATPG_TIMED_FIRST ?= 24
+ATPG_TIMED_TWO_PULSE ?= 8
+ATPG_TIMED_SHARE = $(REPLAY_ROOT)/timed_share/patterns.txt
+
 check-atpg: atpg
 	$(MAKE) atpg-frames2-check atpg-crosscheck-block
 	$(MAKE) replay-random-pair replay-random-block replay-two-pulse-pair replay-two-pulse-block replay-block
-	$(MAKE) replay-timed-block-slow replay-timed-block-fast REPLAY_TIMED_COUNT=$(ATPG_CHECK_TIMED_COUNT)
+	mkdir -p $(dir $(ATPG_TIMED_SHARE))
+	$(REPLAY_PYTHON) scripts/atpg/select_patterns.py --patterns $(REPLAY_PATTERNS_block) --first $(ATPG_TIMED_FIRST) \
+	  --two-pulse $(ATPG_TIMED_TWO_PULSE) --output $(ATPG_TIMED_SHARE)
+	$(MAKE) replay-timed-block-slow replay-timed-block-fast REPLAY_TIMED_PATTERNS_block=$(ATPG_TIMED_SHARE)
 	$(MAKE) replay-planted-block
 
 check-atpg-case: atpg-model-chain-case atpg-model-liberty-case atpg-frames2-case atpg-coverage-case \
