@@ -594,7 +594,7 @@ class Generator:
 
         # deterministic
         WORKER["engine"] = self.engine2
-        WORKER["settings"] = {"conflicts": args.conflicts, "propagations": args.propagations,
+        WORKER["settings"] = {"conflicts": args.two_pulse_conflicts, "propagations": args.two_pulse_propagations,
                               "observe_limit": args.observe_limit, "scan_enable": self.scan_enable}
         sat = collections.Counter()
         not_detected = 0
@@ -836,6 +836,8 @@ class Generator:
                        "observe_points_first_call": self.args.observe_limit, "random_block": 64,
                        "random_stop_fraction": self.args.random_stop, "random_blocks_cap": self.args.random_blocks,
                        "batch": self.args.batch, "threads": self.args.threads, "workers": self.args.workers,
+                       "two_pulse_conflicts_per_sat_call": self.args.two_pulse_conflicts,
+                       "two_pulse_propagations_per_sat_call": self.args.two_pulse_propagations,
                        "scan_en": "0 in the first call, free in the second, free when classifying"},
             "faults": by_level["all"],
             "by_level": by_level,
@@ -980,6 +982,11 @@ def main():
     parser.add_argument("--sample", type=int, default=0)
     parser.add_argument("--model2", help="two-frame model of the same level, for two-pulse capture patterns")
     parser.add_argument("--two-pulse-random-blocks", type=int, default=4)
+    # A fault that the two-pulse search gives up on keeps its one-pulse
+    # class, so its limits are kept low: most of its targets sit behind the
+    # two-port SRAMs, which no second pulse can help.
+    parser.add_argument("--two-pulse-conflicts", type=int, default=2000)
+    parser.add_argument("--two-pulse-propagations", type=int, default=2000000)
     parser.add_argument("--second-solver", default="yices-sat", help="SAT solver that reads DIMACS")
     args = parser.parse_args()
     solver = shutil.which(args.second_solver)
