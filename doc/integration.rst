@@ -490,20 +490,19 @@ the macro first.
 
 There are 20 chains, chain k from ``scan_in[k]`` to ``scan_out[k]``: chains
 4k to 4k + 3 run in ``u_pairk`` and chains 16 to 19 in the top. The TAP
-registers and the reset synchronizers stay off the chains. The lengths are
-those of the signed-off layout (``make signoff`` of commit 2999e1c, release
-1.4), whose metal change put its four new registers on chain 16.
+registers and the reset synchronizers stay off the chains, as do the 206
+spare flops. The lengths are those of the release 1.7 layout, traced from
+``scan_in`` to ``scan_out`` through each final netlist by the pattern
+generator's model and equal to the layout's chain lists. No chain inverts.
 
 ===================== ===================== =================================
 Chains                Scan flops per chain  Lock-up latches
 ===================== ===================== =================================
 4k in ``u_pairk``     615                   none
 4k + 1 to 4k + 3      616                   none
-16                    674                   one each, where the chain passes
-17                    670                   from ``axi_clk`` to the core
-                                            branch
-18                    670                   none
-19                    671                   none
+16                    687                   one, where the chain passes from
+                                            ``axi_clk`` to the core branch
+17, 18 and 19         688                   none
 ===================== ===================== =================================
 
 The TAP has a 4-bit instruction register and no boundary-scan register.
@@ -539,7 +538,7 @@ Scan shift on the tester:
 - Each ``scan_out`` returns the stream that entered its ``scan_in`` exactly
   the chain's length of shifts earlier. The first 16 shifts after entering
   shift are not compared, since the partitions' reset synchronizers release
-  in that time. A flush of 818 shifts covers every chain (32.7 us).
+  in that time. A flush of 832 shifts covers every chain (33.3 us).
 
 Memory BIST on the tester:
 
@@ -555,6 +554,108 @@ Memory BIST on the tester:
   refused, every fail bit 0. Done must come within 60,000 ``clk`` cycles. In
   simulation it came after 5,677 ``clk`` cycles, and the whole procedure took
   1,064 ``tck`` cycles (42.6 us) from the start of reset.
+
+Stuck-at patterns
+~~~~~~~~~~~~~~~~~
+
+The hand-off carries one stuck-at pattern set for the whole block, the top
+with its four partitions over all 20 chains (``patterns/dla_top.patterns``),
+with its fault list by class (``dla_top.faults``), its report
+(``dla_top.atpg.json``) and the bench that replays it on the final netlist
+(``replay_tb.sv`` with its port wiring ``replay_ports.svh``). ``make atpg``
+writes it from the sign-off netlists and ``make check-atpg`` replays it. The
+figures below are those of ``make check-atpg`` in the clean sign-off run of
+release 1.8 (``runs/release_1.8.rst``).
+
+Each pattern is applied as follows, after the shift entry above:
+
+- Load. Every chain shifts in the pattern's load bits, 688 cycles, while
+  the previous pattern's response is strobed on ``scan_out``.
+- Capture. 10 ns after the last load edge ``scan_en`` falls and the forced
+  inputs take the pattern's values. The outputs are strobed 10 ns before the
+  capture edge, and one rising edge of ``tck`` captures (two on consecutive
+  cycles for a two-pulse pattern). ``scan_en`` rises 10 ns after the last
+  capture edge. The forced inputs hold their values through the capture.
+- Unload, overlapped with the next load.
+
+``clk`` and ``axi_clk`` stay low, ``rst_n`` and ``axi_aresetn`` high and
+``trst_n`` low throughout, so the TAP stays in reset and ``tdo`` is not
+compared. Pattern 0 and the other shift patterns keep ``scan_en`` high in
+their capture cycle, which makes it one more shift.
+
+===================================== =========================================
+Quantity                              Block
+===================================== =========================================
+Patterns                              2,131: 17 shift, 2,044 capture with one
+                                      pulse, 70 with two pulses
+Tester cycles                         1,469,033 at 40 ns, 58.76 ms: 16 entry
+                                      shifts, 689 a pattern (690 with two
+                                      pulses) and the last unload
+Faults                                698,846 (514,329 after collapsing)
+Test coverage                         98.24% (98.72% collapsed)
+Fault coverage                        93.52% (93.41% collapsed)
+===================================== =========================================
+
+Test coverage counts the detected faults against all faults but the tied,
+unused and redundant ones, and fault coverage against all faults.
+
+=================== ========== ========= ==================================================
+Class               Faults     Collapsed Meaning
+=================== ========== ========= ==================================================
+detected            653,552    480,429   a known value differs at a strobe, or on a scan
+                                         path or clock path that the chain test breaks
+possibly detected   3,629      2,840     differs only against an unknown value
+tied                25,934     21,204    the pin is held at the stuck value in test mode,
+                                         such as every reset pin stuck at 1
+unused              6,908      5,800     no strobe and no macro is reached (antenna diodes,
+                                         unread outputs, spare cells)
+redundant           724        674       no pattern exists: proved by two SAT solvers
+blocked by a macro  8,074      3,357     observed only through SRAM contents that no
+                                         pattern can set, such as address pins
+aborted             25         25        over the solver's limit of 20,000 conflicts
+=================== ========== ========= ==================================================
+
+The SRAM read data are unknown in every pattern, since the chains do not
+load the macros, except where a two-pulse pattern writes a one-port macro
+with both write and read enabled: that macro's output then shows the written
+data in the second cycle, which is how the top's macros are tested through.
+The bits that such unknowns reach are written X in the unloads and are not
+compared (951,028 bits in the whole set, every one traced to SRAM read
+data). Faults on the macros' own pins count against both coverages.
+
+The set tests single stuck-at faults at the cells' pins. It does not test
+transition or bridging faults, the SRAM arrays, their decoders and sense
+amplifiers, which March C- in memory BIST covers (stuck-at, transition,
+address decoder and unlinked coupling faults of each cell), nor the TAP,
+which stays in reset.
+
+The pattern file is text, one record a line, with ``#`` starting a comment:
+
+========================================= ===========================================
+Record                                    Meaning
+========================================= ===========================================
+``patterns 1``                            format version
+``level block``                           the model the set was written for
+``period_ns 40``                          ``tck`` period
+``chains 20 688``                         chain count and longest chain
+``chain K SCAN_IN SCAN_OUT LENGTH``       one line a chain
+``pi N NAME ...``                         the forced inputs, in the order of ``force``
+``po N NAME ...``                         the strobed outputs, in the order of ``measure``
+``pattern N KIND [PULSES]``               KIND is ``shift`` or ``capture``, PULSES 1
+                                          (by default) or 2
+``load K BITS``                           one line a chain
+``force BITS``                            one bit a forced input
+``measure BITS``                          one bit a strobed output, X not compared
+``unload K BITS``                         one line a chain, X not compared
+``end``                                   closes the pattern
+========================================= ===========================================
+
+The character j of a ``load`` line is driven on the chain's ``scan_in`` in
+load cycle j + (688 - LENGTH): shorter chains take 0 in their first cycles,
+and the first character ends in the cell farthest from ``scan_in``. The
+character j of an ``unload`` line is strobed on ``scan_out`` in unload cycle
+j, so the first is the cell nearest ``scan_out``. Bits are ``0``, ``1`` and
+``X``.
 
 Hand-off views
 --------------
@@ -612,6 +713,11 @@ SPEF            ``<level>_slow.spef``,                Sign-off's extraction of t
 SDC             ``<level>.func.sdc``,                 Each mode's constraints as the final layout resolves
                 ``<level>.shift.sdc``,                them, written by ``write_sdc`` in a session of the
                 ``<level>.bist.sdc``                  slow corner. Nothing is sourced.
+Patterns        ``patterns/dla_top.patterns``,        The top only: the whole block's stuck-at set, its
+                ``dla_top.faults``,                   fault classes and report, and the bench that replays
+                ``dla_top.atpg.json``,                it (Test, above). The hand-off stops unless the set
+                ``replay_tb.sv``,                     was made from the signed-off netlists and passed its
+                ``replay_ports.svh``                  replay.
 =============== ===================================== =====================================================
 
 What the timing models leave out
