@@ -397,6 +397,34 @@ the slew at every pin of the clock network (buffers, gates, muxes and
 register clock pins) in its mode and corner, and the check fails on any pin
 over the limit.
 
+Stuck-at patterns
+-----------------
+
+``make check-atpg`` (``flow/atpg/atpg.mk``) builds the block's pattern set
+and shows it true on the final netlists of both levels. The generator and
+its model are described in ``doc/integration.rst`` (Test) and
+``runs/release_1.8.rst``. The check runs, in order:
+
+- ``make atpg``: the test models of the partition, the top and the whole
+  block, one-pulse and two-pulse, and the patterns of each level. Each
+  level fails under 95% test coverage or over 0.5% of its collapsed faults
+  aborted, and on any fault in no class or in two.
+- The two-frame models against the model builder's own evaluator on random
+  two-pulse patterns, and the fault simulator against a plain re-simulation
+  of 300 faulty models of the block, one-pulse and two-pulse.
+- Random loads of the partition and the block, one-pulse and two-pulse,
+  with the model's expected unloads replayed on the netlists: every bit that
+  the model knows must match, and a bit that the simulator leaves unknown
+  where the model has a value fails.
+- Every pattern of the block replayed on the netlists without delays,
+  serially through the 20 chains at the tester's timing.
+- The first 24 patterns and the first 8 two-pulse patterns replayed with
+  sign-off's delays at slow and at fast, with the timing checks of the cell
+  and SRAM models. A violation within 20 ns after a capture edge fails.
+- The generator's sample of 100 detected faults (seed 1), each planted alone
+  in a copy of the netlists and replayed with the patterns that the
+  generator names for it. Every one of them must fail.
+
 Bad inputs
 ----------
 
@@ -453,6 +481,17 @@ Target                                 Bad input                                
                                        cluster                                         ``150.1 um from the nearest cluster``
 ``check-gated-flops-thin-case``        ``gated_flops_thin/``: a top with 62 of its 69  ``FAIL: 62 of 69 flops behind clock
                                        flops gated (89.9%)                             gates (89.9%, least 90%)``
+``check-atpg-case``                    the model builder's bad inputs (a chain list    one line for each: the builder, the
+                                       out of order, a cell without its Liberty        generator, the coverage check or the
+                                       function, a two-frame model that holds a        replay turns it down (``make
+                                       cell), a fault in no class, a model out of      check-atpg-case`` lists them)
+                                       order, a two-frame model with a renamed fault,
+                                       a pattern file with one bit flipped, cut
+                                       short, all masked or with three pulses, a
+                                       partition with one cell swapped, a fault
+                                       that its pattern misses, and 15 ns of hold
+                                       asked on every scan enable in the SDF
 ====================================== =============================================== ===========================================
 
-All bad inputs live in ``tests/cases/checks/``.
+All bad inputs live in ``tests/cases/checks/`` and ``tests/cases/atpg/``, or
+are made from them in the build folder.

@@ -444,8 +444,8 @@ Test
 
 Scan is full, with four balanced chains per partition and four at the top
 (``scan_in[19:0]``, chains 4k to 4k + 3 in ``u_pairk``, 16 to 19 in the top).
-On the signed-off layout of commit b43ab84 a partition chain holds 615 or 616
-flops and a top chain 670 or 671. Flops are swapped for scan flops after the floorplan
+On the signed-off layout of release 1.7 a partition chain holds 615 or 616
+flops and a top chain 687 or 688. Flops are swapped for scan flops after the floorplan
 and stitched by location after global placement. TAP registers and the reset
 synchronizers stay off the chains, no chain ends on the first stage of a
 synchronizer, and a lock-up latch sits wherever a chain passes between the
@@ -458,6 +458,14 @@ to AXI and back, core and TAP) are paths inside one clock there, with the
 full hold check. ``scan_en`` is timed as data from the tester, so that the
 turn between shift and capture is timed at every scan mux and clock gate.
 No capture path needs masking on the tester for timing.
+
+A stuck-at pattern set for the whole block is generated from the final
+netlists by the project's own generator (``flow/atpg/``) and replayed on
+them serially through the 20 chains. Its target is 95% test coverage at
+each level with at most 0.5% of the collapsed faults aborted. The chains do
+not load the SRAM macros, so their read data are unknown to it, except that
+a pattern with two capture pulses can write a one-port macro through in the
+first.
 
 Memory BIST runs March C- {any(w0); up(r0,w1); up(r1,w0); down(r0,w1);
 down(r1,w0); any(r0)} on all twelve macros, with both ports of the two-port
@@ -613,6 +621,8 @@ partition start utilization        53%                                          
 channels between partitions        under 25 um (20.16 um on the layout)             floorplan check in CI
 scan                               four balanced chains per partition, four at the  scan shift simulation
                                    top
+stuck-at patterns                  95% test coverage at each level, every pattern   ``make check-atpg``
+                                   passing on the final netlists
 memory BIST                        March C- passes on the final netlist, a planted  ``+test=bist``
                                    fault fails
 size                               about 17,000 cells per partition, 12,000 at the  synthesis, run table

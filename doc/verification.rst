@@ -387,6 +387,20 @@ Gaps
   ``axi_clk`` was still high (``make check-bench-clock-case``). The bench
   does not test a change of ``test_mode`` with the clocks running, which the
   design does not support.
+- Scan capture is exercised by the stuck-at patterns on the final netlists
+  without delays, and on a share of them with sign-off's delays
+  (``doc/checks.rst``, Stuck-at patterns). The pattern generator's model
+  is shown true against the simulator on random loads, one-pulse and
+  two-pulse, on the partition and the whole block; the top's flops are
+  compared inside the block, not alone. The non-scan flops (the TAP and the
+  reset synchronizers) are not compared, since nothing observes them. The
+  SRAMs' write-through, which the two-pulse patterns rest on, is that of the
+  kit's behavioural model and was checked against nothing else. The
+  14.3% of the faults that lie on shift and clock paths are credited to the
+  chain test by the model's structure, not by simulation. 100 of them,
+  planted one at a time, failed the chain test's replay
+  (``make replay-planted-chain-block``, a run of its own, not among the own
+  checks).
 
 Mutants
 -------
