@@ -567,7 +567,8 @@ Changes after the plan
      - The status names the run that gave its figures, and says what the
        first run left open.
      - reading the README against ``runs/release_1.7.rst``
-     - open
+     - closed: the status names commit 300d680 for 1.7 and 44bafc0 for 1.8,
+       the runs whose figures it gives
    * - R6-2
      - ``make check-flat-timing`` failed only on negative slack, while its
        target is hold of at least +0.05 ns, so release 1.7's first clean
@@ -576,11 +577,15 @@ Changes after the plan
      - Each own check that measures a README target fails below that
        target's bar, which it takes from one place.
      - one bad case for each such check, just under its bar
-     - open
+     - closed: flat timing, the fill bound, hold-repair cells (a new check),
+       power ratios, spares and gated flops fail their cases at +0.049 ns,
+       +0.249 and +0.099 ns, 1,001 cells, 15.1%, 0.99%, 2.01% and 150.1 um,
+       and 89.9%, and pass on the layout (clean ``make signoff`` of commit
+       44bafc0). IR is sign-off's own figure, which no own check measures.
    * - R6-3
      - ``runs/release_1.7.rst`` said "We did not take it". Records speak of
        the project and its runs, not of people.
      - minor
      - The run records speak of commits, runs and checks.
      - reading ``runs/``
-     - open
+     - closed: no record in ``runs/`` speaks of people (commit 05c5719)

@@ -156,6 +156,16 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
 72  f55cd07    dla_top  sign-off  +0.314   0.000    +0.103   0        0     346,790         release_1.7.rst
                         (release,
                         150)
+73  44bafc0    dla_pair sign-off  +1.202   0.000    +0.068   0        0     328,604         release_1.8.rst
+                        (clean)
+74  44bafc0    dla_pair sign-off  +0.393   0.000    +0.068   0        0     328,604         release_1.8.rst
+                        (clean,
+                        150)
+75  44bafc0    dla_top  sign-off  +1.098   0.000    +0.103   0        0     346,790         release_1.8.rst
+                        (clean)
+76  44bafc0    dla_top  sign-off  +0.314   0.000    +0.103   0        0     346,790         release_1.8.rst
+                        (clean,
+                        150)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -193,7 +203,9 @@ its own checks found flat capture hold short with the kit's cells 0.1.4.
 Rows 65 to 68 are the clean ``make signoff`` of release 1.7 with
 ``scan_en`` repaired as well, all four SIGNOFF PASS. Rows 69 to 72 are its release run
 from a fresh checkout of tag 1.7 with ``--release``, every recorded figure
-equal.
+equal. Rows 73 to 76 are the clean ``make signoff`` of release 1.8, the same
+layouts with the stuck-at patterns among the own checks, all four SIGNOFF
+PASS with every recorded figure equal to 1.7's.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
