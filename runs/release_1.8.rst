@@ -298,6 +298,17 @@ stopped, as it must::
 
     FAIL: the patterns were generated from other netlists than the ones signed off: run make check-atpg again
 
+Release 1.8 is tag ``1.8`` on commit cb62fa9, which differs from 44bafc0 in
+documents only. The tag was cloned into a fresh folder beside the working
+checkout, with ``build/`` pointed at an empty folder, and the run was
+``make signoff SIGNOFF_FLAGS=--release`` (19:12 to 20:54). All four
+configurations gave SIGNOFF PASS (30, 30, 31 and 31 passed), with every
+recorded figure equal (``record`` 21 of 21 at each partition configuration,
+22 of 22 at each top). Its own checks passed at both grades with the same
+44 bad cases turned down, and ``make check-atpg`` gave the same set,
+coverage and replays (``REPLAY PASS 2131 patterns``, ``PLANT PASS 100 of
+100``). ``make handoff`` then passed in that tree with the pattern set.
+
 CI (``.ci/run`` with an empty ``HOME`` in a fresh clone of 44bafc0, beside
 the clean run) passed in 15 minutes, with the small case through the model,
 the generator and the replay, and the generator's bad inputs.
