@@ -104,6 +104,20 @@ check-bench-clock-case:
 	  $(patsubst tb/dla_tb.sv,$(BENCH_CLOCK_CASE)/dla_tb.sv,$(BENCH_FILES)) +test=bist +period_ns=6.666),BENCH FAIL \
 	  test_mode changed to 1 with clk 0$(check_comma) axi_clk 1 and tck 0$(check_comma) not all low)
 
+# An apply that stops being pending on its commit's edge lets a capture
+# start before the new setting reaches out_sample. Put into a copy of the
+# RTL, it must fail test=delay_update with a capture that mixes the two.
+BENCH_CAPTURE_CASE := $(CHECK_ROOT)/bench_capture_case
+.PHONY: check-bench-capture-case
+check-bench-capture-case:
+	@rm -rf $(BENCH_CAPTURE_CASE)
+	@mkdir -p $(BENCH_CAPTURE_CASE)
+	cp rtl/update_sequencer.sv $(BENCH_CAPTURE_CASE)/update_sequencer.sv
+	patch -s --no-backup-if-mismatch $(BENCH_CAPTURE_CASE)/update_sequencer.sv tests/cases/apply_pending_at_commit.patch
+	$(call check_case,bench_capture_commit,$(call sim_run,dla_tb,1,$(BENCH_MODELS) \
+	  $(patsubst rtl/update_sequencer.sv,$(BENCH_CAPTURE_CASE)/update_sequencer.sv,$(BENCH_FILES)) +test=delay_update),BENCH FAIL \
+	  capture_commit: COMMIT_DELAY 0$(check_comma) capture mixes two delay settings)
+
 # SIGN-OFF OF THE SOURCES
 check: check-pair check-top
 check-pair:
@@ -165,6 +179,7 @@ CI_GRADE_SUFFIXES := "" _150
 ci: design_150.json designs/dla_pair_150.json
 	$(MAKE) model
 	$(MAKE) check-bench-clock-case
+	$(MAKE) check-bench-capture-case
 	$(MAKE) atpg-ci
 	for suffix in $(CI_GRADE_SUFFIXES); do \
 	  signoff run signoff/dla_top$$suffix.toml --only $(CI_CHECKS_dla_top) -j $(TOOL_THREADS) \

@@ -149,8 +149,18 @@ first review, R2-n from the second) are those of ``doc/design_review.rst``.
        is refused, and bank reads, one issued right behind the apply, are
        served. A third
        update at ``COMMIT_DELAY`` 1 checks that 0, 1 and 8 give the same
-       latency after pulse plus ``COMMIT_DELAY`` (0 counting as 1).
-     - DR-8, DR-12
+       latency after pulse plus ``COMMIT_DELAY`` (0 counting as 1). After a
+       fresh reset, in the same run, captures meet commits at
+       ``COMMIT_DELAY`` 0, 1, 2 and 16, eight each, alternating two delay
+       settings. Capture commands go back to back from 12 to 18 edges before
+       pulse plus ``COMMIT_DELAY``, retried on SLVERR until one is accepted.
+       The pulse period of 129 cycles and four start points at each parity of
+       the commit edge put the first command after the commit on each of the
+       eight edges that follow it. A captured word set that spans the first
+       output of the new setting fails, and so does a refused command whose
+       capture would have started on the new setting. Each ``COMMIT_DELAY``
+       must give at least one capture whose word 0 is that first output.
+     - DR-8, DR-12, R7-1
    * - ``latency``
      - Link latencies of 20 to 60 cycles with the enable 40 cycles into a
        frame: every channel locks the same frame and the outputs are equal.

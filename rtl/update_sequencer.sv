@@ -34,6 +34,15 @@ module update_sequencer (
   // to the broadcast, two to the partition's flag and one to all_full).
   localparam logic [2:0] SETTLE_CYCLES = 3'd5;
 
+  // The commit reaches out_sample seven edges after it leaves (the
+  // partition's input register, window register, two multiply stages, adder
+  // and output register, and the top's output register), and a capture's
+  // first word is the output two edges after it is accepted. The apply
+  // therefore stays pending on the commit's edge and the three after it, so
+  // that a capture accepted once it ends starts with the first output of
+  // the new setting.
+  localparam logic [2:0] LANDING_CYCLES = 3'd4;
+
   typedef enum logic [2:0] {
     IDLE,
     READ,
@@ -48,11 +57,12 @@ module update_sequencer (
   logic [2:0]  load_channel;
   logic [2:0]  settle;
   logic [7:0]  count;
+  logic [2:0]  landing;                 // edges until the committed setting reaches out_sample
   logic        all_full;
 
   assign bank_read = state == READ;
   assign bank_address = snapshot[11 * read_channel +: 8];
-  assign apply_pending = state != IDLE;
+  assign apply_pending = state != IDLE || landing != 3'd0;
 
   // SNAPSHOT
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,11 +80,15 @@ module update_sequencer (
       read_channel <= 3'd0;
       settle <= 3'd0;
       count <= 8'd0;
+      landing <= 3'd0;
       all_full <= 1'b0;
       coef_commit <= 4'd0;
     end else begin
       all_full <= &shadow_full;
       coef_commit <= 4'd0;
+      if (landing != 3'd0) begin
+        landing <= landing - 3'd1;
+      end
 
       if (!axi_running) begin
         state <= IDLE;
@@ -108,6 +122,7 @@ module update_sequencer (
               if (commit_delay <= 8'd1) begin
                 state <= IDLE;
                 coef_commit <= 4'hF;
+                landing <= LANDING_CYCLES;
               end else begin
                 state <= COUNT;
                 count <= commit_delay - 8'd2;
@@ -118,6 +133,7 @@ module update_sequencer (
             if (count == 8'd0) begin
               state <= IDLE;
               coef_commit <= 4'hF;
+              landing <= LANDING_CYCLES;
             end else begin
               count <= count - 8'd1;
             end

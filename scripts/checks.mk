@@ -148,7 +148,7 @@ $(CHECK_TARGETS) $(CHECK_CASE_TARGETS): TOOL_CPUS = $(CHECK_CPUS)
 
 .PHONY: own-checks own-check-cases $(CHECK_TARGETS) $(CHECK_CASE_TARGETS)
 own-checks: $(CHECK_TARGETS) own-check-cases
-own-check-cases: $(CHECK_CASE_TARGETS) dla_top-metal-eco-check check-bench-clock-case
+own-check-cases: $(CHECK_CASE_TARGETS) dla_top-metal-eco-check check-bench-clock-case check-bench-capture-case
 
 # GATED FLOPS
 # Traced across the hierarchy, from each partition's clock pin into the top.

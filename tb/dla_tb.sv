@@ -3120,6 +3120,154 @@ module dla_tb;
     axi_expect(IRQ_ENABLE_ADDRESS, 32'h0);
   endtask
 
+  // RUN: CAPTURE COMMIT
+  localparam int CAPTURE_TRIES = 16;   // bound on capture commands around one commit
+
+  // Commits a delay setting at a pulse whose commit edge has the given parity,
+  // and sends capture commands back to back from before that edge until one
+  // is accepted. The accepted capture must start on the new setting, and the
+  // command refused just before it must have been one whose capture would
+  // still have started on the old one.
+  task automatic capture_at_commit(input int delays [CHANNELS], input int parity, input int lead, output bit exact);
+    int commit_delay;
+    int previous;
+    int commit;
+    int start;
+    int apply_id;
+    int refused_issue;
+    int accepted_issue;
+    int tries;
+    int first;
+    int switched;
+    int refused_first;
+
+    exact = 1'b0;
+    commit_delay = (commit_delay_image[7:0] == 0) ? 1 : int'(commit_delay_image[7:0]);
+
+    // Apply
+    write_delays(delays);
+    previous = next_pulse(cycle + 4);
+    if ((previous + ref_period + commit_delay) % 2 != parity)
+      previous = next_pulse(previous);
+    wait_until(previous + 8);
+    axi_write(COMMAND_ADDRESS, COMMAND_APPLY);
+    apply_id = pending_id;
+    commit = previous + ref_period + commit_delay;
+
+    // Capture commands
+    // Every try is issued on an AXI edge, so that each reaches the core the
+    // same number of edges after its issue.
+    start = commit - 12 - 2 * lead;
+    if (cycle >= start)
+      fail($sformatf("capture_commit: apply written by edge %0d, too late for captures from edge %0d", cycle, start));
+    wait_until(start - 1);
+    to_axi_edge();
+    refused_issue = -1;
+    accepted_issue = -1;
+    tries = 0;
+    while (accepted_issue < 0 && tries < CAPTURE_TRIES) begin
+      axi_write(COMMAND_ADDRESS, COMMAND_CAPTURE, -1);
+      tries++;
+      if (write_status != 0)
+        break;
+      if (write_response == OKAY)
+        accepted_issue = write_issued;
+      else if (write_response == SLVERR)
+        refused_issue = write_issued;
+      else
+        fail($sformatf("capture_commit: capture command answered %0d", write_response));
+    end
+    if (accepted_issue < 0) begin
+      fail($sformatf("capture_commit: COMMIT_DELAY %0d, no capture accepted in %0d tries from edge %0d, commit at %0d",
+                     int'(commit_delay_image[7:0]), tries, start, commit));
+      wait_commit();
+      return;
+    end
+    expect_event(EVENT_CAPTURE_DONE, 600);
+    wait_commit();
+    expect_event(EVENT_APPLY_DONE, 200);
+    if (refused_issue < 0) begin
+      fail($sformatf("capture_commit: capture issued at edge %0d accepted with the apply pending, commit at %0d",
+                     accepted_issue, commit));
+      return;
+    end
+    if ((accepted_issue - refused_issue) % 2 != 0)
+      fail($sformatf("capture_commit: capture tries at edges %0d and %0d on different AXI phases", refused_issue,
+                     accepted_issue));
+
+    // Capture against the first output of the new setting
+    locate_capture(accepted_issue, first);
+    if (first < 0)
+      return;
+    if (!switch_edge.exists(apply_id) || switch_edge[apply_id] < 0) begin
+      fail($sformatf("capture_commit: commit at edge %0d not seen on the outputs", commit));
+      return;
+    end
+    switched = switch_edge[apply_id];
+    refused_first = first - (accepted_issue - refused_issue);
+    note($sformatf("capture_commit: COMMIT_DELAY %0d, commit at edge %0d, first new output at %0d, capture from %0d after %0d refused",
+                   int'(commit_delay_image[7:0]), commit, switched, first, tries - 1));
+    if (first < switched && first + 255 >= switched) begin
+      int split;
+      logic [95:0] word;
+      split = switched - first;
+      fail($sformatf("capture_commit: COMMIT_DELAY %0d, capture mixes two delay settings, %s before the first new output at edge %0d and words %0d to 255 after it",
+                     int'(commit_delay_image[7:0]), (split == 1) ? "word 0" : $sformatf("words 0 to %0d", split - 1),
+                     switched, split));
+      for (int n = split - 1; n <= split; n++) begin
+        read_capture_entry(n, word);
+        if (word != out_log[(first + n) & LOG_MASK])
+          fail($sformatf("capture: word %0d is 0x%024h, output at edge %0d was 0x%024h", n, word, first + n,
+                         out_log[(first + n) & LOG_MASK]));
+      end
+    end else if (first + 255 < switched) begin
+      fail($sformatf("capture_commit: COMMIT_DELAY %0d, capture of edges %0d to %0d ends before the first new output at %0d",
+                     int'(commit_delay_image[7:0]), first, first + 255, switched));
+    end
+    if (refused_first >= switched)
+      fail($sformatf("capture_commit: COMMIT_DELAY %0d, capture issued at edge %0d refused, though it would have started at %0d, on the new setting from %0d",
+                     int'(commit_delay_image[7:0]), refused_issue, refused_first, switched));
+    exact = first == switched;
+  endtask
+
+  // Commands reach the core on every other edge and follow each other eight
+  // edges apart. Four leads at each parity of the commit edge therefore put
+  // the first command after the commit on each of the eight edges after it,
+  // and an odd pulse period gives the commit edge both parities.
+  task automatic run_capture_commit();
+    int old_set [CHANNELS] = '{32'h3C0, 32'h440, 32'h3A0, 32'h460, 32'h3E0, 32'h420, 32'h390, 32'h470};
+    int new_set [CHANNELS] = '{32'h2A0, 32'h560, 32'h4C0, 32'h340, 32'h520, 32'h2E0, 32'h5B0, 32'h350};
+    int commit_delays [4] = '{0, 1, 2, 16};
+    int trial;
+    bit exact;
+    bit exact_seen;
+
+    ref_period = 129;
+    configure(64, 0, 32, 64, 8);
+    load_delays(new_set);
+    bring_up(8'hFF, old_set);
+
+    trial = 0;
+    for (int i = 0; i < 4; i++) begin
+      axi_write(COMMIT_DELAY_ADDRESS, commit_delays[i]);
+      exact_seen = 1'b0;
+      for (int parity = 0; parity < 2; parity++)
+        for (int lead = 0; lead < 4; lead++) begin
+          if (trial % 2 == 0)
+            capture_at_commit(new_set, parity, lead, exact);
+          else
+            capture_at_commit(old_set, parity, lead, exact);
+          exact_seen |= exact;
+          trial++;
+        end
+      if (!exact_seen)
+        fail($sformatf("capture_commit: COMMIT_DELAY %0d, no capture started with the first output of the new setting",
+                       commit_delays[i]));
+    end
+    axi_write(COMMIT_DELAY_ADDRESS, 8);
+    check_flags("capture_commit");
+  endtask
+
   // MAIN
   string test_name;
   bit started = 1'b0;
@@ -3205,6 +3353,7 @@ module dla_tb;
       "sustained", "idle", "partial", "delay_update", "latency", "link_errors", "resets", "registers",
       "calibration", "bist", "bist_faults", "drain": started = 1'b1;
       "reference_event": started = 1'b1;
+      "capture_commit": started = 1'b1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3246,6 +3395,15 @@ module dla_tb;
     wait (started);
     if (test_name == "delay_update") begin
       run_delay_update();
+
+      // Captures at a commit follow in the same run from a fresh reset,
+      // which keeps the bench to twelve runs.
+      ref_running = 1'b0;
+      wait_cycles(8);
+      reset_all_minimum();
+      reset_register_image();
+      wait_cycles(8);
+      run_capture_commit();
       end_run();
     end
   end
@@ -3327,6 +3485,14 @@ module dla_tb;
     wait (started);
     if (test_name == "reference_event") begin
       run_reference_event();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "capture_commit") begin
+      run_capture_commit();
       end_run();
     end
   end
