@@ -8,9 +8,9 @@ the share of gated flops, the power of the idle and partial workloads against
 full load, the scan chains, the outputs after reset in four-state simulation,
 memory BIST with a planted fault, timing across the hierarchy, TopMetal2
 spacing (TM2.bR), the SRAM enables in the idle workload, the AXI reset
-structure, the hold-repair cells of each level and, where the constraints ask
-for it, clock-path slew. We check these ourselves on the final layout of both
-levels.
+structure, the core reset of the flops read in an AXI answer, the hold-repair
+cells of each level and, where the constraints ask for it, clock-path slew.
+We check these ourselves on the final layout of both levels.
 
 ``scripts/checks.mk`` has one target for each check and one for its bad
 input. ``make own-checks`` runs all of them, and ``make -k own-checks`` goes on
@@ -383,6 +383,84 @@ AXI-side endpoints, because their latch holds the enable while the clock is
 high. The check does not look inside the partitions, does not analyse
 ``test_mode`` at 1, and does not show that the synchronous resets are there.
 
+Core reset of the answer flops
+------------------------------
+
+The core reset ``core_rst_n`` asserts asynchronously and reaches the core
+flops through a buffer tree whose arrivals spread over about a nanosecond.
+The core flops whose values the AXI side takes in an answer therefore take
+it from one register, ``u_clock_control.answer_rst_n``, as a synchronous
+reset. The register runs on the core root clock ahead of the root gate and
+loads ``core_rst_n``, so every answer flop takes the reset on the same edge,
+and an answer never pairs an acknowledge from before the reset with data
+from after it.
+
+``make check-core-reset`` shows this structure on the final netlists
+(``scripts/checks/core_reset.py``). It reads the top netlist, the
+partition's netlist and the typical Liberty, as ``make check-axi-reset``
+does. The answer reset register must be exactly one flop, with its clear and
+preset tied to their inactive level. Its clock must come from ``clk``
+through buffers, inverters (an even number of them) and the test clock mux
+``u_clock_control.u_core_mux`` with ``test_mode`` at 0, and no clock gate may
+lie on the way. Its data input must come from the output flop of
+``u_clock_control.u_core_reset`` through buffers alone, which includes the
+hold-repair delay cells.
+
+The answer flops are kept in the script as instance names, each with the
+reason it is read in an answer. Every bit of the RTL range must have its
+flop. A name may carry the suffix that synthesis appends after a ``$``.
+
+================================================ ===== =====================================
+Instances                                        Flops Read by the AXI side as
+================================================ ===== =====================================
+``u_core_access.acknowledge``                    1     arrival of the answer
+``u_core_access.error``                          1     SLVERR or OKAY
+``u_core_access.apply_refused``                  1     refusal of an apply
+``u_core_access.response[95:0]``                 96    read data of the answer
+``u_core_access.sum_register[87:0]``             88    ADD result, through the response
+``u_core_access.saturated_register``             1     ADD saturation, through the response
+``u_status_collector.core_status[15:1]``         15    STATUS
+``u_status_collector.window[36:0]``              37    event window
+``u_calibration.correction_valid``               1     validity of a CORRECTION read
+``u_calibration.u_extractor.correction[127:0]``  128   corrections
+``u_calibration.u_buffer.g_macro[0].host_word``  48    capture word of macro A
+``u_calibration.u_buffer.g_macro[1].host_word``  48    capture word of macro B
+================================================ ===== =====================================
+
+Each answer flop must have its clear and preset tied inactive. The cone of
+its functional data input (``D``, not the scan data or scan enable of a scan
+flop) is followed back through every logic cell and across the partition
+boundary, and ends at the outputs of flops, latches, clock gates and macros
+and at the top's ports. It must hold the output of the answer reset
+register. It must not hold ``rst_n``, a flop of
+``u_clock_control.u_core_reset`` or a flop of a partition's
+``u_reset_sync``.
+
+The check fails on any text of a netlist that it cannot read (a statement of
+another kind, a positional connection, a vector used whole or a constant
+wider than one bit), on a cell without Liberty, a pin that the cell does not
+have, a net with two drivers or none, and on a cell in a cone that is
+neither logic nor a storage element. We ran it on the synthesized top of the
+mended RTL and on the placed top with its scan flops and reset tree, where
+all 465 answer flops pass, and on release 1.7's top, where all 465 fail.
+
+The check does not cover:
+
+- Timing. It shows that one register feeds the reset of every answer flop,
+  not that its output reaches them all within the cycle, which is an
+  ordinary path for sign-off timing.
+- The root gate. ``root_enable`` holds ``!answer_rst_n`` in the RTL so that
+  the gate is open on the edge that the answer flops take the reset, and the
+  check does not trace it.
+- The sources of the acknowledge and error decision, such as the state flops
+  of ``u_core_access``, which still clear asynchronously from ``core_rst_n``.
+  Worked through by hand, not by a run, such a flop can only turn an answer
+  into SLVERR, or into OKAY whose data are intact, since every register that
+  an answer carries is on the list.
+- Flops missing from the list. A new flop that the AXI side reads in an
+  answer must be added to the script.
+- ``test_mode`` at 1 and the answer flops' own clocks.
+
 Clock-path slew
 ---------------
 
@@ -458,6 +536,10 @@ Target                                 Bad input                                
 ``check-axi-reset-case``               ``axi_reset_async_core/``: a top whose AXI      ``FAIL: clk-domain pin
                                        write request flop drives the core's block      u_core_config.block_enable_core``
                                        enable flop through a NAND gate
+``check-core-reset-case``              ``flow/dla_top/release_1.7.v``: release 1.7's   ``FAIL: u_core_access.acknowledge$_SDFFE_PP0P_:
+                                       top, whose answer flops take ``core_rst_n``     data cone holds
+                                       itself, with the partition as synthesized       u_clock_control.u_core_reset.rst_out_n$_DFF_PN0_/Q``
+                                       today
 ``check-fill-timing-case``             ``fill_timing_thin_slack/``: the partition's    ``FAIL: dla_pair func setup at slow:
                                        sign-off figures with 10 ps of setup slack at   sign-off slack 0.010 ns less the fill
                                        slow                                            loss of``
@@ -495,3 +577,6 @@ Target                                 Bad input                                
 
 All bad inputs live in ``tests/cases/checks/`` and ``tests/cases/atpg/``, or
 are made from them in the build folder.
+The core reset case reads release 1.7's top netlist instead, which stays in
+``flow/dla_top/`` outside the build. The partition's RTL is
+the same as in release 1.7.

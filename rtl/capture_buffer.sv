@@ -2,6 +2,7 @@
 module capture_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        answer_rst_n,    // the core reset from one register, for the flops read by the AXI side
 
   // REQUESTS, ONE PER CYCLE
   input  logic [7:0]  address,
@@ -137,14 +138,18 @@ module capture_buffer (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         sweep_word <= '0;
+      end else if (sweep_output[m]) begin
+        sweep_word <= rdata;
+      end
+    end
+
+    // Carried by the answer to a CAPTURE_DATA read, so reset on the
+    // answer's edge.
+    always_ff @(posedge clk) begin
+      if (!answer_rst_n) begin
         host_word <= '0;
-      end else begin
-        if (sweep_output[m]) begin
-          sweep_word <= rdata;
-        end
-        if (host_output) begin
-          host_word <= rdata;
-        end
+      end else if (host_output) begin
+        host_word <= rdata;
       end
     end
 

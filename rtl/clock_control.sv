@@ -18,6 +18,7 @@ module clock_control (
   output logic core_clk,
   output logic axi_root_clk,
   output logic core_rst_n,
+  output logic answer_rst_n,
   output logic axi_rst_n
 );
 
@@ -43,6 +44,14 @@ module clock_control (
     .rst_out_n (core_rst_n)
   );
 
+  // The core reset's assertion reaches the core flops through its tree at
+  // different times. The flops whose values the AXI side takes in an answer
+  // take it from this one register instead, so all of them take it on the
+  // same edge, one after this register.
+  always_ff @(posedge core_root_clk) begin
+    answer_rst_n <= core_rst_n;
+  end
+
   reset_sync u_axi_reset (
     .clk       (axi_root_clk),
     .rst_in_n  (axi_aresetn),
@@ -50,11 +59,12 @@ module clock_control (
   );
 
   // ROOT GATE
-  // Open while in reset so that the synchronous resets of the core flops
-  // read by the AXI side take effect.
+  // Open while in reset, and on the edge after the answer reset register
+  // takes it, so that the synchronous resets of the core flops read by the
+  // AXI side take effect.
   logic root_enable;
 
-  assign root_enable = block_active || bist_active || core_busy || access_pending || !core_rst_n;
+  assign root_enable = block_active || bist_active || core_busy || access_pending || !core_rst_n || !answer_rst_n;
 
   clock_gate u_root_gate (
     .clk         (core_root_clk),

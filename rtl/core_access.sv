@@ -2,6 +2,7 @@
 module core_access (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         answer_rst_n,      // the core reset from one register, for the flops read by the AXI side
 
   // REQUEST FROM THE AXI SIDE
   input  logic         core_request,
@@ -122,14 +123,22 @@ module core_access (
   logic        saturated_register;
   logic        add_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The sums are carried by the answer, so they take the core reset on the
+  // answer's edge.
+  always_ff @(posedge clk) begin
+    if (!answer_rst_n) begin
       sum_register <= 88'd0;
       saturated_register <= 1'b0;
-      add_ready <= 1'b0;
     end else begin
       sum_register <= sum;
       saturated_register <= saturated;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_ready <= 1'b0;
+    end else begin
       add_ready <= core_request && request_add && !acknowledge;
     end
   end
@@ -248,11 +257,12 @@ module core_access (
   end
 
   // ANSWER
-  // Read by the AXI side, so reset on a clock edge. The response follows its
-  // source until the acknowledge rises and is then held, which keeps the
-  // refusal logic out of its load enable.
+  // Read by the AXI side, so reset on a clock edge, all on the same one
+  // (answer_rst_n). The response follows its source until the acknowledge
+  // rises and is then held, which keeps the refusal logic out of its load
+  // enable.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!answer_rst_n) begin
       acknowledge <= 1'b0;
       error <= 1'b0;
       apply_refused <= 1'b0;
@@ -268,7 +278,7 @@ module core_access (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!answer_rst_n) begin
       response <= 96'd0;
     end else if (!acknowledge) begin
       if (state == BANK_READ) begin

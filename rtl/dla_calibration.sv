@@ -2,6 +2,7 @@
 module dla_calibration (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         answer_rst_n,      // the core reset from one register, for the flops read by the AXI side
 
   // COMMANDS
   input  logic         capture_start,
@@ -134,9 +135,17 @@ module dla_calibration (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       correlate_done <= 1'b0;
-      correction_valid <= 1'b0;
     end else begin
       correlate_done <= scale_done;
+    end
+  end
+
+  // Carried by the answer to a CORRECTION read, so reset on the answer's
+  // edge.
+  always_ff @(posedge clk) begin
+    if (!answer_rst_n) begin
+      correction_valid <= 1'b0;
+    end else begin
       if (capture_accept) begin
         correction_valid <= 1'b0;
       end else if (scale_done) begin
@@ -171,8 +180,9 @@ module dla_calibration (
   logic [95:0] host_data;
 
   capture_buffer u_buffer (
-    .clk         (clk),
-    .rst_n       (rst_n),
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .answer_rst_n (answer_rst_n),
     .address     (state == IDLE ? read_address : address),
     .write       (state == CAPTURE),
     .wdata       (out_sample),
@@ -214,6 +224,7 @@ module dla_calibration (
   phase_extractor u_extractor (
     .clk               (clk),
     .rst_n             (rst_n),
+    .answer_rst_n      (answer_rst_n),
     .vector_start      (correlator_done),
     .in_phase          (in_phase),
     .quadrature        (quadrature),

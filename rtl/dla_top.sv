@@ -55,9 +55,12 @@ module dla_top (
   logic core_clk;
   logic axi_root_clk;
   // Flops read across the AXI and core domains take these resets on a clock
-  // edge, all others asynchronously.
+  // edge, all others asynchronously. The core flops whose values the AXI
+  // side takes in an answer take the core reset from answer_rst_n, one
+  // register on the core root clock, so all on the same edge.
   /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n;
+  logic answer_rst_n;
   logic axi_rst_n;
   /* verilator lint_on SYNCASYNCNET */
   logic block_active;
@@ -81,6 +84,7 @@ module dla_top (
     .core_clk       (core_clk),
     .axi_root_clk   (axi_root_clk),
     .core_rst_n     (core_rst_n),
+    .answer_rst_n   (answer_rst_n),
     .axi_rst_n      (axi_rst_n)
   );
 
@@ -290,6 +294,7 @@ module dla_top (
   core_access u_core_access (
     .clk                     (core_clk),
     .rst_n                   (core_rst_n),
+    .answer_rst_n            (answer_rst_n),
     .core_request            (core_request),
     .request_apply           (request_apply),
     .request_capture         (request_capture),
@@ -555,6 +560,7 @@ module dla_top (
   dla_calibration u_calibration (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .answer_rst_n      (answer_rst_n),
     .capture_start     (capture_start),
     .correlate_start   (correlate_start),
     .tone_step         (tone_step),
@@ -585,6 +591,7 @@ module dla_top (
   status_collector u_status_collector (
     .clk                 (core_root_clk),
     .rst_n               (core_rst_n),
+    .answer_rst_n        (answer_rst_n),
     .streaming           (sts_streaming),
     .underflow           (sts_underflow),
     .overflow            (sts_overflow),

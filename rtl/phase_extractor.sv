@@ -2,6 +2,7 @@
 module phase_extractor (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               answer_rst_n,   // the core reset from one register, for the flops read by the AXI side
 
   // VECTORING
   input  logic               vector_start,
@@ -231,8 +232,10 @@ module phase_extractor (
 
   // CORRECTIONS
   // All eight change on one edge, so a reader never sees a mix of two passes.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Carried by the answer to a CORRECTION read and by add_corrections, so
+  // reset on the answer's edge.
+  always_ff @(posedge clk) begin
+    if (!answer_rst_n) begin
       correction <= '0;
     end else if (last_product && channel == 3'd7) begin
       correction <= {partial_sum[16:1], phase_store[127:16]};

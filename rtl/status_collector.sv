@@ -2,6 +2,7 @@
 module status_collector (
   input  logic        clk,                 // core root clock, ahead of the root gate
   input  logic        rst_n,
+  input  logic        answer_rst_n,        // the core reset from one register, for the flops read by the AXI side
 
   // PARTITIONS AND OUTPUT STAGE
   input  logic [7:0]  streaming,
@@ -37,11 +38,11 @@ module status_collector (
 );
 
   // STATUS
-  // Read by the AXI side, so reset on a clock edge.
+  // Read by the AXI side, so reset on a clock edge, the answer's.
   logic drained;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!answer_rst_n) begin
       core_status <= 15'd0;
     end else begin
       core_status[1] <= apply_pending;
@@ -90,7 +91,7 @@ module status_collector (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!answer_rst_n) begin
       window <= 37'd0;
     end else if (window_phase) begin
       window <= gathered | pulses;

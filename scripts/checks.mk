@@ -138,8 +138,8 @@ endef
 # Every check has a case target that runs it on its bad input in
 # tests/cases/checks. Simulation and layout runs keep to the checks' own CPUs.
 CHECK_TARGETS := check-gated-flops check-power check-scan check-xprop check-bist check-flat-timing \
-  check-tm2 check-clock-slew check-sram-idle check-axi-reset check-fill-timing check-spares check-hold-cells \
-  check-atpg
+  check-tm2 check-clock-slew check-sram-idle check-axi-reset check-core-reset check-fill-timing check-spares \
+  check-hold-cells check-atpg
 CHECK_CASE_TARGETS := $(addsuffix -case,$(CHECK_TARGETS)) check-flat-timing-revision-case check-fill-timing-gds-case \
   check-fill-timing-mode-case \
   check-spares-far-case check-flat-timing-thin-hold-case check-fill-timing-thin-bound-case check-power-idle-over-case \
@@ -290,6 +290,18 @@ check-axi-reset: check-final-views
 
 check-axi-reset-case:
 	$(call check_case,axi_reset_async_core,$(AXI_RESET) $(wildcard $(CHECK_CASES)/axi_reset_async_core/*.v),FAIL: clk-domain pin u_core_config.block_enable_core)
+
+# CORE RESET OF THE ANSWER FLOPS
+CORE_RESET := $(CHECK_PYTHON) scripts/checks/core_reset.py --top dla_top $(addprefix --liberty ,$(call check_liberty,typ))
+
+check-core-reset: check-final-views
+	$(CORE_RESET) $(FINAL_NETLISTS)
+
+# Release 1.7's top netlist, whose answer flops take core_rst_n itself. The
+# partition's RTL has not changed since, so its synthesis of today stands in
+# for release 1.7's.
+check-core-reset-case: $(SYNTH_ROOT)/dla_pair/dla_pair.v
+	$(call check_case,core_reset_release_1_7,$(CORE_RESET) flow/dla_top/release_1.7.v $(SYNTH_ROOT)/dla_pair/dla_pair.v,FAIL: u_core_access.acknowledge$$_SDFFE_PP0P_: data cone holds u_clock_control.u_core_reset.rst_out_n$$_DFF_PN0_/Q)
 
 # SCAN SHIFT
 CHECK_SCAN = $(call sim_run,scan_flush_tb,1,-I scripts/checks $(CHECK_MODELS) $(FINAL_NETLISTS) scripts/checks/scan_flush_tb.sv \
