@@ -19,9 +19,10 @@ set test_controls [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 4.3 $test_controls
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 $test_controls
 
-# Every sign-off mode holds scan_en constant, and layout times it only so
-# that the scan paths are repaired. At 150 MHz its own paths into the clock
-# gates' scan enables stayed the worst the repair saw, at +0.07 ns, and the
-# repair stopped there with 950 endpoints under its margin, the FIR sums
-# among them. They keep their hold check.
+# Layout times scan_en only so that the scan paths are repaired. Sign-off
+# checks it on tck: shift holds it at 1, and capture times it as data from
+# the tester. At 150 MHz its own paths into the clock gates' scan enables
+# stayed the worst the repair saw, at +0.07 ns, and the repair stopped there
+# with 950 endpoints under its margin, the FIR sums among them. They keep
+# their hold check.
 set_false_path -setup -from [get_ports scan_en]

@@ -22,8 +22,10 @@ set test_controls [get_ports {test_mode scan_en}]
 set_input_delay {*}[at_mean_arrival clk] -max [dict get $grade scan_port] $test_controls
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 $test_controls
 
-# scan_en changes only in shift, where tck clocks both roots, and every
-# sign-off mode holds it constant. Its paths into the axi_clk flops keep no
-# hold check here, so that the crossing allowance between clk and axi_clk
-# puts no delay on their scan enables.
+# Layout times scan_en only so that the scan paths are repaired. scan_en
+# changes only while tck clocks both roots, and sign-off checks it there:
+# shift holds it at 1, and capture times it as data from the tester, setup
+# and hold. Its paths into the axi_clk flops keep no hold check here, so that
+# the crossing allowance between clk and axi_clk puts no delay on their scan
+# enables.
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks axi_clk]

@@ -18,8 +18,9 @@
 #   scan_port              scan ports outside shift, each way
 #   pair_link_input        the partition's links: the top's budget plus
 #                          0.2 ns for its port buffer and the short wire
-#   pair_reset             the partition's reset: a core period less the
-#                          3.1 ns that the top may take to bring it
+#   pair_reset             the partition's reset, which with the 3.1 ns
+#                          that the top may take to bring it stays inside
+#                          the core period (7.1 of 7.5 ns)
 set dla_grades {
   133 {clk_period 7.5   clk_setup 0.225 axi_period 15.0   axi_setup 0.45
        link_input 3.4  ref_input 3.75 axi_input 6.0  axi_output 6.0  out_output 4.9

@@ -294,9 +294,12 @@ sets ``test_mode`` alone)
 and ``set_false_path -hold`` from         (7.5 ns and 15 ns, 6.666 and 13.332 ns at
 ``rst_n``, ``axi_aresetn``, ``trst_n``    150 MHz), half a ``tck`` period for
                                           ``trst_n`` because part of the TAP takes the
-                                          falling edge, and 4.0 ns (3.56 ns) for the
-                                          partition's ``rst_n`` (the cycle less the
-                                          top's 3.1 ns)
+                                          falling edge. The partition's ``rst_n``
+                                          gets 4.0 ns (3.56 ns), which with the 3.1 ns
+                                          that the top may take to bring it from its
+                                          core reset synchronizer stays within the
+                                          cycle at both grades (7.1 of 7.5 ns, 6.66 of
+                                          6.666 ns)
 the same pair from ``tck`` to             BIST run request into the core synchronizer
 ``u_mbist_controller.u_request_sync``
 the same pair from ``clk`` to             BIST done and refused into the TAP synchronizers
@@ -311,9 +314,22 @@ request flops (func, bist, layout)        file reads them only on AXI edges. An 
                                           edge of the testbench, that ``axi_edge`` is high
                                           there, and the bench fails if it is not (seen
                                           failing with ``axi_edge`` inverted)
-``set_false_path -hold`` from ``scan_en`` layout only: ``scan_en`` changes only in shift,
-to ``axi_clk`` (``dla_top.flow.sdc``)     where ``tck`` clocks both roots, and every
-                                          sign-off mode holds it constant
+``set_false_path -hold`` from ``scan_en`` layout only: layout times ``scan_en`` against
+to ``axi_clk`` (``dla_top.flow.sdc``)     ``clk`` only so that the scan paths are
+                                          repaired, and the crossing allowance would
+                                          put hold delay on the AXI flops' scan
+                                          enables. ``scan_en`` changes only while
+                                          ``tck`` clocks both roots, where sign-off
+                                          checks it: shift holds it at 1, and capture
+                                          times it as data from the tester, setup and
+                                          hold
+``set_false_path -setup`` from            layout only: layout times ``scan_en`` only so
+``scan_en`` (``dla_pair.flow.sdc``)       that the scan paths are repaired. At 150 MHz
+                                          its own paths into the clock gates stayed the
+                                          repair's worst (+0.07 ns) and stopped it with
+                                          950 endpoints under its margin. Sign-off's
+                                          capture mode times them on ``tck`` with the
+                                          tester's budget, and their hold check stays
 ``set_disable_timing`` of the ``tck``     the timer keeps a mux leg open whatever its
 legs (A1 to X) of the two test clock      select holds, so ``tck`` would reach every core
 muxes (func, bist, layout)                and AXI flop beside the functional clocks

@@ -40,7 +40,8 @@ Reset           Minimum length   Reason
                                  two-flop synchronizer on ``axi_clk`` (two AXI
                                  cycles, four ``clk`` cycles), and must see it
                                  before the core leaves reset, so that a core
-                                 access in flight is ended with SLVERR
+                                 access in flight is never served after the
+                                 release
 ``axi_aresetn`` 4 ``axi_clk``    two cycles for the synchronizer that turns it
                 cycles           into a synchronous reset of the register file,
                                  and two more for the core to see the cleared
@@ -53,21 +54,32 @@ Reset           Minimum length   Reason
 Effect of each reset alone:
 
 - ``rst_n`` low: every core register returns to reset, links are ignored,
-  ``out_valid`` is low and every SRAM enable is low. AXI accesses to core
-  resources (coefficient bank, capture buffer, commands and the CORRECTION
-  registers) end with SLVERR; other registers answer normally. A core access
-  already waiting when the reset arrives ends with SLVERR. The first AXI access
-  after the release of ``rst_n`` is served normally once the AXI side has seen
-  the release (at most 4 ``clk`` cycles later); until then it ends with SLVERR.
+  ``out_valid`` is low and every SRAM enable is low. Accesses to core
+  resources, which are the writes of COMMAND, BANK_COMMAND and
+  CAPTURE_COMMAND and the reads of CORRECTION and CAPTURE_DATA, end with
+  SLVERR. Every other access is answered normally, those of BANK_ADDRESS,
+  BANK_DATA and CAPTURE_ADDRESS and the reads of the command registers
+  included. A core access already waiting when the reset arrives ends with
+  SLVERR, or with OKAY and the resource's own data, never with cleared data.
+  A pending apply, capture or correlation is abandoned, with no commit and
+  no event. Bank valid, CORRECTION and CAPTURE_DATA are core registers,
+  which ``rst_n`` clears and ``axi_aresetn`` leaves. A BIST run ends, and if
+  the TAP's request is still 1 a new run starts after the release, under the
+  usual start conditions. The first AXI access after the release of
+  ``rst_n`` is served normally once the AXI side has seen the release (at
+  most 4 ``clk`` cycles later); until then it ends with SLVERR.
 - ``axi_aresetn`` low: ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
   ``s_axi_bvalid`` and ``s_axi_rvalid`` are low and ``irq`` is low. The register
   file returns to its reset values on an ``axi_clk`` edge (a synchronous reset
   from the synchronized ``axi_aresetn``), so block enable clears and streaming
   channels stop and drain as after a software disable. The reset never reaches
-  a core register asynchronously. A pending apply is abandoned: no commit is
-  issued for it. A core access cut off by the reset is abandoned too. It may
-  still have taken effect, but the next core access is served normally and
-  answered with its own data.
+  a core register asynchronously, and a BIST run goes on. A pending apply
+  can still commit on the first two ``clk`` edges after ``axi_aresetn``
+  falls, before the register file's synchronous reset reaches the update
+  sequencer. After them the apply is abandoned and no commit is issued for
+  it. A core access cut off by the reset is abandoned too. It may still have
+  taken effect, but the next core access is served normally and answered
+  with its own data.
 - ``trst_n`` low: the TAP returns to Test-Logic-Reset with IDCODE selected. A
   running memory BIST ends through its idle cycles, as when the request is
   cleared.
@@ -151,7 +163,8 @@ Port                         Dir   Function
 ``sts_overflow[1:0]``        out   one-cycle event: residency above 255
 ``sts_marker_error[1:0]``    out   one-cycle event: a marker off its expected place
 ``sts_window_error[1:0]``    out   one-cycle event: no marker in the window
-``sts_drained``              out   level: no valid sample anywhere in the partition
+``sts_drained``              out   level: no channel locked or streaming and no valid
+                                   sample in the pipeline
 ``bist_run``                 in    level: memory BIST of both lane buffers
 ``bist_done``                out   level: run finished, ``bist_fail`` settled
 ``bist_fail``                out   level: a compare failed in this run
@@ -170,37 +183,43 @@ ARMED        Enabled, waiting for a reference pulse.
 WINDOW       From the arming pulse, a marker (``frame`` with ``valid``) is accepted only
              from ``WINDOW_START`` to ``WINDOW_START + WINDOW_LENGTH - 1`` cycles after the
              pulse reaches the channel. Markers outside the window are ignored. No marker
-             in the window: ``window_error`` and back to ARMED.
+             in the window: ``window_error`` and back to ARMED as the window ends.
 LOCKED       The first marker in the window is written at the lane buffer's write pointer,
              whose address is recorded. From then on one entry ``{valid, frame, sample}``
-             is written every cycle, holes included. Further reference pulses are ignored.
+             is written every cycle, holes included.
 STREAMING    ``RELEASE_DELAY`` cycles after the arming pulse reached the channel, reads
              start at the marker's address, one entry every cycle.
 ============ ===============================================================================
 
 The residency R (read edge minus write edge of one entry) must be 1 to 255.
 At release, a channel still waiting for its marker, or whose marker was written
-in the release cycle, flags ``underflow`` and returns to ARMED. A locked
-channel whose marker has been held 256 cycles before release flags
-``overflow`` and returns to ARMED. A read and a write of one address in the
-same cycle therefore never happen.
+in the release cycle, flags ``underflow`` alone, also when its window ends in
+that cycle, and returns to ARMED. A locked channel whose marker has been held
+256 cycles before release flags ``overflow`` and returns to ARMED. A read and
+a write of one address in the same cycle therefore never happen.
 
 After lock the channel counts valid samples; a marker must arrive every
-``FRAME_LENGTH`` valid samples. A marker elsewhere, or a missing one, flags
-``marker_error``; the channel keeps streaming.
+``FRAME_LENGTH`` valid samples. The count runs on from the locked marker, so a
+misplaced marker does not move the place where the next one is expected. A
+marker elsewhere, or a missing one, flags ``marker_error``; the channel keeps
+streaming. ``FRAME_LENGTH`` must not be 0.
 
-When no valid sample has arrived for 256 + TAPS + 7 cycles, a LOCKED or
-STREAMING channel returns to ARMED. Its macro enables go low at once and its
-clock gate closes once its pipeline holds no valid sample.
+When the samples taken from a LOCKED or STREAMING channel's link at
+256 + TAPS + 7 consecutive edges are all invalid, the channel returns to ARMED
+at the next edge, and a pulse that reaches it from the edge after that on arms
+it. Its macro enables go low at once and its clock gate closes once its
+pipeline holds no valid sample.
 
 Disabling a channel stops writes and reads at once. Samples already past the
 read stage drain, and ``out_valid`` falls after the last of them; the channel's
 gate then closes. A valid output is never repeated.
 
-STATUS[6] (drained) is set once no partition holds a valid sample and
-``out_valid`` is low. When a disabled channel is the last to drain, drained
-rises at the latest of these ``clk`` edges, counted from the edge L that
-launched the channel's last valid output, with D its offset:
+STATUS[6] (drained) is set once no channel is locked or streaming, no
+pipeline holds a valid sample and ``out_valid`` is low. A streaming channel
+whose link has gone quiet therefore holds drained low until its time-out,
+although every valid sample has left. When a disabled channel is the last to
+drain, drained rises at the latest of these ``clk`` edges, counted from the
+edge L that launched the channel's last valid output, with D its offset:
 
 - L + TAPS + 3 - D, when the newest sample of that output has left the delay
   line of TAPS + 7 entries,
@@ -245,8 +264,10 @@ t + R + 7 + D + TAPS - 1. A reference pulse sampled at edge t reaches every
 channel at edge t + 2; release (the first read) is at edge
 t + 2 + ``RELEASE_DELAY``. The marker window is counted the same way: a
 marker sampled at edge m is in the window when m - (t + 2) lies from
-``WINDOW_START`` to ``WINDOW_START + WINDOW_LENGTH - 1``. A pulse that arrives
-from arming until release, or while locked or streaming, is ignored.
+``WINDOW_START`` to ``WINDOW_START + WINDOW_LENGTH - 1``. A pulse is ignored
+while a channel is in WINDOW, LOCKED or STREAMING. A window without a marker
+returns the channel to ARMED as it ends, so the next pulse arms it even before
+the release point of the pulse that armed it.
 
 Delay updates
 -------------
@@ -264,8 +285,16 @@ and the same output sample. The window mux and the coefficients change
 together, so a phase wrap with its one-sample offset step skips, repeats or
 mixes no output sample. Partitions never refuse a commit.
 
-When a capture is running, the commit waits for its end, so a capture never
-spans a delay change.
+With t the edge at which that pulse is sampled, the first output computed
+with the new settings leaves after edge t + ``COMMIT_DELAY`` + 7
+(``COMMIT_DELAY`` 0 counting as 1). ``COMMIT_DELAY`` is read when the pulse
+reaches the top. The apply stops being pending at edge t + ``COMMIT_DELAY`` + 4
+(STATUS[1] one edge later), so a capture accepted after that starts with the
+first output computed with the new settings or a later one.
+
+An apply held by a running capture commits after the first pulse that
+reaches the top once the capture has ended, ``COMMIT_DELAY`` cycles after it
+as usual, so a capture never spans a delay change.
 
 Capture and calibration
 -----------------------
@@ -273,18 +302,24 @@ Capture and calibration
 A ``capture`` command records the next 256 aligned output words of all eight
 channels into the capture buffer (address = sample index, channels 0 to 3 in
 macro A, 4 to 7 in macro B, channel c at bits 12(c mod 4)+11:12(c mod 4)).
-If an enabled channel's ``out_valid`` is low during any of the 256 cycles,
-``capture_failed`` is set, and correlation refuses that capture.
+A channel's enable (block and channel enable) counts at each of the 256
+words, and a word at which an enabled channel's ``out_valid`` is low fails the
+capture, which correlation then refuses. A channel, or the block, disabled
+during a capture therefore does not fail it, and that channel's correction
+from it is not meaningful. STATUS[7] is set at the first failing word.
+EVENTS[3] is set at the end of a failed capture, on the ``axi_clk`` edge that
+sets EVENTS[2] or on the next one.
 
 A ``correlate`` command processes each channel in turn: for n = 0..255 the
 phase accumulator is ``n * TONE_STEP`` (16 bits), the quarter-wave table gives
 cos and sin at the top 8 bits of the phase, and
-I = sum x[n] cos, Q = -sum x[n] sin accumulate in 32 bits. An iterative CORDIC
-in vectoring mode gives the phase of (I, Q) in units of 2^-16 turn. The table
-entry for phase k/256 turn is round(2047 sin(2 pi k / 256)). The sums are
-normalized before the CORDIC, so the phase lies within 2/65536 turn of the
-exact phase of (I, Q) for any sums other than zero, however weak or far from
-``TONE_STEP`` the tone is. For each channel the correction is
+I = sum x[n] cos, Q = -sum x[n] sin accumulate in 32 bits. ``TONE_STEP``,
+``CAL_SCALE`` and the reference channel are taken at the command. An
+iterative CORDIC in vectoring mode gives the phase of (I, Q) in units of
+2^-16 turn. The table entry for phase k/256 turn is
+round(2047 sin(2 pi k / 256)). The sums are normalized before the CORDIC, so
+the phase lies within 2/65536 turn of the exact phase of (I, Q) for any sums
+other than zero, however weak or far from ``TONE_STEP`` the tone is. For each channel the correction is
 
     CORRECTION[c] = sat16( ((phase[c] - phase[ref]) mod 2^16, signed) * CAL_SCALE >>> 16 )
 
@@ -301,14 +336,19 @@ so ``add_corrections`` is refused until the next correlation has finished.
 
 An ``add_corrections`` command adds each ``CORRECTION[c]`` to ``DELAY[c]``
 (offset and phase read as one 11-bit number in 1/256 sample). A result below
-0 or above 0x7FF saturates and sets ``correction_saturated``.
+0 or above 0x7FF saturates and sets ``correction_saturated``. The valid bits
+stay set, so a second ``add_corrections`` adds the corrections again.
 
 Register map
 ------------
 
-32-bit registers on 12-bit byte addresses, little endian. Unlisted fields read
-0. ``WSTRB`` is honoured on read-write registers; a command register acts only
-on a write with ``WSTRB[0]`` set.
+32-bit registers on 12-bit byte addresses, little endian. An address that is
+not a multiple of 4 is not in the map. Unlisted fields and the write-only
+registers read 0. ``WSTRB`` is honoured on read-write and W1C registers, so a
+byte without its strobe is neither written nor cleared. A command register acts
+only on a write with ``WSTRB[0]`` set and at least one command bit.
+``FRAME_LENGTH``, ``WINDOW_START``, ``WINDOW_LENGTH`` and ``RELEASE_DELAY``
+must be written only while every channel is disabled.
 
 ========= ================ ====== ======= ===============================================
 Address   Name             Access Reset   Fields
@@ -342,7 +382,8 @@ Address   Name             Access Reset   Fields
 0x098     BANK_DATA1       RW     0       staging bits 63:32
 0x09C     BANK_DATA2       RW     0       staging bits 95:64
 0x0A0     BANK_COMMAND     WO     ..      [0] write staging to bank, [1] read bank to
-                                          staging, [2] mark bank valid
+                                          staging, [2] mark bank valid, acting in this
+                                          order when several are set
 0x0B0     CAPTURE_ADDRESS  RW     0       [7:0]
 0x0B4     CAPTURE_COMMAND  WO     ..      [0] read both capture macros at the address
 0x0C0+4k  CAPTURE_DATA[k]  RO     0       k = 0..3: [11:0] channel 2k, [27:16] channel 2k+1
@@ -372,18 +413,24 @@ write to a read-only register                 SLVERR, no effect
 core resource while ``rst_n`` is low          SLVERR, no effect
 apply while an apply is pending               SLVERR, EVENTS[1] set, update unchanged
 apply while the bank is not valid             SLVERR
-apply or bank access during memory BIST       SLVERR
+apply, capture, correlate, BANK_COMMAND or    SLVERR
+CAPTURE_COMMAND during memory BIST
 capture while a capture, correlation or       SLVERR
 apply is pending
 correlate while a capture or correlation is   SLVERR
 running, after a failed capture, or with no
 capture since reset or since memory BIST
 add_corrections without valid corrections     SLVERR
-COMMAND write with more than one bit of 3:0   SLVERR, no effect
-BANK_COMMAND write while an apply is pending  SLVERR; reads are served
+COMMAND write with ``WSTRB[0]`` set and more  SLVERR, no effect
+than one bit of 3:0
+BANK_COMMAND write with bit 0 set while an    SLVERR, no effect (bank reads and
+apply is pending                              bit 2 alone are served)
 CAPTURE_COMMAND while capture or correlation  SLVERR
 runs
 ============================================= =====================================
+
+EVENTS[1] is set only for an apply refused because one is pending. No other
+refusal sets an event.
 
 Requests that meet on one resource:
 
@@ -391,17 +438,18 @@ Requests that meet on one resource:
   for a free cycle and then returns the bank's content. AXI bank writes are
   refused while an apply is pending, so a sequencer read never sees a phase in
   the middle of an update. The 96-bit staging register is written to both bank
-  macros in one cycle.
+  macros in one cycle. A bank write leaves bank valid as it is.
 - Capture buffer. Capture and correlation own it while they run; AXI reads of
   it are refused then.
 - Apply against apply: the second is refused (above). Apply against capture:
   a capture command is refused while an apply is pending; an apply accepted
   while a capture runs holds its commit until the capture ends.
 - BIST against traffic: a BIST start is accepted only with every channel
-  disabled, no apply, capture or correlation pending and every partition
-  drained; otherwise it is refused and reported in the TAP status. During a
-  run the bank and capture buffer refuse AXI access. After a run every channel
-  re-arms and the bank is not valid until BANK_COMMAND[2] is written.
+  disabled (CTRL[0] low, or the channel's bit of CTRL[15:8] low), no apply,
+  capture or correlation pending and every partition drained; otherwise it
+  is refused and reported in the TAP status. During a run the bank and
+  capture buffer refuse AXI access. After a run every channel re-arms and
+  the bank is not valid until BANK_COMMAND[2] is written.
 - AXI read and write in the same cycle are served independently; when both
   address a core resource the write is served first.
 
@@ -421,13 +469,14 @@ MBIST_STAT  1001   10 bits: [0] done, [1] refused, [5:2] partition
 BYPASS      1111   1 bit; also every other code
 =========== ====== ====================================================
 
-A run request of 1 starts March C- {any(w0); up(r0,w1); up(r1,w0);
-down(r0,w1); down(r1,w0); any(r0)} on all twelve macros, with both ports of the
-two-port macros exercised. ``done`` rises once every fail bit has settled, and
-only ``done`` is synchronized to ``tck``; the fail bits are read when done is
-1. A request of 0 ends the run and clears done. Each macro's ``*_BIST_EN`` is
-held for the whole run, with the macro's enables low for one cycle on each
-side of each ``*_BIST_EN`` edge.
+The run request is a level. A run starts when it changes from 0 to 1, and a
+second 1 after done does nothing. A run is March C- {any(w0); up(r0,w1);
+up(r1,w0); down(r0,w1); down(r1,w0); any(r0)} on all twelve macros, with both
+ports of the two-port macros exercised. ``done`` rises once every fail bit has
+settled, and only ``done`` is synchronized to ``tck``; the fail bits are read
+when done is 1. A request of 0 ends the run and clears done. Each macro's
+``*_BIST_EN`` is held for the whole run, with the macro's enables low for one
+cycle on each side of each ``*_BIST_EN`` edge.
 
 Output bus
 ----------

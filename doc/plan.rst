@@ -69,7 +69,7 @@ Reset           Minimum length    Reason
 ``rst_n``       8 ``clk`` cycles  The AXI side sees a core reset through a two-flop
                                   synchronizer on ``axi_clk`` (four ``clk`` cycles) and must
                                   see it before the core leaves reset, so that a core
-                                  access in flight ends with SLVERR.
+                                  access in flight is never served after the release.
 ``axi_aresetn`` 4 ``axi_clk``     Two cycles for the synchronizer that turns it into a
                 cycles            synchronous reset of the register file, two more for the
                                   core to see the cleared block enable.
@@ -78,10 +78,19 @@ Reset           Minimum length    Reason
 =============== ================= =========================================================
 
 Register file flops that feed core logic are reset synchronously from the
-synchronized ``axi_aresetn``, and core flops that the AXI side reads are reset
-likewise from the synchronized ``rst_n``. An AXI reset therefore never changes
-a core control asynchronously and cannot glitch the root clock gate. It stops
+synchronized ``axi_aresetn``. An AXI reset therefore never changes a core
+control asynchronously and cannot glitch the root clock gate. It stops
 streaming as a software disable does.
+
+The core flops whose values an answer to the AXI side carries take the
+synchronized ``rst_n`` from one register on the core root clock, as a
+synchronous reset. These are the core access's acknowledge, error, refusal
+flag, response and add sums, the status collector's status and event window,
+the ``CORRECTION`` registers with their valid bit and the capture buffer's
+host word. All of them are reset on the same edge, one cycle after
+the reset reaches that register, so that an acknowledge and the data it
+answers with are cleared together. Every other core flop is reset
+asynchronously.
 
 =========== ============= =========== ===================================================
 Mode        ``test_mode`` ``scan_en`` Clocks
@@ -139,22 +148,24 @@ register at the west edge and one register in each partition, and arms every
 enabled channel on the same edge. From the arming pulse the channel accepts a
 marker only inside a programmable window (``WINDOW_START``,
 ``WINDOW_LENGTH``). The first marker in the window locks the channel, and a
-window without a marker flags ``window_error`` and re-arms. Because the window
-is common to all channels and placed by configuration, a pulse that falls
-inside the spread of marker arrivals cannot lock two channels to different
-frames.
+window without a marker flags ``window_error`` and re-arms as it ends, so the
+next pulse can arm the channel even before the release point of the pulse
+that armed it. Because the window is common to all channels and placed by
+configuration, a pulse that falls inside the spread of marker arrivals cannot
+lock two channels to different frames.
 
 From the marker on, the lane buffer (one two-port 256x16 macro) stores a
 sample and its valid bit every cycle, holes included, so that a link gap
 leaves a hole and never shifts later samples. Reads start ``RELEASE_DELAY``
-cycles after the arming pulse at the marker's address, one per cycle. Further
-pulses are ignored until release, so a long reference period costs nothing in
-buffer depth. The residency R (read edge minus write edge of one entry) must lie
-between 1 and 255. Below it the channel flags underflow, above it overflow,
-and in both cases it returns to armed, so a read and a write of one address
-never meet in one cycle (the macro has no conflict handling). After lock a
-marker must arrive every ``FRAME_LENGTH`` valid samples, and a marker elsewhere
-is flagged while streaming goes on.
+cycles after the arming pulse at the marker's address, one per cycle. A pulse
+is ignored while the channel waits in its window, is locked or streams, so a
+long reference period costs nothing in buffer depth. The residency R (read
+edge minus write edge of one entry) must lie between 1 and 255. Below it the
+channel flags underflow, above it overflow, and in both cases it returns to
+armed, so a read and a write of one address never meet in one cycle (the
+macro has no conflict handling). After lock a marker must arrive every
+``FRAME_LENGTH`` valid samples, and a marker elsewhere is flagged while
+streaming goes on.
 
 A channel that has received no valid sample for 256 + TAPS + 7 cycles returns
 to armed with its macro enables low. The count covers the longest residency

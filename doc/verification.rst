@@ -181,8 +181,8 @@ first review, R2-n from the second) are those of ``doc/design_review.rst``.
        (streaming), and ``RELEASE_DELAY`` 0.
      - DR-5, DR-7, R2-1
    * - ``resets``
-     - ``trst_n``, ``axi_aresetn`` (with an apply pending, which must never
-       commit) and ``rst_n`` alone in mid-traffic, an access in the first
+     - ``trst_n``, ``axi_aresetn`` (with an apply pending and its pulse far
+       off, which must not commit) and ``rst_n`` alone in mid-traffic, an access in the first
        cycle after each, each reset at its minimum length alone and all three
        together, and ``rst_n`` or ``axi_aresetn`` in every cycle of a core
        read and a core write. ``axi_aresetn`` in every cycle of a bank read
@@ -347,16 +347,23 @@ below.
   shorter keeps its lock.
 - A disabled channel may end its valid outputs at any point between the
   pipeline drain and the delay line drain, but never repeats an output.
-- ``BANK_COMMAND[2]`` (mark valid) during a pending apply may be accepted or
-  refused. Only the bank write is required to be refused.
 - A core reset clears bank valid, so software marks the bank valid again after
   ``rst_n``. The bench does this when ``STATUS[5]`` reads 0.
-- An apply accepted during a capture commits at the first pulse after the
-  capture's end, or at the end itself. Both pass, as long as no captured word
-  uses the new set.
 
 Gaps
 ----
+
+- Two rules of ``doc/interface.rst`` pass with either answer in the bench:
+  ``BANK_COMMAND[2]`` (mark valid) during a pending apply, which the RTL
+  serves, and the commit of an apply held by a capture, which the RTL issues
+  after the first pulse that follows the capture's end. The bench only
+  requires that no captured word uses the new set.
+- The core flops whose values an answer carries take the core reset from one
+  register (``doc/plan.rst``, Clocks, resets and modes). A zero-delay
+  simulation cannot show the skew of the reset tree that this guards
+  against, so ``make check-core-reset`` checks the structure of the final
+  netlist instead (``doc/checks.rst``), and no gate-level run delays one
+  branch of the tree.
 
 - Every SRAM enable being low when idle (DR-3) is not checked by the bench,
   which sees only the ports. ``make check-sram-idle`` reads the idle run's
