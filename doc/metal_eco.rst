@@ -8,21 +8,26 @@ current RTL's netlist onto the spare cells and the revision cells as a
 patch, and routes the patch with every other wire held.
 
 Release 1.4 was such a change of release 1.3's top (tag 1.4 keeps its
-files). Releases 1.5, 1.6 and 1.7 are new bases, and tags 1.5 and 1.6 keep
-their own netlists and hashes. The base is now release 1.7, laid out at the
-150 MHz grade: its top netlist is ``flow/dla_top/release_1.7.v``, which
-synthesis of the 1.7 RTL at that grade gives, and the hashes of both levels'
-final DEF and GDS are in ``flow/dla_top/release_1.7.sha256``. Release 1.7
-keeps the partition of 1.6 and adds hold delay cells to the top's ECO stage.
-On release 1.7 itself the patch is empty, since every register and output of the
-synthesized netlist matches the base, and ``make dla_top-metal-eco-check``
-runs the stage on it as a check of the path. A patch must be signed off at
-both grades, since the new gates and wires change the timing of each.
+files). Releases 1.5, 1.6, 1.7 and 1.9 are new bases, and tags 1.5 and 1.6
+keep their own netlists and hashes. The base is now release 1.9, laid out at
+the 150 MHz grade: its top netlist is ``flow/dla_top/release_1.9.v``, which
+synthesis of the 1.9 RTL at that grade gives, and the hashes of both levels'
+final DEF and GDS are in ``flow/dla_top/release_1.9.sha256``. Release 1.9
+keeps the partition of 1.6 and changes the top's RTL. On release 1.9 itself
+the patch is empty, since every register and output of the synthesized
+netlist matches the base, and ``make dla_top-metal-eco-check`` runs the stage
+on it as a check of the path. A patch must be signed off at both grades,
+since the new gates and wires change the timing of each.
 
-The next change starts from the 1.7 base:
+Release 1.7's netlist and hashes (``flow/dla_top/release_1.7.v`` and
+``release_1.7.sha256``) stay in the tree outside the build. They were the
+base of tag 1.8 (commit cb62fa9), and the bad case of ``make
+check-core-reset`` reads the netlist.
 
-#. Change the RTL, and keep ``flow/dla_top/release_1.7.v`` and
-   ``flow/dla_top/release_1.7.sha256``.
+The next change starts from the 1.9 base:
+
+#. Change the RTL, and keep ``flow/dla_top/release_1.9.v`` and
+   ``flow/dla_top/release_1.9.sha256``.
 #. Set ``TOP_FINAL`` to ``7_metal_eco`` in ``flow/flow.mk``, and give
    ``signoff/dla_top.toml`` the ``[frozen]`` section of tag 1.4, which holds
    the base layers, ports, pins, their order, the outline and Via4 to
@@ -42,7 +47,7 @@ after the top's ``6_eco`` (``make dla_top-metal-eco`` runs them at any time):
 
 #. ``build/pnr/base.ok``: the DEF of both levels, the partition's GDS and
    the top's base GDS (``dla_top_base.gds``) must equal the hashes in
-   ``flow/dla_top/release_1.7.sha256``.
+   ``flow/dla_top/release_1.9.sha256``.
 #. ``eco_edits.tcl``: ``flow/lib/eco_patch.py`` compares the base netlist
    with the new RTL's synthesized netlist and writes the patch, the scan
    chains after it (``7_metal_eco.scan_chains.txt``) and

@@ -16,10 +16,10 @@ SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 NETLIST_dla_pair ?= $(SYNTH_ROOT)/dla_pair/dla_pair.v
 NETLIST_NEW_dla_top ?= $(SYNTH_ROOT)/dla_top/dla_top.v
 
-# The top is laid out from release 1.7's netlist, the base of a later
+# The top is laid out from release 1.9's netlist, the base of a later
 # metal-only change (METAL-ONLY ECO OF THE TOP below). Synthesis of the
 # current RTL gives the same netlist, which the patch of that change checks.
-NETLIST_dla_top ?= flow/dla_top/release_1.7.v
+NETLIST_dla_top ?= flow/dla_top/release_1.9.v
 SDC_dla_pair ?= constraints/dla_pair.flow.sdc
 SDC_dla_top ?= constraints/dla_top.flow.sdc
 
@@ -360,7 +360,7 @@ METAL_ECO_DIR ?= $(PNR_ROOT)/dla_top/metal_eco
 METAL_ECO_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 METAL_ECO_VARIABLES := METAL_ECO_START=$(METAL_ECO_START) METAL_ECO_PATCH=$(METAL_ECO_PATCH) \
   METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER) METAL_ECO_DIR=$(METAL_ECO_DIR)
-BASE_HASHES ?= flow/dla_top/release_1.7.sha256
+BASE_HASHES ?= flow/dla_top/release_1.9.sha256
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # The files that the base's hashes list.
