@@ -3397,9 +3397,12 @@ module dla_tb;
       run_delay_update();
 
       // Captures at a commit follow in the same run from a fresh reset,
-      // which keeps the bench to twelve runs.
+      // which keeps the bench to twelve runs. The resets fall clear of the
+      // falling edge at which the outputs are compared, since the channels
+      // are still streaming.
       ref_running = 1'b0;
       wait_cycles(8);
+      to_mid_cycle();
       reset_all_minimum();
       reset_register_image();
       wait_cycles(8);
