@@ -99,7 +99,7 @@ define atpg_engine_case
 endef
 
 # One fault of the small case's fault file has lost its class.
-atpg-coverage-case:
+atpg-coverage-case: $(ATPG_SAT_PYTHON)
 	$(call atpg_engine_case,coverage_no_class,$(ATPG_COVERAGE) \
 	  --faults $(ATPG_ENGINE_CASES)/coverage_no_class/faults.txt \
 	  --report $(ATPG_ENGINE_CASES)/coverage_no_class/report.json --min-test-coverage 75,FAIL: fault 7 (u_macro/DOUT[0] stuck-at 1) has no class)
