@@ -209,8 +209,16 @@ def solve(literals, inputs, settings):
         cube = None
         if status:
             model = solver.get_model()
-            cube = [(inputs[i], 1 if model[inputs[i + 1] - 1] > 0 else 0) for i in range(0, len(inputs), 2)]
+            cube = [(inputs[i], value_of(model, inputs[i + 1])) for i in range(0, len(inputs), 2)]
         return status, cube
+
+
+# An input whose variable no clause names lies beyond the solver's model,
+# and is free, so it takes 0.
+def value_of(model, variable):
+    if variable > len(model):
+        return 0
+    return 1 if model[variable - 1] > 0 else 0
 
 
 # Detection calls try the nearest observe points first; only a full cone
