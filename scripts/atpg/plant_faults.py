@@ -134,9 +134,11 @@ def planted_netlists(sources, top, location, value, folder, tag):
         written = {path: texts[path][:start] + body + texts[path][end:]}
     os.makedirs(folder, exist_ok=True)
     result = []
-    for path in sources:
+    # The list's position keeps two copies apart when the layout's netlists
+    # share a file name and a grandparent folder (build/pnr/*/6_eco.v).
+    for index, path in enumerate(sources):
         if path in written:
-            copy = os.path.join(folder, os.path.basename(os.path.dirname(os.path.dirname(path))) + "_"
+            copy = os.path.join(folder, f"{index}_" + os.path.basename(os.path.dirname(os.path.dirname(path))) + "_"
                                 + os.path.basename(path))
             with open(copy, "w") as stream:
                 stream.write(written[path])
