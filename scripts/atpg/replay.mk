@@ -202,12 +202,17 @@ $(addprefix replay-planted-chain-,$(REPLAY_LEVELS)): replay-planted-chain-%: rep
 replay-cases: replay-flipped-case replay-truncated-case replay-masked-case replay-swapped-case replay-planted-case \
   replay-timed-case replay-timed-two-pulse-case replay-pulses-case
 
+# Unload bit 100 of chain 17 is its cell LENGTH - 101, read from the layout's
+# chain list when the case runs.
+REPLAY_FLIPPED_CELL = $(shell awk '$$1 == "chain" && $$2 == "scan_in[17]" { print $$4 - 101 }' $(FINAL_CHAINS_dla_top))
+
 replay-flipped-case: replay-chain-block
+	@test -n "$(REPLAY_FLIPPED_CELL)" || { echo "FAIL: $(FINAL_CHAINS_dla_top) has no chain scan_in[17]"; exit 1; }
 	mkdir -p $(REPLAY_ROOT)/cases/flipped
 	$(REPLAY_PYTHON) scripts/atpg/flip_bit.py --patterns $(call replay_chain_file,block) --pattern 3 --chain 17 \
 	  --bit 100 --output $(REPLAY_ROOT)/cases/flipped/patterns.txt
 	$(call replay_ports,block,$(REPLAY_ROOT)/cases/flipped/patterns.txt,$(REPLAY_ROOT)/cases/flipped)
-	$(call check_case,replay_flipped_bit,$(call replay_runner,block,$(REPLAY_ROOT)/cases/flipped/patterns.txt,$(REPLAY_ROOT)/cases/flipped),MISCOMPARE pattern 3 chain 17 unload 100 cell 587)
+	$(call check_case,replay_flipped_bit,$(call replay_runner,block,$(REPLAY_ROOT)/cases/flipped/patterns.txt,$(REPLAY_ROOT)/cases/flipped),MISCOMPARE pattern 3 chain 17 unload 100 cell $(REPLAY_FLIPPED_CELL))
 
 replay-truncated-case: replay-chain-pair
 	mkdir -p $(REPLAY_ROOT)/cases/truncated
