@@ -589,3 +589,60 @@ Changes after the plan
      - The run records speak of commits, runs and checks.
      - reading ``runs/``
      - closed: no record in ``runs/`` speaks of people (commit 05c5719)
+   * - R7-1
+     - A capture command accepted while a commit was still on its way to
+       the outputs mixed two delay settings. The apply stopped being pending
+       on the commit's edge, the commit reaches ``out_sample`` seven edges
+       later and a capture's word 0 is the output two edges after it is
+       accepted, so a capture accepted on any of the four edges after the
+       commit held up to four words of the old setting.
+     - serious
+     - The apply stays pending on the commit's edge and the three after it
+       (``rtl/update_sequencer.sv``), so a capture accepted once it ends
+       starts with the first output of the new setting
+       (``doc/interface.rst``, Delay updates).
+     - ``+test=delay_update`` (captures at commits, ``COMMIT_DELAY`` 0, 1,
+       2 and 16), ``make check-bench-capture-case``
+     - closed: 16 of 32 captures mixed on release 1.8's sequencer, none
+       with the hold, and a hold of five edges fails the run's first-word
+       check (``runs/release_1.9.rst``)
+   * - R7-2
+     - The core flops whose values an AXI answer carries took the core
+       reset's asynchronous assertion on whichever edge their own paths
+       delivered it by. With the acknowledge an edge later than the
+       response, a bank read or ``add_corrections`` was answered OKAY with
+       zeroed data, and ``add_corrections`` left zeroed delays.
+     - serious
+     - One register on the core root clock, ``answer_rst_n``, gives the core
+       reset to the answer flops and to the registers an answer carries, so
+       all of them take it on the same edge (``doc/plan.rst``, Clocks,
+       resets and modes).
+     - ``make check-core-reset`` on the final netlists, and its case on
+       release 1.7's netlist
+     - closed: 465 of 465 answer flops fail on release 1.7's netlist and
+       pass on release 1.9's (``runs/release_1.9.rst``)
+   * - R7-3
+     - The written reasons of the layout's ``scan_en`` false paths said
+       that every sign-off mode holds ``scan_en`` constant, which the
+       capture mode does not, and the partition's setup false path from
+       ``scan_en`` was missing from the exceptions table.
+     - minor
+     - The comments and ``doc/constraints.rst`` give the reasons that hold:
+       layout times ``scan_en`` only for the scan paths' repair, and
+       sign-off's shift and capture modes time it on ``tck``.
+     - reading ``constraints/`` against ``doc/constraints.rst``
+     - closed: no constraint line changed, and the layout of both levels is
+       the same with the new comments
+   * - R7-4
+     - ``doc/interface.rst`` said that drained needs only no valid sample,
+       while a locked or streaming channel keeps it low, and left open 23
+       behaviours that a verifier needs, among them unaligned addresses,
+       refusals during BIST and a pending apply, what each reset clears and
+       answers, pulses ignored in the window and the first output after a
+       commit.
+     - minor
+     - Each is stated once where a reader looks for it, as the RTL settles
+       it (``doc/interface.rst``, ``doc/plan.rst``).
+     - reading the RTL against ``doc/interface.rst``
+     - closed: two rules that the bench passes either way are listed among
+       the gaps of ``doc/verification.rst``

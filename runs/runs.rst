@@ -176,6 +176,16 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
 80  cb62fa9    dla_top  sign-off  +0.314   0.000    +0.103   0        0     346,790         release_1.8.rst
                         (release,
                         150)
+81  93633d5    dla_pair sign-off  +1.202   0.000    +0.068   0        0     328,604         release_1.9.rst
+                        (clean)
+82  93633d5    dla_pair sign-off  +0.393   0.000    +0.068   0        0     328,604         release_1.9.rst
+                        (clean,
+                        150)
+83  93633d5    dla_top  sign-off  +1.176   0.000    +0.076   0        0     338,821         release_1.9.rst
+                        (clean)
+84  93633d5    dla_top  sign-off  +0.579   0.000    +0.076   0        0     338,821         release_1.9.rst
+                        (clean,
+                        150)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -216,7 +226,10 @@ from a fresh checkout of tag 1.7 with ``--release``, every recorded figure
 equal. Rows 73 to 76 are the clean ``make signoff`` of release 1.8, the same
 layouts with the stuck-at patterns among the own checks, all four SIGNOFF
 PASS with every recorded figure equal to 1.7's, and rows 77 to 80 its
-release run from a fresh checkout of tag 1.8 with ``--release``.
+release run from a fresh checkout of tag 1.8 with ``--release``. Rows 81
+to 84 are the clean ``make signoff`` of release 1.9, the top laid out again
+from its mended RTL and the partition's layout of 1.7, all four SIGNOFF
+PASS.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
