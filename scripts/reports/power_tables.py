@@ -113,7 +113,7 @@ def main():
     out = ["Power", "=====", ""]
     out += [
         "Kerguelen-DLA runs four ``dla_pair`` partitions and the top's own logic from",
-        "one 1.2 V supply. We simulate the three bench workloads on the final",
+        "one 1.2 V supply. The three bench workloads are simulated on the final",
         "netlists and read their power at the typical corner (1.20 V, 25 C) with the",
         "extracted parasitics of each level, the partition's under each of",
         "``u_pair0`` to ``u_pair3``.",
