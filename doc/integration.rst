@@ -500,9 +500,9 @@ Chains                Scan flops per chain  Lock-up latches
 ===================== ===================== =================================
 4k in ``u_pairk``     615                   none
 4k + 1 to 4k + 3      616                   none
-16                    687                   one, where the chain passes from
+16                    688                   one, where the chain passes from
                                             ``axi_clk`` to the core branch
-17, 18 and 19         688                   none
+17, 18 and 19         689                   none
 ===================== ===================== =================================
 
 The TAP has a 4-bit instruction register and no boundary-scan register.
@@ -538,7 +538,7 @@ Scan shift on the tester:
 - Each ``scan_out`` returns the stream that entered its ``scan_in`` exactly
   the chain's length of shifts earlier. The first 16 shifts after entering
   shift are not compared, since the partitions' reset synchronizers release
-  in that time. A flush of 832 shifts covers every chain (33.3 us).
+  in that time. A flush of 833 shifts covers every chain (33.3 us).
 
 Memory BIST on the tester:
 
@@ -565,11 +565,11 @@ with its fault list by class (``dla_top.faults``), its report
 (``replay_tb.sv`` with its port wiring ``replay_ports.svh``). ``make atpg``
 writes it from the sign-off netlists and ``make check-atpg`` replays it. The
 figures below are those of ``make check-atpg`` in the clean sign-off run of
-release 1.8 (``runs/release_1.8.rst``).
+release 1.9 (``runs/release_1.9.rst``).
 
 Each pattern is applied as follows, after the shift entry above:
 
-- Load. Every chain shifts in the pattern's load bits, 688 cycles, while
+- Load. Every chain shifts in the pattern's load bits, 689 cycles, while
   the previous pattern's response is strobed on ``scan_out``.
 - Capture. 10 ns after the last load edge ``scan_en`` falls and the forced
   inputs take the pattern's values. The outputs are strobed 10 ns before the
@@ -586,14 +586,14 @@ their capture cycle, which makes it one more shift.
 ===================================== =========================================
 Quantity                              Block
 ===================================== =========================================
-Patterns                              2,131: 17 shift, 2,044 capture with one
-                                      pulse, 70 with two pulses
-Tester cycles                         1,469,033 at 40 ns, 58.76 ms: 16 entry
-                                      shifts, 689 a pattern (690 with two
+Patterns                              2,138: 20 shift, 2,062 capture with one
+                                      pulse, 56 with two pulses
+Tester cycles                         1,475,981 at 40 ns, 59.04 ms: 16 entry
+                                      shifts, 690 a pattern (691 with two
                                       pulses) and the last unload
-Faults                                698,846 (514,329 after collapsing)
-Test coverage                         98.24% (98.72% collapsed)
-Fault coverage                        93.52% (93.41% collapsed)
+Faults                                697,202 (514,911 after collapsing)
+Test coverage                         98.24% (98.74% collapsed)
+Fault coverage                        93.53% (93.44% collapsed)
 ===================================== =========================================
 
 Test coverage counts the detected faults against all faults but the tied,
@@ -602,17 +602,17 @@ unused and redundant ones, and fault coverage against all faults.
 =================== ========== ========= ==================================================
 Class               Faults     Collapsed Meaning
 =================== ========== ========= ==================================================
-detected            653,552    480,429   a known value differs at a strobe, or on a scan
+detected            652,117    481,113   a known value differs at a strobe, or on a scan
                                          path or clock path that the chain test breaks
-possibly detected   3,629      2,840     differs only against an unknown value
-tied                25,934     21,204    the pin is held at the stuck value in test mode,
+possibly detected   3,530      2,743     differs only against an unknown value
+tied                25,725     21,162    the pin is held at the stuck value in test mode,
                                          such as every reset pin stuck at 1
-unused              6,908      5,800     no strobe and no macro is reached (antenna diodes,
+unused              6,900      5,794     no strobe and no macro is reached (antenna diodes,
                                          unread outputs, spare cells)
-redundant           724        674       no pattern exists: proved by two SAT solvers
-blocked by a macro  8,074      3,357     observed only through SRAM contents that no
+redundant           760        715       no pattern exists: proved by two SAT solvers
+blocked by a macro  8,094      3,356     observed only through SRAM contents that no
                                          pattern can set, such as address pins
-aborted             25         25        over the solver's limit of 20,000 conflicts
+aborted             76         28        over the solver's limit of 20,000 conflicts
 =================== ========== ========= ==================================================
 
 The SRAM read data are unknown in every pattern, since the chains do not
@@ -620,7 +620,7 @@ load the macros, except where a two-pulse pattern writes a one-port macro
 with both write and read enabled: that macro's output then shows the written
 data in the second cycle, which is how the top's macros are tested through.
 The bits that such unknowns reach are written X in the unloads and are not
-compared (951,028 bits in the whole set, every one traced to SRAM read
+compared (901,290 bits in the whole set, every one traced to SRAM read
 data). Faults on the macros' own pins count against both coverages.
 
 The set tests single stuck-at faults at the cells' pins. It does not test
@@ -637,7 +637,7 @@ Record                                    Meaning
 ``patterns 1``                            format version
 ``level block``                           the model the set was written for
 ``period_ns 40``                          ``tck`` period
-``chains 20 688``                         chain count and longest chain
+``chains 20 689``                         chain count and longest chain
 ``chain K SCAN_IN SCAN_OUT LENGTH``       one line a chain
 ``pi N NAME ...``                         the forced inputs, in the order of ``force``
 ``po N NAME ...``                         the strobed outputs, in the order of ``measure``
@@ -651,7 +651,7 @@ Record                                    Meaning
 ========================================= ===========================================
 
 The character j of a ``load`` line is driven on the chain's ``scan_in`` in
-load cycle j + (688 - LENGTH): shorter chains take 0 in their first cycles,
+load cycle j + (689 - LENGTH): shorter chains take 0 in their first cycles,
 and the first character ends in the cell farthest from ``scan_in``. The
 character j of an ``unload`` line is strobed on ``scan_out`` in unload cycle
 j, so the first is the cell nearest ``scan_out``. Bits are ``0``, ``1`` and

@@ -455,8 +455,8 @@ Test
 
 Scan is full, with four balanced chains per partition and four at the top
 (``scan_in[19:0]``, chains 4k to 4k + 3 in ``u_pairk``, 16 to 19 in the top).
-On the signed-off layout of release 1.7 a partition chain holds 615 or 616
-flops and a top chain 687 or 688. Flops are swapped for scan flops after the floorplan
+On the signed-off layout of release 1.9 a partition chain holds 615 or 616
+flops and a top chain 688 or 689. Flops are swapped for scan flops after the floorplan
 and stitched by location after global placement. TAP registers and the reset
 synchronizers stay off the chains, no chain ends on the first stage of a
 synchronizer, and a lock-up latch sits wherever a chain passes between the

@@ -186,6 +186,16 @@ No. Commit     Level    Stage     WNS (ns) TNS (ns) Hold     Overflow DRC   Area
 84  93633d5    dla_top  sign-off  +0.579   0.000    +0.076   0        0     338,821         release_1.9.rst
                         (clean,
                         150)
+85  92a8329    dla_pair sign-off  +1.202   0.000    +0.068   0        0     328,604         release_1.9.rst
+                        (release)
+86  92a8329    dla_pair sign-off  +0.393   0.000    +0.068   0        0     328,604         release_1.9.rst
+                        (release,
+                        150)
+87  92a8329    dla_top  sign-off  +1.176   0.000    +0.076   0        0     338,821         release_1.9.rst
+                        (release)
+88  92a8329    dla_top  sign-off  +0.579   0.000    +0.076   0        0     338,821         release_1.9.rst
+                        (release,
+                        150)
 === ========== ======== ========= ======== ======== ======== ======== ===== =============== ==============================
 
 Rows 6 to 14 are whole sign-off runs (or ``--only timing``) made in a
@@ -229,7 +239,8 @@ PASS with every recorded figure equal to 1.7's, and rows 77 to 80 its
 release run from a fresh checkout of tag 1.8 with ``--release``. Rows 81
 to 84 are the clean ``make signoff`` of release 1.9, the top laid out again
 from its mended RTL and the partition's layout of 1.7, all four SIGNOFF
-PASS.
+PASS, and rows 85 to 88 its release run from a fresh checkout of tag 1.9
+with ``--release``, every recorded figure equal.
 Sign-off reads the DRC count from the kit's deck and the
 overflow from the router. Hold at placement is
 read with ideal clocks before any hold repair, so
