@@ -404,6 +404,10 @@ Gaps
   ``axi_clk`` was still high (``make check-bench-clock-case``). The bench
   does not test a change of ``test_mode`` with the clocks running, which the
   design does not support.
+- ``make check-bench-capture-case`` puts back into a copy of the RTL an
+  apply that stops being pending on its commit's edge, and passes only when
+  ``delay_update`` then fails with a capture that mixes two settings. It runs
+  in CI and among the own checks.
 - Scan capture is exercised by the stuck-at patterns on the final netlists
   without delays, and on a share of them with sign-off's delays
   (``doc/checks.rst``, Stuck-at patterns). The pattern generator's model
