@@ -539,8 +539,9 @@ Clean run and release run
   ``--release`` and ``SIGNOFF_JOBS=8``, from 13:16: SIGNOFF PASS for all four
   configurations (30, 30, 31 and 31 checks passed, record 21 of 21 and 22 of
   22, every recorded figure equal). Its own checks, which ``--release`` does
-  not include, were still running when this record was written, and their
-  end is not recorded here. ``make handoff`` was not run in it.
+  not include, were stopped during the block's replay without delays, with
+  21 checks passed and none failed up to there. ``make handoff`` was not run
+  in it.
 - CI (``.ci/run`` with ``env -i`` and an empty ``HOME``, fresh clone of
   commit 3a6374b): passed in 22 minutes, with the bench's capture case and
   its bad RTL among the runs.
